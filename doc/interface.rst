@@ -15,44 +15,44 @@ Top-level ports
 ===============
 
 The ports of ``srs_engine`` are listed in the following table. Every port is
-synchronous to the clock named, scan ports aside, and every output comes
+synchronous to the clock named, scan ports, clocks and resets aside, and every output comes
 from a register (the AND with a boundary reset register in the ready
 outputs is the only gate).
 
-=============================  =====  ======  =====  =====================================
-Port                           Dir    Width   Clock  Function
-=============================  =====  ======  =====  =====================================
-``clk``                        in     1              core clock, 850 MHz
-``pclk``                       in     1              APB clock, 100 MHz, asynchronous
-``rst_n``                      in     1              core reset, asserted low, asynchronous
-``presetn``                    in     1              APB reset, asserted low, asynchronous
-``sampleP_tdata``              in     64      clk    two REs, earlier RE in bits 31:0
-``sampleP_tvalid``             in     1       clk    beat valid
-``sampleP_tready``             out    1       clk    beat accepted when high with valid
-``sampleP_tlast``              in     1       clk    last beat of the symbol
-``sampleP_tuser``              in     14      clk    beam, occasion, sequence number
-``report_tdata``               out    64      clk    measurement report
-``report_tvalid``              out    1       clk    report valid
-``report_tready``              in     1       clk    report accepted when high with valid
-``report_tlast``               out    1       clk    last report of one lane's symbol
-``apb_paddr``                  in     12      pclk   byte address
-``apb_psel``                   in     1       pclk   select
-``apb_penable``                in     1       pclk   access phase
-``apb_pwrite``                 in     1       pclk   write
-``apb_pwdata``                 in     32      pclk   write data
-``apb_prdata``                 out    32      pclk   read data
-``apb_pready``                 out    1       pclk   transfer ends
-``apb_pslverr``                out    1       pclk   transfer ends with an error
-``sched_req_data``             in     80      clk    scheduler request
-``sched_req_valid``            in     1       clk    request valid
-``sched_req_ready``            out    1       clk    request accepted when high with valid
-``sched_rsp_data``             out    64      clk    scheduler response
-``sched_rsp_valid``            out    1       clk    response valid
-``sched_rsp_ready``            in     1       clk    response accepted when high with valid
-``scan_en``                    in     1       either shift enable, 1 in shift mode
-``scan_in``                    in     24      either chain inputs
-``scan_out``                   out    24      either chain outputs
-=============================  =====  ======  =====  =====================================
+=============================  =====  ======  ======  =====================================
+Port                           Dir    Width   Clock   Function
+=============================  =====  ======  ======  =====================================
+``clk``                        in     1               core clock, 850 MHz
+``pclk``                       in     1               APB clock, 100 MHz, asynchronous
+``rst_n``                      in     1               core reset, asserted low, asynchronous
+``presetn``                    in     1               APB reset, asserted low, asynchronous
+``sampleP_tdata``              in     64      clk     two REs, earlier RE in bits 31:0
+``sampleP_tvalid``             in     1       clk     beat valid
+``sampleP_tready``             out    1       clk     beat accepted when high with valid
+``sampleP_tlast``              in     1       clk     last beat of the symbol
+``sampleP_tuser``              in     14      clk     beam, occasion, sequence number
+``report_tdata``               out    64      clk     measurement report
+``report_tvalid``              out    1       clk     report valid
+``report_tready``              in     1       clk     report accepted when high with valid
+``report_tlast``               out    1       clk     last report of one lane's symbol
+``apb_paddr``                  in     12      pclk    byte address
+``apb_psel``                   in     1       pclk    select
+``apb_penable``                in     1       pclk    access phase
+``apb_pwrite``                 in     1       pclk    write
+``apb_pwdata``                 in     32      pclk    write data
+``apb_prdata``                 out    32      pclk    read data
+``apb_pready``                 out    1       pclk    transfer ends
+``apb_pslverr``                out    1       pclk    transfer ends with an error
+``sched_req_data``             in     80      clk     scheduler request
+``sched_req_valid``            in     1       clk     request valid
+``sched_req_ready``            out    1       clk     request accepted when high with valid
+``sched_rsp_data``             out    64      clk     scheduler response
+``sched_rsp_valid``            out    1       clk     response valid
+``sched_rsp_ready``            in     1       clk     response accepted when high with valid
+``scan_en``                    in     1       either  shift enable, 1 in shift mode
+``scan_in``                    in     24      either  chain inputs
+``scan_out``                   out    24      either  chain outputs
+=============================  =====  ======  ======  =====================================
 
 ``P`` is the receive port, 0 to 3. Each stream, request and response follows
 the AXI4-Stream rule: a transfer takes place on a rising edge of ``clk`` at
@@ -127,7 +127,8 @@ each user of the occasion, in ascending order of ``shift``. The last report
 of subband 3 has ``report_tlast`` high. A user with two cyclic shifts in one
 occasion gets a single report for the stronger peak of its two windows,
 with ties to the lower bin. The arbiter takes the four lanes in turn, one
-report per cycle. When the report queue is full, the report is not queued
+report per cycle. The queue holds 256 reports in all, counting those in
+its output stage. When the report queue is full, the report is not queued
 for the stream, ``STATUS.QUEUE_DROP`` is set and ``QUEUE_DROP_COUNT`` is
 incremented. The tracker receives every report whether or not the stream
 drops it. The stream may stall indefinitely without stalling the lanes.
@@ -173,8 +174,9 @@ APB
 
 The slave implements APB without ``pprot`` and ``pstrb``. Every access takes
 at least four ``pclk`` cycles, because it crosses to the core domain and
-back. A register access has no effect until ``apb_pready``, and its effect
-is in place when ``apb_pready`` is seen. Bits 1:0 of ``apb_paddr`` are
+back. The access takes effect in one core cycle between the arrival of its
+request in the core domain and ``apb_pready``, so an event that falls in
+that window may be seen before or after it. Bits 1:0 of ``apb_paddr`` are
 ignored. An access to an unmapped address ends with ``apb_pslverr`` and no
 effect. A write to a read-only register is ignored without error. A read
 of a write-only register returns 0.
@@ -223,7 +225,9 @@ Bit    Name                Set by
 
 Counters are 16 bits wide and stop at 0xFFFF. A write of any value sets a
 counter to 0. When an event and the clearing write fall in one core cycle,
-the counter reads 1 afterwards.
+the counter reads 1 afterwards. ``OCC_ERR_COUNT`` counts once for each
+start at which any lane mismatches, and ``CFG_ERR_COUNT`` once for each
+scan that finds any conflict.
 
 ``AGE_LIMIT`` is held and read back but used by nothing in this revision.
 The tracker receives it on ``age_limit``.
@@ -245,7 +249,9 @@ Bits     Field               Meaning
 63:21    reserved
 =======  ==================  ==================================================
 
-A write of ``CFG_CMD`` with bit 31 set copies the holding register into the
+The memory is not cleared by any reset and powers up with unknown
+contents, so software must write all 128 words before the first symbol
+arrives. A write of ``CFG_CMD`` with bit 31 set copies the holding register into the
 word. A write with bit 31 clear copies the word into ``CFG_RDATA_LO`` and
 ``CFG_RDATA_HI``. The access ends when the memory operation is done.
 
@@ -257,7 +263,8 @@ before the scan began, and none that ends after it.
 Leakage table
 -------------
 
-Leakage word {i, j[4:2]} holds L(i, j) for beam i against beams j in its four
+The table powers up with unknown contents, and software must write all
+256 words before the first query. Leakage word {i, j[4:2]} holds L(i, j) for beam i against beams j in its four
 bytes, byte j[1:0] in bits 8 j[1:0] + 7 to 8 j[1:0]. ``LEAK_CMD`` writes
 ``LEAK_WDATA`` to a word or reads a word into ``LEAK_RDATA``. The query
 engine has priority on the table, and a command waits until the query
@@ -269,20 +276,27 @@ Crossing and resets at the APB port
 -----------------------------------
 
 The APB side passes each access to the core domain with a four-phase
-request and acknowledge. The outcomes of a reset of one domain are listed
-in the following table.
+request and acknowledge. The core side also returns a busy level, high from
+the cycle in which it takes a request until its acknowledge has fallen
+again, and the APB side raises a new request only when it sees both the
+acknowledge and busy low. An acknowledge that belongs to an access cut by
+an APB reset is therefore never taken for the next access. The outcomes of
+a reset of one domain are listed in the following table.
 
 ======================================  ==========================================================
 Case                                    Outcome
 ======================================  ==========================================================
 ``presetn`` low                         ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0
-``rst_n`` low, APB idle                 the next access ends with ``apb_pslverr`` and no effect
-``rst_n`` low during an access          the access ends with ``apb_pslverr`` and no effect
-core reset ends                         the first access that begins after the core has sampled
-                                        the request low through its filled synchronizer is served;
-                                        an earlier one ends with ``apb_pslverr`` and no effect
-``presetn`` low during an access        the access is applied if the core had sampled the request,
-                                        and not otherwise; no response is given
+access begins while ``rst_n`` is low    the access ends with ``apb_pslverr`` and no effect
+``rst_n`` falls during an access        the access ends with ``apb_pslverr``, unless its acknowledge had
+                                        already crossed, in which case it ends normally; a register
+                                        write has no lasting effect, and a memory command may have
+                                        been applied
+access begins after ``rst_n`` rises     served when its setup phase begins at the third rising edge
+                                        of ``pclk`` after ``rst_n`` rises or later; an earlier one is
+                                        served or ends with ``apb_pslverr`` and no effect
+``presetn`` low during an access        the access may or may not be applied, and no response is
+                                        given; the next access waits until the core is idle
 ======================================  ==========================================================
 
 Partition ports

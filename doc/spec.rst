@@ -31,16 +31,16 @@ The macros are listed in the following table. Each sits behind a wrapper
 module. Their Liberty views are typical-only, so timing that depends on
 them is derated by 10% and is an estimate.
 
-====================  =======================  ===============  =====  ===========
-Use                   Macro                    Wrapper          Count  Size (um)
-====================  =======================  ===============  =====  ===========
-Symbol buffers        ``fakeram_256x128``      ``srs_buffer_ram``   8  16.72 x 84.00
-Correlation banks     ``fakeregfile_32x46``    ``srs_bin_bank``    16  6.08 x 16.80
-Filter banks          ``fakeregfile_128x64``   ``srs_filter_bank``  8  8.36 x 33.60
-Leakage table         ``fakeram7_256x32``      ``srs_leakage_ram``  1  8.36 x 42.00
-User configuration    ``fakeram7_128x64``      ``srs_config_ram``   1  16.72 x 21.60
-Report queue          ``fakeram_256x64``       ``srs_queue_ram``    1  16.72 x 42.00
-====================  =======================  ===============  =====  ===========
+====================  =======================  =====================  =====  =============
+Use                   Macro                    Wrapper                Count  Size (um)
+====================  =======================  =====================  =====  =============
+Symbol buffers        ``fakeram_256x128``      ``srs_buffer_ram``         8  16.72 x 84.00
+Correlation banks     ``fakeregfile_32x46``    ``srs_bin_bank``          16  6.08 x 16.80
+Filter banks          ``fakeregfile_128x64``   ``srs_filter_bank``        8  8.36 x 33.60
+Leakage table         ``fakeram7_256x32``      ``srs_leakage_ram``        1  8.36 x 42.00
+User configuration    ``fakeram7_128x64``      ``srs_config_ram``         1  16.72 x 21.60
+Report queue          ``fakeram_256x64``       ``srs_queue_ram``          1  16.72 x 42.00
+====================  =======================  =====================  =====  =============
 
 Every memory reads synchronously. Read data is valid after the clock edge
 that follows the read, and a read of the address written in the same cycle
@@ -64,8 +64,13 @@ symbol are read as zero.
 While the processor reads one buffer, the writer fills the other. When the
 writer has finished a buffer and the other one is still being read, it
 writes the next symbol into it behind the reader, word w only after the
-reader has read word w. The reader has priority at the memory port, and a
-writer that is refused holds its word and ``tready``.
+last read of word w. The reader has priority at the memory port, and a
+writer that is refused holds its word and ``tready``. Because the writer
+then rewrites the buffer's record, the processor copies the record, with
+the descriptor, when it starts a symbol, and the peak search keeps its
+own copy of the descriptor until the symbol's last search has ended. A
+lane therefore holds up to three descriptors: the one waiting for the
+processor, the processor's and the peak search's.
 
 Derotation
 ----------
@@ -174,15 +179,20 @@ run, the symbol being processed and the one arriving. Each slot is tagged
 with lane 0's buffer, sequence number and occasion. Lane 0's first beat
 waits while no slot is free. A slot is freed when lane 0 signals
 ``search_done`` for its symbol or when lane 0's symbol of that slot is
-dropped.
+dropped, but never while its own scan runs. A queued scan of a slot that
+has been dropped is skipped. Lanes 1 to 3 receive ``sof_credit`` at 1.
 
 The sequencer starts a symbol when all four lanes hold a complete symbol
 with equal sequence numbers and lane 0's slot has its descriptor. All four
-lanes start in the same cycle with the same descriptor. A lane whose head
-symbol has sequence number n while another lane's head has n + 1 or n + 2
-(modulo 4) releases it unprocessed, and ``DROP_COUNT`` of that port and
-``STATUS.DROP`` count it. The lanes are compared again once every command
-has taken effect. A lane whose symbol names another occasion than lane 0's
+lanes start in the same cycle with the same descriptor. Otherwise the
+sequencer compares the valid heads. The newest sequence number n is that
+of the lowest lane whose head no other head follows by one (n + 1 modulo
+4), or lane 0's when all four numbers are present. Every lane whose valid
+head differs from n releases it unprocessed, and ``DROP_COUNT`` of that
+port and ``STATUS.DROP`` count it. The lanes are compared again once every
+command has taken effect. A difference of one or three is thus resolved
+by age, while a difference of two cannot be told apart from its reverse in
+a 2-bit number and is resolved toward the lower lane. A lane whose symbol names another occasion than lane 0's
 sets ``STATUS.OCC_ERR`` and counts in ``OCC_ERR_COUNT``, and its reports
 carry the error flag. Each start sends ``symbol_pulse`` to the tracker and
 counts in ``SYMBOL_COUNT``.
@@ -234,7 +244,8 @@ An age operation on a word adds one to the age of both its entries, and an
 age of 63 stays 63. Every ``AGE_TICK`` symbols, counted by
 ``symbol_pulse``, an age pass issues one age operation for every word,
 bank 0 to 7 within address 0 to 127. A tick that comes during a pass starts
-one more pass after it.
+one more pass after it. A change of ``AGE_TICK`` restarts the symbol count,
+and a pass in progress finishes.
 
 Update pipeline
 ---------------
@@ -249,7 +260,9 @@ word address against all three and register a one-hot select, so F holds
 only the forward select, the filter and the age logic. Updates enter first,
 age operations in cycles that no update uses, and query reads in cycles
 that neither uses. One operation enters per cycle and read to write-back
-takes at most five cycles.
+takes at most five cycles. Each bank therefore takes at most one update
+per cycle, and the pipeline as a whole one operation per cycle, which
+covers the 32 updates of a symbol many times over.
 
 Query
 -----
@@ -264,3 +277,355 @@ lower user. A candidate is chosen when fewer than ``max_users`` are chosen
 and, for every user already chosen, both L(its beam, their beam) and
 L(their beam, its beam) are at most ``LEAK_THRESHOLD``. The response
 carries the chosen users and beams in the order chosen.
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+The engine has two clocks, listed in the following table with their
+periods in the two modes.
+
+==========  ==========  ==========  ==========================================
+Clock       ``func``    ``shift``   Domain
+==========  ==========  ==========  ==========================================
+``clk``     1.176 ns    10 ns       lanes, tracker, top datapath and registers
+``pclk``    10 ns       10 ns       APB slave front end
+==========  ==========  ==========  ==========================================
+
+The two clocks are asynchronous. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps on both clocks in both modes. The functional mode holds
+``scan_en`` at 0, and the shift mode holds it at 1. Both modes are timed at
+the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C).
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each pin
+clears a reset synchronizer in its own domain asynchronously, and the
+synchronizer releases on the clock. Two plain registers follow each
+synchronizer, and every synchronous reset of the domain is taken from the
+second of them. The assertion of a reset therefore reaches the logic from a
+clock edge on a timed path, as its release does, and every flop and memory
+write of the domain sees it in the same cycle. Apart from the synchronizers,
+every flop has a synchronous reset, because the ASAP7 scan flops have no
+asynchronous one.
+
+Each partition registers the core reset once more at its boundary and
+resets its own logic from that register. Every ready output of a partition
+is the AND of its ready register and this boundary reset register. A port
+therefore accepts no transfer in the cycle in which the reset has reached
+the boundary but not yet the flops behind it.
+
+A reset of one domain alone leaves the other domain running. Its outcome at
+every port is given in the Genova-SRS interface, section Resets at the
+ports, and its outcome for an APB access in section Crossing and resets at
+the APB port.
+
+Test
+====
+
+Every flop is a scan flop except the two stages of each reset
+synchronizer, which are cleared asynchronously. A chain stays within one
+clock domain and holds at most about 1,000 flops. No chain ends at the first
+stage of a synchronizer. The scan ports are declared in the RTL of every
+level, and the top connects the chains of the partitions to its own
+``scan_in`` and ``scan_out`` bits. The chains are listed in the following
+table, numbered as in the interface document.
+
+==================  ======  ========  ================
+Level               Chains  Clock     ``scan_in`` bits
+==================  ======  ========  ================
+Lane, each              4   ``clk``   4 l + 3 to 4 l
+Tracker                 4   ``clk``   19:16
+Top, core domain        3   ``clk``   22:20
+Top, APB domain         1   ``pclk``  23
+==================  ======  ========  ================
+
+Here l is the lane, 0 to 3. Clock gates are ``ICGx1_ASAP7_75t_R`` with
+``SE`` driven by ``scan_en``, so that every gated flop is clocked during
+shift.
+
+The threshold voltages are used as listed in the following table.
+
+=========  ===================================================
+Threshold  Cells
+=========  ===================================================
+RVT        primary threshold, flops, clock tree, taps and ties
+LVT        timing repair
+SLVT       timing repair, at most 25% of the cells of a level
+=========  ===================================================
+
+Floorplan
+=========
+
+Macro placement
+---------------
+
+Every macro has its pins on its left edge on M4, and M1 to M4 are blocked
+over it. Macros are placed R0 or MY and never rotated, so that their pins
+stay on horizontal M4 tracks. The lanes of the upper row are mirrored as a
+whole, and their macros appear as MX or R180 in the flat view of the
+engine, with the pins still on horizontal tracks.
+
+Areas
+-----
+
+Utilization is the area of standard cells and macros over the core area.
+The macro areas follow from the macro table of section Structure and are
+listed in the following table.
+
+========================  ==========  =====  =======  =====
+Macro                     Area (um2)   Lane  Tracker    Top
+========================  ==========  =====  =======  =====
+``fakeram_256x128``          1,404.5      2
+``fakeregfile_32x46``          102.1      4
+``fakeregfile_128x64``         280.9             8
+``fakeram7_256x32``            351.1             1
+``fakeram7_128x64``            361.2                     1
+``fakeram_256x64``             702.2                     1
+Macro area (um2)                      3,218    2,598  1,063
+========================  ==========  =====  =======  =====
+
+Until the first synthesis the cell area is estimated at 0.10 um2 a cell.
+The core areas follow in the following table. Every figure in it is a first
+estimate, which the first synthesis recomputes.
+
+======================  ==========  ==========
+Quantity                Lane        Tracker
+======================  ==========  ==========
+Planned cells               22,000      20,000
+Cell area (um2)              2,200       2,000
+Macro area (um2)             3,218       2,598
+Utilization                    54%         52%
+Core area (um2)             10,030       8,840
+Outline (um)             110 x 90    62 x 143
+======================  ==========  ==========
+
+The outlines count the core area alone. A core margin of 2.16 um on each side
+widens a lane to about 120 um and a tracker to about 68 um, and at the same
+arrangement brings the die to about 336 by 224 um.
+
+Sounding lane
+-------------
+
+Because only M5 crosses a macro inside a lane, and M5 runs vertically, no
+horizontal net can cross a symbol buffer. The two buffers therefore stand
+at the west and east ends of the lane with their pins facing inward (the
+west one MY, the east one R0), and all logic lies between them. The four
+correlation banks stand in one column in the middle of the logic, with
+their pins facing the correlator and the peak search. The 84 um buffers
+set the lane's height. Every signal pin of the lane is on its north edge,
+above the logic.
+
+Tracker
+-------
+
+The eight filter banks stand in two columns of four that face the shared
+update pipeline between them, and the columns set the tracker's height.
+The leakage table lies by the query logic on the east side. The placement
+around the update stage F is
+held below the tracker's average density, so that the cells of the late
+change find free sites within 2 um.
+
+Die
+---
+
+The die is a 3:2 rectangle, wider than tall, first estimated at 309 by
+206 um. The four lanes stand in two rows of two in its west part, about
+235 by 192 um. The upper row is mirrored (MX), so that the pin edge of every
+lane faces the horizontal channel between the rows. The tracker stands in
+the south-east corner. The top's own logic and its two memories fill the
+north-east corner, about 74 by 63 um, under the APB and report pins. The
+report arbiter and the occasion sequencer stand in the vertical channel
+between the lanes and the east column. Every channel between two partitions
+is at most 12 um wide.
+
+The top can route over a lane on M6 and M7 and over the tracker on M7
+alone, because a lane routes up to M5 and the tracker up to M6. The sample buses run
+east from the west pins over the outer lanes on M6 and M7 to the channel,
+and the reports run east along the same channel.
+
+The pins of the engine are placed as listed in the following table.
+
+=================  =====  ======================================================
+Interface          Edge   Layers
+=================  =====  ======================================================
+Sample streams     west   M6
+Report stream      north  M5 and M7 above the top's own region, M7 elsewhere
+APB                north  as the report stream
+Scan               north  as the report stream
+Clocks and resets  north  as the report stream
+Scheduler port     east   M4 and M6
+=================  =====  ======================================================
+
+The tracker's abstract blocks M1 to M6, and an east-edge pin needs a
+horizontal layer. A strip of the top about 5 um wide therefore separates the
+tracker from the east edge and carries the scheduler pins.
+
+Power grid
+==========
+
+The grid of each level is listed in the following table.
+
+=========  ===========================  ======================================  ===========
+Level      Rails                        Straps                                  Supply pins
+=========  ===========================  ======================================  ===========
+Lane       M1 and M2                    M5, vertical                            M5
+Tracker    M1 and M2                    M5 vertical, M6 horizontal              M6
+Top        M1 and M2 in its own region  M6 joining the lanes, M7 joining the    M7
+                                        tracker and the M6 straps
+=========  ===========================  ======================================  ===========
+
+The top's grid ends at M7, within its routing limit, and its M7 straps are
+the supply pins of the engine, fed by the chip's grid above. The IR
+analysis places sources on the M7 straps at a 40 um pitch, which stands in
+for the chip's bumps.
+
+The specification's static drop of 3% is shared out as 1% within each
+partition and 2% at the top, because the drop inside a partition adds to
+the drop of the top's grid that feeds it. The IR analysis runs at the
+typical corner, which for ASAP7 is TT at 0.70 V. The budgets in millivolts
+are therefore taken at 0.70 V and are listed in the following table.
+
+=======================  =====  ==========
+Level                    Share  Drop
+=======================  =====  ==========
+Lane                        1%  7 mV
+Tracker                     1%  7 mV
+Top                         2%  14 mV
+Engine, pin to cell         3%  21 mV
+=======================  =====  ==========
+
+The analysis adds 1.5 mW for each 256x128 memory and 0.8 mW for each other
+macro. The resulting memory power of each level is listed in the following
+table.
+
+=========  ======================  ==========
+Level      Macros                  Power (mW)
+=========  ======================  ==========
+Lane       2 x 1.5 + 4 x 0.8              6.2
+Tracker    9 x 0.8                        7.2
+Top        2 x 0.8                        1.6
+Engine     4 x 6.2 + 7.2 + 1.6           33.6
+=========  ======================  ==========
+
+Timing structure and margins
+============================
+
+Every partition port is driven by a register inside its partition or
+drives one, through logic at most, the clock aside. Every path at the top
+between two partitions therefore runs from one register to the next. Port
+budgets count from the mean clock arrival at the registers of the level.
+The budgets of every level are derived in the Genova-SRS timing
+constraints. The top's clock tree balances its own sinks to the insertion
+delays that the partitions' views give, and the whole engine is also timed
+flat.
+
+The scheduler port leaves little of the cycle inside the engine, as the
+following table shows.
+
+=================================  ========
+Item                               Time
+=================================  ========
+Clock period                       1,176 ps
+Port delay outside the engine        765 ps
+Left inside the engine               411 ps
+Setup uncertainty                     35 ps
+Left for pin to register             376 ps
+=================================  ========
+
+Every scheduler input is therefore registered in the tracker next to its
+pin, and every scheduler output comes from a tracker register.
+
+The update stage F is the one-cycle loop that back-to-back updates of one
+entry depend on, and it cannot be split. It must meet setup at the slow
+corner with a slack of at least 60 ps in the base revision, because the
+late change adds its logic there. At SS, 0.63 V and 100 C an RVT gate takes
+about 20 to 30 ps, and 60 ps buys two to three gate delays. The path through
+F, from the launching clock edge to the setup time of its capturing flop,
+may therefore take at most 1,081 ps with balanced clocks.
+
+The design has no multicycle path. The only paths between ``clk`` and
+``pclk`` belong to the handshake of the APB bridge. They are bounded by
+``set_max_delay -ignore_clock_latency``, and their hold checks are cut. The
+bounds and their reasons are given in the Genova-SRS timing constraints.
+
+Throughput
+==========
+
+A lane takes one RE every 32 / ``MACS`` cycles, because the correlator
+holds each group of ``MACS`` REs for 32 cycles. The symbol time used here is that
+of the 120 kHz numerology with normal cyclic prefix, 8.92 us, which at
+850 MHz is 7,581 cycles. One symbol in every half millisecond carries a
+longer prefix, which brings the average to one fourteenth of the 125 us
+slot, 8.93 us (7,589 cycles). The lane's time for a symbol is compared with the
+symbol time in the following table.
+
+===============================  ========  ========  ========
+Quantity                         MACS = 4  MACS = 5  MACS = 6
+===============================  ========  ========  ========
+Cycles per RE                         8.0       6.4      5.33
+Groups per symbol                     198       159       132
+Cycles per symbol                   6,336     5,088     4,224
+Share of the symbol time            83.6%     67.1%     55.7%
+===============================  ========  ========  ========
+
+At four MACs a lane keeps up with the 792 REs of its port in every symbol,
+with 1,245 cycles to spare. The sustained workload of the testbench
+measures ``bench_re_cycles``, the cycles per RE over back-to-back symbols,
+which must be at most 8.0, the specification's goal. At four MACs the lane
+meets it only because the processor starts each symbol in the cycle after
+the last group of the one before. The figure is taken in steady state,
+between the first beats of two later symbols of one port, because the fill
+of the first buffer would otherwise count against it.
+
+Late change
+===========
+
+Stale-entry restart
+-------------------
+
+After netlist freeze the engine takes one functional change, the
+stale-entry restart. When the age of an entry is at least ``AGE_LIMIT``, an
+update writes the new measurement X instead of filtering it, so that a beam
+that returns after a blockage is not averaged with stale power. F makes the
+change by forcing the filter shift to 0 for such an entry, since
+P + (X - P) is X. F compares the age that its forward select delivers, so
+an entry updated or aged in the three cycles before is judged by its new
+age. The base revision forwards the age with the power for this reason.
+Both revisions are delivered. The update in each is listed in the
+following table.
+
+=====================  ====================  =========================================
+Revision               Condition             New power P'
+=====================  ====================  =========================================
+Base                   every update          P + floor((X - P) / 2^FILTER_SHIFT)
+Stale-entry restart    A < ``AGE_LIMIT``     P + floor((X - P) / 2^FILTER_SHIFT)
+Stale-entry restart    A >= ``AGE_LIMIT``    X
+=====================  ====================  =========================================
+
+The age A' is 0 after every update in both revisions.
+
+Limits
+------
+
+The change lands in F, beside the filter banks. It is a script on the
+frozen database, and its RTL change is a patch applied to a copy, so that
+the base revision still rebuilds. The change is bound by the limits in the
+following table.
+
+=======================================  ==========================================
+Item                                     Limit
+=======================================  ==========================================
+Lanes, macros, pins, grid, clock tree    frozen
+Cells added in the tracker and top       at most 150
+Existing cells moved                     at most 300
+Largest move of a cell                   2 um
+New flops                                on existing clock leaves and scan chains
+=======================================  ==========================================
+
+The numbers of added and moved cells and the largest move are reported
+with the change. Its equivalence proof and its displacement report are
+handed over with the two revisions.

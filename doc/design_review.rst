@@ -1,0 +1,105 @@
+========================
+Genova-SRS design review
+========================
+
+.. sectnum::
+
+The architecture of the engine was reviewed before design work began, and
+the plan built on it was reviewed again once its fixes were in. Each review
+worked concrete cases through the design and reported only the faults that
+it could demonstrate.
+
+Findings
+========
+
+Every finding is listed in the following table, R1 to R11 from the review
+of the architecture and C1 to C5 from the review of the plan, with its fix
+in the design and the test or run that covers it.
+
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| Case                                         | Severity | Fix                                      | Covered by                           |
++==============================================+==========+==========================================+======================================+
+| R1. Shift windows mirrored. A cyclic shift c | serious  | The window of shift c starts at          | Bench run ``shifts``, with users on  |
+| places the user's peak at bin -4c, so        |          | bin 4((8 - c) mod 8).                    | all eight shifts at distinct delays. |
+| windows at bin 4c swapped the users of       |          |                                          |                                      |
+| shifts 1 and 7, 2 and 6, and 3 and 5.        |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R2. Descriptor overwritten in use. The next  | serious  | Three descriptor slots tagged by buffer, | Bench run ``sequencer``, with one    |
+| symbol's scan ends about 150 cycles after a  |          | sequence number and occasion, with       | port stalled for a symbol and        |
+| symbol starts, while that symbol needs its   |          | queued scans. Lane 0's first beat waits  | back-to-back symbols of three        |
+| root for 6,336 cycles and its users until    |          | while no slot is free.                   | occasions and roots.                 |
+| its last peak search. With one port stalled, |          |                                          |                                      |
+| three descriptors are live.                  |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R3. Forwarding over one cycle only. An       | serious  | F forwards from its output register and  | Bench run ``tracker``, with updates  |
+| update entering R in cycle t writes at the   |          | two history registers, with one-hot      | to one entry one to three cycles     |
+| end of t + 3, so an age operation on its     |          | selects registered in R and M.           | apart while age passes run           |
+| entry entering at t + 2 or t + 3 read the    |          |                                          | (``AGE_TICK`` of 1).                 |
+| old entry and undid the update.              |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R4. Accumulator overflow. A full-scale RE on | moderate | Replaced by the block sums of C1. Every  | Bench run ``overflow``, with         |
+| one axis summed over 198 REs reaches         |          | sum fits its word without rounding or    | full-scale symbols checked against   |
+| 6,487,866, beyond the 23-bit range of        |          | saturation.                              | the reference model.                 |
+| 4,194,303.                                   |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R5. No beam in the report. The tracker could | moderate | The report carries the beam of the       | Bench runs ``workload`` and          |
+| not address its table by beam.               |          | symbol's first beat.                     | ``backpressure``, with the panels on |
+|                                              |          |                                          | different beams and the table read   |
+|                                              |          |                                          | through queries.                     |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R6. APB access cut by a short core reset. A  | serious  | After its reset the core answers every   | Bench runs ``reset_core`` (reset     |
+| 3 ns pulse on ``rst_n`` between two ``pclk`` |          | request with acknowledge and abort until | pulses of one to five cycles during  |
+| edges cleared the core side while the        |          | it has sampled the request low, and      | APB reads and writes) and            |
+| request stayed high, and the core then       |          | abort ends the access with               | ``reset_apb``.                       |
+| executed the access late or never            |          | ``apb_pslverr``.                         |                                      |
+| acknowledged it.                             |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R7. One lane left behind by a spurious       | serious  | A 2-bit sequence number in ``tuser``.    | Bench runs ``framing`` (spurious     |
+| ``tlast``. A port with ``tlast`` on beat 99  |          | The sequencer pairs symbols by it and    | ``tlast`` on port 2) and             |
+| framed two symbols where the others framed   |          | drops a lagging lane's older symbol,     | ``sequencer``.                       |
+| one, and then correlated every symbol with   |          | counted in ``DROP_COUNT``.               |                                      |
+| the next descriptor without an error.        |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R8. Ready in reset. The boundary reset       | moderate | Every ready output of a partition is the | Bench run ``reset_core``, with the   |
+| register changed one edge before the flops   |          | AND of its ready register and the        | check that every ready output is low |
+| behind it, so ``tready`` or                  |          | boundary reset register.                 | in reset.                            |
+| ``sched_req_ready`` could complete a         |          |                                          |                                      |
+| handshake that was then lost.                |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R9. Channels too wide. A strip of top logic  | serious  | Lanes in the west, the tracker in the    | ``check_floorplan.py`` on the placed |
+| left 34 to 58 um between lanes and tracker,  |          | south-east corner, the top's logic in    | top, which measures every channel    |
+| beyond the 12 um channel limit.              |          | the north-east corner, arbiter and       | between partitions.                  |
+|                                              |          | sequencer in the channel.                |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R10. No legal layer for the scheduler pins.  | moderate | A strip of the top about 5 um wide       | ``check_floorplan.py`` on the placed |
+| An east-edge pin needs M4 or M6, which the   |          | between the tracker and the east edge    | top, which holds every pin to its    |
+| tracker's abstract blocks where it meets the |          | carries the pins.                        | edge and layers.                     |
+| edge.                                        |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R11. Top grid above M7. An M8 and M9 mesh    | moderate | The grid ends at M7, whose straps are    | Sign-off run of the top (routing,    |
+| broke the top's routing limit and took the   |          | the supply pins, fed in the IR analysis  | grid and IR) and the routing-layer   |
+| chip's own layers.                           |          | at a 40 um pitch.                        | check of ``check_floorplan.py``.     |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| C1. Path between two bins lost. Bins lie     | serious  | Coherent sums over 33-RE blocks, whose   | Bench run ``shifts``, with a path    |
+| 1/32 cycle per RE apart, while a coherent    |          | powers are added over the subband, in    | midway between two bins beside a     |
+| sum over 198 REs responds within 1/198, so a |          | two block banks and two power banks.     | weaker whole-bin path.               |
+| path between two bins lost up to 30 dB.      |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| C2. Hang after three drops. The descriptor   | serious  | A slot is also freed when lane 0's       | Bench run ``sequencer``, with four   |
+| slot of a dropped symbol was never freed, so |          | symbol of it is dropped.                 | drops in a row on lane 0.            |
+| the engine stopped after three drops.        |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| C3. Misalignment without an error. The       | moderate | The front end must hold ``tuser`` at its | Bench run ``framing``, with the      |
+| remainder after a spurious ``tlast`` carried |          | first-beat value on every beat of a      | symbol dropped after a spurious      |
+| no valid sequence number, so the lanes could |          | symbol.                                  | ``tlast`` and the counters checked.  |
+| stay misaligned.                             |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| C4. SRAM write escaping a reset. The         | serious  | Two plain registers after the reset      | Setup and hold of the reset tree in  |
+| asynchronous assertion reached               |          | synchronizer of each domain, from which  | the timing sign-off, and bench runs  |
+| synchronous-reset flops in mid-cycle, so a   |          | every synchronous reset is taken.        | ``reset_core`` and ``reset_apb``.    |
+| memory write could still take place.         |          |                                          |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| C5. User on two shifts. A user with two      | moderate | One report per port and subband for the  | Bench run ``shifts``, with a user on |
+| cyclic shifts in one occasion had no defined |          | stronger peak of the two windows, under  | two shifts of one occasion.          |
+| measurement.                                 |          | the lower shift.                         |                                      |
++----------------------------------------------+----------+------------------------------------------+--------------------------------------+

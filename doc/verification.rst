@@ -1,0 +1,184 @@
+===========================
+Genova-SRS verification
+===========================
+
+.. sectnum::
+
+The engine is verified at its ports by one self-checking testbench,
+``srs_engine_tb``, against a bit-exact reference model written from the
+specification. The model turns each run's stimulus into expected reports,
+scheduler responses and register values, and writes them with the stimulus
+into ``tests/cases``. The bench plays these vectors into ``srs_engine``,
+checks every report, response and APB access, and ends each run with
+``BENCH PASS`` or ``BENCH FAIL`` and the reason.
+
+Reference model
+===============
+
+``model/srs_model.py`` holds the datapath and control rules of the
+specification in integer arithmetic: the Zadoff-Chu phase recursion and its
+table, derotation, twiddles, 33-RE blocks, block and subband powers, the
+windows of the cyclic shifts, the peak search with its tie and two-shift
+rules, framing, the descriptor scan, the sequencer's pairing and drops, the
+tracker merge and filter, the query and the register map.
+``model/gen_cases.py`` builds every run from these rules and asserts that
+each stimulus shows what its run is meant to show, for example that a user
+on every shift peaks in its own window. ``model/test_srs_model.py`` tests
+the model on its own. The age field of the filter table cannot be seen at
+any port in this revision, so the model keeps powers only.
+
+Test signals
+------------
+
+Each port of a symbol carries the sum of its users' sequences plus noise of
+24 LSB rms, rounded to 16 bits. A user on cyclic shift c with a path delay
+of tau bins sends the Zadoff-Chu sequence of the occasion's root times
+exp(+j 2 pi c k / 8), multiplied by the phase ramp exp(-j 2 pi k tau / 32)
+across its REs. After derotation and the correlation of the specification,
+such a path peaks at bin (tau - 4c) mod 32, which is bin
+4((8 - c) mod 8) + tau for tau from 0 to 3. The generator asserts this bin
+for every user with a whole-bin delay. The two panels (ports 0 and 1, ports
+2 and 3) are on different beams in most symbols, and user gains fall off
+with the distance between the port's beam and the user's direction.
+
+Full-scale samples hold I and Q at +32767 or -32767, with the signs of one
+or two users' sequences. With one user, the block sums reach 1,404,333,
+which is 92% of the largest sum that 33 REs can give and two thirds of the
+22-bit range. The subband power then reaches two thirds of 2^44, the
+reported power sets bit 31 and the table measurement saturates at
+2^26 - 1.
+
+Testbench
+=========
+
+The bench reads four files for each run, selected with ``+test=NAME``.
+They are listed in the following table.
+
+===========================  =========================================================
+File                         Contents
+===========================  =========================================================
+``NAME_program.hex``         operations in order: APB accesses, waits, queries, resets
+``NAME_sources.hex``         symbol records of each port, with pauses and reset markers
+``NAME_reports.hex``         expected reports of each port in the lane's order
+``waves.hex``                symbol waveforms shared by every run, 396 beats each
+===========================  =========================================================
+
+Every input of the engine changes on a falling clock edge and every output
+is sampled there, so no bench process races the engine's registers. ``clk``
+runs at ``+period_ns`` and ``pclk`` at 10 ns from an offset of 3.3 ns, so
+that the edges of the two clocks drift against each other. Both resets are
+asserted by an edge just after time 0 and released on falling clock edges.
+
+Checks in every run
+-------------------
+
+The following checks run throughout every run.
+
+============================  ===============================================================
+Check                         Rule
+============================  ===============================================================
+reports                       each port's reports equal the model's in order, with ``tlast``
+report order between lanes    free, so reports are matched per port
+stream stability              valid and data hold until the transfer, except across a reset
+responses                     exact 64-bit match, within 4,200 cycles, one in flight
+``sched_req_ready``           low after an accepted request until its response is taken
+readies in reset              low from the third edge after ``rst_n`` falls until it rises
+valids in reset               low from the fourth edge after ``rst_n`` falls until it rises
+post-reset clear              ``sched_req_ready`` low for 128 edges after ``rst_n`` rises
+``INIT_DONE``                 reads 1 in any access begun after ``sched_req_ready`` was high
+APB reset                     ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` at 0 from the
+                              third ``pclk`` edge of ``presetn`` low
+watchdog                      every run and every wait has a cycle limit
+============================  ===============================================================
+
+Outcomes that depend on timing
+------------------------------
+
+A reset that cuts an access at an unknown phase can end it either way, so
+the bench accepts both outcomes and checks that they agree. A write that
+ends without ``apb_pslverr`` must have taken effect. A write that ends with
+``apb_pslverr`` must leave the old or the new word, never the cleared holding
+register, because the core may have written the memory before the reset
+cleared its acknowledge. An access that begins while ``rst_n`` is low, or
+that is pending when ``rst_n`` falls before its request reaches the core,
+must end with ``apb_pslverr`` and no effect. An access pending when
+``presetn`` falls gets no response and may or may not have been applied.
+While the report stream is stalled, reports may be missing from the stream
+but never reordered, and their number must equal ``QUEUE_DROP_COUNT``.
+
+Runs
+====
+
+The runs are listed in the following table, with the design-review cases
+(Genova-SRS design review) that each covers.
+
+================  ===============================================================  ==========
+Run               Checks                                                           Review
+================  ===============================================================  ==========
+``workload``      six back-to-back symbols on greedy sources, eight users, sweeps  R5
+                  of both panels' beams, queries, ``FIGURE re_cycles``
+``reset_core``    core reset during traffic with an APB write pending, sample      R6, R8
+                  beats, a request and an APB access in the first cycle after,
+                  a pending response lost, empty table after the clear, reset
+                  pulses of one to five cycles during APB writes and reads
+``reset_apb``     APB reset during traffic with a write pending, an access, a      R6
+                  request and a symbol in the first cycle after, registers kept
+``backpressure``  random ``tvalid`` gaps, random ``report_tready`` and             R5
+                  ``sched_rsp_ready``, queries
+``shifts``        users on all eight shifts at distinct delays, a user with two    R1
+                  shifts, a path midway between two bins beside a weaker whole-bin
+                  path, a silent port for the tie rules
+``framing``       early ``tlast``, long symbol, spurious ``tlast`` on port 2 with  R7
+                  one symbol dropped, counters, W1C and counter clearing
+``sequencer``     four drops in a row on lane 0, one port stalled for a symbol,    R2, R7
+                  back-to-back symbols of three occasions and roots
+``config``        shift and root conflicts (lower word kept), disabled and other-
+                  occasion words, occasion mismatch on one lane, empty occasion
+``overflow``      report stream held low over three symbols, drops counted,        R4
+                  tracker still updated, full-scale symbols, ties in a query
+``tracker``       all ports on one beam (updates one to three cycles apart),       R3
+                  alternating entries of a word, ``AGE_TICK`` of 1, best powers
+                  pinned with ``POWER_FLOOR``, leakage both ways at the threshold,
+                  ``max_users`` 0 to 7, ties to the lower user
+``registers``     reset values, every bit of every RW register, RO and WO
+                  accesses, unmapped addresses, ignored address bits, memory
+                  words with reserved bits, counters and sticky bits
+================  ===============================================================  ==========
+
+Results
+=======
+
+The bench was run with Verilator 5.046 (``--binary --timing -j 4``) on the
+RTL with the simulation models of the macros and a behavioural clock gate.
+The results are listed in the following table.
+
+================  ======  ===========
+Run               Result  Wall time
+================  ======  ===========
+``workload``      pass    0.7 s
+``reset_core``    pass    0.4 s
+``reset_apb``     pass    0.4 s
+``backpressure``  pass    0.4 s
+``shifts``        pass    0.3 s
+``framing``       pass    0.4 s
+``sequencer``     pass    0.6 s
+``config``        pass    0.4 s
+``overflow``      pass    0.5 s
+``tracker``       pass    0.6 s
+``registers``     pass    0.3 s
+================  ======  ===========
+
+The workload measures 8.000 cycles per RE per lane between the first beats
+of symbols 3 and 5 at port 0, against a goal of at most 8.0. While the
+stream was held low, the queue kept 256 reports and dropped 128. Of the
+eleven accesses cut by core reset pulses, two were served and nine refused.
+Every run also passes from random and from all-ones initial state. The age
+operations cannot be seen at the ports, so the bench shows only that
+updates survive them.
+
+Regenerating the vectors
+========================
+
+``python3 model/gen_cases.py`` rewrites every file in ``tests/cases`` and
+``python3 -m unittest test_srs_model``, run in ``model``, tests the model.
+The generated files are committed, so the bench needs no Python.

@@ -1,0 +1,124 @@
+# ============================================================================
+# srs_engine.toml
+# Engine top-level sign-off configuration
+# ============================================================================
+
+include = "signoff/srs_engine.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/srs_engine/synth.v"
+odb   = "build/srs_engine/final.odb"
+gds   = "build/srs_engine/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/srs_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srs_engine_shift.sdc"]
+
+# ============================================================================
+# Hardened partitions
+# ============================================================================
+
+[[macro]]
+name = "srs_lane"
+lef  = "build/srs_lane/srs_lane.lef"
+gds  = "build/srs_lane/final.gds"
+lib  = { slow = "build/srs_lane/srs_lane_slow.lib", typical = "build/srs_lane/srs_lane_typical.lib", fast = "build/srs_lane/srs_lane_fast.lib" }
+
+[[macro]]
+name = "srs_tracker"
+lef  = "build/srs_tracker/srs_tracker.lef"
+gds  = "build/srs_tracker/final.gds"
+lib  = { slow = "build/srs_tracker/srs_tracker_slow.lib", typical = "build/srs_tracker/srs_tracker_typical.lib", fast = "build/srs_tracker/srs_tracker_fast.lib" }
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+# The kit's fakeram models OR the written word into the old one, and
+# fakeram7_128x64 ships only an empty stub.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# The kit's fakeregfile models have other port names than their LEFs.
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ============================================================================
+# Crossings and structure
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_request_reg", "apb_acknowledge_reg", "apb_busy_reg"]
+reason = "request, acknowledge and busy level of the four-phase APB handshake, each into a two-stage srs_sync of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_request_address*", "apb_request_write_reg", "apb_request_wdata*"]
+reason = "address, direction and write data, held by the APB slave while its request is up and taken by the bridge core behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_response_rdata*", "apb_response_error_reg", "apb_response_abort_reg"]
+reason = "read data, error and abort, held by the bridge core while its acknowledge is up and taken by the APB slave behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "asynchronous resets, each into the asynchronous clear of its srs_reset_sync and released through its two stages"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the byte offset within a word is ignored, as the interface states"
+
+[[allow]]
+what   = "constant_output"
+names  = ["report_tdata[63]"]
+reason = "reserved bit of the report, always 0"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after floorplan, and the RTL ties the chain outputs low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+mode = "func"
+macro_mw.fakeram7_128x64 = 0.8
+macro_mw.fakeram_256x64  = 0.8
