@@ -11,6 +11,9 @@
     "rtl/common/srs_reset_sync.sv",
     "rtl/common/srs_sync.sv",
     "rtl/lane/srs_block_power.sv",
+    "rtl/lane/srs_booth_encoder.sv",
+    "rtl/lane/srs_booth_sum.sv",
+    "rtl/lane/srs_carry_save_tree.sv",
     "rtl/lane/srs_correlator.sv",
     "rtl/lane/srs_derotator.sv",
     "rtl/lane/srs_lane.sv",
@@ -19,6 +22,7 @@
     "rtl/lane/srs_lane_report.sv",
     "rtl/lane/srs_lane_writer.sv",
     "rtl/lane/srs_peak_search.sv",
+    "rtl/lane/srs_prefix_adder.sv",
     "rtl/lane/srs_zc_generator.sv",
     "rtl/tracker/srs_ager.sv",
     "rtl/tracker/srs_leakage_port.sv",

@@ -98,9 +98,9 @@ set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[23]}]
 
 # Every path between the two clocks is part of the four-phase handshake of
 # the APB bridge, whose address, data and response words are held while the
-# request or acknowledge is up. One clk period bounds them all, so a held
-# word lands at least one clk period before the synchronized strobe that
-# samples it, whatever the phase of the two clocks.
+# request or acknowledge is up. One clk period bounds them all. A held word
+# then lands at least one period before the register that the synchronized
+# strobe enables takes it, whatever the phase of the two clocks.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk]  -to [get_clocks pclk]
 

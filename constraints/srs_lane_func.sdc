@@ -41,9 +41,9 @@ set outside [at_mean_arrival clk]
 
 # Sample stream from the west pins
 set sample_inputs [get_ports {sample_tdata* sample_tvalid sample_tlast sample_tuser*}]
-set_input_delay  {*}$outside -max 680 $sample_inputs
+set_input_delay  {*}$outside -max 750 $sample_inputs
 set_input_delay  {*}$outside -min 0   $sample_inputs
-set_output_delay {*}$outside -max 680 [get_ports sample_tready]
+set_output_delay {*}$outside -max 750 [get_ports sample_tready]
 set_output_delay {*}$outside -min 0   [get_ports sample_tready]
 
 # Reset, sequencer and arbiter at the top

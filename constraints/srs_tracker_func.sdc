@@ -42,9 +42,9 @@ set outside [at_mean_arrival clk]
 # Scheduler, straight to the east pins
 set sched_inputs  [get_ports {sched_req_data* sched_req_valid sched_rsp_ready}]
 set sched_outputs [get_ports {sched_req_ready sched_rsp_data* sched_rsp_valid}]
-set_input_delay  {*}$outside -max 795 $sched_inputs
+set_input_delay  {*}$outside -max 825 $sched_inputs
 set_input_delay  {*}$outside -min 0   $sched_inputs
-set_output_delay {*}$outside -max 795 $sched_outputs
+set_output_delay {*}$outside -max 825 $sched_outputs
 set_output_delay {*}$outside -min 0   $sched_outputs
 
 # Reset, reports, settings and table commands from top registers

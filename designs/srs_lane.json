@@ -1,10 +1,13 @@
 {
   "top": "srs_lane",
   "files": [
-    "rtl/common/srs_buffer_ram.sv",
     "rtl/common/srs_bin_bank.sv",
+    "rtl/common/srs_buffer_ram.sv",
     "rtl/common/srs_clock_gate.sv",
     "rtl/lane/srs_block_power.sv",
+    "rtl/lane/srs_booth_encoder.sv",
+    "rtl/lane/srs_booth_sum.sv",
+    "rtl/lane/srs_carry_save_tree.sv",
     "rtl/lane/srs_correlator.sv",
     "rtl/lane/srs_derotator.sv",
     "rtl/lane/srs_lane_descriptor.sv",
@@ -12,6 +15,7 @@
     "rtl/lane/srs_lane_report.sv",
     "rtl/lane/srs_lane_writer.sv",
     "rtl/lane/srs_peak_search.sv",
+    "rtl/lane/srs_prefix_adder.sv",
     "rtl/lane/srs_zc_generator.sv",
     "rtl/lane/srs_lane.sv"
   ],
@@ -64,9 +68,20 @@
     "data": [
       "tests/cases"
     ],
+    "seconds": 6,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=backpressure",
+      "+test=shifts",
+      "+test=framing",
+      "+test=sequencer",
+      "+test=config",
+      "+test=overflow",
+      "+test=tracker",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

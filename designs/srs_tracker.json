@@ -1,9 +1,9 @@
 {
   "top": "srs_tracker",
   "files": [
+    "rtl/common/srs_clock_gate.sv",
     "rtl/common/srs_filter_bank.sv",
     "rtl/common/srs_leakage_ram.sv",
-    "rtl/common/srs_clock_gate.sv",
     "rtl/tracker/srs_ager.sv",
     "rtl/tracker/srs_leakage_port.sv",
     "rtl/tracker/srs_query.sv",
@@ -35,6 +35,9 @@
       "rtl/common/srs_reset_sync.sv",
       "rtl/common/srs_sync.sv",
       "rtl/lane/srs_block_power.sv",
+      "rtl/lane/srs_booth_encoder.sv",
+      "rtl/lane/srs_booth_sum.sv",
+      "rtl/lane/srs_carry_save_tree.sv",
       "rtl/lane/srs_correlator.sv",
       "rtl/lane/srs_derotator.sv",
       "rtl/lane/srs_lane.sv",
@@ -43,6 +46,7 @@
       "rtl/lane/srs_lane_report.sv",
       "rtl/lane/srs_lane_writer.sv",
       "rtl/lane/srs_peak_search.sv",
+      "rtl/lane/srs_prefix_adder.sv",
       "rtl/lane/srs_zc_generator.sv",
       "rtl/top/srs_apb_bridge_core.sv",
       "rtl/top/srs_apb_slave.sv",
@@ -62,9 +66,20 @@
     "data": [
       "tests/cases"
     ],
+    "seconds": 6,
     "instance": "dut.u_tracker",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=backpressure",
+      "+test=shifts",
+      "+test=framing",
+      "+test=sequencer",
+      "+test=config",
+      "+test=overflow",
+      "+test=tracker",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,8 +49,8 @@ each was seen to fail.
        ``scan_chains.rpt``
      - Each chain traced from ``scan_in[i]`` to ``scan_out[i]`` through scan
        flops, buffers, inverters and partitions stays in one clock domain,
-       holds at most 1,050 flops and the number of flops that the flow
-       reported. Every scan flop is on exactly one chain. With ``scan_en``
+       holds at most 1,050 flops, and holds the number of flops that the
+       flow reported. Every scan flop is on exactly one chain. With ``scan_en``
        at 1 and every clock at 10 ns, alternating bits and then a walking
        one leave each chain after exactly its length in cycles, inverted
        once for each flop and inverter on it.
@@ -76,8 +76,8 @@ each was seen to fail.
        (``--row-channel-um 20``), and a lane net routed on M6
        (``--wire-layer M6``)
 
-Coverage
-========
+Limitations
+===========
 
 Note that a placed database holds no signal wire, so the routing layers
 of a level are judged from its settings alone until it is routed, and the

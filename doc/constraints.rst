@@ -76,8 +76,8 @@ what lies outside the partition at the top. Three kinds of port occur:
 * A sample port of a lane runs to a west die pin through top-level wire
   alone. Its budget is the top's 530 ps plus that wire.
 * A scheduler port of the tracker runs to an east die pin across the
-  5 um strip of the top. Its budget is the top's 765 ps plus 30 ps for the
-  port buffer and the wire of the strip.
+  5 um strip of the top. Its budget is the top's 765 ps plus 60 ps for the
+  top's port buffer and the wire of the strip.
 * Every other port meets a register of the top. The period is split so that
   40% of it (470 ps) lies outside the partition, for the top's wire and the
   logic next to the top's register, and the rest, less the setup
@@ -85,12 +85,16 @@ what lies outside the partition at the top. Three kinds of port occur:
   of the inside share, and the top, which is timed with the partition's own
   Liberty view, has the difference.
 
-The longest sample route is estimated at 330 um of M6 and M7, from a west
-pin near a corner of the die, over the lane next to the edge, to the pins
-of a lane in the east column. Repeaters can stand only in the channels,
-because the lanes occupy every layer up to M5 below the route. The port
-buffer and this route, in about three buffered segments of 110 um, are
-allowed 150 ps at the slow corner.
+The longest sample route is estimated at 350 um of M6 and M7, from a west
+pin near a corner of the die, over the lane next to the edge, to the sample
+pins of a lane in the east column, which stand at the west end of its pin
+edge. Repeaters can stand only in the channels, because the lanes occupy
+every layer up to M5 below the route. With a ``BUFx4_ASAP7_75t_R`` port
+buffer driving the first 100 um over a lane and two ``BUFx12f_ASAP7_75t_R``
+repeaters in the channel, the route takes about 215 ps at the slow corner
+with the 5% derate, so 220 ps is allowed. A ``BUFx4_ASAP7_75t_R`` port
+buffer on the scheduler strip takes about 50 ps on the same terms, and
+60 ps is allowed there.
 
 The budgets of the lane in the functional mode are listed in the following
 table.
@@ -98,9 +102,9 @@ table.
 ==============  =====  ========  ========  ===========================================================
 Group           Dir    Outside   Inside    Ports
 ==============  =====  ========  ========  ===========================================================
-Sample stream   in     680 ps    461 ps    ``sample_tdata``, ``sample_tvalid``, ``sample_tlast``,
+Sample stream   in     750 ps    391 ps    ``sample_tdata``, ``sample_tvalid``, ``sample_tlast``,
                                            ``sample_tuser``
-Sample ready    out    680 ps    461 ps    ``sample_tready``
+Sample ready    out    750 ps    391 ps    ``sample_tready``
 Top inputs      in     470 ps    671 ps    ``rst_n``, ``sof_credit``, ``command_*``, ``desc_*``,
                                            ``report_ready``
 Top outputs     out    470 ps    671 ps    ``sof_*``, ``head_*``, ``search_done``, ``frame_error``,
@@ -115,8 +119,8 @@ following table.
 ==============  =====  ========  ========  ===========================================================
 Group           Dir    Outside   Inside    Ports
 ==============  =====  ========  ========  ===========================================================
-Scheduler       in     795 ps    346 ps    ``sched_req_data``, ``sched_req_valid``, ``sched_rsp_ready``
-Scheduler       out    795 ps    346 ps    ``sched_req_ready``, ``sched_rsp_data``, ``sched_rsp_valid``
+Scheduler       in     825 ps    316 ps    ``sched_req_data``, ``sched_req_valid``, ``sched_rsp_ready``
+Scheduler       out    825 ps    316 ps    ``sched_req_ready``, ``sched_rsp_data``, ``sched_rsp_valid``
 Top inputs      in     470 ps    671 ps    ``rst_n``, ``report_valid``, ``report_data``,
                                            ``report_last``, ``symbol_pulse``, the settings,
                                            ``table_request``, ``table_write``, ``table_address``,

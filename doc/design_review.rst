@@ -103,3 +103,117 @@ in the design and the test or run that covers it.
 | cyclic shifts in one occasion had no defined |          | stronger peak of the two windows, under  | two shifts of one occasion.          |
 | measurement.                                 |          | the lower shift.                         |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+Review of the changed plan
+==========================
+
+The plan with the fixes above, the 33-RE blocks among them, was reviewed
+once more against the requirements alone. Its findings are listed in the
+following table. Where a finding has no test yet, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. Heads two sequence numbers apart. With heads 0, 0, 0 and 2, a
+       rule that drops every head followed by n + 1 or n + 2 dropped all
+       four lanes in every round, so no symbol was ever processed.
+     - serious
+     - The newest number is that of the lowest lane whose head no other
+       head follows by one, and only heads that differ from it are
+       dropped. A difference of two is resolved toward the lower lane.
+     - Bench run ``sequencer`` covers differences of one. A difference of
+       two has no bench test yet.
+   * - D2. Stale acknowledge after an APB reset. A ``presetn`` pulse while
+       the core waited on a memory command let the next access take the
+       old command's acknowledge, ending without effect and without error.
+     - serious
+     - The core returns a busy level, and the APB side raises a request
+       only with acknowledge and busy both low.
+     - Bench run ``reset_apb``.
+   * - D3. Short core reset against a pending access. A pulse on ``rst_n``
+       shorter than a ``pclk`` period cleared the core while the request
+       stayed high.
+     - moderate
+     - No change of design: the core answers that request with abort. The
+       reset table now states the outcome for accesses that begin during,
+       across and after a core reset.
+     - Bench run ``reset_core`` (pulses of one to five cycles).
+   * - D4. A memory command ended by a core reset. The configuration
+       memory keeps a word written just before the reset although the
+       access ends with ``apb_pslverr``.
+     - moderate
+     - The interface states that such a command may have been applied.
+     - Not tested.
+   * - D5. Effect before ``apb_pready``. A four-phase crossing applies an
+       access some cycles before the APB side sees the acknowledge.
+     - moderate
+     - The interface states the window in which the access takes effect.
+     - Bench run ``registers``.
+   * - D6. Buffer record rewritten while read. The writer's first beat of
+       symbol n + 2 into a buffer still being read replaced the beam, beat
+       count and error of symbol n.
+     - serious
+     - The processor copies the record at start, and the peak search keeps
+       its own descriptor copy.
+     - Bench run ``workload`` (beams change from symbol to symbol).
+   * - D7. Descriptor lifetime undefined. The last search of symbol n runs
+       after symbol n + 1 has started.
+     - moderate
+     - The lane holds up to three descriptors: waiting, processor and
+       peak search.
+     - Bench run ``workload``.
+   * - D8. Word release at five and six MACs. A word shared by two groups
+       could be rewritten between its two reads.
+     - moderate
+     - A word is released after its last read.
+     - Lane unit tests at five and six MACs. The engine is built with four.
+   * - D9. Slot freed during its scan. A dropped slot could be taken by a
+       new symbol while its old scan still wrote entries into it.
+     - moderate
+     - A slot stays busy until its scan ends, and a queued scan of a
+       dropped slot is skipped.
+     - Bench run ``sequencer``.
+   * - D10. Query latency bound not derived. A serial ranking of 64
+       candidates would exceed 4,200 cycles.
+     - moderate
+     - Candidates are ranked by a comparator scan of 65 cycles for each
+       user chosen, which gives a worst case of about 2,500 cycles.
+     - Bench run ``tracker`` asserts the bound.
+   * - D11. One update per bank and cycle. One shared pipeline serves all
+       eight banks.
+     - moderate
+     - The specification states that each bank takes at most one update
+       per cycle and the pipeline one operation per cycle.
+     - No test needed.
+   * - D12. Counter increments undefined when several lanes mismatch in
+       one start.
+     - moderate
+     - Counted once per start and once per scan.
+     - Bench run ``config``.
+   * - D13. ``AGE_TICK`` written during a count.
+     - moderate
+     - A change restarts the count, and a pass in progress finishes.
+     - Not tested.
+   * - D14. Reset latencies at the ports not derived from the chain.
+     - moderate
+     - The interface gives the edges at which readies fall.
+     - Bench run ``reset_core``.
+   * - D15. Queue capacity undefined.
+     - moderate
+     - The queue holds 256 reports including its output stage.
+     - Bench run ``overflow``.
+   * - D16. The plan lacked its floorplan, clocking and budgets.
+     - serious
+     - Sections on clocks, test, floorplan, power grid, timing structure
+       and throughput were added to the specification.
+     - Placed runs of every level.
+   * - D17. First access after a core reset undefined in ``pclk`` cycles.
+     - moderate
+     - An access whose setup phase begins at the third rising edge of
+       ``pclk`` after ``rst_n`` rises, or later, is served.
+     - Bench run ``reset_core``.

@@ -309,8 +309,9 @@ synchronizer, and every synchronous reset of the domain is taken from the
 second of them. The assertion of a reset therefore reaches the logic from a
 clock edge on a timed path, as its release does, and every flop and memory
 write of the domain sees it in the same cycle. Apart from the synchronizers,
-every flop has a synchronous reset, because the ASAP7 scan flops have no
-asynchronous one.
+every flop that holds control state has a synchronous reset, because the
+ASAP7 scan flops have no asynchronous one. Datapath registers have no reset,
+since no output depends on them before valid data reaches them.
 
 Each partition registers the core reset once more at its boundary and
 resets its own logic from that register. Every ready output of a partition

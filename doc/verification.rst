@@ -78,6 +78,8 @@ The following checks run throughout every run.
 Check                         Rule
 ============================  ===============================================================
 reports                       each port's reports equal the model's in order, with ``tlast``
+first beats                   at least nine cycles apart on a port, as a lane takes no other
+                              first beat for eight cycles after one
 report order between lanes    free, so reports are matched per port
 stream stability              valid and data hold until the transfer, except across a reset
 responses                     exact 64-bit match, within 4,200 cycles, one in flight
@@ -99,12 +101,20 @@ the bench accepts both outcomes and checks that they agree. A write that
 ends without ``apb_pslverr`` must have taken effect. A write that ends with
 ``apb_pslverr`` must leave the old or the new word, never the cleared holding
 register, because the core may have written the memory before the reset
-cleared its acknowledge. An access that begins while ``rst_n`` is low, or
-that is pending when ``rst_n`` falls before its request reaches the core,
-must end with ``apb_pslverr`` and no effect. An access pending when
-``presetn`` falls gets no response and may or may not have been applied.
-While the report stream is stalled, reports may be missing from the stream
-but never reordered, and their number must equal ``QUEUE_DROP_COUNT``.
+cleared its acknowledge. An access that begins while ``rst_n`` is low must
+end with ``apb_pslverr`` and no effect, and so must one that is pending when
+``rst_n`` falls before its request can reach the core. An access pending
+when ``presetn`` falls
+gets no response and may or may not have been applied. While the report
+stream is stalled, reports may be missing from the stream but never
+reordered. Exactly 256 of them must reach the stream, and the number missing
+must equal ``QUEUE_DROP_COUNT``.
+
+Every run writes all 128 configuration words before its first symbol. Only
+the ``tracker`` run writes the leakage table. Before its first query it
+writes every word that a query can read, those between beam 0 and the
+beams that it sends. The other runs query with ``LEAK_THRESHOLD`` at 0xFF,
+which every leakage byte passes.
 
 Runs
 ====
@@ -115,31 +125,35 @@ The runs are listed in the following table, with the design-review cases
 ================  ===============================================================  ==========
 Run               Checks                                                           Review
 ================  ===============================================================  ==========
-``workload``      six back-to-back symbols on greedy sources, eight users, sweeps  R5
-                  of both panels' beams, queries, ``FIGURE re_cycles``
+``workload``      five back-to-back symbols on greedy sources, eight users,        R5
+                  sweeps of both panels' beams, queries, ``FIGURE re_cycles``
 ``reset_core``    core reset during traffic with an APB write pending, sample      R6, R8
                   beats, a request and an APB access in the first cycle after,
-                  a pending response lost, empty table after the clear, reset
-                  pulses of one to five cycles during APB writes and reads
+                  a pending response lost, empty table after the clear, an
+                  access begun in reset, reset pulses of one to five cycles
+                  during APB writes and reads
 ``reset_apb``     APB reset during traffic with a write pending, an access, a      R6
                   request and a symbol in the first cycle after, registers kept
 ``backpressure``  random ``tvalid`` gaps, random ``report_tready`` and             R5
                   ``sched_rsp_ready``, queries
 ``shifts``        users on all eight shifts at distinct delays, a user with two    R1
-                  shifts, a path midway between two bins beside a weaker whole-bin
-                  path, a silent port for the tie rules
-``framing``       early ``tlast``, long symbol, spurious ``tlast`` on port 2 with  R7
-                  one symbol dropped, counters, W1C and counter clearing
-``sequencer``     four drops in a row on lane 0, one port stalled for a symbol,    R2, R7
-                  back-to-back symbols of three occasions and roots
-``config``        shift and root conflicts (lower word kept), disabled and other-
-                  occasion words, occasion mismatch on one lane, empty occasion
+                  shifts, a path midway between two bins beside a weaker path
+                  on a bin, a silent port for the tie rules
+``framing``       early ``tlast``, long symbol, spurious ``tlast`` on port 2       R7
+                  with one symbol dropped, two-beat symbols on ports 1 and 3,
+                  counters, W1C and counter clearing
+``sequencer``     a two-beat symbol and four drops in a row on lane 0, one port    R2, R7
+                  stalled for a symbol, back-to-back symbols of three occasions
+                  and roots
+``config``        shift and root conflicts (lower word kept), disabled words and
+                  words of other occasions, occasion mismatch on one lane, an
+                  occasion without users
 ``overflow``      report stream held low over three symbols, drops counted,        R4
                   tracker still updated, full-scale symbols, ties in a query
 ``tracker``       all ports on one beam (updates one to three cycles apart),       R3
                   alternating entries of a word, ``AGE_TICK`` of 1, best powers
-                  pinned with ``POWER_FLOOR``, leakage both ways at the threshold,
-                  ``max_users`` 0 to 7, ties to the lower user
+                  pinned with ``POWER_FLOOR``, leakage both ways at the
+                  threshold, ``max_users`` 0 to 7, ties to the lower user
 ``registers``     reset values, every bit of every RW register, RO and WO
                   accesses, unmapped addresses, ignored address bits, memory
                   words with reserved bits, counters and sticky bits
@@ -149,32 +163,38 @@ Results
 =======
 
 The bench was run with Verilator 5.046 (``--binary --timing -j 4``) on the
-RTL with the simulation models of the macros and a behavioural clock gate.
-The results are listed in the following table.
+RTL with the simulation models of the macros and a behavioural clock gate,
+one run at a time on a shared machine. The results are listed in the
+following table.
 
 ================  ======  ===========
 Run               Result  Wall time
 ================  ======  ===========
-``workload``      pass    0.7 s
-``reset_core``    pass    0.4 s
-``reset_apb``     pass    0.4 s
-``backpressure``  pass    0.4 s
-``shifts``        pass    0.3 s
-``framing``       pass    0.4 s
-``sequencer``     pass    0.6 s
-``config``        pass    0.4 s
-``overflow``      pass    0.5 s
-``tracker``       pass    0.6 s
-``registers``     pass    0.3 s
+``workload``      pass    2.5 s
+``reset_core``    pass    1.3 s
+``reset_apb``     pass    1.3 s
+``backpressure``  pass    1.6 s
+``shifts``        pass    1.6 s
+``framing``       pass    2.3 s
+``sequencer``     pass    2.4 s
+``config``        pass    1.7 s
+``overflow``      pass    2.0 s
+``tracker``       pass    2.9 s
+``registers``     pass    1.3 s
+Total             pass    20.7 s
 ================  ======  ===========
 
 The workload measures 8.000 cycles per RE per lane between the first beats
-of symbols 3 and 5 at port 0, against a goal of at most 8.0. While the
-stream was held low, the queue kept 256 reports and dropped 128. Of the
-eleven accesses cut by core reset pulses, two were served and nine refused.
-Every run also passes from random and from all-ones initial state. The age
-operations cannot be seen at the ports, so the bench shows only that
-updates survive them.
+of symbols 3 and 4 at port 0, against a goal of at most 8.0. The first
+three symbols fill both buffers and the first slot, so their beats arrive
+early. While the stream was held low, the queue kept 256 reports and
+dropped 128. Of the eleven accesses whose outcome depends on the phase of a
+core reset, two were served and nine refused. Every run also passes from
+random and from all-ones initial state.
+
+The age operations cannot be seen at the ports in this revision, so the
+bench shows only that updates survive them, and a fault that changes only
+when ageing runs is not caught.
 
 Regenerating the vectors
 ========================

@@ -45,6 +45,9 @@ APB_COND = 0x10
 APB_ONEOF = 0x20
 APB_BACKGROUND = 0x40
 
+RESET_ASSERT_ONLY = 0x01
+RESET_RELEASE_ONLY = 0x02
+
 QUERY_NOWAIT = 0x01
 QUERY_HOLD = 0x02
 
@@ -122,11 +125,7 @@ class Library:
         return self.waves[index]
 
     def write(self):
-        with open(os.path.join(CASES, "waves.hex"), "w") as out:
-            out.write(HEADER)
-            for wave in self.waves:
-                for beat in wave:
-                    out.write("%016x\n" % beat)
+        write_hex("waves.hex", ["%016x" % beat for wave in self.waves for beat in wave])
 
 
 LIBRARY = Library()
@@ -155,6 +154,15 @@ def user_wave(root, users, port, beam=None, seed=1):
 # ----------------------------------------------------------------------------
 # Run builder
 # ----------------------------------------------------------------------------
+
+
+def write_hex(name, lines):
+    """Replaces one vector file at once, because benches may be reading it."""
+    path = os.path.join(CASES, name)
+    with open(path + ".tmp", "w") as out:
+        out.write(HEADER)
+        out.writelines(line + "\n" for line in lines)
+    os.replace(path + ".tmp", path)
 
 
 def program_word(op, flags=0, arg=0, b=0, c=0):
@@ -311,8 +319,10 @@ class Case:
 
     # Resets
 
-    def core_reset(self, cycles):
-        self.program.append(program_word(OP_CORE_RESET, c=cycles))
+    def core_reset(self, cycles, flags=0):
+        self.program.append(program_word(OP_CORE_RESET, flags, c=cycles))
+        if flags & RESET_RELEASE_ONLY:
+            return
         self.engine.core_reset()
         self.exported = [0] * 4
         self.segment += 1
@@ -329,20 +339,10 @@ class Case:
     def write_files(self):
         self.program.append(program_word(OP_END))
         self.sources.append(RECORD_END << 126)
-        with open(os.path.join(CASES, self.name + "_program.hex"), "w") as out:
-            out.write(HEADER)
-            for word in self.program:
-                out.write("%040x\n" % word)
-        with open(os.path.join(CASES, self.name + "_sources.hex"), "w") as out:
-            out.write(HEADER)
-            for word in self.sources:
-                out.write("%032x\n" % word)
-        with open(os.path.join(CASES, self.name + "_reports.hex"), "w") as out:
-            out.write(HEADER)
-            for port in range(4):
-                for segment, flags, word in self.expected[port]:
-                    out.write("%02x%02x%016x\n" % (segment, flags, word))
-            out.write("%02x%02x%016x\n" % (0, REPORT_END, 0))
+        write_hex(self.name + "_program.hex", ["%040x" % word for word in self.program])
+        write_hex(self.name + "_sources.hex", ["%032x" % word for word in self.sources])
+        reports = ["%02x%02x%016x" % entry for port in range(4) for entry in self.expected[port]]
+        write_hex(self.name + "_reports.hex", reports + ["%02x%02x%016x" % (0, REPORT_END, 0)])
 
 
 # ----------------------------------------------------------------------------
@@ -383,16 +383,16 @@ def best_power(table, user):
 
 
 def run_workload():
-    case = Case("workload", watchdog=90000)
+    case = Case("workload", watchdog=55000)
     occasion, root = 9, 137
     users = [(3, 0, 1, 2600, 5), (12, 1, 2, 2200, 9), (17, 2, 0, 2400, 14), (26, 3, 3, 1900, 18),
              (35, 4, 1, 2100, 22), (41, 5, 0, 2500, 26), (50, 6, 2, 2000, 29), (58, 7, 3, 2300, 11)]
     case.configure(words_for(occasion, root, [(user, shift) for user, shift, *_ in users]))
     case.write(m.FILTER, 0x003F0402)
     case.write(m.AGE_TICK, 2)
-    panel_a = [4, 8, 12, 16, 20, 24]
-    panel_b = [27, 23, 19, 15, 11, 7]
-    for symbol in range(6):
+    panel_a = [4, 9, 14, 19, 24]
+    panel_b = [27, 22, 17, 12, 7]
+    for symbol in range(5):
         beams = [panel_a[symbol]] * 2 + [panel_b[symbol]] * 2
         waves = [user_wave(root, users, port, beams[port], seed=100 + symbol) for port in range(4)]
         case.send_all(waves, occasion, symbol, beams)
@@ -401,7 +401,7 @@ def run_workload():
     for user, shift, delay, *_ in users:
         for port in range(4):
             expect_delay(fields_of(case, port, user), {m.window_start(shift) + delay}, "workload")
-    case.figure(3, 5)
+    case.figure(3, 4)
 
     everyone = sum(1 << user for user, *_ in users)
     case.query(everyone, 0x01, 4)
@@ -418,7 +418,7 @@ def run_workload():
 
 
 def run_reset_core():
-    case = Case("reset_core", watchdog=60000)
+    case = Case("reset_core", watchdog=36000)
     occasion, root = 20, 301
     users = [(4, 0, 1, 3000, None), (13, 2, 3, 2400, None), (27, 5, 0, 2700, None), (44, 6, 2, 2200, None)]
     spare = 0x5A5A5A5A << 32
@@ -458,6 +458,19 @@ def run_reset_core():
     case.query(sum(1 << user for user, *_ in users) | 1 << 63, 0x23, 4)
     case.read(m.SYMBOL_COUNT)
     case.read_status()
+
+    # Access begun while the core is in reset
+    case.write(m.CFG_WDATA_HI, spare >> 32)
+    case.write(m.CFG_CMD, 1 << 31 | 127)
+    case.core_reset(0, RESET_ASSERT_ONLY)
+    case.wait_ps(5000)
+    case.apb(APB_WRITE | APB_ERROR | APB_BACKGROUND, m.CFG_CMD, 1 << 31 | 127)
+    case.wait_ps(40000)
+    case.core_reset(2, RESET_RELEASE_ONLY)
+    case.program.append(program_word(OP_APB_WAIT))
+    case.wait_ps(30000)
+    case.write(m.CFG_CMD, 127)
+    case.read(m.CFG_RDATA_HI, spare >> 32)
 
     # Core reset with the APB idle, then an access in the first APB cycle
     case.core_reset(10)
@@ -499,13 +512,13 @@ def run_reset_core():
 
 
 def run_reset_apb():
-    case = Case("reset_apb", watchdog=50000)
+    case = Case("reset_apb", watchdog=37000)
     occasion, root = 33, 58
     users = [(7, 1, 2, 2800, 5), (19, 3, 0, 2500, 14), (33, 4, 3, 2300, 21)]
     case.configure(words_for(occasion, root, [(user, shift) for user, shift, *_ in users]))
     case.write(m.FILTER, 0x00000301)
     case.write(m.LEAK_WDATA, 0x0BAD0002)
-    schedule = [(3, 12), (6, 15), (9, 18), (12, 21)]
+    schedule = [(3, 12), (6, 15), (9, 18)]
     for symbol, (panel_a, panel_b) in enumerate(schedule):
         if symbol == 2:
             for port in range(4):
@@ -537,7 +550,7 @@ def run_reset_apb():
 
 
 def run_backpressure():
-    case = Case("backpressure", watchdog=60000)
+    case = Case("backpressure", watchdog=42000)
     occasion, root = 61, 490
     users = [(1, 0, 3, 2500, 3), (20, 2, 1, 2300, 8), (33, 3, 2, 2600, 13), (45, 4, 0, 2000, 17),
              (52, 6, 3, 2400, 24), (63, 7, 1, 2200, 30)]
@@ -563,7 +576,7 @@ def run_backpressure():
 
 
 def run_shifts():
-    case = Case("shifts", watchdog=50000)
+    case = Case("shifts", watchdog=38000)
     root = 211
     eight = [(2, 0, 2, 2200, 6), (11, 1, 0, 2000, 6), (23, 2, 3, 2300, 6), (30, 3, 1, 2100, 6),
              (38, 4, 2, 1900, 6), (47, 5, 3, 2400, 6), (55, 6, 0, 2000, 6), (61, 7, 1, 2200, 6)]
@@ -610,13 +623,13 @@ def run_shifts():
 
 
 def run_framing():
-    case = Case("framing", watchdog=50000)
+    case = Case("framing", watchdog=47000)
     occasion, root = 12, 5
     users = [(6, 0, 1, 2600, 10), (17, 3, 3, 2300, 16), (29, 6, 0, 2500, 22)]
     case.configure(words_for(occasion, root, [(user, shift) for user, shift, *_ in users]))
     shapes = [{1: dict(length=300)},
               {3: dict(length=400)},
-              {2: dict(extra_lasts=(99,))},
+              {1: dict(extra_lasts=(1,)), 2: dict(extra_lasts=(99,)), 3: dict(extra_lasts=(1,))},
               {}]
     for symbol, shape in enumerate(shapes):
         beams = [10 + symbol, 10 + symbol, 20 + symbol, 20 + symbol]
@@ -628,7 +641,7 @@ def run_framing():
 
     for port in range(4):
         errors = [fields["error"] for fields in fields_of(case, port, 6)[::4]]
-        assert errors == [int(port == 1), int(port == 3), int(port == 2), 0]
+        assert errors == [int(port == 1), int(port == 3), int(port != 0), 0]
     for port in range(4):
         case.read(m.FRAME_ERR_COUNT0 + 4 * port)
         case.read(m.DROP_COUNT0 + 4 * port)
@@ -650,7 +663,7 @@ def run_framing():
 
 
 def run_sequencer():
-    case = Case("sequencer", watchdog=70000)
+    case = Case("sequencer", watchdog=49000)
     occasions = {
         10: (31, [(1, 0, 2, 2600, None), (14, 4, 1, 2300, None), (29, 7, 3, 2400, None)]),
         11: (402, [(3, 1, 0, 2500, None), (16, 2, 2, 2200, None), (42, 5, 1, 2700, None)]),
@@ -661,11 +674,10 @@ def run_sequencer():
         words.update(words_for(occasion, root, [(user, shift) for user, shift, *_ in users]))
     case.configure(words)
 
-    plan = [(10, {0: dict(extra_lasts=(79, 159, 239, 319))}),
+    plan = [(10, {0: dict(extra_lasts=(1, 159, 239, 319))}),
             (11, {}),
             (13, {3: dict(pregap=14000)}),
-            (10, {}),
-            (11, {})]
+            (10, {})]
     for symbol, (occasion, shape) in enumerate(plan):
         root, users = occasions[occasion]
         beams = [symbol, symbol, 16 + symbol, 16 + symbol]
@@ -693,7 +705,7 @@ def run_sequencer():
 
 
 def run_config():
-    case = Case("config", watchdog=50000)
+    case = Case("config", watchdog=47000)
     words = {
         10: resource(40, 100, 2),
         18: resource(40, 100, 2),
@@ -733,7 +745,7 @@ def run_config():
 
 
 def run_overflow():
-    case = Case("overflow", watchdog=60000)
+    case = Case("overflow", watchdog=49000)
     occasion, root = 90, 700
     users = [(6, 0, 1, 2400, None), (13, 1, 3, 2000, None), (21, 2, 0, 2300, None), (28, 3, 2, 2100, None),
              (34, 4, 3, 2500, None), (43, 5, 1, 1900, None), (51, 6, 0, 2200, None), (62, 7, 2, 2000, None)]
@@ -746,6 +758,7 @@ def run_overflow():
     for symbol, beam in enumerate([1, 2]):
         waves = [user_wave(root, users, port, seed=900 + symbol) for port in range(4)]
         case.send_all(waves, occasion, symbol, [beam] * 4)
+    # Shifts 3 and 5 keep the products of the sign quantization off shift 0
     pair = [LIBRARY.wave(root, [(3, 0, 16000, port_phase(28, port)), (5, 1, 16000, port_phase(43, port))],
                          full_scale=True) for port in range(4)]
     case.send_all(pair, occasion, 2, [20] * 4)
@@ -776,14 +789,16 @@ def run_overflow():
 
 
 def run_tracker():
-    case = Case("tracker", watchdog=80000)
+    case = Case("tracker", watchdog=60000)
     occasion, root = 80, 77
     shifts = [1, 4, 7, 2, 5, 0, 3, 6]
     delays = [0, 2, 1, 3, 3, 1, 0, 2]
     case.configure(words_for(occasion, root, [(user, shifts[user]) for user in range(8)]))
     case.write(m.FILTER, 0x003F0502)
     case.write(m.AGE_TICK, 1)
-    base = {word: 0x05050505 for word in range(m.LEAKAGE_WORDS)}
+    # Every word that a query can read, those between beam 0 and the beams sent
+    beams = [0, 6, 7, 11, 20]
+    base = {(i << 3 | j >> 2): 0x05050505 for i in beams for j in beams}
     case.leak_words(base)
     plan = [[6, 6, 6, 6], [6, 7, 6, 7], [6, 20, 11, 6], [7, 7, 7, 7]]
     for symbol, beams in enumerate(plan):
@@ -837,7 +852,7 @@ def run_tracker():
 
 
 def run_registers():
-    case = Case("registers", watchdog=40000)
+    case = Case("registers", watchdog=30000)
 
     # Reset values
     for address in sorted(m.MAPPED):

@@ -33,12 +33,12 @@ name       = "scan_*"
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Sample stream, the top's 530 ps and 150 ps of top wire to the west pins
+# Sample stream, the top's 530 ps and 220 ps of top wire to the west pins
 [[timing.port]]
 name      = "sample_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.680]
-output_ns = [0.0, 0.680]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
 
 # Ports to and from top registers, 40% of the cycle outside the lane
 [[timing.port]]

@@ -33,12 +33,12 @@ name       = "scan_*"
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Scheduler, the top's 765 ps and 30 ps for the top's port buffer and wire
+# Scheduler, the top's 765 ps and 60 ps for the top's port buffer and wire
 [[timing.port]]
 name      = "sched_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.795]
-output_ns = [0.0, 0.795]
+input_ns  = [0.0, 0.825]
+output_ns = [0.0, 0.825]
 
 # Ports to and from top registers, 40% of the cycle outside the tracker
 [[timing.port]]

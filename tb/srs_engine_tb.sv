@@ -233,7 +233,7 @@ module srs_engine_tb;
                 fail("sched_rsp_valid high while the core is in reset");
         end
         if (rst_n && since_fall >= 3 && since_rise <= CLEAR_CYCLES && sched_req_ready)
-            fail($sformatf("sched_req_ready high before the post-reset clear has ended (%0d, %0d)", since_fall, since_rise));
+            fail($sformatf("sched_req_ready high %0d edges after rst_n rose, before the clear ended", since_rise));
 
         if (!rst_n)
             sched_ready_seen = 1'b0;
@@ -276,6 +276,7 @@ module srs_engine_tb;
     int            go_credit [4];
     logic [127:0]  source_record [4];
     logic          source_accepted [4];
+    longint        source_first_cycle [4];
     logic          restart_request = 1'b0;
     longint        first_beat_cycle [64];
     int            first_beats = 0;
@@ -292,6 +293,7 @@ module srs_engine_tb;
             go_credit[port] = 0;
             source_record[port] = '0;
             source_accepted[port] = 1'b0;
+            source_first_cycle[port] = -longint'(FIRST_BEAT_GAP);
             sample_tvalid[port] = 1'b0;
             sample_tdata[port] = '0;
             sample_tlast[port] = 1'b0;
@@ -330,6 +332,7 @@ module srs_engine_tb;
                 source_state[port] = SOURCE_DONE;
             go_credit[port] = 0;
             source_accepted[port] = 1'b0;
+            source_first_cycle[port] = -longint'(FIRST_BEAT_GAP);
             sample_tvalid[port] = 1'b0;
             while (report_pointer[port] < report_count[port]
                    && int'(report_mem[report_list[port][report_pointer[port]]][79:72]) < report_segment)
@@ -341,9 +344,16 @@ module srs_engine_tb;
         logic [15:0] wave;
         int          beat;
 
-        // Beats taken on the last rising edge
+        // Beats taken on the last rising edge. A lane takes no other first
+        // beat for eight cycles after one.
         for (int port = 0; port < 4; port++) begin
             if (source_accepted[port]) begin
+                if (source_beat[port] == 0 || beat_is_last(source_record[port], source_beat[port] - 1)) begin
+                    if (cycle - source_first_cycle[port] < FIRST_BEAT_GAP)
+                        fail($sformatf("first beats of port %0d taken %0d cycles apart", port,
+                                       cycle - source_first_cycle[port]));
+                    source_first_cycle[port] = cycle;
+                end
                 if (source_beat[port] == 0 && port == 0 && first_beats < 64)
                     first_beat_cycle[first_beats++] = cycle;
                 source_beat[port]++;
@@ -705,10 +715,14 @@ module srs_engine_tb;
     // Program
     // ========================================================================
 
-    task automatic core_reset(input int cycles);
-        @(negedge clk);
-        #0.1;
-        rst_n = 1'b0;
+    task automatic core_reset(input int cycles, input logic assert_only, input logic release_only);
+        if (!release_only) begin
+            @(negedge clk);
+            #0.1;
+            rst_n = 1'b0;
+        end
+        if (assert_only)
+            return;
         repeat (cycles) @(negedge clk);
         #0.1;
         rst_n = 1'b1;
@@ -838,7 +852,7 @@ module srs_engine_tb;
                     wait (!query_posted && !sched_req_valid && !query_outstanding);
 
                 OP_CORE_RESET:
-                    core_reset(int'(c));
+                    core_reset(int'(c), flags[RESET_ASSERT_ONLY], flags[RESET_RELEASE_ONLY]);
 
                 OP_APB_RESET:
                     apb_reset(int'(c));

@@ -50,6 +50,10 @@ package srs_tb_pkg;
     localparam int APB_ONEOF      = 5;
     localparam int APB_BACKGROUND = 6;
 
+    // Core reset flags
+    localparam int RESET_ASSERT_ONLY  = 0;
+    localparam int RESET_RELEASE_ONLY = 1;
+
     // Query flags
     localparam int QUERY_NOWAIT = 0;
     localparam int QUERY_HOLD   = 1;
@@ -89,6 +93,7 @@ package srs_tb_pkg;
     localparam longint QUERY_LATENCY = 4200;
     localparam int APB_TIMEOUT    = 400;
     localparam int RESET_SETTLE   = 10;
+    localparam int FIRST_BEAT_GAP = 9;
     localparam int CLEAR_CYCLES   = 128;
 
 endpackage

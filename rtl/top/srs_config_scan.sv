@@ -163,9 +163,13 @@ module srs_config_scan (
         if (scan_start) begin
             desc_user_valid <= 8'd0;
         end else begin
-            desc_user_valid[entry_shift]      <= 1'b1;
-            desc_user[6*entry_shift +: 6]     <= word_address[6:1];
-            desc_root                         <= entry_root;
+            desc_user_valid[entry_shift] <= 1'b1;
+            desc_root                    <= entry_root;
+            for (int shift = 0; shift < 8; shift++) begin
+                if (entry_shift == 3'(shift)) begin
+                    desc_user[6*shift +: 6] <= word_address[6:1];
+                end
+            end
         end
     end
 

@@ -161,7 +161,15 @@ module srs_report_queue (
     always_ff @(posedge clk) begin
         if (output_load) begin
             report_tdata[62:0] <= prefetch[prefetch_read][62:0];
-            report_tlast       <= prefetch[prefetch_read][63];
+        end
+    end
+
+    // A control output, so it must be known from reset
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            report_tlast <= 1'b0;
+        end else if (output_load) begin
+            report_tlast <= prefetch[prefetch_read][63];
         end
     end
 

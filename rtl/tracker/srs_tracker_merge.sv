@@ -25,6 +25,7 @@ module srs_tracker_merge (
     logic       accept;
     logic       closing;
     logic       closing_held;
+    logic       closing_late;
     logic [1:0] last_count;
     logic       issue_active;
 
@@ -38,10 +39,12 @@ module srs_tracker_merge (
             ready        <= 1'b0;
             last_count   <= 2'd0;
             closing_held <= 1'b0;
+            closing_late <= 1'b0;
         end else begin
-            ready        <= init_done & ~closing & ~closing_held & ~issue_active;
+            ready        <= init_done & ~closing & ~closing_held & ~closing_late & ~issue_active;
             last_count   <= last_count + {1'b0, accept & report_last};
             closing_held <= closing;
+            closing_late <= closing_held;
         end
     end
 
@@ -80,7 +83,6 @@ module srs_tracker_merge (
     logic [4:0]  port_beam   [4];
     logic [4:0]  issue_index;
     logic [4:0]  report_index;
-    logic [4:0]  read_index;
     logic [33:0] read_sum;
     logic        read_valid;
     logic        read_error;
@@ -88,19 +90,88 @@ module srs_tracker_merge (
     logic        next_error;
 
     // One read port serves the accumulation and the issue, which never overlap.
-    assign report_index = {report_shift, report_port};
-    assign read_index   = issue_active ? issue_index : report_index;
-    assign read_sum     = sum[read_index];
-    assign read_valid   = sum_valid[read_index];
-    assign read_error   = sum_error[read_index];
+    // Its index is registered one-hot from the next state of the issue
+    // counter, so that the 32-way read is an AND-OR behind a register.
+    logic        issue_active_next;
+    logic [4:0]  issue_index_next;
+    logic [4:0]  read_index_next;
+    logic [31:0] read_select;
 
-    assign next_sum   = (read_valid ? read_sum : 34'd0) + {2'd0, report_power};
-    assign next_error = (read_valid & read_error) | report_error;
+    assign report_index = {report_shift, report_port};
+
+    always_comb begin
+        issue_active_next = issue_active;
+        issue_index_next  = issue_index;
+        if (!rst_n) begin
+            issue_active_next = 1'b0;
+            issue_index_next  = 5'd0;
+        end else if (issue_active) begin
+            issue_index_next = issue_index + 5'd1;
+            if (&issue_index) begin
+                issue_active_next = 1'b0;
+            end
+        end else if (closing_late) begin
+            issue_active_next = 1'b1;
+        end
+    end
+
+    assign read_index_next = issue_active_next ? issue_index_next : {report_data[62:60], report_data[46:45]};
+
+    always_ff @(posedge clk) begin
+        read_select <= 32'd1 << read_index_next;
+    end
+
+    always_comb begin
+        read_sum = 34'd0;
+        for (int index = 0; index < 32; index++) begin
+            read_sum = read_sum | ({34{read_select[index]}} & sum[index]);
+        end
+    end
+
+    assign read_valid = |(read_select & sum_valid);
+    assign read_error = |(read_select & sum_error);
+
+    // Read and add take one cycle each. Reports of one shift and port come
+    // one subband apart, at least one peak search of 35 cycles, so the
+    // read-modify-write needs no forwarding. The issue starts one cycle after
+    // the last add for the same reason.
+    logic        read_valid_held;
+    logic        read_error_held;
+    logic [33:0] read_sum_held;
+    logic        add_valid;
+    logic [4:0]  add_index;
+    logic [31:0] add_power;
+    logic        add_error;
+
+    always_ff @(posedge clk) begin
+        read_valid_held <= read_valid;
+        read_error_held <= read_error;
+        read_sum_held   <= read_sum;
+        add_index       <= report_index;
+        add_power       <= report_power;
+        add_error       <= report_error;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            add_valid <= 1'b0;
+        end else begin
+            add_valid <= report_held;
+        end
+    end
+
+    assign next_sum   = (read_valid_held ? read_sum_held : 34'd0) + {2'd0, add_power};
+    assign next_error = (read_valid_held & read_error_held) | add_error;
+
+    always_ff @(posedge clk) begin
+        if (add_valid) begin
+            sum[add_index]       <= next_sum;
+            sum_error[add_index] <= next_error;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (report_held) begin
-            sum[report_index]        <= next_sum;
-            sum_error[report_index]  <= next_error;
             shift_user[report_shift] <= report_user;
             port_beam[report_port]   <= report_beam;
         end
@@ -111,26 +182,22 @@ module srs_tracker_merge (
             sum_valid <= 32'd0;
         end else if (issue_active) begin
             sum_valid[issue_index] <= 1'b0;
-        end else if (report_held) begin
-            sum_valid[report_index] <= 1'b1;
+        end else if (add_valid) begin
+            sum_valid[add_index] <= 1'b1;
         end
     end
 
     // ------------------------------------------------------------------------
     // Update issue, shift then port
     // ------------------------------------------------------------------------
+    logic       issue_held;
+    logic [4:0] issue_index_held;
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            issue_active <= 1'b0;
-            issue_index  <= 5'd0;
-        end else if (issue_active) begin
-            issue_index <= issue_index + 5'd1;
-            if (&issue_index) begin
-                issue_active <= 1'b0;
-            end
-        end else if (closing_held) begin
-            issue_active <= 1'b1;
-        end
+        issue_active     <= issue_active_next;
+        issue_index      <= issue_index_next;
+        issue_held       <= issue_active;
+        issue_index_held <= issue_index;
     end
 
     logic        entry_valid;
@@ -142,14 +209,14 @@ module srs_tracker_merge (
         if (!rst_n) begin
             entry_valid <= 1'b0;
         end else begin
-            entry_valid <= issue_active & read_valid & ~read_error;
+            entry_valid <= issue_held & read_valid_held & ~read_error_held;
         end
     end
 
     always_ff @(posedge clk) begin
-        entry_sum  <= read_sum;
-        entry_user <= shift_user[issue_index[4:2]];
-        entry_beam <= port_beam[issue_index[1:0]];
+        entry_sum  <= read_sum_held;
+        entry_user <= shift_user[issue_index_held[4:2]];
+        entry_beam <= port_beam[issue_index_held[1:0]];
     end
 
     // Table format

@@ -111,6 +111,8 @@ module srs_update_pipeline (
     logic [9:0]  f_key;
     logic        w_write;
     logic [9:0]  w_key;
+    logic [63:0] w_word;
+    logic [63:0] history_near;
     logic        r_hit_near;
     logic        r_hit_middle;
     logic        r_hit_far;
@@ -169,28 +171,30 @@ module srs_update_pipeline (
 
     // Forward select, newest source first
     logic [3:0] m_select;
-    logic [7:0] m_pick;
 
     assign m_select[1] = m_hit_near;
     assign m_select[2] = m_hit_middle & ~m_hit_near;
     assign m_select[3] = m_hit_far & ~m_hit_middle & ~m_hit_near;
     assign m_select[0] = ~(m_hit_near | m_hit_middle | m_hit_far);
 
-    always_comb begin
-        for (int source = 0; source < 4; source++) begin
-            m_pick[2 * source]     = m_select[source] & ~m_half;
-            m_pick[2 * source + 1] = m_select[source] & m_half;
-        end
-    end
+    // The two and three cycles older words are in w_word and history_near
+    // now, so only the one-cycle-old word is left for F to select.
+    logic [63:0] m_source_word;
+
+    assign m_source_word = ({64{m_select[0]}} & m_word)
+                         | ({64{m_select[2]}} & w_word)
+                         | ({64{m_select[3]}} & history_near);
 
     // Filter operands that depend on X and k only
     logic [25:0] m_power_high;
     logic [14:0] m_mask;
     logic [14:0] m_power_low;
+    logic [15:0] m_shift_select;
 
-    assign m_power_high = m_power >> filter_shift;
-    assign m_mask       = 15'((16'd1 << filter_shift) - 16'd1);
-    assign m_power_low  = m_power[14:0] & m_mask;
+    assign m_power_high   = m_power >> filter_shift;
+    assign m_mask         = 15'((16'd1 << filter_shift) - 16'd1);
+    assign m_power_low    = m_power[14:0] & m_mask;
+    assign m_shift_select = 16'd1 << filter_shift;
 
     // ------------------------------------------------------------------------
     // Stage F: forward, filter and age
@@ -200,13 +204,9 @@ module srs_update_pipeline (
     logic        f_age;
     logic        f_query;
     logic [7:0]  f_write_enable;
-    logic [63:0] f_word;
-    logic [3:0]  f_select;
-    logic [7:0]  f_pick;
+    logic [63:0] f_source_word;
     logic [25:0] f_power_high;
     logic [14:0] f_power_low;
-    logic [14:0] f_mask;
-    logic [3:0]  f_shift;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -225,55 +225,89 @@ module srs_update_pipeline (
         f_update_low  <= m_update & ~m_half;
         f_update_high <= m_update & m_half;
         f_age         <= m_age;
-        f_word        <= m_word;
-        f_select      <= m_select;
-        f_pick        <= m_pick;
+        f_source_word <= m_source_word;
         f_power_high  <= m_power_high;
         f_power_low   <= m_power_low;
-        f_mask        <= m_mask;
-        f_shift       <= filter_shift;
     end
 
-    logic [63:0] w_word;
-    logic [63:0] history_near;
-    logic [63:0] history_far;
+    // Select copies
+    // The forward select has one copy for each byte and the shift and mask
+    // one for each half, so that no select net needs a buffer tree. The keep
+    // attribute stops synthesis from merging the copies.
+    logic [7:0]  f_near;
+    logic [15:0] f_low_shift_select;
+    logic [15:0] f_high_shift_select;
+    logic [14:0] f_low_mask;
+    logic [14:0] f_high_mask;
+
+    for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : gen_near
+        (* keep *)
+        always_ff @(posedge clk) begin
+            f_near[byte_index] <= m_select[1];
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        f_low_shift_select <= m_shift_select;
+        f_low_mask         <= m_mask;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        f_high_shift_select <= m_shift_select;
+        f_high_mask         <= m_mask;
+    end
+
+    // Forward mux
     logic [63:0] forward_word;
-    logic [25:0] entry_power;
 
-    assign forward_word = ({64{f_select[0]}} & f_word)
-                        | ({64{f_select[1]}} & w_word)
-                        | ({64{f_select[2]}} & history_near)
-                        | ({64{f_select[3]}} & history_far);
-
-    assign entry_power = ({26{f_pick[0]}} & f_word[25:0])
-                       | ({26{f_pick[1]}} & f_word[57:32])
-                       | ({26{f_pick[2]}} & w_word[25:0])
-                       | ({26{f_pick[3]}} & w_word[57:32])
-                       | ({26{f_pick[4]}} & history_near[25:0])
-                       | ({26{f_pick[5]}} & history_near[57:32])
-                       | ({26{f_pick[6]}} & history_far[25:0])
-                       | ({26{f_pick[7]}} & history_far[57:32]);
+    always_comb begin
+        for (int byte_index = 0; byte_index < 8; byte_index++) begin
+            forward_word[8 * byte_index +: 8] = f_near[byte_index] ? w_word[8 * byte_index +: 8]
+                                                                   : f_source_word[8 * byte_index +: 8];
+        end
+    end
 
     // P + floor((X - P) / 2^k) is computed as P - (P >> k) + (X >> k) - borrow,
     // where borrow is set when the k low bits of X are below those of P. This
-    // keeps a single carry chain in F, after a carry-save step.
-    logic [25:0] entry_high;
-    logic [14:0] entry_low;
-    logic        borrow;
-    logic [25:0] sum_bits;
-    logic [24:0] carry_bits;
-    logic [25:0] filtered_power;
+    // keeps a single carry chain in F, after a carry-save step. Each half has
+    // its own filter, so the half select is the write mux at the end.
+    function automatic logic [25:0] filter_power(
+        input logic [25:0] entry_power,
+        input logic [15:0] shift_select,
+        input logic [14:0] mask,
+        input logic [25:0] measured_high,
+        input logic [14:0] measured_low
+    );
+        logic [25:0] entry_high;
+        logic [14:0] entry_low;
+        logic        borrow;
+        logic [25:0] sum_bits;
+        logic [24:0] carry_bits;
 
-    assign entry_high = entry_power >> f_shift;
-    assign entry_low  = entry_power[14:0] & f_mask;
-    assign borrow     = f_power_low < entry_low;
+        entry_high = 26'd0;
+        for (int shift = 0; shift < 16; shift++) begin
+            entry_high = entry_high | ({26{shift_select[shift]}} & (entry_power >> shift));
+        end
+        entry_low = entry_power[14:0] & mask;
+        borrow    = measured_low < entry_low;
 
-    assign sum_bits   = entry_power ^ ~entry_high ^ f_power_high;
-    assign carry_bits = (entry_power[24:0] & ~entry_high[24:0])
-                      | (entry_power[24:0] & f_power_high[24:0])
-                      | (~entry_high[24:0] & f_power_high[24:0]);
+        sum_bits   = entry_power ^ ~entry_high ^ measured_high;
+        carry_bits = (entry_power[24:0] & ~entry_high[24:0])
+                   | (entry_power[24:0] & measured_high[24:0])
+                   | (~entry_high[24:0] & measured_high[24:0]);
 
-    assign filtered_power = sum_bits + {carry_bits, ~borrow};
+        return sum_bits + {carry_bits, ~borrow};
+    endfunction
+
+    logic [25:0] filtered_low;
+    logic [25:0] filtered_high;
+
+    assign filtered_low  = filter_power(forward_word[25:0], f_low_shift_select, f_low_mask,
+                                        f_power_high, f_power_low);
+    assign filtered_high = filter_power(forward_word[57:32], f_high_shift_select, f_high_mask,
+                                        f_power_high, f_power_low);
 
     // Saturating age
     logic [5:0] age_low;
@@ -292,7 +326,7 @@ module srs_update_pipeline (
 
     always_comb begin
         if (f_update_low) begin
-            next_low = {6'd0, filtered_power};
+            next_low = {6'd0, filtered_low};
         end else if (f_age) begin
             next_low = {aged_low, forward_word[25:0]};
         end else begin
@@ -300,7 +334,7 @@ module srs_update_pipeline (
         end
 
         if (f_update_high) begin
-            next_high = {6'd0, filtered_power};
+            next_high = {6'd0, filtered_high};
         end else if (f_age) begin
             next_high = {aged_high, forward_word[57:32]};
         end else begin
@@ -342,7 +376,6 @@ module srs_update_pipeline (
         w_mask_low   <= clear_active | f_age | f_update_low;
         w_mask_high  <= clear_active | f_age | f_update_high;
         history_near <= w_word;
-        history_far  <= history_near;
     end
 
     // The post-reset clear word is gated in at the bank pins, so that the
