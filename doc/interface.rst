@@ -122,8 +122,10 @@ Bits     Field               Meaning
 63       reserved            0
 =======  ==================  ==================================================
 
-Each lane sends, for each subband of a processed symbol, one report for
-each user of the occasion, in ascending order of ``shift``. The last report
+Each lane sends, for each subband of a processed symbol in ascending
+order, one report for each user of the occasion, in ascending order of
+``shift``. A symbol whose occasion has no users gives no report and no
+``report_tlast``, and still counts in ``SYMBOL_COUNT``. The last report
 of subband 3 has ``report_tlast`` high. A user with two cyclic shifts in one
 occasion gets a single report for the stronger peak of its two windows,
 with ties to the lower bin. The arbiter takes the four lanes in turn, one
@@ -164,7 +166,9 @@ Bits     Field               Meaning
 63:60    reserved            0
 =======  ==================  ===================================================
 
-Pairs beyond ``count`` are zero. One query is in flight at a time:
+Pairs beyond ``count`` are zero. The table holds the updates of a symbol
+no later than 64 cycles after the last report of that symbol has entered
+the tracker. One query is in flight at a time:
 ``sched_req_ready`` is low from the accepted request until its response has
 been accepted, and during the post-reset clear. The response is valid no
 later than 4,200 cycles after the request was accepted.
@@ -452,8 +456,10 @@ The core reset reaches the logic through the reset synchronizer and two
 further ``clk`` registers, and each partition registers it once more at its
 boundary. After ``rst_n`` falls, every ready output of the core domain is
 low from the third rising edge of ``clk`` on, and every valid output from
-the fourth, until ``rst_n`` has risen again. After ``rst_n`` rises, the lanes can raise
-``sampleP_tready`` from the eighth rising edge on. The tracker raises
+the fourth, until ``rst_n`` has risen again. After ``rst_n`` rises, the lanes raise ``sampleP_tready``
+no earlier than the sixth rising edge. After ``presetn`` falls,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the third
+rising edge of ``pclk`` on. The tracker raises
 ``sched_req_ready`` only after its post-reset clear of 128 cycles.
 
 A transfer on a sample, report or scheduler port never completes while the

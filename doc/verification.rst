@@ -170,17 +170,17 @@ following table.
 ================  ======  ===========
 Run               Result  Wall time
 ================  ======  ===========
-``workload``      pass    2.5 s
-``reset_core``    pass    1.3 s
-``reset_apb``     pass    1.3 s
-``backpressure``  pass    1.6 s
-``shifts``        pass    1.6 s
-``framing``       pass    2.3 s
-``sequencer``     pass    2.4 s
+``workload``      pass    2.7 s
+``reset_core``    pass    1.9 s
+``reset_apb``     pass    1.6 s
+``backpressure``  pass    1.7 s
+``shifts``        pass    1.4 s
+``framing``       pass    1.8 s
+``sequencer``     pass    2.2 s
 ``config``        pass    1.7 s
-``overflow``      pass    2.0 s
-``tracker``       pass    2.9 s
-``registers``     pass    1.3 s
+``overflow``      pass    2.1 s
+``tracker``       pass    2.4 s
+``registers``     pass    1.1 s
 Total             pass    20.7 s
 ================  ======  ===========
 
@@ -192,9 +192,11 @@ dropped 128. Of the eleven accesses whose outcome depends on the phase of a
 core reset, two were served and nine refused. Every run also passes from
 random and from all-ones initial state.
 
-The age operations cannot be seen at the ports in this revision, so the
-bench shows only that updates survive them, and a fault that changes only
-when ageing runs is not caught.
+The mutant check of the sign-off command caught all 30 mutants of its
+general draw and 19 of the 20 drawn in control logic. The age operations
+cannot be seen at the ports in this revision, so the bench shows only that
+updates survive them. The one survivor inverts the ager's test of
+``AGE_TICK`` at 0, which changes nothing but when ageing runs.
 
 Regenerating the vectors
 ========================

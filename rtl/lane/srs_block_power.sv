@@ -91,10 +91,35 @@ module srs_block_power (
 
     logic               data_valid;
     logic [4:0]         data_bin;
+    logic [22:0]        block_value_i;
+    logic [22:0]        block_value_q;
+    logic [11:0][2:0]   i_encoded;
+    logic [11:0][2:0]   q_encoded;
     logic               read_valid;
     logic [4:0]         read_bin;
-    logic signed [22:0] block_i;
-    logic signed [22:0] block_q;
+    logic [22:0]        block_i;
+    logic [22:0]        block_q;
+    logic [11:0][2:0]   block_i_digits;
+    logic [11:0][2:0]   block_q_digits;
+
+    assign block_value_i = block_bank ? block1_rdata[22:0] : block0_rdata[22:0];
+    assign block_value_q = block_bank ? block1_rdata[45:23] : block0_rdata[45:23];
+
+    srs_booth_encoder #(
+        .WIDTH (23)
+    ) u_i_encoder (
+        .value  (block_value_i),
+        .negate (1'b0),
+        .digits (i_encoded)
+    );
+
+    srs_booth_encoder #(
+        .WIDTH (23)
+    ) u_q_encoder (
+        .value  (block_value_q),
+        .negate (1'b0),
+        .digits (q_encoded)
+    );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -107,27 +132,59 @@ module srs_block_power (
     end
 
     always_ff @(posedge clk) begin
-        data_bin <= bin;
-        read_bin <= data_bin;
-        if (block_bank) begin
-            block_i <= $signed(block1_rdata[22:0]);
-            block_q <= $signed(block1_rdata[45:23]);
-        end else begin
-            block_i <= $signed(block0_rdata[22:0]);
-            block_q <= $signed(block0_rdata[45:23]);
-        end
+        data_bin       <= bin;
+        read_bin       <= data_bin;
+        block_i        <= block_value_i;
+        block_q        <= block_value_q;
+        block_i_digits <= i_encoded;
+        block_q_digits <= q_encoded;
     end
 
     // ------------------------------------------------------------------------
-    // Squares
+    // Squares in carry-save form
     // ------------------------------------------------------------------------
 
-    // Each square is split into four products of six-bit slices of one
-    // operand, to fit a product and its adder into one stage.
-    logic               square_valid;
-    logic [4:0]         square_bin;
-    logic signed [29:0] i_slice [4];
-    logic signed [29:0] q_slice [4];
+    logic [22:0]      i_data [1];
+    logic [22:0]      q_data [1];
+    logic [11:0][2:0] i_digits [1];
+    logic [11:0][2:0] q_digits [1];
+    logic [45:0]      i_sum_next;
+    logic [45:0]      i_carry_next;
+    logic [45:0]      q_sum_next;
+    logic [45:0]      q_carry_next;
+
+    assign i_data[0]   = block_i;
+    assign q_data[0]   = block_q;
+    assign i_digits[0] = block_i_digits;
+    assign q_digits[0] = block_q_digits;
+
+    srs_booth_sum #(
+        .DATA_WIDTH (23),
+        .DIGITS     (12),
+        .PRODUCTS   (1),
+        .WIDTH      (46)
+    ) u_i_square (
+        .data   (i_data),
+        .digits (i_digits),
+        .sum    (i_sum_next),
+        .carry  (i_carry_next)
+    );
+
+    srs_booth_sum #(
+        .DATA_WIDTH (23),
+        .DIGITS     (12),
+        .PRODUCTS   (1),
+        .WIDTH      (46)
+    ) u_q_square (
+        .data   (q_data),
+        .digits (q_digits),
+        .sum    (q_sum_next),
+        .carry  (q_carry_next)
+    );
+
+    logic        square_valid;
+    logic [4:0]  square_bin;
+    logic [45:0] square_row [4];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -138,26 +195,33 @@ module srs_block_power (
     end
 
     always_ff @(posedge clk) begin
-        square_bin <= read_bin;
-        i_slice[0] <= block_i * $signed({1'b0, block_i[5:0]});
-        i_slice[1] <= block_i * $signed({1'b0, block_i[11:6]});
-        i_slice[2] <= block_i * $signed({1'b0, block_i[17:12]});
-        i_slice[3] <= block_i * $signed(block_i[22:18]);
-        q_slice[0] <= block_q * $signed({1'b0, block_q[5:0]});
-        q_slice[1] <= block_q * $signed({1'b0, block_q[11:6]});
-        q_slice[2] <= block_q * $signed({1'b0, block_q[17:12]});
-        q_slice[3] <= block_q * $signed(block_q[22:18]);
+        square_bin    <= read_bin;
+        square_row[0] <= i_sum_next;
+        square_row[1] <= i_carry_next;
+        square_row[2] <= q_sum_next;
+        square_row[3] <= q_carry_next;
     end
 
-    logic signed [45:0] i_square;
-    logic signed [45:0] q_square;
+    // ------------------------------------------------------------------------
+    // Block power in carry-save form
+    // ------------------------------------------------------------------------
 
-    assign i_square = 46'(i_slice[0]) + (46'(i_slice[1]) <<< 6) + (46'(i_slice[2]) <<< 12) + (46'(i_slice[3]) <<< 18);
-    assign q_square = 46'(q_slice[0]) + (46'(q_slice[1]) <<< 6) + (46'(q_slice[2]) <<< 12) + (46'(q_slice[3]) <<< 18);
+    logic [45:0] power_sum_next;
+    logic [45:0] power_carry_next;
+
+    srs_carry_save_tree #(
+        .ROWS  (4),
+        .WIDTH (46)
+    ) u_square_merge (
+        .row   (square_row),
+        .sum   (power_sum_next),
+        .carry (power_carry_next)
+    );
 
     logic        power_valid;
     logic [4:0]  power_bin;
-    logic [45:0] block_power;
+    logic [45:0] power_sum;
+    logic [45:0] power_carry;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -169,7 +233,8 @@ module srs_block_power (
 
     always_ff @(posedge clk) begin
         power_bin   <= square_bin;
-        block_power <= i_square + q_square;
+        power_sum   <= power_sum_next;
+        power_carry <= power_carry_next;
     end
 
     // ------------------------------------------------------------------------
@@ -188,6 +253,33 @@ module srs_block_power (
         stored_power <= block_subband[0] ? power1_rdata : power0_rdata;
     end
 
+    // The first block of a subband writes its power alone
+    logic [45:0] update_row [3];
+    logic [45:0] update_sum;
+    logic [45:0] update_carry;
+    logic [45:0] update;
+
+    assign update_row[0] = {46{~block_first}} & stored_power;
+    assign update_row[1] = power_sum;
+    assign update_row[2] = power_carry;
+
+    srs_carry_save_tree #(
+        .ROWS  (3),
+        .WIDTH (46)
+    ) u_power_merge (
+        .row   (update_row),
+        .sum   (update_sum),
+        .carry (update_carry)
+    );
+
+    srs_prefix_adder #(
+        .WIDTH (46)
+    ) u_power_adder (
+        .augend (update_sum),
+        .addend (update_carry),
+        .sum    (update)
+    );
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             power_write_enable <= 2'b00;
@@ -201,7 +293,7 @@ module srs_block_power (
 
     always_ff @(posedge clk) begin
         power_write_address <= power_bin;
-        power_wdata         <= block_first ? block_power : block_power + stored_power;
+        power_wdata         <= update;
         if (power_valid && (power_bin == LAST_BIN)) begin
             subband <= block_subband;
         end

@@ -36,42 +36,42 @@ module srs_correlator #(
     localparam logic [4:0] LAST_BLOCK  = 5'd23;
     localparam logic [4:0] LAST_BIN    = 5'd31;
 
-    function automatic logic [35:0] twiddle(input logic [4:0] index);
-        logic [35:0] entry;
+    function automatic logic [23:0] twiddle(input logic [4:0] index);
+        logic [23:0] entry;
         case (index)
-            5'd0    : entry = { 12'sd2047,     12'sd0,     12'sd0};
-            5'd1    : entry = { 12'sd2008,   12'sd399,  -12'sd399};
-            5'd2    : entry = { 12'sd1891,   12'sd783,  -12'sd783};
-            5'd3    : entry = { 12'sd1702,  12'sd1137, -12'sd1137};
-            5'd4    : entry = { 12'sd1447,  12'sd1447, -12'sd1447};
-            5'd5    : entry = { 12'sd1137,  12'sd1702, -12'sd1702};
-            5'd6    : entry = {  12'sd783,  12'sd1891, -12'sd1891};
-            5'd7    : entry = {  12'sd399,  12'sd2008, -12'sd2008};
-            5'd8    : entry = {    12'sd0,  12'sd2047, -12'sd2047};
-            5'd9    : entry = { -12'sd399,  12'sd2008, -12'sd2008};
-            5'd10   : entry = { -12'sd783,  12'sd1891, -12'sd1891};
-            5'd11   : entry = {-12'sd1137,  12'sd1702, -12'sd1702};
-            5'd12   : entry = {-12'sd1447,  12'sd1447, -12'sd1447};
-            5'd13   : entry = {-12'sd1702,  12'sd1137, -12'sd1137};
-            5'd14   : entry = {-12'sd1891,   12'sd783,  -12'sd783};
-            5'd15   : entry = {-12'sd2008,   12'sd399,  -12'sd399};
-            5'd16   : entry = {-12'sd2047,     12'sd0,     12'sd0};
-            5'd17   : entry = {-12'sd2008,  -12'sd399,   12'sd399};
-            5'd18   : entry = {-12'sd1891,  -12'sd783,   12'sd783};
-            5'd19   : entry = {-12'sd1702, -12'sd1137,  12'sd1137};
-            5'd20   : entry = {-12'sd1447, -12'sd1447,  12'sd1447};
-            5'd21   : entry = {-12'sd1137, -12'sd1702,  12'sd1702};
-            5'd22   : entry = { -12'sd783, -12'sd1891,  12'sd1891};
-            5'd23   : entry = { -12'sd399, -12'sd2008,  12'sd2008};
-            5'd24   : entry = {    12'sd0, -12'sd2047,  12'sd2047};
-            5'd25   : entry = {  12'sd399, -12'sd2008,  12'sd2008};
-            5'd26   : entry = {  12'sd783, -12'sd1891,  12'sd1891};
-            5'd27   : entry = { 12'sd1137, -12'sd1702,  12'sd1702};
-            5'd28   : entry = { 12'sd1447, -12'sd1447,  12'sd1447};
-            5'd29   : entry = { 12'sd1702, -12'sd1137,  12'sd1137};
-            5'd30   : entry = { 12'sd1891,  -12'sd783,   12'sd783};
-            5'd31   : entry = { 12'sd2008,  -12'sd399,   12'sd399};
-            default : entry = 36'd0;
+            5'd0    : entry = { 12'sd2047,     12'sd0};
+            5'd1    : entry = { 12'sd2008,   12'sd399};
+            5'd2    : entry = { 12'sd1891,   12'sd783};
+            5'd3    : entry = { 12'sd1702,  12'sd1137};
+            5'd4    : entry = { 12'sd1447,  12'sd1447};
+            5'd5    : entry = { 12'sd1137,  12'sd1702};
+            5'd6    : entry = {  12'sd783,  12'sd1891};
+            5'd7    : entry = {  12'sd399,  12'sd2008};
+            5'd8    : entry = {    12'sd0,  12'sd2047};
+            5'd9    : entry = { -12'sd399,  12'sd2008};
+            5'd10   : entry = { -12'sd783,  12'sd1891};
+            5'd11   : entry = {-12'sd1137,  12'sd1702};
+            5'd12   : entry = {-12'sd1447,  12'sd1447};
+            5'd13   : entry = {-12'sd1702,  12'sd1137};
+            5'd14   : entry = {-12'sd1891,   12'sd783};
+            5'd15   : entry = {-12'sd2008,   12'sd399};
+            5'd16   : entry = {-12'sd2047,     12'sd0};
+            5'd17   : entry = {-12'sd2008,  -12'sd399};
+            5'd18   : entry = {-12'sd1891,  -12'sd783};
+            5'd19   : entry = {-12'sd1702, -12'sd1137};
+            5'd20   : entry = {-12'sd1447, -12'sd1447};
+            5'd21   : entry = {-12'sd1137, -12'sd1702};
+            5'd22   : entry = { -12'sd783, -12'sd1891};
+            5'd23   : entry = { -12'sd399, -12'sd2008};
+            5'd24   : entry = {    12'sd0, -12'sd2047};
+            5'd25   : entry = {  12'sd399, -12'sd2008};
+            5'd26   : entry = {  12'sd783, -12'sd1891};
+            5'd27   : entry = { 12'sd1137, -12'sd1702};
+            5'd28   : entry = { 12'sd1447, -12'sd1447};
+            5'd29   : entry = { 12'sd1702, -12'sd1137};
+            5'd30   : entry = { 12'sd1891,  -12'sd783};
+            5'd31   : entry = { 12'sd2008,  -12'sd399};
+            default : entry = 24'd0;
         endcase
         return entry;
     endfunction
@@ -214,43 +214,107 @@ module srs_correlator #(
 
     // The index accumulator runs one bin ahead, because the twiddle register
     // must hold the value of the bin in the group register.
-    logic [4:0]         twiddle_index [MACS];
-    logic signed [11:0] twiddle_cos [MACS];
-    logic signed [11:0] twiddle_sin [MACS];
-    logic signed [11:0] twiddle_nsin [MACS];
+    logic [4:0]      twiddle_index [MACS];
+    logic [4:0]      index_next [MACS];
+    logic [23:0]     twiddle_entry [MACS];
+    logic [5:0][2:0] cos_encoded [MACS];
+    logic [5:0][2:0] sin_encoded [MACS];
+    logic [5:0][2:0] twiddle_cos [MACS];
+    logic [5:0][2:0] twiddle_sin [MACS];
+
+    always_comb begin
+        for (int unit = 0; unit < MACS; unit++) begin
+            index_next[unit]    = take ? 5'd0 : twiddle_index[unit] + unit_phase[unit];
+            twiddle_entry[unit] = twiddle(index_next[unit]);
+        end
+    end
+
+    for (genvar unit = 0; unit < MACS; unit++) begin : g_twiddle
+        srs_booth_encoder #(
+            .WIDTH (12)
+        ) u_cos_encoder (
+            .value  (twiddle_entry[unit][23:12]),
+            .negate (1'b0),
+            .digits (cos_encoded[unit])
+        );
+
+        srs_booth_encoder #(
+            .WIDTH (12)
+        ) u_sin_encoder (
+            .value  (twiddle_entry[unit][11:0]),
+            .negate (1'b0),
+            .digits (sin_encoded[unit])
+        );
+    end
 
     always_ff @(posedge clk) begin
+        twiddle_index <= index_next;
+        twiddle_cos   <= cos_encoded;
+        twiddle_sin   <= sin_encoded;
+    end
+
+    // ------------------------------------------------------------------------
+    // Products in carry-save form
+    // ------------------------------------------------------------------------
+
+    logic [16:0]     unit_data [MACS][2];
+    logic [5:0][2:0] i_digits [MACS][2];
+    logic [5:0][2:0] q_digits [MACS][2];
+    logic [28:0]     i_sum_next [MACS];
+    logic [28:0]     i_carry_next [MACS];
+    logic [28:0]     q_sum_next [MACS];
+    logic [28:0]     q_carry_next [MACS];
+
+    always_comb begin
         for (int unit = 0; unit < MACS; unit++) begin
-            if (take) begin
-                twiddle_index[unit] <= 5'd0;
-                {twiddle_cos[unit], twiddle_sin[unit], twiddle_nsin[unit]} <= twiddle(5'd0);
-            end else begin
-                twiddle_index[unit] <= twiddle_index[unit] + unit_phase[unit];
-                {twiddle_cos[unit], twiddle_sin[unit], twiddle_nsin[unit]} <= twiddle(twiddle_index[unit] + unit_phase[unit]);
+            unit_data[unit][0] = group_i[unit];
+            unit_data[unit][1] = group_q[unit];
+            i_digits[unit][0]  = twiddle_cos[unit];
+            q_digits[unit][0]  = twiddle_sin[unit];
+            q_digits[unit][1]  = twiddle_cos[unit];
+            for (int digit = 0; digit < 6; digit++) begin
+                i_digits[unit][1][digit] = twiddle_sin[unit][digit] ^ 3'b100;
             end
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Partial products
-    // ------------------------------------------------------------------------
+    for (genvar unit = 0; unit < MACS; unit++) begin : g_product
+        srs_booth_sum #(
+            .DATA_WIDTH (17),
+            .DIGITS     (6),
+            .PRODUCTS   (2),
+            .WIDTH      (29)
+        ) u_i_product (
+            .data   (unit_data[unit]),
+            .digits (i_digits[unit]),
+            .sum    (i_sum_next[unit]),
+            .carry  (i_carry_next[unit])
+        );
 
-    logic               product_valid;
-    logic [4:0]         product_bin;
-    logic [MACS-1:0]    product_bank;
-    logic [MACS-1:0]    product_unit_valid;
-    logic [1:0]         product_active;
-    logic [1:0]         product_first;
-    logic               product_completes;
-    logic [4:0]         product_number;
-    logic signed [22:0] i_cos_high [MACS];
-    logic signed [23:0] i_cos_low [MACS];
-    logic signed [22:0] q_nsin_high [MACS];
-    logic signed [23:0] q_nsin_low [MACS];
-    logic signed [22:0] i_sin_high [MACS];
-    logic signed [23:0] i_sin_low [MACS];
-    logic signed [22:0] q_cos_high [MACS];
-    logic signed [23:0] q_cos_low [MACS];
+        srs_booth_sum #(
+            .DATA_WIDTH (17),
+            .DIGITS     (6),
+            .PRODUCTS   (2),
+            .WIDTH      (29)
+        ) u_q_product (
+            .data   (unit_data[unit]),
+            .digits (q_digits[unit]),
+            .sum    (q_sum_next[unit]),
+            .carry  (q_carry_next[unit])
+        );
+    end
+
+    logic            product_valid;
+    logic [4:0]      product_bin;
+    logic [MACS-1:0] product_select [2];
+    logic [1:0]      product_active;
+    logic [1:0]      product_first;
+    logic            product_completes;
+    logic [4:0]      product_number;
+    logic [28:0]     i_sum [MACS];
+    logic [28:0]     i_carry [MACS];
+    logic [28:0]     q_sum [MACS];
+    logic [28:0]     q_carry [MACS];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -262,25 +326,21 @@ module srs_correlator #(
         end
     end
 
+    // The bank select of each unit is decoded here, a stage ahead of the
+    // adder trees that use it.
     always_ff @(posedge clk) begin
-        product_bin        <= bin;
-        product_bank       <= group_bank;
-        product_unit_valid <= group_valid;
-        product_active     <= group_active;
-        product_first      <= group_first;
-        product_completes  <= group_completes & (bin == LAST_BIN);
-        product_number     <= group_number;
-        read_address       <= bin;
-        for (int unit = 0; unit < MACS; unit++) begin
-            i_cos_high[unit]  <= group_i[unit] * $signed(twiddle_cos[unit][11:6]);
-            i_cos_low[unit]   <= group_i[unit] * $signed({1'b0, twiddle_cos[unit][5:0]});
-            q_nsin_high[unit] <= group_q[unit] * $signed(twiddle_nsin[unit][11:6]);
-            q_nsin_low[unit]  <= group_q[unit] * $signed({1'b0, twiddle_nsin[unit][5:0]});
-            i_sin_high[unit]  <= group_i[unit] * $signed(twiddle_sin[unit][11:6]);
-            i_sin_low[unit]   <= group_i[unit] * $signed({1'b0, twiddle_sin[unit][5:0]});
-            q_cos_high[unit]  <= group_q[unit] * $signed(twiddle_cos[unit][11:6]);
-            q_cos_low[unit]   <= group_q[unit] * $signed({1'b0, twiddle_cos[unit][5:0]});
-        end
+        product_bin       <= bin;
+        product_select[0] <= group_valid & ~group_bank;
+        product_select[1] <= group_valid & group_bank;
+        product_active    <= group_active;
+        product_first     <= group_first;
+        product_completes <= group_completes & (bin == LAST_BIN);
+        product_number    <= group_number;
+        read_address      <= bin;
+        i_sum             <= i_sum_next;
+        i_carry           <= i_carry_next;
+        q_sum             <= q_sum_next;
+        q_carry           <= q_carry_next;
     end
 
     // ------------------------------------------------------------------------
@@ -289,24 +349,32 @@ module srs_correlator #(
 
     logic               unit_stage_valid;
     logic [4:0]         unit_bin;
-    logic [MACS-1:0]    unit_bank;
-    logic [MACS-1:0]    unit_valid;
+    logic [MACS-1:0]    unit_select [2];
     logic [1:0]         unit_active;
     logic [1:0]         unit_first;
     logic               unit_completes;
     logic [4:0]         unit_number;
     logic signed [17:0] v_i [MACS];
     logic signed [17:0] v_q [MACS];
-    logic signed [30:0] sum_i [MACS];
-    logic signed [30:0] sum_q [MACS];
+    logic [28:0]        sum_i [MACS];
+    logic [28:0]        sum_q [MACS];
 
-    always_comb begin
-        for (int unit = 0; unit < MACS; unit++) begin
-            sum_i[unit] = ((31'(i_cos_high[unit]) + 31'(q_nsin_high[unit])) <<< 6)
-                        + 31'(i_cos_low[unit]) + 31'(q_nsin_low[unit]);
-            sum_q[unit] = ((31'(i_sin_high[unit]) + 31'(q_cos_high[unit])) <<< 6)
-                        + 31'(i_sin_low[unit]) + 31'(q_cos_low[unit]);
-        end
+    for (genvar unit = 0; unit < MACS; unit++) begin : g_unit_adder
+        srs_prefix_adder #(
+            .WIDTH (29)
+        ) u_i_adder (
+            .augend (i_sum[unit]),
+            .addend (i_carry[unit]),
+            .sum    (sum_i[unit])
+        );
+
+        srs_prefix_adder #(
+            .WIDTH (29)
+        ) u_q_adder (
+            .augend (q_sum[unit]),
+            .addend (q_carry[unit]),
+            .sum    (sum_q[unit])
+        );
     end
 
     always_ff @(posedge clk) begin
@@ -319,15 +387,14 @@ module srs_correlator #(
 
     always_ff @(posedge clk) begin
         unit_bin       <= product_bin;
-        unit_bank      <= product_bank;
-        unit_valid     <= product_unit_valid;
+        unit_select    <= product_select;
         unit_active    <= product_active;
         unit_first     <= product_first;
         unit_completes <= product_completes;
         unit_number    <= product_number;
         for (int unit = 0; unit < MACS; unit++) begin
-            v_i[unit] <= sum_i[unit][28:11];
-            v_q[unit] <= sum_q[unit][28:11];
+            v_i[unit] <= $signed(sum_i[unit][28:11]);
+            v_q[unit] <= $signed(sum_q[unit][28:11]);
         end
     end
 
@@ -335,36 +402,58 @@ module srs_correlator #(
     // Adder trees
     // ------------------------------------------------------------------------
 
-    logic               tree_valid;
-    logic [4:0]         tree_bin;
-    logic [1:0]         tree_active;
-    logic [1:0]         tree_first;
-    logic               tree_completes;
-    logic [4:0]         tree_number;
-    logic signed [22:0] tree_i [2];
-    logic signed [22:0] tree_q [2];
-    logic signed [22:0] bank_sum_i [2];
-    logic signed [22:0] bank_sum_q [2];
-    logic [45:0]        bank_rdata [2];
-
-    assign bank_rdata[0] = bank0_rdata;
-    assign bank_rdata[1] = bank1_rdata;
+    logic [22:0] tree_row_i [2][MACS];
+    logic [22:0] tree_row_q [2][MACS];
+    logic [22:0] tree_sum_i_next [2];
+    logic [22:0] tree_carry_i_next [2];
+    logic [22:0] tree_sum_q_next [2];
+    logic [22:0] tree_carry_q_next [2];
 
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
-            bank_sum_i[bank] = 23'sd0;
-            bank_sum_q[bank] = 23'sd0;
             for (int unit = 0; unit < MACS; unit++) begin
-                if (unit_valid[unit] && (unit_bank[unit] == bank[0])) begin
-                    bank_sum_i[bank] = bank_sum_i[bank] + 23'(v_i[unit]);
-                    bank_sum_q[bank] = bank_sum_q[bank] + 23'(v_q[unit]);
-                end
+                tree_row_i[bank][unit] = {23{unit_select[bank][unit]}} & 23'(v_i[unit]);
+                tree_row_q[bank][unit] = {23{unit_select[bank][unit]}} & 23'(v_q[unit]);
             end
         end
     end
 
-    logic signed [22:0] stored_i [2];
-    logic signed [22:0] stored_q [2];
+    for (genvar bank = 0; bank < 2; bank++) begin : g_tree
+        srs_carry_save_tree #(
+            .ROWS  (MACS),
+            .WIDTH (23)
+        ) u_i_tree (
+            .row   (tree_row_i[bank]),
+            .sum   (tree_sum_i_next[bank]),
+            .carry (tree_carry_i_next[bank])
+        );
+
+        srs_carry_save_tree #(
+            .ROWS  (MACS),
+            .WIDTH (23)
+        ) u_q_tree (
+            .row   (tree_row_q[bank]),
+            .sum   (tree_sum_q_next[bank]),
+            .carry (tree_carry_q_next[bank])
+        );
+    end
+
+    logic        tree_valid;
+    logic [4:0]  tree_bin;
+    logic [1:0]  tree_active;
+    logic [1:0]  tree_first;
+    logic        tree_completes;
+    logic [4:0]  tree_number;
+    logic [22:0] tree_sum_i [2];
+    logic [22:0] tree_carry_i [2];
+    logic [22:0] tree_sum_q [2];
+    logic [22:0] tree_carry_q [2];
+    logic [22:0] stored_i [2];
+    logic [22:0] stored_q [2];
+    logic [45:0] bank_rdata [2];
+
+    assign bank_rdata[0] = bank0_rdata;
+    assign bank_rdata[1] = bank1_rdata;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -380,11 +469,13 @@ module srs_correlator #(
         tree_first     <= unit_first;
         tree_completes <= unit_completes;
         tree_number    <= unit_number;
+        tree_sum_i     <= tree_sum_i_next;
+        tree_carry_i   <= tree_carry_i_next;
+        tree_sum_q     <= tree_sum_q_next;
+        tree_carry_q   <= tree_carry_q_next;
         for (int bank = 0; bank < 2; bank++) begin
-            tree_i[bank]   <= bank_sum_i[bank];
-            tree_q[bank]   <= bank_sum_q[bank];
-            stored_i[bank] <= $signed(bank_rdata[bank][22:0]);
-            stored_q[bank] <= $signed(bank_rdata[bank][45:23]);
+            stored_i[bank] <= bank_rdata[bank][22:0];
+            stored_q[bank] <= bank_rdata[bank][45:23];
         end
     end
 
@@ -392,16 +483,61 @@ module srs_correlator #(
     // Block bank update
     // ------------------------------------------------------------------------
 
-    logic [45:0] update [2];
+    logic [22:0] update_row_i [2][3];
+    logic [22:0] update_row_q [2][3];
+    logic [22:0] update_sum_i [2];
+    logic [22:0] update_carry_i [2];
+    logic [22:0] update_sum_q [2];
+    logic [22:0] update_carry_q [2];
+    logic [22:0] update_i [2];
+    logic [22:0] update_q [2];
 
+    // The first group of a block writes its tree sum alone
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
-            if (tree_first[bank]) begin
-                update[bank] = {tree_q[bank], tree_i[bank]};
-            end else begin
-                update[bank] = {stored_q[bank] + tree_q[bank], stored_i[bank] + tree_i[bank]};
-            end
+            update_row_i[bank][0] = {23{~tree_first[bank]}} & stored_i[bank];
+            update_row_i[bank][1] = tree_sum_i[bank];
+            update_row_i[bank][2] = tree_carry_i[bank];
+            update_row_q[bank][0] = {23{~tree_first[bank]}} & stored_q[bank];
+            update_row_q[bank][1] = tree_sum_q[bank];
+            update_row_q[bank][2] = tree_carry_q[bank];
         end
+    end
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_update
+        srs_carry_save_tree #(
+            .ROWS  (3),
+            .WIDTH (23)
+        ) u_i_merge (
+            .row   (update_row_i[bank]),
+            .sum   (update_sum_i[bank]),
+            .carry (update_carry_i[bank])
+        );
+
+        srs_carry_save_tree #(
+            .ROWS  (3),
+            .WIDTH (23)
+        ) u_q_merge (
+            .row   (update_row_q[bank]),
+            .sum   (update_sum_q[bank]),
+            .carry (update_carry_q[bank])
+        );
+
+        srs_prefix_adder #(
+            .WIDTH (23)
+        ) u_i_adder (
+            .augend (update_sum_i[bank]),
+            .addend (update_carry_i[bank]),
+            .sum    (update_i[bank])
+        );
+
+        srs_prefix_adder #(
+            .WIDTH (23)
+        ) u_q_adder (
+            .augend (update_sum_q[bank]),
+            .addend (update_carry_q[bank]),
+            .sum    (update_q[bank])
+        );
     end
 
     always_ff @(posedge clk) begin
@@ -416,8 +552,8 @@ module srs_correlator #(
 
     always_ff @(posedge clk) begin
         write_address <= tree_bin;
-        bank0_wdata   <= update[0];
-        bank1_wdata   <= update[1];
+        bank0_wdata   <= {update_q[0], update_i[0]};
+        bank1_wdata   <= {update_q[1], update_i[1]};
         block_number  <= tree_number;
     end
 

@@ -12,9 +12,8 @@ module srs_derotator #(
     input  logic [31:0]        re_data,
 
     input  logic               coefficient_valid,
-    input  logic signed [11:0] cosine,
-    input  logic signed [11:0] sine,
-    input  logic signed [11:0] sine_negated,
+    input  logic [5:0][2:0]    cosine_digits,
+    input  logic [5:0][2:0]    sine_digits,
 
     output logic               y_valid,
     output logic signed [16:0] y_i,
@@ -34,41 +33,61 @@ module srs_derotator #(
         end
     end
 
-    logic signed [15:0] x_i;
-    logic signed [15:0] x_q;
-
-    assign x_i = re_delay[ALIGN - 1][15:0];
-    assign x_q = re_delay[ALIGN - 1][31:16];
-
     // ------------------------------------------------------------------------
-    // Partial products
+    // Products in carry-save form
     // ------------------------------------------------------------------------
 
-    // Each 12-bit coefficient is split into a signed upper and an unsigned
-    // lower six bits, to fit a product and its adder into one stage.
-    logic signed [5:0] cos_high;
-    logic signed [6:0] cos_low;
-    logic signed [5:0] sin_high;
-    logic signed [6:0] sin_low;
-    logic signed [5:0] nsin_high;
-    logic signed [6:0] nsin_low;
+    logic [5:0][2:0] nsin_digits;
+    logic [15:0]     x_pair [2];
+    logic [5:0][2:0] i_digits [2];
+    logic [5:0][2:0] q_digits [2];
+    logic [27:0]     i_sum_next;
+    logic [27:0]     i_carry_next;
+    logic [27:0]     q_sum_next;
+    logic [27:0]     q_carry_next;
 
-    assign cos_high  = cosine[11:6];
-    assign cos_low   = $signed({1'b0, cosine[5:0]});
-    assign sin_high  = sine[11:6];
-    assign sin_low   = $signed({1'b0, sine[5:0]});
-    assign nsin_high = sine_negated[11:6];
-    assign nsin_low  = $signed({1'b0, sine_negated[5:0]});
+    always_comb begin
+        for (int digit = 0; digit < 6; digit++) begin
+            nsin_digits[digit] = sine_digits[digit] ^ 3'b100;
+        end
+    end
 
-    logic               product_valid;
-    logic signed [21:0] i_cos_high;
-    logic signed [22:0] i_cos_low;
-    logic signed [21:0] q_nsin_high;
-    logic signed [22:0] q_nsin_low;
-    logic signed [21:0] i_sin_high;
-    logic signed [22:0] i_sin_low;
-    logic signed [21:0] q_cos_high;
-    logic signed [22:0] q_cos_low;
+    assign x_pair[0]   = re_delay[ALIGN - 1][15:0];
+    assign x_pair[1]   = re_delay[ALIGN - 1][31:16];
+    assign i_digits[0] = cosine_digits;
+    assign i_digits[1] = nsin_digits;
+    assign q_digits[0] = sine_digits;
+    assign q_digits[1] = cosine_digits;
+
+    srs_booth_sum #(
+        .DATA_WIDTH (16),
+        .DIGITS     (6),
+        .PRODUCTS   (2),
+        .WIDTH      (28)
+    ) u_i_product (
+        .data   (x_pair),
+        .digits (i_digits),
+        .sum    (i_sum_next),
+        .carry  (i_carry_next)
+    );
+
+    srs_booth_sum #(
+        .DATA_WIDTH (16),
+        .DIGITS     (6),
+        .PRODUCTS   (2),
+        .WIDTH      (28)
+    ) u_q_product (
+        .data   (x_pair),
+        .digits (q_digits),
+        .sum    (q_sum_next),
+        .carry  (q_carry_next)
+    );
+
+    logic        product_valid;
+    logic [27:0] i_sum;
+    logic [27:0] i_carry;
+    logic [27:0] q_sum;
+    logic [27:0] q_carry;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -79,25 +98,34 @@ module srs_derotator #(
     end
 
     always_ff @(posedge clk) begin
-        i_cos_high  <= x_i * cos_high;
-        i_cos_low   <= x_i * cos_low;
-        q_nsin_high <= x_q * nsin_high;
-        q_nsin_low  <= x_q * nsin_low;
-        i_sin_high  <= x_i * sin_high;
-        i_sin_low   <= x_i * sin_low;
-        q_cos_high  <= x_q * cos_high;
-        q_cos_low   <= x_q * cos_low;
+        i_sum   <= i_sum_next;
+        i_carry <= i_carry_next;
+        q_sum   <= q_sum_next;
+        q_carry <= q_carry_next;
     end
 
     // ------------------------------------------------------------------------
     // Sums and scaling
     // ------------------------------------------------------------------------
 
-    logic signed [27:0] sum_i;
-    logic signed [27:0] sum_q;
+    logic [27:0] sum_i;
+    logic [27:0] sum_q;
 
-    assign sum_i = ((28'(i_cos_high) + 28'(q_nsin_high)) <<< 6) + 28'(i_cos_low) + 28'(q_nsin_low);
-    assign sum_q = ((28'(i_sin_high) + 28'(q_cos_high)) <<< 6) + 28'(i_sin_low) + 28'(q_cos_low);
+    srs_prefix_adder #(
+        .WIDTH (28)
+    ) u_i_adder (
+        .augend (i_sum),
+        .addend (i_carry),
+        .sum    (sum_i)
+    );
+
+    srs_prefix_adder #(
+        .WIDTH (28)
+    ) u_q_adder (
+        .augend (q_sum),
+        .addend (q_carry),
+        .sum    (sum_q)
+    );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -108,8 +136,8 @@ module srs_derotator #(
     end
 
     always_ff @(posedge clk) begin
-        y_i <= 17'(sum_i >>> 11);
-        y_q <= 17'(sum_q >>> 11);
+        y_i <= $signed(sum_i[27:11]);
+        y_q <= $signed(sum_q[27:11]);
     end
 
 endmodule

@@ -181,9 +181,8 @@ module srs_lane #(
     logic [31:0]        re_data;
     logic               group_taken;
     logic               coefficient_valid;
-    logic signed [11:0] zc_cosine;
-    logic signed [11:0] zc_sine;
-    logic signed [11:0] zc_sine_negated;
+    logic [5:0][2:0]    zc_cosine_digits;
+    logic [5:0][2:0]    zc_sine_digits;
     logic               y_valid;
     logic signed [16:0] y_i;
     logic signed [16:0] y_q;
@@ -212,15 +211,14 @@ module srs_lane #(
     );
 
     srs_zc_generator u_zc_generator (
-        .clk          (clk),
-        .rst_n        (rst_q),
-        .re_valid     (re_valid),
-        .re_first     (re_first),
-        .root_step    (root_step),
-        .valid        (coefficient_valid),
-        .cosine       (zc_cosine),
-        .sine         (zc_sine),
-        .sine_negated (zc_sine_negated)
+        .clk           (clk),
+        .rst_n         (rst_q),
+        .re_valid      (re_valid),
+        .re_first      (re_first),
+        .root_step     (root_step),
+        .valid         (coefficient_valid),
+        .cosine_digits (zc_cosine_digits),
+        .sine_digits   (zc_sine_digits)
     );
 
     srs_derotator u_derotator (
@@ -228,9 +226,8 @@ module srs_lane #(
         .rst_n             (rst_q),
         .re_data           (re_data),
         .coefficient_valid (coefficient_valid),
-        .cosine            (zc_cosine),
-        .sine              (zc_sine),
-        .sine_negated      (zc_sine_negated),
+        .cosine_digits     (zc_cosine_digits),
+        .sine_digits       (zc_sine_digits),
         .y_valid           (y_valid),
         .y_i               (y_i),
         .y_q               (y_q)

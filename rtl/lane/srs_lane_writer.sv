@@ -77,6 +77,12 @@ module srs_lane_writer (
     logic [8:0] beat_index_next;
     logic [3:0] holdoff_next;
 
+    // The index after an accepted beat is kept as a net, so that the late
+    // valid and last inputs only select it.
+    (* keep *) logic [8:0] beat_step;
+
+    assign beat_step = beat_final ? 9'd0 : beat_index + 9'd1;
+
     always_comb begin
         expect_first_next = expect_first;
         discarding_next   = discarding;
@@ -91,12 +97,11 @@ module srs_lane_writer (
             discarding_next   = ~sample_tlast;
             expect_first_next = sample_tlast;
         end else if (accept) begin
+            beat_index_next = sample_tlast ? 9'd0 : beat_step;
             if (beat_end) begin
-                beat_index_next   = 9'd0;
                 expect_first_next = sample_tlast;
                 discarding_next   = ~sample_tlast;
             end else begin
-                beat_index_next   = beat_index + 9'd1;
                 expect_first_next = 1'b0;
             end
         end
@@ -169,8 +174,12 @@ module srs_lane_writer (
         end
     end
 
+    // The register loads in every ready cycle outside a discard, valid or
+    // not, to keep the late valid input off its enables. Ready is low
+    // whenever the register holds a beat that does not move on, so an
+    // invalid load only fills an empty register.
     always_ff @(posedge clk) begin
-        if (capture) begin
+        if (sample_tready && !discarding) begin
             in_data  <= sample_tdata;
             in_index <= beat_index;
             in_end   <= beat_end;

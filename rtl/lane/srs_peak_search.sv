@@ -168,7 +168,9 @@ module srs_peak_search (
     // Report selection
     // ------------------------------------------------------------------------
 
-    // The window of shift c starts at bin 4((8 - c) mod 8)
+    // The window of shift c starts at bin 4((8 - c) mod 8). Every step into
+    // SELECT sets other to the new shift, so that the window multiplexer
+    // does not wait for the state decode.
     logic [2:0]  shift;
     logic [2:0]  other;
     logic [2:0]  window;
@@ -179,10 +181,19 @@ module srs_peak_search (
     logic        candidate_better;
     logic        later_primary;
 
-    assign window           = (state == SELECT) ? 3'd0 - shift : 3'd0 - other;
+    // The comparison is split into two halves kept as nets, so that mapping
+    // cannot chain all 37 bits into one carry path.
+    (* keep *) logic upper_greater;
+    (* keep *) logic upper_equal;
+    (* keep *) logic lower_greater;
+
+    assign window           = 3'd0 - other;
     assign candidate_value  = window_value[window];
     assign candidate_bin    = {window, window_offset[window]};
-    assign candidate_better = {candidate_value, ~candidate_bin} > {best_value, ~best_bin};
+    assign upper_greater    = candidate_value[31:13] > best_value[31:13];
+    assign upper_equal      = candidate_value[31:13] == best_value[31:13];
+    assign lower_greater    = {candidate_value[12:0], ~candidate_bin} > {best_value[12:0], ~best_bin};
+    assign candidate_better = upper_greater | (upper_equal & lower_greater);
     assign later_primary    = |(primary & ~((8'd2 << shift) - 8'd1));
 
     always_ff @(posedge clk) begin
@@ -214,6 +225,7 @@ module srs_peak_search (
                     if (value_valid && (value_bin == 5'd31)) begin
                         state <= SELECT;
                         shift <= 3'd0;
+                        other <= 3'd0;
                     end
                 end
 
@@ -228,6 +240,7 @@ module srs_peak_search (
                         search_empty <= (active_subband == 2'd3) & (primary == 8'd0);
                     end else begin
                         shift <= shift + 3'd1;
+                        other <= shift + 3'd1;
                     end
                 end
 
@@ -244,6 +257,7 @@ module srs_peak_search (
                     end else if (report_accept) begin
                         state <= SELECT;
                         shift <= shift + 3'd1;
+                        other <= shift + 3'd1;
                     end
                 end
 

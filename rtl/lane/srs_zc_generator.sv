@@ -1,6 +1,6 @@
 // ============================================================================
 // srs_zc_generator.sv
-// Zadoff-Chu phase recursion and cosine and sine table
+// Zadoff-Chu phase recursion and cosine and sine digits
 // ============================================================================
 
 module srs_zc_generator (
@@ -12,9 +12,8 @@ module srs_zc_generator (
     input  logic [10:0]        root_step,
 
     output logic               valid,
-    output logic signed [11:0] cosine,
-    output logic signed [11:0] sine,
-    output logic signed [11:0] sine_negated
+    output logic [5:0][2:0]    cosine_digits,
+    output logic [5:0][2:0]    sine_digits
 );
 
     `include "srs_zc_table.svh"
@@ -136,14 +135,27 @@ module srs_zc_generator (
     end
 
     // ------------------------------------------------------------------------
-    // Signs
+    // Booth digits with signs
     // ------------------------------------------------------------------------
 
-    logic signed [11:0] cos_magnitude;
-    logic signed [11:0] sin_magnitude;
+    logic [5:0][2:0] cos_encoded;
+    logic [5:0][2:0] sin_encoded;
 
-    assign cos_magnitude = $signed({1'b0, table_cos});
-    assign sin_magnitude = $signed({1'b0, table_sin});
+    srs_booth_encoder #(
+        .WIDTH (12)
+    ) u_cos_encoder (
+        .value  ({1'b0, table_cos}),
+        .negate (table_cos_negative),
+        .digits (cos_encoded)
+    );
+
+    srs_booth_encoder #(
+        .WIDTH (12)
+    ) u_sin_encoder (
+        .value  ({1'b0, table_sin}),
+        .negate (table_sin_negative),
+        .digits (sin_encoded)
+    );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -154,9 +166,8 @@ module srs_zc_generator (
     end
 
     always_ff @(posedge clk) begin
-        cosine       <= table_cos_negative ? -cos_magnitude : cos_magnitude;
-        sine         <= table_sin_negative ? -sin_magnitude : sin_magnitude;
-        sine_negated <= table_sin_negative ? sin_magnitude : -sin_magnitude;
+        cosine_digits <= cos_encoded;
+        sine_digits   <= sin_encoded;
     end
 
 endmodule
