@@ -60,10 +60,10 @@ set_input_delay  {*}$core_outside -min 0   $sched_inputs
 set_output_delay {*}$core_outside -max 765 $sched_outputs
 set_output_delay {*}$core_outside -min 0   $sched_outputs
 
-# Scan chains of the core domain, bits 22 to 0
+# Scan chains of the core domain, bits 23 to 0
 set core_scan_inputs  [get_ports scan_en]
 set core_scan_outputs {}
-for {set bit 0} {$bit < 23} {incr bit} {
+for {set bit 0} {$bit < 24} {incr bit} {
     lappend core_scan_inputs  [get_ports "scan_in\[$bit\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
@@ -86,11 +86,11 @@ set_input_delay  {*}$apb_outside -min 0    $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
-# Scan chain of the APB domain, bit 23
-set_input_delay  {*}$apb_outside -max 5000 [get_ports {scan_in[23]}]
-set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[23]}]
-set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[23]}]
-set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[23]}]
+# Scan chain of the APB domain, bit 24
+set_input_delay  {*}$apb_outside -max 5000 [get_ports {scan_in[24]}]
+set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[24]}]
+set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[24]}]
+set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[24]}]
 
 # ============================================================================
 # Crossings between pclk and clk

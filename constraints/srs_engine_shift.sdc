@@ -40,7 +40,7 @@ set core_outside [at_mean_arrival clk]
 
 set core_inputs [get_ports {sample* report_tready sched_req_data* sched_req_valid sched_rsp_ready scan_en} -filter "direction == input"]
 set core_outputs [get_ports {sample* report_tdata* report_tvalid report_tlast sched_req_ready sched_rsp_data* sched_rsp_valid} -filter "direction == output"]
-for {set bit 0} {$bit < 23} {incr bit} {
+for {set bit 0} {$bit < 24} {incr bit} {
     lappend core_inputs  [get_ports "scan_in\[$bit\]"]
     lappend core_outputs [get_ports "scan_out\[$bit\]"]
 }
@@ -55,8 +55,8 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 
 set apb_outside [at_mean_arrival pclk]
 
-set apb_inputs  [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[23]}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[23]}]
+set apb_inputs  [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[24]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[24]}]
 set_input_delay  {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay  {*}$apb_outside -min 0    $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs

@@ -56,9 +56,9 @@ Interface              Ports                                       Clock     Out
 Sample streams         ``sample0_*`` to ``sample3_*``              ``clk``   530 ps    611 ps
 Report stream          ``report_*``                                ``clk``   470 ps    671 ps
 Scheduler              ``sched_*``                                 ``clk``   765 ps    376 ps
-Scan, core domain      ``scan_en``, bits 22 to 0 of the chains     ``clk``   588 ps    553 ps
+Scan, core domain      ``scan_en``, bits 23 to 0 of the chains     ``clk``   588 ps    553 ps
 APB                    ``apb_*``                                   ``pclk``  5,000 ps  4,965 ps
-Scan, APB domain       bit 23 of ``scan_in`` and ``scan_out``      ``pclk``  5,000 ps  4,965 ps
+Scan, APB domain       bit 24 of ``scan_in`` and ``scan_out``      ``pclk``  5,000 ps  4,965 ps
 =====================  ==========================================  ========  ========  ========
 
 In the shift mode every port is given half the period, 5,000 ps, against

@@ -158,9 +158,9 @@ Bits            Chains                       Clock     Flops
 7:4             lane 1                       ``clk``   not yet
 11:8            lane 2                       ``clk``   not yet
 15:12           lane 3                       ``clk``   not yet
-19:16           tracker, chains 0 to 3       ``clk``   not yet
-22:20           top level, core domain       ``clk``   not yet
-23              top level, APB domain        ``pclk``  not yet
+20:16           tracker, chains 0 to 4       ``clk``   not yet
+23:21           top level, core domain       ``clk``   not yet
+24              top level, APB domain        ``pclk``  not yet
 ==============  ===========================  ========  ==========
 
 The two stages of each reset synchronizer are the only flops outside the

@@ -50,8 +50,8 @@ Port                           Dir    Width   Clock   Function
 ``sched_rsp_valid``            out    1       clk     response valid
 ``sched_rsp_ready``            in     1       clk     response accepted when high with valid
 ``scan_en``                    in     1       either  shift enable, 1 in shift mode
-``scan_in``                    in     24      either  chain inputs
-``scan_out``                   out    24      either  chain outputs
+``scan_in``                    in     25      either  chain inputs
+``scan_out``                   out    25      either  chain outputs
 =============================  =====  ======  ======  =====================================
 
 ``P`` is the receive port, 0 to 3. Each stream, request and response follows
@@ -69,9 +69,9 @@ Scan chains are numbered as in the following table.
 7:4                 lane 1                               clk
 11:8                lane 2                               clk
 15:12               lane 3                               clk
-19:16               tracker, chains 0 to 3               clk
-22:20               top level, core domain               clk
-23                  top level, APB domain                pclk
+20:16               tracker, chains 0 to 4               clk
+23:21               top level, core domain               clk
+24                  top level, APB domain                pclk
 ==================  ===================================  =====
 
 Sample stream
@@ -371,8 +371,8 @@ Port                       Dir    Width  Function
 ``clk``                    in     1      core clock
 ``rst_n``                  in     1      synchronous core reset from the top, registered at the edge
 ``scan_en``                in     1      shift enable
-``scan_in``                in     4      chain inputs
-``scan_out``               out    4      chain outputs
+``scan_in``                in     5      chain inputs
+``scan_out``               out    5      chain outputs
 ``report_valid``           in     1      report from the arbiter
 ``report_data``            in     64     report, ``port`` field filled in
 ``report_last``            in     1      last report of one lane's symbol

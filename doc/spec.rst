@@ -339,9 +339,9 @@ table, numbered as in the interface document.
 Level               Chains  Clock     ``scan_in`` bits
 ==================  ======  ========  ================
 Lane, each              4   ``clk``   4 l + 3 to 4 l
-Tracker                 4   ``clk``   19:16
-Top, core domain        3   ``clk``   22:20
-Top, APB domain         1   ``pclk``  23
+Tracker                 5   ``clk``   20:16
+Top, core domain        3   ``clk``   23:21
+Top, APB domain         1   ``pclk``  24
 ==================  ======  ========  ================
 
 Here l is the lane, 0 to 3. Clock gates are ``ICGx1_ASAP7_75t_R`` with

@@ -70,8 +70,8 @@ module srs_engine_tb;
     logic        sched_rsp_ready = 1'b0;
 
     logic        scan_en = 1'b0;
-    logic [23:0] scan_in = '0;
-    logic [23:0] scan_out;
+    logic [24:0] scan_in = '0;
+    logic [24:0] scan_out;
 
     srs_engine dut (
         .clk             (clk),

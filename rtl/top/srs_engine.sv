@@ -55,8 +55,8 @@ module srs_engine (
     input  logic        sched_rsp_ready,
 
     input  logic        scan_en,
-    input  logic [23:0] scan_in,
-    output logic [23:0] scan_out
+    input  logic [24:0] scan_in,
+    output logic [24:0] scan_out
 );
 
     // ------------------------------------------------------------------------
@@ -511,8 +511,8 @@ module srs_engine (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[19:16]),
-        .scan_out        (scan_out[19:16]),
+        .scan_in         (scan_in[20:16]),
+        .scan_out        (scan_out[20:16]),
         .report_valid    (tracker_report_valid),
         .report_data     (tracker_report_data),
         .report_last     (tracker_report_last),
@@ -544,6 +544,6 @@ module srs_engine (
     // ------------------------------------------------------------------------
 
     // The flow stitches chains 20 to 23 through the top's own flops
-    assign scan_out[23:20] = 4'd0;
+    assign scan_out[24:21] = 4'd0;
 
 endmodule

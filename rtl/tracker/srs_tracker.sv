@@ -7,8 +7,8 @@ module srs_tracker (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
-    input  logic [3:0]  scan_in,
-    output logic [3:0]  scan_out,
+    input  logic [4:0]  scan_in,
+    output logic [4:0]  scan_out,
     input  logic        report_valid,
     input  logic [63:0] report_data,
     input  logic        report_last,
@@ -36,7 +36,7 @@ module srs_tracker (
 );
 
     // Chains are stitched after synthesis.
-    assign scan_out = 4'd0;
+    assign scan_out = 5'd0;
 
     // ------------------------------------------------------------------------
     // Boundary reset and settings
