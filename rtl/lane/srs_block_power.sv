@@ -144,19 +144,10 @@ module srs_block_power (
     // Squares in carry-save form
     // ------------------------------------------------------------------------
 
-    logic [22:0]      i_data [1];
-    logic [22:0]      q_data [1];
-    logic [11:0][2:0] i_digits [1];
-    logic [11:0][2:0] q_digits [1];
-    logic [45:0]      i_sum_next;
-    logic [45:0]      i_carry_next;
-    logic [45:0]      q_sum_next;
-    logic [45:0]      q_carry_next;
-
-    assign i_data[0]   = block_i;
-    assign q_data[0]   = block_q;
-    assign i_digits[0] = block_i_digits;
-    assign q_digits[0] = block_q_digits;
+    logic [45:0] i_sum_next;
+    logic [45:0] i_carry_next;
+    logic [45:0] q_sum_next;
+    logic [45:0] q_carry_next;
 
     srs_booth_sum #(
         .DATA_WIDTH (23),
@@ -164,8 +155,8 @@ module srs_block_power (
         .PRODUCTS   (1),
         .WIDTH      (46)
     ) u_i_square (
-        .data   (i_data),
-        .digits (i_digits),
+        .data   (block_i),
+        .digits (block_i_digits),
         .sum    (i_sum_next),
         .carry  (i_carry_next)
     );
@@ -176,15 +167,15 @@ module srs_block_power (
         .PRODUCTS   (1),
         .WIDTH      (46)
     ) u_q_square (
-        .data   (q_data),
-        .digits (q_digits),
+        .data   (block_q),
+        .digits (block_q_digits),
         .sum    (q_sum_next),
         .carry  (q_carry_next)
     );
 
-    logic        square_valid;
-    logic [4:0]  square_bin;
-    logic [45:0] square_row [4];
+    logic             square_valid;
+    logic [4:0]       square_bin;
+    logic [3:0][45:0] square_row;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -254,10 +245,10 @@ module srs_block_power (
     end
 
     // The first block of a subband writes its power alone
-    logic [45:0] update_row [3];
-    logic [45:0] update_sum;
-    logic [45:0] update_carry;
-    logic [45:0] update;
+    logic [2:0][45:0] update_row;
+    logic [45:0]      update_sum;
+    logic [45:0]      update_carry;
+    logic [45:0]      update;
 
     assign update_row[0] = {46{~block_first}} & stored_power;
     assign update_row[1] = power_sum;

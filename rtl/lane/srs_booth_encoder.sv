@@ -18,13 +18,11 @@ module srs_booth_encoder #(
 
     assign extended = {(2 * DIGITS)'($signed(value)), 1'b0};
 
-    always_comb begin
-        for (int digit = 0; digit < DIGITS; digit++) begin
-            digits[digit][0] = extended[2 * digit + 1] ^ extended[2 * digit];
-            digits[digit][1] = (extended[2 * digit + 2] & ~extended[2 * digit + 1] & ~extended[2 * digit])
-                             | (~extended[2 * digit + 2] & extended[2 * digit + 1] & extended[2 * digit]);
-            digits[digit][2] = extended[2 * digit + 2] ^ negate;
-        end
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+        assign digits[digit][0] = extended[2 * digit + 1] ^ extended[2 * digit];
+        assign digits[digit][1] = (extended[2 * digit + 2] & ~extended[2 * digit + 1] & ~extended[2 * digit])
+                                | (~extended[2 * digit + 2] & extended[2 * digit + 1] & extended[2 * digit]);
+        assign digits[digit][2] = extended[2 * digit + 2] ^ negate;
     end
 
 endmodule

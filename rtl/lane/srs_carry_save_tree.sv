@@ -7,9 +7,9 @@ module srs_carry_save_tree #(
     parameter int ROWS  = 3,
     parameter int WIDTH = 23
 ) (
-    input  logic [WIDTH-1:0] row [ROWS],
-    output logic [WIDTH-1:0] sum,
-    output logic [WIDTH-1:0] carry
+    input  logic [ROWS-1:0][WIDTH-1:0] row,
+    output logic [WIDTH-1:0]            sum,
+    output logic [WIDTH-1:0]            carry
 );
 
     // Every full-adder level turns each three rows into two
@@ -33,32 +33,40 @@ module srs_carry_save_tree #(
 
     localparam int LEVELS = level_count();
 
-    logic [WIDTH-1:0] stage [LEVELS + 1][ROWS];
+    // Each level holds its rows in its own block, because Verilator sees a
+    // single array that feeds itself as a combinational loop.
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+        logic [ROWS-1:0][WIDTH-1:0] stage;
 
-    always_comb begin
-        for (int level = 0; level <= LEVELS; level++) begin
-            for (int index = 0; index < ROWS; index++) begin
-                stage[level][index] = '0;
+        if (level == 0) begin : g_input
+            assign stage = row;
+        end else begin : g_adders
+            localparam int INPUTS = rows_at(level - 1);
+
+            logic [ROWS-1:0][WIDTH-1:0] previous;
+
+            assign previous = g_level[level - 1].stage;
+
+            for (genvar group = 0; group < INPUTS / 3; group++) begin : g_adder
+                assign stage[2 * group] = previous[3 * group]
+                                        ^ previous[3 * group + 1]
+                                        ^ previous[3 * group + 2];
+                assign stage[2 * group + 1] = ((previous[3 * group] & previous[3 * group + 1])
+                                             | (previous[3 * group] & previous[3 * group + 2])
+                                             | (previous[3 * group + 1] & previous[3 * group + 2])) << 1;
+            end
+
+            for (genvar rest = 3 * (INPUTS / 3); rest < INPUTS; rest++) begin : g_pass
+                assign stage[rest - INPUTS / 3] = previous[rest];
+            end
+
+            for (genvar unused = rows_at(level); unused < ROWS; unused++) begin : g_unused
+                assign stage[unused] = '0;
             end
         end
-        stage[0] = row;
-
-        for (int level = 0; level < LEVELS; level++) begin
-            for (int group = 0; group < rows_at(level) / 3; group++) begin
-                stage[level + 1][2 * group] = stage[level][3 * group]
-                                            ^ stage[level][3 * group + 1]
-                                            ^ stage[level][3 * group + 2];
-                stage[level + 1][2 * group + 1] = ((stage[level][3 * group] & stage[level][3 * group + 1])
-                                                 | (stage[level][3 * group] & stage[level][3 * group + 2])
-                                                 | (stage[level][3 * group + 1] & stage[level][3 * group + 2])) << 1;
-            end
-            for (int rest = 3 * (rows_at(level) / 3); rest < rows_at(level); rest++) begin
-                stage[level + 1][rest - rows_at(level) / 3] = stage[level][rest];
-            end
-        end
-
-        sum   = stage[LEVELS][0];
-        carry = stage[LEVELS][1];
     end
+
+    assign sum   = g_level[LEVELS].stage[0];
+    assign carry = g_level[LEVELS].stage[1];
 
 endmodule

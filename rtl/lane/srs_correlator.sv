@@ -248,37 +248,33 @@ module srs_correlator #(
     end
 
     always_ff @(posedge clk) begin
-        twiddle_index <= index_next;
-        twiddle_cos   <= cos_encoded;
-        twiddle_sin   <= sin_encoded;
+        for (int unit = 0; unit < MACS; unit++) begin
+            twiddle_index[unit] <= index_next[unit];
+            twiddle_cos[unit]   <= cos_encoded[unit];
+            twiddle_sin[unit]   <= sin_encoded[unit];
+        end
     end
 
     // ------------------------------------------------------------------------
     // Products in carry-save form
     // ------------------------------------------------------------------------
 
-    logic [16:0]     unit_data [MACS][2];
-    logic [5:0][2:0] i_digits [MACS][2];
-    logic [5:0][2:0] q_digits [MACS][2];
-    logic [28:0]     i_sum_next [MACS];
-    logic [28:0]     i_carry_next [MACS];
-    logic [28:0]     q_sum_next [MACS];
-    logic [28:0]     q_carry_next [MACS];
-
-    always_comb begin
-        for (int unit = 0; unit < MACS; unit++) begin
-            unit_data[unit][0] = group_i[unit];
-            unit_data[unit][1] = group_q[unit];
-            i_digits[unit][0]  = twiddle_cos[unit];
-            q_digits[unit][0]  = twiddle_sin[unit];
-            q_digits[unit][1]  = twiddle_cos[unit];
-            for (int digit = 0; digit < 6; digit++) begin
-                i_digits[unit][1][digit] = twiddle_sin[unit][digit] ^ 3'b100;
-            end
-        end
-    end
+    logic [MACS-1:0][1:0][16:0]     unit_data;
+    logic [MACS-1:0][1:0][5:0][2:0] i_digits;
+    logic [MACS-1:0][1:0][5:0][2:0] q_digits;
+    logic [28:0]                    i_sum_next [MACS];
+    logic [28:0]                    i_carry_next [MACS];
+    logic [28:0]                    q_sum_next [MACS];
+    logic [28:0]                    q_carry_next [MACS];
 
     for (genvar unit = 0; unit < MACS; unit++) begin : g_product
+        assign unit_data[unit][0] = group_i[unit];
+        assign unit_data[unit][1] = group_q[unit];
+        assign i_digits[unit][0]  = twiddle_cos[unit];
+        assign i_digits[unit][1]  = twiddle_sin[unit] ^ {6{3'b100}};
+        assign q_digits[unit][0]  = twiddle_sin[unit];
+        assign q_digits[unit][1]  = twiddle_cos[unit];
+
         srs_booth_sum #(
             .DATA_WIDTH (17),
             .DIGITS     (6),
@@ -337,10 +333,12 @@ module srs_correlator #(
         product_completes <= group_completes & (bin == LAST_BIN);
         product_number    <= group_number;
         read_address      <= bin;
-        i_sum             <= i_sum_next;
-        i_carry           <= i_carry_next;
-        q_sum             <= q_sum_next;
-        q_carry           <= q_carry_next;
+        for (int unit = 0; unit < MACS; unit++) begin
+            i_sum[unit]   <= i_sum_next[unit];
+            i_carry[unit] <= i_carry_next[unit];
+            q_sum[unit]   <= q_sum_next[unit];
+            q_carry[unit] <= q_carry_next[unit];
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -387,11 +385,13 @@ module srs_correlator #(
 
     always_ff @(posedge clk) begin
         unit_bin       <= product_bin;
-        unit_select    <= product_select;
         unit_active    <= product_active;
         unit_first     <= product_first;
         unit_completes <= product_completes;
         unit_number    <= product_number;
+        for (int bank = 0; bank < 2; bank++) begin
+            unit_select[bank] <= product_select[bank];
+        end
         for (int unit = 0; unit < MACS; unit++) begin
             v_i[unit] <= $signed(sum_i[unit][28:11]);
             v_q[unit] <= $signed(sum_q[unit][28:11]);
@@ -402,23 +402,19 @@ module srs_correlator #(
     // Adder trees
     // ------------------------------------------------------------------------
 
-    logic [22:0] tree_row_i [2][MACS];
-    logic [22:0] tree_row_q [2][MACS];
-    logic [22:0] tree_sum_i_next [2];
-    logic [22:0] tree_carry_i_next [2];
-    logic [22:0] tree_sum_q_next [2];
-    logic [22:0] tree_carry_q_next [2];
-
-    always_comb begin
-        for (int bank = 0; bank < 2; bank++) begin
-            for (int unit = 0; unit < MACS; unit++) begin
-                tree_row_i[bank][unit] = {23{unit_select[bank][unit]}} & 23'(v_i[unit]);
-                tree_row_q[bank][unit] = {23{unit_select[bank][unit]}} & 23'(v_q[unit]);
-            end
-        end
-    end
+    logic [1:0][MACS-1:0][22:0] tree_row_i;
+    logic [1:0][MACS-1:0][22:0] tree_row_q;
+    logic [22:0]                tree_sum_i_next [2];
+    logic [22:0]                tree_carry_i_next [2];
+    logic [22:0]                tree_sum_q_next [2];
+    logic [22:0]                tree_carry_q_next [2];
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_tree
+        for (genvar unit = 0; unit < MACS; unit++) begin : g_row
+            assign tree_row_i[bank][unit] = {23{unit_select[bank][unit]}} & 23'(v_i[unit]);
+            assign tree_row_q[bank][unit] = {23{unit_select[bank][unit]}} & 23'(v_q[unit]);
+        end
+
         srs_carry_save_tree #(
             .ROWS  (MACS),
             .WIDTH (23)
@@ -469,13 +465,13 @@ module srs_correlator #(
         tree_first     <= unit_first;
         tree_completes <= unit_completes;
         tree_number    <= unit_number;
-        tree_sum_i     <= tree_sum_i_next;
-        tree_carry_i   <= tree_carry_i_next;
-        tree_sum_q     <= tree_sum_q_next;
-        tree_carry_q   <= tree_carry_q_next;
         for (int bank = 0; bank < 2; bank++) begin
-            stored_i[bank] <= bank_rdata[bank][22:0];
-            stored_q[bank] <= bank_rdata[bank][45:23];
+            tree_sum_i[bank]   <= tree_sum_i_next[bank];
+            tree_carry_i[bank] <= tree_carry_i_next[bank];
+            tree_sum_q[bank]   <= tree_sum_q_next[bank];
+            tree_carry_q[bank] <= tree_carry_q_next[bank];
+            stored_i[bank]     <= bank_rdata[bank][22:0];
+            stored_q[bank]     <= bank_rdata[bank][45:23];
         end
     end
 
@@ -483,28 +479,24 @@ module srs_correlator #(
     // Block bank update
     // ------------------------------------------------------------------------
 
-    logic [22:0] update_row_i [2][3];
-    logic [22:0] update_row_q [2][3];
-    logic [22:0] update_sum_i [2];
-    logic [22:0] update_carry_i [2];
-    logic [22:0] update_sum_q [2];
-    logic [22:0] update_carry_q [2];
-    logic [22:0] update_i [2];
-    logic [22:0] update_q [2];
-
-    // The first group of a block writes its tree sum alone
-    always_comb begin
-        for (int bank = 0; bank < 2; bank++) begin
-            update_row_i[bank][0] = {23{~tree_first[bank]}} & stored_i[bank];
-            update_row_i[bank][1] = tree_sum_i[bank];
-            update_row_i[bank][2] = tree_carry_i[bank];
-            update_row_q[bank][0] = {23{~tree_first[bank]}} & stored_q[bank];
-            update_row_q[bank][1] = tree_sum_q[bank];
-            update_row_q[bank][2] = tree_carry_q[bank];
-        end
-    end
+    logic [1:0][2:0][22:0] update_row_i;
+    logic [1:0][2:0][22:0] update_row_q;
+    logic [22:0]           update_sum_i [2];
+    logic [22:0]           update_carry_i [2];
+    logic [22:0]           update_sum_q [2];
+    logic [22:0]           update_carry_q [2];
+    logic [22:0]           update_i [2];
+    logic [22:0]           update_q [2];
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_update
+        // The first group of a block writes its tree sum alone
+        assign update_row_i[bank][0] = {23{~tree_first[bank]}} & stored_i[bank];
+        assign update_row_i[bank][1] = tree_sum_i[bank];
+        assign update_row_i[bank][2] = tree_carry_i[bank];
+        assign update_row_q[bank][0] = {23{~tree_first[bank]}} & stored_q[bank];
+        assign update_row_q[bank][1] = tree_sum_q[bank];
+        assign update_row_q[bank][2] = tree_carry_q[bank];
+
         srs_carry_save_tree #(
             .ROWS  (3),
             .WIDTH (23)

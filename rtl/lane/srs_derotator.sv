@@ -37,14 +37,14 @@ module srs_derotator #(
     // Products in carry-save form
     // ------------------------------------------------------------------------
 
-    logic [5:0][2:0] nsin_digits;
-    logic [15:0]     x_pair [2];
-    logic [5:0][2:0] i_digits [2];
-    logic [5:0][2:0] q_digits [2];
-    logic [27:0]     i_sum_next;
-    logic [27:0]     i_carry_next;
-    logic [27:0]     q_sum_next;
-    logic [27:0]     q_carry_next;
+    logic [5:0][2:0]      nsin_digits;
+    logic [1:0][15:0]     x_pair;
+    logic [1:0][5:0][2:0] i_digits;
+    logic [1:0][5:0][2:0] q_digits;
+    logic [27:0]          i_sum_next;
+    logic [27:0]          i_carry_next;
+    logic [27:0]          q_sum_next;
+    logic [27:0]          q_carry_next;
 
     always_comb begin
         for (int digit = 0; digit < 6; digit++) begin
