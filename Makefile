@@ -1,0 +1,125 @@
+# ============================================================================
+# Makefile
+# Physical flow of the lane, the tracker and the engine
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export MACS      ?= 4
+export THREADS   ?= 4
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -no_init -exit
+KLAYOUT  ?= klayout
+BUILD    ?= build
+
+# ----------------------------------------------------------------------------
+# Levels and their inputs
+# ----------------------------------------------------------------------------
+lane    := srs_lane
+tracker := srs_tracker
+engine  := srs_engine
+
+RTL_srs_lane    := $(wildcard rtl/common/*.sv rtl/lane/*.sv)
+RTL_srs_tracker := $(wildcard rtl/common/*.sv rtl/tracker/*.sv)
+RTL_srs_engine  := $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/tracker/*.sv rtl/top/*.sv)
+
+SDC_srs_lane    ?= constraints/srs_lane_func.sdc
+SDC_srs_tracker ?= constraints/srs_tracker_func.sdc
+SDC_srs_engine  ?= constraints/srs_engine_func.sdc
+
+# The engine is floorplanned and placed with the placed partitions' views.
+VIEWS_srs_lane    :=
+VIEWS_srs_tracker :=
+VIEWS_srs_engine  := $(foreach level,$(lane) $(tracker),\
+    $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib)
+
+COMMON  := flow/common.tcl flow/libraries.tcl
+level    = $(notdir $(@D))
+run_env  = LEVEL=$(level) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(level))
+
+# A stage writes its log beside its database and shows the end of it when
+# it fails.
+logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(BUILD)/%/synth.v: flow/synth.tcl flow/libraries.tcl flow/settings/%.tcl $$(RTL_%)
+	mkdir -p $(@D)
+	LEVEL=$* BUILD_DIR=$(@D) $(YOSYS) -c flow/synth.tcl $(call logged,$(@D)/synth.log)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan/%.tcl \
+        flow/scan.tcl $(COMMON) flow/settings/%.tcl $$(VIEWS_%)
+	$(run_env) $(OPENROAD) flow/floorplan.tcl $(call logged,$(@D)/floorplan.log)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb flow/pdn.tcl flow/pdn/%.tcl $(COMMON) \
+        flow/settings/%.tcl
+	$(run_env) $(OPENROAD) flow/pdn.tcl $(call logged,$(@D)/pdn.log)
+
+$(BUILD)/%/global_place.odb: $(BUILD)/%/pdn.odb flow/global_place.tcl \
+        flow/scan.tcl $(COMMON) flow/settings/%.tcl $$(SDC_%)
+	$(run_env) $(OPENROAD) flow/global_place.tcl $(call logged,$(@D)/global_place.log)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb flow/place.tcl $(COMMON) \
+        flow/settings/%.tcl $$(SDC_%)
+	$(run_env) $(OPENROAD) flow/place.tcl $(call logged,$(@D)/place.log)
+
+# Views are written one corner a session, because a session with both
+# corners gives the fast view the slow clock-to-output delays.
+$(BUILD)/%.lef $(BUILD)/%_slow.lib: $(BUILD)/$$(*D)/place.odb flow/views.tcl $(COMMON) \
+        flow/settings/$$(*F).tcl
+	$(run_env) CORNER=slow $(OPENROAD) flow/views.tcl $(call logged,$(@D)/views_slow.log)
+
+$(BUILD)/%_fast.lib: $(BUILD)/$$(*D)/place.odb flow/views.tcl $(COMMON) \
+        flow/settings/$$(*F).tcl
+	$(run_env) CORNER=fast $(OPENROAD) flow/views.tcl $(call logged,$(@D)/views_fast.log)
+
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.py
+	$(KLAYOUT) -zz -rd def_file=$(@D)/place.def -rd "lef_files=$$(cat $(@D)/place.lefs)" \
+	    -rd image_file=$@ -rd size=900 -r flow/image.py $(call logged,$(@D)/image.log)
+
+# Trial syntheses of the lane at other MAC counts, for their cell counts.
+$(BUILD)/srs_lane/macs%/synth.v: flow/synth.tcl flow/libraries.tcl flow/settings/srs_lane.tcl \
+        $(RTL_srs_lane)
+	mkdir -p $(@D)
+	LEVEL=srs_lane BUILD_DIR=$(@D) MACS=$* $(YOSYS) -c flow/synth.tcl $(call logged,$(@D)/synth.log)
+
+# ----------------------------------------------------------------------------
+# Targets by level
+# ----------------------------------------------------------------------------
+define level_targets
+synth-$(1):        $(BUILD)/$(2)/synth.v
+floorplan-$(1):    $(BUILD)/$(2)/floorplan.odb
+pdn-$(1):          $(BUILD)/$(2)/pdn.odb
+global-place-$(1): $(BUILD)/$(2)/global_place.odb
+place-$(1):        $(BUILD)/$(2)/place.odb $(BUILD)/$(2)/place.png
+	$(OPENROAD) -python scripts/check_floorplan.py --level $(2) --database $(BUILD)/$(2)/place.odb
+views-$(1):        $(BUILD)/$(2)/$(2).lef $(BUILD)/$(2)/$(2)_slow.lib $(BUILD)/$(2)/$(2)_fast.lib
+check-floorplan-$(1):
+	$(OPENROAD) -python scripts/check_floorplan.py --level $(2) \
+	    --database $$(lastword $$(wildcard $(BUILD)/$(2)/global_place.odb $(BUILD)/$(2)/place.odb))
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) views-$(1) check-floorplan-$(1)
+endef
+$(eval $(call level_targets,lane,$(lane)))
+$(eval $(call level_targets,tracker,$(tracker)))
+$(eval $(call level_targets,engine,$(engine)))
+
+macs-lane: $(foreach count,4 5 6,$(BUILD)/srs_lane/macs$(count)/synth.v)
+	grep -H " cells$$" $(BUILD)/srs_lane/macs*/synth_stat.txt
+
+place: place-lane place-tracker place-engine
+
+# CI takes the lane through global placement and holds it to the floorplan.
+ci-place: $(BUILD)/$(lane)/global_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py --level $(lane) \
+	    --database $(BUILD)/$(lane)/global_place.odb
+
+clean:
+	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
+
+.PHONY: macs-lane place ci-place clean

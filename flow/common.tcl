@@ -1,0 +1,100 @@
+# ============================================================================
+# common.tcl
+# Views, constraints and reports shared by the stages
+# ============================================================================
+
+source flow/libraries.tcl
+
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/settings/$level.tcl
+
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs $::partition_lefs] {
+        read_lef $lef
+    }
+}
+
+proc read_timing_views {corner} {
+    if {$corner eq "slow"} {
+        set libs [concat $::slow_libs $::partition_slow_libs]
+    } else {
+        set libs [concat $::fast_libs $::partition_fast_libs]
+    }
+    foreach lib $libs {
+        read_liberty $lib
+    }
+}
+
+proc set_parasitic_estimates {} {
+    source $::platform_dir/setRC.tcl
+    # The platform's clock wire figure is an average of M2 and M3. The tree
+    # runs on M5, whose resistance is less than half of it.
+    set_wire_rc -clock -layer M5
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Reading stops on any SDC command whose object list matches nothing, so
+# that a renamed port or register fails the run instead of losing its
+# constraint.
+proc read_level_constraints {sdc_file} {
+    utl::teeStringBegin
+    read_sdc $sdc_file
+    set messages [utl::teeStringEnd]
+    set unmatched [regexp -all -line {^\[WARNING STA-\d+\].* not found\.$} $messages]
+    if {$unmatched > 0} {
+        utl::error FLW 1 "$unmatched SDC object lists in $sdc_file match nothing."
+    }
+
+    # Derates and uncertainty as signed off, so that placement and its
+    # reports see the same margins.
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late  1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late  1.05 -net_delay
+    foreach master $::macro_masters {
+        set cells [get_lib_cells -quiet */$master]
+        if {[llength $cells] > 0} {
+            set_timing_derate -early 0.90 -cell_delay $cells
+            set_timing_derate -late  1.10 -cell_delay $cells
+        }
+    }
+    set_clock_uncertainty -setup 35 [all_clocks]
+    set_clock_uncertainty -hold  8  [all_clocks]
+}
+
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
+        -loops -generated_clocks
+    set messages [string trim [utl::teeStringEnd]]
+    if {$messages ne ""} {
+        utl::error FLW 2 "The constraints leave timing checks open."
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc write_timing_reports {stage} {
+    set prefix $::build_dir/$stage
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+        -digits 1 > $prefix.setup_paths.rpt
+    set channel [open $prefix.timing.rpt w]
+    puts $channel "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+    puts $channel "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+    puts $channel "setup_violations [sta::endpoint_violation_count max]"
+    close $channel
+    report_design_area
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+}

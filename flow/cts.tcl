@@ -1,0 +1,151 @@
+# ============================================================================
+# cts.tcl
+# Clock tree and post-tree timing repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/${level}_backend.tcl
+
+# Setup is repaired at the slow corner and hold at both, in one session.
+read_physical_views
+define_corners slow fast
+foreach lib [concat $slow_libs $partition_slow_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $partition_fast_libs] {
+    read_liberty -corner fast $lib
+}
+read_db $build_dir/place.odb
+read_level_constraints $::env(SDC_FILE)
+
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
+
+proc write_corner_reports {stage} {
+    set prefix $::build_dir/$stage
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set channel [open $prefix.timing.rpt w]
+    foreach {label scene side} [list setup_slow $slow max setup_fast $fast max \
+                                    hold_slow $slow min hold_fast $fast min] {
+        puts $channel [format "%-12s wns_ps %7.1f  tns_ps %9.1f" $label \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    close $channel
+    report_checks -path_delay max -scenes slow -group_path_count 20 \
+        -fields {slew cap fanout} -digits 1 > $prefix.setup_paths.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 20 \
+        -fields {slew cap fanout} -digits 1 > $prefix.hold_paths.rpt
+    report_clock_skew -setup -scenes slow -digits 1 > $prefix.clock.rpt
+    report_clock_skew -hold -scenes fast -digits 1 >> $prefix.clock.rpt
+    report_clock_latency -scenes {slow fast} -digits 1 >> $prefix.clock.rpt
+    report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers they talk to. Their clock pins are therefore taken
+# off the clock net here and hung on the nearest register leaf after the tree.
+set block [ord::get_db_block]
+set clock_net [[[$block findBTerm clk] getNet] getName]
+set macro_clock_pins {}
+foreach iterm [[$block findNet $clock_net] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers [lsort -unique [lmap cell [get_lib_cells $clock_buffer_pattern] {get_name $cell}]]
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable \
+    -repair_clock_nets
+
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best_distance inf
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set nearest $inst
+        }
+    }
+    set leaf_net [[$nearest findITerm Y] getNet]
+    $iterm connect $leaf_net
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName]"
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets count from the mean register arrival, so the SDC is read again
+# now that the tree exists.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_level_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+write_corner_reports cts_tree
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $setup_margin_ps \
+    -max_utilization $repair_max_utilization
+if {[sta::worst_slack_cmd max] < 0} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $setup_margin_ps \
+        -max_utilization $repair_max_utilization
+}
+
+# Scan shift paths need hold repair too, so scan_en is freed for it.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin_ps \
+    -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+write_corner_reports cts
+
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
+set channel [open $build_dir/cts.timing.rpt a]
+puts $channel [format "slvt_cells   %d of %d (%.1f%%)" $slvt_cells $cells $slvt_pct]
+close $channel
+if {$slvt_pct > $slvt_limit_pct} {
+    utl::warn FLW 10 [format "SLVT cells are %.1f%% of the cells." $slvt_pct]
+}
+
+write_db $build_dir/cts.odb

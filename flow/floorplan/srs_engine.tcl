@@ -1,0 +1,67 @@
+# ============================================================================
+# srs_engine.tcl
+# Engine outline, partitions, top memories and pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set lanes   [find_instances srs_lane]
+set tracker [lindex [find_instances srs_tracker] 0]
+set lane_width     [microns [[[lindex $lanes 0] getMaster] getWidth]]
+set lane_height    [microns [[[lindex $lanes 0] getMaster] getHeight]]
+set tracker_width  [microns [[$tracker getMaster] getWidth]]
+set tracker_height [microns [[$tracker getMaster] getHeight]]
+
+set column_x  [snap_up [expr {$core_margin + 2 * $lane_width + $lane_gap + $column_channel}] 0.432]
+set die_width [snap_up [expr {$column_x + $tracker_width + $scheduler_strip}] $outline_pitch]
+set lanes_height [expr {2 * $lane_height + $row_channel + 2 * $core_margin}]
+set die_height [snap_up [expr {max($die_width / $die_aspect, $lanes_height)}] 2.16]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Two rows of two in the west. The upper row is mirrored about the x axis so
+# that every lane's pin edge faces the channel between the rows.
+set east_lane_x [snap_up [expr {$core_margin + $lane_width + $lane_gap}] 0.432]
+set upper_y     [snap_up [expr {$core_margin + $lane_height + $row_channel}] 2.16]
+lassign $lanes lane0 lane1 lane2 lane3
+place_instance $lane0 $core_margin $core_margin R0
+place_instance $lane1 $east_lane_x $core_margin R0
+place_instance $lane2 $core_margin $upper_y MX
+place_instance $lane3 $east_lane_x $upper_y MX
+
+# ----------------------------------------------------------------------------
+# Tracker and top memories
+# ----------------------------------------------------------------------------
+# The tracker takes the south-east corner, with the scheduler strip east of
+# it. The top's memories stand in the north-east corner under the APB and
+# report pins, their pins facing the registers and the queue logic.
+# Its origin sits on a multiple of the M4 and M6 pitches, so that its
+# horizontal pins stay on the top's tracks.
+set tracker_y [snap_up $core_margin 0.192]
+place_instance $tracker $column_x $tracker_y R0
+
+set config_ram [lindex [find_instances fakeram7_128x64] 0]
+set queue_ram  [lindex [find_instances fakeram_256x64] 0]
+set memory_x [snap_down [expr {$die_width - $core_margin - \
+    [microns [[$config_ram getMaster] getWidth]]}] 0.054]
+set config_y [snap_down [expr {$die_height - $core_margin - \
+    [microns [[$config_ram getMaster] getHeight]]}] 0.048]
+set queue_y  [snap_down [expr {$config_y - 2 * $macro_halo - \
+    [microns [[$queue_ram getMaster] getHeight]]}] 0.048]
+place_instance $config_ram $memory_x $config_y R0
+place_instance $queue_ram  $memory_x $queue_y  R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+place_pin_groups west $core_margin [expr {$upper_y + $lane_height}] 2.0
+place_pin_groups north [expr {$column_x - $column_channel}] [expr {$die_width - $core_margin}] 2.0
+place_pin_groups east $tracker_y [expr {$tracker_y + $tracker_height}] 2.0

@@ -1,0 +1,74 @@
+# ============================================================================
+# place.tcl
+# Design repair, port buffers and detailed placement
+# ============================================================================
+
+source flow/common.tcl
+
+read_physical_views
+read_timing_views slow
+read_db $build_dir/global_place.odb
+read_level_constraints $::env(SDC_FILE)
+
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+if {[info exists update_stage_flops]} {
+    set_placement_padding -instances [get_cells $update_stage_flops] \
+        -left $update_padding_sites -right $update_padding_sites
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The functional SDC holds scan_en at 0, which hides its 4,000 loads from
+# repair. It is freed for one repair with a fanout limit on its port alone,
+# so that repair builds a tree for it without splitting data nets, and is
+# then held again.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+
+# Setup repair swaps critical cells to LVT and upsizes them. SLVT is kept
+# for the repair after the clock tree, so that the 25% limit is spent where
+# the real clock needs it.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 20 -max_utilization 75
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+# The legalizer takes every placement blockage as hard, the partial one over
+# the tracker's update pipeline too. Global placement has honoured it, so it
+# is marked soft to let legalization use its free sites.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] < 100} {
+        $blockage setSoft
+    }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+write_timing_reports place
+write_db $build_dir/place.odb
+
+# DEF and view list for the layout picture
+write_def $build_dir/place.def
+set channel [open $build_dir/place.lefs w]
+puts $channel [concat $tech_lef $cell_lefs $macro_lefs $partition_lefs]
+close $channel
+
+# Global routing after the database is written gives the congestion figures.
+# Its wires are not kept.
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/congestion.rpt

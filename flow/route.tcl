@@ -1,0 +1,111 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing with filler cells
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/${level}_backend.tcl
+
+read_physical_views
+define_corners slow fast
+foreach lib [concat $slow_libs $partition_slow_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $partition_fast_libs] {
+    read_liberty -corner fast $lib
+}
+read_db $build_dir/cts.odb
+
+set ::clock_tree_built 1
+read_level_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
+
+proc write_corner_reports {stage} {
+    set prefix $::build_dir/$stage
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set channel [open $prefix.timing.rpt w]
+    foreach {label scene side} [list setup_slow $slow max setup_fast $fast max \
+                                    hold_slow $slow min hold_fast $fast min] {
+        puts $channel [format "%-12s wns_ps %7.1f  tns_ps %9.1f" $label \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    close $channel
+    report_checks -path_delay max -scenes slow -group_path_count 20 \
+        -fields {slew cap fanout} -digits 1 > $prefix.setup_paths.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 20 \
+        -fields {slew cap fanout} -digits 1 > $prefix.hold_paths.rpt
+    report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
+
+estimate_parasitics -global_routing
+write_corner_reports global_route
+
+# Repair on global-route parasitics, if any slack is lost against the
+# placement estimate
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin_ps \
+        -max_utilization $repair_max_utilization
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin_ps \
+        -max_utilization $repair_max_utilization
+    set_case_analysis 0 [get_ports scan_en]
+
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    write_corner_reports global_route_repair
+}
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+# Decaps and fillers go in before detailed routing, so that the router sees
+# them, to avoid spacing errors against wires that are already drawn.
+set filler_masters [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    string cat $cell _ASAP7_75t_R
+}]
+filler_placement $filler_masters
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -drc_report_iter_step 5 -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, and the library has no diode,
+# so any violation found here stops the run.
+set antenna_violations [check_antennas -report_file $build_dir/route_antennas.rpt]
+if {$antenna_violations > 0} {
+    utl::error FLW 20 "$antenna_violations nets break the antenna rules."
+}
+
+set channel [open $build_dir/route_drc.rpt r]
+set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set channel [open $build_dir/route.timing.rpt w]
+puts $channel "router_drc_markers $drc_markers"
+puts $channel "antenna_violations $antenna_violations"
+close $channel
+
+write_db $build_dir/route.odb

@@ -1,0 +1,73 @@
+# ============================================================================
+# srs_engine.tcl
+# Engine top level flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The partitions are black boxes, read only for their ports. The front end
+# hands them the lane's MACS and the tracker's bank loop variable as
+# parameters, which their views do not take.
+set design_top                srs_engine
+set rtl_folders               {rtl/common rtl/lane rtl/tracker rtl/top}
+set black_box_modules         {srs_lane srs_tracker}
+set black_box_parameters      {MACS bank}
+set top_parameters            {}
+set partition_dir             [file dirname $::env(BUILD_DIR)]
+set partition_lefs            [list $partition_dir/srs_lane/srs_lane.lef \
+    $partition_dir/srs_tracker/srs_tracker.lef]
+set partition_slow_libs       [list $partition_dir/srs_lane/srs_lane_slow.lib \
+    $partition_dir/srs_tracker/srs_tracker_slow.lib]
+set partition_fast_libs       [list $partition_dir/srs_lane/srs_lane_fast.lib \
+    $partition_dir/srs_tracker/srs_tracker_fast.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is the 3:2 rectangle around the partitions, so no utilization
+# target applies at this level.
+set target_utilization        1.0
+set die_aspect                1.5
+set core_margin               2.16
+set outline_pitch             0.432
+set macro_halo                1.08
+set row_channel               10.8
+set lane_gap                  4.32
+set column_channel            10.8
+set scheduler_strip           5.04
+set macro_orientations        {R0 MY}
+set mirrored_instances        {u_lane2 u_lane3}
+set min_routing_layer         M2
+set max_routing_layer         M7
+
+# Pin groups by interface: edge, layers and ports, in order along the edge.
+# Sample buses leave M6 free over the lanes, the north edge above the east
+# column takes the report stream, the APB port, the clocks and scan, and the
+# scheduler port sits in the strip east of the tracker.
+set pin_groups {
+    west  {M6}    {sample0_*}
+    west  {M6}    {sample1_*}
+    west  {M6}    {sample2_*}
+    west  {M6}    {sample3_*}
+    north {M5 M7} {report_*}
+    north {M5 M7} {clk rst_n scan_en scan_in* scan_out*}
+    north {M5 M7} {pclk presetn apb_*}
+    east  {M4 M6} {sched_rsp_*}
+    east  {M4 M6} {sched_req_*}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer          M7
+set strap_pitch_m5            5.4
+set strap_pitch_m6            5.4
+set strap_pitch_m7            10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density             0.62
+set scan_chain_plan           {clk 21 3 pclk 24 1}
+set sync_first_stage_patterns {*stage1_reg}

@@ -1,0 +1,56 @@
+# ============================================================================
+# srs_lane.tcl
+# Sounding lane flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set design_top                srs_lane
+set rtl_folders               {rtl/common rtl/lane}
+set black_box_modules         {}
+set black_box_parameters      {}
+set top_parameters            [list MACS $::env(MACS)]
+set partition_lefs            {}
+set partition_slow_libs       {}
+set partition_fast_libs       {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The 84 um symbol buffers set the height, so only the width follows the area.
+set target_utilization        0.54
+set die_height                90.72
+set core_margin               2.16
+set outline_pitch             0.432
+set macro_halo                1.08
+set bank_gap                  2.16
+set east_facing_banks         {u_power_bank*}
+set macro_orientations        {R0 MY}
+set mirrored_instances        {}
+
+# Pin groups by interface: edge, layers and ports, in order along the edge.
+# Samples come from the west, the sequencer and the reports sit towards the
+# channel in the east, and the clock and test pins lie between them.
+set pin_groups {
+    north {M3 M5} {sample_tdata* sample_tvalid sample_tlast sample_tuser* sample_tready}
+    north {M3 M5} {sof_*}
+    north {M3 M5} {clk rst_n scan_en scan_in* scan_out*}
+    north {M3 M5} {head_* command_* desc_*}
+    north {M3 M5} {search_done frame_error report_*}
+}
+set min_routing_layer         M2
+set max_routing_layer         M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer          M5
+set strap_pitch_m5            5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density             0.62
+set scan_chain_plan           {clk 0 4}
+set sync_first_stage_patterns {*stage1_reg}

@@ -1,0 +1,71 @@
+# ============================================================================
+# srs_tracker.tcl
+# Tracker flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set design_top                srs_tracker
+set rtl_folders               {rtl/common rtl/tracker}
+set black_box_modules         {}
+set black_box_parameters      {}
+set top_parameters            {}
+set partition_lefs            {}
+set partition_slow_libs       {}
+set partition_fast_libs       {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two columns of four filter banks set the height, so only the width
+# follows the area.
+set target_utilization        0.52
+set die_height                142.56
+set core_margin               2.16
+set outline_pitch             0.432
+set macro_halo                1.08
+set macro_orientations        {R0 MY}
+set mirrored_instances        {}
+set min_routing_layer         M2
+set max_routing_layer         M6
+
+# Share of the logic width between the bank columns, where the update
+# pipeline sits. The query logic and the leakage table take the rest.
+set pipeline_share            0.45
+
+# Pin groups by interface: edge, layers and ports, in order along the edge.
+# The scheduler port faces the east edge of the engine, the reports and the
+# register settings come from the top's logic in the north.
+set pin_groups {
+    north {M3 M5} {report_valid report_data* report_last report_ready symbol_pulse}
+    north {M3 M5} {clk rst_n scan_en scan_in* scan_out*}
+    north {M3 M5} {filter_shift* power_shift* age_tick* power_floor* leak_threshold* age_limit*}
+    north {M3 M5} {table_* init_done}
+    east  {M4 M6} {sched_rsp_data* sched_rsp_valid sched_rsp_ready}
+    east  {M4 M6} {sched_req_data* sched_req_valid sched_req_ready}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer          M6
+set strap_pitch_m5            5.4
+set strap_pitch_m6            5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density             0.62
+set scan_chain_plan           {clk 0 5}
+set sync_first_stage_patterns {*stage1_reg}
+
+# The update pipeline between the bank columns, stage F among it, is held to
+# 85% of the block's average density, so that the stale-entry change finds
+# free sites within 2 um.
+set update_density_ratio      0.85
+
+# The stage F registers keep free sites beside them, because half of them
+# are drawn east of the bank column, towards the query logic that reads F.
+set update_stage_flops        {u_pipeline.f_*}
+set update_padding_sites      8
