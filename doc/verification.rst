@@ -25,7 +25,8 @@ tracker merge and filter, the query and the register map.
 each stimulus shows what its run is meant to show, for example that a user
 on every shift peaks in its own window. ``model/test_srs_model.py`` tests
 the model on its own. The age field of the filter table cannot be seen at
-any port in this revision, so the model keeps powers only.
+any port in this revision, so the model keeps powers only. An age pass can
+still be seen in the latency of a query, as section Query latency shows.
 
 Test signals
 ------------
@@ -113,8 +114,70 @@ must equal ``QUEUE_DROP_COUNT``.
 Every run writes all 128 configuration words before its first symbol. Only
 the ``tracker`` run writes the leakage table. Before its first query it
 writes every word that a query can read, those between beam 0 and the
-beams that it sends. The other runs query with ``LEAK_THRESHOLD`` at 0xFF,
-which every leakage byte passes.
+beams that it sends, and before its leakage queries it writes all 256
+words. The other runs query with ``LEAK_THRESHOLD`` at 0xFF, which every
+leakage byte passes.
+
+Query latency
+-------------
+
+Updates enter the tracker's pipeline first, age operations in the cycles
+that no update uses, and query reads in the cycles that neither uses. An
+age pass issues 1,024 operations, and a query reads 16 words for each of its
+n candidates. The ``tracker`` run times queries on all 64 users with
+``max_users`` at 1, with the rules in the following table.
+
+===============================  ===================================================
+Query                            Rule
+===============================  ===================================================
+idle tracker                     latency kept as the reference
+after a start without a pass     latency at most the reference plus 32 cycles
+after a start that begins a      response at least 1,024 + 16 n cycles after the
+pass                             last beat of the symbol
+===============================  ===================================================
+
+A query without a pass follows the first symbol of the leakage queries,
+with ``AGE_TICK`` at 0. ``AGE_TICK`` is then set to 2 and two symbols of an
+occasion without users follow, which leave the table unchanged. The first
+of them must not begin a pass and the second must. The bench issues each
+timed query once a read of ``SYMBOL_COUNT`` has counted the start, so the
+query is accepted after the start, and the start comes after the last beat
+of the symbol at every port.
+
+When a pass runs, its operations and the query's reads all enter in
+separate cycles after the start. Reads that enter before the pass has
+begun only delay the pass, so the last read enters no earlier than
+1,024 + 16 n cycles after the start, which is 2,048 cycles for 64
+candidates. Without a pass, only the updates of one symbol, at most 32, can
+take cycles from the reads. The query at the first symbol ends long before
+that symbol's updates, which follow its last report.
+
+Leakage queries
+---------------
+
+The second part of the ``tracker`` run sends eight symbols, and symbol s
+carries beams s, s XOR 10, s XOR 21 and s XOR 31 on ports 0 to 3. Every beam
+is sent once, and the beams of a symbol differ in two, three or all five
+bits. Each port carries a strong and a weak user, so every beam is the best
+beam of two users and every strong user outranks every weak one. The
+leakage L(i, j) is over the threshold of 0x80 only for j = i + 13 modulo 32,
+so the opposite entry of every over entry is under it. Some other entries
+equal the threshold. The queries are listed in the following table.
+
+=================  =====================================================================
+Queries            Check
+=================  =====================================================================
+one for each beam  strong user on beam b chosen first, weak users on b + 13 and b - 13
+                   passed over, one by each direction, weak users on b + 1 and b + 2
+                   chosen
+four               four users chosen, one candidate passed over by the second chosen
+                   user alone and one by the third alone, for each pair of directions
+=================  =====================================================================
+
+Because every beam is chosen first once, every address bit of the leakage
+words and every byte lane decides the answer of some query, in both
+directions. The generator asserts which chosen user excludes each
+candidate, and by which direction.
 
 Runs
 ====
@@ -153,7 +216,9 @@ Run               Checks                                                        
 ``tracker``       all ports on one beam (updates one to three cycles apart),       R3
                   alternating entries of a word, ``AGE_TICK`` of 1, best powers
                   pinned with ``POWER_FLOOR``, leakage both ways at the
-                  threshold, ``max_users`` 0 to 7, ties to the lower user
+                  threshold, ``max_users`` 0 to 7, ties to the lower user,
+                  leakage queries on all 32 beams, query latency with and
+                  without an age pass
 ``registers``     reset values, every bit of every RW register, RO and WO
                   accesses, unmapped addresses, ignored address bits, memory
                   words with reserved bits, counters and sticky bits
@@ -162,26 +227,26 @@ Run               Checks                                                        
 Results
 =======
 
-The bench was run with Verilator 5.046 (``--binary --timing -j 4``) on the
-RTL with the simulation models of the macros and a behavioural clock gate,
-one run at a time on a shared machine. The results are listed in the
-following table.
+The bench was run by the sign-off command with Verilator 5.046
+(``--timing``) on the RTL with the simulation models of the macros and a
+behavioural clock gate, four runs at a time on a shared machine. The
+results are listed in the following table.
 
 ================  ======  ===========
 Run               Result  Wall time
 ================  ======  ===========
-``workload``      pass    2.7 s
-``reset_core``    pass    1.9 s
-``reset_apb``     pass    1.6 s
-``backpressure``  pass    1.7 s
-``shifts``        pass    1.4 s
-``framing``       pass    1.8 s
-``sequencer``     pass    2.2 s
-``config``        pass    1.7 s
-``overflow``      pass    2.1 s
-``tracker``       pass    2.4 s
-``registers``     pass    1.1 s
-Total             pass    20.7 s
+``workload``      pass    2.4 s
+``reset_core``    pass    1.1 s
+``reset_apb``     pass    1.1 s
+``backpressure``  pass    1.6 s
+``shifts``        pass    1.3 s
+``framing``       pass    1.9 s
+``sequencer``     pass    2.1 s
+``config``        pass    1.8 s
+``overflow``      pass    1.7 s
+``tracker``       pass    5.4 s
+``registers``     pass    1.2 s
+Total             pass    21.7 s
 ================  ======  ===========
 
 The workload measures 8.000 cycles per RE per lane between the first beats
@@ -192,11 +257,30 @@ dropped 128. Of the eleven accesses whose outcome depends on the phase of a
 core reset, two were served and nine refused. Every run also passes from
 random and from all-ones initial state.
 
-The mutant check of the sign-off command caught all 30 mutants of its
-general draw and 19 of the 20 drawn in control logic. The age operations
-cannot be seen at the ports in this revision, so the bench shows only that
-updates survive them. The one survivor inverts the ager's test of
-``AGE_TICK`` at 0, which changes nothing but when ageing runs.
+The timed queries took 1,099 cycles on an idle tracker and 1,099 cycles
+after both starts without a pass. The query behind the age pass responded
+2,127 cycles after the last beat of its symbol, against a bound of 2,048.
+
+The mutant checks of the sign-off command gave the results in the
+following table.
+
+=======  ============  =============  =========
+Level    General draw  Control logic  Survivors
+=======  ============  =============  =========
+Tracker  27 of 30      20 of 20       3
+Engine   30 of 30      20 of 20       0
+Lane     28 of 30      17 of 20       5
+=======  ============  =============  =========
+
+The three tracker survivors change nothing at the ports. One inverts the
+write clock of filter bank 5, so a write lands half a cycle early, but every
+read within three cycles of a write to its word takes the forwarded word.
+One holds the test pin of the leakage command's clock gate high, so the
+command registers load in every cycle, but the top holds the command's
+word, data and direction from the ``LEAK_CMD`` write until the access ends.
+One enables the leakage memory in every cycle, and its extra reads reach
+no output. The five lane survivors, in the correlator, the block power, the
+sample writer and the reader, have not yet been traced to the ports.
 
 Regenerating the vectors
 ========================

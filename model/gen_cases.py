@@ -50,6 +50,9 @@ RESET_RELEASE_ONLY = 0x02
 
 QUERY_NOWAIT = 0x01
 QUERY_HOLD = 0x02
+QUERY_REFERENCE = 0x04
+QUERY_NO_PASS = 0x08
+QUERY_AFTER_PASS = 0x10
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -789,7 +792,7 @@ def run_overflow():
 
 
 def run_tracker():
-    case = Case("tracker", watchdog=60000)
+    case = Case("tracker", watchdog=170000)
     occasion, root = 80, 77
     shifts = [1, 4, 7, 2, 5, 0, 3, 6]
     delays = [0, 2, 1, 3, 3, 1, 0, 2]
@@ -848,7 +851,180 @@ def run_tracker():
     case.write(m.POWER_FLOOR, 1)
     assert case.query(0x3F << 40 | 1 << 3, 0x39, 4) == [(3, beam_of[3])]
     case.write(m.POWER_FLOOR, 0)
+
+    leakage_and_ageing(case, first_sequence=len(plan))
     return case
+
+
+# ----------------------------------------------------------------------------
+# Greedy choice against the leakage table, and the age pass
+# ----------------------------------------------------------------------------
+
+LEAK_STEP = 13
+LEAK_LIMIT = 0x80
+EMPTY_OCCASION = 127
+
+
+def leak_value(source, target):
+    """L(source, target), over the limit only for a target LEAK_STEP beams above the source."""
+    if (target - source) % m.BEAMS == LEAK_STEP:
+        return LEAK_LIMIT + 1 + (5 * source + target) % 0x7F
+    if (source + target) % 7 == 0:
+        return LEAK_LIMIT
+    return 0x10 + (3 * source + 7 * target) % 0x6F
+
+
+def leaks(source, target):
+    return leak_value(source, target) > LEAK_LIMIT
+
+
+def exclusions(table, leak, candidates, max_users):
+    """Candidates passed over, each with the positions of the chosen users that exclude it and
+    whether L(chosen, candidate) ("from") or L(candidate, chosen) ("to") is over the limit."""
+    best = []
+    for user in range(m.USERS):
+        if candidates >> user & 1:
+            beam = max(range(m.BEAMS), key=lambda b: (table[user][b], -b))
+            best.append((-table[user][beam], user, beam))
+    chosen = []
+    passed = {}
+    for _, user, beam in sorted(best):
+        if len(chosen) == max_users:
+            break
+        reasons = []
+        for position, (_, other) in enumerate(chosen):
+            if m.leakage(leak, other, beam) > LEAK_LIMIT:
+                reasons.append((position, "from"))
+            if m.leakage(leak, beam, other) > LEAK_LIMIT:
+                reasons.append((position, "to"))
+        if reasons:
+            passed[user] = reasons
+        else:
+            chosen.append((user, beam))
+    return passed
+
+
+def leakage_and_ageing(case, first_sequence):
+    """Symbol s sends beams s, s ^ 10, s ^ 21 and s ^ 31, so eight symbols cover every beam.
+    Users 8 s to 8 s + 7 sound in occasion 100 + s on resource 1, a strong and a weak one
+    on each port."""
+    root = 541
+    flips = (0, 10, 21, 31)
+    case.write(m.FILTER, 0x003F0200)
+    case.write(m.AGE_TICK, 0)
+    home = {}
+    for symbol in range(8):
+        for index in range(8):
+            user = 8 * symbol + index
+            case.write(m.CFG_WDATA_LO, resource(100 + symbol, root, index))
+            case.write(m.CFG_CMD, 1 << 31 | (2 * user + 1))
+            home[user] = symbol ^ flips[index // 2]
+
+    before = len(case.snapshots) - 1
+    started = case.engine.counters[m.SYMBOL_COUNT]
+    for port in range(4):
+        case.pause(port)
+    for symbol in range(8):
+        waves = []
+        for port in range(4):
+            paths = []
+            for index in range(8):
+                if index // 2 != port:
+                    amplitude = 350
+                elif index % 2 == 0:
+                    amplitude = 3000 + 40 * symbol + 15 * port
+                else:
+                    amplitude = 1400 + 20 * symbol + 8 * port
+                paths.append((index, index % 4, amplitude, port_phase(8 * symbol + index, port)))
+            waves.append(LIBRARY.wave(root, paths, seed=1300 + 10 * symbol + port))
+        case.send_all(waves, 100 + symbol, first_sequence + symbol, [symbol ^ flip for flip in flips])
+
+    # Query latency on an idle tracker and just after a start without ageing
+    everyone = (1 << m.USERS) - 1
+    case.query(everyone, 0x70, 1, after=before, flags=QUERY_REFERENCE)
+    case.go()
+    case.poll(m.SYMBOL_COUNT, started + 1)
+    case.query(everyone, 0x71, 1, after=before, flags=QUERY_NO_PASS)
+
+    # Every leakage word before the next query, while the symbols are processed
+    case.write(m.LEAK_THRESHOLD, LEAK_LIMIT)
+    case.leak_words({source << 3 | group: sum(leak_value(source, 4 * group + byte) << (8 * byte)
+                                              for byte in range(4))
+                     for source in range(m.BEAMS) for group in range(8)})
+    case.wait_reports(settle=300)
+
+    table = case.snapshots[-1]
+    power = {user: best_power(table, user) for user in range(m.USERS)}
+    assert len(set(power.values())) == m.USERS
+    strong = {home[user]: user for user in range(0, m.USERS, 2)}
+    weak = {home[user]: user for user in range(1, m.USERS, 2)}
+    assert min(power[user] for user in strong.values()) > max(power[user] for user in weak.values())
+    for user in range(m.USERS):
+        assert table[user].index(power[user]) == home[user], "user %d off its beam" % user
+
+    def mask(users):
+        return sum(1 << user for user in users)
+
+    # Every beam chosen first, excluding one candidate by each direction
+    for beam in range(m.BEAMS):
+        above, below = weak[(beam + LEAK_STEP) % 32], weak[(beam - LEAK_STEP) % 32]
+        neighbours = sorted([weak[(beam + 1) % 32], weak[(beam + 2) % 32]], key=lambda user: -power[user])
+        users = [strong[beam], above, below] + neighbours
+        chosen = case.query(mask(users), 0x40 + beam, 4)
+        assert chosen == [(user, home[user]) for user in [strong[beam]] + neighbours]
+        assert exclusions(table, case.engine.leak, mask(users), 4) == {above: [(0, "from")], below: [(0, "to")]}
+
+    # Candidates excluded by the second or the third chosen user alone
+    ranked = sorted(weak.values(), key=lambda user: -power[user])
+
+    def clear(user, chosen_users):
+        return not any(leaks(home[user], home[other]) or leaks(home[other], home[user]) for other in chosen_users)
+
+    def excluded_by(user, other, direction):
+        return leaks(home[other], home[user]) if direction == "from" else leaks(home[user], home[other])
+
+    def four_users(first_beam, second_direction, third_direction):
+        pair = sorted([strong[first_beam], strong[(first_beam + 1) % 32]], key=lambda user: -power[user])
+        for place, second_excluded in enumerate(ranked):
+            if not (excluded_by(second_excluded, pair[1], second_direction) and clear(second_excluded, pair[:1])):
+                continue
+            for third_place in range(place + 1, len(ranked)):
+                third = ranked[third_place]
+                if not clear(third, pair):
+                    continue
+                for excluded_place in range(third_place + 1, len(ranked)):
+                    third_excluded = ranked[excluded_place]
+                    if not (excluded_by(third_excluded, third, third_direction) and clear(third_excluded, pair)):
+                        continue
+                    for fourth in ranked[excluded_place + 1:]:
+                        if clear(fourth, pair + [third]):
+                            return pair + [second_excluded, third, third_excluded, fourth]
+        return None
+
+    directions = [("from", "from"), ("from", "to"), ("to", "from"), ("to", "to")]
+    for index, (second_direction, third_direction) in enumerate(directions):
+        first_beam = 8 * index + 3
+        users = four_users(first_beam, second_direction, third_direction)
+        while users is None:
+            first_beam = (first_beam + 1) % 32
+            users = four_users(first_beam, second_direction, third_direction)
+        chosen = case.query(mask(users), 0x60 + index, 4)
+        assert chosen == [(user, home[user]) for user in users[:2] + [users[3], users[5]]]
+        assert exclusions(table, case.engine.leak, mask(users), 4) == {
+            users[2]: [(1, second_direction)], users[4]: [(2, third_direction)]}
+
+    # Age pass at the second of two symbols without users
+    case.query(everyone, 0x72, 1, flags=QUERY_REFERENCE)
+    case.write(m.AGE_TICK, 2)
+    for offset in range(2):
+        if offset:
+            case.wait_cycles(SYMBOL_CYCLES)
+        for port in range(4):
+            case.pause(port)
+        case.send_all([SILENT_WAVE] * 4, EMPTY_OCCASION, first_sequence + 8 + offset, [offset] * 4)
+        case.go()
+        case.poll(m.SYMBOL_COUNT, started + 9 + offset)
+        case.query(everyone, 0x73 + offset, 1, flags=QUERY_AFTER_PASS if offset else QUERY_NO_PASS)
 
 
 def run_registers():

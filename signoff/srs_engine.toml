@@ -101,8 +101,10 @@ reason = "the byte offset within a word is ignored, as the interface states"
 
 [[allow]]
 what   = "constant_output"
-names  = ["report_tdata[63]"]
-reason = "reserved bit of the report, always 0"
+names  = ["report_tdata[63]", "sched_rsp_data[11]", "sched_rsp_data[12]", "sched_rsp_data[13]",
+          "sched_rsp_data[14]", "sched_rsp_data[15]", "sched_rsp_data[60]", "sched_rsp_data[61]",
+          "sched_rsp_data[62]", "sched_rsp_data[63]"]
+reason = "reserved bits of the report and of the scheduler response, always 0"
 
 # ============================================================================
 # Scan

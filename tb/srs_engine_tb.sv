@@ -280,6 +280,7 @@ module srs_engine_tb;
     logic          restart_request = 1'b0;
     longint        first_beat_cycle [64];
     int            first_beats = 0;
+    longint        symbol_end_cycle = 0;
 
     int report_pointer [4];
     int report_segment = 0;
@@ -359,6 +360,7 @@ module srs_engine_tb;
                 source_beat[port]++;
                 sample_tvalid[port] = 1'b0;
                 if (source_beat[port] == int'(source_record[port][63:54])) begin
+                    symbol_end_cycle = cycle;
                     source_position[port]++;
                     source_state[port] = SOURCE_FETCH;
                 end
@@ -487,15 +489,34 @@ module srs_engine_tb;
     logic        query_posted = 1'b0;
     logic [79:0] query_posted_request = '0;
     logic [63:0] query_posted_expected = '0;
-    logic        query_posted_hold = 1'b0;
+    logic [7:0]  query_posted_flags = '0;
     logic        query_taken = 1'b0;
     logic        query_outstanding = 1'b0;
-    logic        query_hold = 1'b0;
+    logic [7:0]  query_flags = '0;
+    logic [63:0] query_candidates = '0;
     logic        query_valid_seen = 1'b0;
     logic [63:0] query_expected = '0;
     longint      query_accept_cycle = 0;
     longint      query_present_cycle = 0;
+    longint      query_symbol_end = 0;
+    longint      reference_latency = 0;
     int          queries_done = 0;
+
+    // An age pass takes every cycle that no update uses, so the reads of a
+    // query accepted after the start wait for all of its operations. The
+    // start comes after the last beat of the symbol.
+    function automatic void check_latency(input longint latency);
+        longint earliest;
+        if (query_flags[QUERY_REFERENCE])
+            reference_latency = latency;
+        if (query_flags[QUERY_NO_PASS] && latency > reference_latency + UPDATES_PER_SYMBOL)
+            fail($sformatf("response %0d cycles after the request without an age pass, %0d on an idle tracker",
+                           latency, reference_latency));
+        earliest = query_symbol_end + AGE_PASS_WORDS + READS_PER_USER * $countones(query_candidates);
+        if (query_flags[QUERY_AFTER_PASS] && cycle < earliest)
+            fail($sformatf("response %0d cycles after the last beat, before the age pass and the reads (%0d)",
+                           cycle - query_symbol_end, earliest - query_symbol_end));
+    endfunction
 
     always @(negedge clk) begin
         if (!rst_n) begin
@@ -520,8 +541,10 @@ module srs_engine_tb;
             query_taken = 1'b1;
             query_outstanding = 1'b1;
             query_expected = query_posted_expected;
-            query_hold = query_posted_hold;
+            query_flags = query_posted_flags;
+            query_candidates = sched_req_data[63:0];
             query_accept_cycle = cycle + 1;
+            query_symbol_end = symbol_end_cycle;
             query_valid_seen = 1'b0;
         end else if (query_outstanding && sched_req_ready && rst_n)
             fail("sched_req_ready high while a query is in flight");
@@ -529,7 +552,7 @@ module srs_engine_tb;
             fail("scheduler request never accepted");
 
         // Response
-        if (query_outstanding && query_hold)
+        if (query_outstanding && query_flags[QUERY_HOLD])
             sched_rsp_ready = 1'b0;
         else begin
             case (response_policy)
@@ -547,6 +570,8 @@ module srs_engine_tb;
                     fail($sformatf("response expected %016h, seen %016h", query_expected, sched_rsp_data));
                 if (!query_valid_seen && cycle - query_accept_cycle > QUERY_LATENCY)
                     fail($sformatf("response %0d cycles after the request", cycle - query_accept_cycle));
+                if (!query_valid_seen)
+                    check_latency(cycle - query_accept_cycle);
                 query_valid_seen = 1'b1;
                 if (sched_rsp_ready) begin
                     query_outstanding = 1'b0;
@@ -561,16 +586,15 @@ module srs_engine_tb;
         end
     end
 
-    task automatic issue_query(input logic [79:0] request, input logic [63:0] expected,
-                               input logic nowait, input logic hold);
+    task automatic issue_query(input logic [79:0] request, input logic [63:0] expected, input logic [7:0] flags);
         int target;
         wait (!query_posted && !sched_req_valid && !query_outstanding);
         target = queries_done + 1;
         query_posted_request = request;
         query_posted_expected = expected;
-        query_posted_hold = hold;
+        query_posted_flags = flags;
         query_posted = 1'b1;
-        if (!nowait && !hold)
+        if (!flags[QUERY_NOWAIT] && !flags[QUERY_HOLD])
             wait (queries_done >= target);
     endtask
 
@@ -846,7 +870,7 @@ module srs_engine_tb;
                 end
 
                 OP_QUERY:
-                    issue_query({arg, c}, b, flags[QUERY_NOWAIT], flags[QUERY_HOLD]);
+                    issue_query({arg, c}, b, flags);
 
                 OP_WAIT_QUERY:
                     wait (!query_posted && !sched_req_valid && !query_outstanding);

@@ -55,8 +55,11 @@ package srs_tb_pkg;
     localparam int RESET_RELEASE_ONLY = 1;
 
     // Query flags
-    localparam int QUERY_NOWAIT = 0;
-    localparam int QUERY_HOLD   = 1;
+    localparam int QUERY_NOWAIT     = 0;
+    localparam int QUERY_HOLD       = 1;
+    localparam int QUERY_REFERENCE  = 2;
+    localparam int QUERY_NO_PASS    = 3;
+    localparam int QUERY_AFTER_PASS = 4;
 
     // Ready policies
     localparam int READY_HIGH   = 0;
@@ -90,10 +93,13 @@ package srs_tb_pkg;
     // Limits
     // ------------------------------------------------------------------------
 
-    localparam longint QUERY_LATENCY = 4200;
-    localparam int APB_TIMEOUT    = 400;
-    localparam int RESET_SETTLE   = 10;
-    localparam int FIRST_BEAT_GAP = 9;
-    localparam int CLEAR_CYCLES   = 128;
+    localparam longint QUERY_LATENCY      = 4200;
+    localparam int     APB_TIMEOUT        = 400;
+    localparam int     RESET_SETTLE       = 10;
+    localparam int     FIRST_BEAT_GAP     = 9;
+    localparam int     CLEAR_CYCLES       = 128;
+    localparam int     AGE_PASS_WORDS     = 1024;
+    localparam int     READS_PER_USER     = 16;
+    localparam int     UPDATES_PER_SYMBOL = 32;
 
 endpackage

@@ -507,6 +507,15 @@ module srs_engine (
     // Tracker
     // ------------------------------------------------------------------------
 
+    // The reserved response bits are tied here, because the tracker's timing
+    // view has no arc for its own constant outputs.
+    logic [63:0] tracker_rsp_data;
+
+    assign sched_rsp_data[10:0]  = tracker_rsp_data[10:0];
+    assign sched_rsp_data[15:11] = 5'd0;
+    assign sched_rsp_data[59:16] = tracker_rsp_data[59:16];
+    assign sched_rsp_data[63:60] = 4'd0;
+
     srs_tracker u_tracker (
         .clk             (clk),
         .rst_n           (core_rst_n),
@@ -534,7 +543,7 @@ module srs_engine (
         .sched_req_data  (sched_req_data),
         .sched_req_valid (sched_req_valid),
         .sched_req_ready (sched_req_ready),
-        .sched_rsp_data  (sched_rsp_data),
+        .sched_rsp_data  (tracker_rsp_data),
         .sched_rsp_valid (sched_rsp_valid),
         .sched_rsp_ready (sched_rsp_ready)
     );
