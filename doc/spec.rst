@@ -389,24 +389,25 @@ Macro                     Area (um2)   Lane  Tracker    Top
 Macro area (um2)                      3,218    2,598  1,063
 ========================  ==========  =====  =======  =====
 
-Until the first synthesis the cell area is estimated at 0.10 um2 a cell.
-The core areas follow in the following table. Every figure in it is a first
-estimate, which the first synthesis recomputes.
+The plan estimated 0.10 um2 a cell and 22,000 cells a lane. Synthesis
+gave a larger lane, whose arithmetic dominates it, at about 0.14 um2 a
+cell. The areas at the starting utilization are listed in the following
+table, from the placement runs L6 and T6 of the run records, with the
+plan's estimates beside them.
 
-======================  ==========  ==========
-Quantity                Lane        Tracker
-======================  ==========  ==========
-Planned cells               22,000      20,000
-Cell area (um2)              2,200       2,000
-Macro area (um2)             3,218       2,598
-Utilization                    54%         52%
-Core area (um2)             10,030       8,840
-Outline (um)             110 x 90    62 x 143
-======================  ==========  ==========
+============================  ============  ============  ============  ============
+Quantity                      Lane (plan)   Lane          Tracker       Tracker
+                                                          (plan)
+============================  ============  ============  ============  ============
+Cells                               22,000        37,590        20,000        15,377
+Cell area (um2)                      2,200         5,157         2,000         2,560
+Macro area (um2)                     3,218         3,218         2,598         2,598
+Utilization                            54%         54.0%           52%         51.7%
+Core area (um2)                     10,030        15,519         8,840         9,973
+Die (um)                          110 x 90   137.4 x 121      62 x 143  76.5 x 142.6
+============================  ============  ============  ============  ============
 
-The outlines count the core area alone. A core margin of 2.16 um on each side
-widens a lane to about 120 um and a tracker to about 68 um, and at the same
-arrangement brings the die to about 336 by 224 um.
+The dies include a core margin of 2.16 um on each side.
 
 Sounding lane
 -------------
@@ -416,9 +417,12 @@ horizontal net can cross a symbol buffer. The two buffers therefore stand
 at the west and east ends of the lane with their pins facing inward (the
 west one MY, the east one R0), and all logic lies between them. The four
 correlation banks stand in one column in the middle of the logic, with
-their pins facing the correlator and the peak search. The 84 um buffers
-set the lane's height. Every signal pin of the lane is on its north edge,
-above the logic.
+their pins facing the correlator and the peak search. The lane is 121 um
+tall, although the 84 um buffers alone would allow 91 um, because four
+lanes of that height fill a 3:2 engine beside the tracker column, while a
+91 um lane twice as wide left a third of the engine empty. The buffers
+stand at the south end of each side, and logic fills the space above them.
+Every signal pin of the lane is on its north edge, above the logic.
 
 Tracker
 -------
@@ -433,15 +437,20 @@ change find free sites within 2 um.
 Die
 ---
 
-The die is a 3:2 rectangle, wider than tall, first estimated at 309 by
-206 um. The four lanes stand in two rows of two in its west part, about
-235 by 192 um. The upper row is mirrored (MX), so that the pin edge of every
+The die is a 3:2 rectangle of 382.32 by 254.88 um (run E3), against a
+first estimate of 309 by 206 um that assumed the planned lane size. The
+four lanes stand in two rows of two in its west part, 286.6 by 250.6 um
+with their channels. The upper row is mirrored (MX), so that the pin edge of every
 lane faces the horizontal channel between the rows. The tracker stands in
 the south-east corner. The top's own logic and its two memories fill the
 north-east corner, about 74 by 63 um, under the APB and report pins. The
 report arbiter and the occasion sequencer stand in the vertical channel
 between the lanes and the east column. Every channel between two partitions
-is at most 12 um wide.
+is at most 12 um wide: 8.64 um between the lane rows and 11.88 um between
+the lane columns and between the lanes and the tracker. These widths make
+the outline exactly 3:2, since the two lane rows with their channel are
+254.88 um tall and the lanes, channels, tracker and scheduler strip
+382.32 um wide.
 
 The top can route over a lane on M6 and M7 and over the tracker on M7
 alone, because a lane routes up to M5 and the tracker up to M6. The sample buses run

@@ -35,8 +35,8 @@ proc read_timing_views {corner} {
 
 proc set_parasitic_estimates {} {
     source $::platform_dir/setRC.tcl
-    # The platform's clock wire figure is an average of M2 and M3. The tree
-    # runs on M5, whose resistance is less than half of it.
+    # The platform's clock wire resistance is 2.7 times that of M5, where
+    # the tree runs, and would overstate clock latency.
     set_wire_rc -clock -layer M5
 }
 

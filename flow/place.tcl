@@ -12,6 +12,9 @@ read_level_constraints $::env(SDC_FILE)
 
 set_parasitic_estimates
 set_dont_use $dont_use_cells
+if {[info exists reserve_setup_pins]} {
+    set_clock_uncertainty -setup [expr {35 + $reserve_setup_ps}] [get_pins $reserve_setup_pins]
+}
 if {[info exists update_stage_flops]} {
     set_placement_padding -instances [get_cells $update_stage_flops] \
         -left $update_padding_sites -right $update_padding_sites
@@ -38,8 +41,10 @@ repair_design
 # Setup repair swaps critical cells to LVT and upsizes them. SLVT is kept
 # for the repair after the clock tree, so that the 25% limit is spent where
 # the real clock needs it.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin 20 -max_utilization 75
+if {![info exists repair_with_slvt]} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+repair_timing -setup -setup_margin 20 -max_utilization $repair_max_utilization
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -35,7 +35,7 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $design_top
 
-# Macros stay even where a test build leaves an output unread.
+# Macros are kept even where one of their outputs is left unread.
 foreach master $macro_masters {
     setattr -set keep 1 t:$master
 }
@@ -65,6 +65,7 @@ opt
 
 setundef -zero
 
+# ABC drives each output into the load of four minimum buffers.
 set constraint_file $output_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_R"

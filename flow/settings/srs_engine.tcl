@@ -32,9 +32,12 @@ set die_aspect                1.5
 set core_margin               2.16
 set outline_pitch             0.432
 set macro_halo                1.08
-set row_channel               10.8
-set lane_gap                  4.32
-set column_channel            10.8
+# With lanes 120.96 um tall, these channels make the outline exactly 3:2:
+# the two rows and their channel are 254.88 um tall, and the lanes, the
+# channels, the tracker and the scheduler strip 382.32 um wide.
+set row_channel               8.64
+set lane_gap                  11.88
+set column_channel            11.88
 set scheduler_strip           5.04
 set macro_orientations        {R0 MY}
 set mirrored_instances        {u_lane2 u_lane3}
@@ -71,3 +74,7 @@ set strap_pitch_m7            10.8
 set place_density             0.62
 set scan_chain_plan           {clk 21 3 pclk 24 1}
 set sync_first_stage_patterns {*stage1_reg}
+
+# The partitions count as macros, so the core is 84% full from the start.
+# Setup repair may buffer the top's long wires up to 95%.
+set repair_max_utilization    95

@@ -18,9 +18,13 @@ set partition_fast_libs       {}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The 84 um symbol buffers set the height, so only the width follows the area.
+# The height is chosen for the engine rather than the buffers. Four lanes
+# in two rows beside the tracker column fill a 3:2 engine when a lane is
+# about 120 um tall, while an 84 um buffer-height lane twice as wide left a
+# third of the engine empty. The buffers stand at the south end of each
+# side, and logic fills the 31 um above them.
 set target_utilization        0.54
-set die_height                90.72
+set die_height                120.96
 set core_margin               2.16
 set outline_pitch             0.432
 set macro_halo                1.08
@@ -54,3 +58,7 @@ set strap_pitch_m5            5.4
 set place_density             0.62
 set scan_chain_plan           {clk 0 4}
 set sync_first_stage_patterns {*stage1_reg}
+
+# Setup repair may fill the core to 75%, leaving room for the clock tree
+# and hold buffers.
+set repair_max_utilization    75

@@ -69,3 +69,17 @@ set update_density_ratio      0.85
 # are drawn east of the bank column, towards the query logic that reads F.
 set update_stage_flops        {u_pipeline.f_*}
 set update_padding_sites      8
+
+# Stage F ends in w_word. Repair holds it to 60 ps more setup slack than
+# the rest, the reserve that the stale-entry restart of the later revision
+# spends there.
+set reserve_setup_pins        {u_pipeline.w_word*_reg/CLK}
+set reserve_setup_ps          60
+
+# LVT alone leaves stage F short of that reserve, so repair may use SLVT
+# here. Only paths that miss take it, which are those of stage F.
+set repair_with_slvt          1
+
+# Setup repair may fill the core to 75%, leaving room for the clock tree
+# and hold buffers.
+set repair_max_utilization    75
