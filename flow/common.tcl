@@ -38,6 +38,9 @@ proc set_parasitic_estimates {} {
     # The platform's clock wire resistance is 2.7 times that of M5, where
     # the tree runs, and would overstate clock latency.
     set_wire_rc -clock -layer M5
+    if {[info exists ::signal_wire_layer]} {
+        set_wire_rc -signal -layer $::signal_wire_layer
+    }
 }
 
 # ----------------------------------------------------------------------------

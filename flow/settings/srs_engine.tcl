@@ -34,11 +34,13 @@ set outline_pitch             0.432
 set macro_halo                1.08
 # With lanes 120.96 um tall, these channels make the outline exactly 3:2:
 # the two rows and their channel are 254.88 um tall, and the lanes, the
-# channels, the tracker and the scheduler strip 382.32 um wide.
+# channels, the tracker and the scheduler strip 382.32 um wide. The column
+# gaps are multiples of the 0.432 um placement grid, so that snapping
+# leaves them below 12 um.
 set row_channel               8.64
-set lane_gap                  11.88
-set column_channel            11.88
-set scheduler_strip           5.04
+set lane_gap                  11.664
+set column_channel            11.664
+set scheduler_strip           5.472
 set macro_orientations        {R0 MY}
 set mirrored_instances        {u_lane2 u_lane3}
 set min_routing_layer         M2
@@ -78,3 +80,8 @@ set sync_first_stage_patterns {*stage1_reg}
 # The partitions count as macros, so the core is 84% full from the start.
 # Setup repair may buffer the top's long wires up to 95%.
 set repair_max_utilization    95
+
+# Long top-level nets cross the lanes and the tracker on M6 and M7 only, so
+# their wires are estimated with M6 rather than the platform's average of
+# the lower layers, which has 2.7 times the resistance.
+set signal_wire_layer         M6
