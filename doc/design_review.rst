@@ -134,7 +134,7 @@ following table. Where a finding has no test yet, the table says so.
      - serious
      - The core returns a busy level, and the APB side raises a request
        only with acknowledge and busy both low.
-     - Bench run ``reset_apb``.
+     - Bench run ``reset_apb`` (an APB reset with a write pending).
    * - D3. Short core reset against a pending access. A pulse on ``rst_n``
        shorter than a ``pclk`` period cleared the core while the request
        stayed high.
@@ -177,7 +177,8 @@ following table. Where a finding has no test yet, the table says so.
      - moderate
      - A slot stays busy until its scan ends, and a queued scan of a
        dropped slot is skipped.
-     - Bench run ``sequencer``.
+     - Bench run ``sequencer`` drops four symbols in a row. A drop during
+       the dropped slot's own scan is not aimed at by any run.
    * - D10. Query latency bound not derived. A serial ranking of 64
        candidates would exceed 4,200 cycles.
      - moderate
@@ -194,7 +195,8 @@ following table. Where a finding has no test yet, the table says so.
        one start.
      - moderate
      - Counted once per start and once per scan.
-     - Bench run ``config``.
+     - Bench run ``config`` checks the counters, but its cases give the
+       same counts under either rule, so the rule itself is not tested.
    * - D13. ``AGE_TICK`` written during a count.
      - moderate
      - A change restarts the count, and a pass in progress finishes.
@@ -216,4 +218,6 @@ following table. Where a finding has no test yet, the table says so.
      - moderate
      - An access whose setup phase begins at the third rising edge of
        ``pclk`` after ``rst_n`` rises, or later, is served.
-     - Bench run ``reset_core``.
+     - Bench run ``reset_core`` presents an access in the first cycle after
+       the reset and accepts either outcome there. The third-edge rule is
+       not tested at its boundary.

@@ -20,4 +20,6 @@ Document                                              Contents
                                                       for the chip
 `Genova-SRS design review <design_review.rst>`_       review findings, fixes and the tests that
                                                       cover them
+`Genova-SRS design checks <checks.rst>`_              the project's own checks of reset state, scan
+                                                      chains and implementation targets
 ====================================================  ==============================================
