@@ -193,6 +193,13 @@ proc stitch_scan_chains {} {
             set scan_out [$block findBTerm "scan_out\[$bit\]"]
             set old_net [$scan_out getNet]
             $scan_out connect $previous
+
+            # Synthesis may have merged the tied port with other constant
+            # outputs. The old net keeps driving those, so it loses the
+            # port's name, which a netlist writer would join to the port.
+            if {$old_net ne "NULL" && [$old_net getName] eq [$scan_out getName]} {
+                $old_net rename "[$old_net getName]_tie"
+            }
             remove_dangling_net $old_net
             lappend report [list $bit $clock [llength $flops] \
                 [[lindex $flops 0] getName] [[lindex $flops end] getName]]

@@ -139,3 +139,27 @@ buffered the wire. Pictures of the placed
 levels are ``srs_lane_place.png``, ``srs_tracker_place.png`` and
 ``srs_engine_place.png``, with macros in blue, cells in grey, taps in green,
 supply straps in yellow and signal pins in red.
+
+Own checks on the placed levels
+===============================
+
+The project's target check (Genova-SRS design checks) was run on the
+databases of runs L6, T6 and E3. Its verdict lines are listed below.
+
+.. code-block:: text
+
+   slvt         PASS  0 of 38062 cells, 0.0% (at most 25%)
+   utilization  PASS  53.96% of the core (target 54% +/- 1)
+   CHECK PASS targets srs_lane (4 items, not checked: wire layers before routing)
+   slvt         PASS  241 of 18473 cells, 1.3% (at most 25%)
+   utilization  PASS  51.73% of the core (target 52% +/- 1)
+   CHECK PASS targets srs_tracker (4 items, not checked: wire layers before routing)
+   channels     PASS  6 channels, widest 11.664 um (at most 12 um)
+   outline      PASS  die 382.320 x 254.880 um, ratio 1.5000 (3:2 within 1%)
+   CHECK PASS targets srs_engine (5 items, not checked: wire layers before routing)
+
+The scan shift simulation failed on chain 0 of run T6, whose last bits came
+out unknown, because the written netlist joined the chain's output port to
+the tie net that synthesis had named after it and that still drove reserved
+scheduler bits. The stitching now renames such a net. The other four chains
+of the tracker passed, 890 and 891 flops each.
