@@ -147,21 +147,21 @@ Scan chains
 The engine has 24 scan chains behind ``scan_in`` and ``scan_out``, all
 shifted with one ``scan_en``. In the shift mode both clocks run at 10 ns and
 every scan port is timed with half the period outside the engine. The
-chains are listed in the following table. Their lengths are counted by the
-scan insertion run and are not known yet. Every chain holds at most about
-1,000 flops.
+chains are listed in the following table, with their lengths as the scan
+insertion of the placed runs L6, T6 and E3 counted them. Every chain holds
+at most about 1,000 flops.
 
-==============  ===========================  ========  ==========
-Bits            Chains                       Clock     Flops
-==============  ===========================  ========  ==========
-3:0             lane 0, chains 0 to 3        ``clk``   not yet
-7:4             lane 1                       ``clk``   not yet
-11:8            lane 2                       ``clk``   not yet
-15:12           lane 3                       ``clk``   not yet
-20:16           tracker, chains 0 to 4       ``clk``   not yet
-23:21           top level, core domain       ``clk``   not yet
-24              top level, APB domain        ``pclk``  not yet
-==============  ===========================  ========  ==========
+==============  ===========================  ========  ================
+Bits            Chains                       Clock     Flops each
+==============  ===========================  ========  ================
+3:0             lane 0, chains 0 to 3        ``clk``   960
+7:4             lane 1                       ``clk``   960
+11:8            lane 2                       ``clk``   960
+15:12           lane 3                       ``clk``   960
+20:16           tracker, chains 0 to 4       ``clk``   890, 891 in 4
+23:21           top level, core domain       ``clk``   523, 524 in 23
+24              top level, APB domain        ``pclk``  87
+==============  ===========================  ========  ================
 
 The two stages of each reset synchronizer are the only flops outside the
 chains.

@@ -91,7 +91,7 @@ read in place. The reference model needs only Python 3.
 The test command is `.ci/run`. It runs the function checks of every level
 (lock, design, bench and mutants), the lane's flow through global placement
 and its floorplan and scan check, and the early constraint checks of every
-level. It took 15 minutes on this machine.
+level. It took 12 minutes on this machine.
 
 The main `make` targets are listed below. `BUILD` (default `build`) and
 `THREADS` (default 4) may be set on the command line.
