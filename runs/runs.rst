@@ -161,5 +161,13 @@ databases of runs L6, T6 and E3. Its verdict lines are listed below.
 The scan shift simulation failed on chain 0 of run T6, whose last bits came
 out unknown, because the written netlist joined the chain's output port to
 the tie net that synthesis had named after it and that still drove reserved
-scheduler bits. The stitching now renames such a net. The other four chains
-of the tracker passed, 890 and 891 flops each.
+scheduler bits. The stitching now renames such a net. After the fix every
+chain of every level shifts a pattern through from ``scan_in`` to
+``scan_out`` in the netlist written from the placed database, the engine's
+with the placed partitions inside it.
+
+.. code-block:: text
+
+   CHECK PASS scan_shift srs_lane (4 chains, 3840 flops, longest 960)
+   CHECK PASS scan_shift srs_tracker (5 chains, 4451 flops, longest 891)
+   CHECK PASS scan_shift srs_engine (25 chains, 21468 flops, longest 960)
