@@ -45,8 +45,9 @@ Open:
 - Clock tree synthesis, routing, GDS and hand-off views of every level, and
   the full sign-off runs that need them (timing with extracted parasitics,
   hold, layout, IR drop, DRC and LVS).
-- The project's own scripts on routed databases: flat timing of the engine
-  and the scan shift simulation of the engine's chains.
+- Flat timing of the whole engine, which needs routed levels. The
+  project's reset-state simulation passes on the RTL and its scan shift
+  simulation passes through all 25 chains of the placed engine.
 - Coverage in CI (from RTL freeze on).
 - The stale-entry restart: its RTL patch is in `eco/`, and its sign-off
   configuration and ECO stage are not written yet.
