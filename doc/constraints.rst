@@ -85,14 +85,16 @@ what lies outside the partition at the top. Three kinds of port occur:
   of the inside share, and the top, which is timed with the partition's own
   Liberty view, has the difference.
 
-The longest sample route is estimated at 350 um of M6 and M7, from a west
-pin near a corner of the die, over the lane next to the edge, to the sample
+The longest sample route was estimated at 350 um of M6 and M7 for the
+first engine outline, with lanes 184 um wide, from a west pin near a
+corner of the die, over the lane next to the edge, to the sample
 pins of a lane in the east column, which stand at the west end of its pin
 edge. Repeaters can stand only in the channels, because the lanes occupy
 every layer up to M5 below the route. With a ``BUFx4_ASAP7_75t_R`` port
 buffer driving the first 100 um over a lane and two ``BUFx12f_ASAP7_75t_R``
 repeaters in the channel, the route takes about 215 ps at the slow corner
-with the 5% derate, so 220 ps is allowed. A ``BUFx4_ASAP7_75t_R`` port
+with the 5% derate, so 220 ps is allowed. With the lanes at 137 um the
+route is shorter, and the budget is kept. A ``BUFx4_ASAP7_75t_R`` port
 buffer on the scheduler strip takes about 50 ps on the same terms, and
 60 ps is allowed there.
 

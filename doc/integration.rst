@@ -52,9 +52,9 @@ the floorplan, and a chip simulation of scan needs the handed-over netlist.
 Placement and supply
 ====================
 
-The engine is a 3:2 rectangle, first estimated at 309 by 206 um. The
-Genova-SRS specification, section Floorplan, derives this figure and the
-growth that the partitions' core margins may add. The engine routes
+The engine is a 3:2 rectangle of 382.32 by 254.88 um (placed run E3). The
+Genova-SRS specification, section Floorplan, derives its shape from the
+partitions' sizes. The engine routes
 on M1 to M7 and leaves M8 and M9 to the chip. The chip must not place its
 own wires or vias on M7 or below over the engine.
 
