@@ -93,8 +93,11 @@ edge. Repeaters can stand only in the channels, because the lanes occupy
 every layer up to M5 below the route. With a ``BUFx4_ASAP7_75t_R`` port
 buffer driving the first 100 um over a lane and two ``BUFx12f_ASAP7_75t_R``
 repeaters in the channel, the route takes about 215 ps at the slow corner
-with the 5% derate, so 220 ps is allowed. With the lanes at 137 um the
-route is shorter, and the budget is kept. A ``BUFx4_ASAP7_75t_R`` port
+with the 5% derate, so 220 ps is allowed. In the placed engine (run E3),
+with lanes 137 um wide, the worst sample path took 296 ps from the pin to
+the lane's port, 136 ps of it in the pin's own driver into the first wire,
+so the split is short by about 76 ps there. The engine met the path but
+for 5.1 ps, because the lane's inside share had room to spare. A ``BUFx4_ASAP7_75t_R`` port
 buffer on the scheduler strip takes about 50 ps on the same terms, and
 60 ps is allowed there.
 
