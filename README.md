@@ -36,7 +36,8 @@ Closed:
 - Full-size RTL of every level, pipelined for 1.176 ns.
 - Synthesis, floorplan, power grid, scan insertion and placement of every
   level, with the placed timing within the target at every level.
-- CI (`.ci/run`): function checks with mutants at every level, the lane's
+- CI (`.ci/run`): function checks with coverage and mutants at every level
+  (coverage passes 90% of lines and branches at every level), the lane's
   flow through global placement, early constraint checks of every level and
   the floorplan and scan check.
 
@@ -48,7 +49,6 @@ Open:
 - Flat timing of the whole engine, which needs routed levels. The
   project's reset-state simulation passes on the RTL and its scan shift
   simulation passes through all 25 chains of the placed engine.
-- Coverage in CI (from RTL freeze on).
 - The stale-entry restart: its RTL patch is in `eco/`, and its sign-off
   configuration and ECO stage are not written yet.
 - The planned sizes: a lane synthesizes to 37,590 cells against 22,000
@@ -90,7 +90,7 @@ read in place. The reference model needs only Python 3.
 ## Building and testing
 
 The test command is `.ci/run`. It runs the function checks of every level
-(lock, design, bench and mutants), the lane's flow through global placement
+(lock, design, bench, coverage and mutants), the lane's flow through global placement
 and its floorplan and scan check, and the early constraint checks of every
 level. It took 12 minutes on this machine.
 
