@@ -41,7 +41,8 @@ proc write_corner_reports {stage} {
         -fields {slew cap fanout} -digits 1 > $prefix.hold_paths.rpt
     report_clock_skew -setup -scenes slow -digits 1 > $prefix.clock.rpt
     report_clock_skew -hold -scenes fast -digits 1 >> $prefix.clock.rpt
-    report_clock_latency -scenes {slow fast} -digits 1 >> $prefix.clock.rpt
+    report_clock_latency -scenes slow -digits 1 >> $prefix.clock.rpt
+    report_clock_latency -scenes fast -digits 1 >> $prefix.clock.rpt
     report_design_area
 }
 
@@ -50,13 +51,15 @@ proc write_corner_reports {stage} {
 # ----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the registers they talk to. Their clock pins are therefore taken
-# off the clock net here and hung on the nearest register leaf after the tree.
+# off the clock net here and given a buffer of their own on the register tree
+# after it is built.
 set block [ord::get_db_block]
 set clock_net [[[$block findBTerm clk] getNet] getName]
 set macro_clock_pins {}
 foreach iterm [[$block findNet $clock_net] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend macro_clock_pins [$inst getName] $iterm
         $iterm disconnect
     }
 }
@@ -64,28 +67,47 @@ foreach iterm [[$block findNet $clock_net] getITerms] {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_buffers [lsort -unique [lmap cell [get_lib_cells $clock_buffer_pattern] {get_name $cell}]]
+set clock_buffers [lsort -unique [lmap cell [get_lib_cells $clock_buffer_cells] {get_name $cell}]]
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable \
     -repair_clock_nets
 
-foreach iterm $macro_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+# Each macro's clock pins (25 fF each) get a buffer beside them, fed from the
+# net ahead of the nearest leaf buffer, so that they are clocked like the
+# registers without loading a leaf.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaf_buffers $inst
+    }
+}
+set macro_buffer_master [[ord::get_db] findMaster [lindex $clock_buffer_cells end]]
+set index 0
+dict for {macro pins} $macro_clock_pins {
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set nearest ""
     set best_distance inf
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
+    foreach leaf $leaf_buffers {
+        lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set nearest $inst
+            set nearest $leaf
         }
     }
-    set leaf_net [[$nearest findITerm Y] getNet]
-    $iterm connect $leaf_net
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName]"
+    set feed_net [[$nearest findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "$macro clock from [$feed_net getName] through clkbuf_macro_$index"
+    incr index
 }
 
 detailed_placement
@@ -102,6 +124,8 @@ write_corner_reports cts_tree
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# SLVT is freed only if setup misses remain with LVT, so that its share of
+# the cells stays small.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin_ps \
     -max_utilization $repair_max_utilization
@@ -121,6 +145,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -64,19 +64,32 @@ foreach lib [concat $fast_libs $partition_fast_libs] {
     read_liberty -corner fast $lib
 }
 read_db $build_dir/route.odb
+global_connect
 
 # Database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+
+# The netlist leaves out fillers, decaps and taps.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build_dir/final.v
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+file delete $design_top.totCap
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -106,7 +119,8 @@ report_checks -path_delay min -scenes fast -group_path_count 20 \
     -fields {slew cap fanout} -digits 1 > $build_dir/final.hold_paths.rpt
 report_clock_skew -setup -scenes slow -digits 1 > $build_dir/final.clock.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $build_dir/final.clock.rpt
-report_clock_latency -scenes {slow fast} -digits 1 >> $build_dir/final.clock.rpt
+report_clock_latency -scenes slow -digits 1 >> $build_dir/final.clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $build_dir/final.clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $build_dir/final.electrical.rpt
 report_design_area

@@ -56,9 +56,12 @@ global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 write_corner_reports global_route
 
-# Repair on global-route parasitics, if any slack is lost against the
-# placement estimate
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Repair on global-route parasitics. Rerouting the cells that legalization
+# moves also changes the detours of clock nets around the bin banks, which
+# can open new hold misses, so timing is checked again after each round.
+set round 0
+while {([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0) && $round < 3} {
+    incr round
     repair_design
     repair_timing -setup -setup_margin $setup_margin_ps \
         -max_utilization $repair_max_utilization
@@ -69,19 +72,24 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+    global_route -end_incremental \
+        -congestion_report_file $build_dir/route_congestion_repair_$round.rpt
     estimate_parasitics -global_routing
-    write_corner_reports global_route_repair
+    write_corner_reports global_route_repair_$round
 }
 
 # ----------------------------------------------------------------------------
 # Filler cells
 # ----------------------------------------------------------------------------
 # Decaps and fillers go in before detailed routing, so that the router sees
-# them, to avoid spacing errors against wires that are already drawn.
-set filler_masters [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    string cat $cell _ASAP7_75t_R
-}]
+# them, to avoid spacing errors against wires that are already drawn. Each
+# threshold's implant needs fillers of its own.
+set filler_masters {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_masters ${cell}_ASAP7_75t_$flavor
+    }
+}
 filler_placement $filler_masters
 check_placement -verbose
 global_connect
@@ -89,9 +97,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $build_dir/route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, and the library has no diode,
 # so any violation found here stops the run.
@@ -100,10 +106,14 @@ if {$antenna_violations > 0} {
     utl::error FLW 20 "$antenna_violations nets break the antenna rules."
 }
 
-set channel [open $build_dir/route_drc.rpt r]
-set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-set channel [open $build_dir/route.timing.rpt w]
+# The router writes its marker file only when markers remain.
+set drc_markers 0
+if {[file exists $build_dir/route_drc.rpt]} {
+    set channel [open $build_dir/route_drc.rpt r]
+    set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set channel [open $build_dir/route.rpt w]
 puts $channel "router_drc_markers $drc_markers"
 puts $channel "antenna_violations $antenna_violations"
 close $channel
