@@ -7,8 +7,8 @@ Lane first route
 Result
 ======
 
-Run R1 took the lane of run L5 (the 184 by 91 um outline) through the clock
-tree, global routing with repair and detailed routing on eight threads.
+Run R1 took a lane placed in the 184 by 91 um outline, between runs L4 and
+L5, with +12.9 ps of setup slack at placement, through the clock tree, global routing with repair and detailed routing on eight threads.
 Detailed routing was stopped in its sixth pass after about 55 minutes,
 because its markers had stopped falling. No routed database, GDS or
 sign-off run came of it.

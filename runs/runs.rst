@@ -84,7 +84,7 @@ T6a   Tracker  fourth RTL, 15,377      placed      -39.2     -0.1      --    -- 
 T6    Tracker  fourth RTL, 15,377      placed      +21.7     0.0       --    0         --   5,318      tracker_update_reserve
 L6    Lane     fourth RTL, 37,590      placed      +16.9     0.0       --    0         --   8,348      engine_outline
 E3    Engine   third RTL, 6,902        placed      -5.1      -0.0      --    0         --   79,861     engine_outline
-R1    Lane     fourth RTL, 37,590      routing     +10.7     0.0       +10.0 0         394  --         lane_first_route
+R1    Lane     184 x 91 um outline     routing     +10.7     0.0       +10.0 0         394  --         lane_first_route
 ====  =======  ======================  ==========  ========  ========  ====  ========  ===  =========  ========================
 
 Worst paths
