@@ -65,27 +65,27 @@ marker count when it was stopped.
 Overflow is that of a global route of the placed database, and the area is
 that of cells and macros after repair.
 
-====  =======  ======================  ==========  ========  ========  ====  ========  ===  =========  ========================
-Run   Level    Netlist                 Stage       WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area um2   Record
-====  =======  ======================  ==========  ========  ========  ====  ========  ===  =========  ========================
-L1    Lane     first RTL, 43,938       placed      -425.4    -92.9     --    0         --   9,914      lane_first_placement
-L2    Lane     second RTL, 37,918      placed      -38.6     -1.1      --    0         --   8,383      lane_first_placement
-L3    Lane     second RTL, 37,897      placed      -131.9    -5.4      --    0         --   8,410      scan_enable_tree
-L4    Lane     third RTL, 37,754       placed      +50.7     0.0       --    0         --   8,367
-L5    Lane     fourth RTL, 37,590      placed      +30.2     0.0       --    0         --   8,352
-T1    Tracker  first RTL, 15,524       global      -387.5    -132.7    --    --        --   --         tracker_update_region
-T2    Tracker  second RTL, 15,905      placed      -1374.5   -2283.2   --    0         --   --         scan_enable_tree
-T3    Tracker  second RTL, 15,905      placed      -405.3    -125.9    --    0         --   5,414      tracker_update_region
-T4    Tracker  third RTL, 15,377       placed      -299.8    -39.5     --    0         --   5,314      tracker_update_region
-T5    Tracker  fourth RTL, 15,377      placed      +14.6     0.0       --    0         --   5,322
-E1    Engine   first RTL, 6,865        global      -653.5    -2.1      --    --        --   --         engine_first_placement
-E2    Engine   second RTL, 6,865       placed      +11.6     0.0       --    0         --   80,252     engine_first_placement
-T6a   Tracker  fourth RTL, 15,377      placed      -39.2     -0.1      --    --        --   --         tracker_update_reserve
-T6    Tracker  fourth RTL, 15,377      placed      +21.7     0.0       --    0         --   5,318      tracker_update_reserve
-L6    Lane     fourth RTL, 37,590      placed      +16.9     0.0       --    0         --   8,348      engine_outline
-E3    Engine   third RTL, 6,902        placed      -5.1      -0.0      --    0         --   79,861     engine_outline
-R1    Lane     184 x 91 um outline     routing     +10.7     0.0       +10.0 0         394  --         lane_first_route
-====  =======  ======================  ==========  ========  ========  ====  ========  ===  =========  ========================
+===  =======  ===================  =======  ========  ========  =========  ========  ===  ==========  ======================
+Run  Level    Netlist              Stage    WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  =======  ===================  =======  ========  ========  =========  ========  ===  ==========  ======================
+L1   Lane     first RTL, 43,938    placed   -425.4    -92.9     --         0         --   9,914       lane_first_placement
+L2   Lane     second RTL, 37,918   placed   -38.6     -1.1      --         0         --   8,383       lane_first_placement
+L3   Lane     second RTL, 37,897   placed   -131.9    -5.4      --         0         --   8,410       scan_enable_tree
+L4   Lane     third RTL, 37,754    placed   +50.7     0.0       --         0         --   8,367
+L5   Lane     fourth RTL, 37,590   placed   +30.2     0.0       --         0         --   8,352
+T1   Tracker  first RTL, 15,524    global   -387.5    -132.7    --         --        --   --          tracker_update_region
+T2   Tracker  second RTL, 15,905   placed   -1374.5   -2283.2   --         0         --   --          scan_enable_tree
+T3   Tracker  second RTL, 15,905   placed   -405.3    -125.9    --         0         --   5,414       tracker_update_region
+T4   Tracker  third RTL, 15,377    placed   -299.8    -39.5     --         0         --   5,314       tracker_update_region
+T5   Tracker  fourth RTL, 15,377   placed   +14.6     0.0       --         0         --   5,322
+E1   Engine   first RTL, 6,865     global   -653.5    -2.1      --         --        --   --          engine_first_placement
+E2   Engine   second RTL, 6,865    placed   +11.6     0.0       --         0         --   80,252      engine_first_placement
+T6a  Tracker  fourth RTL, 15,377   placed   -39.2     -0.1      --         --        --   --          tracker_update_reserve
+T6   Tracker  fourth RTL, 15,377   placed   +21.7     0.0       --         0         --   5,318       tracker_update_reserve
+L6   Lane     fourth RTL, 37,590   placed   +16.9     0.0       --         0         --   8,348       engine_outline
+E3   Engine   third RTL, 6,902     placed   -5.1      -0.0      --         0         --   79,861      engine_outline
+R1   Lane     184 x 91 um outline  routing  +10.7     0.0       +10.0      0         394  --          lane_first_route
+===  =======  ===================  =======  ========  ========  =========  ========  ===  ==========  ======================
 
 Worst paths
 ===========
