@@ -43,9 +43,13 @@ Closed:
 
 Open:
 
-- Clock tree synthesis, routing, GDS and hand-off views of every level, and
-  the full sign-off runs that need them (timing with extracted parasitics,
-  hold, layout, IR drop, DRC and LVS).
+- Routing, GDS and hand-off views of every level, and the full sign-off
+  runs that need them (timing with extracted parasitics, hold, layout, IR
+  drop, DRC and LVS). The back-end stages are written, and a first lane
+  reached zero overflow with +10.7 ps setup and +10.0 ps fast-corner hold
+  at global route, but its detailed routing stopped at 394 markers around
+  the bank column (run R1); the 121 um lane, with more room at the column's
+  ends, has not been routed yet.
 - Flat timing of the whole engine, which needs routed levels. The
   project's reset-state simulation passes on the RTL and its scan shift
   simulation passes through all 25 chains of the placed engine.
@@ -65,7 +69,7 @@ placement uses ideal clocks and placement parasitics.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +16.9 ps, tracker +21.7 ps, engine -5.1 ps (placed) | L6, T6, E3 |
-| Hold, fast corner | >= 0 | not yet measured (no clock tree) | |
+| Hold, fast corner | >= 0 | lane +10.0 ps at global route; not routed | R1 |
 | Tracker stage F reserve | >= 60 ps | +81.8 ps (placed) | T6 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2 | 382.32 x 254.88 um, 1.500 | E3 |
