@@ -59,6 +59,19 @@ Open:
   planned, so the engine is about 173,000 cells against 118,000 (see the
   size table in the specification).
 
+Known weaknesses:
+
+- The sequencer resolves heads two sequence numbers apart toward the lower
+  lane, because a 2-bit number cannot tell that difference from its
+  reverse, and no bench run aims at that case (design review D1).
+- A lane's sample inputs reach about 320 ps of logic before their first
+  register, which leaves the engine's longest sample path 5.1 ps short at
+  placement (run E3).
+- Stage F's 60 ps reserve is measured at placement only.
+- Five lane mutants survive and have not been traced to the ports; the
+  three tracker survivors change nothing at the ports (Genova-SRS
+  verification, section Results).
+
 ## Targets and results
 
 The targets of the specification against the measured results are listed
