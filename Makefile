@@ -32,7 +32,7 @@ SDC_srs_lane    ?= constraints/srs_lane_func.sdc
 SDC_srs_tracker ?= constraints/srs_tracker_func.sdc
 SDC_srs_engine  ?= constraints/srs_engine_func.sdc
 
-# The engine is floorplanned and placed with the placed partitions' views.
+# The engine is floorplanned and placed with the routed partitions' views.
 VIEWS_srs_lane    :=
 VIEWS_srs_tracker :=
 VIEWS_srs_engine  := $(foreach level,$(lane) $(tracker),\
@@ -69,15 +69,35 @@ $(BUILD)/%/place.odb: $(BUILD)/%/global_place.odb flow/place.tcl $(COMMON) \
         flow/settings/%.tcl $$(SDC_%)
 	$(run_env) $(OPENROAD) flow/place.tcl $(call logged,$(@D)/place.log)
 
-# Views are written one corner a session, because a session with both
-# corners gives the fast view the slow clock-to-output delays.
-$(BUILD)/%.lef $(BUILD)/%_slow.lib: $(BUILD)/$$(*D)/place.odb flow/views.tcl $(COMMON) \
-        flow/settings/$$(*F).tcl
-	$(run_env) CORNER=slow $(OPENROAD) flow/views.tcl $(call logged,$(@D)/views_slow.log)
+# ----------------------------------------------------------------------------
+# Back end: clock tree, routing, final database, GDS and views
+# ----------------------------------------------------------------------------
+BACKEND = flow/settings/$$*.tcl flow/settings/$$*_backend.tcl
 
-$(BUILD)/%_fast.lib: $(BUILD)/$$(*D)/place.odb flow/views.tcl $(COMMON) \
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(COMMON) $(BACKEND) $$(SDC_%)
+	$(run_env) $(OPENROAD) flow/cts.tcl $(call logged,$(@D)/cts.log)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(COMMON) $(BACKEND) $$(SDC_%)
+	$(run_env) $(OPENROAD) flow/route.tcl $(call logged,$(@D)/route.log)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/finish.tcl $(COMMON) flow/settings/%.tcl \
+        $$(SDC_%)
+	$(run_env) $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/finish.log)
+
+# Views are written one corner a session, because a session with several
+# corners gives the fast view the slow clock-to-output delays.
+$(BUILD)/%.lef $(BUILD)/%_slow.lib: $(BUILD)/$$(*D)/final.odb flow/finish.tcl $(COMMON) \
         flow/settings/$$(*F).tcl
-	$(run_env) CORNER=fast $(OPENROAD) flow/views.tcl $(call logged,$(@D)/views_fast.log)
+	$(run_env) CORNER=slow $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/views_slow.log)
+
+$(BUILD)/%_fast.lib: $(BUILD)/$$(*D)/final.odb flow/finish.tcl $(COMMON) \
+        flow/settings/$$(*F).tcl
+	$(run_env) CORNER=fast $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/views_fast.log)
+
+$(BUILD)/%_typical.lib: $(BUILD)/$$(*D)/final.odb flow/finish.tcl $(COMMON) \
+        flow/settings/$$(*F).tcl
+	$(run_env) CORNER=typical $(OPENROAD) flow/finish.tcl \
+	    $(call logged,$(@D)/views_typical.log)
 
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.py
 	$(KLAYOUT) -zz -rd def_file=$(@D)/place.def -rd "lef_files=$$(cat $(@D)/place.lefs)" \
@@ -99,11 +119,16 @@ pdn-$(1):          $(BUILD)/$(2)/pdn.odb
 global-place-$(1): $(BUILD)/$(2)/global_place.odb
 place-$(1):        $(BUILD)/$(2)/place.odb $(BUILD)/$(2)/place.png
 	$(OPENROAD) -python scripts/check_floorplan.py --level $(2) --database $(BUILD)/$(2)/place.odb
-views-$(1):        $(BUILD)/$(2)/$(2).lef $(BUILD)/$(2)/$(2)_slow.lib $(BUILD)/$(2)/$(2)_fast.lib
+cts-$(1):          $(BUILD)/$(2)/cts.odb
+route-$(1):        $(BUILD)/$(2)/route.odb
+finish-$(1):       $(BUILD)/$(2)/final.odb
+views-$(1):        $(BUILD)/$(2)/$(2).lef $(BUILD)/$(2)/$(2)_slow.lib $(BUILD)/$(2)/$(2)_fast.lib \
+                   $(BUILD)/$(2)/$(2)_typical.lib
 check-floorplan-$(1):
 	$(OPENROAD) -python scripts/check_floorplan.py --level $(2) \
 	    --database $$(lastword $$(wildcard $(BUILD)/$(2)/global_place.odb $(BUILD)/$(2)/place.odb))
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) views-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) \
+        finish-$(1) views-$(1) check-floorplan-$(1)
 endef
 $(eval $(call level_targets,lane,$(lane)))
 $(eval $(call level_targets,tracker,$(tracker)))

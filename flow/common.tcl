@@ -75,6 +75,16 @@ proc read_level_constraints {sdc_file} {
     set_clock_uncertainty -hold  8  [all_clocks]
 }
 
+# A partition may hold a setup reserve on chosen endpoints, as extra
+# uncertainty on their clock pins. It is applied after every reading of the
+# SDC by the stages that repair timing.
+proc apply_setup_reserve {} {
+    if {[info exists ::reserve_setup_pins]} {
+        set_clock_uncertainty -setup [expr {35 + $::reserve_setup_ps}] \
+            [get_pins $::reserve_setup_pins]
+    }
+}
+
 proc check_constraints {} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \

@@ -17,6 +17,7 @@ foreach lib [concat $fast_libs $partition_fast_libs] {
 }
 read_db $build_dir/place.odb
 read_level_constraints $::env(SDC_FILE)
+apply_setup_reserve
 
 set_parasitic_estimates
 set_dont_use $dont_use_cells
@@ -49,16 +50,18 @@ proc write_corner_reports {stage} {
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
-# The tree builder puts macros on a tree of their own, which clocks them well
-# ahead of the registers they talk to. Their clock pins are therefore taken
-# off the clock net here and given a buffer of their own on the register tree
-# after it is built.
+# The tree builder puts memories on a tree of their own, which clocks them
+# well ahead of the registers they talk to. Their clock pins are therefore
+# taken off the clock net here and given a buffer of their own on the
+# register tree after it is built. Hardened partitions stay on the net, so
+# that the tree allows for the insertion delay that their views give.
 set block [ord::get_db_block]
 set clock_net [[[$block findBTerm clk] getNet] getName]
 set macro_clock_pins {}
 foreach iterm [[$block findNet $clock_net] getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] in $macro_masters} {
         dict lappend macro_clock_pins [$inst getName] $iterm
         $iterm disconnect
     }
@@ -118,6 +121,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_level_constraints $::env(SDC_FILE)
+apply_setup_reserve
 estimate_parasitics -placement
 write_corner_reports cts_tree
 

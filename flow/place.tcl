@@ -12,9 +12,7 @@ read_level_constraints $::env(SDC_FILE)
 
 set_parasitic_estimates
 set_dont_use $dont_use_cells
-if {[info exists reserve_setup_pins]} {
-    set_clock_uncertainty -setup [expr {35 + $reserve_setup_ps}] [get_pins $reserve_setup_pins]
-}
+apply_setup_reserve
 if {[info exists update_stage_flops]} {
     set_placement_padding -instances [get_cells $update_stage_flops] \
         -left $update_padding_sites -right $update_padding_sites

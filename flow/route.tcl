@@ -18,6 +18,7 @@ read_db $build_dir/cts.odb
 
 set ::clock_tree_built 1
 read_level_constraints $::env(SDC_FILE)
+apply_setup_reserve
 set_propagated_clock [all_clocks]
 
 set_parasitic_estimates

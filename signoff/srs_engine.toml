@@ -122,5 +122,42 @@ reason = "scan flops are swapped in and stitched after floorplan, and the RTL ti
 
 [power]
 mode = "func"
+# The M7 straps are fed at a 40 um pitch, in place of the chip's bumps.
+# Written by scripts/power_sources.py: one feed point every 40 um
+# on the nearest M7 strap of each supply net.
+sources.VDD = [
+    ["M7", 15.632, 20.0], ["M7", 15.632, 60.0], ["M7", 15.632, 100.0], ["M7", 15.632, 140.0],
+    ["M7", 15.632, 180.0], ["M7", 15.632, 220.0], ["M7", 58.832, 20.0], ["M7", 58.832, 60.0],
+    ["M7", 58.832, 100.0], ["M7", 58.832, 140.0], ["M7", 58.832, 180.0], ["M7", 58.832, 220.0],
+    ["M7", 102.032, 20.0], ["M7", 102.032, 60.0], ["M7", 102.032, 100.0], ["M7", 102.032, 140.0],
+    ["M7", 102.032, 180.0], ["M7", 102.032, 220.0], ["M7", 145.232, 20.0], ["M7", 145.232, 60.0],
+    ["M7", 145.232, 100.0], ["M7", 145.232, 140.0], ["M7", 145.232, 180.0], ["M7", 145.232, 220.0],
+    ["M7", 177.632, 20.0], ["M7", 177.632, 60.0], ["M7", 177.632, 100.0], ["M7", 177.632, 140.0],
+    ["M7", 177.632, 180.0], ["M7", 177.632, 220.0], ["M7", 220.832, 20.0], ["M7", 220.832, 60.0],
+    ["M7", 220.832, 100.0], ["M7", 220.832, 140.0], ["M7", 220.832, 180.0], ["M7", 220.832, 220.0],
+    ["M7", 264.032, 20.0], ["M7", 264.032, 60.0], ["M7", 264.032, 100.0], ["M7", 264.032, 140.0],
+    ["M7", 264.032, 180.0], ["M7", 264.032, 220.0], ["M7", 296.432, 20.0], ["M7", 296.432, 60.0],
+    ["M7", 296.432, 100.0], ["M7", 296.432, 140.0], ["M7", 296.432, 180.0], ["M7", 296.432, 220.0],
+    ["M7", 339.632, 20.0], ["M7", 339.632, 60.0], ["M7", 339.632, 100.0], ["M7", 339.632, 140.0],
+    ["M7", 339.632, 180.0], ["M7", 339.632, 220.0], ["M7", 378.128, 20.0], ["M7", 378.128, 60.0],
+    ["M7", 378.128, 100.0], ["M7", 378.128, 140.0],
+]
+sources.VSS = [
+    ["M7", 14.96, 20.0], ["M7", 14.96, 60.0], ["M7", 14.96, 100.0], ["M7", 14.96, 140.0],
+    ["M7", 14.96, 180.0], ["M7", 14.96, 220.0], ["M7", 58.16, 20.0], ["M7", 58.16, 60.0],
+    ["M7", 58.16, 100.0], ["M7", 58.16, 140.0], ["M7", 58.16, 180.0], ["M7", 58.16, 220.0],
+    ["M7", 101.36, 20.0], ["M7", 101.36, 60.0], ["M7", 101.36, 100.0], ["M7", 101.36, 140.0],
+    ["M7", 101.36, 180.0], ["M7", 101.36, 220.0], ["M7", 144.56, 20.0], ["M7", 144.56, 60.0],
+    ["M7", 144.56, 100.0], ["M7", 144.56, 140.0], ["M7", 144.56, 180.0], ["M7", 144.56, 220.0],
+    ["M7", 176.96, 20.0], ["M7", 176.96, 60.0], ["M7", 176.96, 100.0], ["M7", 176.96, 140.0],
+    ["M7", 176.96, 180.0], ["M7", 176.96, 220.0], ["M7", 220.16, 20.0], ["M7", 220.16, 60.0],
+    ["M7", 220.16, 100.0], ["M7", 220.16, 140.0], ["M7", 220.16, 180.0], ["M7", 220.16, 220.0],
+    ["M7", 263.36, 20.0], ["M7", 263.36, 60.0], ["M7", 263.36, 100.0], ["M7", 263.36, 140.0],
+    ["M7", 263.36, 180.0], ["M7", 263.36, 220.0], ["M7", 295.76, 20.0], ["M7", 295.76, 60.0],
+    ["M7", 295.76, 100.0], ["M7", 295.76, 140.0], ["M7", 295.76, 180.0], ["M7", 295.76, 220.0],
+    ["M7", 338.96, 20.0], ["M7", 338.96, 60.0], ["M7", 338.96, 100.0], ["M7", 338.96, 140.0],
+    ["M7", 338.96, 180.0], ["M7", 338.96, 220.0], ["M7", 378.832, 20.0], ["M7", 378.832, 60.0],
+    ["M7", 378.832, 100.0], ["M7", 378.832, 140.0],
+]
 macro_mw.fakeram7_128x64 = 0.8
 macro_mw.fakeram_256x64  = 0.8

@@ -17,13 +17,14 @@ set slvt_limit_pct            25
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The bin banks block M1 to M4 over a column from the bottom to the top of the
-# core, so every horizontal net across it passes through the gaps between
-# them. M4 keeps its whole capacity and M2 most of it for those gaps. The
-# vertical layers are used to a third at most and keep a quarter for pin access.
+# At placement the lane's global route used M2 and M3 to a quarter and M4
+# and M5 hardly at all (10% and 2%). The lower layers keep a quarter of their
+# tracks for pin access, so that more of the long nets go up, and the column
+# of bin banks, which blocks M1 to M4, keeps most of M4 for the horizontal
+# nets that pass it in the gaps and round its ends.
 set routing_adjustments {
-    M2 0.10
+    M2 0.30
     M3 0.25
-    M4 0.00
-    M5 0.25
+    M4 0.10
+    M5 0.10
 }

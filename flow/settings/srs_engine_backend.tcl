@@ -1,0 +1,30 @@
+# ============================================================================
+# srs_engine_backend.tcl
+# Engine clock tree and routing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The partitions' clock pins stay on the tree, which reads their insertion
+# delay from the views' max_clock_tree_path arcs and clocks them earlier than
+# the top's own registers by that much.
+set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set setup_margin_ps           10
+set hold_margin_ps            10
+set repair_max_utilization    95
+set slvt_limit_pct            25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The top's cells stand in the channels, so M2 to M4 are crowded only there.
+# Long nets between the partitions run on M6 and M7 above them.
+set routing_adjustments {
+    M2 0.20
+    M3 0.20
+    M4 0.10
+    M5 0.10
+    M6 0.10
+    M7 0.10
+}
