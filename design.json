@@ -87,6 +87,7 @@
       "+test=shifts",
       "+test=framing",
       "+test=sequencer",
+      "+test=two_apart",
       "+test=config",
       "+test=overflow",
       "+test=tracker",

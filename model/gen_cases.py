@@ -707,6 +707,51 @@ def run_sequencer():
     return case
 
 
+def run_two_apart():
+    case = Case("two_apart", watchdog=52000)
+    occasion, root = 52, 613
+    users = [(9, 1, 2, 2500, None), (24, 4, 0, 2300, None), (46, 6, 3, 2600, None)]
+    case.configure(words_for(occasion, root, [(user, shift) for user, shift, *_ in users]))
+
+    # Sequence numbers sent on each port in each round, the last one processed
+    rounds = [
+        [[3], [3], [3], [3]],
+        [[0], [0], [0], [2, 0]],
+        [[1], [1], [3, 0, 1], [3, 0, 1]],
+        [[0], [2, 3, 0], [2, 3, 0], [2, 3, 0]],
+        [[1], [1], [1], [1]],
+    ]
+    processed = [[] for _ in range(4)]
+    dropped = [0] * 4
+    for number, plan in enumerate(rounds):
+        for depth in range(max(len(numbers) for numbers in plan)):
+            for port in range(4):
+                if depth >= len(plan[port]):
+                    continue
+                final = depth == len(plan[port]) - 1
+                beam = 4 * number + port if final else 20 + 4 * depth + port
+                if final:
+                    processed[port].append(beam)
+                else:
+                    dropped[port] += 1
+                wave = user_wave(root, users, port, seed=1400 + 10 * number + depth)
+                case.send(port, wave, m.pack_tuser(beam, occasion, plan[port][depth]))
+    case.go()
+    case.wait_reports(settle=200)
+
+    assert [case.engine.counters[m.DROP_COUNT0 + 4 * port] for port in range(4)] == dropped
+    assert case.engine.counters[m.SYMBOL_COUNT] == len(rounds)
+    for port in range(4):
+        beams = [fields["beam"] for fields in fields_of(case, port, users[0][0])[::4]]
+        assert beams == processed[port], "port %d processed beams %s" % (port, beams)
+        case.read(m.DROP_COUNT0 + 4 * port)
+    case.read(m.SYMBOL_COUNT)
+    case.read(m.OCC_ERR_COUNT)
+    case.read_status()
+    case.query(sum(1 << user for user, *_ in users), 0xC1, 3)
+    return case
+
+
 def run_config():
     case = Case("config", watchdog=47000)
     words = {
@@ -1101,7 +1146,7 @@ def run_registers():
 
 
 RUNS = [run_workload, run_reset_core, run_reset_apb, run_backpressure, run_shifts, run_framing,
-        run_sequencer, run_config, run_overflow, run_tracker, run_registers]
+        run_sequencer, run_config, run_overflow, run_tracker, run_registers, run_two_apart]
 
 
 def main():

@@ -406,6 +406,20 @@ def query(power, leak, candidates, max_users, floor, threshold):
 # Engine
 # ----------------------------------------------------------------------------
 
+def lagging(numbers):
+    """Lanes whose heads differ from the newest, the lowest lane's that no other head follows by one."""
+    newest = None
+    if not numbers:
+        return set()
+    for port in sorted(numbers):
+        if all((other - numbers[port]) % 4 != 1 for other in numbers.values()):
+            newest = numbers[port]
+            break
+    if newest is None:
+        newest = numbers[0]
+    return {port for port, number in numbers.items() if number != newest}
+
+
 class Engine:
     """Transaction-level model of the engine as seen at its ports."""
 
@@ -454,15 +468,14 @@ class Engine:
             if len(heads) == 4 and len({symbol.sequence for symbol in heads.values()}) == 1:
                 starts.append(self.start([lane.popleft() for lane in self.lanes]))
                 continue
-            behind = []
-            for port, symbol in heads.items():
-                gaps = {(other.sequence - symbol.sequence) % 4 for other in heads.values()}
-                assert 2 not in gaps, "two lanes two symbols apart: outcome depends on timing"
-                if 1 in gaps:
-                    behind.append(port)
+            numbers = {port: symbol.sequence for port, symbol in heads.items()}
+            behind = lagging(numbers)
+            for chosen in range(1, 16):
+                subset = {port: number for port, number in numbers.items() if chosen >> port & 1}
+                assert lagging(subset) <= behind, "heads %s: outcome depends on timing" % numbers
             if not behind:
                 return starts
-            for port in behind:
+            for port in sorted(behind):
                 self.lanes[port].popleft()
                 self.count(DROP_COUNT0 + 4 * port, STATUS_DROP)
 

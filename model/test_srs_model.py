@@ -143,6 +143,13 @@ class Lane(unittest.TestCase):
         self.assertEqual(engine.counters[m.DROP_COUNT0 + 8], 1)
         self.assertEqual(engine.counters[m.FRAME_ERR_COUNT0 + 8], 2)
 
+    def test_heads_two_apart_keep_the_lower_lane(self):
+        self.assertEqual(m.lagging({0: 0, 1: 0, 2: 0, 3: 2}), {3})
+        self.assertEqual(m.lagging({0: 2, 1: 0, 2: 0, 3: 0}), {1, 2, 3})
+        self.assertEqual(m.lagging({0: 1, 1: 1, 2: 3, 3: 0}), {2, 3})
+        self.assertEqual(m.lagging({0: 1, 1: 2, 2: 3, 3: 0}), {1, 2, 3})
+        self.assertEqual(m.lagging({1: 3, 2: 0}), {1})
+
 
 class Tracker(unittest.TestCase):
 
