@@ -77,9 +77,12 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable \
 # Each macro's clock pins (25 fF each) get a buffer beside them, fed from the
 # net ahead of the nearest leaf buffer, so that they are clocked like the
 # registers without loading a leaf.
+# Only leaves of the free-running register tree qualify, never those behind
+# a clock gate.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
+    if {[string match clkbuf_leaf_* [$inst getName]]
+        && [string match "*_${clock_net}_regs" [[[$inst findITerm A] getNet] getName]]} {
         lappend leaf_buffers $inst
     }
 }
@@ -111,6 +114,30 @@ dict for {macro pins} $macro_clock_pins {
     $buffer setPlacementStatus PLACED
     puts "$macro clock from [$feed_net getName] through clkbuf_macro_$index"
     incr index
+}
+
+# A clock gate whose enable comes from a port is clocked well ahead of the
+# registers, which takes its gating check out of the port's budget. Its
+# clock pin gets a delay buffer, which moves its registers as late.
+if {[info exists clock_delay_pins]} {
+    set index 0
+    foreach {pin cell} $clock_delay_pins {
+        set iterm [$block findITerm $pin]
+        set feed_net [$iterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] \
+            clkbuf_delay_$index]
+        set net [odb::dbNet_create $block clknet_delay_$index]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $feed_net
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "$pin clocked from [$feed_net getName] through $cell"
+        incr index
+    }
 }
 
 detailed_placement

@@ -14,6 +14,13 @@ set hold_margin_ps            10
 set repair_max_utilization    75
 set slvt_limit_pct            25
 
+# The scheduler request's valid gates the request registers' clock directly,
+# and the gate stood 175 ps ahead of the registers after the tree (-4.6 ps
+# at its enable). A buffer on its clock pin takes about 20 ps of that.
+set clock_delay_pins {
+    u_query.u_request_gate.u_icg/CLK BUFx2_ASAP7_75t_R
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
