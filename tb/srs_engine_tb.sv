@@ -276,6 +276,7 @@ module srs_engine_tb;
     int            go_credit [4];
     logic [127:0]  source_record [4];
     logic          source_accepted [4];
+    logic          source_fresh [4];
     longint        source_first_cycle [4];
     logic          restart_request = 1'b0;
     longint        first_beat_cycle [64];
@@ -294,6 +295,7 @@ module srs_engine_tb;
             go_credit[port] = 0;
             source_record[port] = '0;
             source_accepted[port] = 1'b0;
+            source_fresh[port] = 1'b1;
             source_first_cycle[port] = -longint'(FIRST_BEAT_GAP);
             sample_tvalid[port] = 1'b0;
             sample_tdata[port] = '0;
@@ -333,6 +335,7 @@ module srs_engine_tb;
                 source_state[port] = SOURCE_DONE;
             go_credit[port] = 0;
             source_accepted[port] = 1'b0;
+            source_fresh[port] = 1'b1;
             source_first_cycle[port] = -longint'(FIRST_BEAT_GAP);
             sample_tvalid[port] = 1'b0;
             while (report_pointer[port] < report_count[port]
@@ -357,6 +360,9 @@ module srs_engine_tb;
                 end
                 if (source_beat[port] == 0 && port == 0 && first_beats < 64)
                     first_beat_cycle[first_beats++] = cycle;
+                if (beat_is_last(source_record[port], source_beat[port])
+                    || source_beat[port] == BEATS_PER_SYMBOL - 1)
+                    source_fresh[port] = 1'b0;
                 source_beat[port]++;
                 sample_tvalid[port] = 1'b0;
                 if (source_beat[port] == int'(source_record[port][63:54])) begin
@@ -422,6 +428,12 @@ module srs_engine_tb;
                 end else
                     break;
             end
+            // Both buffers are empty until the first symbol after a reset
+            // has ended, so every beat after its first must be taken at once.
+            if (sample_tvalid[port] && !sample_tready[port] && source_fresh[port] && source_beat[port] > 0
+                && !reset_window)
+                fail($sformatf("sample%0d_tready low at beat %0d of the first symbol after reset", port,
+                               source_beat[port]));
             source_accepted[port] = sample_tvalid[port] && sample_tready[port];
         end
     end
