@@ -28,6 +28,7 @@ OP_GO = 0x10
 OP_WAIT_REPORTS = 0x11
 OP_WAIT_CYCLES = 0x12
 OP_WAIT_PS = 0x13
+OP_WAIT_BEATS = 0x14
 OP_REPORT_READY = 0x20
 OP_RSP_READY = 0x21
 OP_QUERY = 0x30
@@ -247,6 +248,9 @@ class Case:
     def wait_ps(self, picoseconds):
         self.program.append(program_word(OP_WAIT_PS, c=picoseconds))
 
+    def wait_beats(self, port, beats):
+        self.program.append(program_word(OP_WAIT_BEATS, arg=port, c=beats))
+
     def report_ready(self, mode, probability=0):
         self.program.append(program_word(OP_REPORT_READY, arg=mode, c=probability))
 
@@ -420,6 +424,9 @@ def run_workload():
     return case
 
 
+PULSE_OFFSETS = (394, 395, 396)
+
+
 def run_reset_core():
     case = Case("reset_core", watchdog=36000)
     occasion, root = 20, 301
@@ -511,6 +518,24 @@ def run_reset_core():
     assert case.query(1 | 1 << 63, 0x31, 1) == [(0, 0)]
     case.read_status()
     case.read(m.FILTER)
+
+    # Pulses shorter than a clock period just as lane 3 frames a symbol
+    # that is one ahead of the heads of lanes 0 to 2
+    for offset in PULSE_OFFSETS:
+        for port in range(4):
+            case.pause(port)
+        for port in range(4):
+            waves = user_wave(root, users, port, seed=203)
+            case.send(port, waves, m.pack_tuser(beams[port], occasion, int(port == 3)),
+                      pregap=300 if port == 3 else 0)
+        case.go()
+        case.wait_beats(3, offset)
+        case.core_reset(0)
+        case.poll(m.STATUS, m.STATUS_INIT_DONE, m.STATUS_INIT_DONE)
+        for port in range(4):
+            case.read(m.DROP_COUNT0 + 4 * port)
+        case.read(m.SYMBOL_COUNT)
+    case.read_status()
     return case
 
 

@@ -200,23 +200,29 @@ module srs_engine_tb;
     int      since_fall = 0;
     int      since_rise = 0;
     logic    rst_previous = 1'b1;
+    logic    rst_pulse = 1'b0;
+    logic    rst_low;
     logic    reset_window = 1'b1;
     logic    sched_ready_seen = 1'b0;
     realtime sched_ready_time = 0.0;
 
+    // A pulse shorter than a clock period falls and rises between two
+    // falling edges, so it is flagged by the reset task instead.
     always @(negedge clk) begin
-        if (rst_previous && !rst_n)
+        rst_low = !rst_n || rst_pulse;
+        rst_pulse = 1'b0;
+        if ((rst_previous && !rst_n) || (rst_low && rst_n))
             since_fall = 1;
         else if (since_fall < 1000000)
             since_fall = since_fall + 1;
-        if (!rst_n)
+        if (rst_low)
             since_rise = 0;
         else if (!rst_previous)
             since_rise = 1;
         else if (since_rise < 1000000)
             since_rise = since_rise + 1;
         rst_previous = rst_n;
-        reset_window = !rst_n || since_fall <= 4 || since_rise <= RESET_SETTLE;
+        reset_window = rst_low || since_fall <= 4 || since_rise <= RESET_SETTLE;
 
         // Readies low from the third edge after the fall, valids from the fourth
         if (since_fall >= 3 && !rst_n) begin
@@ -235,7 +241,7 @@ module srs_engine_tb;
         if (rst_n && since_fall >= 3 && since_rise <= CLEAR_CYCLES && sched_req_ready)
             fail($sformatf("sched_req_ready high %0d edges after rst_n rose, before the clear ended", since_rise));
 
-        if (!rst_n)
+        if (rst_low)
             sched_ready_seen = 1'b0;
         else if (sched_req_ready && !sched_ready_seen) begin
             sched_ready_seen = 1'b1;
@@ -282,6 +288,7 @@ module srs_engine_tb;
     longint        first_beat_cycle [64];
     int            first_beats = 0;
     longint        symbol_end_cycle = 0;
+    int            beats_taken [4];
 
     int report_pointer [4];
     int report_segment = 0;
@@ -296,6 +303,7 @@ module srs_engine_tb;
             source_record[port] = '0;
             source_accepted[port] = 1'b0;
             source_fresh[port] = 1'b1;
+            beats_taken[port] = 0;
             source_first_cycle[port] = -longint'(FIRST_BEAT_GAP);
             sample_tvalid[port] = 1'b0;
             sample_tdata[port] = '0;
@@ -364,6 +372,7 @@ module srs_engine_tb;
                     || source_beat[port] == BEATS_PER_SYMBOL - 1)
                     source_fresh[port] = 1'b0;
                 source_beat[port]++;
+                beats_taken[port]++;
                 sample_tvalid[port] = 1'b0;
                 if (source_beat[port] == int'(source_record[port][63:54])) begin
                     symbol_end_cycle = cycle;
@@ -752,6 +761,17 @@ module srs_engine_tb;
     // ========================================================================
 
     task automatic core_reset(input int cycles, input logic assert_only, input logic release_only);
+        // No cycles is a pulse of a quarter period that spans no clock edge
+        if (cycles == 0 && !assert_only && !release_only) begin
+            @(negedge clk);
+            #0.1;
+            rst_n = 1'b0;
+            #(period_ns / 4.0);
+            rst_n = 1'b1;
+            rst_pulse = 1'b1;
+            restart_request = 1'b1;
+            return;
+        end
         if (!release_only) begin
             @(negedge clk);
             #0.1;
@@ -870,6 +890,12 @@ module srs_engine_tb;
 
                 OP_WAIT_PS:
                     #(real'(c) / 1000.0);
+
+                OP_WAIT_BEATS: begin
+                    int target;
+                    target = beats_taken[arg[1:0]] + int'(c);
+                    wait (beats_taken[arg[1:0]] >= target);
+                end
 
                 OP_REPORT_READY: begin
                     report_policy = int'(arg);

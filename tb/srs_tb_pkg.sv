@@ -32,6 +32,7 @@ package srs_tb_pkg;
     localparam logic [7:0] OP_WAIT_REPORTS = 8'h11;
     localparam logic [7:0] OP_WAIT_CYCLES  = 8'h12;
     localparam logic [7:0] OP_WAIT_PS      = 8'h13;
+    localparam logic [7:0] OP_WAIT_BEATS   = 8'h14;
     localparam logic [7:0] OP_REPORT_READY = 8'h20;
     localparam logic [7:0] OP_RSP_READY    = 8'h21;
     localparam logic [7:0] OP_QUERY        = 8'h30;
