@@ -148,3 +148,4 @@ clean:
 	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
 
 .PHONY: macs-lane place ci-place clean
+include eco/eco.mk

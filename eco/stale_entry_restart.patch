@@ -1,5 +1,5 @@
-Stale-entry restart: an entry whose age has reached AGE_LIMIT takes the
-new measurement in stage F instead of the filtered power.
+Stale-entry restart, RTL: an update of an entry whose age has reached
+AGE_LIMIT writes the measurement instead of the filtered power.
 
 --- a/rtl/tracker/srs_tracker.sv
 +++ b/rtl/tracker/srs_tracker.sv
@@ -21,56 +21,68 @@ new measurement in stage F instead of the filtered power.
      input  logic         clear_active,
      input  logic [6:0]   clear_address,
      input  logic         update_valid,
-@@ -207,6 +208,8 @@
+@@ -207,6 +208,7 @@
      logic [63:0] f_source_word;
      logic [25:0] f_power_high;
      logic [14:0] f_power_low;
-+    logic [25:0] f_power;
-+    logic [5:0]  f_age_limit;
++    logic [25:0] f_power_inverted;
  
      always_ff @(posedge clk) begin
          if (!rst_n) begin
-@@ -228,6 +231,8 @@
-         f_source_word <= m_source_word;
-         f_power_high  <= m_power_high;
+@@ -230,6 +232,12 @@
          f_power_low   <= m_power_low;
-+        f_power       <= m_power;
-+        f_age_limit   <= age_limit;
      end
  
++    // The measurement is held inverted, so that each flop takes the QN of
++    // its m_power flop with no gate between and gives the power on its own QN.
++    always_ff @(posedge clk) begin
++        f_power_inverted <= ~m_power;
++    end
++
      // Select copies
-@@ -320,12 +325,22 @@
-     assign aged_low  = (&age_low) ? age_low : age_low + 6'd1;
+     // The forward select has one copy for each byte and the shift and mask
+     // one for each half, so that no select net needs a buffer tree. The keep
+@@ -321,8 +329,10 @@
      assign aged_high = (&age_high) ? age_high : age_high + 6'd1;
  
-+    // Stale-entry restart: an entry whose age has reached the limit takes
-+    // the new measurement, which is the filter with a shift of 0.
-+    logic stale_low;
-+    logic stale_high;
-+
-+    assign stale_low  = age_low >= f_age_limit;
-+    assign stale_high = age_high >= f_age_limit;
-+
      // New word
-     logic [31:0] next_low;
-     logic [31:0] next_high;
+-    logic [31:0] next_low;
+-    logic [31:0] next_high;
++    // The keep attribute holds the filtered words as nets, so that the
++    // restart adds only a select in front of w_word to the frozen netlist.
++    (* keep *) logic [31:0] next_low;
++    (* keep *) logic [31:0] next_high;
  
      always_comb begin
--        if (f_update_low) begin
-+        if (f_update_low && stale_low) begin
-+            next_low = {6'd0, f_power};
-+        end else if (f_update_low) begin
-             next_low = {6'd0, filtered_low};
-         end else if (f_age) begin
-             next_low = {aged_low, forward_word[25:0]};
-@@ -333,7 +348,9 @@
-             next_low = forward_word[31:0];
+         if (f_update_low) begin
+@@ -342,6 +352,21 @@
          end
+     end
  
--        if (f_update_high) begin
-+        if (f_update_high && stale_high) begin
-+            next_high = {6'd0, f_power};
-+        end else if (f_update_high) begin
-             next_high = {6'd0, filtered_high};
-         end else if (f_age) begin
-             next_high = {aged_high, forward_word[57:32]};
++    // Stale-entry restart
++    // An update of an entry whose age has reached the limit writes the
++    // measurement itself, as the filter would with a shift of 0.
++    logic        restart_low;
++    logic        restart_high;
++    logic [25:0] measured_power;
++    logic [31:0] write_low;
++    logic [31:0] write_high;
++
++    assign measured_power = ~f_power_inverted;
++    assign restart_low    = f_update_low & (age_low >= age_limit);
++    assign restart_high   = f_update_high & (age_high >= age_limit);
++    assign write_low      = {next_low[31:26], restart_low ? measured_power : next_low[25:0]};
++    assign write_high     = {next_high[31:26], restart_high ? measured_power : next_high[25:0]};
++
+     // ------------------------------------------------------------------------
+     // Stage W: bank write and history
+     // ------------------------------------------------------------------------
+@@ -370,7 +395,7 @@
+     end
+ 
+     always_ff @(posedge clk) begin
+-        w_word       <= {next_high, next_low};
++        w_word       <= {write_high, write_low};
+         w_key        <= f_key;
+         w_address    <= clear_active ? clear_address : f_key[6:0];
+         w_mask_low   <= clear_active | f_age | f_update_low;
