@@ -1,0 +1,98 @@
+# ============================================================================
+# eco.mk
+# Stale-entry restart ECO of the tracker
+# ============================================================================
+
+ECO         := $(BUILD)/eco
+ECO_SOURCE  := $(ECO)/src
+ECO_TRACKER := $(ECO)/srs_tracker
+ECO_PATCHES := eco/stale_entry_restart.patch eco/stale_entry_restart_model.patch
+
+# The frozen base is named by its absolute path, so that no ECO target can
+# match the base pattern rules and remake it.
+ECO_BASE    := $(CURDIR)/$(BUILD)/srs_tracker
+
+ECO_MAX_ADDED   := 150
+ECO_MAX_MOVED   := 300
+ECO_MAX_MOVE_UM := 2.0
+
+ECO_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh tb/*.sv model/*.py)
+
+# ----------------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------------
+# Synthesis runs inside the copy, which reaches the flow through a link, so
+# that flow/synth.tcl reads the patched RTL under its usual folder names.
+$(ECO_SOURCE)/.applied: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	ln -s $(CURDIR)/flow $(ECO_SOURCE)/flow
+	cd $(ECO_SOURCE) && for patch in $(ECO_PATCHES); do git apply $(CURDIR)/$$patch || exit 1; done
+	touch $@
+
+# The revision's vectors are written in the copy. The committed eco_* files
+# must equal them, and the shared waveform file must be unchanged.
+$(ECO_SOURCE)/tests/cases/.generated: $(ECO_SOURCE)/.applied
+	python3 $(ECO_SOURCE)/model/gen_cases.py $(call logged,$(ECO)/gen_cases.log)
+	touch $@
+
+eco-cases: $(ECO_SOURCE)/tests/cases/.generated
+	cp $(ECO_SOURCE)/tests/cases/eco_*.hex tests/cases/
+
+eco-check-cases: $(ECO_SOURCE)/tests/cases/.generated
+	cmp $(ECO_SOURCE)/tests/cases/waves.hex tests/cases/waves.hex
+	for file in $(ECO_SOURCE)/tests/cases/eco_*.hex; do \
+	    cmp $$file tests/cases/$$(basename $$file) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Tracker of the ECO revision
+# ----------------------------------------------------------------------------
+$(ECO_TRACKER)/synth.v: $(ECO_SOURCE)/.applied flow/synth.tcl flow/libraries.tcl \
+        flow/settings/srs_tracker.tcl
+	mkdir -p $(@D)
+	cd $(ECO_SOURCE) && LEVEL=srs_tracker BUILD_DIR=$(CURDIR)/$(@D) $(YOSYS) -c flow/synth.tcl \
+	    $(call logged,$(CURDIR)/$(@D)/synth.log)
+
+$(ECO_TRACKER)/patch.tcl: $(ECO_BASE)/route.odb $(ECO_TRACKER)/synth.v flow/eco/patch.py
+	$(OPENROAD) -python flow/eco/patch.py --database $(ECO_BASE)/route.odb \
+	    --netlist $(ECO_TRACKER)/synth.v --patch $@ --report $(@D)/patch.rpt \
+	    $(call logged,$(@D)/patch.log)
+
+$(ECO_TRACKER)/route.odb: $(ECO_BASE)/route.odb $(ECO_TRACKER)/patch.tcl flow/eco/eco.tcl \
+        $(COMMON) flow/settings/srs_tracker.tcl flow/settings/srs_tracker_backend.tcl \
+        $(SDC_srs_tracker)
+	LEVEL=srs_tracker BUILD_DIR=$(@D) SDC_FILE=$(SDC_srs_tracker) BASE_DIR=$(ECO_BASE) \
+	    PATCH_FILE=$(ECO_TRACKER)/patch.tcl ECO_MAX_ADDED=$(ECO_MAX_ADDED) \
+	    ECO_MAX_MOVED=$(ECO_MAX_MOVED) ECO_MAX_MOVE_UM=$(ECO_MAX_MOVE_UM) \
+	    $(OPENROAD) flow/eco/eco.tcl $(call logged,$(@D)/eco.log)
+
+$(ECO_TRACKER)/final.odb: $(ECO_TRACKER)/route.odb flow/finish.tcl $(COMMON) \
+        flow/settings/srs_tracker.tcl $(SDC_srs_tracker)
+	LEVEL=srs_tracker BUILD_DIR=$(@D) SDC_FILE=$(SDC_srs_tracker) \
+	    $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/finish.log)
+
+# The views follow the base pattern rules, which take the level from the
+# folder name.
+ECO_VIEWS := $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(ECO_TRACKER)/srs_tracker$(view))
+
+eco-synth:   $(ECO_TRACKER)/synth.v
+eco-patch:   $(ECO_TRACKER)/patch.tcl
+eco-route:   $(ECO_TRACKER)/route.odb
+eco-tracker: $(ECO_TRACKER)/final.odb $(ECO_VIEWS) eco-check-cases
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO revision
+# ----------------------------------------------------------------------------
+eco-signoff-tracker: eco-tracker
+	signoff run signoff/srs_tracker_eco.toml --out $(ECO)/signoff_tracker
+
+eco-signoff-engine: eco-tracker
+	signoff run signoff/srs_engine_eco.toml --out $(ECO)/signoff_engine
+
+eco-clean:
+	rm -rf $(ECO)
+
+.PHONY: eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
+        eco-signoff-tracker eco-signoff-engine eco-clean

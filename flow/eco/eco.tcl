@@ -1,0 +1,515 @@
+# ============================================================================
+# eco.tcl
+# Functional ECO on the routed tracker database
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/${level}_backend.tcl
+
+set base_dir   $::env(BASE_DIR)
+set patch_file $::env(PATCH_FILE)
+set max_added  $::env(ECO_MAX_ADDED)
+set max_moved  $::env(ECO_MAX_MOVED)
+set max_move   $::env(ECO_MAX_MOVE_UM)
+
+read_physical_views
+define_corners slow fast
+foreach lib [concat $slow_libs $partition_slow_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $partition_fast_libs] {
+    read_liberty -corner fast $lib
+}
+read_db $base_dir/route.odb
+
+# The base revision's setup reserve on w_word is what the restart spends, so
+# it is not applied here.
+set ::clock_tree_built 1
+read_level_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc write_corner_reports {stage} {
+    set prefix $::build_dir/$stage
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set channel [open $prefix.timing.rpt w]
+    foreach {label scene side} [list setup_slow $slow max setup_fast $fast max \
+                                    hold_slow $slow min hold_fast $fast min] {
+        puts $channel [format "%-12s wns_ps %7.1f  tns_ps %9.1f" $label \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    close $channel
+    report_checks -path_delay max -scenes slow -group_path_count 20 \
+        -fields {slew cap fanout} -digits 1 > $prefix.setup_paths.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 20 \
+        -fields {slew cap fanout} -digits 1 > $prefix.hold_paths.rpt
+}
+
+proc is_filler {inst} {
+    return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Base placement
+# ----------------------------------------------------------------------------
+set base_places [dict create]
+foreach inst [$block getInsts] {
+    if {![is_filler $inst]} {
+        dict set base_places [$inst getName] \
+            [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+}
+
+# Fillers and decaps are taken out and kept, and each goes back under its
+# own name and place unless an ECO cell now covers its sites.
+set removed_fillers {}
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        lappend removed_fillers [list [$inst getName] [[$inst getMaster] getName] \
+            {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+}
+
+# The routed database keeps no global routes, so they are built again with
+# the base settings before the incremental rounds.
+pin_access
+global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
+estimate_parasitics -global_routing
+write_corner_reports eco_base
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+# The patch names base nets by their database names and new nets by their own.
+set new_cells   {}
+set new_flops   {}
+set touched     {}
+
+proc patch_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 40 "The patch names net $name, which the database lacks."
+    }
+    dict set ::touched [$net getName] 1
+    return $net
+}
+
+proc eco_net {name} {
+    odb::dbNet_create $::block $name
+}
+
+proc eco_cell {name master pins} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    dict for {pin net} $pins {
+        [$inst findITerm $pin] connect [patch_net $net]
+    }
+    lappend ::new_cells $inst
+}
+
+# A new register is built on the scan twin of its synthesized master, under
+# the register's own name so that equivalence pairs it.
+proc eco_flop {name master d_net qn_net} {
+    set scan_master [dict get $::scan_flop_map $master]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster $scan_master] $escaped]
+    [$inst findITerm D] connect [patch_net $d_net]
+    [$inst findITerm QN] connect [patch_net $qn_net]
+    lappend ::new_cells $inst
+    lappend ::new_flops $inst
+}
+
+set old_d_nets {}
+proc eco_reconnect {name pin net} {
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set iterm [[$::block findInst $escaped] findITerm $pin]
+    set old [$iterm getNet]
+    lappend ::old_d_nets $old
+    dict set ::touched [$old getName] 1
+    $iterm disconnect
+    $iterm connect [patch_net $net]
+}
+
+source $patch_file
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+# A cell of an old next-state cone that now drives nothing is removed, back
+# to the first cell that still has a load.
+set swept {}
+set pending $old_d_nets
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq ""} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+    lappend swept [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend pending {*}$inputs
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean place of the placed cells on its nets.
+# Cells whose nets reach only other new cells take their place on the next
+# pass.
+proc mean_place {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![$neighbour isPlaced]} {
+                continue
+            }
+            lassign [$neighbour getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set unplaced $new_cells
+for {set pass 0} {$pass < 4 && [llength $unplaced] > 0} {incr pass} {
+    set left {}
+    foreach inst $unplaced {
+        set place [mean_place $inst]
+        if {$place eq {}} {
+            lappend left $inst
+            continue
+        }
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced $left
+}
+if {[llength $unplaced] > 0} {
+    utl::error FLW 41 "[llength $unplaced] new cells have no placed neighbour."
+}
+
+# Only new cells may move: every other placed cell is locked for the
+# legalizer, and set PLACED again after it.
+proc legalize_new_cells {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_cell_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set eco_cell_names [dict create]
+foreach inst $new_cells {
+    dict set eco_cell_names [$inst getName] 1
+}
+legalize_new_cells
+
+# ----------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ----------------------------------------------------------------------------
+# A new register takes the clock leaf net and the scan enable net of the
+# nearest base register, and enters that register's chain right after it.
+set chain_flops {}
+foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL" || [dict exists $eco_cell_names [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend chain_flops $inst
+            break
+        }
+    }
+}
+
+proc nearest_register {inst} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach other $::chain_flops {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $other
+        }
+    }
+    return $best
+}
+
+set splices {}
+foreach flop $new_flops {
+    set neighbour [nearest_register $flop]
+    set clock_net [[$neighbour findITerm CLK] getNet]
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+
+    set chain_net [[$neighbour findITerm QN] getNet]
+    foreach iterm [$chain_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next_si $iterm
+        }
+    }
+    set flop_qn [[$flop findITerm QN] getNet]
+    $next_si disconnect
+    $next_si connect $flop_qn
+    [$flop findITerm SI] connect $chain_net
+    foreach net [list $clock_net $chain_net $flop_qn] {
+        dict set touched [$net getName] 1
+    }
+    lappend splices [list [$flop getName] [$neighbour getName] [$clock_net getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_corner_reports eco_placed
+
+# Repair runs only if the patch left misses. Its buffers and resized cells
+# are legalized like the patch cells, so that nothing else moves.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    set known [dict create]
+    foreach inst [$block getInsts] {
+        dict set known [$inst getName] 1
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin_ps \
+        -max_utilization $repair_max_utilization
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin_ps \
+        -max_utilization $repair_max_utilization
+    set_case_analysis 0 [get_ports scan_en]
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $known $name]} {
+            dict set eco_cell_names $name 1
+            lappend new_cells $inst
+        } elseif {[dict exists $base_places $name]
+                  && [[$inst getMaster] getName] ne [lindex [dict get $base_places $name] 2]} {
+            dict set eco_cell_names $name 1
+        }
+    }
+    legalize_new_cells
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    write_corner_reports eco_repaired
+}
+
+# ----------------------------------------------------------------------------
+# Displacement
+# ----------------------------------------------------------------------------
+set added   {}
+set moved   {}
+set resized {}
+set largest 0.0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_places $name]} {
+        lappend added $name
+        continue
+    }
+    lassign [dict get $base_places $name] x y master
+    lassign [$inst getLocation] new_x new_y
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend resized $name
+    }
+    if {$new_x != $x || $new_y != $y} {
+        set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+        lappend moved [list $name $distance]
+        set largest [expr {max($largest, $distance)}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+
+set channel [open $build_dir/eco_displacement.rpt w]
+puts $channel [format "%-20s %8d  limit %d" cells_added [llength $added] $max_added]
+puts $channel [format "%-20s %8d  limit %d" cells_moved [llength $moved] $max_moved]
+puts $channel [format "%-20s %8.3f  limit %.3f" largest_move_um $largest $max_move]
+puts $channel [format "%-20s %8d" cells_resized [llength $resized]]
+puts $channel [format "%-20s %8d" cells_removed [llength $swept]]
+puts $channel [format "%-20s %8d" registers_added [llength $new_flops]]
+puts $channel ""
+puts $channel "added"
+foreach name [lsort $added] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $channel [format "  %-44s %-24s %9.3f %9.3f" $name [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $channel "moved"
+foreach entry [lsort -real -decreasing -index 1 $moved] {
+    puts $channel [format "  %-44s %9.3f" {*}$entry]
+}
+puts $channel "resized"
+foreach name [lsort $resized] {
+    puts $channel "  $name"
+}
+puts $channel "removed"
+foreach name [lsort $swept] {
+    puts $channel "  $name"
+}
+puts $channel "scan and clock"
+foreach entry $splices {
+    puts $channel [format "  %-44s after %-40s on %s" {*}$entry]
+}
+close $channel
+
+if {[llength $added] > $max_added || [llength $moved] > $max_moved || $largest > $max_move} {
+    utl::error FLW 42 "The ECO exceeds its limits, see $build_dir/eco_displacement.rpt."
+}
+
+# ----------------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------------
+# Kept fillers return as they were. Those under new or moved cells are
+# dropped, and the gaps left beside them get fillers of their own.
+set covered [dict create]
+foreach name [concat $added [lmap entry $moved {lindex $entry 0}]] {
+    set box [[$block findInst $name] getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set dropped 0
+foreach entry $removed_fillers {
+    lassign $entry name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set hit 0
+    if {[dict exists $covered $y]} {
+        foreach span [dict get $covered $y] {
+            if {[lindex $span 0] < $x_max && $x < [lindex $span 1]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} {
+        incr dropped
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set filler_masters {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_masters ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement -prefix ECO_FILLER_ $filler_masters
+check_placement -verbose
+global_connect
+puts "fillers: [expr {[llength $removed_fillers] - $dropped}] kept, $dropped dropped"
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# Every net whose pins changed or moved is routed again from its guides.
+proc destroy_wires {names} {
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+destroy_wires [dict keys $touched]
+puts "wires destroyed on [dict size $touched] nets"
+
+# An ECO route can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched. Every signal wire is then destroyed and the block is
+# routed again from its guides.
+if {[catch {detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 \
+             -verbose 1} message]} {
+    puts "detailed_route stopped: $message"
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            lappend signal_nets [$net getName]
+        }
+    }
+    destroy_wires $signal_nets
+    detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+
+set antenna_violations [check_antennas -report_file $build_dir/route_antennas.rpt]
+if {$antenna_violations > 0} {
+    utl::error FLW 43 "$antenna_violations nets break the antenna rules."
+}
+
+set drc_markers 0
+if {[file exists $build_dir/route_drc.rpt]} {
+    set channel [open $build_dir/route_drc.rpt r]
+    set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set channel [open $build_dir/route.rpt w]
+puts $channel "router_drc_markers $drc_markers"
+puts $channel "antenna_violations $antenna_violations"
+close $channel
+
+write_db $build_dir/route.odb
