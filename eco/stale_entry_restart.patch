@@ -3,11 +3,27 @@ AGE_LIMIT writes the measurement instead of the filtered power.
 
 --- a/rtl/tracker/srs_tracker.sv
 +++ b/rtl/tracker/srs_tracker.sv
-@@ -195,6 +195,7 @@
+@@ -48,6 +48,7 @@
+     logic [7:0]  age_tick_held;
+     logic [25:0] power_floor_held;
+     logic [7:0]  leak_threshold_held;
++    logic [5:0]  age_limit_held;
+ 
+     always_ff @(posedge clk) begin
+         reset_n <= rst_n;
+@@ -67,6 +68,7 @@
+         age_tick_held       <= age_tick;
+         power_floor_held    <= power_floor;
+         leak_threshold_held <= leak_threshold;
++        age_limit_held      <= age_limit;
+     end
+ 
+     // ------------------------------------------------------------------------
+@@ -195,6 +197,7 @@
          .clk                (clk),
          .rst_n              (reset_n),
          .filter_shift       (filter_shift_held),
-+        .age_limit          (age_limit),
++        .age_limit          (age_limit_held),
          .clear_active       (clear_active),
          .clear_address      (clear_address),
          .update_valid       (update_valid),

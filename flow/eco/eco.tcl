@@ -320,15 +320,15 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 write_corner_reports eco_placed
 
-# Repair runs only if the patch left misses. Its buffers and resized cells
-# are legalized like the patch cells, so that nothing else moves.
+# Repair runs only if the patch left misses, on global-route parasitics as in
+# the base route stage. Its buffers and resized cells are legalized like the
+# patch cells, so that nothing else moves.
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     set known [dict create]
     foreach inst [$block getInsts] {
         dict set known [$inst getName] 1
     }
 
-    global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin_ps \
         -max_utilization $repair_max_utilization
@@ -347,6 +347,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
             dict set eco_cell_names $name 1
         }
     }
+    global_route -start_incremental
     legalize_new_cells
     global_route -end_incremental
     estimate_parasitics -global_routing

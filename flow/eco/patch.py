@@ -418,9 +418,9 @@ def is_register(netlist, cells, instance):
 # ----------------------------------------------------------------------------
 # Local remapping of the patch
 # ----------------------------------------------------------------------------
-# ABC maps each select as AND2 into AO21. The pair becomes one AO22 where the
-# AND2 has no other load. ABC's fanout buffers are left out, and the repair
-# after placement buffers what needs it.
+# ABC maps each select as an AND2 or AND3 into an AO21. The pair becomes one
+# AO22 or AO32 where the AND has no other load. ABC's fanout buffers are
+# left out, and the repair after placement buffers what needs it.
 def simplify(cells_out, flops, reconnects):
     def loads_of():
         loads = {}
@@ -461,12 +461,21 @@ def simplify(cells_out, flops, reconnects):
             merged.append(entry)
             continue
         feeder = drivers.get(connections["B"][1])
-        if feeder is None or not feeder[1].startswith("AND2x") or len(loads[connections["B"][1]]) != 1:
+        if feeder is None or len(loads[connections["B"][1]]) != 1:
             merged.append(entry)
             continue
-        connections = {"A1": connections["A1"], "A2": connections["A2"],
-                       "B1": feeder[2]["A"], "B2": feeder[2]["B"], "Y": connections["Y"]}
-        merged.append((name, "AO22x1_ASAP7_75t_R", connections, source))
+        if feeder[1].startswith("AND2x"):
+            master = "AO22x1_ASAP7_75t_R"
+            connections = {"A1": connections["A1"], "A2": connections["A2"],
+                           "B1": feeder[2]["A"], "B2": feeder[2]["B"], "Y": connections["Y"]}
+        elif feeder[1].startswith("AND3x"):
+            master = "AO32x1_ASAP7_75t_R"
+            connections = {"A1": feeder[2]["A"], "A2": feeder[2]["B"], "A3": feeder[2]["C"],
+                           "B1": connections["A1"], "B2": connections["A2"], "Y": connections["Y"]}
+        else:
+            merged.append(entry)
+            continue
+        merged.append((name, master, connections, source))
         feeder[2]["dropped"] = True
     return [entry for entry in merged if "dropped" not in entry[2]]
 
