@@ -1,0 +1,385 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat engine timing at one corner
+# ============================================================================
+
+# One corner a session, because a session with several corners mixes their
+# clock latencies. The lines that begin with "flat:" are judged by
+# scripts/flat_timing.py.
+fconfigure stdout -buffering line
+source flow/libraries.tcl
+
+# The platform's own Liberty suppression
+suppress_msg 1212
+
+set corner      $::env(FLAT_CORNER)
+set inputs      $::env(FLAT_INPUTS)
+set parasitics  $::env(FLAT_PARASITICS)
+set report_file $::env(FLAT_REPORT)
+set sdc_file    constraints/srs_engine_func.sdc
+
+set levels     {srs_lane srs_tracker srs_engine}
+set partitions {u_lane0 srs_lane u_lane1 srs_lane u_lane2 srs_lane u_lane3 srs_lane
+                u_tracker srs_tracker}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+switch $corner {
+    slow    {set libs $slow_libs}
+    fast    {set libs $fast_libs}
+    default {puts "flat: error corner $corner"; exit 1}
+}
+
+set files [concat $libs [list $sdc_file]]
+foreach level $levels {
+    lappend files $inputs/$level/final.v
+    if {$parasitics ne "none"} {
+        lappend files $inputs/$level/final.spef
+    }
+}
+if {$parasitics eq "joined"} {
+    set spef_dir $::env(FLAT_SPEF_DIR)
+    foreach level [concat $levels boundary] {
+        lappend files $spef_dir/$level.spef
+    }
+}
+set missing 0
+foreach file $files {
+    if {![file readable $file]} {
+        puts "flat: missing $file"
+        incr missing
+    } else {
+        puts "flat: input $file [file size $file] [file mtime $file]"
+    }
+}
+if {$missing > 0} {
+    exit 1
+}
+
+# ============================================================================
+# Views and netlists
+# ============================================================================
+foreach lib $libs {
+    read_liberty $lib
+}
+
+# The engine's netlist instantiates the partitions as modules, so it links
+# flat against their own netlists and never against their Liberty views.
+read_verilog $inputs/srs_lane/final.v
+read_verilog $inputs/srs_tracker/final.v
+read_verilog $inputs/srs_engine/final.v
+if {![link_design srs_engine]} {
+    puts "flat: error link_design srs_engine"
+    exit 1
+}
+
+# A module that is not found is linked as a black box with a warning only.
+foreach {instance level} $partitions {
+    if {[llength [get_cells -quiet $instance/*]] == 0} {
+        puts "flat: error $instance is not linked to a $level netlist"
+        exit 1
+    }
+}
+puts "flat: linked [llength [get_cells -hierarchical *]] instances"
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The flow's derates and uncertainty from read_level_constraints in
+# flow/common.tcl, applied after the SDC as there.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+foreach master $macro_masters {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] > 0} {
+        set_timing_derate -early 0.90 -cell_delay $cells
+        set_timing_derate -late  1.10 -cell_delay $cells
+    }
+}
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# Read after the SDC, because a load set later would be timed without them.
+# The joined files are the level SPEFs less the nets that cross a partition
+# pin, which boundary.spef holds whole.
+switch $parasitics {
+    plain {
+        foreach {instance level} $partitions {
+            read_spef -path $instance $inputs/$level/final.spef
+        }
+        read_spef $inputs/srs_engine/final.spef
+    }
+    joined {
+        foreach {instance level} $partitions {
+            read_spef -path $instance $spef_dir/$level.spef
+        }
+        read_spef $spef_dir/srs_engine.spef
+        read_spef $spef_dir/boundary.spef
+    }
+}
+
+set channel [open $report_file w]
+puts $channel "Flat timing of srs_engine, corner $corner"
+puts $channel "Inputs: $inputs, parasitics: $parasitics"
+if {$parasitics eq "none"} {
+    puts $channel "ESTIMATE: no parasitics were read, so wires have no delay."
+}
+puts $channel ""
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+# A driver without a load, such as an unread input port, has no wire to
+# annotate and is listed apart.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set floating {}
+set unannotated {}
+set partial {}
+set list ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+        set list unannotated
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+        set list partial
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+        if {$list eq "partial"} {
+            lappend partial $name
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin ne "" && [llength [get_fanout -from $pin -flat -pin_levels 1]] <= 1} {
+            lappend floating $name
+        } else {
+            lappend unannotated $name
+        }
+    }
+}
+puts $channel "Parasitic annotation"
+puts $channel [format "  %-34s %8d" "unannotated drivers" [llength $unannotated]]
+puts $channel [format "  %-34s %8d" "partially annotated drivers" [llength $partial]]
+puts $channel [format "  %-34s %8d" "drivers without a load" [llength $floating]]
+foreach {label names} [list unannotated $unannotated partial $partial "without a load" $floating] {
+    foreach name [lrange $names 0 19] {
+        puts $channel "    $label: $name"
+    }
+}
+puts $channel ""
+puts "flat: annotation unannotated [llength $unannotated] partial [llength $partial] floating [llength $floating]"
+
+# ============================================================================
+# Path groups by level
+# ============================================================================
+# Paths that start and end inside one partition go to its group, and paths
+# between the top's own cells and ports go to the group top. The rest cross
+# a partition boundary and stay in the groups of their clocks.
+set top_cells {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ni {srs_lane srs_tracker}} {
+        lappend top_cells $cell
+    }
+}
+group_path -name top -from [concat $top_cells [all_inputs]] \
+    -to [concat $top_cells [all_outputs]]
+foreach {instance level} $partitions {
+    set cells [get_cells $instance/*]
+    group_path -name $instance -from $cells -to $cells
+}
+set level_groups [concat top [dict keys $partitions]]
+
+proc owner {name} {
+    set head [lindex [split $name /] 0]
+    if {[dict exists $::partitions $head]} {
+        return $head
+    }
+    return top
+}
+
+# ============================================================================
+# Slack by clock and by level
+# ============================================================================
+# Every endpoint's worst path in every group. An endpoint counts once for
+# its clock, with its worst slack over the groups. Path ends are read at
+# once, because the next search deletes them.
+set path_count 100000000
+set pairs [dict create]
+foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst_by_endpoint [dict create]
+    puts $channel "[string totitle $check] by level"
+    puts $channel [format "  %-20s %10s %12s %10s %10s" group wns_ps tns_ps violations endpoints]
+    foreach group [sta::path_group_names] {
+        set label [expr {$group in $level_groups ? $group : "boundary"}]
+        set ends [find_timing_paths -path_delay $side -path_group [list $group] \
+            -group_path_count $path_count -endpoint_path_count 1]
+        set wns ""
+        set tns 0.0
+        set violations 0
+        foreach end $ends {
+            set slack [expr {[$end slack] * 1e12}]
+            set pin [get_full_name [get_property $end endpoint]]
+            set clock [$end target_clk]
+            set clock [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+            if {$wns eq "" || $slack < $wns} {
+                set wns $slack
+            }
+            if {$slack < 0} {
+                set tns [expr {$tns + $slack}]
+                incr violations
+            }
+            if {![dict exists $worst_by_endpoint $pin] ||
+                $slack < [lindex [dict get $worst_by_endpoint $pin] 1]} {
+                dict set worst_by_endpoint $pin [list $clock $slack]
+            }
+
+            # Register to register across a boundary
+            if {$label ne "boundary" || ![$end is_check] || $clock eq "unclocked"} {
+                continue
+            }
+            set launch [get_property $end startpoint]
+            set target [$end target_clk_path]
+            if {$target eq "NULL" || [string first / [get_full_name $launch]] < 0} {
+                continue
+            }
+            set capture [$target pin]
+            if {[string first / [get_full_name $capture]] >= 0} {
+                dict set pairs [list [get_full_name $launch] [get_full_name $capture]] \
+                    [list $launch $capture]
+            }
+        }
+        if {$wns eq ""} {
+            continue
+        }
+        set name [expr {$label eq "boundary" ? "boundary:$group" : $group}]
+        puts $channel [format "  %-20s %10.1f %12.1f %10d %10d" $name $wns $tns $violations \
+            [llength $ends]]
+        puts [format "flat: group %s %s %s wns_ps %.1f tns_ps %.1f violations %d endpoints %d" \
+            $check $label [string map {" " _} $group] $wns $tns $violations [llength $ends]]
+    }
+    puts $channel ""
+
+    set clocks [dict create]
+    dict for {pin entry} $worst_by_endpoint {
+        lassign $entry clock slack
+        if {![dict exists $clocks $clock]} {
+            dict set clocks $clock [list $slack 0.0 0 0]
+        }
+        lassign [dict get $clocks $clock] wns tns violations endpoints
+        if {$slack < $wns} {
+            set wns $slack
+        }
+        if {$slack < 0} {
+            set tns [expr {$tns + $slack}]
+            incr violations
+        }
+        dict set clocks $clock [list $wns $tns $violations [incr endpoints]]
+    }
+    puts $channel "[string totitle $check] by clock"
+    puts $channel [format "  %-20s %10s %12s %10s %10s" clock wns_ps tns_ps violations endpoints]
+    foreach clock [lsort [dict keys $clocks]] {
+        lassign [dict get $clocks $clock] wns tns violations endpoints
+        puts $channel [format "  %-20s %10.1f %12.1f %10d %10d" $clock $wns $tns $violations \
+            $endpoints]
+        puts [format "flat: clock %s %s wns_ps %.1f tns_ps %.1f violations %d endpoints %d" \
+            $check $clock $wns $tns $violations $endpoints]
+    }
+    puts $channel ""
+}
+
+# ============================================================================
+# Clock arrival at port registers
+# ============================================================================
+# A boundary path from register to register pairs a register next to a
+# partition port with the register on the other side. Arrival is the mean
+# of the early and late rising edge at the clock pin, since every register
+# on these paths is clocked on the rising edge.
+proc clock_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    return [expr {($early + $late) / 2.0}]
+}
+
+set arrivals [dict create]
+set sides [dict create]
+dict for {names pins} $pairs {
+    foreach name $names pin $pins {
+        if {![dict exists $arrivals $name]} {
+            dict set arrivals $name [clock_arrival $pin]
+        }
+    }
+    lassign $names launch capture
+    set from [owner $launch]
+    set to [owner $capture]
+    set skew [expr {[dict get $arrivals $capture] - [dict get $arrivals $launch]}]
+    foreach partition [lsort -unique [list $from $to]] {
+        if {$partition ne "top"} {
+            dict lappend sides $partition [list $from $launch $to $capture $skew]
+        }
+    }
+}
+
+puts $channel "Clock arrival at port registers, rising edge, mean of early and late (ps)"
+puts $channel [format "  %-10s %6s  %-26s  %-26s  %-16s" partition pairs \
+    "partition min/mean/max" "other side min/mean/max" "skew min/max"]
+foreach partition [lsort [dict keys $sides]] {
+    set inside [dict create]
+    set outside [dict create]
+    set skews {}
+    foreach entry [dict get $sides $partition] {
+        lassign $entry from launch to capture skew
+        foreach level [list $from $to] pin [list $launch $capture] {
+            if {$level eq $partition} {
+                dict set inside $pin [dict get $arrivals $pin]
+            } else {
+                dict set outside $pin [dict get $arrivals $pin]
+            }
+        }
+        lappend skews $skew
+    }
+    set figures {}
+    foreach side [list $inside $outside] {
+        set values [dict values $side]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend figures [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]
+    }
+    lappend figures [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]
+    puts $channel [format "  %-10s %6d  %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f  %7.1f %8.1f" \
+        $partition [llength $skews] {*}$figures]
+    puts [format "flat: port_clock %s pairs %d inside %.1f %.1f %.1f outside %.1f %.1f %.1f skew %.1f %.1f" \
+        $partition [llength $skews] {*}$figures]
+}
+puts $channel ""
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack]
+    set ends [lrange $ends 0 19]
+    puts $channel "Worst [llength $ends] $check paths"
+    close $channel
+    sta::redirect_file_append_begin $report_file
+    sta::report_path_ends $ends
+    sta::redirect_file_end
+    set channel [open $report_file a]
+    puts $channel ""
+}
+close $channel
+
+puts "flat: done"
