@@ -36,7 +36,8 @@ SDC_srs_engine  ?= constraints/srs_engine_func.sdc
 VIEWS_srs_lane    :=
 VIEWS_srs_tracker :=
 VIEWS_srs_engine  := $(foreach level,$(lane) $(tracker),\
-    $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib)
+    $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib \
+    $(BUILD)/$(level)/$(level)_fast.lib $(BUILD)/$(level)/$(level)_typical.lib)
 
 COMMON  := flow/common.tcl flow/libraries.tcl
 level    = $(notdir $(@D))
@@ -80,7 +81,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(COMMON) $(BACKEND) $$(SD
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(COMMON) $(BACKEND) $$(SDC_%)
 	$(run_env) $(OPENROAD) flow/route.tcl $(call logged,$(@D)/route.log)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/finish.tcl $(COMMON) flow/settings/%.tcl \
+$(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.gds: \
+        $(BUILD)/%/route.odb flow/finish.tcl $(COMMON) flow/settings/%.tcl \
         $$(SDC_%)
 	$(run_env) $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/finish.log)
 
@@ -144,8 +146,32 @@ ci-place: $(BUILD)/$(lane)/global_place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py --level $(lane) \
 	    --database $(BUILD)/$(lane)/global_place.odb
 
+# ----------------------------------------------------------------------------
+# Hand-off and sign-off
+# ----------------------------------------------------------------------------
+# The hand-off set of a level: GDS, netlist, SPEF and constraints, and for
+# the partitions their abstract and timing views.
+HANDOFF_srs_lane    = final.gds final.v final.spef srs_lane.lef srs_lane_slow.lib \
+                      srs_lane_typical.lib srs_lane_fast.lib
+HANDOFF_srs_tracker = final.gds final.v final.spef srs_tracker.lef srs_tracker_slow.lib \
+                      srs_tracker_typical.lib srs_tracker_fast.lib
+HANDOFF_srs_engine  = final.gds final.v final.spef
+
+$(BUILD)/handoff/%: $$(addprefix $(BUILD)/$$*/,$$(HANDOFF_$$*))
+	mkdir -p $@
+	cp $^ constraints/$*_func.sdc constraints/$*_shift.sdc $@/
+
+handoff: $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/handoff/$(level))
+
+SIGNOFF ?= signoff
+
+signoff: handoff
+	$(SIGNOFF) run signoff/srs_lane.toml
+	$(SIGNOFF) run signoff/srs_tracker.toml
+	$(SIGNOFF) run signoff/srs_engine.toml
+
 clean:
 	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
 
-.PHONY: macs-lane place ci-place clean
+.PHONY: macs-lane place ci-place handoff signoff clean
 include eco/eco.mk

@@ -133,12 +133,15 @@ report_design_area
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --template $platform_dir/KLayout/asap7.lyt \
     --output $build_dir/final.lyt \
-    --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs \
+    --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs {*}$partition_lefs \
     --reference-dir $build_dir
 
 set cell_gds [lmap flavor {R L SL} {
     string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }]
+foreach lef $partition_lefs {
+    lappend cell_gds [file dirname $lef]/final.gds
+}
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$design_top \
     -rd in_def=$build_dir/final.def \
