@@ -81,6 +81,8 @@ Check                         Rule
 reports                       each port's reports equal the model's in order, with ``tlast``
 first beats                   at least nine cycles apart on a port, as a lane takes no other
                               first beat for eight cycles after one
+first symbol after a reset    ``sampleP_tready`` high for every beat after the first, up to
+                              the end of the symbol, as both buffers of the lane are empty
 report order between lanes    free, so reports are matched per port
 stream stability              valid and data hold until the transfer, except across a reset
 responses                     exact 64-bit match, within 4,200 cycles, one in flight
@@ -117,6 +119,29 @@ writes every word that a query can read, those between beam 0 and the
 beams that it sends, and before its leakage queries it writes all 256
 words. The other runs query with ``LEAK_THRESHOLD`` at 0xFF, which every
 leakage byte passes.
+
+Short core reset pulses
+-----------------------
+
+A pulse on ``rst_n`` that spans no rising edge of ``clk`` still clears the
+core synchronizer, and it gives the shortest reset inside the engine, two
+cycles long. Each lane registers the reset once more at its boundary, so
+the lanes enter and leave reset one cycle after the sequencer. The bench
+drives such a pulse for a quarter of the clock period, between a falling
+edge and the next rising edge, and opens its reset windows at the next
+falling edge because the pulse is never seen there. After the pulse every
+symbol that a lane held is lost, so nothing held before it may be
+processed, dropped or counted.
+
+Sequence numbers two apart
+--------------------------
+
+When the valid heads of the lanes hold sequence numbers two apart, the
+sequencer keeps the number of the lowest lane whose head no other head
+follows by one. The model applies the same rule to the heads that it holds
+and asserts, for every subset of them, that a head released by the subset
+is also released by the whole set. An outcome of a run therefore does not
+depend on which heads are valid when the sequencer compares them.
 
 Query latency
 -------------
@@ -194,7 +219,9 @@ Run               Checks                                                        
                   beats, a request and an APB access in the first cycle after,
                   a pending response lost, empty table after the clear, an
                   access begun in reset, reset pulses of one to five cycles
-                  during APB writes and reads
+                  during APB writes and reads, three pulses shorter than a
+                  cycle as lane 3 frames a symbol one ahead of the others,
+                  with no drop and no start counted after them
 ``reset_apb``     APB reset during traffic with a write pending, an access, a      R6
                   request and a symbol in the first cycle after, registers kept
 ``backpressure``  random ``tvalid`` gaps, random ``report_tready`` and             R5
@@ -208,6 +235,10 @@ Run               Checks                                                        
 ``sequencer``     a two-beat symbol and four drops in a row on lane 0, one port    R2, R7
                   stalled for a symbol, back-to-back symbols of three occasions
                   and roots
+``two_apart``     heads 0, 0, 0 and 2, two pairs of lanes two apart and lane 0     D1
+                  two ahead of the others, each resolved toward the lower
+                  lane, processed symbols told apart by their beams,
+                  ``DROP_COUNT`` of every port
 ``config``        shift and root conflicts (lower word kept), disabled words and
                   words of other occasions, occasion mismatch on one lane, an
                   occasion without users
@@ -227,60 +258,145 @@ Run               Checks                                                        
 Results
 =======
 
-The bench was run by the sign-off command with Verilator 5.046
-(``--timing``) on the RTL with the simulation models of the macros and a
-behavioural clock gate, four runs at a time on a shared machine. The
-results are listed in the following table.
+The bench was run by ``signoff run signoff/srs_engine.toml --only
+bench,coverage -j 3`` into ``build/verif/bench_engine``, with Verilator
+5.046 (``--timing``) on the RTL with the simulation models of the macros and
+a behavioural clock gate. It ran three runs at a time on a shared machine
+whose load average stood near 18. The results are listed in the following
+table.
 
-================  ======  ===========
-Run               Result  Wall time
-================  ======  ===========
-``workload``      pass    2.4 s
-``reset_core``    pass    1.1 s
-``reset_apb``     pass    1.1 s
-``backpressure``  pass    1.6 s
-``shifts``        pass    1.3 s
-``framing``       pass    1.9 s
-``sequencer``     pass    2.1 s
-``config``        pass    1.8 s
-``overflow``      pass    1.7 s
-``tracker``       pass    5.4 s
-``registers``     pass    1.2 s
-Total             pass    21.7 s
-================  ======  ===========
+================  ======  ==============  ===========
+Run               Result  Simulated time  Wall time
+================  ======  ==============  ===========
+``workload``      pass    49 us           2.6 s
+``reset_core``    pass    36 us           1.9 s
+``reset_apb``     pass    32 us           1.9 s
+``backpressure``  pass    35 us           1.2 s
+``shifts``        pass    33 us           1.0 s
+``framing``       pass    41 us           2.2 s
+``sequencer``     pass    43 us           1.2 s
+``two_apart``     pass    48 us           1.8 s
+``config``        pass    41 us           2.1 s
+``overflow``      pass    43 us           2.0 s
+``tracker``       pass    159 us          7.0 s
+``registers``     pass    26 us           1.4 s
+Total             pass    586 us          26.3 s
+================  ======  ==============  ===========
 
-The workload measures 8.000 cycles per RE per lane between the first beats
-of symbols 3 and 4 at port 0, against a goal of at most 8.0. The first
-three symbols fill both buffers and the first slot, so their beats arrive
-early. While the stream was held low, the queue kept 256 reports and
-dropped 128. Of the eleven accesses whose outcome depends on the phase of a
-core reset, two were served and nine refused. Every run also passes from
-random and from all-ones initial state.
+The bench and vectors of the previous revision, built the same way and run
+into ``build/verif/old``, simulate 533 us in eleven runs, which took 21.7 s
+on a quieter machine. The ``two_apart`` run adds 48 us and the short pulses
+of ``reset_core`` add 5 us, 10% of the simulated time in all, and the
+twelve runs stay well inside the 40 s that sign-off allows. The same
+sign-off run covered 98.96% of the RTL's lines (2,001 of 2,022) and 98.75%
+of its branches (1,030 of 1,043).
+
+In that run the workload measured 8.000 cycles per RE per lane between the
+first beats of symbols 3 and 4 at port 0, against a goal of at most 8.0.
+The first three symbols fill both buffers and the first slot, so their
+beats arrive early. While the stream was held low, the queue kept 256
+reports and dropped 128. Of the eleven accesses whose outcome depends on
+the phase of a core reset, two were served and nine refused. Every run also
+passes from an all-ones start and from random starts (seeds 1 and 7) of the
+same Verilator build.
 
 The timed queries took 1,099 cycles on an idle tracker and 1,099 cycles
 after both starts without a pass. The query behind the age pass responded
 2,127 cycles after the last beat of its symbol, against a bound of 2,048.
 
-The mutant checks of the sign-off command gave the results in the
-following table.
+Mutants
+-------
 
-=======  ============  =============  =========
-Level    General draw  Control logic  Survivors
-=======  ============  =============  =========
-Tracker  27 of 30      20 of 20       3
-Engine   30 of 30      20 of 20       0
-Lane     28 of 30      17 of 20       5
-=======  ============  =============  =========
+The mutant checks were run by ``signoff run signoff/srs_LEVEL.toml --only
+mutants -j 3``, each level into its own folder under ``build/verif``. Their
+results are listed in the following table.
 
-The three tracker survivors change nothing at the ports. One inverts the
-write clock of filter bank 5, so a write lands half a cycle early, but every
-read within three cycles of a write to its word takes the forwarded word.
-One holds the test pin of the leakage command's clock gate high, so the
-command registers load in every cycle, but the top holds the command's
-word, data and direction from the ``LEAK_CMD`` write until the access ends.
-One enables the leakage memory in every cycle, and its extra reads reach
-no output. The five lane survivors, in the correlator, the block power, the
-sample writer and the reader, have not yet been traced to the ports.
+=======  ============  =============  =========  ===================================
+Level    General draw  Control logic  Survivors  Output
+=======  ============  =============  =========  ===================================
+Lane     28 of 30      18 of 20       4          ``build/verif/mutants_lane``
+Tracker  27 of 30      20 of 20       3          ``build/verif/mutants_tracker``
+Engine   30 of 30      20 of 20       0          ``build/verif/mutants_engine``
+=======  ============  =============  =========  ===================================
+
+The lane's control draw gave 17 of 20 before the first-symbol ready check.
+That check catches lane mutant 92 (``srs_lane_writer.sv:248``, the word
+register taken as still full in the cycle it is written), which lowered
+``sample_tready`` every other beat and changed no report. The first
+failure of the mutant is in the ``registers`` run, and a copy of it fails
+every run at beat 4 of the first symbol after reset.
+
+The short pulses of ``reset_core`` were aimed at lane mutant 27 but do not
+catch it, because the drawn mutant removes the reset of ``head_occasion``
+alone. They catch a lane whose ``head_valid`` keeps its value through a
+reset, which a copy of the writer showed as ``DROP_COUNT0`` reading 1 after
+the pulse at beat 395.
+
+The survivors and the reasons that no port of the engine shows them are
+listed in the following table. Each was checked with a copy of the mutated
+module and a monitor of the change. Every copy passed all twelve runs from
+the all-ones start of the mutant check (``+verilator+rand+reset+1``), and
+all but lane 103 passed them from a start of zeros, which gave the counts
+in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 42 20
+
+   * - Mutant
+     - Change
+     - Reason
+     - Evidence
+   * - Lane 6
+     - ``srs_correlator.sv:321``, block bank 1 also read for the first group
+       of a block
+     - The correlator masks the word read for a first group. The block
+       power's address has the shared read port whenever it reads, and it
+       uses the read data only in the cycle after its own read.
+     - 384 to 5,120 extra reads for each lane and run, and no cycle in
+       which the two read one bank
+   * - Lane 94
+     - ``srs_block_power.sv:240``, power bank also read for the first block
+       of a subband
+     - The block power masks the word read for a first block. The peak
+       search's address has the shared read port whenever it reads, and it
+       uses the read data only in the cycle after its own read.
+     - 128 to 1,728 extra reads for each lane and run, and no cycle in
+       which the two read one bank
+   * - Lane 27
+     - ``srs_lane_writer.sv:337``, ``head_occasion`` keeps its value
+       through a reset
+     - ``head_occasion`` is loaded in every cycle that ends with
+       ``head_valid`` high, and the sequencer reads it only at a start,
+       when all four heads are valid.
+     - 83,243 cycles with a head shown, each with ``head_occasion`` equal
+       to the buffer's record
+   * - Lane 103
+     - ``srs_lane_reader.sv:128``, ``data_last_re`` never loaded
+     - At four MACs every word holds four REs, so the register only ever
+       holds 3, which is also its value from the all-ones start of the
+       mutant check. From a start of zeros every RE after the first of
+       each word is lost. No run can set the start value of an internal
+       register, so this survivor stays.
+     - from a start of zeros all twelve runs hang on their watchdogs
+   * - Tracker 7
+     - ``srs_filter_bank.sv:17``, write clock of filter bank 5 inverted
+     - A write lands half a cycle early, but every read within three cycles
+       of a write to its word takes the forwarded word.
+     - 10 reads of a word in the cycle that wrote it
+   * - Tracker 8
+     - ``srs_clock_gate.sv:13``, test pin of the leakage command's gate
+       held high
+     - The command registers load in every cycle, but the top holds the
+       command's word, data and direction from the ``LEAK_CMD`` write until
+       the access ends.
+     - 576 cycles with a command in flight, each with the registers equal
+       to the values taken at the request
+   * - Tracker 9
+     - ``srs_leakage_ram.sv:15``, leakage memory enabled in every cycle
+     - The extra reads reach no output, because the query and the command
+       path each use the read data only in their own slot.
+     - 21,959 to 129,929 extra reads in each run
 
 Regenerating the vectors
 ========================
