@@ -424,7 +424,8 @@ def run_workload():
     return case
 
 
-PULSE_OFFSETS = (394, 395, 396)
+# Beats of lane 3's symbol taken before each short pulse
+PULSE_BEATS = (394, 395, 396)
 
 
 def run_reset_core():
@@ -521,15 +522,15 @@ def run_reset_core():
 
     # Pulses shorter than a clock period just as lane 3 frames a symbol
     # that is one ahead of the heads of lanes 0 to 2
-    for offset in PULSE_OFFSETS:
+    for beats in PULSE_BEATS:
         for port in range(4):
             case.pause(port)
         for port in range(4):
-            waves = user_wave(root, users, port, seed=203)
-            case.send(port, waves, m.pack_tuser(beams[port], occasion, int(port == 3)),
+            wave = user_wave(root, users, port, seed=203)
+            case.send(port, wave, m.pack_tuser(beams[port], occasion, int(port == 3)),
                       pregap=300 if port == 3 else 0)
         case.go()
-        case.wait_beats(3, offset)
+        case.wait_beats(3, beats)
         case.core_reset(0)
         case.poll(m.STATUS, m.STATUS_INIT_DONE, m.STATUS_INIT_DONE)
         for port in range(4):

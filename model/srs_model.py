@@ -408,9 +408,9 @@ def query(power, leak, candidates, max_users, floor, threshold):
 
 def lagging(numbers):
     """Lanes whose heads differ from the newest, the lowest lane's that no other head follows by one."""
-    newest = None
     if not numbers:
         return set()
+    newest = None
     for port in sorted(numbers):
         if all((other - numbers[port]) % 4 != 1 for other in numbers.values()):
             newest = numbers[port]
