@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/settings/${level}_backend.tcl
+source flow/scan.tcl
 
 set base_dir   $::env(BASE_DIR)
 set patch_file $::env(PATCH_FILE)
@@ -85,8 +86,8 @@ foreach inst [$block getInsts] {
 }
 
 # The routed database keeps no global routes, so they are built again with
-# the base settings before the incremental rounds.
-pin_access
+# the base settings before the incremental rounds. Its pin access points
+# are kept and serve them.
 global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
 write_corner_reports eco_base
@@ -188,31 +189,43 @@ while {[llength $pending] > 0} {
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 # Each new cell starts at the mean place of the placed cells on its nets.
-# Cells whose nets reach only other new cells take their place on the next
-# pass.
+# Nets of more than eight pins, such as the restart selects, are left out
+# while a smaller net remains, so that a select lands by the register it
+# feeds. Cells whose nets reach only other new cells take their place on the
+# next pass.
 proc mean_place {inst} {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set small {}
+    set large {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
+        set placed {}
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
-            if {$neighbour eq $inst || ![$neighbour isPlaced]} {
-                continue
+            if {$neighbour ne $inst && [$neighbour isPlaced]} {
+                lappend placed [$neighbour getLocation]
             }
-            lassign [$neighbour getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
+        }
+        if {[llength [$net getITerms]] > 8} {
+            lappend large {*}$placed
+        } else {
+            lappend small {*}$placed
         }
     }
-    if {$count == 0} {
+    set places [expr {[llength $small] > 0 ? $small : $large}]
+    if {[llength $places] == 0} {
         return {}
     }
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+        lassign $place x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $places]
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
@@ -259,8 +272,9 @@ legalize_new_cells
 # ----------------------------------------------------------------------------
 # Clock and scan of the new registers
 # ----------------------------------------------------------------------------
-# A new register takes the clock leaf net and the scan enable net of the
-# nearest base register, and enters that register's chain right after it.
+# A new register takes the scan enable net of the nearest base register on a
+# chain and enters that chain right after it. It takes the clock leaf net of
+# the nearest register whose leaf has room.
 set chain_flops {}
 foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
@@ -275,25 +289,51 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc nearest_register {inst} {
+proc by_distance {inst} {
     lassign [$inst getLocation] x y
-    set best ""
-    set best_distance inf
+    set entries {}
     foreach other $::chain_flops {
         lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $other
-        }
+        lappend entries [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
     }
-    return $best
+    return [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
 }
 
+# A new register takes only a leaf that no clock gate feeds.
+proc free_running {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+# A leaf takes at most two new registers, because each new sink delays the
+# clock of every register on its leaf.
+set leaf_sinks [dict create]
 set splices {}
 foreach flop $new_flops {
-    set neighbour [nearest_register $flop]
-    set clock_net [[$neighbour findITerm CLK] getNet]
+    set neighbours [by_distance $flop]
+    set neighbour [lindex $neighbours 0]
+    foreach candidate $neighbours {
+        set leaf [[[$candidate findITerm CLK] getNet] getName]
+        if {![dict exists $leaf_sinks $leaf]} {
+            dict set leaf_sinks $leaf [expr {[free_running [[$candidate findITerm CLK] getNet]] ? 0 : 2}]
+        }
+        if {[dict get $leaf_sinks $leaf] < 2} {
+            break
+        }
+    }
+    dict incr leaf_sinks $leaf
+    set clock_net [[$candidate findITerm CLK] getNet]
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
 
@@ -313,16 +353,81 @@ foreach flop $new_flops {
     lappend splices [list [$flop getName] [$neighbour getName] [$clock_net getName]]
 }
 
+# The chains are traced again for the report that the scan shift check
+# reads. A chain may pass buffers and inverters between two flops.
+proc chain_next {net} {
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list flop $inst]
+            }
+            set signals {}
+            foreach pin [$inst getITerms] {
+                if {[$pin getSigType] ni {POWER GROUND}} {
+                    lappend signals $pin
+                }
+            }
+            if {[llength $signals] == 2 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach pin $signals {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                        lappend pending [$pin getNet]
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+
+set chain_report {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] all bit]} {
+        continue
+    }
+    set flops {}
+    set step [chain_next [$bterm getNet]]
+    while {[lindex $step 0] eq "flop"} {
+        lappend flops [lindex $step 1]
+        set step [chain_next [[[lindex $step 1] findITerm QN] getNet]]
+    }
+    if {[lindex $step 1] ne "scan_out\[$bit\]"} {
+        utl::error FLW 44 "Chain $bit does not reach scan_out\[$bit\]."
+    }
+    lappend chain_report [list $bit clk [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+write_scan_report $build_dir/scan_chains.rpt [lsort -integer -index 0 $chain_report]
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# Cells made inside an incremental round leave the parasitics state such
+# that repair stops on EST-0104, unless they are estimated from placement
+# once before the global-route estimate.
 global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 write_corner_reports eco_placed
 
 # Repair runs only if the patch left misses, on global-route parasitics as in
-# the base route stage. Its buffers and resized cells are legalized like the
-# patch cells, so that nothing else moves.
+# the base route stage. The base leaves endpoints inside the repair margins,
+# so setup is repaired without a margin, and only the nets that the patch
+# touched may take hold buffers. Setup repair stops on a pin swap at a
+# dont_touch net (ODB-0372), so the nets are held for hold repair alone. The
+# buffers and resized cells are legalized like the patch cells, so that
+# nothing else moves.
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     set known [dict create]
     foreach inst [$block getInsts] {
@@ -330,17 +435,38 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     }
 
     repair_design
-    repair_timing -setup -setup_margin $setup_margin_ps \
-        -max_utilization $repair_max_utilization
+    repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
+
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin_ps \
         -max_utilization $repair_max_utilization
     set_case_analysis 0 [get_ports scan_en]
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
 
+    # New sinks on a leaf delay its other registers, which can open hold
+    # misses on base paths. Those are repaired without a margin.
+    if {[sta::worst_slack_cmd min] < 0} {
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin 0 -max_utilization $repair_max_utilization
+        set_case_analysis 0 [get_ports scan_en]
+    }
+
+    # Repair cells take the ECO prefix, so that the frozen check can tell
+    # them from the base's repair cells.
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $known $name]} {
-            dict set eco_cell_names $name 1
+            $inst rename eco_$name
+            dict set eco_cell_names eco_$name 1
             lappend new_cells $inst
         } elseif {[dict exists $base_places $name]
                   && [[$inst getMaster] getName] ne [lindex [dict get $base_places $name] 2]} {
@@ -350,6 +476,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
     legalize_new_cells
     global_route -end_incremental
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     write_corner_reports eco_repaired
 }

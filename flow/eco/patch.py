@@ -574,7 +574,7 @@ def main():
         new_net_names[net] = ("new", name)
         connections = {}
         for input_pin in cells[master]["inputs"]:
-            connections[input_pin] = resolve(pins[input_pin], set())
+            connections[input_pin] = resolve(pins[input_pin], hint)
         connections[pin] = ("new", name)
         cells_out.append((fresh("eco_cell"), master, connections, instance))
         return new_net_names[net]
