@@ -6,7 +6,8 @@
 ECO         := $(BUILD)/eco
 ECO_SOURCE  := $(ECO)/src
 ECO_TRACKER := $(ECO)/srs_tracker
-ECO_PATCHES := eco/stale_entry_restart.patch eco/stale_entry_restart_model.patch
+ECO_PATCH   := eco/stale_entry_restart.patch
+ECO_MODEL   := eco/stale_entry_restart_model.patch
 
 # The frozen base is named by its absolute path, so that no ECO target can
 # match the base pattern rules and remake it.
@@ -16,26 +17,35 @@ ECO_MAX_ADDED   := 150
 ECO_MAX_MOVED   := 300
 ECO_MAX_MOVE_UM := 2.0
 
-ECO_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh tb/*.sv model/*.py)
-
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
 # ----------------------------------------------------------------------------
+# The RTL and the model are copied and patched apart, so that a change of
+# the bench or the generator does not synthesize the tracker again.
 # Synthesis runs inside the copy, which reaches the flow through a link, so
 # that flow/synth.tcl reads the patched RTL under its usual folder names.
-$(ECO_SOURCE)/.applied: $(ECO_PATCHES) $(ECO_SOURCES)
-	rm -rf $(ECO_SOURCE)
+$(ECO_SOURCE)/.rtl: $(ECO_PATCH) $(wildcard rtl/*/*.sv rtl/*/*.svh)
+	rm -rf $(ECO_SOURCE)/rtl
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model $(ECO_SOURCE)/
-	ln -s $(CURDIR)/flow $(ECO_SOURCE)/flow
-	cd $(ECO_SOURCE) && for patch in $(ECO_PATCHES); do git apply $(CURDIR)/$$patch || exit 1; done
+	cp -r rtl $(ECO_SOURCE)/
+	ln -sfn $(CURDIR)/flow $(ECO_SOURCE)/flow
+	cd $(ECO_SOURCE) && git apply $(CURDIR)/$(ECO_PATCH)
+	touch $@
+
+$(ECO_SOURCE)/.model: $(ECO_MODEL) $(wildcard tb/*.sv model/*.py)
+	rm -rf $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests
+	mkdir -p $(ECO_SOURCE)
+	cp -r tb model $(ECO_SOURCE)/
+	cd $(ECO_SOURCE) && git apply $(CURDIR)/$(ECO_MODEL)
 	touch $@
 
 # The revision's vectors are written in the copy. The committed eco_* files
 # must equal them, and the shared waveform file must be unchanged.
-$(ECO_SOURCE)/tests/cases/.generated: $(ECO_SOURCE)/.applied
+$(ECO_SOURCE)/tests/cases/.generated: $(ECO_SOURCE)/.model
 	python3 $(ECO_SOURCE)/model/gen_cases.py $(call logged,$(ECO)/gen_cases.log)
 	touch $@
+
+eco-source: $(ECO_SOURCE)/.rtl $(ECO_SOURCE)/.model
 
 eco-cases: $(ECO_SOURCE)/tests/cases/.generated
 	cp $(ECO_SOURCE)/tests/cases/eco_*.hex tests/cases/
@@ -49,7 +59,7 @@ eco-check-cases: $(ECO_SOURCE)/tests/cases/.generated
 # ----------------------------------------------------------------------------
 # Tracker of the ECO revision
 # ----------------------------------------------------------------------------
-$(ECO_TRACKER)/synth.v: $(ECO_SOURCE)/.applied flow/synth.tcl flow/libraries.tcl \
+$(ECO_TRACKER)/synth.v: $(ECO_SOURCE)/.rtl flow/synth.tcl flow/libraries.tcl \
         flow/settings/srs_tracker.tcl
 	mkdir -p $(@D)
 	cd $(ECO_SOURCE) && LEVEL=srs_tracker BUILD_DIR=$(CURDIR)/$(@D) $(YOSYS) -c flow/synth.tcl \
@@ -80,7 +90,7 @@ ECO_VIEWS := $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(ECO_TRACKER)
 eco-synth:   $(ECO_TRACKER)/synth.v
 eco-patch:   $(ECO_TRACKER)/patch.tcl
 eco-route:   $(ECO_TRACKER)/route.odb
-eco-tracker: $(ECO_TRACKER)/final.odb $(ECO_VIEWS) eco-check-cases
+eco-tracker: $(ECO_TRACKER)/final.odb $(ECO_VIEWS) eco-source eco-check-cases
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO revision
@@ -94,5 +104,5 @@ eco-signoff-engine: eco-tracker
 eco-clean:
 	rm -rf $(ECO)
 
-.PHONY: eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
+.PHONY: eco-source eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
         eco-signoff-tracker eco-signoff-engine eco-clean
