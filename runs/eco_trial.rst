@@ -68,6 +68,14 @@ Cells moved                                            2         1
 Largest move (um)                                      1.944     1.944
 =================================  ========  ========  ========  ========
 
+The project's scan shift check passed on the database of run EE1d, with the
+chain report that the ECO stage wrote. The 32 new registers all joined
+chain 0, whose strip holds stage F.
+
+.. code-block:: text
+
+   CHECK PASS scan_shift srs_tracker (5 chains, 4483 flops, longest 922)
+
 Not checked
 ===========
 

@@ -16,14 +16,14 @@ gds   = "build/eco/srs_tracker/final.gds"
 # Frozen base
 # ============================================================================
 
-# The ECO adds the restart select, its compare and the measurement register
-# in stage F. New cells may stand on sites that fillers held, and the new
-# registers join existing clock leaves and scan chains.
+# The ECO adds the restart select and compare in stage F, the measurement
+# register beside it and the held limit. Each new register is a new sink of
+# an existing clock leaf, and new cells stand on sites that fillers held.
 [frozen]
 start  = "build/srs_tracker/final.odb"
 keep   = ["clock_tree", "pins", "outline", "placement"]
-except = ["eco_cell_*", "u_pipeline.f_power_inverted*", "ECO_FILLER_*"]
-reason = "eco_cell_* and u_pipeline.f_power_inverted* are the patch's gates and registers, each register a new sink of an existing clock leaf; ECO_FILLER_* fill the gaps beside them"
+except = ["age_limit_held*", "u_pipeline.f_power_inverted*", "FILLER_*"]
+reason = "age_limit_held and u_pipeline.f_power_inverted are the patch's registers, each added to an existing clock leaf; the FILLER_ cells that held the new cells' sites were removed"
 
 # ============================================================================
 # Modes

@@ -70,7 +70,7 @@ set base_places [dict create]
 foreach inst [$block getInsts] {
     if {![is_filler $inst]} {
         dict set base_places [$inst getName] \
-            [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+            [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
     }
 }
 
@@ -260,6 +260,21 @@ proc legalize_new_cells {} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+
+    # The legalizer gives every cell it handles the row's orientation, which
+    # undoes the mirroring of the tree stage. A resized cell that kept its
+    # place gets its own orientation back.
+    foreach name [dict keys $::eco_cell_names] {
+        if {![dict exists $::base_places $name]} {
+            continue
+        }
+        lassign [dict get $::base_places $name] x y master orient
+        set inst [$::block findInst $name]
+        if {[$inst getLocation] eq [list $x $y] && [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
     }
 }
 
