@@ -18,6 +18,9 @@ CHECK_DIR = os.path.join(ROOT, "build", "checks", "flat_timing")
 DEV_DIR = os.path.join(CHECK_DIR, "dev")
 TIMEOUT_S = 3600
 
+# Capacitance and resistance units of a SPEF header, in farad and ohm
+UNITS = {"*C_UNIT": {"PF": 1e-12, "FF": 1e-15}, "*R_UNIT": {"OHM": 1.0, "KOHM": 1e3}}
+
 FIGURE = re.compile(r"^flat: (group|clock) (setup|hold) (.*) wns_ps (\S+) tns_ps (\S+) "
                     r"violations (\d+) endpoints (\d+)$")
 PORT_CLOCK = re.compile(r"^flat: port_clock (\S+) pairs (\d+) inside (\S+) (\S+) (\S+) "
@@ -91,6 +94,7 @@ class Spef:
         self.names = {}
         self.divider = "/"
         self.delimiter = ":"
+        self.units = {}
         self.kept = []
         self.crossing = []
         section = None
@@ -119,6 +123,9 @@ class Spef:
                 elif section == "names" and word:
                     number, name = line.split(None, 1)
                     self.names[number] = name.strip()
+                if word in UNITS:
+                    count, unit = line.split()[1:3]
+                    self.units[word] = float(count) * UNITS[word][unit.upper()]
                 if word == "*DIVIDER":
                     self.divider = line.split()[1]
                 elif word == "*DELIMITER":
@@ -172,12 +179,13 @@ def bare(name):
 
 
 class Piece:
-    def __init__(self, spef, block, prefix):
+    def __init__(self, spef, block, prefix, scale):
         self.spef = spef
         self.prefix = prefix
+        capacitance, resistance = scale
         fields = block[0].split()
         self.net = spef.name(fields[1])
-        self.total = float(fields[2])
+        self.total = float(fields[2]) * capacitance
         self.connections = connections(spef, block)
         self.caps = []
         self.resistors = []
@@ -190,9 +198,11 @@ class Piece:
                 section = fields[0]
                 continue
             if section == "*CAP":
-                self.caps.append([spef.name(field) for field in fields[1:-1]] + [fields[-1]])
+                self.caps.append([spef.name(field) for field in fields[1:-1]] +
+                                 [f"{float(fields[-1]) * capacitance:g}"])
             elif section == "*RES":
-                self.resistors.append([spef.name(fields[1]), spef.name(fields[2]), fields[3]])
+                self.resistors.append([spef.name(fields[1]), spef.name(fields[2]),
+                                       f"{float(fields[3]) * resistance:g}"])
         self.local_pins = {name for _, name, _ in self.connections}
         self.highest = 0
         for node in [node for cap in self.caps for node in cap[:-1]] + \
@@ -223,10 +233,11 @@ class Piece:
 
 
 def join_boundary(top, partition_files, output):
-    pieces = [Piece(top, block, "") for block in top.crossing]
+    pieces = [Piece(top, block, "", (1.0, 1.0)) for block in top.crossing]
     for instance, level in PARTITIONS.items():
         spef = partition_files[level]
-        pieces += [Piece(spef, block, instance) for block in spef.crossing]
+        scale = tuple(spef.units[word] / top.units[word] for word in ("*C_UNIT", "*R_UNIT"))
+        pieces += [Piece(spef, block, instance, scale) for block in spef.crossing]
 
     # Pieces that share a partition pin belong to one net
     parent = list(range(len(pieces)))
@@ -320,6 +331,9 @@ def stitch(inputs, folder):
     partition_files = {}
     for level in ("srs_lane", "srs_tracker"):
         partition_files[level] = Spef(os.path.join(inputs, level, "final.spef"), partition_crossing)
+    for spef in [top] + list(partition_files.values()):
+        if set(spef.units) != set(UNITS) or spef.divider != "/" or spef.delimiter != ":":
+            raise ValueError(f"{spef.path}: units, divider or delimiter not read")
     for spef, level in [(top, "srs_engine")] + [(spef, level) for level, spef in partition_files.items()]:
         spef.write(os.path.join(folder, level + ".spef"))
     return join_boundary(top, partition_files, os.path.join(folder, "boundary.spef"))
@@ -380,7 +394,7 @@ def read_log(path, connected):
                     found["open_ports"].append(f"{instance}/{port}")
                 else:
                     found["unparsed"].append(line)
-            elif line.startswith("Error") or "error" in line.lower():
+            elif line.startswith("Error"):
                 found["errors"].append(line)
             else:
                 found["unparsed"].append(line)
@@ -440,7 +454,7 @@ def main():
     if parasitics == "joined":
         try:
             pieces, nets = stitch(inputs, spef_dir)
-        except (OSError, ValueError) as error:
+        except (OSError, ValueError, KeyError) as error:
             verdict(corner, False, f"SPEF not joined: {error}")
         print(f"joined {pieces} net pieces at the partition pins into {nets} nets")
 
@@ -500,7 +514,7 @@ def main():
 
     if args.no_spef:
         verdict(corner, False, "estimate without parasitics (--no-spef), never a pass; "
-                + "; ".join(problems + summary), report)
+                + "; ".join(problems or summary), report)
     if problems:
         verdict(corner, False, "; ".join(problems), report)
     where = "" if inputs == os.path.join(ROOT, "build") else f", inputs {relative(inputs)}"
