@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import sys
@@ -13,7 +15,8 @@ import odb
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("srs_lane", "srs_tracker", "srs_engine")
 STAGES = ("final", "route", "place", "global_place", "pdn", "floorplan")
-CHECKS = ("slvt", "utilization", "layers", "channels", "outline")
+CHECKS = ("slvt", "utilization", "layers", "channels", "outline", "port_clock", "ir")
+ENGINE_CHECKS = ("channels", "outline", "port_clock", "ir")
 
 SLVT_LIMIT = 0.25
 UTILIZATION = {"srs_lane": 0.54, "srs_tracker": 0.52}
@@ -23,6 +26,13 @@ CHANNEL_LIMIT_UM = 12.0
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
 PARTITIONS = ("srs_lane", "srs_tracker")
+PARTITION_INSTANCES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_tracker")
+CORNERS = ("slow", "fast")
+
+# Static drop shares of the engine's 3% from its M7 straps to a cell. A
+# partition's drop adds to the drop of the top's grid that feeds it.
+IR_SHARE_PCT = {"srs_lane": 1.0, "srs_tracker": 1.0, "srs_engine": 2.0}
+IR_ENGINE_PCT = 3.0
 
 # Fillers and decaps are spacers and are not cells of the design.
 PHYSICAL_ONLY = ("CORE_SPACER", "CORE_ANTENNACELL")
@@ -124,7 +134,7 @@ def check_slvt(block, source):
 # ----------------------------------------------------------------------------
 # Starting utilization
 # ----------------------------------------------------------------------------
-def check_utilization(level, block, source):
+def check_utilization(level, block, source, final=None):
     if block is None:
         record("utilization", False, "floorplan database missing or unreadable", source)
         return
@@ -141,6 +151,13 @@ def check_utilization(level, block, source):
         return
     utilization = area / core_area
     target = UTILIZATION[level]
+    if final is not None and final.getCoreArea().dx() * final.getCoreArea().dy() > 0:
+        final_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                         for inst in final.getInsts()
+                         if inst.getMaster().getType() not in PHYSICAL_ONLY)
+        final_core = final.getCoreArea().dx() * final.getCoreArea().dy()
+        note(f"the judged database fills {100 * final_area / final_core:.2f}% of its core, "
+             f"which the starting target does not bound")
     record("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
            f"{100 * utilization:.2f}% of the core "
            f"(target {100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f})",
@@ -286,6 +303,143 @@ def check_outline(block, source):
 
 
 # ----------------------------------------------------------------------------
+# Clock arrival at port registers across levels
+# ----------------------------------------------------------------------------
+# The flat timing report pairs each register next to a partition port with
+# the register across the boundary that it talks to. A report timed
+# without parasitics is an estimate and is not read.
+ARRIVAL_TITLE = "Clock arrival at port registers"
+
+
+def read_port_clock(path):
+    rows = {}
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if len(lines) < 2 or not lines[1].startswith("Inputs: "):
+        return None, "no inputs line"
+    inputs, _, parasitics = lines[1][len("Inputs: "):].rpartition(", parasitics: ")
+    if parasitics != "joined":
+        return None, "timed without parasitics"
+    if os.path.basename(inputs.rstrip("/")) != "build":
+        return None, f"timed on the netlists in {inputs}"
+    for level in LEVELS:
+        for name in ("final.v", "final.spef"):
+            final = os.path.join(ROOT, "build", level, name)
+            if os.path.isfile(final) and os.path.getmtime(final) > os.path.getmtime(path):
+                return None, f"build/{level}/{name} is newer than the report"
+    if not any(line.startswith("CHECK ") for line in lines):
+        return None, "flat timing did not finish"
+    try:
+        start = next(index for index, line in enumerate(lines) if line.startswith(ARRIVAL_TITLE))
+    except StopIteration:
+        return None, "no port register table"
+    for line in lines[start + 2:]:
+        if not line.strip():
+            break
+        fields = line.split()
+        if len(fields) != 10:
+            return None, f"unreadable row: {line.strip()}"
+        try:
+            values = [float(field) for field in fields[2:]]
+        except ValueError:
+            return None, f"unreadable row: {line.strip()}"
+        rows[fields[0]] = {"pairs": int(fields[1]), "inside": values[0:3],
+                           "outside": values[3:6], "skew": values[6:8]}
+    return rows, None
+
+
+def check_port_clock(flat_dir, skew_limit):
+    for corner in CORNERS:
+        path = os.path.join(flat_dir, corner + ".rpt")
+        if not os.path.isfile(path):
+            record("port_clock", False, f"no flat timing report of the {corner} corner", path)
+            continue
+        rows, problem = read_port_clock(path)
+        if rows is None:
+            record("port_clock", False, f"{corner} report not read: {problem}", path)
+            continue
+        absent = [name for name in PARTITION_INSTANCES if name not in rows or rows[name]["pairs"] == 0]
+        if absent:
+            record("port_clock", False, f"{corner}: no register pair across {', '.join(absent)}", path)
+            continue
+        print(f"    {corner:<5} {'partition':<10} {'pairs':>6} {'port regs mean':>15} "
+              f"{'other side mean':>16} {'difference':>11} {'pair skew':>18}")
+        worst = 0.0
+        for name in PARTITION_INSTANCES:
+            row = rows[name]
+            difference = row["outside"][1] - row["inside"][1]
+            low, high = row["skew"]
+            worst = max(worst, abs(low), abs(high))
+            print(f"    {corner:<5} {name:<10} {row['pairs']:>6} {row['inside'][1]:>12.1f} ps "
+                  f"{row['outside'][1]:>13.1f} ps {difference:>8.1f} ps "
+                  f"{low:>7.1f} to {high:>6.1f} ps")
+        if skew_limit is None:
+            note(f"{corner}: worst skew between port registers across levels {worst:.1f} ps; "
+                 f"no limit is stated, so it was not judged")
+            unchecked.append(f"port register skew at {corner} (no limit stated)")
+        else:
+            record("port_clock", worst <= skew_limit,
+                   f"{corner}: worst skew across levels {worst:.1f} ps (at most {skew_limit:.0f} ps)",
+                   path)
+
+
+# ----------------------------------------------------------------------------
+# Static IR drop over the levels
+# ----------------------------------------------------------------------------
+# Each level's own drop against its share is sign-off's ir check. Judged
+# here is the sum along the supply path, the top's drop and the worst
+# partition's, which no single sign-off run sees.
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def read_ir_drop(level, signoff_dir, database_dir):
+    path = os.path.join(signoff_dir, level, "report.json")
+    if not os.path.isfile(path):
+        return None, f"no sign-off report {os.path.relpath(path, ROOT)}"
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        return None, f"{os.path.relpath(path, ROOT)} unreadable: {error}"
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if not isinstance(figure, (int, float)):
+        return None, f"no ir_drop_pct in {os.path.relpath(path, ROOT)}"
+    database = f"build/{level}/final.odb"
+    recorded = report.get("inputs", {}).get(database)
+    current = os.path.join(database_dir, level, "final.odb")
+    if recorded is None:
+        return None, f"{os.path.relpath(path, ROOT)} names no {database}"
+    if not os.path.isfile(current) or file_digest(current) != recorded:
+        return None, f"{os.path.relpath(path, ROOT)} was run on another {database}"
+    return float(figure), None
+
+
+def check_ir(signoff_dir, database_dir):
+    drops = {}
+    for level in ("srs_lane", "srs_tracker", "srs_engine"):
+        drop, problem = read_ir_drop(level, signoff_dir, database_dir)
+        source = os.path.join(signoff_dir, level, "report.json")
+        if problem:
+            record("ir", False, problem, source)
+            continue
+        drops[level] = drop
+        print(f"    {level:<12} {drop:5.2f}% of the supply, share {IR_SHARE_PCT[level]:.1f}%")
+    if len(drops) < 3:
+        return
+    partition = max(PARTITIONS, key=lambda level: drops[level])
+    total = drops["srs_engine"] + drops[partition]
+    record("ir", total <= IR_ENGINE_PCT,
+           f"top {drops['srs_engine']:.2f}% and {partition} {drops[partition]:.2f}%, "
+           f"{total:.2f}% (at most {IR_ENGINE_PCT:.0f}%)",
+           os.path.join(signoff_dir, "srs_engine", "report.json"))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -296,6 +450,14 @@ def main():
     parser.add_argument("--def", dest="def_file", help="judged DEF instead of a database")
     parser.add_argument("--lef", action="append", default=[], help="LEF read with --def")
     parser.add_argument("--only", help="comma-separated subset of " + ",".join(CHECKS))
+    parser.add_argument("--flat-reports", default=os.path.join(ROOT, "build", "checks", "flat_timing"),
+                        help="folder of the flat timing reports CORNER.rpt")
+    parser.add_argument("--signoff-reports", default=os.path.join(ROOT, "build", "signoff"),
+                        help="folder of the sign-off runs LEVEL/report.json")
+    parser.add_argument("--final-databases", default=os.path.join(ROOT, "build"),
+                        help="folder of LEVEL/final.odb that the sign-off runs must name")
+    parser.add_argument("--port-skew-limit-ps", type=float,
+                        help="limit on the skew between port registers across levels")
     args = parser.parse_args()
 
     level = args.level
@@ -317,24 +479,36 @@ def main():
         sys.exit(1)
     print(f"read: {os.path.relpath(source, ROOT)}, block {block.getName()}")
 
+    stage = os.path.splitext(os.path.basename(source))[0]
     if "slvt" in selected:
         check_slvt(block, source)
     if "utilization" in selected:
         floorplan = os.path.abspath(args.floorplan) if args.floorplan else \
             os.path.join(ROOT, "build", level, "floorplan.odb")
         if level in UTILIZATION:
-            check_utilization(level, read_database(floorplan), floorplan)
+            check_utilization(level, read_database(floorplan), floorplan, block)
     if "layers" in selected:
-        stage = os.path.splitext(os.path.basename(source))[0]
         check_layers(level, block, source, stage in ("final", "route"))
     if level == "srs_engine" and "channels" in selected:
         check_channels(block, source)
     if level == "srs_engine" and "outline" in selected:
         check_outline(block, source)
 
+    # Flat timing and sign-off reports exist only for final databases.
+    late_items = [check for check in ("port_clock", "ir") if check in selected]
+    if level == "srs_engine" and stage != "final" and args.only is None:
+        for check in late_items:
+            note(f"{check} is judged on the final database only")
+            unchecked.append(f"{check} before the final database")
+        late_items = []
+    if level == "srs_engine" and "port_clock" in late_items:
+        check_port_clock(os.path.abspath(args.flat_reports), args.port_skew_limit_ps)
+    if level == "srs_engine" and "ir" in late_items:
+        check_ir(os.path.abspath(args.signoff_reports), os.path.abspath(args.final_databases))
+
     applicable = [check for check in CHECKS
                   if not (check == "utilization" and level not in UTILIZATION)
-                  and not (check in ("channels", "outline") and level != "srs_engine")]
+                  and not (check in ENGINE_CHECKS and level != "srs_engine")]
     failed = [check for check, passed in results if not passed]
     left_out = [check for check in applicable if check not in selected]
     if failed:
