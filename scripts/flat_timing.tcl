@@ -136,6 +136,15 @@ if {$parasitics eq "none"} {
 }
 puts $channel ""
 
+# The level that a pin or port belongs to
+proc owner {name} {
+    set head [lindex [split $name /] 0]
+    if {[dict exists $::partitions $head]} {
+        return $head
+    }
+    return top
+}
+
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
@@ -173,6 +182,13 @@ puts $channel "Parasitic annotation"
 puts $channel [format "  %-34s %8d" "unannotated drivers" [llength $unannotated]]
 puts $channel [format "  %-34s %8d" "partially annotated drivers" [llength $partial]]
 puts $channel [format "  %-34s %8d" "drivers without a load" [llength $floating]]
+set floating_by_level [dict create]
+foreach name $floating {
+    dict incr floating_by_level [owner $name]
+}
+dict for {level count} $floating_by_level {
+    puts $channel [format "  %-34s %8d" "  of them in $level" $count]
+}
 foreach {label names} [list unannotated $unannotated partial $partial "without a load" $floating] {
     foreach name [lrange $names 0 19] {
         puts $channel "    $label: $name"
@@ -201,13 +217,6 @@ foreach {instance level} $partitions {
 }
 set level_groups [concat top [dict keys $partitions]]
 
-proc owner {name} {
-    set head [lindex [split $name /] 0]
-    if {[dict exists $::partitions $head]} {
-        return $head
-    }
-    return top
-}
 
 # ============================================================================
 # Slack by clock and by level
@@ -367,19 +376,28 @@ puts $channel ""
 # ============================================================================
 # Worst paths
 # ============================================================================
-foreach side {max min} {
-    set check [expr {$side eq "max" ? "setup" : "hold"}]
-    set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
-        -sort_by_slack]
-    set ends [lrange $ends 0 19]
-    puts $channel "Worst [llength $ends] $check paths"
+close $channel
+
+proc append_paths {title ends} {
+    set channel [open $::report_file a]
+    puts $channel $title
     close $channel
-    sta::redirect_file_append_begin $report_file
+    sta::redirect_file_append_begin $::report_file
     sta::report_path_ends $ends
     sta::redirect_file_end
-    set channel [open $report_file a]
+    set channel [open $::report_file a]
     puts $channel ""
+    close $channel
 }
-close $channel
+
+foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    append_paths "Worst $check path of each level" \
+        [find_timing_paths -path_delay $side -path_group $level_groups \
+            -group_path_count 1 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack]
+    append_paths "Worst 20 $check paths" [lrange $ends 0 19]
+}
 
 puts "flat: done"
