@@ -4,14 +4,16 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Three short scripts judge the targets of the engine that the sign-off
+Four short scripts judge the targets of the engine that the sign-off
 command does not measure: the reset state of the control outputs in a
-four-state simulation, the scan chains of each placed level, and the
-floorplan and implementation targets of the specification. Each script
-prints one verdict line (``CHECK PASS`` or ``CHECK FAIL``, the check and the
-level) and exits with a non-zero code on failure. An input that is missing,
-a tool that fails or times out, and an output line that cannot be read are
-failures. Work files are written under ``build/checks``.
+four-state simulation, the scan chains of each placed level, the flat
+timing of the whole engine from the final netlists and parasitics of every
+level, and the floorplan and implementation targets of the specification.
+Each script prints one verdict line (``CHECK PASS`` or ``CHECK FAIL``, the
+check and the level or corner) and exits with a non-zero code on failure.
+An input that is missing, a tool that fails or times out, and an output
+line that cannot be read are failures. Work files are written under
+``build/checks``.
 
 Checks
 ======
@@ -59,6 +61,31 @@ each was seen to fail.
        ``tests/cases/checks/scan_netlist_fault.py``: a moved ``SI``
        connection, a flop bypassed on its chain, and a flop with ``SE``
        tied low
+   * - Flat timing
+     - ``build/LEVEL/final.v`` and ``build/LEVEL/final.spef`` of the lane,
+       the tracker and the engine, the kit's SS or FF cell libraries with
+       the fakeram views of ``flow/libraries.tcl``, and
+       ``constraints/srs_engine_func.sdc``
+     - In one ``sta`` session for each corner, the engine's netlist is
+       linked with the netlists of its partitions, the SDC is read with the
+       flow's derates (5% on cells and nets, 10% on the memories) and
+       uncertainty (35 ps setup, 8 ps hold), clocks are propagated, and the
+       SPEF of each lane copy, of the tracker and of the top is read. Every
+       driver with a load is annotated in full, and setup and hold slack of
+       ``clk`` and ``pclk`` is at least 0. Slack is also reported inside
+       each partition, inside the top and across the boundaries, with the
+       worst path of each and the worst 20 setup and hold paths, in
+       ``build/checks/flat_timing/CORNER.rpt``.
+     - ``python3 scripts/flat_timing.py --corner slow``, then
+       ``--corner fast``
+     - copies of the inputs made by
+       ``tests/cases/checks/make_flat_fault.py``: the tracker SPEF left out,
+       the tracker module renamed so that the engine does not link, a tenth
+       of the tracker's nets dropped from its SPEF, and a net that the engine
+       does not have added to the top's SPEF. The placed netlists without a
+       clock tree (``--export-dev place``) fail on slack, and the plain
+       reading of the level SPEFs (``--plain-spef``) fails on partially
+       annotated drivers
    * - Targets
      - the latest database of the level, the floorplan database and
        ``flow/settings/LEVEL.tcl``, or a DEF with its LEF files
@@ -68,13 +95,43 @@ each was seen to fail.
        point. No signal wire lies above M5 in the lane, M6 in the tracker
        and M7 at the top, and neither does the flow's or the database's
        routing layer setting. At the top, every channel between two facing
-       partitions is at most 12 um wide, and the die is 3:2 within 1%.
+       partitions is at most 12 um wide, and the die is 3:2 within 1%. The
+       utilization of a later database is printed beside the starting one.
      - ``openroad -no_init -exit -python scripts/targets.py --level
        srs_lane``
      - DEF files made by ``tests/cases/checks/make_partition_def.py``: the
        upper row of lanes moved to leave a 20 um channel
        (``--row-channel-um 20``), and a lane net routed on M6
        (``--wire-layer M6``)
+   * - Targets, port register clocks
+     - the flat timing reports ``build/checks/flat_timing/slow.rpt`` and
+       ``fast.rpt``
+     - Both corners were timed with parasitics from the final files in
+       ``build``, after their last change, and every partition instance has
+       at least one register-to-register path across its boundary. Each
+       register that ends such a path is paired with the start of its worst
+       setup and its worst hold path. For each instance the clock arrival
+       at its port registers and at the registers on the other side (mean
+       of early and late) and the skew of every pair are printed. With ``--port-skew-limit-ps``, no pair
+       differs by more than the limit.
+     - ``openroad -no_init -exit -python scripts/targets.py --level
+       srs_engine``
+     - reports made by ``tests/cases/checks/make_target_reports.py``: a
+       report timed without parasitics (``--fault estimate``), and a lane
+       whose top-side registers are clocked 40 ps early (``--fault skew``,
+       with a limit of 30 ps)
+   * - Targets, IR drop over the levels
+     - ``build/signoff/LEVEL/report.json`` of the lane, the tracker and the
+       engine, and ``build/LEVEL/final.odb``
+     - Each report holds the figure ``ir_drop_pct`` and names the current
+       final database of its level by its SHA-256. The drop of the top and
+       of the worst partition together is at most 3% of the supply, the
+       engine's budget from its M7 straps to a cell. Each level's own drop
+       is printed beside its share (1% in a partition, 2% at the top).
+     - as above
+     - reports made by ``tests/cases/checks/make_target_reports.py``: drops
+       of 2.2% at the top and 0.9% in the lane (``--fault ir_sum``), and a
+       tracker report of an earlier database (``--fault other_run``)
 
 Limitations
 ===========
@@ -86,6 +143,35 @@ check of the engine needs its placed database, and the scan shift check of
 the engine needs the placed databases of the lane and the tracker as well.
 ``--only`` restricts the targets check to some items, and its verdict is
 then ``CHECK PARTIAL`` with the items left out.
+
+The flat timing check joins the parasitics at the partition pins before it
+reads them. ``sta`` keeps the SPEF of a partition net and that of the top
+net that meets it at the pin as two networks, so that the driver on one
+side is timed without the wire and the loads on the other, and
+``report_parasitic_annotation`` counts it as partially annotated. Every net
+that crosses a partition pin is therefore taken out of the level files and
+written again whole into ``boundary.spef``, in which its coupling
+capacitance is grounded at its own node, as ``sta`` does by default. The
+other nets are read from copies of the level SPEFs, with ``-path`` for each
+partition instance. A driver without any load, such as an unread input
+port or a gate that synthesis left unconnected, is listed in the report
+and not counted as unannotated.
+
+``--plain-spef`` reads the level files as they are, for comparison.
+``--no-spef`` times the engine without parasitics, and ``--inputs`` takes
+the netlists and SPEF files from another folder. ``--export-dev STAGE``
+writes the netlist and the placement parasitics of ``build/LEVEL/STAGE.odb``
+into ``build/checks/flat_timing/dev`` for such runs. A run without
+parasitics is an estimate and always ends in ``CHECK FAIL``, and a run on
+other inputs names its folder in the verdict.
+
+No limit on the skew between port registers across levels is stated in the
+specification or the timing constraints, so the targets check prints those
+figures and leaves them unjudged unless ``--port-skew-limit-ps`` is given.
+The drop of each level against its own share is judged by the ``ir`` check
+of the sign-off run of that level, so the targets check judges only the
+sum along the supply path. The port register and IR items are judged on
+the final database of the engine, or when ``--only`` names them.
 
 The scan shift simulation has no delays and judges shift alone. Capture,
 the shift timing and the non-scan stages of the reset synchronizers are
