@@ -60,18 +60,22 @@ write_corner_reports global_route
 # Repair on global-route parasitics. Rerouting the cells that legalization
 # moves also changes the detours of clock nets around the bin banks, which
 # can open new hold misses, so timing is checked again after each round.
+# Extracted wires came out up to 11% slower in slew and 7 ps worse in hold
+# than these estimates, so the first round always runs, with margins for
+# both.
 set round 0
-while {([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0) && $round < 3} {
+while {$round < 3
+       && ($round == 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
     incr round
-    repair_design
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
     repair_timing -setup -setup_margin $setup_margin_ps \
         -max_utilization $repair_max_utilization
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin_ps \
+    repair_timing -hold -hold_margin $route_hold_margin_ps \
         -max_utilization $repair_max_utilization
     set_case_analysis 0 [get_ports scan_en]
 
-    global_route -start_incremental
     detailed_placement
     global_route -end_incremental \
         -congestion_report_file $build_dir/route_congestion_repair_$round.rpt

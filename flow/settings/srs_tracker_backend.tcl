@@ -11,6 +11,8 @@
 set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set setup_margin_ps           10
 set hold_margin_ps            10
+set route_hold_margin_ps      15
+set route_slew_margin_pct     15
 set repair_max_utilization    75
 set slvt_limit_pct            25
 
