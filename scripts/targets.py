@@ -397,8 +397,8 @@ def file_digest(path):
     return digest.hexdigest()
 
 
-def read_ir_drop(level, signoff_dir, database_dir):
-    path = os.path.join(signoff_dir, level, "report.json")
+def read_ir_drop(level, folder, database_dir):
+    path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         return None, f"no sign-off report {os.path.relpath(path, ROOT)}"
     try:
@@ -419,11 +419,11 @@ def read_ir_drop(level, signoff_dir, database_dir):
     return float(figure), None
 
 
-def check_ir(signoff_dir, database_dir):
+def check_ir(folders, database_dir):
     drops = {}
-    for level in ("srs_lane", "srs_tracker", "srs_engine"):
-        drop, problem = read_ir_drop(level, signoff_dir, database_dir)
-        source = os.path.join(signoff_dir, level, "report.json")
+    for level in LEVELS:
+        drop, problem = read_ir_drop(level, folders[level], database_dir)
+        source = os.path.join(folders[level], "report.json")
         if problem:
             record("ir", False, problem, source)
             continue
@@ -436,7 +436,7 @@ def check_ir(signoff_dir, database_dir):
     record("ir", total <= IR_ENGINE_PCT,
            f"top {drops['srs_engine']:.2f}% and {partition} {drops[partition]:.2f}%, "
            f"{total:.2f}% (at most {IR_ENGINE_PCT:.0f}%)",
-           os.path.join(signoff_dir, "srs_engine", "report.json"))
+           os.path.join(folders["srs_engine"], "report.json"))
 
 
 # ----------------------------------------------------------------------------
@@ -454,6 +454,8 @@ def main():
                         help="folder of the flat timing reports CORNER.rpt")
     parser.add_argument("--signoff-reports", default=os.path.join(ROOT, "build", "signoff"),
                         help="folder of the sign-off runs LEVEL/report.json")
+    parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="sign-off run of a level made with --out, default SIGNOFF_REPORTS/LEVEL")
     parser.add_argument("--final-databases", default=os.path.join(ROOT, "build"),
                         help="folder of LEVEL/final.odb that the sign-off runs must name")
     parser.add_argument("--port-skew-limit-ps", type=float,
@@ -504,7 +506,13 @@ def main():
     if level == "srs_engine" and "port_clock" in late_items:
         check_port_clock(os.path.abspath(args.flat_reports), args.port_skew_limit_ps)
     if level == "srs_engine" and "ir" in late_items:
-        check_ir(os.path.abspath(args.signoff_reports), os.path.abspath(args.final_databases))
+        folders = {name: os.path.join(os.path.abspath(args.signoff_reports), name) for name in LEVELS}
+        for entry in args.signoff_run:
+            name, _, folder = entry.partition("=")
+            if name not in LEVELS or not folder:
+                parser.error("--signoff-run takes LEVEL=FOLDER")
+            folders[name] = os.path.abspath(folder)
+        check_ir(folders, os.path.abspath(args.final_databases))
 
     applicable = [check for check in CHECKS
                   if not (check == "utilization" and level not in UTILIZATION)
