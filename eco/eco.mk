@@ -11,7 +11,7 @@ ECO_MODEL   := eco/stale_entry_restart_model.patch
 
 # The frozen base is named by its absolute path, so that no ECO target can
 # match the base pattern rules and remake it.
-ECO_BASE    := $(CURDIR)/$(BUILD)/srs_tracker
+ECO_BASE    ?= $(CURDIR)/$(BUILD)/srs_tracker
 
 ECO_MAX_ADDED   := 150
 ECO_MAX_MOVED   := 300

@@ -18,12 +18,13 @@ gds   = "build/eco/srs_tracker/final.gds"
 
 # The ECO adds the restart select and compare in stage F, the measurement
 # register beside it and the held limit. Each new register is a new sink of
-# an existing clock leaf, and new cells stand on sites that fillers held.
+# an existing clock leaf. The check passes over fillers, so those that give
+# way to the new cells need no entry.
 [frozen]
 start  = "build/srs_tracker/final.odb"
 keep   = ["clock_tree", "pins", "outline", "placement"]
-except = ["age_limit_held*", "u_pipeline.f_power_inverted*", "FILLER_*"]
-reason = "age_limit_held and u_pipeline.f_power_inverted are the patch's registers, each added to an existing clock leaf; the FILLER_ cells that held the new cells' sites were removed"
+except = ["age_limit_held*", "u_pipeline.f_power_inverted*"]
+reason = "age_limit_held and u_pipeline.f_power_inverted are the patch's registers, each added to an existing clock leaf"
 
 # ============================================================================
 # Modes

@@ -566,13 +566,30 @@ if {[llength $added] > $max_added || [llength $moved] > $max_moved || $largest >
 # ----------------------------------------------------------------------------
 # Fillers
 # ----------------------------------------------------------------------------
-# Kept fillers return as they were. Those under new or moved cells are
-# dropped, and the gaps left beside them get fillers of their own.
+# Kept fillers return as they were, and those under new or moved cells are
+# dropped. filler_placement takes the sites of fillers that were put back
+# for free, so the sites that a dropped filler or a moved cell left are
+# filled here instead, widest filler first, in the threshold of the dropped
+# filler and the orientation of the row.
+set row_orients [dict create]
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
 set covered [dict create]
 foreach name [concat $added [lmap entry $moved {lindex $entry 0}]] {
     set box [[$block findInst $name] getBBox]
     dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
 }
+
+set freed {}
+foreach entry $moved {
+    set name [lindex $entry 0]
+    lassign [dict get $base_places $name] x y master
+    set width [[$db findMaster $master] getWidth]
+    lappend freed [list $x [expr {$x + $width}] $y R]
+}
+
 set dropped 0
 foreach entry $removed_fillers {
     lassign $entry name master_name x y orient
@@ -589,6 +606,8 @@ foreach entry $removed_fillers {
     }
     if {$hit} {
         incr dropped
+        regexp {_(R|L|SL)$} $master_name all flavor
+        lappend freed [list $x $x_max $y $flavor]
         continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -597,16 +616,67 @@ foreach entry $removed_fillers {
     $inst setPlacementStatus PLACED
 }
 
-set filler_masters {}
+proc uncovered_spans {x_min x_max spans} {
+    set pieces [list [list $x_min $x_max]]
+    foreach span $spans {
+        lassign $span cut_min cut_max
+        set next {}
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$cut_max <= $low || $cut_min >= $high} {
+                lappend next $piece
+                continue
+            }
+            if {$cut_min > $low} {
+                lappend next [list $low $cut_min]
+            }
+            if {$cut_max < $high} {
+                lappend next [list $cut_max $high]
+            }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
+
+set fill_masters [dict create]
 foreach flavor {R L SL} {
+    set masters {}
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend filler_masters ${cell}_ASAP7_75t_$flavor
+        set master [$db findMaster ${cell}_ASAP7_75t_$flavor]
+        lappend masters [list [$master getWidth] $master]
+    }
+    dict set fill_masters $flavor [lsort -integer -decreasing -index 0 $masters]
+}
+
+set fillers_added 0
+foreach span $freed {
+    lassign $span x_min x_max y flavor
+    set spans [expr {[dict exists $covered $y] ? [dict get $covered $y] : {}}]
+    foreach piece [uncovered_spans $x_min $x_max $spans] {
+        lassign $piece x x_end
+        while {$x < $x_end} {
+            set chosen ""
+            foreach entry [dict get $fill_masters $flavor] {
+                if {[lindex $entry 0] <= $x_end - $x} {
+                    set chosen [lindex $entry 1]
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                utl::error FLW 45 "A gap of [expr {$x_end - $x}] units at ($x, $y) takes no filler."
+            }
+            set inst [odb::dbInst_create $block $chosen ECO_FILLER_[incr fillers_added]]
+            $inst setOrient [dict get $row_orients $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [$chosen getWidth]}]
+        }
     }
 }
-filler_placement -prefix ECO_FILLER_ $filler_masters
 check_placement -verbose
 global_connect
-puts "fillers: [expr {[llength $removed_fillers] - $dropped}] kept, $dropped dropped"
+puts "fillers: [expr {[llength $removed_fillers] - $dropped}] kept, $dropped dropped, $fillers_added added"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -623,12 +693,34 @@ proc destroy_wires {names} {
 destroy_wires [dict keys $touched]
 puts "wires destroyed on [dict size $touched] nets"
 
-# An ECO route can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. Every signal wire is then destroyed and the block is
-# routed again from its guides.
-if {[catch {detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 \
-             -verbose 1} message]} {
-    puts "detailed_route stopped: $message"
+# An ECO route can stop on a pin without an access point (DRT-1231) on a
+# net that was not touched. That net's wires are destroyed too and the route
+# is run again. After five such stops every signal wire is destroyed and the
+# block is routed again from its guides.
+proc route_block {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::build_dir/route_drc.rpt \
+        -drc_report_iter_step 5 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        return ""
+    }
+    if {[regexp {Pin (\S+)/(\S+) does not have access point} $log all inst_name pin]} {
+        return [list $inst_name $pin]
+    }
+    return [list "" $message]
+}
+
+set stop [route_block]
+for {set attempt 0} {$attempt < 5 && [llength $stop] > 0 && [lindex $stop 0] ne ""} {incr attempt} {
+    lassign $stop inst_name pin
+    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+    puts "detailed_route stopped at $inst_name/$pin, routing [$net getName] again"
+    destroy_wires [list [$net getName]]
+    set stop [route_block]
+}
+if {[llength $stop] > 0} {
+    puts "detailed_route stopped: $stop"
     set signal_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
