@@ -567,8 +567,9 @@ if {[llength $added] > $max_added || [llength $moved] > $max_moved || $largest >
 # Fillers
 # ----------------------------------------------------------------------------
 # Kept fillers return as they were, and those under new or moved cells are
-# dropped. filler_placement takes the sites of fillers that were put back
-# for free, so the sites that a dropped filler or a moved cell left are
+# dropped, as are those under a resized cell that grew. filler_placement
+# takes the sites of fillers that were put back for free, so the sites that
+# a dropped filler or a moved or resized cell left are
 # filled here instead, widest filler first, in the threshold of the dropped
 # filler and the orientation of the row.
 set row_orients [dict create]
@@ -577,14 +578,14 @@ foreach row [$block getRows] {
 }
 
 set covered [dict create]
-foreach name [concat $added [lmap entry $moved {lindex $entry 0}]] {
+set changed_places [lsort -unique [concat [lmap entry $moved {lindex $entry 0}] $resized]]
+foreach name [concat $added $changed_places] {
     set box [[$block findInst $name] getBBox]
     dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 set freed {}
-foreach entry $moved {
-    set name [lindex $entry 0]
+foreach name $changed_places {
     lassign [dict get $base_places $name] x y master
     set width [[$db findMaster $master] getWidth]
     lappend freed [list $x [expr {$x + $width}] $y R]
