@@ -62,13 +62,16 @@ write_corner_reports global_route
 # can open new hold misses, so timing is checked again after each round.
 # Extracted wires came out up to 11% slower in slew and 7 ps worse in hold
 # than these estimates, so the first round always runs, with margins for
-# both.
+# both. The scan enable tree is repaired too, which its case analysis would
+# hide.
 set round 0
 while {$round < 3
        && ($round == 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
     incr round
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin_ps \
         -max_utilization $repair_max_utilization
     unset_case_analysis [get_ports scan_en]
