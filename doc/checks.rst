@@ -122,7 +122,8 @@ each was seen to fail.
        with a limit of 30 ps)
    * - Targets, IR drop over the levels
      - ``build/signoff/LEVEL/report.json`` of the lane, the tracker and the
-       engine, and ``build/LEVEL/final.odb``
+       engine (or the run that ``--signoff-run LEVEL=FOLDER`` names), and
+       ``build/LEVEL/final.odb``
      - Each report holds the figure ``ir_drop_pct`` and names the current
        final database of its level by its SHA-256. The drop of the top and
        of the worst partition together is at most 3% of the supply, the
