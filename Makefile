@@ -78,6 +78,9 @@ BACKEND = flow/settings/$$*.tcl flow/settings/$$*_backend.tcl
 $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(COMMON) $(BACKEND) $$(SDC_%)
 	$(run_env) $(OPENROAD) flow/cts.tcl $(call logged,$(@D)/cts.log)
 
+# Only the engine has partitions to balance.
+$(BUILD)/$(engine)/cts.odb: flow/cts_partitions.tcl
+
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(COMMON) $(BACKEND) $$(SDC_%)
 	$(run_env) $(OPENROAD) flow/route.tcl $(call logged,$(@D)/route.log)
 
@@ -170,8 +173,22 @@ signoff: handoff
 	$(SIGNOFF) run signoff/srs_tracker.toml
 	$(SIGNOFF) run signoff/srs_engine.toml
 
+# ----------------------------------------------------------------------------
+# Own checks on the final databases
+# ----------------------------------------------------------------------------
+flat-timing:
+	status=0; for corner in slow fast; do \
+	    python3 scripts/flat_timing.py --corner $$corner --inputs $(BUILD) \
+	        --output $(BUILD)/checks/flat_timing --threads $(THREADS) || status=1; \
+	done; exit $$status
+
+targets:
+	status=0; for level in $(lane) $(tracker) $(engine); do \
+	    $(OPENROAD) -python scripts/targets.py --level $$level || status=1; \
+	done; exit $$status
+
 clean:
 	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
 
-.PHONY: macs-lane place ci-place handoff signoff clean
+.PHONY: macs-lane place ci-place handoff signoff flat-timing targets clean
 include eco/eco.mk

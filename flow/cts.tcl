@@ -50,21 +50,27 @@ proc write_corner_reports {stage} {
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
-# The tree builder puts memories on a tree of their own, which clocks them
-# well ahead of the registers they talk to. Their clock pins are therefore
-# taken off the clock net here and given a buffer of their own on the
-# register tree after it is built. Hardened partitions stay on the net, so
-# that the tree allows for the insertion delay that their views give.
+# The tree builder puts memories and partitions on a tree of their own,
+# which clocks them well ahead of the registers they talk to. Their clock
+# pins are therefore taken off the clock net here. Memories get a buffer of
+# their own on the register tree after it is built, and partitions a branch
+# balanced to it.
 set block [ord::get_db_block]
 set clock_net [[[$block findBTerm clk] getNet] getName]
 set macro_clock_pins {}
+set partition_clock_pins {}
 foreach iterm [[$block findNet $clock_net] getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] in $macro_masters} {
-        dict lappend macro_clock_pins [$inst getName] $iterm
-        $iterm disconnect
+    if {![$master isBlock]} {
+        continue
     }
+    if {[$master getName] in $macro_masters} {
+        dict lappend macro_clock_pins [$inst getName] $iterm
+    } else {
+        lappend partition_clock_pins $iterm
+    }
+    $iterm disconnect
 }
 
 # ----------------------------------------------------------------------------
@@ -138,6 +144,10 @@ if {[info exists clock_delay_pins]} {
         puts "$pin clocked from [$feed_net getName] through $cell"
         incr index
     }
+}
+
+if {[llength $partition_clock_pins] > 0} {
+    source flow/cts_partitions.tcl
 }
 
 detailed_placement

@@ -6,10 +6,13 @@
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The partitions' clock pins stay on the tree, which reads their insertion
-# delay from the views' max_clock_tree_path arcs and clocks them earlier than
-# the top's own registers by that much.
 set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# Partition branch, balanced in steps of about one delay buffer
+set partition_root_buffer     BUFx12_ASAP7_75t_R
+set partition_delay_buffer    BUFx4_ASAP7_75t_R
+set partition_step_ps         20
+set partition_tolerance_ps    16
 set setup_margin_ps           10
 set hold_margin_ps            10
 set route_hold_margin_ps      15
