@@ -79,15 +79,23 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(COMMON) $(BACKEND) $$(SD
 	$(run_env) $(OPENROAD) flow/cts.tcl $(call logged,$(@D)/cts.log)
 
 # Only the engine has partitions to balance.
-$(BUILD)/$(engine)/cts.odb: flow/cts_partitions.tcl
+$(BUILD)/$(engine)/cts.odb: flow/cts_partitions.tcl flow/partition_clock.tcl
+$(BUILD)/$(engine)/route.odb: flow/route_partitions.tcl flow/partition_clock.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(COMMON) $(BACKEND) $$(SDC_%)
 	$(run_env) $(OPENROAD) flow/route.tcl $(call logged,$(@D)/route.log)
 
+# Slew violations left after routing are mended by threshold swaps, found on
+# extracted parasitics and applied to the routed database in a second session.
+$(BUILD)/%/route_eco.odb: $(BUILD)/%/route.odb flow/route_eco.tcl $(COMMON) \
+        flow/settings/%.tcl $$(SDC_%)
+	$(run_env) $(OPENROAD) flow/route_eco.tcl $(call logged,$(@D)/route_eco.log)
+	$(run_env) ECO_APPLY=1 $(OPENROAD) flow/route_eco.tcl $(call logged,$(@D)/route_eco_apply.log)
+
 $(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.gds: \
-        $(BUILD)/%/route.odb flow/finish.tcl $(COMMON) flow/settings/%.tcl \
+        $(BUILD)/%/route_eco.odb flow/finish.tcl $(COMMON) flow/settings/%.tcl \
         $$(SDC_%)
-	$(run_env) $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/finish.log)
+	$(run_env) FINISH_INPUT=route_eco.odb $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/finish.log)
 
 # Views are written one corner a session, because a session with several
 # corners gives the fast view the slow clock-to-output delays.
@@ -108,6 +116,10 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.py
 	$(KLAYOUT) -zz -rd def_file=$(@D)/place.def -rd "lef_files=$$(cat $(@D)/place.lefs)" \
 	    -rd image_file=$@ -rd size=900 -r flow/image.py $(call logged,$(@D)/image.log)
 
+$(BUILD)/%/final.png: $(BUILD)/%/final.gds flow/route_image.py
+	$(KLAYOUT) -zz -rd gds_file=$< -rd image_file=$@ -rd size=900 -r flow/route_image.py \
+	    $(call logged,$(@D)/final_image.log)
+
 # Trial syntheses of the lane at other MAC counts, for their cell counts.
 $(BUILD)/srs_lane/macs%/synth.v: flow/synth.tcl flow/libraries.tcl flow/settings/srs_lane.tcl \
         $(RTL_srs_lane)
@@ -126,13 +138,14 @@ place-$(1):        $(BUILD)/$(2)/place.odb $(BUILD)/$(2)/place.png
 	$(OPENROAD) -python scripts/check_floorplan.py --level $(2) --database $(BUILD)/$(2)/place.odb
 cts-$(1):          $(BUILD)/$(2)/cts.odb
 route-$(1):        $(BUILD)/$(2)/route.odb
+route-eco-$(1):    $(BUILD)/$(2)/route_eco.odb
 finish-$(1):       $(BUILD)/$(2)/final.odb
 views-$(1):        $(BUILD)/$(2)/$(2).lef $(BUILD)/$(2)/$(2)_slow.lib $(BUILD)/$(2)/$(2)_fast.lib \
                    $(BUILD)/$(2)/$(2)_typical.lib
 check-floorplan-$(1):
 	$(OPENROAD) -python scripts/check_floorplan.py --level $(2) \
 	    --database $$(lastword $$(wildcard $(BUILD)/$(2)/global_place.odb $(BUILD)/$(2)/place.odb))
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) route-eco-$(1) \
         finish-$(1) views-$(1) check-floorplan-$(1)
 endef
 $(eval $(call level_targets,lane,$(lane)))

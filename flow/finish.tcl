@@ -63,7 +63,12 @@ foreach lib [concat $slow_libs $partition_slow_libs] {
 foreach lib [concat $fast_libs $partition_fast_libs] {
     read_liberty -corner fast $lib
 }
-read_db $build_dir/route.odb
+# The base levels finish the database of their threshold swaps.
+set finish_input route.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+    set finish_input $::env(FINISH_INPUT)
+}
+read_db $build_dir/$finish_input
 global_connect
 
 # Database and DEF are written ahead of extraction, which drops the

@@ -57,6 +57,11 @@ global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 write_corner_reports global_route
 
+if {[[ord::get_db_block] findInst clkbuf_partition_root] ne "NULL"} {
+    source flow/route_partitions.tcl
+    write_corner_reports global_route_balanced
+}
+
 # Repair on global-route parasitics. Rerouting the cells that legalization
 # moves also changes the detours of clock nets around the bin banks, which
 # can open new hold misses, so timing is checked again after each round.
@@ -76,7 +81,7 @@ while {$round < 3
         -max_utilization $repair_max_utilization
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $route_hold_margin_ps \
-        -max_utilization $repair_max_utilization
+        -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_pct
     set_case_analysis 0 [get_ports scan_en]
 
     detailed_placement

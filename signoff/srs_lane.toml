@@ -95,8 +95,8 @@ model = ["macros/fakeram_256x64.v"]
 
 [[allow]]
 what   = "constant_output"
-names  = ["report_data[45]", "report_data[46]", "report_data[63]"]
-reason = "the port field is filled in by the top's arbiter, and bit 63 is reserved as 0"
+names  = ["report_data[63]"]
+reason = "bit 63 is reserved as 0"
 
 # ============================================================================
 # Scan

@@ -85,9 +85,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The routed database keeps no global routes, so they are built again with
-# the base settings before the incremental rounds. Its pin access points
-# are kept and serve them.
+# The routed database keeps the base route's guides, and global_route reads
+# them back instead of routing again. They give the first estimate and the
+# start of the incremental rounds.
 global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
 write_corner_reports eco_base
@@ -691,13 +691,85 @@ proc destroy_wires {names} {
         }
     }
 }
-destroy_wires [dict keys $touched]
-puts "wires destroyed on [dict size $touched] nets"
 
-# An ECO route can stop on a pin without an access point (DRT-1231) on a
-# net that was not touched. That net's wires are destroyed too and the route
-# is run again. After five such stops every signal wire is destroyed and the
-# block is routed again from its guides.
+# Base wires were drawn over fillers, and some of those sites now hold new
+# or resized cells. The router left 392 markers around them in run EE2a,
+# mostly shorts to the new cells' pins, so every net with a wire on M1 to M3
+# within 0.1 um of such a cell is routed again too.
+set halo [expr {round(0.1 * $dbu)}]
+set cell_bins [dict create]
+foreach name [concat $added $changed_places] {
+    set box [[$block findInst $name] getBBox]
+    set cell [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    for {set bin [expr {[lindex $cell 1] / $dbu}]} {$bin <= [lindex $cell 3] / $dbu} {incr bin} {
+        dict lappend cell_bins $bin $cell
+    }
+}
+
+set path_iterator [odb::new_dbWirePathItr]
+set wire_path     [odb::new_dbWirePath]
+set path_shape    [odb::new_dbWirePathShape]
+
+proc shape_level {shape} {
+    if {![$shape isVia]} {
+        return [[$shape getTechLayer] getRoutingLevel]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    return [[$via getBottomLayer] getRoutingLevel]
+}
+
+proc crosses_cells {wire} {
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::wire_path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $::path_shape]
+            if {[shape_level $shape] > 3} {
+                continue
+            }
+            set box [$shape getBox]
+            set x_min [$box xMin]
+            set y_min [$box yMin]
+            set x_max [$box xMax]
+            set y_max [$box yMax]
+            for {set bin [expr {$y_min / $::dbu}]} {$bin <= $y_max / $::dbu} {incr bin} {
+                if {![dict exists $::cell_bins $bin]} {
+                    continue
+                }
+                foreach cell [dict get $::cell_bins $bin] {
+                    lassign $cell cell_x_min cell_y_min cell_x_max cell_y_max
+                    if {$x_min < $cell_x_max && $cell_x_min < $x_max
+                        && $y_min < $cell_y_max && $cell_y_min < $y_max} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    if {[crosses_cells [$net getWire]]} {
+        dict set touched [$net getName] 1
+        incr crossing
+    }
+}
+
+destroy_wires [dict keys $touched]
+puts "wires destroyed on [dict size $touched] nets, $crossing of them crossing new or resized cells"
+
+# An ECO route can stop on pins without an access point (DRT-1231) on nets
+# that were not touched. The nets of every pin that the stop names are
+# destroyed too, with the touched nets again in case the stopped run left
+# wires on them, and the route is run again.
 proc route_block {} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::build_dir/route_drc.rpt \
@@ -706,20 +778,31 @@ proc route_block {} {
     if {!$failed} {
         return ""
     }
-    if {[regexp {Pin (\S+)/(\S+) does not have access point} $log all inst_name pin]} {
-        return [list $inst_name $pin]
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
+    if {[llength $pins] > 0} {
+        return [lmap {all inst_name pin} $pins {list $inst_name $pin}]
     }
-    return [list "" $message]
+    return [list [list "" $message]]
 }
 
-set stop [route_block]
-for {set attempt 0} {$attempt < 5 && [llength $stop] > 0 && [lindex $stop 0] ne ""} {incr attempt} {
-    lassign $stop inst_name pin
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-    puts "detailed_route stopped at $inst_name/$pin, routing [$net getName] again"
-    destroy_wires [list [$net getName]]
+proc route_with_retries {} {
     set stop [route_block]
+    for {set attempt 0} {$attempt < 5 && [llength $stop] > 0 && [lindex $stop 0 0] ne ""} {incr attempt} {
+        foreach entry $stop {
+            lassign $entry inst_name pin
+            set net [[[$::block findInst $inst_name] findITerm $pin] getNet]
+            puts "detailed_route stopped at $inst_name/$pin, routing [$net getName] again"
+            dict set ::touched [$net getName] 1
+        }
+        destroy_wires [dict keys $::touched]
+        set stop [route_block]
+    }
+    return $stop
 }
+
+# After five such stops every signal wire is destroyed and the block is
+# routed again from its guides.
+set stop [route_with_retries]
 if {[llength $stop] > 0} {
     puts "detailed_route stopped: $stop"
     set signal_nets {}
@@ -730,6 +813,30 @@ if {[llength $stop] > 0} {
     }
     destroy_wires $signal_nets
     detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+
+# Markers that the route leaves are cleared once more. The nets that they
+# name are destroyed and routed again.
+proc marker_nets {} {
+    set names [dict create]
+    if {[file exists $::build_dir/route_drc.rpt]} {
+        set channel [open $::build_dir/route_drc.rpt r]
+        foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+            dict set names $name 1
+        }
+        close $channel
+    }
+    return [dict keys $names]
+}
+
+set marked [marker_nets]
+if {[llength $marked] > 0} {
+    puts "markers remain on [llength $marked] nets, routing them again"
+    destroy_wires $marked
+    set stop [route_with_retries]
+    if {[llength $stop] > 0} {
+        utl::error FLW 46 "detailed_route stopped while clearing markers: $stop"
+    }
 }
 
 set antenna_violations [check_antennas -report_file $build_dir/route_antennas.rpt]

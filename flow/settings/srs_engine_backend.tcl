@@ -8,16 +8,20 @@
 # ----------------------------------------------------------------------------
 set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
-# Partition branch, balanced in steps of about one delay buffer
+# Partition branch. A delay buffer adds about 30 ps at the slow corner, so
+# the tolerance must exceed half of that for the balance to settle.
 set partition_root_buffer     BUFx12_ASAP7_75t_R
 set partition_delay_buffer    BUFx4_ASAP7_75t_R
-set partition_step_ps         20
-set partition_tolerance_ps    16
+set partition_tolerance_ps    20
 set setup_margin_ps           10
 set hold_margin_ps            10
 set route_hold_margin_ps      15
 set route_slew_margin_pct     15
 set repair_max_utilization    95
+# The top's tree is balanced on placement estimates, which put its wire
+# delays 80 ps above global route's, so hold repair after the tree may
+# need more buffers than the default fifth of the cells.
+set hold_max_buffer_pct      40
 set slvt_limit_pct            25
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,7 @@ set hold_margin_ps            10
 set route_hold_margin_ps      15
 set route_slew_margin_pct     15
 set repair_max_utilization    75
+set hold_max_buffer_pct      20
 set slvt_limit_pct            25
 
 # The scheduler request's valid gates the request registers' clock directly,

@@ -1,0 +1,194 @@
+# ============================================================================
+# partition_clock.tcl
+# Procedures for the partition clock branch
+# ============================================================================
+
+# The insertion delay that a partition's slow view gives (max_clock_tree_path).
+proc partition_insertion_ps {master} {
+    foreach lib $::partition_slow_libs {
+        if {[file rootname [file tail $lib]] ne "${master}_slow"} {
+            continue
+        }
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        set start [string first "max_clock_tree_path" $text]
+        if {$start < 0} {
+            error "$lib has no max_clock_tree_path arc"
+        }
+        regexp -start $start {values\s*\(\s*"([^"]*)"} $text -> values
+        set numbers [regexp -all -inline {[-0-9.eE+]+} $values]
+        set unit n
+        regexp {time_unit\s*:\s*"?1(p|n)s} $text -> unit
+        set scale [expr {$unit eq "n" ? 1000.0 : 1.0}]
+        return [expr {$scale * [tcl::mathfunc::max {*}$numbers]}]
+    }
+    error "no slow view of $master"
+}
+
+proc clock_arrival_ps {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Puts a buffer between a net and the given loads, at the given place.
+proc buffer_loads {net loads master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Takes a buffer out and gives its loads to its input net.
+proc remove_clock_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [input_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Partition clock pins and the insertion delays of their views.
+proc partition_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ni $::macro_masters} {
+            dict set pins [$inst getName]/clk [partition_insertion_ps [$master getName]]
+        }
+    }
+    return $pins
+}
+
+proc partition_latencies {} {
+    set latencies {}
+    dict for {pin insertion} $::partition_pins {
+        dict set latencies $pin [expr {[clock_arrival_ps $pin] + $insertion}]
+    }
+    return $latencies
+}
+
+# Clock pins of the top's registers and memories on the core clock.
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        if {![$master isBlock] || [$master getName] in $::macro_masters} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+set leaf_delay_index 0
+
+# Register clock pins by the instance that drives their clock net.
+proc clock_leaves {} {
+    set leaves {}
+    foreach pin $::register_pins {
+        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [[$iterm getInst] getName] $pin
+            }
+        }
+    }
+    return $leaves
+}
+
+# The registers of an early leaf get a delay buffer of their own between
+# them and the leaf, one a round, until every leaf's mean arrival is within
+# the tolerance of the latest leaf's at the start. The target stays fixed,
+# because a buffer that drives many registers can overshoot it. Other loads of the leaf net, such as
+# the clock gates and buffers of deeper leaves, keep their arrival.
+proc balance_clock_leaves {prefix estimate} {
+    set block [ord::get_db_block]
+    set added_total 0
+    for {set round 0} {$round < 8} {incr round} {
+        set means {}
+        set leaves [clock_leaves]
+        dict for {leaf pins} $leaves {
+            set total 0.0
+            foreach pin $pins {
+                set total [expr {$total + [clock_arrival_ps $pin]}]
+            }
+            dict set means $leaf [expr {$total / [llength $pins]}]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set earliest [tcl::mathfunc::min {*}[dict values $means]]
+        if {$round == 0} {
+            set target $latest
+        }
+        puts [format "Clock leaf round %d: %d leaves, mean arrivals %.1f to %.1f ps" \
+            $round [dict size $means] $earliest $latest]
+        set added 0
+        dict for {leaf mean} $means {
+            if {$target - $mean < $::partition_tolerance_ps} {
+                continue
+            }
+            set loads [lmap pin [dict get $leaves $leaf] {sta::sta_to_db_pin [get_pins $pin]}]
+            set net [[lindex $loads 0] getNet]
+            lassign [[$block findInst $leaf] getLocation] x y
+            buffer_loads $net $loads $::partition_delay_buffer \
+                ${prefix}_[incr ::leaf_delay_index] $x $y
+            incr added
+        }
+        if {$added == 0} {
+            break
+        }
+        incr added_total $added
+        estimate_parasitics $estimate
+    }
+    return $added_total
+}
+
+proc mean_register_arrival {} {
+    set total 0.0
+    foreach pin $::register_pins {
+        set total [expr {$total + [clock_arrival_ps $pin]}]
+    }
+    return [expr {$total / [llength $::register_pins]}]
+}
+
+proc mean_partition_latency {} {
+    set values [dict values [partition_latencies]]
+    return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc write_partition_report {file_name} {
+    set channel [open $file_name w]
+    puts $channel [format "%-32s %10s %10s %10s" pin arrival_ps insertion_ps latency_ps]
+    dict for {pin insertion} $::partition_pins {
+        set arrival [clock_arrival_ps $pin]
+        puts $channel [format "%-32s %10.1f %10.1f %10.1f" $pin $arrival $insertion \
+            [expr {$arrival + $insertion}]]
+    }
+    puts $channel [format "%-32s %10.1f" "mean register arrival" [mean_register_arrival]]
+    set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+    foreach prefix {clkbuf_register_delay clkbuf_branch_delay clkbuf_partition_delay clkbuf_leaf_delay} {
+        puts $channel [format "%-32s %10d" "$prefix buffers" \
+            [llength [lsearch -all -glob $names ${prefix}_*]]]
+    }
+    close $channel
+}
