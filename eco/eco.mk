@@ -96,10 +96,10 @@ eco-tracker: $(ECO_TRACKER)/final.odb $(ECO_VIEWS) eco-source eco-check-cases
 # Sign-off of the ECO revision
 # ----------------------------------------------------------------------------
 eco-signoff-tracker: eco-tracker
-	signoff run signoff/srs_tracker_eco.toml --out $(ECO)/signoff_tracker
+	signoff run signoff/srs_tracker_eco.toml -j $(THREADS) --out $(ECO)/signoff_tracker
 
 eco-signoff-engine: eco-tracker
-	signoff run signoff/srs_engine_eco.toml --out $(ECO)/signoff_engine
+	signoff run signoff/srs_engine_eco.toml -j $(THREADS) --out $(ECO)/signoff_engine
 
 eco-clean:
 	rm -rf $(ECO)

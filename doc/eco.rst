@@ -1,0 +1,329 @@
+=========================================
+Genova-SRS stale-entry restart ECO
+=========================================
+
+.. sectnum::
+
+The stale-entry restart is the one functional change that Genova-SRS takes
+after netlist freeze. It changes the tracker partition alone. An update of
+an entry whose age has reached ``AGE_LIMIT`` writes the new measurement X
+instead of P + floor((X - P) / 2^FILTER_SHIFT), so that a beam that
+returns after a blockage is not averaged with stale power. The age is 0
+after every update, as in the base revision. Both revisions are delivered:
+the base is built by the main targets of the Makefile, and the restart
+revision is a script on the routed base database, built by the targets of
+``eco/eco.mk`` into ``build/eco``.
+
+Change
+======
+
+Function
+--------
+
+Stage F of the update pipeline compares the age that its forward select
+delivers with the limit, so an entry that was updated or aged in the three
+cycles before is judged by its new age. The power written by an update in
+each revision is listed in the following table.
+
+=====================  ====================  =========================================
+Revision               Condition             New power P'
+=====================  ====================  =========================================
+Base                   every update          P + floor((X - P) / 2^FILTER_SHIFT)
+Stale-entry restart    A < ``AGE_LIMIT``     P + floor((X - P) / 2^FILTER_SHIFT)
+Stale-entry restart    A >= ``AGE_LIMIT``    X
+=====================  ====================  =========================================
+
+Ages saturate at 63, and the post-reset clear writes age 63 with power 0.
+The revision keeps the rule of the table for every limit, 63 included, so at
+the reset value of ``AGE_LIMIT`` the first update of every entry after a
+reset writes X, and so does an update of an entry that has gone 63 age
+ticks or more without one. In the base revision such an update wrote
+X / 2^FILTER_SHIFT, which a beam then needed many symbols to outgrow. A
+limit of 0 restarts every update. No value of the field turns the restart
+off, because the field has no code to spare and a limit of 63 is the one
+that restarts only entries that were never updated or have saturated.
+
+Registers and ports
+-------------------
+
+The registers and ports that the revision adds or changes are listed in
+the following table. Every other register of the tracker keeps its next
+state.
+
+=================================  =====  =====  ==============================================
+Name                               Bits   Stage  Function
+=================================  =====  =====  ==============================================
+``age_limit``                      6      port   ``AGE_LIMIT`` from the top's register, now read
+``age_limit_held``                 6      edge   the limit, held beside the other settings
+``u_pipeline.f_power_inverted``    26     F      the measurement X, held inverted
+``u_pipeline.w_word``              52     W      power bits 25:0 and 57:32 take X on a restart
+=================================  =====  =====  ==============================================
+
+The measurement is held inverted so that each new flop takes the QN of its
+``m_power`` flop with no gate between and gives X on its own QN. The limit
+is held at the tracker's edge because the port's budget of 470 ps outside
+the tracker left too little time for the compare and the 26-way select
+(run EE1 in the ECO run records).
+
+Patches
+=======
+
+The frozen design's RTL, model, bench and scripts are not edited. The
+revision is defined by two patches, which ``make`` applies to a copy of
+``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src``. They are listed in the
+following table.
+
+=========================================  =================================================
+Patch                                      Changes
+=========================================  =================================================
+``eco/stale_entry_restart.patch``          ``srs_tracker.sv``: ``age_limit_held`` and its
+                                           connection; ``srs_update_pipeline.sv``: the
+                                           register, the compare and the select, and the
+                                           keep attribute on the filtered words
+``eco/stale_entry_restart_model.patch``    ``srs_model.py``: the age of every entry and the
+                                           ager's passes; ``gen_cases.py``: vectors written
+                                           as ``eco_*`` and the restart checks
+=========================================  =================================================
+
+The keep attribute holds the base revision's next words (``next_low``,
+``next_high``) as nets, so that the resynthesized netlist contains the D
+functions of the frozen ``w_word`` and the patch is a select in front of
+them. Without it, synthesis folds the select into the end of the filter
+adders, and the patch grew to 403 gates and more (run record of the
+register choice).
+
+Vectors
+-------
+
+Because the first update of every entry changes, the expected reports and
+queries of every run that updates the table differ between the revisions.
+The patched ``gen_cases.py`` therefore writes a vector set for each of the
+twelve runs, named ``eco_*`` in ``tests/cases``, and the revision's bench
+runs ``+test=eco_*``. The waveforms are shared, and the patched generator
+adds none. Two runs of the base generator assume base filtering and are
+adapted in the patch.
+
+- ``overflow`` expects the query order 28, 43, 6. A restart writes user 6's
+  saturated measurement whole, so the revision expects 6, 28, 43, and the
+  tie between users 28 and 43 is still judged.
+- ``tracker`` needs users whose best beams are 6 and 7. A single update of
+  beam 11 now lifts it above beam 6, so its third symbol sends beam 20
+  twice instead of beams 20 and 11.
+
+The tracker run ends with the restart checks, after a core reset. Each
+check pins the best-beam power of each of eight users with two queries
+against ``POWER_FLOOR``. The checks are listed in the following table.
+``AGE_TICK`` is 0 while updates are in flight, and every age pass comes
+from a symbol without users, so that the model knows every age exactly.
+
+=====  ==============  ===============  ==============================================
+Step   ``AGE_LIMIT``   Ages before      Expected
+=====  ==============  ===============  ==============================================
+1      63              63 (cleared)     beam 6 restarts, then filters within the symbol
+2      63              0                beam 6 filters
+3      2               2 and 63         beams 6 and 7 restart, both halves of a word
+4      2               1                beams 6 and 7 filter
+5      0               0                every update restarts, back-to-back ones too
+=====  ==============  ===============  ==============================================
+
+``make eco-check-cases`` fails unless the committed ``eco_*`` files and
+``tests/cases/waves.hex`` equal those that the patched generator writes, and
+``make eco-cases`` renews them.
+
+ECO flow
+========
+
+Targets
+-------
+
+The targets of ``eco/eco.mk`` are listed in the following table.
+
+=========================  ==============================================================
+Target                     Result
+=========================  ==============================================================
+``eco-synth``              ``build/eco/srs_tracker/synth.v``, the patched tracker
+                           synthesized by ``flow/synth.tcl``
+``eco-patch``              ``patch.tcl`` and ``patch.rpt``, the patch on the routed base
+``eco-route``              ``route.odb`` of the revision and its displacement report
+``eco-tracker``            final database, netlist, SPEF, GDS and the four views
+``eco-cases``              the revision's vectors, copied into ``tests/cases``
+``eco-check-cases``        the committed vectors against the patched generator
+``eco-signoff-tracker``    ``signoff run signoff/srs_tracker_eco.toml``
+``eco-signoff-engine``     ``signoff run signoff/srs_engine_eco.toml``
+=========================  ==============================================================
+
+Synthesis runs inside ``build/eco/src``, which reaches the flow through a
+link, so ``flow/synth.tcl`` reads the patched RTL under its usual folder
+names and needs no change. The base databases are named by their absolute
+paths in ``eco/eco.mk``, so that no ECO target can remake the frozen base.
+
+Patch
+-----
+
+No tool computes the patch. ``flow/eco/patch.py`` reads the routed base
+database and the resynthesized netlist and gives every net of both a value
+over 4,096 random patterns, drawn from the names of the registers, ports and
+macro pins that start it. A register whose D value differs, or that the
+base lacks, is changed. From the D input of each changed register the
+script walks back through the new netlist. A net whose value some base net
+has is taken from the base, and any other net brings its gate into the
+patch. Values that look constant are never matched, because wide compares
+read as constants over the patterns. The script then merges each single-load
+AND2 or AND3 into the AO21 that it feeds (one AO22 or AO32) and leaves out
+ABC's fanout buffers, and checks every register of the patched database
+against the new netlist with a second, independent draw.
+
+ECO stage
+---------
+
+``flow/eco/eco.tcl`` runs on the routed base database
+(``build/srs_tracker/route.odb``) in these steps.
+
+1. Record every cell's place and master. Take out the fillers and decaps
+   and keep them by name, place and orientation.
+2. Read back the base route's guides, which the routed database keeps, as
+   the global routes, and open an incremental round.
+3. Apply the patch: new nets, gates and registers, and the D inputs of the
+   changed registers. New registers take the scan twin of their
+   synthesized master and the register's own name, so that equivalence
+   pairs them.
+4. Sweep the cells of the old next-state cones that drive nothing.
+5. Start each new cell at the mean place of the placed cells on its nets,
+   leaving out nets of more than eight pins while a smaller net remains.
+   Lock every other placed cell, run ``detailed_placement`` and set the
+   locked cells ``PLACED`` again, so that only new cells move.
+6. Splice each new register into the chain of the nearest base register
+   whose output feeds a scan input, right after it, and give it that
+   register's scan enable net. Give it the clock leaf net of the nearest
+   register whose leaf is free-running and has taken fewer than two new
+   registers, because each new sink delays the clock of every register on
+   its leaf. Trace the chains again and write ``scan_chains.rpt``.
+7. Close the round and time on global-route parasitics. If a miss remains,
+   repair as the base route stage does, with two differences. Setup is
+   repaired without a margin, and only nets that the patch touched may take
+   hold buffers, because the base leaves endpoints inside the margins that
+   would draw buffers of their own. A second hold pass without a margin then
+   mends any path that the new clock sinks delayed. Repair cells take the
+   prefix ``eco_``, and they and the resized cells are legalized in a new
+   round with everything else locked.
+8. Write the displacement report and stop if a limit is exceeded.
+9. Put back every kept filler that no new cell covers, fill the gaps beside
+   the new cells, and connect the supplies.
+10. Destroy the wires of every net whose pins changed or moved, and of every
+    net with a wire on M1 to M3 within 0.1 um of a new, moved or resized
+    cell, route, and write ``route.odb``. ``flow/finish.tcl`` then writes the
+    final database, netlist, SPEF, GDS and views as for the base.
+
+The placement follows the minimum-disturbance practice of Placing &
+Legalizing ECO Cells (sections Step Two: Incremental ECO Placement, Step
+Three: Legalization, and Cautions and Pitfalls): existing cells are fixed
+obstacles, new cells take the nearest free sites, and a clean failure is
+preferred to a ripple. It is the free-site-first legalization described in
+When would you use legalize_eco_cells instead of hand-tuning
+place_eco_cells? (section Technical Explanation), with no existing cell
+allowed to move. The loop of patch, local repair, placement, legalization,
+incremental routing and timing follows The Unconstrained (Pre-Tapeout) ECO
+Flow (sections The End-to-End Loop and Practical Cautions).
+
+The base wires were drawn over fillers, and the sites of some of those
+fillers now hold new or resized cells. Routed without the crossing nets of
+step 10, run EE2a left 392 markers, most of them shorts between base wires
+and the new cells' pins (run record of the routed tracker ECO).
+
+A detailed route that stops on pins without an access point (DRT-1231)
+destroys the wires of every net that the stop names and routes again. After
+five such stops it destroys every signal wire, keeps the guides and routes
+the block again. Markers that remain after the route are cleared once
+more, by destroying and routing the nets that they name.
+
+Limits and figures
+==================
+
+The limits of the change and the figures measured are listed in the
+following table. Run EE2b is the ECO on the routed base tracker (run record
+of the routed tracker ECO), and its figures are sign-off's unless the item
+names the ECO stage. The top was not measured, because the engine-level
+sign-off has not run.
+
+=======================================  =====================  ================  =====
+Item                                     Limit                  Measured          Run
+=======================================  =====================  ================  =====
+Cells added in the tracker               at most 150            114               EE2b
+Cells added in the top                   0                      not measured
+Existing cells moved                     at most 300            0                 EE2b
+Largest move (ECO stage)                 2 um                   0 um              EE2b
+Cells resized in place                                          59                EE2b
+New flops                                existing clock leaves  32 on 19 leaves,  EE2b
+                                         and scan chains        all on chain 0
+Tracker pins, outline, placement,        frozen                 unchanged         EE2b
+clock tree
+Lanes, macros, grid, top                 frozen                 not measured
+Setup WNS, slow (ps)                     0 or more              +29.7             EE2b
+Hold WNS, fast (ps)                      0 or more              +1.6              EE2b
+Router markers (ECO stage)                                      115               EE2b
+Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF FAIL      EE2b
+=======================================  =====================  ================  =====
+
+The checks that failed in run EE2b are listed in the following table.
+
+=============  =================================  ====================================
+Check          Item                               Figure
+=============  =================================  ====================================
+electrical     slew, func and shift modes, SS     61 pins over 320 ps, worst 357.2 ps
+                                                  (``eco_cell_110/A1``)
+electrical     port buffers                       ``age_limit[2]`` and ``age_limit[4]``
+                                                  reach logic with no buffer
+record         run figures                        no row for ``srs_tracker_eco`` in
+                                                  ``runs/signoff.csv``
+=============  =================================  ====================================
+
+Sign-off
+========
+
+``signoff/srs_tracker_eco.toml`` includes the locked
+``signoff/srs_tracker.limits.toml`` and follows the base tracker's
+configuration. It differs in four points.
+
+- ``design`` is ``eco/srs_tracker_eco.json``, which names the patched
+  copies of the RTL, bench and model and the ``eco_*`` runs.
+- ``files.synth`` is the resynthesized patched netlist, so that ``equiv``
+  is the ECO's equivalence proof.
+- ``[frozen]`` starts from the base ``build/srs_tracker/final.odb`` and keeps
+  the clock tree, pins, outline and placement. The new registers are listed
+  under ``except`` for the clock tree, whose leaves they join. New cells are
+  no change to either kind, the check passes over fillers, and an
+  ``except`` name that matches no change fails, so neither is listed.
+- Goals hold ``cells_added`` to 150 and ``cells_moved`` to 300.
+
+The base configuration's waiver of ``age_limit`` as an unread input is
+dropped, since the revision reads it. ``signoff/srs_engine_eco.toml`` signs
+off the base top with the revision's tracker views and RTL, with every kind
+of ``[frozen]`` kept and goals of 0 added and moved cells in the top.
+
+Open items
+==========
+
+The following items are open.
+
+- The tracker ECO does not pass sign-off (run EE2b). Fifty-one of its slew
+  violations are on scan enable pins of the leaves that the new registers
+  joined, because the ECO stage repairs the design with ``scan_en`` held at
+  0 and without the base route stage's slew margin. The other ten lie on
+  the 26-load restart selects and nearby nets, among them the outputs of
+  two ``f_power_inverted`` registers. The ECO
+  stage must run ``repair_design`` in every round with ``scan_en`` freed
+  and that margin, and must give each port that the patch newly loads an
+  input buffer, as the flow gives every read port. Neither change has been
+  made or run.
+- The figures of the revision are to be recorded in ``runs/signoff.csv``
+  once it passes, which the record check requires.
+- The ECO route left 115 router markers that no rerouting of their nets
+  cleared. Sign-off's routing and DRC checks passed, but the DRC deck ran
+  on 36 of the die's 120 windows. Destroying every signal wire and routing
+  the block again from its guides has not been tried.
+- Hold at the fast corner fell from +4.4 to +1.6 ps. It must be judged
+  again in the engine's flat timing.
+- The engine-level ECO sign-off (``signoff/srs_engine_eco.toml``) has not
+  run, because the routed base engine does not exist yet. The added and
+  moved cells of the top and the frozen lanes, macros and grid are judged
+  there.
