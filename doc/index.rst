@@ -22,4 +22,6 @@ Document                                              Contents
                                                       cover them
 `Genova-SRS design checks <checks.rst>`_              the project's own checks of reset state, scan
                                                       chains and implementation targets
+`Genova-SRS stale-entry restart ECO <eco.rst>`_       the late change, its patch, ECO stage and
+                                                      sign-off
 ====================================================  ==============================================

@@ -591,6 +591,18 @@ the last group of the one before. The figure is taken in steady state,
 between the first beats of two later symbols of one port, because the fill
 of the first buffer would otherwise count against it.
 
+RTL freeze
+==========
+
+The RTL of every level is frozen as it stands in commit 57e9bdb, the last
+commit that changed ``rtl/``. The first full pass of every level through
+routing and sign-off called for no RTL change. It called for one change of
+synthesis, which keeps the lane's constant and duplicate flops and the names
+of its register arrays, so that the comparison of the lane's netlist with
+its RTL pairs every register. A later change of the RTL needs a reason from
+a report, a review or a failing test. The stale-entry restart below is made
+as a patch on a copy of the frozen RTL.
+
 Late change
 ===========
 
