@@ -178,10 +178,12 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 
 # Scan shift paths need hold repair too, so scan_en is freed for it.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin_ps \
-    -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_pct
-set_case_analysis 0 [get_ports scan_en]
+if {$cts_hold_repair} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin_ps \
+        -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_pct
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 detailed_placement
 optimize_mirroring

@@ -190,6 +190,53 @@ set pin_width    {M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set pin_length   0.216
 
 # ----------------------------------------------------------------------------
+# Tied output ports
+# ----------------------------------------------------------------------------
+# Synthesis ties every constant output to one cell. Ports on one net are one
+# net in the level's abstract, and the top's layout check read the tracker's
+# reserved response bits as a short between the top's nets (run E7). Each
+# further port on a tied net therefore gets a net and a tie cell of its own,
+# in the levels that set split_tied_ports.
+set tie_index 0
+if {[info exists split_tied_ports] && $split_tied_ports} {
+    foreach net [$block getNets] {
+        set ports [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+            [lmap bterm [$net getBTerms] {
+                if {[$bterm getIoType] ne "OUTPUT"} continue
+                set bterm
+            }]]
+        if {[llength $ports] < 2} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            utl::error FLW 22 "Output ports [lmap port $ports {$port getName}] share a net with no tie cell."
+        }
+        set kept [lindex $ports 0]
+        foreach port $ports {
+            if {[$port getName] eq [$net getName]} {
+                set kept $port
+            }
+        }
+        foreach port $ports {
+            if {$port eq $kept} {
+                continue
+            }
+            set tie [odb::dbInst_create $block [[$driver getInst] getMaster] tie_port_[incr tie_index]]
+            set port_net [odb::dbNet_create $block [$port getName]]
+            $port connect $port_net
+            [$tie findITerm [[$driver getMTerm] getName]] connect $port_net
+        }
+    }
+}
+puts "Tie cells added for shared output ports: $tie_index"
+
+# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 # Flops are replaced before the outline is sized, so that the starting

@@ -59,6 +59,21 @@ proc remove_clock_buffer {buffer} {
     odb::dbNet_destroy $output
 }
 
+# A delay buffer stands at the centre of its loads, because a gate's
+# registers can lie far from the gate (269 ps of clock slew on a register
+# 176 um from its buffer).
+proc load_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 proc input_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -149,7 +164,7 @@ proc balance_clock_leaves {prefix estimate} {
             }
             set loads [lmap pin [dict get $leaves $leaf] {sta::sta_to_db_pin [get_pins $pin]}]
             set net [[lindex $loads 0] getNet]
-            lassign [[$block findInst $leaf] getLocation] x y
+            lassign [load_centre $loads] x y
             buffer_loads $net $loads $::partition_delay_buffer \
                 ${prefix}_[incr ::leaf_delay_index] $x $y
             incr added

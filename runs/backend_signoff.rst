@@ -91,8 +91,82 @@ electrical check passes.
 The lane's IR drop is 7.28 mV at the four bank memories of its middle
 column and under 3.5 mV everywhere else. Each 6.08 um wide memory is
 crossed by one pair of the lane's M5 straps, at a pitch of 5.4 um, and its
-current runs along the strap to the memory's ends. A lane with straps at
-2.7 um is being built as run R5.
+current runs along the strap to the memory's ends. Run R5 built the lane
+again from its grid with straps at 2.7 um, two pairs over each memory, and
+its IR check passes. Its routing differed, though, and left 47 pins at up
+to 483 ps of slew on one net of 27 loads behind ``place1427`` (BUFx5),
+which a threshold swap could not mend. Run R6 routes R5 again with a slew
+margin of 25% at global route.
+
+Engine
+======
+
+Runs E6 and E7 took the engine through the clock tree and routing on the
+views of R4 and T9. E6, on the views of the first lane of this pass,
+stopped in its first repair round at global route, where setup was
+-308 ps on wires that the placement estimate had put on M6 and the router
+put on M2 to M4. E7 is the engine of the sign-off run below.
+
+After the tree, the top's own registers arrived 190 ps apart. The tree
+builder repairs long leaf nets after it has balanced the tree, and three
+such nets, each behind a buffer on a 250 um wire, arrived late. Eight trial
+trees were built on E7's placement: the builder's obstruction awareness,
+level balancing, buffer distance, no wire repair and a wire length limit of
+80 or 120 um changed the spread by less than 40 ps or made it worse.
+Delay buffers between each early leaf and its registers, up to the latest
+leaf's arrival fixed at the start, brought the spread of the clock's
+registers at the slow corner to 41 ps (5% to 95%), with 422 buffers. The
+partitions were then balanced to the registers' mean within 4 ps.
+
+The figures of E7 by stage are listed in the following table, in ps.
+
+=====================================  =========  =========
+Stage                                  Setup      Hold
+=====================================  =========  =========
+After the tree and repair              -28.5      +7.7
+Global route                           -214.3     -2.8
+Repair round 1                         -65.6      -37.0
+Repair round 2                         -39.2      +9.6
+Repair round 3                         -2.0       +15.1
+Final, own extraction                  -26.8      -7.9
+Sign-off, slow (func)                  -26.8      -28.6
+Sign-off, fast (func)                  +143.8     -4.2
+=====================================  =========  =========
+
+Detailed routing needed 14 passes (5,353, 1,199, 1,074, 127, 95, 70, 48
+... 27, 0 markers), because one tile of each later pass ran alone for up
+to eight minutes. The tree took 2,723 hold buffers and the repair rounds
+918 more. The ``route_eco`` stage swapped 19 drivers and left 26 slew
+violations on long wires driven by ports, partitions and wire buffers.
+
+The sign-off run fails on these checks.
+
+.. code-block:: text
+
+   FAIL  slack       setup/func/SS -26.8 ps, access_address[1]_reg to access_rdata[30]_reg;
+                     hold/func/SS -28.6 ps, access_rdata[7]_reg to apb_response_rdata[7]_reg (31 endpoints);
+                     hold/func/FF -4.2 ps, sched_req_data[70] to u_tracker (53 endpoints)
+   FAIL  electrical  slew/func/SS: 26 pins over, worst _06972_/A2 384 ps (at most 320)
+   FAIL  clocks      slew/func/TT: 269 ps at sof_credit_reg/CLK (at most 60)
+   FAIL  ir          drop/VDD 5.85% at u_config_ram.u_macro, drop/VSS 4.39% at u_tracker (at most 2%)
+   FAIL  lvs         shorts: tracker_rsp_data[11] to [12] to [13] to [14]
+   FAIL  crossings   8 crossings from u_lane*.report_data[63] with no entry (first run only)
+
+The setup miss runs through ten hold buffers that the tree stage added for
+a skew that global routing did not keep. The clock slew miss is a delay
+buffer placed at its gate, 176 um from the one register it drives. The
+LVS short is inside the tracker: synthesis tied its nine reserved response
+bits and its scan outputs to one cell, so its abstract joins the pins.
+The IR drop comes from feed points on the M7 straps at a 40 um pitch over
+about 2.5 W/mm2, with one point on the last strap column, and the tracker's
+52 mW entering at its pins. Bit 63 of each lane's report is tied in the
+lane, so the lane's view gives it no arc, and it is now listed as a static
+crossing; crossings then passes.
+
+Run E8 repeats E7 with three changes: each delay buffer stands at the
+centre of its registers, hold is repaired on global-route parasitics only,
+and the repair margin for slew at global route is 25%. Run T10 gives the
+tracker's tied ports a tie cell each (``split_tied_ports``).
 
 Not checked
 ===========

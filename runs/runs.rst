@@ -183,17 +183,18 @@ following table. Setup is at the slow corner and hold at the fast corner,
 from sign-off where the level was signed off and from the flow's own
 extraction otherwise. The records give the figures of every stage.
 
-===  =======  =============================  ============  =========  =========  ====================  ===================
-Run  Level    Netlist and flow               Stage         Setup      Hold       Verdict               Record
-===  =======  =============================  ============  =========  =========  ====================  ===================
-R2   Lane     37,590 cells, first pass       sign-off      +30.0      +3.4       FAIL: rtl, electrical backend_first_pass
-T7   Tracker  15,377 cells, first pass       sign-off      +29.5      +4.5       FAIL: electrical      backend_first_pass
-R3   Lane     repair margins at route        final         +30.7      +6.3       not run               backend_first_pass
-T8   Tracker  repair margins at route        final         +24.4      +6.2       not run               backend_first_pass
-E4   Engine   stock tree                     tree          --         -152       stopped               backend_first_pass
-E5   Engine   partition branch               tree          +15.0      -5.5       stopped               backend_first_pass
-R4   Lane     37,763 cells, registers kept   sign-off      +24.5      +6.7       FAIL: ir              backend_signoff
-T9   Tracker  ``scan_en`` free at route      sign-off      +32.7      +4.4       PASS                  backend_signoff
-E6   Engine   views of the first R4 lane     global route  -40.6      --         stopped               backend_signoff
-E7   Engine   leaves balanced, views of R4   ENGINE_STAGE  ENGINE_S   ENGINE_H   ENGINE_V              backend_signoff
-===  =======  =============================  ============  =========  =========  ====================  ===================
+===  =======  ============================  ==================  ======  ======  =====================  ==================
+Run  Level    Netlist and flow              Stage               Setup   Hold    Verdict                Record
+===  =======  ============================  ==================  ======  ======  =====================  ==================
+R2   Lane     37,590 cells, first pass      sign-off            +30.0   +3.4    FAIL: rtl, electrical  backend_first_pass
+T7   Tracker  15,377 cells, first pass      sign-off            +29.5   +4.5    FAIL: electrical       backend_first_pass
+R3   Lane     repair margins at route       final               +30.7   +6.3    not run                backend_first_pass
+T8   Tracker  repair margins at route       final               +24.4   +6.2    not run                backend_first_pass
+E4   Engine   stock tree                    tree                --      -152    stopped                backend_first_pass
+E5   Engine   partition branch              tree                +15.0   -5.5    stopped                backend_first_pass
+R4   Lane     37,763 cells, registers kept  sign-off            +24.5   +6.7    FAIL: ir               backend_signoff
+T9   Tracker  ``scan_en`` free at route     sign-off            +32.7   +4.4    PASS                   backend_signoff
+E6   Engine   views of the first R4 lane    global route        -40.6   --      stopped                backend_signoff
+E7   Engine   leaves balanced, R4 and T9    sign-off            -26.8   -28.6   FAIL: 7 checks         backend_signoff
+R5   Lane     M5 straps at 2.7 um           sign-off, 3 checks  +20.5   +5.8    FAIL: electrical       backend_signoff
+===  =======  ============================  ==================  ======  ======  =====================  ==================

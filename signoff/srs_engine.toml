@@ -90,6 +90,11 @@ from   = ["apb_response_rdata*", "apb_response_error_reg", "apb_response_abort_r
 reason = "read data, error and abort, held by the bridge core while its acknowledge is up and taken by the APB slave behind the synchronized acknowledge"
 
 [[crossing]]
+scheme = "static"
+from   = ["u_lane*.report_data[63]"]
+reason = "bit 63 of a lane's report is reserved and tied to 0 inside the lane, so the lane's timing view gives it no arc and it reads as asynchronous"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 reason = "asynchronous resets, each into the asynchronous clear of its srs_reset_sync and released through its two stages"
@@ -139,8 +144,7 @@ sources.VDD = [
     ["M7", 264.032, 180.0], ["M7", 264.032, 220.0], ["M7", 296.432, 20.0], ["M7", 296.432, 60.0],
     ["M7", 296.432, 100.0], ["M7", 296.432, 140.0], ["M7", 296.432, 180.0], ["M7", 296.432, 220.0],
     ["M7", 339.632, 20.0], ["M7", 339.632, 60.0], ["M7", 339.632, 100.0], ["M7", 339.632, 140.0],
-    ["M7", 339.632, 180.0], ["M7", 339.632, 220.0], ["M7", 378.128, 20.0], ["M7", 378.128, 60.0],
-    ["M7", 378.128, 100.0], ["M7", 378.128, 140.0],
+    ["M7", 339.632, 180.0], ["M7", 339.632, 220.0], ["M7", 381.072, 20.0],
 ]
 sources.VSS = [
     ["M7", 14.96, 20.0], ["M7", 14.96, 60.0], ["M7", 14.96, 100.0], ["M7", 14.96, 140.0],
@@ -156,8 +160,8 @@ sources.VSS = [
     ["M7", 263.36, 180.0], ["M7", 263.36, 220.0], ["M7", 295.76, 20.0], ["M7", 295.76, 60.0],
     ["M7", 295.76, 100.0], ["M7", 295.76, 140.0], ["M7", 295.76, 180.0], ["M7", 295.76, 220.0],
     ["M7", 338.96, 20.0], ["M7", 338.96, 60.0], ["M7", 338.96, 100.0], ["M7", 338.96, 140.0],
-    ["M7", 338.96, 180.0], ["M7", 338.96, 220.0], ["M7", 378.832, 20.0], ["M7", 378.832, 60.0],
-    ["M7", 378.832, 100.0], ["M7", 378.832, 140.0],
+    ["M7", 338.96, 180.0], ["M7", 338.96, 220.0], ["M7", 382.16, 20.0], ["M7", 382.16, 60.0],
+    ["M7", 382.16, 100.0], ["M7", 382.16, 140.0], ["M7", 382.16, 180.0], ["M7", 382.16, 220.0],
 ]
 macro_mw.fakeram7_128x64 = 0.8
 macro_mw.fakeram_256x64  = 0.8

@@ -13,16 +13,22 @@ set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_
 set partition_root_buffer     BUFx12_ASAP7_75t_R
 set partition_delay_buffer    BUFx4_ASAP7_75t_R
 set partition_tolerance_ps    20
+
 set setup_margin_ps           10
 set hold_margin_ps            10
 set route_hold_margin_ps      15
-set route_slew_margin_pct     15
 set repair_max_utilization    95
-# The top's tree is balanced on placement estimates, which put its wire
-# delays 80 ps above global route's, so hold repair after the tree may
-# need more buffers than the default fifth of the cells.
-set hold_max_buffer_pct      40
 set slvt_limit_pct            25
+
+# Hold is repaired on global-route parasitics only. After the tree the
+# estimates put the top's clock skew elsewhere than routing does, and the
+# hold buffers added for it left ten-buffer chains on setup paths (run E7).
+set cts_hold_repair           0
+set hold_max_buffer_pct       40
+
+# Long top-level wires detour in detailed routing, and 26 pins were over the
+# slew limit after routing with a margin of 15% (run E7).
+set route_slew_margin_pct     25
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -30,6 +30,10 @@ set mirrored_instances        {}
 set min_routing_layer         M2
 set max_routing_layer         M6
 
+# The reserved response bits and the scan outputs are tied in the RTL, to
+# one cell after synthesis.
+set split_tied_ports          1
+
 # Share of the logic width between the bank columns, where the update
 # pipeline sits. The query logic and the leakage table take the rest.
 set pipeline_share            0.45

@@ -15,6 +15,7 @@ set route_hold_margin_ps      15
 set route_slew_margin_pct     15
 set repair_max_utilization    75
 set hold_max_buffer_pct      20
+set cts_hold_repair           1
 set slvt_limit_pct            25
 
 # The scheduler request's valid gates the request registers' clock directly,

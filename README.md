@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Placed engine: four lanes in two rows, the tracker in the south-east corner](runs/srs_engine_place.png)
+![Routed engine of run E7: four lanes in two rows, the tracker in the south-east corner, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -20,81 +20,110 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized and placed at
-full size at 850 MHz with positive setup slack at the slow corner, and the
-testbench and the mutation checks pass at every level. The clock trees,
-routing, GDS and the full sign-off runs (`signoff run` without `--only`)
-have not been run on any level yet, so no level has a `SIGNOFF PASS` and
-RTL freeze is not declared.
+The design is **not signed off** as a whole. Every level has a GDS and a
+complete `signoff run` in both modes. The tracker is signed off
+(`SIGNOFF PASS`, run T9). The lane fails on one item, its static IR drop
+(1.04% against 1%, run R4). The engine's first routed pass (run E7) fails
+on setup and hold by up to 29 ps, slew, one clock pin's slew, IR drop, an
+LVS short inside the tracker's abstract and the level check, which needs
+the lane to pass. RTL freeze is declared (Genova-SRS specification,
+section RTL freeze): the RTL is frozen as of commit 57e9bdb, and the first
+full pass called for no RTL change. The figures below come from the
+sources of commit 3644f0e and the runs named in
+[runs/runs.rst](runs/runs.rst); the sign-off printouts are in
+[runs/signoff/](runs/signoff), and every open item is a row of
+[signoff/pending](signoff/pending).
 
 Closed:
 
-- Specification, interface, constraints and design review documents,
-  including the review of the changed plan and the second review's cases.
+- Specification, interface, constraints and design review documents.
 - Bit-exact reference model, generated vectors and a self-checking
-  testbench of eleven runs (21.7 s together), passing on the RTL.
-- Full-size RTL of every level, pipelined for 1.176 ns.
-- Synthesis, floorplan, power grid, scan insertion and placement of every
-  level, with the placed timing within the target at every level.
-- CI (`.ci/run`): function checks with coverage and mutants at every level
-  (coverage passes 90% of lines and branches at every level), the lane's
-  flow through global placement, early constraint checks of every level and
-  the floorplan and scan check.
+  testbench of twelve runs, passing on the RTL and, in sign-off's gate
+  simulation, on the final netlist of every level. Coverage is above 98%
+  of lines and branches at every level, and runs in CI.
+- Full-size RTL of every level, frozen.
+- The physical flow of every level from synthesis to GDS: scan insertion
+  and stitching, clock trees (the engine's partitions on a branch of their
+  own, balanced to the top's registers), repair with the constraints read
+  again after the tree, global and detailed routing, threshold swaps for
+  the last slew violations, extraction, filler, GDS, and one timing view a
+  corner for each partition.
+- `signoff run` in both modes at every level: the tracker passes every
+  check, the lane every check but IR drop, and the engine 22 checks.
+- The project's own checks on the final databases: scan shift through
+  every chain of every level, the reset-state simulation, the targets and
+  flat timing (see below).
+- The stale-entry restart ECO's patch, ECO stage and sign-off
+  configurations, run once on the routed tracker (run EE2b).
 
 Open:
 
-- Routing, GDS and hand-off views of every level, and the full sign-off
-  runs that need them (timing with extracted parasitics, hold, layout, IR
-  drop, DRC and LVS). The back-end stages are written, and a first lane
-  reached zero overflow with +10.7 ps setup and +10.0 ps fast-corner hold
-  at global route, but its detailed routing stopped at 394 markers around
-  the bank column (run R1); the 121 um lane, with more room at the column's
-  ends, has not been routed yet.
-- Flat timing of the whole engine, which needs routed levels. The
-  project's reset-state simulation passes on the RTL and its scan shift
-  simulation passes through all 25 chains of the placed engine.
-- The stale-entry restart: its RTL patch is in `eco/`, and its sign-off
-  configuration and ECO stage are not written yet.
-- The planned sizes: a lane synthesizes to 37,590 cells against 22,000
-  planned, so the engine is about 173,000 cells against 118,000 (see the
-  size table in the specification).
+- Engine timing (run E7, sign-off): setup -26.8 ps at the slow corner,
+  through hold buffers that the tree stage added for a skew that routing
+  did not keep; hold -28.6 ps (slow) and -4.2 ps (fast); 26 pins over the
+  320 ps slew limit on long top wires; 269 ps of clock slew on one register
+  behind a delay buffer placed at its gate. Run E8, with hold repaired on
+  global-route parasitics only, a 25% slew margin and delay buffers at the
+  centre of their registers, is under way.
+- Engine LVS: the tracker's reserved response bits and scan outputs share
+  one tie cell, so its abstract joins four pins that the top keeps apart.
+  The flow now gives each tied port its own cell (run T10, under way).
+- Static IR drop: the lane's bank memories reach 1.04% against 1% (run R4);
+  M5 straps at 2.7 um instead of 5.4 um pass (run R5), and that lane is
+  being routed again for its slew. The engine's grid drops 5.85% against 2%
+  with feed points at a 40 um pitch; the top grid and the feed model are
+  not reworked yet, and the sum over the levels (6.89%) misses the 3%
+  budget.
+- Flat timing of the engine (`make flat-timing`, run E7): setup -44.0 ps
+  across partition boundaries at the slow corner, hold -28.6 ps (slow) and
+  -22.3 ps (fast). Port registers on the two sides of a partition boundary
+  are up to 333 ps apart; the specification states no limit, so this is
+  reported and not judged.
+- The tracker ECO (run EE2b) fails on slew at its new registers' scan
+  enable and on two unbuffered `age_limit` bits; the engine-level ECO has
+  not been run.
+- The planned sizes: a lane synthesizes to 37,763 cells against 22,000
+  planned, so all levels together hold 159,476 cells against 118,000; the
+  locked limits allow twice the plan (rows `planned_cells_*`).
 
 Known weaknesses:
 
 - The sequencer resolves heads two sequence numbers apart toward the lower
   lane, because a 2-bit number cannot tell that difference from its
-  reverse, and no bench run aims at that case (design review D1).
-- A lane's sample inputs reach about 320 ps of logic before their first
-  register, which leaves the engine's longest sample path 5.1 ps short at
-  placement (run E3).
-- Stage F's 60 ps reserve is measured at placement only.
-- Five lane mutants survive and have not been traced to the ports; the
-  three tracker survivors change nothing at the ports (Genova-SRS
-  verification, section Results).
+  reverse (design review D1, bench run `two_apart`).
+- The lane keeps 103 constant and duplicate flops that synthesis would
+  otherwise remove, so that sign-off's comparison with the RTL pairs every
+  register (179 cells, 0.5% of the lane).
+- Lane mutants 6, 27, 94 and 103 and three tracker mutants survive; each
+  was traced and has no effect at the ports (Genova-SRS verification,
+  section Results).
+- The tracker ECO's fast-corner hold is +1.6 ps, and its electrical misses
+  are not yet mended (Genova-SRS stale-entry restart ECO, section Open
+  items).
 
 ## Targets and results
 
 The targets of the specification against the measured results are listed
-below. The figures come from the sources of commit 8c6285b, named by run in
-[runs/runs.rst](runs/runs.rst); a figure at
-placement uses ideal clocks and placement parasitics.
+below. Sign-off figures are from `signoff run`; the others are named by run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +16.9 ps, tracker +21.7 ps, engine -5.1 ps (placed) | L6, T6, E3 |
-| Hold, fast corner | >= 0 | lane +10.0 ps at global route; not routed | R1 |
-| Tracker stage F reserve | >= 60 ps | +81.8 ps (placed) | T6 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +24.5 ps, tracker +32.7 ps, engine -26.8 ps | R4, T9, E7 |
+| Hold, all corners | >= 0 | lane +6.7 ps, tracker +4.4 ps, engine -28.6 ps | R4, T9, E7 |
+| Tracker stage F reserve | >= 60 ps | +94.7 ps (final, own extraction) | T9 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
-| Outline | 3:2 | 382.32 x 254.88 um, 1.500 | E3 |
-| Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | L6, T6 |
-| Channels between partitions | at most 12 um | 8.64 and 11.664 um | E3 |
-| Routing layers | lane M5, tracker M6, top M7 | set in the flow; not routed | |
-| SLVT share | at most 25% | lane 0%, tracker 1.3%, engine 0.05% | L6, T6, E3 |
-| Static IR drop | 1% per partition, 2% top | not yet measured | |
-| Cells (planned) | 22,000 a lane, 20,000 tracker, 10,000 top | 37,590, 15,377, 6,902 | synthesis |
+| Outline | 3:2, channels at most 12 um | 384.91 x 257.04 um (1.4975), widest channel 11.664 um | E7 |
+| Starting utilization | lane 54%, tracker 52% | 53.8%, 51.7% | R4, T9 |
+| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R4, T9, E7 |
+| SLVT share | at most 25% | lane 0.1%, tracker 1.4%, engine 0.7% | R4, T9, E7 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 1.04%, tracker 0.52%, top 5.85% | R4, T9, E7 |
+| Clock skew (sign-off) | | lane 37 ps, tracker 45 ps, top 131 ps | R4, T9, E7 |
+| Power (sign-off, TT) | | lane 43.4 mW, tracker 52.1 mW, engine 234.6 mW | R4, T9, E7 |
+| Cells (planned) | 22,000 a lane, 20,000 tracker, 10,000 top | 37,763, 15,368, 6,895 | synthesis |
 | SRAM macros | 35 | 35 | |
-| Mutants | 85% and 70% | lane 28/30 and 17/20, tracker 27/30 and 20/20, engine 30/30 and 20/20 | CI |
-| Sign-off | `SIGNOFF PASS` at every level | not run | |
+| Coverage | 90% of lines and branches | lane 99.7/99.5%, tracker 99.6/99.4%, engine 99.0/98.8% | sign-off |
+| Mutants | 85% and 70% | lane 93% and 90%, tracker 90% and 100%, engine 100% and 100% | sign-off |
+| Sign-off | `SIGNOFF PASS` at every level | tracker PASS; lane FAIL (ir); engine FAIL | R4, T9, E7 |
 
 ## Tools
 
@@ -107,22 +136,29 @@ read in place. The reference model needs only Python 3.
 ## Building and testing
 
 The test command is `.ci/run`. It runs the function checks of every level
-(lock, design, bench, coverage and mutants), the lane's flow through global placement
-and its floorplan and scan check, and the early constraint checks of every
-level. It took 12 minutes on this machine.
+(lock, design, bench, coverage and mutants), the lane's flow through global
+placement and its floorplan and scan check, and the early constraint checks
+of every level. It took 10.5 minutes on this machine.
 
 The main `make` targets are listed below. `BUILD` (default `build`) and
-`THREADS` (default 4) may be set on the command line.
+`THREADS` (default 4) may be set on the command line, and a level's stages
+are remade only when their inputs change.
 
 | Target | Result |
 |---|---|
 | `make synth-lane`, `synth-tracker`, `synth-engine` | synthesized netlist of a level |
-| `make place-lane`, `place-tracker`, `place-engine` | placed database, picture and floorplan check of a level |
-| `make views-lane`, `views-tracker` | abstract and timing views of a placed partition |
-| `make place` | every level placed |
+| `make place-lane`, `place-tracker`, `place-engine` | placed database, picture and floorplan check |
+| `make cts-LEVEL`, `route-LEVEL`, `route-eco-LEVEL` | clock tree, routed database, threshold swaps |
+| `make finish-LEVEL` | final database, netlist, SPEF and GDS |
+| `make views-lane`, `views-tracker` | abstract and one timing view a corner of a routed partition |
+| `make build/LEVEL/final.png` | picture of the routed layout |
+| `make handoff` | GDS, netlist, SPEF, constraints and views of every level in `build/handoff` |
+| `make signoff` | `signoff run` of every level |
+| `make flat-timing`, `make targets` | the project's flat timing and target checks |
+| `make eco-tracker`, `eco-signoff-tracker` | the stale-entry restart on the routed tracker |
 | `make ci-place` | the lane through global placement, as CI runs it |
-| `make macs-lane` | trial syntheses of the lane at 4, 5 and 6 MACs |
 
-`python3 model/gen_cases.py` rewrites the vectors in `tests/cases`, and
-`signoff run signoff/srs_engine.toml --only bench` runs the testbench. The
-project's own checks are described in [doc/checks.rst](doc/checks.rst).
+A full build, `make handoff THREADS=8`, takes about two hours on 15
+cores, most of it in the engine's detailed routing. `python3 model/gen_cases.py` rewrites the vectors in
+`tests/cases`. The project's own checks are described in
+[doc/checks.rst](doc/checks.rst).
