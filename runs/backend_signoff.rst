@@ -168,6 +168,35 @@ centre of its registers, hold is repaired on global-route parasitics only,
 and the repair margin for slew at global route is 25%. Run T10 gives the
 tracker's tied ports a tie cell each (``split_tied_ports``).
 
+Own checks on the final databases
+=================================
+
+The project's own checks (Genova-SRS design checks) were run on the final
+databases of R4, T9 and E7. Their verdict lines are listed below.
+
+.. code-block:: text
+
+   CHECK PASS scan_shift srs_lane (4 chains, 3943 flops, longest 986)
+   CHECK PASS scan_shift srs_tracker (5 chains, 4451 flops, longest 891)
+   CHECK PASS scan_shift srs_engine (25 chains, 21880 flops, longest 986)
+   CHECK PASS xstate srs_engine (47 control outputs known over 200 core cycles after reset)
+   CHECK PASS targets srs_lane (5 items)
+   CHECK PASS targets srs_tracker (5 items)
+   ir           FAIL  top 5.85% and srs_lane 1.04%, 6.89% (at most 3%)
+   CHECK FAIL targets srs_engine (ir failed)
+   CHECK FAIL flat_timing slow (setup clk WNS -44.0 ps, TNS -877.9 ps, 54 endpoints;
+              hold clk WNS -28.6 ps, TNS -315.2 ps, 37 endpoints)
+   CHECK FAIL flat_timing fast (hold clk WNS -22.3 ps, TNS -1303.3 ps, 83 endpoints)
+
+Flat timing puts the worst setup paths across the partition boundaries
+(-44.0 ps, 49 of the 54 misses) and agrees with sign-off on the top's own
+paths (-26.8 ps). Inside the partitions it gives +52.5 ps (lanes) and
++32.7 ps (tracker) of setup at the slow corner, and +10.1 and +8.3 ps of
+hold at the fast one, against +6.7 and +4.4 ps in their own sign-off
+runs. The port registers on the two sides of a partition pin
+are up to 333 ps apart at the slow corner. The targets check prints that
+skew and does not judge it, because no limit is stated for it.
+
 Not checked
 ===========
 
