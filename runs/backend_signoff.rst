@@ -163,10 +163,46 @@ about 2.5 W/mm2, with one point on the last strap column, and the tracker's
 lane, so the lane's view gives it no arc, and it is now listed as a static
 crossing; crossings then passes.
 
-Run E8 repeats E7 with three changes: each delay buffer stands at the
-centre of its registers, hold is repaired on global-route parasitics only,
-and the repair margin for slew at global route is 25%. Run T10 gives the
-tracker's tied ports a tie cell each (``split_tied_ports``).
+Follow-up runs
+--------------
+
+Run E8 repeats E7 on the same placement with three changes: each delay
+buffer stands at the centre of its registers, hold is repaired on
+global-route parasitics only, and the repair margin for slew at global
+route is 25%. Run T10 gives the tracker's tied ports a tie cell each
+(``split_tied_ports``), and run R6 routes R5 again with the 25% margin.
+They were built in folders of their own and checked by ``signoff run``
+there, so the hand-off set in ``build`` is still R4, T9 and E7. Their
+figures are listed in the following table, in ps.
+
+=====================================  ==========  ==========  ==========
+Figure                                 E8          T10         R6
+=====================================  ==========  ==========  ==========
+Setup after the tree                   +7.5        +11.0       +12.0
+Hold after the tree (fast)             -113.3      +8.4        +9.7
+Setup, last repair round               -50.7       +2.6        +2.6
+Hold, last repair round (fast)         +15.1       +12.5       +12.5
+Hold buffers, tree and route           0 and 343
+Setup, final                           -50.6       +11.0       +21.0
+Hold, final (fast)                     -22.0       +8.4        +3.8
+Slew violations, final                 13          0           6
+Sign-off setup (slow)                  -50.6       +8.7        R6_SETUP
+Sign-off hold                          -24.7 (FF)  +8.4        R6_HOLD
+Sign-off verdict                       3 checks:   FAIL:       R6_VERDICT
+                                       clocks      record
+                                       pass
+=====================================  ==========  ==========  ==========
+
+E8's clock pins are all within the slew limit, so placing each delay
+buffer at the centre of its registers mends the clocks check. Its slew
+misses fell from 26 to 13, but setup got worse (-50.6 ps on the same
+``access_address`` to ``access_rdata`` paths and the lane sample inputs):
+the repair rounds at global route stopped improving after the second, and
+the sample wires into ``u_lane3`` stayed unbuffered at 766 ps of slew at
+global route. E8 is not the better engine, and the tree's hold repair is
+therefore not yet dropped for good. T10 passes every check of the
+tracker's configuration but ``record``, whose figures are T9's (setup
++8.7 ps against +32.7 ps recorded). R6 is described under the lane above.
 
 Own checks on the final databases
 =================================

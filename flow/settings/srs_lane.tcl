@@ -53,7 +53,10 @@ set max_routing_layer         M5
 # Power grid
 # ----------------------------------------------------------------------------
 set supply_pin_layer          M5
-set strap_pitch_m5            5.4
+# Each 6.08 um bank memory needs two pairs of straps across it, because its
+# current runs along the straps to its ends (1.04% of drop with one pair,
+# run R4).
+set strap_pitch_m5            2.7
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -12,7 +12,7 @@ set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_
 set setup_margin_ps           10
 set hold_margin_ps            10
 set route_hold_margin_ps      15
-set route_slew_margin_pct     15
+set route_slew_margin_pct     25
 set repair_max_utilization    75
 set hold_max_buffer_pct      20
 set cts_hold_repair           1

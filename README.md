@@ -62,18 +62,21 @@ Open:
   through hold buffers that the tree stage added for a skew that routing
   did not keep; hold -28.6 ps (slow) and -4.2 ps (fast); 26 pins over the
   320 ps slew limit on long top wires; 269 ps of clock slew on one register
-  behind a delay buffer placed at its gate. Run E8, with hold repaired on
-  global-route parasitics only, a 25% slew margin and delay buffers at the
-  centre of their registers, is under way.
-- Engine LVS: the tracker's reserved response bits and scan outputs share
+  behind a delay buffer placed at its gate. Run E8 (hold repaired on
+  global-route parasitics only, a 25% slew margin, delay buffers at the
+  centre of their registers) mends the clock slew and halves the slew
+  misses, but ends at -50.6 ps of setup, so neither is closed.
+- Engine LVS: the tracker's reserved response bits and scan outputs shared
   one tie cell, so its abstract joins four pins that the top keeps apart.
-  The flow now gives each tied port its own cell (run T10, under way).
-- Static IR drop: the lane's bank memories reach 1.04% against 1% (run R4);
-  M5 straps at 2.7 um instead of 5.4 um pass (run R5), and that lane is
-  being routed again for its slew. The engine's grid drops 5.85% against 2%
-  with feed points at a 40 um pitch; the top grid and the feed model are
-  not reworked yet, and the sum over the levels (6.89%) misses the 3%
-  budget.
+  With a tie cell for each port, the tracker passes every check again
+  (run T10, setup +8.7 ps); the engine has not been rebuilt on it.
+- Static IR drop: the lane's bank memories reach 1.04% against 1% (run
+  R4). M5 straps at 2.7 um instead of 5.4 um pass the IR check (runs R5
+  and R6), but R6 leaves six pins at 321.6 ps against the 320 ps slew
+  limit, behind a buffer that is already SLVT. The engine's grid drops
+  5.85% against 2% with feed points at a 40 um pitch; the top grid and the
+  feed model are not reworked yet, and the sum over the levels (6.89%)
+  misses the 3% budget.
 - Flat timing of the engine (`make flat-timing`, run E7): setup -44.0 ps
   across partition boundaries at the slow corner, hold -28.6 ps (slow) and
   -22.3 ps (fast). Port registers on the two sides of a partition boundary
@@ -85,6 +88,13 @@ Open:
 - The planned sizes: a lane synthesizes to 37,763 cells against 22,000
   planned, so all levels together hold 159,476 cells against 118,000; the
   locked limits allow twice the plan (rows `planned_cells_*`).
+
+The flow at the head of `main` holds the changes of runs R6, T10 and E8
+(the lane's 2.7 um straps and 25% slew margin, a tie cell for each tied
+tracker port, the top's hold repair at global route only, its 25% slew
+margin and delay buffers at the centre of their registers). A rebuild from
+it therefore gives those runs' lane and tracker and an engine like E8 on
+their views, not the hand-off set R4, T9 and E7 in `build`.
 
 Known weaknesses:
 
