@@ -95,8 +95,12 @@ current runs along the strap to the memory's ends. Run R5 built the lane
 again from its grid with straps at 2.7 um, two pairs over each memory, and
 its IR check passes. Its routing differed, though, and left 47 pins at up
 to 483 ps of slew on one net of 27 loads behind ``place1427`` (BUFx5),
-which a threshold swap could not mend. Run R6 routes R5 again with a slew
-margin of 25% at global route.
+which a threshold swap could not mend. Run R6 routed R5 again with a slew
+margin of 25% at global route. Its IR check passes too, and its sign-off
+fails on six pins at up to 321.6 ps, 1.6 ps over the limit, behind
+``place1795``, a BUFx5 that the ``route_eco`` stage had already swapped to
+SLVT. Mending them needs a larger driver and a local reroute, which the
+stage does not do yet.
 
 Engine
 ======
@@ -178,18 +182,18 @@ figures are listed in the following table, in ps.
 =====================================  ==========  ==========  ==========
 Figure                                 E8          T10         R6
 =====================================  ==========  ==========  ==========
-Setup after the tree                   +7.5        +11.0       +12.0
-Hold after the tree (fast)             -113.3      +8.4        +9.7
-Setup, last repair round               -50.7       +2.6        +2.6
-Hold, last repair round (fast)         +15.1       +12.5       +12.5
+Setup after the tree                   +7.5        +13.0       +12.0
+Hold after the tree (fast)             -113.3      +8.3        +9.7
+Setup, last repair round               -50.7       -4.9        +2.6
+Hold, last repair round (fast)         +15.1       +15.0       +12.5
 Hold buffers, tree and route           0 and 343
 Setup, final                           -50.6       +11.0       +21.0
 Hold, final (fast)                     -22.0       +8.4        +3.8
 Slew violations, final                 13          0           6
-Sign-off setup (slow)                  -50.6       +8.7        R6_SETUP
-Sign-off hold                          -24.7 (FF)  +8.4        R6_HOLD
-Sign-off verdict                       3 checks:   FAIL:       R6_VERDICT
-                                       clocks      record
+Sign-off setup (slow)                  -50.6       +8.7        +18.2
+Sign-off hold                          -24.7 (FF)  +8.4        +3.8
+Sign-off verdict                       3 checks:   FAIL:       FAIL:
+                                       clocks      record      electrical
                                        pass
 =====================================  ==========  ==========  ==========
 

@@ -199,5 +199,5 @@ E7   Engine   leaves balanced, R4 and T9    sign-off            -26.8   -28.6   
 R5   Lane     M5 straps at 2.7 um           sign-off, 3 checks  +20.5   +5.8    FAIL: electrical       backend_signoff
 E8   Engine   no hold repair at the tree    sign-off, 3 checks  -50.6   -24.7   FAIL: slack, slew      backend_signoff
 T10  Tracker  a tie cell for each port      sign-off            +8.7    +8.4    FAIL: record           backend_signoff
-R6   Lane     R5 with a 25% slew margin     sign-off            R6S     R6H     R6V                    backend_signoff
+R6   Lane     R5 with a 25% slew margin     sign-off            +18.2   +3.8    FAIL: electrical       backend_signoff
 ===  =======  ============================  ==================  ======  ======  =====================  ==================

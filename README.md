@@ -29,7 +29,8 @@ LVS short inside the tracker's abstract and the level check, which needs
 the lane to pass. RTL freeze is declared (Genova-SRS specification,
 section RTL freeze): the RTL is frozen as of commit 57e9bdb, and the first
 full pass called for no RTL change. The figures below come from the
-sources of commit 3644f0e and the runs named in
+builds of the flow of commit 3644f0e, signed off with the configurations
+of commit bac22bc, and from the runs named in
 [runs/runs.rst](runs/runs.rst); the sign-off printouts are in
 [runs/signoff/](runs/signoff), and every open item is a row of
 [signoff/pending](signoff/pending).
