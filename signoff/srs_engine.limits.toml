@@ -76,3 +76,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_re_cycles"
 max = 8.0
+
+# Die outline at RTL freeze: the 3:2 rectangle around four lanes at 54%
+# and the tracker at 52% starting utilization, with channels of at most
+# 12 um (384.912 x 257.04 um = 98,938 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 99000.0
