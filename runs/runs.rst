@@ -58,34 +58,40 @@ about 117 um tall above them, which only the top's own logic uses.
 Runs
 ====
 
-The runs are listed in the following table. Hold is judged once the clock
-tree is built and DRC after routing, so neither has a figure at placement.
+The runs are listed in the following table. WNS and TNS are the flow's own
+figures at the slow corner after the last stage that the run reached, and
+hold is the worst hold slack with the corner it was found at (FF for the
+fast corner). Overflow is that of a global route of the placed database, DRC
+is the router's marker count after detailed routing, and the area is that
+of standard cells and macros together after repair, as the flow reports it.
+Hold is judged once the clock tree is built and DRC after routing, so
+neither has a figure at placement. A blank cell is a figure that the run's
+last stage does not produce, and a dash is one that no record or log kept.
 Run R1 stopped in detailed routing, and its DRC figure is the router's
-marker count when it was stopped.
-Overflow is that of a global route of the placed database, and the area is
-that of cells and macros after repair.
+marker count when it was stopped. Runs L4 and L5 have no record of their
+own.
 
-===  =======  ===================  =======  ========  ========  =========  ========  ===  ==========  ======================
-Run  Level    Netlist              Stage    WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  =======  ===================  =======  ========  ========  =========  ========  ===  ==========  ======================
-L1   Lane     first RTL, 43,938    placed   -425.4    -92.9     --         0         --   9,914       lane_first_placement
-L2   Lane     second RTL, 37,918   placed   -38.6     -1.1      --         0         --   8,383       lane_first_placement
-L3   Lane     second RTL, 37,897   placed   -131.9    -5.4      --         0         --   8,410       scan_enable_tree
-L4   Lane     third RTL, 37,754    placed   +50.7     0.0       --         0         --   8,367
-L5   Lane     fourth RTL, 37,590   placed   +30.2     0.0       --         0         --   8,352
-T1   Tracker  first RTL, 15,524    global   -387.5    -132.7    --         --        --   --          tracker_update_region
-T2   Tracker  second RTL, 15,905   placed   -1374.5   -2283.2   --         0         --   --          scan_enable_tree
-T3   Tracker  second RTL, 15,905   placed   -405.3    -125.9    --         0         --   5,414       tracker_update_region
-T4   Tracker  third RTL, 15,377    placed   -299.8    -39.5     --         0         --   5,314       tracker_update_region
-T5   Tracker  fourth RTL, 15,377   placed   +14.6     0.0       --         0         --   5,322
-E1   Engine   first RTL, 6,865     global   -653.5    -2.1      --         --        --   --          engine_first_placement
-E2   Engine   second RTL, 6,865    placed   +11.6     0.0       --         0         --   80,252      engine_first_placement
-T6a  Tracker  fourth RTL, 15,377   placed   -39.2     -0.1      --         --        --   --          tracker_update_reserve
-T6   Tracker  fourth RTL, 15,377   placed   +21.7     0.0       --         0         --   5,318       tracker_update_reserve
-L6   Lane     fourth RTL, 37,590   placed   +16.9     0.0       --         0         --   8,348       engine_outline
-E3   Engine   third RTL, 6,902     placed   -5.1      -0.0      --         0         --   79,861      engine_outline
-R1   Lane     184 x 91 um outline  routing  +10.7     0.0       +10.0      0         394  --          lane_first_route
-===  =======  ===================  =======  ========  ========  =========  ========  ===  ==========  ======================
+===  =======  ===================  ================  ========  ========  =========  ======  ========  ===  ==========  =======================
+Run  Level    Netlist and flow     Stage             WNS (ps)  TNS (ns)  Hold (ps)  Corner  Overflow  DRC  Area (um2)  Record
+===  =======  ===================  ================  ========  ========  =========  ======  ========  ===  ==========  =======================
+L1   Lane     first RTL, 43,938    placed            -425.4    -92.9                        0              9,914       Lane, first placement
+L2   Lane     second RTL, 37,918   placed            -38.6     -1.1                         0              8,383       Lane, first placement
+L3   Lane     second RTL, 37,897   placed            -131.9    -5.4                         0              8,410       Scan enable tree
+L4   Lane     third RTL, 37,754    placed            +50.7     0.0                          0              8,367       none
+L5   Lane     fourth RTL, 37,590   placed            +30.2     0.0                          0              8,352       none
+T1   Tracker  first RTL, 15,524    global            -387.5    -132.7                                      --          Tracker update region
+T2   Tracker  second RTL, 15,905   placed            -1374.5   -2283.2                      0              --          Scan enable tree
+T3   Tracker  second RTL, 15,905   placed            -405.3    -125.9                       0              5,414       Tracker update region
+T4   Tracker  third RTL, 15,377    placed            -299.8    -39.5                        0              5,314       Tracker update region
+T5   Tracker  fourth RTL, 15,377   placed            +14.6     0.0                          0              5,322       Tracker update reserve
+E1   Engine   first RTL, 6,865     global            -653.5    -2.1                                        --          Engine, first placement
+E2   Engine   second RTL, 6,865    placed            +11.6     0.0                          0              80,252      Engine, first placement
+T6a  Tracker  fourth RTL, 15,377   placed            -39.2     -0.1                         --             --          Tracker update reserve
+T6   Tracker  fourth RTL, 15,377   placed            +21.7     0.0                          0              5,318       Tracker update reserve
+L6   Lane     fourth RTL, 37,590   placed            +16.9     0.0                          0              8,348       Engine outline
+E3   Engine   third RTL, 6,902     placed            -5.1      -0.0                         0              79,861      Engine outline
+R1   Lane     184 x 91 um outline  routing, stopped  +10.7     0.0       +10.0      FF      0         394  --          Lane first route
+===  =======  ===================  ================  ========  ========  =========  ======  ========  ===  ==========  =======================
 
 Worst paths
 ===========
@@ -178,26 +184,54 @@ with the placed partitions inside it.
 Back-end runs
 =============
 
-The runs through the clock tree, routing and sign-off are listed in the
-following table. Setup is at the slow corner and hold at the fast corner,
-from sign-off where the level was signed off and from the flow's own
-extraction otherwise. The records give the figures of every stage.
+The runs through the clock tree, routing, sign-off and the ECO stage are
+listed in the following table, whose columns are those of the placement
+runs. WNS and TNS are at the slow corner. They come from sign-off for every
+run whose stage names a sign-off, and from the flow's own report of its
+last stage otherwise. Sign-off's TNS is the sum over the register endpoints
+that miss its setup check, and the output ports that E7 and E8 miss as well
+(by 8.1 and 41.1 ps in all) are not counted in it. Hold is the worst hold
+slack from the same source, and where a record gives hold at the fast
+corner alone the slow corner was not recorded. A sign-off stage carries the
+verdict and the checks that failed, and a 3-check sign-off ran three of the
+checks only. Overflow is that of the global route in the route stage, DRC
+is the router's marker count after its last pass, and the area is that of
+standard cells and macros after the final stage, as the flow reports it.
+The engine's area counts its lanes and tracker as macros. Sign-off's own
+cell area leaves the macros out and is not used here. Blank cells and
+dashes mean what they mean in the placement table. The records give the
+figures of every stage.
 
-===  =======  ============================  ==================  ======  ======  =====================  ==================
-Run  Level    Netlist and flow              Stage               Setup   Hold    Verdict                Record
-===  =======  ============================  ==================  ======  ======  =====================  ==================
-R2   Lane     37,590 cells, first pass      sign-off            +30.0   +3.4    FAIL: rtl, electrical  backend_first_pass
-T7   Tracker  15,377 cells, first pass      sign-off            +29.5   +4.5    FAIL: electrical       backend_first_pass
-R3   Lane     repair margins at route       final               +30.7   +6.3    not run                backend_first_pass
-T8   Tracker  repair margins at route       final               +24.4   +6.2    not run                backend_first_pass
-E4   Engine   stock tree                    tree                --      -152    stopped                backend_first_pass
-E5   Engine   partition branch              tree                +15.0   -5.5    stopped                backend_first_pass
-R4   Lane     37,763 cells, registers kept  sign-off            +24.5   +6.7    FAIL: ir               backend_signoff
-T9   Tracker  ``scan_en`` free at route     sign-off            +32.7   +4.4    PASS                   backend_signoff
-E6   Engine   views of the first R4 lane    global route        -40.6   --      stopped                backend_signoff
-E7   Engine   leaves balanced, R4 and T9    sign-off            -26.8   -28.6   FAIL: 7 checks         backend_signoff
-R5   Lane     M5 straps at 2.7 um           sign-off, 3 checks  +20.5   +5.8    FAIL: electrical       backend_signoff
-E8   Engine   no hold repair at the tree    sign-off, 3 checks  -50.6   -24.7   FAIL: slack, slew      backend_signoff
-T10  Tracker  a tie cell for each port      sign-off            +8.7    +8.4    FAIL: record           backend_signoff
-R6   Lane     R5 with a 25% slew margin     sign-off            +18.2   +3.8    FAIL: electrical       backend_signoff
-===  =======  ============================  ==================  ======  ======  =====================  ==================
+====  =======  ==============================  ====================================  ========  ========  =========  ======  ========  ===  ==========  =============================================
+Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Overflow  DRC  Area (um2)  Record
+====  =======  ==============================  ====================================  ========  ========  =========  ======  ========  ===  ==========  =============================================
+R2    Lane     37,590 cells, first pass        sign-off, FAIL (rtl, electrical)      +30.0     0.0       +3.4       FF      0         0    --          Back end, first passes
+T7    Tracker  15,377 cells, first pass        sign-off, FAIL (electrical)           +29.5     0.0       +4.5       FF      0         0    --          Back end, first passes
+R3    Lane     repair margins at route         final                                 +30.7     0.0       +6.3       FF      --        --   --          Back end, first passes
+T8    Tracker  repair margins at route         final                                 +24.4     0.0       +6.2       FF      --        --   --          Back end, first passes
+E4    Engine   stock tree                      tree, stopped                         --        --        -152       --                     --          Back end, first passes
+E5    Engine   partition branch                tree, stopped                         +15.0     0.0       -5.5       FF                     --          Back end, first passes
+R4    Lane     37,763 cells, registers kept    sign-off, FAIL (ir)                   +24.5     0.0       +6.7       FF      0         0    8,744       Back end and sign-off runs
+T9    Tracker  ``scan_en`` free at route       sign-off, PASS                        +32.7     0.0       +4.4       FF      0         0    5,594       Back end and sign-off runs
+E6    Engine   views of the first R4 lane      global route, stopped                 -308      --        --         --      --             --          Back end and sign-off runs
+E7    Engine   leaves balanced, R4 and T9      sign-off, FAIL (7 checks)             -26.8     -0.067    -28.6      SS      0         0    80,785      Back end and sign-off runs
+R5    Lane     M5 straps at 2.7 um             3-check sign-off, FAIL (electrical)   +20.5     0.0       +5.8       FF      --        --   --          Back end and sign-off runs
+E8    Engine   no hold repair at the tree      3-check sign-off, FAIL (slack, slew)  -50.6     -0.169    -24.7      FF      0         0    80,781      Back end and sign-off runs
+T10   Tracker  a tie cell for each port        sign-off, FAIL (record)               +8.7      0.0       +8.4       FF      0         0    5,611       Back end and sign-off runs
+R6    Lane     R5 with a 25% slew margin       sign-off, FAIL (electrical)           +18.2     0.0       +3.8       FF      0         0    8,713       Back end and sign-off runs
+EE1a  Tracker  ECO, limit from the port        ECO placed                            -263.2    --        --         --      --             --          Stale-entry restart ECO on the tree database
+EE1b  Tracker  ECO, limit in boundary flops    ECO repair, stopped                   -153.3    --        --         --      --             --          Stale-entry restart ECO on the tree database
+EE1c  Tracker  ECO, small nets place cells     ECO repair                            -21.0     --        +10.0      FF      --             --          Stale-entry restart ECO on the tree database
+EE1d  Tracker  ECO, hold repair confined       ECO repair                            -21.0     --        +0.3       FF      --             --          Stale-entry restart ECO on the tree database
+EE2a  Tracker  ECO on T9, patched nets only    routing, stopped                      +0.5      0.0       --         --                392  --          Stale-entry restart ECO on the routed tracker
+EE2b  Tracker  ECO on T9, nets near new cells  sign-off, FAIL (electrical, record)   +29.7     0.0       +1.6       FF                115  5,615       Stale-entry restart ECO on the routed tracker
+====  =======  ==============================  ====================================  ========  ========  =========  ======  ========  ===  ==========  =============================================
+
+The setup of E6 is that of the first repair round at global route, where
+it stopped. The slacks of EE1a to EE1d are at global route on the tracker's
+tree database, and EE2a's are those of the ECO stage before detailed
+routing, which EE2b shares. The global route of the ECO stage keeps the
+guides of the base route and routes no net, so EE2a and EE2b have no
+overflow figure. The synthesis variants ES1 to ES5 were matched against the
+tree database and never placed, and their counts are given in
+Stale-entry restart register choice, section Runs.
