@@ -340,43 +340,84 @@ module srs_registers (
     // Read data and completion
     // ------------------------------------------------------------------------
 
-    logic [31:0] read_data;
+    localparam int READ_ID             = 0;
+    localparam int READ_STATUS         = 1;
+    localparam int READ_FILTER         = 2;
+    localparam int READ_AGE_TICK       = 3;
+    localparam int READ_POWER_FLOOR    = 4;
+    localparam int READ_LEAK_THRESHOLD = 5;
+    localparam int READ_CFG_WDATA_LO   = 6;
+    localparam int READ_CFG_WDATA_HI   = 7;
+    localparam int READ_CFG_RDATA_LO   = 8;
+    localparam int READ_CFG_RDATA_HI   = 9;
+    localparam int READ_LEAK_WDATA     = 10;
+    localparam int READ_LEAK_RDATA     = 11;
+    localparam int READ_SOURCES        = 12;
+
+    logic [READ_SOURCES-1:0] source_hit;
+    logic [READ_SOURCES-1:0] source_select;
+    logic [COUNTERS-1:0]     counter_select;
+    logic                    immediate_done;
+    logic [31:0]             read_data;
 
     always_comb begin
-        read_data = 32'd0;
+        source_hit = '0;
         case (access_address)
-            ADDRESS_ID:             read_data = IDENTIFICATION;
-            ADDRESS_STATUS:         read_data = {23'd0, init_done, status};
-            ADDRESS_FILTER:         read_data = {10'd0, age_limit, 3'd0, power_shift, 4'd0, filter_shift};
-            ADDRESS_AGE_TICK:       read_data = {24'd0, age_tick};
-            ADDRESS_POWER_FLOOR:    read_data = {6'd0, power_floor};
-            ADDRESS_LEAK_THRESHOLD: read_data = {24'd0, leak_threshold};
-            ADDRESS_CFG_WDATA_LO:   read_data = cfg_wdata_lo;
-            ADDRESS_CFG_WDATA_HI:   read_data = cfg_wdata_hi;
-            ADDRESS_CFG_RDATA_LO:   read_data = cfg_rdata[31:0];
-            ADDRESS_CFG_RDATA_HI:   read_data = cfg_rdata[63:32];
-            ADDRESS_LEAK_WDATA:     read_data = table_wdata;
-            ADDRESS_LEAK_RDATA:     read_data = leak_rdata;
-            default: begin
-                for (int i = 0; i < COUNTERS; i++) begin
-                    if (counter_hit[i]) begin
-                        read_data = {16'd0, counter[i]};
-                    end
-                end
-            end
+            ADDRESS_ID:             source_hit[READ_ID]             = 1'b1;
+            ADDRESS_STATUS:         source_hit[READ_STATUS]         = 1'b1;
+            ADDRESS_FILTER:         source_hit[READ_FILTER]         = 1'b1;
+            ADDRESS_AGE_TICK:       source_hit[READ_AGE_TICK]       = 1'b1;
+            ADDRESS_POWER_FLOOR:    source_hit[READ_POWER_FLOOR]    = 1'b1;
+            ADDRESS_LEAK_THRESHOLD: source_hit[READ_LEAK_THRESHOLD] = 1'b1;
+            ADDRESS_CFG_WDATA_LO:   source_hit[READ_CFG_WDATA_LO]   = 1'b1;
+            ADDRESS_CFG_WDATA_HI:   source_hit[READ_CFG_WDATA_HI]   = 1'b1;
+            ADDRESS_CFG_RDATA_LO:   source_hit[READ_CFG_RDATA_LO]   = 1'b1;
+            ADDRESS_CFG_RDATA_HI:   source_hit[READ_CFG_RDATA_HI]   = 1'b1;
+            ADDRESS_LEAK_WDATA:     source_hit[READ_LEAK_WDATA]     = 1'b1;
+            ADDRESS_LEAK_RDATA:     source_hit[READ_LEAK_RDATA]     = 1'b1;
+            default:                source_hit                      = '0;
         endcase
     end
 
+    // The decoded read select is registered ahead of the data mux, because
+    // decode and mux together missed setup in the routed engine. Immediate
+    // accesses complete one cycle later to match, and the sampled registers
+    // are read one cycle later than their access.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            access_done <= 1'b0;
-        end else begin
-            access_done <= immediate || (config_request && config_done) || (table_busy && table_ack);
+        source_select  <= read ? source_hit : '0;
+        counter_select <= read ? counter_hit : '0;
+    end
+
+    always_comb begin
+        read_data = ({32{source_select[READ_ID]}}             & IDENTIFICATION)
+                  | ({32{source_select[READ_STATUS]}}         & {23'd0, init_done, status})
+                  | ({32{source_select[READ_FILTER]}}         & {10'd0, age_limit, 3'd0, power_shift, 4'd0, filter_shift})
+                  | ({32{source_select[READ_AGE_TICK]}}       & {24'd0, age_tick})
+                  | ({32{source_select[READ_POWER_FLOOR]}}    & {6'd0, power_floor})
+                  | ({32{source_select[READ_LEAK_THRESHOLD]}} & {24'd0, leak_threshold})
+                  | ({32{source_select[READ_CFG_WDATA_LO]}}   & cfg_wdata_lo)
+                  | ({32{source_select[READ_CFG_WDATA_HI]}}   & cfg_wdata_hi)
+                  | ({32{source_select[READ_CFG_RDATA_LO]}}   & cfg_rdata[31:0])
+                  | ({32{source_select[READ_CFG_RDATA_HI]}}   & cfg_rdata[63:32])
+                  | ({32{source_select[READ_LEAK_WDATA]}}     & table_wdata)
+                  | ({32{source_select[READ_LEAK_RDATA]}}     & leak_rdata);
+        for (int i = 0; i < COUNTERS; i++) begin
+            read_data = read_data | {16'd0, {16{counter_select[i]}} & counter[i]};
         end
     end
 
     always_ff @(posedge clk) begin
-        access_rdata <= read ? read_data : 32'd0;
+        if (!rst_n) begin
+            immediate_done <= 1'b0;
+            access_done    <= 1'b0;
+        end else begin
+            immediate_done <= immediate;
+            access_done    <= immediate_done || (config_request && config_done) || (table_busy && table_ack);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        access_rdata <= read_data;
         access_error <= !mapped;
     end
 
