@@ -99,8 +99,10 @@ module srs_block_power (
     logic [4:0]         read_bin;
     logic [22:0]        block_i;
     logic [22:0]        block_q;
-    logic [11:0][2:0]   block_i_digits;
-    logic [11:0][2:0]   block_q_digits;
+    logic [11:0]        block_i_two;
+    logic [11:0]        block_q_two;
+    logic [11:1]        block_i_one;
+    logic [11:1]        block_q_one;
 
     assign block_value_i = block_bank ? block1_rdata[22:0] : block0_rdata[22:0];
     assign block_value_q = block_bank ? block1_rdata[45:23] : block0_rdata[45:23];
@@ -132,12 +134,37 @@ module srs_block_power (
     end
 
     always_ff @(posedge clk) begin
-        data_bin       <= bin;
-        read_bin       <= data_bin;
-        block_i        <= block_value_i;
-        block_q        <= block_value_q;
-        block_i_digits <= i_encoded;
-        block_q_digits <= q_encoded;
+        data_bin <= bin;
+        read_bin <= data_bin;
+        block_i  <= block_value_i;
+        block_q  <= block_value_q;
+        for (int digit = 0; digit < 12; digit++) begin
+            block_i_two[digit] <= i_encoded[digit][1];
+            block_q_two[digit] <= q_encoded[digit][1];
+        end
+        for (int digit = 1; digit < 12; digit++) begin
+            block_i_one[digit] <= i_encoded[digit][0];
+            block_q_one[digit] <= q_encoded[digit][0];
+        end
+    end
+
+    // The negative bit of every digit, and the one bit of the lowest, are
+    // bits of the value, so they are taken from the value register.
+    logic [23:0]      block_i_wide;
+    logic [23:0]      block_q_wide;
+    logic [11:0][2:0] block_i_digits;
+    logic [11:0][2:0] block_q_digits;
+
+    assign block_i_wide = 24'($signed(block_i));
+    assign block_q_wide = 24'($signed(block_q));
+
+    always_comb begin
+        block_i_digits[0] = {block_i_wide[1], block_i_two[0], block_i[0]};
+        block_q_digits[0] = {block_q_wide[1], block_q_two[0], block_q[0]};
+        for (int digit = 1; digit < 12; digit++) begin
+            block_i_digits[digit] = {block_i_wide[2 * digit + 1], block_i_two[digit], block_i_one[digit]};
+            block_q_digits[digit] = {block_q_wide[2 * digit + 1], block_q_two[digit], block_q_one[digit]};
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -36,6 +36,38 @@ module srs_correlator #(
     localparam logic [4:0] LAST_BLOCK  = 5'd23;
     localparam logic [4:0] LAST_BIN    = 5'd31;
 
+    function automatic int zero_bits(input int value);
+        int count;
+        count = 0;
+        while ((count < 4) && ((value >> count) % 2 == 0)) begin
+            count++;
+        end
+        return count;
+    endfunction
+
+    function automatic int tree_levels(input int rows);
+        int count;
+        int levels;
+        count  = rows;
+        levels = 0;
+        while (count > 2) begin
+            count = count - count / 3;
+            levels++;
+        end
+        return levels;
+    endfunction
+
+    // The group phase advances by MACS, so its low zero bits are not stored
+    localparam int PHASE_SHIFT = zero_bits(MACS);
+    localparam int PHASE_BITS  = 5 - PHASE_SHIFT;
+
+    // Above bit 17 a unit row holds copies of its sign, and every tree level
+    // raises that bound by one bit. The tree's sum and carry bits above the
+    // stored ones are copies of the top stored bit.
+    localparam int TREE_LEVELS = tree_levels(MACS);
+    localparam int SUM_TOP     = (TREE_LEVELS < 6) ? 16 + TREE_LEVELS : 22;
+    localparam int CARRY_TOP   = (TREE_LEVELS < 5) ? 17 + TREE_LEVELS : 22;
+
     function automatic logic [23:0] twiddle(input logic [4:0] index);
         logic [23:0] entry;
         case (index)
@@ -80,12 +112,12 @@ module srs_correlator #(
     // Group queue
     // ------------------------------------------------------------------------
 
-    logic [33:0] queue [QUEUE_DEPTH];
-    logic [3:0]  queue_count;
-    logic        busy;
-    logic [4:0]  bin;
-    logic        take;
-    logic [3:0]  insert_position;
+    logic [QUEUE_DEPTH-1:0][33:0] queue;
+    logic [3:0]                   queue_count;
+    logic                         busy;
+    logic [4:0]                   bin;
+    logic                         take;
+    logic [3:0]                   insert_position;
 
     assign take            = (queue_count >= GROUP_RES) & (~busy | (bin == LAST_BIN));
     assign insert_position = take ? queue_count - GROUP_RES : queue_count;
@@ -113,10 +145,10 @@ module srs_correlator #(
     // Group position
     // ------------------------------------------------------------------------
 
-    logic [7:0] group_index;
-    logic [4:0] group_block;
-    logic [5:0] group_offset;
-    logic [4:0] group_phase;
+    logic [7:0]            group_index;
+    logic [4:0]            group_block;
+    logic [5:0]            group_offset;
+    logic [PHASE_BITS-1:0] group_phase;
 
     logic [5:0] offset_step;
     logic       block_step;
@@ -129,18 +161,18 @@ module srs_correlator #(
             group_index  <= 8'd0;
             group_block  <= 5'd0;
             group_offset <= 6'd0;
-            group_phase  <= 5'd0;
+            group_phase  <= '0;
         end else if (take) begin
             if (group_index == LAST_GROUP) begin
                 group_index  <= 8'd0;
                 group_block  <= 5'd0;
                 group_offset <= 6'd0;
-                group_phase  <= 5'd0;
+                group_phase  <= '0;
             end else begin
                 group_index  <= group_index + 8'd1;
                 group_block  <= group_block + {4'd0, block_step};
                 group_offset <= block_step ? offset_step - BLOCK_RES : offset_step;
-                group_phase  <= group_phase + 5'(MACS);
+                group_phase  <= group_phase + PHASE_BITS'(MACS >> PHASE_SHIFT);
             end
         end
     end
@@ -149,15 +181,15 @@ module srs_correlator #(
     // Group register
     // ------------------------------------------------------------------------
 
-    logic signed [16:0] group_i [MACS];
-    logic signed [16:0] group_q [MACS];
-    logic [4:0]         unit_phase [MACS];
-    logic [MACS-1:0]    group_bank;
-    logic [MACS-1:0]    group_valid;
-    logic [1:0]         group_active;
-    logic [1:0]         group_first;
-    logic               group_completes;
-    logic [4:0]         group_number;
+    logic signed [16:0]    group_i [MACS];
+    logic signed [16:0]    group_q [MACS];
+    logic [PHASE_BITS-1:0] held_phase;
+    logic [MACS-1:0]       group_bank;
+    logic [MACS-1:0]       group_valid;
+    logic [1:0]            group_active;
+    logic [1:0]            group_first;
+    logic                  group_completes;
+    logic [4:0]            group_number;
 
     logic [MACS-1:0] load_upper;
     logic [MACS-1:0] load_bank;
@@ -195,10 +227,10 @@ module srs_correlator #(
     always_ff @(posedge clk) begin
         if (take) begin
             for (int unit = 0; unit < MACS; unit++) begin
-                group_i[unit]    <= $signed(queue[unit][16:0]);
-                group_q[unit]    <= $signed(queue[unit][33:17]);
-                unit_phase[unit] <= group_phase + 5'(unit);
+                group_i[unit] <= $signed(queue[unit][16:0]);
+                group_q[unit] <= $signed(queue[unit][33:17]);
             end
+            held_phase      <= group_phase;
             group_bank      <= load_bank;
             group_valid     <= load_valid;
             group_active    <= load_active;
@@ -214,6 +246,7 @@ module srs_correlator #(
 
     // The index accumulator runs one bin ahead, because the twiddle register
     // must hold the value of the bin in the group register.
+    logic [4:0]      unit_phase [MACS];
     logic [4:0]      twiddle_index [MACS];
     logic [4:0]      index_next [MACS];
     logic [23:0]     twiddle_entry [MACS];
@@ -224,6 +257,7 @@ module srs_correlator #(
 
     always_comb begin
         for (int unit = 0; unit < MACS; unit++) begin
+            unit_phase[unit]    = (5'(held_phase) << PHASE_SHIFT) + 5'(unit);
             index_next[unit]    = take ? 5'd0 : twiddle_index[unit] + unit_phase[unit];
             twiddle_entry[unit] = twiddle(index_next[unit]);
         end
@@ -300,17 +334,18 @@ module srs_correlator #(
         );
     end
 
+    // The two lowest carry bits of a product are always zero, so the two
+    // lowest sum bits carry nothing into the bits used and are not stored.
     logic            product_valid;
-    logic [4:0]      product_bin;
     logic [MACS-1:0] product_select [2];
     logic [1:0]      product_active;
     logic [1:0]      product_first;
     logic            product_completes;
     logic [4:0]      product_number;
-    logic [28:0]     i_sum [MACS];
-    logic [28:0]     i_carry [MACS];
-    logic [28:0]     q_sum [MACS];
-    logic [28:0]     q_carry [MACS];
+    logic [28:2]     i_sum [MACS];
+    logic [28:2]     i_carry [MACS];
+    logic [28:2]     q_sum [MACS];
+    logic [28:2]     q_carry [MACS];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -323,9 +358,8 @@ module srs_correlator #(
     end
 
     // The bank select of each unit is decoded here, a stage ahead of the
-    // adder trees that use it.
+    // adder trees that use it. The read address is the bin of this stage.
     always_ff @(posedge clk) begin
-        product_bin       <= bin;
         product_select[0] <= group_valid & ~group_bank;
         product_select[1] <= group_valid & group_bank;
         product_active    <= group_active;
@@ -334,10 +368,10 @@ module srs_correlator #(
         product_number    <= group_number;
         read_address      <= bin;
         for (int unit = 0; unit < MACS; unit++) begin
-            i_sum[unit]   <= i_sum_next[unit];
-            i_carry[unit] <= i_carry_next[unit];
-            q_sum[unit]   <= q_sum_next[unit];
-            q_carry[unit] <= q_carry_next[unit];
+            i_sum[unit]   <= i_sum_next[unit][28:2];
+            i_carry[unit] <= i_carry_next[unit][28:2];
+            q_sum[unit]   <= q_sum_next[unit][28:2];
+            q_carry[unit] <= q_carry_next[unit][28:2];
         end
     end
 
@@ -354,12 +388,12 @@ module srs_correlator #(
     logic [4:0]         unit_number;
     logic signed [17:0] v_i [MACS];
     logic signed [17:0] v_q [MACS];
-    logic [28:0]        sum_i [MACS];
-    logic [28:0]        sum_q [MACS];
+    logic [28:2]        sum_i [MACS];
+    logic [28:2]        sum_q [MACS];
 
     for (genvar unit = 0; unit < MACS; unit++) begin : g_unit_adder
         srs_prefix_adder #(
-            .WIDTH (29)
+            .WIDTH (27)
         ) u_i_adder (
             .augend (i_sum[unit]),
             .addend (i_carry[unit]),
@@ -367,7 +401,7 @@ module srs_correlator #(
         );
 
         srs_prefix_adder #(
-            .WIDTH (29)
+            .WIDTH (27)
         ) u_q_adder (
             .augend (q_sum[unit]),
             .addend (q_carry[unit]),
@@ -384,7 +418,7 @@ module srs_correlator #(
     end
 
     always_ff @(posedge clk) begin
-        unit_bin       <= product_bin;
+        unit_bin       <= read_address;
         unit_active    <= product_active;
         unit_first     <= product_first;
         unit_completes <= product_completes;
@@ -440,10 +474,10 @@ module srs_correlator #(
     logic [1:0]  tree_first;
     logic        tree_completes;
     logic [4:0]  tree_number;
-    logic [22:0] tree_sum_i [2];
-    logic [22:0] tree_carry_i [2];
-    logic [22:0] tree_sum_q [2];
-    logic [22:0] tree_carry_q [2];
+    logic [SUM_TOP:0]   tree_sum_i [2];
+    logic [CARRY_TOP:0] tree_carry_i [2];
+    logic [SUM_TOP:0]   tree_sum_q [2];
+    logic [CARRY_TOP:0] tree_carry_q [2];
     logic [22:0] stored_i [2];
     logic [22:0] stored_q [2];
     logic [45:0] bank_rdata [2];
@@ -466,10 +500,10 @@ module srs_correlator #(
         tree_completes <= unit_completes;
         tree_number    <= unit_number;
         for (int bank = 0; bank < 2; bank++) begin
-            tree_sum_i[bank]   <= tree_sum_i_next[bank];
-            tree_carry_i[bank] <= tree_carry_i_next[bank];
-            tree_sum_q[bank]   <= tree_sum_q_next[bank];
-            tree_carry_q[bank] <= tree_carry_q_next[bank];
+            tree_sum_i[bank]   <= tree_sum_i_next[bank][SUM_TOP:0];
+            tree_carry_i[bank] <= tree_carry_i_next[bank][CARRY_TOP:0];
+            tree_sum_q[bank]   <= tree_sum_q_next[bank][SUM_TOP:0];
+            tree_carry_q[bank] <= tree_carry_q_next[bank][CARRY_TOP:0];
             stored_i[bank]     <= bank_rdata[bank][22:0];
             stored_q[bank]     <= bank_rdata[bank][45:23];
         end
@@ -491,11 +525,11 @@ module srs_correlator #(
     for (genvar bank = 0; bank < 2; bank++) begin : g_update
         // The first group of a block writes its tree sum alone
         assign update_row_i[bank][0] = {23{~tree_first[bank]}} & stored_i[bank];
-        assign update_row_i[bank][1] = tree_sum_i[bank];
-        assign update_row_i[bank][2] = tree_carry_i[bank];
+        assign update_row_i[bank][1] = 23'($signed(tree_sum_i[bank]));
+        assign update_row_i[bank][2] = 23'($signed(tree_carry_i[bank]));
         assign update_row_q[bank][0] = {23{~tree_first[bank]}} & stored_q[bank];
-        assign update_row_q[bank][1] = tree_sum_q[bank];
-        assign update_row_q[bank][2] = tree_carry_q[bank];
+        assign update_row_q[bank][1] = 23'($signed(tree_sum_q[bank]));
+        assign update_row_q[bank][2] = 23'($signed(tree_carry_q[bank]));
 
         srs_carry_save_tree #(
             .ROWS  (3),

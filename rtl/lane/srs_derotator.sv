@@ -83,11 +83,13 @@ module srs_derotator #(
         .carry  (q_carry_next)
     );
 
+    // The two lowest carry bits are always zero, so the two lowest sum bits
+    // carry nothing into the bits used and are not stored.
     logic        product_valid;
-    logic [27:0] i_sum;
-    logic [27:0] i_carry;
-    logic [27:0] q_sum;
-    logic [27:0] q_carry;
+    logic [27:2] i_sum;
+    logic [27:2] i_carry;
+    logic [27:2] q_sum;
+    logic [27:2] q_carry;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -98,21 +100,21 @@ module srs_derotator #(
     end
 
     always_ff @(posedge clk) begin
-        i_sum   <= i_sum_next;
-        i_carry <= i_carry_next;
-        q_sum   <= q_sum_next;
-        q_carry <= q_carry_next;
+        i_sum   <= i_sum_next[27:2];
+        i_carry <= i_carry_next[27:2];
+        q_sum   <= q_sum_next[27:2];
+        q_carry <= q_carry_next[27:2];
     end
 
     // ------------------------------------------------------------------------
     // Sums and scaling
     // ------------------------------------------------------------------------
 
-    logic [27:0] sum_i;
-    logic [27:0] sum_q;
+    logic [27:2] sum_i;
+    logic [27:2] sum_q;
 
     srs_prefix_adder #(
-        .WIDTH (28)
+        .WIDTH (26)
     ) u_i_adder (
         .augend (i_sum),
         .addend (i_carry),
@@ -120,7 +122,7 @@ module srs_derotator #(
     );
 
     srs_prefix_adder #(
-        .WIDTH (28)
+        .WIDTH (26)
     ) u_q_adder (
         .augend (q_sum),
         .addend (q_carry),

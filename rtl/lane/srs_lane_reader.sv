@@ -36,6 +36,13 @@ module srs_lane_reader #(
     localparam int LAST_WORD_RES  = SYMBOL_RES - 4 * (WORDS - 1);
     localparam int QUEUE_DEPTH    = MACS + 4;
 
+    // Credits move in steps of a word, the tail word or a group, and are
+    // counted in the largest power of two that divides all three, because
+    // the low bits of a count in REs would stay at zero.
+    localparam int CREDIT_SHIFT   = (MACS % 4 == 0 && LAST_WORD_RES % 4 == 0) ? 2
+                                  : (MACS % 2 == 0 && LAST_WORD_RES % 2 == 0) ? 1 : 0;
+    localparam int CREDIT_BITS    = 4 - CREDIT_SHIFT;
+
     localparam logic [7:0] LAST_WORD = 8'(WORDS - 1);
     localparam logic [7:0] END_WORD  = 8'(WORDS);
     localparam logic [3:0] DEPTH     = 4'(QUEUE_DEPTH);
@@ -58,15 +65,17 @@ module srs_lane_reader #(
 
     // Credits count the REs fetched and not yet taken by a group. They keep
     // the group queue from overflowing, and nothing before it stalls.
-    logic [3:0] reserved;
-    logic [3:0] word_res;
-    logic       fetch;
-    logic       fetch_pending;
-    logic       data_pending;
-    logic       word_valid;
-    logic       word_drained;
+    logic [CREDIT_BITS-1:0] credits;
+    logic [3:0]             reserved;
+    logic [3:0]             word_res;
+    logic                   fetch;
+    logic                   fetch_pending;
+    logic                   data_pending;
+    logic                   word_valid;
+    logic                   word_drained;
 
     assign word_res = (word_index == LAST_WORD) ? TAIL_RES : 4'd4;
+    assign reserved = 4'(credits) << CREDIT_SHIFT;
     assign fetch    = ~take & reading_active & (word_index != END_WORD)
                     & ~fetch_pending & ~data_pending & (~word_valid | word_drained)
                     & ((reserved + word_res) <= DEPTH);
@@ -77,7 +86,7 @@ module srs_lane_reader #(
             reading_buffer <= 1'b0;
             read_words     <= 8'd0;
             word_index     <= 8'd0;
-            reserved       <= 4'd0;
+            credits        <= '0;
         end else begin
             if (take) begin
                 reading_active <= 1'b1;
@@ -87,7 +96,8 @@ module srs_lane_reader #(
             end else if (fetch) begin
                 word_index <= word_index + 8'd1;
             end
-            reserved <= reserved + (fetch ? word_res : 4'd0) - (group_taken ? GROUP_RES : 4'd0);
+            credits <= credits + CREDIT_BITS'((fetch ? word_res : 4'd0) >> CREDIT_SHIFT)
+                               - CREDIT_BITS'((group_taken ? GROUP_RES : 4'd0) >> CREDIT_SHIFT);
         end
     end
 
@@ -97,13 +107,11 @@ module srs_lane_reader #(
     // Buffer read
     // ------------------------------------------------------------------------
 
-    logic       fetch_real;
-    logic       fetch_first;
-    logic [1:0] fetch_last_re;
-    logic       data_real;
-    logic       data_buffer;
-    logic       data_first;
-    logic [1:0] data_last_re;
+    logic fetch_real;
+    logic fetch_first;
+    logic data_real;
+    logic data_buffer;
+    logic data_first;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -120,16 +128,14 @@ module srs_lane_reader #(
 
     always_ff @(posedge clk) begin
         if (fetch) begin
-            read_address  <= word_index;
-            fetch_real    <= word_index < read_words;
-            fetch_first   <= word_index == 8'd0;
-            fetch_last_re <= 2'(word_res - 4'd1);
+            read_address <= word_index;
+            fetch_real   <= word_index < read_words;
+            fetch_first  <= word_index == 8'd0;
         end
         if (fetch_pending) begin
-            data_real    <= fetch_real;
-            data_buffer  <= read_enable[1];
-            data_first   <= fetch_first;
-            data_last_re <= fetch_last_re;
+            data_real   <= fetch_real;
+            data_buffer <= read_enable[1];
+            data_first  <= fetch_first;
         end
     end
 
@@ -141,6 +147,30 @@ module srs_lane_reader #(
     logic         word_first;
     logic [1:0]   word_last_re;
     logic [1:0]   re_select;
+
+    // Every word holds four REs unless the padded symbol ends in a shorter
+    // one, which is then flagged along the read pipeline.
+    if (LAST_WORD_RES == 4) begin : g_whole_words
+        assign word_last_re = 2'd3;
+    end else begin : g_short_tail
+        logic fetch_last;
+        logic data_last;
+        logic word_last;
+
+        always_ff @(posedge clk) begin
+            if (fetch) begin
+                fetch_last <= word_index == LAST_WORD;
+            end
+            if (fetch_pending) begin
+                data_last <= fetch_last;
+            end
+            if (data_pending) begin
+                word_last <= data_last;
+            end
+        end
+
+        assign word_last_re = word_last ? 2'(LAST_WORD_RES - 1) : 2'd3;
+    end
 
     assign word_drained = word_valid & (re_select == word_last_re);
 
@@ -162,8 +192,7 @@ module srs_lane_reader #(
 
     always_ff @(posedge clk) begin
         if (data_pending) begin
-            word_first   <= data_first;
-            word_last_re <= data_last_re;
+            word_first <= data_first;
             if (!data_real) begin
                 word_data <= 128'd0;
             end else if (data_buffer) begin

@@ -262,7 +262,6 @@ module srs_lane_writer (
 
     logic       write_buffer;
     logic [1:0] full;
-    logic       head_pointer;
     logic [4:0] record_beam [2];
     logic [6:0] record_occasion [2];
     logic [1:0] record_sequence [2];
@@ -279,17 +278,17 @@ module srs_lane_writer (
     assign complete     = word_go & word_end;
 
     logic [1:0] full_next;
-    logic       head_pointer_next;
+    logic       head_buffer_next;
     logic       pending_valid_next;
 
     always_comb begin
         full_next          = full;
-        head_pointer_next  = head_pointer;
+        head_buffer_next   = head_buffer;
         pending_valid_next = pending_valid & ~take;
 
         if (start_accept || drop_accept) begin
-            full_next[head_pointer] = 1'b0;
-            head_pointer_next       = ~head_pointer;
+            full_next[head_buffer] = 1'b0;
+            head_buffer_next       = ~head_buffer;
         end
 
         if (start_accept) begin
@@ -305,15 +304,13 @@ module srs_lane_writer (
         if (!rst_n) begin
             write_buffer   <= 1'b0;
             full           <= 2'b00;
-            head_pointer   <= 1'b0;
             pending_valid  <= 1'b0;
             pending_buffer <= 1'b0;
         end else begin
             full          <= full_next;
-            head_pointer  <= head_pointer_next;
             pending_valid <= pending_valid_next;
             if (start_accept) begin
-                pending_buffer <= head_pointer;
+                pending_buffer <= head_buffer;
             end
             if (complete) begin
                 write_buffer <= ~write_buffer;
@@ -332,7 +329,8 @@ module srs_lane_writer (
     end
 
     // Head outputs are registered from the next state, to avoid showing the
-    // top a head that has just been commanded.
+    // top a head that has just been commanded. The head buffer output is the
+    // head pointer itself.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_valid    <= 1'b0;
@@ -340,14 +338,14 @@ module srs_lane_writer (
             head_sequence <= 2'd0;
             head_occasion <= 7'd0;
         end else begin
-            head_valid  <= full_next[head_pointer_next] & ~pending_valid_next;
-            head_buffer <= head_pointer_next;
-            if (complete && (write_buffer == head_pointer_next)) begin
+            head_valid  <= full_next[head_buffer_next] & ~pending_valid_next;
+            head_buffer <= head_buffer_next;
+            if (complete && (write_buffer == head_buffer_next)) begin
                 head_sequence <= word_sequence;
                 head_occasion <= word_occasion;
-            end else if (full[head_pointer_next]) begin
-                head_sequence <= record_sequence[head_pointer_next];
-                head_occasion <= record_occasion[head_pointer_next];
+            end else if (full[head_buffer_next]) begin
+                head_sequence <= record_sequence[head_buffer_next];
+                head_occasion <= record_occasion[head_buffer_next];
             end
         end
     end
