@@ -43,59 +43,9 @@ foreach master $macro_masters {
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-# The RTL check cannot pair flops that synth merges as duplicates, or removes
-# as constants behind an enable or a hold loop. Levels that set
-# keep_registers therefore mark the flops keep, which opt_merge respects, and
-# run opt_dff with -keepdc after the first opt. Register arrays become flops
-# first, so that each flop keeps the name of its entry, not of a memory row.
-proc opt_keeping_flops {args} {
-    opt {*}$args -noff
-    opt_dff -keepdc
-    opt {*}$args -noff
-}
-
-if {[info exists keep_registers] && $keep_registers} {
-    yosys proc
-    opt_clean
-    memory_map
-    opt_clean
-    setattr -set keep 1 {t:$dff} {t:$adff}
-
-    flatten
-    opt_expr
-    opt_clean
-    check
-    opt -nodffe -nosdff
-    fsm
-    opt_keeping_flops
-    wreduce
-    peepopt
-    opt_clean
-    booth
-    alumacc
-    share
-    opt_keeping_flops
-    memory -nomap
-    opt_clean
-
-    opt_keeping_flops -fast -full
-    memory_map
-    opt_keeping_flops -full
-    techmap -map +/techmap.v -map +/choices/kogge-stone.v
-    opt_keeping_flops -fast
-    abc
-    opt_keeping_flops -fast
-
-    hierarchy -check
-    stat
-    check
-    setattr -unset keep {t:$_*DFF*}
-    opt -purge -keepdc
-} else {
-    synth -top $design_top -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine
-    synth -top $design_top -flatten -booth -extra-map +/choices/kogge-stone.v -run fine:check
-    opt -purge
-}
+synth -top $design_top -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine
+synth -top $design_top -flatten -booth -extra-map +/choices/kogge-stone.v -run fine:check
+opt -purge
 
 # Flops take the name of the register bit they drive, so that equivalence
 # checks pair registers by name.

@@ -15,9 +15,6 @@ set partition_lefs            {}
 set partition_slow_libs       {}
 set partition_fast_libs       {}
 
-# Constant and duplicate flops stay in the netlist, for the RTL check.
-set keep_registers            1
-
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
