@@ -189,15 +189,18 @@ signoff: handoff
 # ----------------------------------------------------------------------------
 # Own checks on the final databases
 # ----------------------------------------------------------------------------
+# Genova-SRS specification, section Clock distribution
+PORT_SKEW_LIMIT_PS ?= 60
+
 flat-timing:
-	status=0; for corner in slow fast; do \
-	    python3 scripts/flat_timing.py --corner $$corner --inputs $(BUILD) \
-	        --output $(BUILD)/checks/flat_timing --threads $(THREADS) || status=1; \
-	done; exit $$status
+	python3 scripts/flat_timing.py --inputs $(BUILD) --output $(BUILD)/checks/flat_timing \
+	    --threads $(THREADS) --port-skew-limit-ps $(PORT_SKEW_LIMIT_PS)
 
 targets:
 	status=0; for level in $(lane) $(tracker) $(engine); do \
-	    $(OPENROAD) -python scripts/targets.py --level $$level || status=1; \
+	    $(OPENROAD) -python scripts/targets.py --level $$level \
+	        --flat-reports $(BUILD)/checks/flat_timing \
+	        --port-skew-limit-ps $(PORT_SKEW_LIMIT_PS) || status=1; \
 	done; exit $$status
 
 clean:

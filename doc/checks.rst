@@ -4,11 +4,12 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Four short scripts judge the targets of the engine that the sign-off
+Five short scripts judge the targets of the engine that the sign-off
 command does not measure: the reset state of the control outputs in a
 four-state simulation, the scan chains of each placed level, the flat
 timing of the whole engine from the final netlists and parasitics of every
-level, and the floorplan and implementation targets of the specification.
+level, the floorplan and implementation targets of the specification, and
+the feed points of the engine's IR analysis.
 Each script prints one verdict line (``CHECK PASS`` or ``CHECK FAIL``, the
 check and the level or corner) and exits with a non-zero code on failure.
 An input that is missing, a tool that fails or times out, and an output
@@ -65,24 +66,33 @@ each was seen to fail.
      - ``build/LEVEL/final.v`` and ``build/LEVEL/final.spef`` of the lane,
        the tracker and the engine, the kit's SS or FF cell libraries with
        the fakeram views of ``flow/libraries.tcl``, and
-       ``constraints/srs_engine_func.sdc``
-     - In one ``sta`` session for each corner, the engine's netlist is
-       linked with the netlists of its partitions, the SDC is read with the
-       flow's derates (5% on cells and nets, 10% on the memories) and
-       uncertainty (35 ps setup, 8 ps hold), clocks are propagated, and the
-       SPEF of each lane copy, of the tracker and of the top is read. Every
-       driver with a load is annotated in full, and setup and hold slack of
-       ``clk`` and ``pclk`` is at least 0. Slack is also reported inside
-       each partition, inside the top and across the boundaries, with the
-       worst path of each and the worst 20 setup and hold paths, in
-       ``build/checks/flat_timing/CORNER.rpt``.
-     - ``python3 scripts/flat_timing.py --corner slow``, then
-       ``--corner fast``
+       ``constraints/srs_engine_func.sdc`` and ``srs_engine_shift.sdc``
+     - Each mode is timed at each corner in its own ``sta`` session, four
+       sessions in all. The engine's netlist is linked with the netlists of
+       its partitions, the SDC of the mode is read with the flow's derates
+       (5% on cells and nets, 10% on the memories) and uncertainty (35 ps
+       setup, 8 ps hold), clocks are propagated, and the SPEF of each lane
+       copy, of the tracker and of the top is read. In every session, every
+       driver with a load is annotated in full, setup and hold slack of
+       ``clk`` and ``pclk`` is at least 0, and every partition instance has
+       a register-to-register path of one clock across its boundary. The
+       clock arrival (mean of early and late) at the two registers of each
+       such path differs by at most ``--port-skew-limit-ps``. Slack is also
+       reported inside each partition, inside the top and across the
+       boundaries, with the worst path of each, the worst 20 setup and hold
+       paths and the five worst register pairs of each partition, in
+       ``build/checks/flat_timing/MODE_CORNER.rpt``.
+     - ``make flat-timing``, which runs ``python3 scripts/flat_timing.py
+       --port-skew-limit-ps 60``
      - copies of the inputs made by
        ``tests/cases/checks/make_flat_fault.py``: the tracker SPEF left out,
        the tracker module renamed so that the engine does not link, a tenth
-       of the tracker's nets dropped from its SPEF, and a net that the engine
-       does not have added to the top's SPEF. The placed netlists without a
+       of the tracker's nets dropped from its SPEF, a net that the engine
+       does not have added to the top's SPEF, the shift SDC left out
+       (``missing_shift_sdc``), scan inputs that change 600 ps before the
+       clock in the shift SDC (``shift_hold``), and 2 kohm in each segment of
+       the wire that clocks ``u_lane2`` (``lane_clock_delay``), the last
+       three read with ``--constraints``. The placed netlists without a
        clock tree (``--export-dev place``) fail on slack, and the plain
        reading of the level SPEFs (``--plain-spef``) fails on partially
        annotated drivers
@@ -104,18 +114,18 @@ each was seen to fail.
        (``--row-channel-um 20``), and a lane net routed on M6
        (``--wire-layer M6``)
    * - Targets, port register clocks
-     - the flat timing reports ``build/checks/flat_timing/slow.rpt`` and
-       ``fast.rpt``
-     - Both corners were timed with parasitics from the final files in
-       ``build``, after their last change, and every partition instance has
-       at least one register-to-register path across its boundary. Each
+     - the flat timing reports ``build/checks/flat_timing/MODE_CORNER.rpt``
+       of both modes and corners
+     - Both modes were timed at both corners with parasitics from the final
+       files in ``build``, after their last change, and every partition
+       instance has at least one register-to-register path across its
+       boundary. Each
        register that ends such a path is paired with the start of its worst
        setup and its worst hold path. For each instance the clock arrival
        at its port registers and at the registers on the other side (mean
-       of early and late) and the skew of every pair are printed. With ``--port-skew-limit-ps``, no pair
-       differs by more than the limit.
-     - ``openroad -no_init -exit -python scripts/targets.py --level
-       srs_engine``
+       of early and late) and the skew of every pair are printed, and no
+       pair differs by more than ``--port-skew-limit-ps``.
+     - ``make targets``, which passes ``--port-skew-limit-ps 60``
      - reports made by ``tests/cases/checks/make_target_reports.py``: a
        report timed without parasitics (``--fault estimate``), and a lane
        whose top-side registers are clocked 40 ps early (``--fault skew``,
@@ -133,6 +143,21 @@ each was seen to fail.
      - reports made by ``tests/cases/checks/make_target_reports.py``: drops
        of 2.2% at the top and 0.9% in the lane (``--fault ir_sum``), and a
        tracker report of an earlier database (``--fault other_run``)
+   * - Feed points
+     - ``build/srs_engine/final.odb``, or a list of straps
+     - A grid at a 40 um pitch, the chip's bump pitch, is centred on the
+       die with as many rows and columns as keep every edge within 20 um
+       of one. At every grid position each supply net gets one point, on
+       the centre line of the nearest M7 strap of that net that runs past
+       the position and lies within 20 um of it, and both nets get the same
+       count. The points are printed as the ``[power]`` sources of
+       ``signoff/srs_engine.toml``.
+     - ``openroad -no_init -exit -python scripts/power_sources.py
+       --database build/srs_engine/final.odb --output FILE``
+     - ``tests/cases/checks/short_vdd_straps.txt`` (``--straps``), the M7
+       straps of the routed engine with every VDD strap east of 340 um cut
+       at 144.588 um, which leaves three north-east positions without a
+       VDD point
 
 Limitations
 ===========
@@ -158,7 +183,10 @@ partition instance. A driver without any load, such as an unread input
 port or a gate that synthesis left unconnected, is listed in the report
 and not counted as unannotated.
 
-``--plain-spef`` reads the level files as they are, for comparison.
+``--mode`` and ``--corner`` restrict the flat timing check to one mode or
+one corner, and its verdict is then ``CHECK PARTIAL`` with the runs left
+out. ``--constraints`` reads the SDC files of both modes from another
+folder. ``--plain-spef`` reads the level files as they are, for comparison.
 ``--no-spef`` times the engine without parasitics, and ``--inputs`` takes
 the netlists and SPEF files from another folder. ``--export-dev STAGE``
 writes the netlist and the placement parasitics of ``build/LEVEL/STAGE.odb``
@@ -166,10 +194,15 @@ into ``build/checks/flat_timing/dev`` for such runs. A run without
 parasitics is an estimate and always ends in ``CHECK FAIL``, and a run on
 other inputs names its folder in the verdict.
 
-No limit on the skew between port registers across levels is stated in the
-specification or the timing constraints, so the targets check prints those
-figures and leaves them unjudged unless ``--port-skew-limit-ps`` is given.
-The drop of each level against its own share is judged by the ``ir`` check
+The limit on the skew between port registers across a partition boundary
+is 60 ps, from the Genova-SRS specification, section Clock distribution.
+The Makefile holds it in ``PORT_SKEW_LIMIT_PS`` and passes it to both the
+flat timing and the targets check. The flat timing check needs the limit,
+and the targets check prints the skew unjudged when it is run without one.
+A path that ends at a clock gate is not a register pair, because the clock
+pin of the gate lies ahead of the branch that it gates and is early by
+design. Pairs between ``clk`` and ``pclk`` are left out as well, because
+their clocks are asynchronous. The drop of each level against its own share is judged by the ``ir`` check
 of the sign-off run of that level, so the targets check judges only the
 sum along the supply path. The port register and IR items are judged on
 the final database of the engine, or when ``--only`` names them.

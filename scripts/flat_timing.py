@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # flat_timing.py
-# Flat engine timing check at one corner
+# Flat engine timing check in both modes and corners
 # ============================================================================
 
 import argparse
@@ -14,6 +14,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("srs_lane", "srs_tracker", "srs_engine")
 PARTITIONS = {"u_lane0": "srs_lane", "u_lane1": "srs_lane", "u_lane2": "srs_lane",
               "u_lane3": "srs_lane", "u_tracker": "srs_tracker"}
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
 CHECK_DIR = os.path.join(ROOT, "build", "checks", "flat_timing")
 DEV_DIR = os.path.join(CHECK_DIR, "dev")
 TIMEOUT_S = 3600
@@ -36,17 +38,18 @@ INSTANCE = re.compile(r"^\s*(srs_lane|srs_tracker)\s+(\w+)\s*\((.*?)\);", re.MUL
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
-def verdict(corner, passed, detail, report=None):
-    line = f"CHECK {'PASS' if passed else 'FAIL'} flat_timing {corner} ({detail})"
+def verdict(name, passed, detail, report=None):
+    line = f"CHECK {'PASS' if passed else 'FAIL'} flat_timing {name} ({detail})"
     if report and os.path.isfile(report):
         with open(report, "a") as output:
             output.write(line + "\n")
     print(line)
-    sys.exit(0 if passed else 1)
+    return passed
 
 
 def relative(path):
-    return os.path.relpath(path, ROOT)
+    name = os.path.relpath(path, ROOT)
+    return path if name.startswith("..") else name
 
 
 # ----------------------------------------------------------------------------
@@ -402,77 +405,31 @@ def read_log(path, connected):
 
 
 # ----------------------------------------------------------------------------
-# Main
+# One mode at one corner
 # ----------------------------------------------------------------------------
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--corner", choices=("slow", "fast"))
-    parser.add_argument("--inputs", default=os.path.join(ROOT, "build"),
-                        help="folder with LEVEL/final.v and LEVEL/final.spef, default build")
-    parser.add_argument("--no-spef", action="store_true",
-                        help="time without parasitics, an estimate that never passes")
-    parser.add_argument("--plain-spef", action="store_true",
-                        help="read each level's SPEF as it is, without joining the nets "
-                             "at the partition pins")
-    parser.add_argument("--output", default=CHECK_DIR,
-                        help="folder of the report, the log and the joined SPEF, "
-                             "default build/checks/flat_timing")
-    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "2")))
-    parser.add_argument("--export-dev", metavar="STAGE",
-                        help="write netlists and placement SPEF of build/LEVEL/STAGE.odb "
-                             "to build/checks/flat_timing/dev and stop")
-    args = parser.parse_args()
-
-    if args.export_dev:
-        export_dev(args.export_dev, args.threads)
-    if args.corner is None:
-        parser.error("--corner is needed")
-
-    corner = args.corner
-    inputs = os.path.abspath(args.inputs)
-    output = os.path.abspath(args.output)
-    os.makedirs(output, exist_ok=True)
-    report = os.path.join(output, corner + ".rpt")
-    log = os.path.join(output, corner + ".log")
+def time_one(mode, corner, settings):
+    name = f"{mode} {corner}"
+    report = os.path.join(settings["output"], f"{mode}_{corner}.rpt")
+    log = os.path.join(settings["output"], f"{mode}_{corner}.log")
     if os.path.exists(report):
         os.remove(report)
 
-    # Inputs
-    needed = [os.path.join(inputs, level, "final.v") for level in LEVELS]
-    if not args.no_spef:
-        needed += [os.path.join(inputs, level, "final.spef") for level in LEVELS]
-    missing = [relative(path) for path in needed if not os.path.isfile(path)]
-    if missing:
-        verdict(corner, False, "missing " + ", ".join(missing))
-    connected = open_ports(os.path.join(inputs, "srs_engine", "final.v"))
-    if not all(instance in connected for instance in PARTITIONS):
-        verdict(corner, False, "the engine netlist lacks a partition instance")
-
-    # Parasitics
-    parasitics = "none" if args.no_spef else "plain" if args.plain_spef else "joined"
-    spef_dir = os.path.join(output, "spef_" + corner)
-    if parasitics == "joined":
-        try:
-            pieces, nets = stitch(inputs, spef_dir)
-        except (OSError, ValueError, KeyError) as error:
-            verdict(corner, False, f"SPEF not joined: {error}")
-        print(f"joined {pieces} net pieces at the partition pins into {nets} nets")
-
-    # Timing
-    environment = dict(os.environ, FLAT_CORNER=corner, FLAT_INPUTS=inputs, FLAT_REPORT=report,
-                       FLAT_PARASITICS=parasitics, FLAT_SPEF_DIR=spef_dir)
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner,
+                       FLAT_SDC=settings["sdc"][mode], FLAT_INPUTS=settings["inputs"],
+                       FLAT_REPORT=report, FLAT_PARASITICS=settings["parasitics"],
+                       FLAT_SPEF_DIR=settings["spef_dir"])
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(settings["threads"]), "-exit",
                "scripts/flat_timing.tcl"]
     try:
         with open(log, "w") as stream:
             result = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream,
                                     stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
     except subprocess.TimeoutExpired:
-        verdict(corner, False, f"sta did not finish in {TIMEOUT_S} s, see {relative(log)}", report)
-    found = read_log(log, connected)
+        return verdict(name, False, f"sta did not finish in {TIMEOUT_S} s, see {log}", report), []
+    found = read_log(log, settings["connected"])
 
-    # Judgement
+    # Run and annotation
     problems = []
     if result.returncode != 0:
         problems.append(f"sta exited with {result.returncode}")
@@ -484,7 +441,7 @@ def main():
         problems.append(f"{len(found['unparsed'])} unparsed lines, first: {found['unparsed'][0]}")
     if not found["done"]:
         problems.append("the timing script did not finish")
-    if not args.no_spef:
+    if settings["parasitics"] != "none":
         annotation = found["annotation"]
         if not annotation:
             problems.append("no parasitic annotation report")
@@ -492,15 +449,32 @@ def main():
             problems.append(f"{annotation['unannotated']} unannotated and {annotation['partial']} "
                             f"partially annotated drivers")
 
+    # Slack
     clocks = [figure for figure in found["figures"] if figure[0] == "clock"]
     if not clocks and found["done"]:
         problems.append("no clock was timed")
     summary = []
-    for kind, check, name, wns, tns, violations, endpoints in clocks:
-        summary.append(f"{check} {name} {wns:+.1f} ps")
+    for kind, check, clock, wns, tns, violations, endpoints in clocks:
+        summary.append(f"{check} {clock} {wns:+.1f} ps")
         if wns < 0:
-            problems.append(f"{check} {name} WNS {wns:.1f} ps, TNS {tns:.1f} ps, "
+            problems.append(f"{check} {clock} WNS {wns:.1f} ps, TNS {tns:.1f} ps, "
                             f"{violations} endpoints")
+
+    # Port register skew
+    ports = {row[0]: row for row in found["ports"]}
+    absent = [instance for instance in PARTITIONS if instance not in ports or int(ports[instance][1]) == 0]
+    if found["done"] and absent:
+        problems.append("no register pair across " + ", ".join(absent))
+    worst = None
+    for instance, row in sorted(ports.items()):
+        skew = max(abs(float(row[8])), abs(float(row[9])))
+        if worst is None or skew > worst[1]:
+            worst = (instance, skew)
+        if skew > settings["skew_limit"]:
+            problems.append(f"port register skew of {instance} {float(row[8]):.1f} to "
+                            f"{float(row[9]):.1f} ps (at most {settings['skew_limit']:g} ps)")
+    if worst is not None:
+        summary.append(f"port skew {worst[1]:.1f} ps at {worst[0]}")
 
     with open(report, "a") as stream:
         stream.write("Judged\n")
@@ -512,13 +486,103 @@ def main():
             stream.write(f"  unparsed: {line}\n")
         stream.write("\n")
 
-    if args.no_spef:
-        verdict(corner, False, "estimate without parasitics (--no-spef), never a pass; "
-                + "; ".join(problems or summary), report)
+    if settings["parasitics"] == "none":
+        return verdict(name, False, "estimate without parasitics (--no-spef), never a pass; "
+                       + "; ".join(problems or summary), report), summary
     if problems:
-        verdict(corner, False, "; ".join(problems), report)
-    where = "" if inputs == os.path.join(ROOT, "build") else f", inputs {relative(inputs)}"
-    verdict(corner, True, ", ".join(summary) + where, report)
+        return verdict(name, False, "; ".join(problems), report), summary
+    return verdict(name, True, ", ".join(summary), report), summary
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", choices=MODES, help="time one mode only, a partial check")
+    parser.add_argument("--corner", choices=CORNERS, help="time one corner only, a partial check")
+    parser.add_argument("--port-skew-limit-ps", type=float,
+                        help="largest skew between the port registers on the two sides of a "
+                             "partition boundary")
+    parser.add_argument("--inputs", default=os.path.join(ROOT, "build"),
+                        help="folder with LEVEL/final.v and LEVEL/final.spef, default build")
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"),
+                        help="folder with srs_engine_MODE.sdc, default constraints")
+    parser.add_argument("--no-spef", action="store_true",
+                        help="time without parasitics, an estimate that never passes")
+    parser.add_argument("--plain-spef", action="store_true",
+                        help="read each level's SPEF as it is, without joining the nets "
+                             "at the partition pins")
+    parser.add_argument("--output", default=CHECK_DIR,
+                        help="folder of the reports, the logs and the joined SPEF, "
+                             "default build/checks/flat_timing")
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "2")))
+    parser.add_argument("--export-dev", metavar="STAGE",
+                        help="write netlists and placement SPEF of build/LEVEL/STAGE.odb "
+                             "to build/checks/flat_timing/dev and stop")
+    args = parser.parse_args()
+
+    if args.export_dev:
+        export_dev(args.export_dev, args.threads)
+    if args.port_skew_limit_ps is None:
+        parser.error("--port-skew-limit-ps is needed")
+
+    modes = [args.mode] if args.mode else list(MODES)
+    corners = [args.corner] if args.corner else list(CORNERS)
+    inputs = os.path.abspath(args.inputs)
+    output = os.path.abspath(args.output)
+    os.makedirs(output, exist_ok=True)
+    where = "" if inputs == os.path.join(ROOT, "build") else f", inputs {inputs}"
+
+    # Inputs
+    sdc = {mode: os.path.join(os.path.abspath(args.constraints), f"srs_engine_{mode}.sdc")
+           for mode in MODES}
+    needed = [os.path.join(inputs, level, "final.v") for level in LEVELS]
+    if not args.no_spef:
+        needed += [os.path.join(inputs, level, "final.spef") for level in LEVELS]
+    needed += [sdc[mode] for mode in modes]
+    missing = [relative(path) for path in needed if not os.path.isfile(path)]
+    if missing:
+        verdict("all", False, "missing " + ", ".join(missing) + where)
+        sys.exit(1)
+    connected = open_ports(os.path.join(inputs, "srs_engine", "final.v"))
+    if not all(instance in connected for instance in PARTITIONS):
+        verdict("all", False, "the engine netlist lacks a partition instance" + where)
+        sys.exit(1)
+
+    # Parasitics, joined once for every run
+    parasitics = "none" if args.no_spef else "plain" if args.plain_spef else "joined"
+    spef_dir = os.path.join(output, "spef")
+    if parasitics == "joined":
+        try:
+            pieces, nets = stitch(inputs, spef_dir)
+        except (OSError, ValueError, KeyError) as error:
+            verdict("all", False, f"SPEF not joined: {error}" + where)
+            sys.exit(1)
+        print(f"joined {pieces} net pieces at the partition pins into {nets} nets")
+
+    # Timing
+    settings = {"sdc": sdc, "inputs": inputs, "output": output, "parasitics": parasitics,
+                "spef_dir": spef_dir, "threads": args.threads, "connected": connected,
+                "skew_limit": args.port_skew_limit_ps}
+    failed = []
+    for mode in modes:
+        for corner in corners:
+            passed, _ = time_one(mode, corner, settings)
+            if not passed:
+                failed.append(f"{mode} {corner}")
+
+    timed = f"{len(modes) * len(corners)} runs"
+    if failed:
+        verdict("all", False, f"{len(failed)} of {timed} failed: {', '.join(failed)}{where}")
+        sys.exit(1)
+    left_out = [f"{mode} {corner}" for mode in MODES for corner in CORNERS
+                if mode not in modes or corner not in corners]
+    if left_out:
+        print(f"CHECK PARTIAL flat_timing (not run: {', '.join(left_out)}{where})")
+        sys.exit(0)
+    verdict("all", True, f"{timed}, port skew at most {args.port_skew_limit_ps:g} ps{where}")
+    sys.exit(0)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # ============================================================================
 # flat_timing.tcl
-# Flat engine timing at one corner
+# Flat engine timing in one mode at one corner
 # ============================================================================
 
 # One corner a session, because a session with several corners mixes their
@@ -12,11 +12,12 @@ source flow/libraries.tcl
 # The platform's own Liberty suppression
 suppress_msg 1212
 
+set mode        $::env(FLAT_MODE)
 set corner      $::env(FLAT_CORNER)
 set inputs      $::env(FLAT_INPUTS)
 set parasitics  $::env(FLAT_PARASITICS)
 set report_file $::env(FLAT_REPORT)
-set sdc_file    constraints/srs_engine_func.sdc
+set sdc_file    $::env(FLAT_SDC)
 
 set levels     {srs_lane srs_tracker srs_engine}
 set partitions {u_lane0 srs_lane u_lane1 srs_lane u_lane2 srs_lane u_lane3 srs_lane
@@ -129,8 +130,9 @@ switch $parasitics {
 }
 
 set channel [open $report_file w]
-puts $channel "Flat timing of srs_engine, corner $corner"
+puts $channel "Flat timing of srs_engine, mode $mode, corner $corner"
 puts $channel "Inputs: $inputs, parasitics: $parasitics"
+puts $channel "Constraints: $sdc_file"
 if {$parasitics eq "none"} {
     puts $channel "ESTIMATE: no parasitics were read, so wires have no delay."
 }
@@ -226,6 +228,7 @@ set level_groups [concat top [dict keys $partitions]]
 # once, because the next search deletes them.
 set path_count 100000000
 set pairs [dict create]
+set gates [dict create]
 foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     set worst_by_endpoint [dict create]
@@ -255,8 +258,14 @@ foreach side {max min} {
                 dict set worst_by_endpoint $pin [list $clock $slack]
             }
 
-            # Register to register across a boundary
+            # Register to register across a boundary, within one clock. The
+            # crossings between clk and pclk are bounded by set_max_delay and
+            # their arrivals are not comparable.
             if {$label ne "boundary" || ![$end is_check] || $clock eq "unclocked"} {
+                continue
+            }
+            set launch_clock [get_property $end startpoint_clock]
+            if {$launch_clock in {"" NULL} || [get_name $launch_clock] ne $clock} {
                 continue
             }
             set launch [get_property $end startpoint]
@@ -264,10 +273,27 @@ foreach side {max min} {
             if {$target eq "NULL" || [string first / [get_full_name $launch]] < 0} {
                 continue
             }
+
+            # The start of a register path can be the register's output, so
+            # the arrival is read at its clock pin instead.
+            if {![get_property $launch is_register_clock]} {
+                set launch [get_pins -quiet -of_objects [get_cells -of_objects $launch] \
+                    -filter "is_register_clock == 1"]
+                if {[llength $launch] != 1} {
+                    puts "flat: error no single clock pin at the start of the path to $pin"
+                    continue
+                }
+            }
+            # A clock gate is left out, because its clock pin sits ahead of
+            # the branch that it gates and is early by design.
             set capture [$target pin]
+            if {[string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} {
+                dict set gates [get_full_name $capture] 1
+                continue
+            }
             if {[string first / [get_full_name $capture]] >= 0} {
                 dict set pairs [list [get_full_name $launch] [get_full_name $capture]] \
-                    [list $launch $capture]
+                    [list $launch $capture $clock]
             }
         }
         if {$wns eq ""} {
@@ -324,8 +350,9 @@ proc clock_arrival {pin} {
 
 set arrivals [dict create]
 set sides [dict create]
-dict for {names pins} $pairs {
-    foreach name $names pin $pins {
+dict for {names entry} $pairs {
+    lassign $entry launch_pin capture_pin clock
+    foreach name $names pin [list $launch_pin $capture_pin] {
         if {![dict exists $arrivals $name]} {
             dict set arrivals $name [clock_arrival $pin]
         }
@@ -336,11 +363,13 @@ dict for {names pins} $pairs {
     set skew [expr {[dict get $arrivals $capture] - [dict get $arrivals $launch]}]
     foreach partition [lsort -unique [list $from $to]] {
         if {$partition ne "top"} {
-            dict lappend sides $partition [list $from $launch $to $capture $skew]
+            dict lappend sides $partition [list $from $launch $to $capture $skew $clock]
         }
     }
 }
 
+puts $channel "Clock gates left out of the port register pairs: [dict size $gates]"
+puts $channel ""
 puts $channel "Clock arrival at port registers, rising edge, mean of early and late (ps)"
 puts $channel [format "  %-10s %6s  %-26s  %-26s  %-16s" partition pairs \
     "partition min/mean/max" "other side min/mean/max" "skew min/max"]
@@ -370,6 +399,23 @@ foreach partition [lsort [dict keys $sides]] {
         $partition [llength $skews] {*}$figures]
     puts [format "flat: port_clock %s pairs %d inside %.1f %.1f %.1f outside %.1f %.1f %.1f skew %.1f %.1f" \
         $partition [llength $skews] {*}$figures]
+}
+puts $channel ""
+
+proc by_skew {first second} {
+    set first [expr {abs([lindex $first 4])}]
+    set second [expr {abs([lindex $second 4])}]
+    return [expr {$first < $second ? -1 : $first > $second}]
+}
+
+puts $channel "Worst port register pairs of each partition, skew is capture less launch (ps)"
+puts $channel [format "  %-10s %-5s %8s  %-s" partition clock skew "launch -> capture"]
+foreach partition [lsort [dict keys $sides]] {
+    set entries [lsort -decreasing -command by_skew [dict get $sides $partition]]
+    foreach entry [lrange $entries 0 4] {
+        lassign $entry from launch to capture skew clock
+        puts $channel [format "  %-10s %-5s %8.1f  %s -> %s" $partition $clock $skew $launch $capture]
+    }
 }
 puts $channel ""
 

@@ -28,6 +28,7 @@ ASPECT_TOLERANCE = 0.01
 PARTITIONS = ("srs_lane", "srs_tracker")
 PARTITION_INSTANCES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_tracker")
 CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
 
 # Static drop shares of the engine's 3% from its M7 straps to a cell. A
 # partition's drop adds to the drop of the top's grid that feeds it.
@@ -349,20 +350,21 @@ def read_port_clock(path):
 
 
 def check_port_clock(flat_dir, skew_limit):
-    for corner in CORNERS:
-        path = os.path.join(flat_dir, corner + ".rpt")
+    for mode, corner in [(mode, corner) for mode in MODES for corner in CORNERS]:
+        run = f"{mode} {corner}"
+        path = os.path.join(flat_dir, f"{mode}_{corner}.rpt")
         if not os.path.isfile(path):
-            record("port_clock", False, f"no flat timing report of the {corner} corner", path)
+            record("port_clock", False, f"no flat timing report of {run}", path)
             continue
         rows, problem = read_port_clock(path)
         if rows is None:
-            record("port_clock", False, f"{corner} report not read: {problem}", path)
+            record("port_clock", False, f"{run} report not read: {problem}", path)
             continue
         absent = [name for name in PARTITION_INSTANCES if name not in rows or rows[name]["pairs"] == 0]
         if absent:
-            record("port_clock", False, f"{corner}: no register pair across {', '.join(absent)}", path)
+            record("port_clock", False, f"{run}: no register pair across {', '.join(absent)}", path)
             continue
-        print(f"    {corner:<5} {'partition':<10} {'pairs':>6} {'port regs mean':>15} "
+        print(f"    {run:<10} {'partition':<10} {'pairs':>6} {'port regs mean':>15} "
               f"{'other side mean':>16} {'difference':>11} {'pair skew':>18}")
         worst = 0.0
         for name in PARTITION_INSTANCES:
@@ -370,16 +372,16 @@ def check_port_clock(flat_dir, skew_limit):
             difference = row["outside"][1] - row["inside"][1]
             low, high = row["skew"]
             worst = max(worst, abs(low), abs(high))
-            print(f"    {corner:<5} {name:<10} {row['pairs']:>6} {row['inside'][1]:>12.1f} ps "
+            print(f"    {run:<10} {name:<10} {row['pairs']:>6} {row['inside'][1]:>12.1f} ps "
                   f"{row['outside'][1]:>13.1f} ps {difference:>8.1f} ps "
                   f"{low:>7.1f} to {high:>6.1f} ps")
         if skew_limit is None:
-            note(f"{corner}: worst skew between port registers across levels {worst:.1f} ps; "
-                 f"no limit is stated, so it was not judged")
-            unchecked.append(f"port register skew at {corner} (no limit stated)")
+            note(f"{run}: worst skew between port registers across levels {worst:.1f} ps; "
+                 f"no limit was given, so it was not judged")
+            unchecked.append(f"port register skew in {run} (no limit given)")
         else:
             record("port_clock", worst <= skew_limit,
-                   f"{corner}: worst skew across levels {worst:.1f} ps (at most {skew_limit:.0f} ps)",
+                   f"{run}: worst skew across levels {worst:.1f} ps (at most {skew_limit:g} ps)",
                    path)
 
 
@@ -451,7 +453,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF read with --def")
     parser.add_argument("--only", help="comma-separated subset of " + ",".join(CHECKS))
     parser.add_argument("--flat-reports", default=os.path.join(ROOT, "build", "checks", "flat_timing"),
-                        help="folder of the flat timing reports CORNER.rpt")
+                        help="folder of the flat timing reports MODE_CORNER.rpt")
     parser.add_argument("--signoff-reports", default=os.path.join(ROOT, "build", "signoff"),
                         help="folder of the sign-off runs LEVEL/report.json")
     parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=FOLDER",

@@ -18,10 +18,11 @@ DROPS = {"srs_lane": 0.8, "srs_tracker": 0.7, "srs_engine": 1.6}
 DROPS_OVER = {"srs_lane": 0.9, "srs_tracker": 0.8, "srs_engine": 2.2}
 
 
-def flat_report(path, corner, fault):
+def flat_report(path, mode, corner, fault):
     parasitics = "none" if fault == "estimate" else "joined"
-    lines = [f"Flat timing of srs_engine, corner {corner}",
-             f"Inputs: build, parasitics: {parasitics}", "",
+    lines = [f"Flat timing of srs_engine, mode {mode}, corner {corner}",
+             f"Inputs: build, parasitics: {parasitics}",
+             f"Constraints: constraints/srs_engine_{mode}.sdc", "",
              "Clock arrival at port registers, rising edge, mean of early and late (ps)",
              "  partition   pairs  partition min/mean/max      other side min/mean/max     skew min/max"]
     for index, name in enumerate(PARTITIONS):
@@ -33,7 +34,7 @@ def flat_report(path, corner, fault):
             low, high = -45.0, 6.0
         lines.append(f"  {name:<10} {120 + index:6d}  {inside - 6:8.1f} {inside:8.1f} {inside + 6:8.1f}"
                      f"  {outside - 8:8.1f} {outside:8.1f} {outside + 8:8.1f}  {low:7.1f} {high:8.1f}")
-    lines += ["", f"CHECK PASS flat_timing {corner} (setup clk +3.0 ps)"]
+    lines += ["", f"CHECK PASS flat_timing {mode} {corner} (setup clk +3.0 ps)"]
     with open(path, "w") as report:
         report.write("\n".join(lines) + "\n")
 
@@ -59,8 +60,9 @@ def main():
 
     flat = os.path.join(args.output, "flat_timing")
     os.makedirs(flat, exist_ok=True)
-    for corner in ("slow", "fast"):
-        flat_report(os.path.join(flat, corner + ".rpt"), corner, args.fault)
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            flat_report(os.path.join(flat, f"{mode}_{corner}.rpt"), mode, corner, args.fault)
 
     # Stand-ins for the final databases, so that the reports can name them
     for level in LEVELS:
