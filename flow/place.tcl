@@ -28,13 +28,18 @@ estimate_parasitics -placement
 # repair. It is freed for one repair with a fanout limit on its port alone,
 # so that repair builds a tree for it without splitting data nets, and is
 # then held again.
+# Levels whose routed nets detour set a slew and capacitance margin here.
+set repair_margins {}
+if {[info exists place_slew_margin_pct]} {
+    set repair_margins [list -slew_margin $place_slew_margin_pct -cap_margin $place_slew_margin_pct]
+}
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [get_ports scan_en]
-repair_design
+repair_design {*}$repair_margins
 set_case_analysis 0 [get_ports scan_en]
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
+repair_design {*}$repair_margins
 
 # Setup repair swaps critical cells to LVT and upsizes them. SLVT is kept
 # for the repair after the clock tree, so that the 25% limit is spent where

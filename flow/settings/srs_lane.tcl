@@ -50,10 +50,12 @@ set max_routing_layer         M5
 # Power grid
 # ----------------------------------------------------------------------------
 set supply_pin_layer          M5
-# Each 6.08 um bank memory needs two pairs of straps across it, because its
-# current runs along the straps to its ends (1.04% of drop with one pair,
-# run R4).
-set strap_pitch_m5            2.7
+# Straps at 2.7 um passed IR but took tracks from the buffer and bank
+# buses everywhere (runs R5, R6). At 5.4 um the grid is aligned to the bank
+# column instead, so that two pairs cross each 6.08 um bank memory, the
+# first 0.26 um inside its west edge.
+set strap_pitch_m5            5.4
+set bank_strap_inset          0.26
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -65,3 +67,8 @@ set sync_first_stage_patterns {*stage1_reg}
 # Setup repair may fill the core to 75%, leaving room for the clock tree
 # and hold buffers.
 set repair_max_utilization    75
+
+# A 27-load net behind a BUFx5 passed repair at placement and ended 1.6 ps
+# over the 320 ps slew limit once routed (run R6). Repair at placement
+# therefore works to a 20% margin.
+set place_slew_margin_pct     20
