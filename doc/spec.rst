@@ -597,11 +597,18 @@ RTL freeze
 The RTL of every level is frozen as it stands in commit 57e9bdb, the last
 commit that changed ``rtl/``. The first full pass of every level through
 routing and sign-off called for no RTL change. It called for one change of
-synthesis, which keeps the lane's constant and duplicate flops and the names
+synthesis, which kept the lane's constant and duplicate flops and the names
 of its register arrays, so that the comparison of the lane's netlist with
-its RTL pairs every register. A later change of the RTL needs a reason from
+its RTL paired every register. A later change of the RTL needs a reason from
 a report, a review or a failing test. The stale-entry restart below is made
 as a patch on a copy of the frozen RTL.
+
+The comparison of the synthesized lane with its RTL called for one such
+change, because it left the lane's constant and duplicate registers
+unpaired once synthesis was allowed to merge and remove them. Commit
+c57b481, now the last commit that changed the lane's RTL, takes these
+registers out with every port unchanged, and synthesis has kept no register
+since.
 
 Late change
 ===========

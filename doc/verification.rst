@@ -304,29 +304,59 @@ The timed queries took 1,099 cycles on an idle tracker and 1,099 cycles
 after both starts without a pass. The query behind the age pass responded
 2,127 cycles after the last beat of its symbol, against a bound of 2,048.
 
+Lane
+----
+
+Commit c57b481 took the constant and duplicate registers out of the lane's
+RTL, after the comparison of the synthesized lane with its RTL had left them
+unpaired. The lane's function checks were then run again on that commit by
+``signoff run signoff/srs_lane.toml --only
+lock,design,bench,coverage,mutants -j 3``, which tests the lane through the
+engine's bench. The results are listed in the following table.
+
+========  ======  ============================================================
+Check     Result  Figures
+========  ======  ============================================================
+lock      pass    2 of 2 items
+design    pass    14 of 14 items
+bench     pass    12 of 12 runs, 8.0 cycles per RE in the workload
+coverage  pass    99.72% of lines (1,084 of 1,087), 99.54% of branches
+                  (652 of 655)
+mutants   pass    28 of 30 in the general draw, 19 of 20 in control logic
+========  ======  ============================================================
+
+The lines not reached are the default arm of the peak search's state machine
+(``srs_peak_search.sv:264``) and the default entry of the Zadoff-Chu table
+(``srs_zc_table.svh:403``). The branch not reached is the wrapped arm of
+the root step at ``srs_lane_descriptor.sv:74``, which only a root of 787 or
+more takes, and no run's descriptor holds one. The comparison of the lane's
+synthesized netlist with this RTL passes all 7 items, and 18 of its 12,315
+points rest on random cycles rather than a proof.
+
 Mutants
 -------
 
 The mutant checks were run by ``signoff run signoff/srs_LEVEL.toml --only
-mutants -j 3``, each level into its own folder under ``build/verif``. Their
+mutants -j 3``, each level into its own folder under ``build/verif``. The
+lane's row is from the lane run on commit c57b481 (section Lane). The
 results are listed in the following table.
 
 =======  ============  =============  =========  ===================================
 Level    General draw  Control logic  Survivors  Output
 =======  ============  =============  =========  ===================================
-Lane     28 of 30      18 of 20       4          ``build/verif/mutants_lane``
+Lane     28 of 30      19 of 20       3          lane run on commit c57b481
 Tracker  27 of 30      20 of 20       3          ``build/verif/mutants_tracker``
 Engine   30 of 30      20 of 20       0          ``build/verif/mutants_engine``
 =======  ============  =============  =========  ===================================
 
 The lane's control draw gave 17 of 20 before the first-symbol ready check.
-That check catches lane mutant 92 (``srs_lane_writer.sv:248``, the word
+That check catches lane mutant 93 (``srs_lane_writer.sv:248``, the word
 register taken as still full in the cycle it is written), which lowered
 ``sample_tready`` every other beat and changed no report. The first
 failure of the mutant is in the ``registers`` run, and a copy of it fails
 every run at beat 4 of the first symbol after reset.
 
-The short pulses of ``reset_core`` were aimed at lane mutant 27 but do not
+The short pulses of ``reset_core`` were aimed at lane mutant 7 but do not
 catch it, because the drawn mutant removes the reset of ``head_occasion``
 alone. They catch a lane whose ``head_valid`` keeps its value through a
 reset, which a copy of the writer showed as ``DROP_COUNT0`` reading 1 after
@@ -335,9 +365,17 @@ the pulse at beat 395.
 The survivors and the reasons that no port of the engine shows them are
 listed in the following table. Each was checked with a copy of the mutated
 module and a monitor of the change. Every copy passed all twelve runs from
-the all-ones start of the mutant check (``+verilator+rand+reset+1``), and
-all but lane 103 passed them from a start of zeros, which gave the counts
-in the table.
+the all-ones start of the mutant check (``+verilator+rand+reset+1``) and
+from a start of zeros, which gave the counts in the table. The three lane
+survivors make the same changes as lane mutants 6, 27 and 94 of the draw
+before commit c57b481, in logic that the commit left as it was, so their
+traces were not repeated.
+
+Lane mutant 103 of that draw, ``data_last_re`` never loaded in
+``srs_lane_reader.sv``, is gone with its register. At four MACs every word
+holds four REs, so the register only ever held 3. From a start of zeros the
+mutant lost every RE after the first of each word, and no run can set the
+start value of an internal register.
 
 .. list-table::
    :header-rows: 1
@@ -347,38 +385,30 @@ in the table.
      - Change
      - Reason
      - Evidence
-   * - Lane 6
-     - ``srs_correlator.sv:321``, block bank 1 also read for the first group
+   * - Lane 5
+     - ``srs_correlator.sv:356``, block bank 1 also read for the first group
        of a block
      - The correlator masks the word read for a first group. The block
        power's address has the shared read port whenever it reads, and it
        uses the read data only in the cycle after its own read.
      - 384 to 5,120 extra reads for each lane and run, and no cycle in
        which the two read one bank
-   * - Lane 94
-     - ``srs_block_power.sv:240``, power bank also read for the first block
+   * - Lane 95
+     - ``srs_block_power.sv:267``, power bank also read for the first block
        of a subband
      - The block power masks the word read for a first block. The peak
        search's address has the shared read port whenever it reads, and it
        uses the read data only in the cycle after its own read.
      - 128 to 1,728 extra reads for each lane and run, and no cycle in
        which the two read one bank
-   * - Lane 27
-     - ``srs_lane_writer.sv:337``, ``head_occasion`` keeps its value
+   * - Lane 7
+     - ``srs_lane_writer.sv:335``, ``head_occasion`` keeps its value
        through a reset
      - ``head_occasion`` is loaded in every cycle that ends with
        ``head_valid`` high, and the sequencer reads it only at a start,
        when all four heads are valid.
      - 83,243 cycles with a head shown, each with ``head_occasion`` equal
        to the buffer's record
-   * - Lane 103
-     - ``srs_lane_reader.sv:128``, ``data_last_re`` never loaded
-     - At four MACs every word holds four REs, so the register only ever
-       holds 3, which is also its value from the all-ones start of the
-       mutant check. From a start of zeros every RE after the first of
-       each word is lost. No run can set the start value of an internal
-       register, so this survivor stays.
-     - from a start of zeros all twelve runs hang on their watchdogs
    * - Tracker 7
      - ``srs_filter_bank.sv:17``, write clock of filter bank 5 inverted
      - A write lands half a cycle early, but every read within three cycles

@@ -102,9 +102,8 @@ Known weaknesses:
 - The sequencer resolves heads two sequence numbers apart toward the lower
   lane, because a 2-bit number cannot tell that difference from its
   reverse (design review D1, bench run `two_apart`).
-- The lane keeps 103 constant and duplicate flops that synthesis would
-  otherwise remove, so that sign-off's comparison with the RTL pairs every
-  register (179 cells, 0.5% of the lane).
+- The 103 constant and duplicate flops that the lane's synthesis once kept
+  for sign-off's comparison with the RTL are now out of the RTL itself.
 - Lane mutants 6, 27, 94 and 103 and three tracker mutants survive; each
   was traced and has no effect at the ports (Genova-SRS verification,
   section Results).
