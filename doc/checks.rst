@@ -159,6 +159,103 @@ each was seen to fail.
        at 144.588 um, which leaves three north-east positions without a
        VDD point
 
+Partition views against flat timing
+===================================
+
+The engine's sign-off times each partition through the Liberty view that
+``flow/finish.tcl`` writes with ``write_timing_model``, one corner a
+session, from a copy of the partition's SDC without ``set_driving_cell``.
+On run E7 at SS in the functional mode, that sign-off gave a setup WNS of
+-26.8 ps on a path inside the top, while the flat timing check gave
+-44.0 ps on a path into a lane. The four worst boundary setup paths of the
+lanes were timed again with the lane views in place of the lane netlists,
+with the same engine netlist, SDC, derates, uncertainty and top SPEF. The
+lane was then timed alone as its view session sees it, with the derates,
+the clock slew and the data slew set one at a time to the values of the
+flat run, which splits the difference of each path into the parts in the
+following table (ps, positive where the views are optimistic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 9 9 9 9 9 9
+
+   * - Path
+     - Flat
+     - Views
+     - Port budget reference
+     - Derate, partition clock path
+     - Derate, partition data path
+     - Clock pin slew
+     - Data pin slew
+     - Pin parasitics
+   * - ``sample3_tvalid`` to ``u_lane3/sof_occasion[1]_reg``
+     - -44.0
+     - +18.2
+     - -19.5
+     - +12.7
+     - +11.3
+     - -15.5
+     - +67.7
+     - +5.5
+   * - ``sample3_tdata[11]`` to ``u_lane3/u_writer.in_data[11]_reg``
+     - -43.4
+     - +39.1
+     - -19.4
+     - +12.9
+     - +6.4
+     - -15.6
+     - +92.9
+     - +5.4
+   * - ``u_lane2/symbol_user[33]_reg`` to ``scan_out[10]``
+     - -36.3
+     - -0.9
+     - +19.5
+     - 0
+     - 0
+     - +17.4
+     - 0
+     - -1.5
+   * - ``u_lane2/report_valid_reg`` to
+       ``u_report_queue.read_pointer[8]_reg``
+     - -16.4
+     - +1.8
+     - 0
+     - 0
+     - 0
+     - +17.2
+     - 0
+     - +1.0
+
+The setup and hold arcs of a view are scalars, taken at an ideal edge on
+every input port, because the view session sets no input transition. On
+E7 the top delivers 251 ps and 534 ps at the two lane inputs above, which
+adds 68 ps and 93 ps to the data delay inside the lane. This is the largest
+part, and no timing that reads the views can see it.
+
+``write_timing_model`` ignores ``set_timing_derate``. A lane view written
+with every derate at 1.0 is identical to the one in ``build``, so a check
+arc holds the nominal data delay and the nominal clock insertion. The
+engine derates the delay arcs of a view, which carries the derate on paths
+that start in a partition, but it does not derate check arcs, so a path
+that ends in a partition loses the 5% on both the partition's clock and
+data paths.
+
+The ideal clock edge at the view's ``clk`` port makes the view's clock
+insertion 15 to 17 ps shorter than with the 44 to 48 ps slew that the top
+gives the lane clock pins at SS. This is pessimistic for paths that end in
+a lane and optimistic for paths that start in one. The clock pin and the
+data pins of a view are single capacitances (8.9 fF for ``clk``) where the
+flat timing has the whole net, and this is worth at most 6 ps.
+
+The port budgets of the engine's SDC are taken from the register nearest
+the mean clock arrival. With views, only the 1,668 registers of the top are
+seen, and the register chosen is clocked at 659.1 ps, while the flat timing
+sees 21,919 registers and chooses one at 639.6 ps. Input paths are therefore
+19.5 ps later and output paths 19.5 ps more relaxed with views. The
+tracker's worst boundary path (``u_tracker/sched_rsp_data[0]_reg`` to
+``sched_rsp_data[0]``, -22.1 ps flat) was not split, because the tracker's
+E7 view had been overwritten by a later run before it was read.
+
 Limitations
 ===========
 
