@@ -562,6 +562,14 @@ The design has no multicycle path. The only paths between ``clk`` and
 ``set_max_delay -ignore_clock_latency``, and their hold checks are cut. The
 bounds and their reasons are given in the Genova-SRS timing constraints.
 
+A register read of the top takes two core cycles. The first registers the
+decoded read select and the second the selected data, because the decode
+and the read mux together missed setup in one cycle. The completion of
+every register access waits for the second cycle, so a read samples its
+register one core cycle after the access is presented. At the 10 ns
+``pclk`` period an APB read still took five ``pclk`` cycles in simulation,
+as it did with a one-cycle read.
+
 Throughput
 ==========
 
@@ -609,6 +617,13 @@ unpaired once synthesis was allowed to merge and remove them. Commit
 c57b481, now the last commit that changed the lane's RTL, takes these
 registers out with every port unchanged, and synthesis has kept no register
 since.
+
+The routed engine called for one change of the top's RTL. The register read
+select missed setup by 26.8 ps at the slow corner in run E7, because its
+address decode and read mux ran in one cycle behind hold buffers and clock
+skew. Commit 929dcc3, now the last commit that changed the top's RTL,
+registers the decoded select ahead of the mux and completes every register
+access one core cycle later.
 
 Late change
 ===========
