@@ -77,18 +77,47 @@ foreach iterm [[$block findNet $clock_net] getITerms] {
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_buffers [lsort -unique [lmap cell [get_lib_cells $clock_buffer_cells] {get_name $cell}]]
+
+# At the engine, the trunk to the partitions and to the roots of the
+# register groups is built first, and the tree builder works only below the
+# roots and the clock gates.
+set tree_options {}
+if {[llength $partition_clock_pins] > 0} {
+    source flow/clock_trunk.tcl
+    # The builder splits its net list at white space, so Tcl's braces
+    # around names with brackets must not reach it.
+    set tree_options [list -clk_nets [join $tree_nets " "]]
+}
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable \
-    -repair_clock_nets
+    -repair_clock_nets {*}$tree_options
 
 # Each macro's clock pins (25 fF each) get a buffer beside them, fed from the
 # net ahead of the nearest leaf buffer, so that they are clocked like the
-# registers without loading a leaf.
-# Only leaves of the free-running register tree qualify, never those behind
-# a clock gate.
+# registers without loading a leaf. Only leaves of the free-running tree of
+# the core clock qualify, never those behind a clock gate or on pclk.
+proc clock_root_net {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        if {[$driver findITerm A] eq "NULL"} {
+            return ""
+        }
+        set inst $driver
+    }
+    return ""
+}
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]
-        && [string match "*_${clock_net}_regs" [[[$inst findITerm A] getNet] getName]]} {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [clock_root_net $inst] eq $clock_net} {
         lappend leaf_buffers $inst
     }
 }

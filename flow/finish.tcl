@@ -45,6 +45,15 @@ if {[info exists ::env(CORNER)]} {
     read_level_constraints $sdc_copy
     read_spef $build_dir/final.spef
 
+    # Without a driving cell the ports would see ideal edges, and the model's
+    # checks and insertion delay would be optimistic at the top (a lane input
+    # 534 ps slow read 93 ps of setup better in the model than flat, run E7).
+    # The clock gets the slew of the top's trunk, the inputs that of a
+    # repeated top wire.
+    lassign [dict get $view_transitions $corner] clock_transition input_transition
+    set_input_transition $clock_transition [get_ports clk]
+    set_input_transition $input_transition [all_inputs -no_clocks]
+
     write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
         $build_dir/${design_top}_$corner.lib
     if {$corner eq "slow"} {

@@ -201,7 +201,7 @@ proc write_partition_report {file_name} {
     }
     puts $channel [format "%-32s %10.1f" "mean register arrival" [mean_register_arrival]]
     set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
-    foreach prefix {clkbuf_register_delay clkbuf_branch_delay clkbuf_partition_delay clkbuf_leaf_delay} {
+    foreach prefix {clkbuf_group_delay clkbuf_register_delay clkbuf_branch_delay clkbuf_partition_delay clkbuf_leaf_delay} {
         puts $channel [format "%-32s %10d" "$prefix buffers" \
             [llength [lsearch -all -glob $names ${prefix}_*]]]
     }

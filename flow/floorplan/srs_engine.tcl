@@ -62,6 +62,12 @@ place_instance $queue_ram  $memory_x $queue_y  R0
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-place_pin_groups west $core_margin [expr {$upper_y + $lane_height}] 2.0
+# Every lane's sample pins face the row channel at the west end of its pin
+# edge, so the sample groups stand on the west edge around the channel, the
+# west lanes' groups outermost. Spread over the whole edge, a bus first ran
+# up to 120 um across its lane, where no repeater can stand (run E7).
+set row_centre [expr {($core_margin + $lane_height + $upper_y) / 2}]
+place_pin_groups west [expr {$row_centre - $sample_pin_span / 2}] \
+    [expr {$row_centre + $sample_pin_span / 2}] 2.0
 place_pin_groups north [expr {$column_x - $column_channel}] [expr {$die_width - $core_margin}] 2.0
 place_pin_groups east $tracker_y [expr {$tracker_y + $tracker_height}] 2.0

@@ -43,6 +43,9 @@ set column_channel            11.664
 set scheduler_strip           5.472
 set macro_orientations        {R0 MY}
 set mirrored_instances        {u_lane2 u_lane3}
+# The 324 sample pins take 64 um of the west edge, about 0.18 um a pin on
+# M6, whose pitch is 0.064 um.
+set sample_pin_span           64.0
 set min_routing_layer         M2
 set max_routing_layer         M7
 
@@ -53,8 +56,8 @@ set max_routing_layer         M7
 set pin_groups {
     west  {M6}    {sample0_*}
     west  {M6}    {sample1_*}
-    west  {M6}    {sample2_*}
     west  {M6}    {sample3_*}
+    west  {M6}    {sample2_*}
     north {M5 M7} {report_*}
     north {M5 M7} {clk rst_n scan_en scan_in* scan_out*}
     north {M5 M7} {pclk presetn apb_*}
@@ -80,6 +83,10 @@ set sync_first_stage_patterns {*stage1_reg}
 # The partitions count as macros, so the core is 84% full from the start.
 # Setup repair may buffer the top's long wires up to 95%.
 set repair_max_utilization    95
+
+# The top's long wires detour once routed, and 26 pins ended over the
+# 320 ps slew limit after repair without a margin at placement (run E7).
+set place_slew_margin_pct     25
 
 # Long top-level nets cross the lanes and the tracker on M6 and M7 only, so
 # their wires are estimated with M6 rather than the platform's average of

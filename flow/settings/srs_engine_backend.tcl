@@ -8,9 +8,18 @@
 # ----------------------------------------------------------------------------
 set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
-# Partition branch. A delay buffer adds about 30 ps at the slow corner, so
-# the tolerance must exceed half of that for the balance to settle.
-set partition_root_buffer     BUFx12_ASAP7_75t_R
+# Trunk to the partitions and the register groups. A stage takes about
+# 50 ps at the slow corner whatever its wire, and 170 um of M5 add about
+# 40 ps, so long stages keep the partitions' insertion short.
+set trunk_buffer              BUFx16f_ASAP7_75t_R
+set trunk_repeater_um         170.0
+
+# Registers up to this height above the tracker belong to the report
+# arbiter's group, beside the tracker's clock pin.
+set arbiter_strip_um          12.0
+
+# A delay buffer adds about 30 ps at the slow corner, so the tolerance must
+# exceed half of that for the balance to settle.
 set partition_delay_buffer    BUFx4_ASAP7_75t_R
 set partition_tolerance_ps    20
 

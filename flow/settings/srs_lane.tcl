@@ -72,3 +72,16 @@ set repair_max_utilization    75
 # over the 320 ps slew limit once routed (run R6). Repair at placement
 # therefore works to a 20% margin.
 set place_slew_margin_pct     20
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Clock and input transitions (ps) by corner for the timing models. The
+# clock's is what the engine's trunk delivers at the partition pins, and the
+# inputs' that of a repeated top wire. A slower edge at the top is seen only
+# by flat timing, which judges every boundary path with its real slew.
+set view_transitions {
+    slow    {40 80}
+    typical {30 60}
+    fast    {25 40}
+}

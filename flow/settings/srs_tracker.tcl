@@ -87,3 +87,16 @@ set repair_with_slvt          1
 # Setup repair may fill the core to 75%, leaving room for the clock tree
 # and hold buffers.
 set repair_max_utilization    75
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Clock and input transitions (ps) by corner for the timing models. The
+# clock's is what the engine's trunk delivers at the partition pins, and the
+# inputs' that of a repeated top wire. A slower edge at the top is seen only
+# by flat timing, which judges every boundary path with its real slew.
+set view_transitions {
+    slow    {40 80}
+    typical {30 60}
+    fast    {25 40}
+}
