@@ -333,20 +333,53 @@ more takes, and no run's descriptor holds one. The comparison of the lane's
 synthesized netlist with this RTL passes all 7 items, and 18 of its 12,315
 points rest on random cycles rather than a proof.
 
+Engine
+------
+
+Commit 929dcc3 registers the decoded read select of the top ahead of its
+read mux, and every register access completes one core cycle later. The
+engine's function checks were run again by ``signoff run
+signoff/srs_engine.toml --only lock,design,bench,coverage,mutants -j 3``,
+first on that commit and then on commit c57b481, which holds this change
+and the lane's. The results of the second run are listed in the following
+table.
+
+========  ======  ============================================================
+Check     Result  Figures
+========  ======  ============================================================
+lock      pass    2 of 2 items
+design    pass    14 of 14 items
+bench     pass    12 of 12 runs, 8.0 cycles per RE in the workload
+coverage  pass    98.97% of lines (2,014 of 2,035), 98.75% of branches
+                  (1,030 of 1,043)
+mutants   pass    30 of 30 in the general draw, 20 of 20 in control logic
+========  ======  ============================================================
+
+The first run gave the same verdicts, with 2,008 of 2,029 lines covered.
+Every run simulated the time given in the table above, and the counts of
+the bench (256 reports kept and 128 dropped, two cut accesses served and
+nine refused) are unchanged. Every line and branch of the new select and
+completion logic is covered, and no drawn mutant survived.
+
+The four-state reset check passed on commit 929dcc3. On commit c57b481 it
+fails, because Icarus refuses the loop-indexed assignment of the lane's
+correlator at ``srs_correlator.sv:230`` and so cannot compile the RTL.
+
 Mutants
 -------
 
 The mutant checks were run by ``signoff run signoff/srs_LEVEL.toml --only
 mutants -j 3``, each level into its own folder under ``build/verif``. The
-lane's row is from the lane run on commit c57b481 (section Lane). The
-results are listed in the following table.
+lane's row is from the lane run on commit c57b481 (section Lane), and the
+engine's from the engine run on that commit (section Engine). The results
+are listed in the following table.
 
 =======  ============  =============  =========  ===================================
 Level    General draw  Control logic  Survivors  Output
 =======  ============  =============  =========  ===================================
 Lane     28 of 30      19 of 20       3          lane run on commit c57b481
 Tracker  27 of 30      20 of 20       3          ``build/verif/mutants_tracker``
-Engine   30 of 30      20 of 20       0          ``build/verif/mutants_engine``
+Engine   30 of 30      20 of 20       0          engine run on commit c57b481
 =======  ============  =============  =========  ===================================
 
 The lane's control draw gave 17 of 20 before the first-symbol ready check.
