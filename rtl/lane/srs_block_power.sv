@@ -133,18 +133,26 @@ module srs_block_power (
         end
     end
 
+    // Flat copies, since Icarus takes no variable index into a packed array
+    // followed by a bit select
+    logic [35:0] i_encoded_bits;
+    logic [35:0] q_encoded_bits;
+
+    assign i_encoded_bits = i_encoded;
+    assign q_encoded_bits = q_encoded;
+
     always_ff @(posedge clk) begin
         data_bin <= bin;
         read_bin <= data_bin;
         block_i  <= block_value_i;
         block_q  <= block_value_q;
         for (int digit = 0; digit < 12; digit++) begin
-            block_i_two[digit] <= i_encoded[digit][1];
-            block_q_two[digit] <= q_encoded[digit][1];
+            block_i_two[digit] <= i_encoded_bits[3 * digit + 1];
+            block_q_two[digit] <= q_encoded_bits[3 * digit + 1];
         end
         for (int digit = 1; digit < 12; digit++) begin
-            block_i_one[digit] <= i_encoded[digit][0];
-            block_q_one[digit] <= q_encoded[digit][0];
+            block_i_one[digit] <= i_encoded_bits[3 * digit];
+            block_q_one[digit] <= q_encoded_bits[3 * digit];
         end
     end
 

@@ -227,8 +227,8 @@ module srs_correlator #(
     always_ff @(posedge clk) begin
         if (take) begin
             for (int unit = 0; unit < MACS; unit++) begin
-                group_i[unit] <= $signed(queue[unit][16:0]);
-                group_q[unit] <= $signed(queue[unit][33:17]);
+                group_i[unit] <= $signed(17'(queue[unit]));
+                group_q[unit] <= $signed(17'(queue[unit] >> 17));
             end
             held_phase      <= group_phase;
             group_bank      <= load_bank;
