@@ -30,12 +30,18 @@ proc pin_location {iterm} {
     return [list [expr {$x / double($::scale)}] [expr {$y / double($::scale)}]]
 }
 
-# Repeaters along a Manhattan line of points in microns, from the driver of
-# the given net, and a buffer at the last point. Returns that buffer.
+# A line of repeaters along a Manhattan path of points in microns: a buffer
+# at the first point, fed by the given net, repeaters where a stage would
+# drive more than trunk_repeater_um of wire, and a buffer at the last point,
+# which is returned. Lines that leave one point thus never share a wire.
 proc trunk_line {net points name} {
     set spacing $::trunk_repeater_um
     set last_x [lindex $points 0]
     set last_y [lindex $points 1]
+    set start [buffer_loads $net {} $::trunk_buffer clkbuf_trunk_[incr ::trunk_index] \
+        [dbu $last_x] [dbu $last_y]]
+    set net [[$start findITerm Y] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
     set run 0.0
     foreach {x y} [lrange $points 2 end] {
         set length [expr {abs($x - $last_x) + abs($y - $last_y)}]
@@ -151,9 +157,12 @@ $tracker_pin connect [output_net $tap]
 # ----------------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------------
-# The top's registers stand in three places: the row channel west of the
-# column channel (the sequencer), the strip above the tracker by the column
-# channel (the report arbiter), and the north-east corner. Each group's root
+# The top's registers stand in the row channel (the sequencer, beside the
+# east lanes' pins, and a few beside the west lanes' pins), in the strip
+# above the tracker by the column channel (the report arbiter), and in the
+# north-east corner. The row channel has a group on each side of the lanes'
+# split, because one root for the whole channel left a register 143 um from
+# its leaf buffer. Each group's root
 # stands at the centre of its registers. Its clock gates take a
 # branch of their own from the same point, because the branches below them
 # are shallower than the group's tree, and each branch is delayed to the
@@ -163,7 +172,7 @@ set groups {}
 foreach iterm $register_loads {
     lassign [pin_location $iterm] x y
     if {$x < $lane_east} {
-        set group channel
+        set group channel_[expr {$x < $split_x ? "west" : "east"}]
     } elseif {$y < $tracker_top + $arbiter_strip_um} {
         set group arbiter
     } else {
@@ -187,7 +196,7 @@ dict for {group loads} $groups {
     lassign [load_centre $flops] centre_x centre_y
     set group_x [expr {$centre_x / double($scale)}]
     set group_y [expr {$centre_y / double($scale)}]
-    if {$group eq "channel"} {
+    if {[string match channel_* $group]} {
         set source [output_net $split]
         set points [list $split_x $row_y $group_x $row_y $group_x $group_y]
     } else {

@@ -3,7 +3,9 @@
 # Procedures for the partition clock branch
 # ============================================================================
 
-# The insertion delay that a partition's slow view gives (max_clock_tree_path).
+# The mean insertion delay that a partition's slow view gives, taken midway
+# between its earliest and latest register (min_ and max_clock_tree_path) on
+# the rising edge, since port budgets count from the mean.
 proc partition_insertion_ps {master} {
     foreach lib $::partition_slow_libs {
         if {[file rootname [file tail $lib]] ne "${master}_slow"} {
@@ -12,16 +14,21 @@ proc partition_insertion_ps {master} {
         set channel [open $lib]
         set text [read $channel]
         close $channel
-        set start [string first "max_clock_tree_path" $text]
-        if {$start < 0} {
-            error "$lib has no max_clock_tree_path arc"
-        }
-        regexp -start $start {values\s*\(\s*"([^"]*)"} $text -> values
-        set numbers [regexp -all -inline {[-0-9.eE+]+} $values]
         set unit n
         regexp {time_unit\s*:\s*"?1(p|n)s} $text -> unit
         set scale [expr {$unit eq "n" ? 1000.0 : 1.0}]
-        return [expr {$scale * [tcl::mathfunc::max {*}$numbers]}]
+        set total 0.0
+        foreach arc {min_clock_tree_path max_clock_tree_path} {
+            set start [string first "timing_type : $arc" $text]
+            if {$start < 0} {
+                error "$lib has no $arc arc"
+            }
+            if {![regexp -start $start {cell_rise[^\{]*\{\s*values\s*\(\s*"([^"]*)"} $text -> value]} {
+                error "$lib has no rising $arc value"
+            }
+            set total [expr {$total + $scale * $value}]
+        }
+        return [expr {$total / 2}]
     }
     error "no slow view of $master"
 }

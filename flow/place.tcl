@@ -39,6 +39,9 @@ repair_design {*}$repair_margins
 set_case_analysis 0 [get_ports scan_en]
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+if {[info exists place_max_fanout]} {
+    set_max_fanout $place_max_fanout [current_design]
+}
 repair_design {*}$repair_margins
 
 # Setup repair swaps critical cells to LVT and upsizes them. SLVT is kept

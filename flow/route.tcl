@@ -57,7 +57,7 @@ global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 write_corner_reports global_route
 
-if {[[ord::get_db_block] findInst clkbuf_partition_root] ne "NULL"} {
+if {[[ord::get_db_block] findInst clkbuf_trunk_root] ne "NULL"} {
     source flow/route_partitions.tcl
     write_corner_reports global_route_balanced
 }
@@ -69,6 +69,12 @@ if {[[ord::get_db_block] findInst clkbuf_partition_root] ne "NULL"} {
 # than these estimates, so the first round always runs, with margins for
 # both. The scan enable tree is repaired too, which its case analysis would
 # hide.
+# Repeaters that repair puts on a wire over a partition have their nearest
+# free site up to about 70 um away, beyond the legalizer's default reach.
+set legalize_options {}
+if {[info exists legalize_displacement_um]} {
+    set legalize_options [list -max_displacement $legalize_displacement_um]
+}
 set round 0
 while {$round < 3
        && ($round == 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
@@ -84,7 +90,7 @@ while {$round < 3
         -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_pct
     set_case_analysis 0 [get_ports scan_en]
 
-    detailed_placement
+    detailed_placement {*}$legalize_options
     global_route -end_incremental \
         -congestion_report_file $build_dir/route_congestion_repair_$round.rpt
     estimate_parasitics -global_routing

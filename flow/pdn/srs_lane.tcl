@@ -5,11 +5,13 @@
 
 # Bank column alignment
 # The bank memories' M4 supply bars are 6.08 um long, and their drop is set
-# by the M4 to M5 cuts of the straps that cross them (1.04% with one pair,
-# run R4). The strap pattern is therefore shifted so that its first pair
-# enters each bank just inside the west end of the bars and the next pair,
-# one pitch on, just inside the east end. Two pairs then cross every bank
-# without denser straps over the rest of the lane.
+# by the M4 bars and the M4 to M5 cuts of the straps that cross them (1.04%
+# with one pair, run R4, and 1.003% with one at each end, run R7). The
+# strap pattern is therefore shifted so that its first pair enters each
+# bank just inside the west end of the bars and the next pair, one pitch on,
+# just inside the east end, and one more pair runs over the middle of the
+# column. Three pairs then cross every bank without denser straps over the
+# rest of the lane.
 set block   [ord::get_db_block]
 set scale   [$block getDbUnitsPerMicron]
 set core_x  [expr {[[$block getCoreArea] xMin] / double($scale)}]
@@ -27,6 +29,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 \
     -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 \
+    -offset [expr {$bank_x + $bank_middle_inset - $core_x}] -number_of_straps 1 \
+    -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -52,10 +52,12 @@ set max_routing_layer         M5
 set supply_pin_layer          M5
 # Straps at 2.7 um passed IR but took tracks from the buffer and bank
 # buses everywhere (runs R5, R6). At 5.4 um the grid is aligned to the bank
-# column instead, so that two pairs cross each 6.08 um bank memory, the
-# first 0.26 um inside its west edge.
+# column instead, with pairs 0.26 um inside the west and east ends of each
+# 6.08 um bank memory and one more over its middle. With the two end pairs
+# alone the middle of the M4 bars dropped 1.003% (run R7).
 set strap_pitch_m5            5.4
 set bank_strap_inset          0.26
+set bank_middle_inset         2.944
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -68,10 +70,12 @@ set sync_first_stage_patterns {*stage1_reg}
 # and hold buffers.
 set repair_max_utilization    75
 
-# A 27-load net behind a BUFx5 passed repair at placement and ended 1.6 ps
-# over the 320 ps slew limit once routed (run R6). Repair at placement
-# therefore works to a 20% margin.
+# Nets of 27 and 39 loads behind a BUFx5 cross the bank column and ended
+# 1.6 and 18 ps over the 320 ps slew limit once routed, although repair at
+# global route works to a 25% margin (runs R6, R7). Repair at placement
+# therefore works to a 20% margin and splits nets of more than 24 loads.
 set place_slew_margin_pct     20
+set place_max_fanout          24
 
 # ----------------------------------------------------------------------------
 # Views
