@@ -453,9 +453,13 @@ the outline exactly 3:2, since the two lane rows with their channel are
 382.32 um wide.
 
 The top can route over a lane on M6 and M7 and over the tracker on M7
-alone, because a lane routes up to M5 and the tracker up to M6. The sample buses run
-east from the west pins over the outer lanes on M6 and M7 to the channel,
-and the reports run east along the same channel.
+alone, because a lane routes up to M5 and the tracker up to M6. Every
+lane's sample pins face the row channel at the west end of its pin edge,
+so the four sample groups stand on 64 um of the west edge around the row
+channel, those of the west lanes outermost. The buses of the west lanes
+reach their pins within about 50 um, and those of the east lanes run east
+along the row channel, where repeaters can stand. The reports run east
+along the same channel.
 
 The pins of the engine are placed as listed in the following table.
 
@@ -520,6 +524,70 @@ Tracker    9 x 0.8                        7.2
 Top        2 x 0.8                        1.6
 Engine     4 x 6.2 + 7.2 + 1.6           33.6
 =========  ======================  ==========
+
+Clock distribution
+==================
+
+Trunk and taps
+--------------
+
+The ``clk`` pin lies on the north edge above the east column. A trunk runs
+from it west to the channel between the lanes and the tracker, and down
+that channel to the row channel, where a centre buffer stands. From there
+one line runs west along the row channel to a split midway between the two
+columns of lane clock pins, and from the split one tap stands in the row
+channel at each column. The upper lanes are mirrored, so a tap's two lane
+pins face each other 8.6 um apart and one buffer drives both. A second line
+leaves the centre buffer for a tap at the tracker's clock pin, at the
+middle of its north edge. Every line starts with a buffer of its own, so
+that lines leaving one point never share a wire, and every stage of the
+trunk is a ``BUFx16f_ASAP7_75t_R`` that drives at most 170 um of wire.
+Every trunk net is routed at twice the minimum width and spacing.
+
+The top's registers stand in four groups: the row channel on either side
+of the lanes' split (the sequencer, beside the east lanes' pins, and a few
+registers beside the west lanes' pins), the report arbiter above the
+tracker, and the registers, APB bridge and report queue in the north-east
+corner. Each group has a root buffer at the centre of its registers, fed by
+a line from the lanes' split (the row channel's groups) or from the centre
+buffer (the other two), so that the
+partitions and the registers share the trunk down to the row channel. The
+clock gates of a group are fed from the same point by a branch of their
+own, because the trees below the gates are shallower than the group's
+tree. The clock tree builder builds only below the group roots and the
+gates, and the memories' clock pins get a buffer beside them on the
+group's tree.
+
+Insertion delay and balance
+---------------------------
+
+A partition's latency is the arrival at its clock pin plus the mean
+insertion delay that its timing view gives, taken midway between the
+view's earliest and latest clock tree paths on the rising edge, because
+port budgets count from the mean. At the slow corner, with the clock edge
+that the trunk delivers, the views give 288 ps for the lane (260 to
+315 ps) and 322 ps for the tracker. The trunk delivers the clock to the
+partitions' pins in about 360 to 415 ps, so the partitions' latency is
+about 680 to 700 ps. Each register group and each
+gate branch is then delayed as a whole at its root until its mean arrival
+lies within 20 ps of the partitions' mean, the early leaves of the tree
+get a delay buffer of their own, and partitions clocked early get one at
+their pins. The register branches carry a chain of delay buffers at their
+roots, since the top's own tree is only about 250 ps deep.
+
+Skew across a boundary
+----------------------
+
+Port budgets count from the mean clock arrival of each level, so a path
+between a partition's port register and a top register is timed at both
+levels as if both were clocked at their level's mean. Sign-off holds the
+port registers of every level within 5% of the period of their mean
+(59 ps). The skew between the two port registers of a boundary path is held
+to the same figure, 60 ps at each corner, so that a path across a boundary
+sees no more skew than a port path inside one level, which its level's
+budget already covers. The limit is judged by flat timing of the engine,
+which times every boundary path with its real clock arrivals, and by the
+targets check.
 
 Timing structure and margins
 ============================
