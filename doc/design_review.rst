@@ -222,3 +222,59 @@ following table. Where a finding has no test yet, the table says so.
      - Bench run ``reset_core`` presents an access in the first cycle after
        the reset and accepts either outcome there. The third-edge rule is
        not tested at its boundary.
+
+Review of the clock distribution
+================================
+
+The engine's clock distribution (Genova-SRS specification, section Clock
+distribution) was reviewed against the requirements once its first
+version had run as clock tree trial C6 (Engine clock distribution, section
+Trials). The reviewer worked boundary paths, trunk stages and the balance
+through that trial's database. Its findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1. Register far from its leaf. One root for every register of the
+       row channel put ``sof_credit_reg`` 143 um from its leaf buffer, at
+       78 ps of clock slew at the typical corner against sign-off's 60 ps.
+     - serious
+     - The row channel has a group on each side of the lanes' split.
+     - Sign-off's clocks check of the engine.
+   * - K2. Lines sharing a wire. The lines from the centre buffer each
+       counted their own length, but all started on its one net, which
+       drove 532 um of wire in a 90 ps stage.
+     - moderate
+     - Every line starts with a buffer of its own.
+     - Clock tree trial C7 (lane pins at 414 ps, no stage over 170 um).
+   * - K3. Views hide the partition's own derate. A lane's model has one
+       clock-to-output arc for early and late, so a boundary hold at the
+       fast corner read 17.6 ps better at the top than in the lane.
+     - moderate
+     - No change of the views. Flat timing times every boundary path with
+       the partitions' own netlists and parasitics and is judged at both
+       corners and in both modes, and the route stage repairs hold with a
+       15 ps margin.
+     - Flat timing of the engine.
+   * - K4. Balance to the latest register. The flow counted each partition
+       with its view's latest insertion, 21 ps above the lane's true mean,
+       and balances only at the slow corner; at the fast corner the lanes
+       and the tracker lay 25.6 ps apart.
+     - moderate
+     - Partitions count with the mean of the view's earliest and latest
+       rising insertion. The fast corner is not balanced by the flow.
+     - Flat timing at the fast corner, with the 60 ps limit on skew
+       across a boundary.
+   * - K5. The 60 ps limit does not follow from the flow. The flow
+       balances means only, so two port registers on either side of a
+       boundary could lie up to 138 ps apart.
+     - moderate
+     - No change of the limit. Flat timing measures every register pair
+       across a boundary and fails above it.
+     - Flat timing of the engine and the targets check.
