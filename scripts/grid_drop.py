@@ -61,8 +61,8 @@ def cuts_across(width, pitch):
 # attaches a hardened block's power to its pins.
 # The model does not join the tracker's edge pin shapes to the ends of the
 # top's M6 straps. Where pdngen places an M7 strap over both, as it did for
-# VSS in grid trial G1, the tracker draws much of its current from the lane
-# side and its drop is far below the model's.
+# VSS in grid trial G1 (16.3 mV measured, 24.0 mV here), the tracker draws
+# part of its current from the lane side and its drop is below the model's.
 class Network:
     def __init__(self):
         self.index = {}
@@ -196,7 +196,7 @@ def build(grid, ideal=()):
     # lane M5 pins, joined to the M6 rows above them
     for number, (lane_x, lane_y) in enumerate(LANES):
         sink = network.node(("lane", number))
-        network.load[sink] = LANE_MW / 1000 / VOLTS
+        network.load[sink] = grid.lane_mw / 1000 / VOLTS
         for pin in LANE_PINS[grid.net]:
             x = lane_x + pin
             ends = [lane_y, lane_y + LANE_SIZE[1] / 2, lane_y + LANE_SIZE[1]]
@@ -281,6 +281,7 @@ def main():
     parser.add_argument("--m6-pitch", type=float, default=5.4)
     parser.add_argument("--m6-offset", type=float, default=3.9, help="bottom edge of the first VDD strap")
     parser.add_argument("--cut-pitch", type=float, default=0.078)
+    parser.add_argument("--lane-mw", type=float, default=LANE_MW, help="power of one lane")
     parser.add_argument("--tracker-pin", type=float, nargs=2, default=TRACKER_PIN,
                         metavar=("WIDTH", "PITCH"), help="the tracker's M6 pin straps")
     parser.add_argument("--split", action="store_true", help="also solve with each part made ideal")
@@ -291,7 +292,7 @@ def main():
             parser.error(f"{width} um is not a legal M6 or M7 width {LEGAL_WIDTHS}")
     if arguments.m6_width not in V5_CUTS:
         parser.error(f"no V5 cut count known for M6 straps {arguments.m6_width} um wide")
-    grid = Grid(net=arguments.net, m7_width=arguments.m7_width, m7_pitch=arguments.m7_pitch,
+    grid = Grid(net=arguments.net, lane_mw=arguments.lane_mw, m7_width=arguments.m7_width, m7_pitch=arguments.m7_pitch,
                 m7_offset=arguments.m7_offset, m6_width=arguments.m6_width,
                 m6_pitch=arguments.m6_pitch, m6_offset=arguments.m6_offset,
                 cut_pitch=arguments.cut_pitch, tracker_pin=tuple(arguments.tracker_pin))
