@@ -495,7 +495,44 @@ Top        M1 and M2 in its own region  M6 joining the lanes, M7 joining the    
 The top's grid ends at M7, within its routing limit, and its M7 straps are
 the supply pins of the engine, fed by the chip's grid above. The IR
 analysis places sources on the M7 straps at a 40 um pitch, which stands in
-for the chip's bumps.
+for the chip's bumps: every supply net gets a point at every position of a
+40 um grid centred on the die, on the nearest strap of that net.
+
+Top grid sizing
+---------------
+
+From a feed point the current of a partition runs along the fed M7 strap,
+sideways through the top's M6 straps over the lanes or through the
+tracker's own M6 pin straps, which alone cross under the top's M7 there,
+and down the cuts onto the partitions' pins. The drop was computed with a
+resistance model of the top grid on one net, which joins each partition to
+its pin straps as the sign-off IR check does (``scripts/grid_drop.py``,
+with the sheet resistances 0.38 ohm on M6 and 0.401 ohm on M7 and 8.2 and
+11.8 ohm a cut on V6 and V5). Against the first routed engine E7 the model
+gave 29.5 mV at the tracker where the sign-off check measured 32.1 mV. The
+currents and the grid are listed in the following table.
+
+=============================  ==========================  ==========================
+Item                           E7                          Chosen
+=============================  ==========================  ==========================
+Current, each lane             62 mA                       62 mA
+Current, tracker               74 mA                       74 mA
+Current, top's own region      13 mA                       13 mA
+Top M7 straps, each net        0.544 um every 10.8 um      0.544 um every 3.6 um
+Top M6 straps, each net        0.288 um every 5.4 um       0.544 um every 3.6 um
+Tracker M6 pins, each net      0.288 um every 5.4 um       0.544 um every 2.16 um
+V5 cuts onto a lane pin        2                           16
+Drop to the lanes (model)      20.9 mV                     12.3 mV
+Drop to the tracker (model)    30.0 mV                     10.6 mV
+Drop, sign-off check           32.1 mV (E7)                see the run records
+=============================  ==========================  ==========================
+
+The straps take 34% of the M6 and M7 tracks over the lanes and half of the
+tracker's M6 tracks, where its own routing used under 7% at placement.
+Widening the top's straps alone levelled off near 22 mV at the tracker,
+because its 0.288 um pins carried the current sideways from the fed M7
+straps, so the tracker's pins were widened too. The drop figures are the
+worst of VDD and VSS.
 
 The specification's static drop of 3% is shared out as 1% within each
 partition and 2% at the top, because the drop inside a partition adds to

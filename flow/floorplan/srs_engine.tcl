@@ -70,4 +70,21 @@ set row_centre [expr {($core_margin + $lane_height + $upper_y) / 2}]
 place_pin_groups west [expr {$row_centre - $sample_pin_span / 2}] \
     [expr {$row_centre + $sample_pin_span / 2}] 2.0
 place_pin_groups north [expr {$column_x - $column_channel}] [expr {$die_width - $core_margin}] 2.0
+
+# The scan pins of each column of lanes stand on the north edge above it,
+# on M7, which crosses the upper lane. From the pin group above the east
+# column a lane's chain ran up to 365 um and missed its budget by 94 ps
+# (run E10).
+foreach {lower upper} {0 2 1 3} {
+    set names {}
+    foreach lane [list $lower $upper] {
+        for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
+            lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+    }
+    lassign [[[lindex $lanes $lower] findITerm "scan_out\[0\]"] getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($units)}]
+    place_edge_pins north $names [expr {$pin_x - $lane_scan_span / 2}] \
+        [expr {$pin_x + $lane_scan_span / 2}] {M7}
+}
 place_pin_groups east $tracker_y [expr {$tracker_y + $tracker_height}] 2.0

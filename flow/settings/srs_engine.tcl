@@ -46,6 +46,7 @@ set mirrored_instances        {u_lane2 u_lane3}
 # The 324 sample pins take 64 um of the west edge, about 0.18 um a pin on
 # M6, whose pitch is 0.064 um.
 set sample_pin_span           64.0
+set lane_scan_span            16.0
 set min_routing_layer         M2
 set max_routing_layer         M7
 
@@ -70,8 +71,11 @@ set pin_groups {
 # ----------------------------------------------------------------------------
 set supply_pin_layer          M7
 set strap_pitch_m5            5.4
-set strap_pitch_m6            5.4
-set strap_pitch_m7            10.8
+# M6 and M7 straps of the widest width every 3.6 um take 34% of the tracks
+# over the lanes and keep the top's grid within 2% from the 40 um feed to
+# the partitions' pins (Genova-SRS specification, section Power grid).
+set strap_pitch_m6            3.6
+set strap_pitch_m7            3.6
 
 # ----------------------------------------------------------------------------
 # Placement

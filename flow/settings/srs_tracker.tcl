@@ -55,7 +55,12 @@ set pin_groups {
 # ----------------------------------------------------------------------------
 set supply_pin_layer          M6
 set strap_pitch_m5            5.4
-set strap_pitch_m6            5.4
+# The M6 straps are the tracker's supply pins, and the engine's M7 feeds
+# them from points 40 um apart, so current runs along them to the nearest
+# fed M7 strap. At 0.288 um every 5.4 um they took 9 mV of the engine's
+# 32 mV (run E7); at 0.544 um every 2.16 um the top grid stays within 2%
+# (Genova-SRS specification, section Power grid).
+set strap_pitch_m6            2.16
 
 # ----------------------------------------------------------------------------
 # Placement
