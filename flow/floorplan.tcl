@@ -64,8 +64,35 @@ proc ports_matching {patterns} {
     return [lsort -dictionary $names]
 }
 
-# Spreads the pins evenly over one stretch of an edge, cycling through the
-# layers so that neighbours sit on different layers.
+# A level may keep pins off the tracks under its supply straps, which run
+# to the die's edge. pin_keepouts gives, for each layer, the straps' offset
+# from the core, their pitch and the width of a pair.
+proc strap_blocked {layer along} {
+    if {![info exists ::pin_keepouts] || ![dict exists $::pin_keepouts $layer]} {
+        return 0
+    }
+    lassign [dict get $::pin_keepouts $layer] offset pitch band
+    set clearance 0.1
+    set phase [expr {fmod($along - $::core_margin - $offset + 1000 * $pitch, $pitch)}]
+    return [expr {$phase > $pitch - $clearance || $phase < $band + $clearance}]
+}
+
+proc free_tracks {layer start end} {
+    set pitch [dict get $::track_pitch $layer]
+    set offset [dict get $::track_offset $layer]
+    set tracks {}
+    for {set step [expr {int(ceil(($start - $offset) / $pitch))}]} \
+        {$offset + $step * $pitch <= $end} {incr step} {
+        set along [expr {$offset + $step * $pitch}]
+        if {![strap_blocked $layer $along]} {
+            lappend tracks $along
+        }
+    }
+    return $tracks
+}
+
+# Spreads the pins evenly over the free tracks of one stretch of an edge,
+# cycling through the layers so that neighbours sit on different layers.
 proc place_edge_pins {edge names start end layers} {
     set count [llength $names]
     if {$count == 0} {
@@ -73,36 +100,57 @@ proc place_edge_pins {edge names start end layers} {
     }
     lassign [[$::block getDieArea] ll] die_x0 die_y0
     lassign [[$::block getDieArea] ur] die_x1 die_y1
-    set step [expr {($end - $start) / $count}]
+    set by_layer {}
     set index 0
     foreach name $names {
-        set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        set pitch [dict get $::track_pitch $layer]
-        set offset [dict get $::track_offset $layer]
-        set along [expr {$start + ($index + 0.5) * $step}]
-        set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
-        set width [dict get $::pin_width $layer]
-        set inset [expr {$::pin_length / 2}]
-        switch $edge {
-            north {
-                set location [list $along [expr {[microns $die_y1] - $inset}]]
-                set size [list $width $::pin_length]
-            }
-            south {
-                set location [list $along [expr {[microns $die_y0] + $inset}]]
-                set size [list $width $::pin_length]
-            }
-            west {
-                set location [list [expr {[microns $die_x0] + $inset}] $along]
-                set size [list $::pin_length $width]
-            }
-            east {
-                set location [list [expr {[microns $die_x1] - $inset}] $along]
-                set size [list $::pin_length $width]
-            }
-        }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        dict lappend by_layer [lindex $layers [expr {$index % [llength $layers]}]] $name
         incr index
+    }
+    set step [expr {($end - $start) / $count}]
+    dict for {layer layer_names} $by_layer {
+        set tracks [free_tracks $layer $start $end]
+        set layer_count [llength $layer_names]
+        if {[llength $tracks] < $layer_count} {
+            utl::error FLW 32 "$layer_count pins need more than the [llength $tracks]\
+                free $layer tracks of the $edge edge."
+        }
+        set index 0
+        foreach name $layer_names {
+            if {[info exists ::pin_keepouts]} {
+                set along [lindex $tracks \
+                    [expr {int(($index + 0.5) * [llength $tracks] / $layer_count)}]]
+            } else {
+                # Without keepouts every pin keeps its place in the whole
+                # sequence, snapped to its layer's track.
+                set pitch [dict get $::track_pitch $layer]
+                set offset [dict get $::track_offset $layer]
+                set position [lsearch -exact $names $name]
+                set along [expr {$start + ($position + 0.5) * $step}]
+                set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+            }
+            set width [dict get $::pin_width $layer]
+            set inset [expr {$::pin_length / 2}]
+            switch $edge {
+                north {
+                    set location [list $along [expr {[microns $die_y1] - $inset}]]
+                    set size [list $width $::pin_length]
+                }
+                south {
+                    set location [list $along [expr {[microns $die_y0] + $inset}]]
+                    set size [list $width $::pin_length]
+                }
+                west {
+                    set location [list [expr {[microns $die_x0] + $inset}] $along]
+                    set size [list $::pin_length $width]
+                }
+                east {
+                    set location [list [expr {[microns $die_x1] - $inset}] $along]
+                    set size [list $::pin_length $width]
+                }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+            incr index
+        }
     }
 }
 

@@ -98,6 +98,11 @@ what   = "constant_output"
 names  = ["report_data[63]"]
 reason = "bit 63 is reserved as 0"
 
+[[allow]]
+what   = "constant_output"
+names  = ["report_data[45]", "report_data[46]"]
+reason = "the port field is 0 from every lane, and the top's report arbiter writes the granted port into it"
+
 # ============================================================================
 # Scan
 # ============================================================================
