@@ -278,3 +278,47 @@ table.
      - No change of the limit. Flat timing measures every register pair
        across a boundary and fails above it.
      - Flat timing of the engine and the targets check.
+
+Review of the top grid
+======================
+
+The top grid of the Genova-SRS specification, section Power grid, was
+reviewed against the requirements once it was chosen, with the grid trials
+on the routed engine E7 and the drop model. Its findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1. Chosen grid proven by the model alone. The only trial of the new
+       top grid (G1b) ran against the tracker's old 0.288 um pins and
+       measured 24.2 mV at the tracker, 3.46% against 2%.
+     - serious
+     - None needed in the design: the tracker's pins were widened with the
+       top grid, and the engine is built on that tracker.
+     - Sign-off's IR check of the engine of run E11.
+   * - P2. The top's cells east of the tracker have no feed point of their
+       own and take the tracker's drop through its pins (24.2 mV in G1b).
+     - moderate
+     - No change: with the widened pins the tracker's drop is the
+       scheduler strip's too.
+     - Sign-off's IR check of the engine of run E11, which reports the
+       worst cell of either net.
+   * - P3. Cut current next to a feed point. The V6 arrays beside a feed
+       carry about 84 uA a cut (3.7 MA/cm2 on a 0.048 um cut), and the kit
+       gives no current limit.
+     - moderate
+     - Not judged. The kit's technology file has no current density rule,
+       and the sign-off check does not judge current density.
+     - Not checked.
+   * - P4. Track share understated. With the spacing next to a wide wire,
+       a strap pair blocks 38% of the M6 and M7 tracks at the top and 63%
+       of the tracker's M6 tracks, not 34% and half.
+     - moderate
+     - The specification states the corrected shares.
+     - Global routes of runs T12 and E11 without overflow.

@@ -527,7 +527,8 @@ Drop to the tracker (model)    30.0 mV                     10.6 mV
 Drop, sign-off check           32.1 mV (E7)                see the run records
 =============================  ==========================  ==========================
 
-The straps take 34% of the M6 and M7 tracks over the lanes and half of the
+With the spacing that the technology requires next to a wide wire, the
+straps take 38% of the M6 and M7 tracks over the lanes and 63% of the
 tracker's M6 tracks, where its own routing used under 7% at placement.
 Widening the top's straps alone levelled off near 22 mV at the tracker,
 because its 0.288 um pins carried the current sideways from the fed M7

@@ -63,7 +63,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         $blockage setSoft
     }
 }
-detailed_placement
+# Buffers that stand over a partition, port buffers of pins above a lane
+# among them, must reach a channel at the engine.
+set legalize_options {}
+if {[info exists legalize_displacement_um]} {
+    set legalize_options [list -max_displacement $legalize_displacement_um]
+}
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 

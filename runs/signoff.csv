@@ -27,15 +27,15 @@ srs_lane,synth_cells,37763
 srs_lane,timed_endpoints,16944
 srs_lane,wire_length_um,204558
 srs_tracker,bench_re_cycles,8
-srs_tracker,cell_area_um2,2930.93
+srs_tracker,cell_area_um2,2949.52
 srs_tracker,core_area_um2,9973.19
 srs_tracker,die_area_um2,10900.7
 srs_tracker,excepted_endpoints,0
 srs_tracker,exceptions,2
-srs_tracker,hold_slack_ns,0.004384
+srs_tracker,hold_slack_ns,0.007915
 srs_tracker,period_ns,1.176
-srs_tracker,power_mw,52.0748
-srs_tracker,setup_slack_ns,0.03274
+srs_tracker,power_mw,52.0821
+srs_tracker,setup_slack_ns,0.007267
 srs_tracker,synth_cells,15368
 srs_tracker,timed_endpoints,20392
-srs_tracker,wire_length_um,145033
+srs_tracker,wire_length_um,145165

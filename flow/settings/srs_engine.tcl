@@ -71,7 +71,7 @@ set pin_groups {
 # ----------------------------------------------------------------------------
 set supply_pin_layer          M7
 set strap_pitch_m5            5.4
-# M6 and M7 straps of the widest width every 3.6 um take 34% of the tracks
+# M6 and M7 straps of the widest width every 3.6 um take 38% of the tracks
 # over the lanes and keep the top's grid within 2% from the 40 um feed to
 # the partitions' pins (Genova-SRS specification, section Power grid).
 set strap_pitch_m6            3.6
@@ -91,6 +91,11 @@ set repair_max_utilization    95
 # The top's long wires detour once routed, and 26 pins ended over the
 # 320 ps slew limit after repair without a margin at placement (run E7).
 set place_slew_margin_pct     25
+
+# Buffers put over a lane, and the port buffers of the lane scan pins above
+# the upper lanes, whose strip has no free row, must reach a channel when
+# legalized (runs E9 and E11 stopped on them).
+set legalize_displacement_um  150
 
 # Long top-level nets cross the lanes and the tracker on M6 and M7 only, so
 # their wires are estimated with M6 rather than the platform's average of

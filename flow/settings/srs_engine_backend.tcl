@@ -39,9 +39,7 @@ set hold_max_buffer_pct       40
 # slew limit after routing with a margin of 15% (run E7).
 set route_slew_margin_pct     25
 
-# Repeaters put over a lane must reach a channel when legalized, which
-# stopped run E9 in its first repair round at global route.
-set legalize_displacement_um  150
+
 
 # ----------------------------------------------------------------------------
 # Routing

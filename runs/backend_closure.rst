@@ -1,0 +1,90 @@
+=====================
+Back-end closure runs
+=====================
+
+.. sectnum::
+
+The runs below rebuild the three levels after the first full pass (Back
+end and sign-off runs) with the lane's RTL cleared of its constant and
+duplicate registers, the top's register read select registered once more,
+the engine's clock distribution and top grid redesigned, and the engine's
+pins placed where their data goes. Flow figures are at the slow corner on
+the flow's own parasitics, sign-off figures from ``signoff run``.
+
+Lane
+====
+
+Run R7 built the lane on the RTL without its constant and duplicate
+registers (37,531 cells against 37,763) and stock register optimization,
+with the M5 straps at 5.4 um aligned to the bank column, so that two pairs
+cross each bank memory at its ends, and repair at placement to a 20%
+margin. Its IR drop fell only to 1.003%, at the middle of a bank's M4 bars,
+and 13 pins stayed over the slew limit on one net.
+
+::
+
+  fail drop/VSS: 1.0031 % (at most 1), 7.02 mV at u_block_bank0.u_macro (68.65, 31.392)
+  fail slew/func/SS: 13 pins over; worst _33071_/B 0.3378 ns (at most 0.32)
+  _33071_ net net1812 loads 39 driver place1812 BUFx5_ASAP7_75t_SL
+
+The net of 39 loads runs from a buffer west of the bank column to cells
+east of it, and repair at global route with a 25% margin did not see the
+detour that detailed routing took around the column. Run R8 adds a third
+strap pair over the middle of the column and lets repair at placement
+split every net of more than 24 loads. Its threshold-swap stage found no
+violating driver.
+
+=======================  ==============  ==============  ==============
+Figure                   R4              R7              R8
+=======================  ==============  ==============  ==============
+Cells (synthesis)        37,763          37,531          37,531
+Setup (flow, SS)         +32.1 ps        +14.1 ps        +29.9 ps
+Hold (flow, FF)          +6.7 ps         +6.0 ps         +3.7 ps
+IR drop (sign-off)       1.04%           1.003%          passes
+Slew (sign-off)          passes          13 pins over    passes
+=======================  ==============  ==============  ==============
+
+R8 also carries the RTL change that lets Icarus compile the correlator and
+the block power unit, so that the four-state reset check runs again.
+
+Tracker
+=======
+
+Run T11 rebuilt the tracker of T10 (a tie cell for each tied port) from the
+flow of this pass and reproduced T10 exactly (sign-off setup +8.7 ps). Run
+T12 widens the tracker's M6 supply pins from 0.288 um every 5.4 um to
+0.544 um every 2.16 um, because they carry the engine's current sideways
+from the fed M7 straps (Genova-SRS specification, section Power grid). It
+routed with no marker, at +15.9 ps of setup and +7.9 ps of fast hold in the
+flow's own timing.
+
+Engine
+======
+
+Run E9 was the first engine on the new clock distribution (Engine clock
+distribution) with the sample pins around the row channel. It stopped in
+its first repair round at global route, where six repeaters that repair had
+put over a lane found no site within the legalizer's default reach. Run E10
+gave the legalizer 150 um there. Its clock tree had its leaves from 676 to
+730 ps and the partitions from 680 to 702 ps, and global route needed 628
+hold buffers in three rounds against E7's 3,641. It ended global route at
+-94.0 ps, on lane 0's scan chains, which ran 365 um from the lane's pins to
+the scan pins above the east column:
+
+::
+
+  409.7 ^ u_lane0/clk (srs_lane)
+  917.1 v u_lane0/scan_out[0] (srs_lane)
+  ... four BUFx16f wire repeaters ...
+  195.7 1340.9 v output1547/Y (BUFx4_ASAP7_75t_SL)
+  -94.0   slack (VIOLATED)
+
+Its detailed routing stalled at 86 markers in its eighth pass, 26 of them
+between supply straps and pins on M5, M6 and M7 at the die's edge, and it
+was stopped. Run E11 places each lane's scan pins on the north edge above
+its column on M7, keeps every pin off the tracks under the top's straps,
+and carries the top grid of the specification (M6 and M7 straps 0.544 um
+every 3.6 um) on the tracker of T12 and the lane of R8. Its first attempt
+stopped at placement, where the port buffers of the scan pins above the
+upper lanes found no free row in the strip above them, and legalization at
+placement now reaches 150 um as well.
