@@ -88,3 +88,25 @@ every 3.6 um) on the tracker of T12 and the lane of R8. Its first attempt
 stopped at placement, where the port buffers of the scan pins above the
 upper lanes found no free row in the strip above them, and legalization at
 placement now reaches 150 um as well.
+
+Hold buffers
+============
+
+The hold buffers that repair inserted at the tree and at global route are
+listed in the following table, for every run of this pass that reached
+global route and for E7.
+
+=====  =======  ============  ==============  ======
+Run    Level    At the tree   At global route  Total
+=====  =======  ============  ==============  ======
+E7     Engine          2,723             918   3,641
+R8     Lane              993             268   1,261
+T12    Tracker         1,240             685   1,925
+E10    Engine              0             628     628
+E11    Engine              0           1,153   1,153
+=====  =======  ============  ==============  ======
+
+The engine repairs hold on global-route parasitics only. E11 needed more
+than E10 because its top grid takes more of M6 and M7, so that its long
+wires detour on lower layers, and its scan chains now leave the lanes for
+pins 130 um away instead of 365 um, which shortens their paths.

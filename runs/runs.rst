@@ -200,32 +200,41 @@ standard cells and macros after the final stage, as the flow reports it.
 The engine's area counts its lanes and tracker as macros. Sign-off's own
 cell area leaves the macros out and is not used here. Blank cells and
 dashes mean what they mean in the placement table. The records give the
-figures of every stage.
+figures of every stage. Hold buffers are those that hold repair inserted at
+the tree and at global route together. E10's figures are those of global
+route, where its last repair round ended, and its marker count that of the
+detailed routing pass in which it was stopped.
 
-====  =======  ==============================  ====================================  ========  ========  =========  ======  ========  ===  ==========  =============================================
-Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Overflow  DRC  Area (um2)  Record
-====  =======  ==============================  ====================================  ========  ========  =========  ======  ========  ===  ==========  =============================================
-R2    Lane     37,590 cells, first pass        sign-off, FAIL (rtl, electrical)      +30.0     0.0       +3.4       FF      0         0    --          Back end, first passes
-T7    Tracker  15,377 cells, first pass        sign-off, FAIL (electrical)           +29.5     0.0       +4.5       FF      0         0    --          Back end, first passes
-R3    Lane     repair margins at route         final                                 +30.7     0.0       +6.3       FF      --        --   --          Back end, first passes
-T8    Tracker  repair margins at route         final                                 +24.4     0.0       +6.2       FF      --        --   --          Back end, first passes
-E4    Engine   stock tree                      tree, stopped                         --        --        -152       --                     --          Back end, first passes
-E5    Engine   partition branch                tree, stopped                         +15.0     0.0       -5.5       FF                     --          Back end, first passes
-R4    Lane     37,763 cells, registers kept    sign-off, FAIL (ir)                   +24.5     0.0       +6.7       FF      0         0    8,744       Back end and sign-off runs
-T9    Tracker  ``scan_en`` free at route       sign-off, PASS                        +32.7     0.0       +4.4       FF      0         0    5,594       Back end and sign-off runs
-E6    Engine   views of the first R4 lane      global route, stopped                 -308      --        --         --      --             --          Back end and sign-off runs
-E7    Engine   leaves balanced, R4 and T9      sign-off, FAIL (7 checks)             -26.8     -0.067    -28.6      SS      0         0    80,785      Back end and sign-off runs
-R5    Lane     M5 straps at 2.7 um             3-check sign-off, FAIL (electrical)   +20.5     0.0       +5.8       FF      --        --   --          Back end and sign-off runs
-E8    Engine   no hold repair at the tree      3-check sign-off, FAIL (slack, slew)  -50.6     -0.169    -24.7      FF      0         0    80,781      Back end and sign-off runs
-T10   Tracker  a tie cell for each port        sign-off, FAIL (record)               +8.7      0.0       +8.4       FF      0         0    5,611       Back end and sign-off runs
-R6    Lane     R5 with a 25% slew margin       sign-off, FAIL (electrical)           +18.2     0.0       +3.8       FF      0         0    8,713       Back end and sign-off runs
-EE1a  Tracker  ECO, limit from the port        ECO placed                            -263.2    --        --         --      --             --          Stale-entry restart ECO on the tree database
-EE1b  Tracker  ECO, limit in boundary flops    ECO repair, stopped                   -153.3    --        --         --      --             --          Stale-entry restart ECO on the tree database
-EE1c  Tracker  ECO, small nets place cells     ECO repair                            -21.0     --        +10.0      FF      --             --          Stale-entry restart ECO on the tree database
-EE1d  Tracker  ECO, hold repair confined       ECO repair                            -21.0     --        +0.3       FF      --             --          Stale-entry restart ECO on the tree database
-EE2a  Tracker  ECO on T9, patched nets only    routing, stopped                      +0.5      0.0       --         --                392  --          Stale-entry restart ECO on the routed tracker
-EE2b  Tracker  ECO on T9, nets near new cells  sign-off, FAIL (electrical, record)   +29.7     0.0       +1.6       FF                115  5,615       Stale-entry restart ECO on the routed tracker
-====  =======  ==============================  ====================================  ========  ========  =========  ======  ========  ===  ==========  =============================================
+====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
+Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
+====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
+R2    Lane     37,590 cells, first pass        sign-off, FAIL (rtl, electrical)      +30.0     0.0       +3.4       FF      --         0         0    --          Back end, first passes
+T7    Tracker  15,377 cells, first pass        sign-off, FAIL (electrical)           +29.5     0.0       +4.5       FF      --         0         0    --          Back end, first passes
+R3    Lane     repair margins at route         final                                 +30.7     0.0       +6.3       FF      --         --        --   --          Back end, first passes
+T8    Tracker  repair margins at route         final                                 +24.4     0.0       +6.2       FF      --         --        --   --          Back end, first passes
+E4    Engine   stock tree                      tree, stopped                         --        --        -152       --      --                        --          Back end, first passes
+E5    Engine   partition branch                tree, stopped                         +15.0     0.0       -5.5       FF      --                        --          Back end, first passes
+R4    Lane     37,763 cells, registers kept    sign-off, FAIL (ir)                   +24.5     0.0       +6.7       FF      --         0         0    8,744       Back end and sign-off runs
+T9    Tracker  ``scan_en`` free at route       sign-off, PASS                        +32.7     0.0       +4.4       FF      --         0         0    5,594       Back end and sign-off runs
+E6    Engine   views of the first R4 lane      global route, stopped                 -308      --        --         --      --         --             --          Back end and sign-off runs
+E7    Engine   leaves balanced, R4 and T9      sign-off, FAIL (7 checks)             -26.8     -0.067    -28.6      SS      3,641      0         0    80,785      Back end and sign-off runs
+R5    Lane     M5 straps at 2.7 um             3-check sign-off, FAIL (electrical)   +20.5     0.0       +5.8       FF      --         --        --   --          Back end and sign-off runs
+E8    Engine   no hold repair at the tree      3-check sign-off, FAIL (slack, slew)  -50.6     -0.169    -24.7      FF      --         0         0    80,781      Back end and sign-off runs
+T10   Tracker  a tie cell for each port        sign-off, FAIL (record)               +8.7      0.0       +8.4       FF      --         0         0    5,611       Back end and sign-off runs
+R6    Lane     R5 with a 25% slew margin       sign-off, FAIL (electrical)           +18.2     0.0       +3.8       FF      --         0         0    8,713       Back end and sign-off runs
+EE1a  Tracker  ECO, limit from the port        ECO placed                            -263.2    --        --         --      --         --             --          Stale-entry restart ECO on the tree database
+EE1b  Tracker  ECO, limit in boundary flops    ECO repair, stopped                   -153.3    --        --         --      --         --             --          Stale-entry restart ECO on the tree database
+EE1c  Tracker  ECO, small nets place cells     ECO repair                            -21.0     --        +10.0      FF      --         --             --          Stale-entry restart ECO on the tree database
+EE1d  Tracker  ECO, hold repair confined       ECO repair                            -21.0     --        +0.3       FF      --         --             --          Stale-entry restart ECO on the tree database
+EE2a  Tracker  ECO on T9, patched nets only    routing, stopped                      +0.5      0.0       --         --      --                   392  --          Stale-entry restart ECO on the routed tracker
+EE2b  Tracker  ECO on T9, nets near new cells  sign-off, FAIL (electrical, record)   +29.7     0.0       +1.6       FF      --                   115  5,615       Stale-entry restart ECO on the routed tracker
+R7    Lane     RTL without 154 registers       sign-off in part, FAIL (ir, slew)     +14.1     0.0       +6.0       FF      --         0         --   --          Back-end closure runs
+R8    Lane     three strap pairs a bank        sign-off, PASS                        +29.9     0.0       +3.7       FF      1,261      0         0    8,730       Back-end closure runs
+T11   Tracker  T10 rebuilt                     sign-off, FAIL (record)               +8.7      0.0       +8.4       FF      --         0         0    5,611       Back-end closure runs
+T12   Tracker  M6 pins 0.544 um at 2.16        sign-off, PASS                        +7.3      0.0       +7.9       FF      1,925      0         0    5,613       Back-end closure runs
+E9    Engine   clock trunk, pins at channel    global route, stopped                 --        --        --         --      --         --        --   --          Back-end closure runs
+E10   Engine   E9, legalizer reach             detailed route, stopped               -94.0     -0.269    +15.1      FF      628        0         86   --          Back-end closure runs
+====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where
 it stopped. The slacks of EE1a to EE1d are at global route on the tracker's
