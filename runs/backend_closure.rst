@@ -96,15 +96,15 @@ The hold buffers that repair inserted at the tree and at global route are
 listed in the following table, for every run of this pass that reached
 global route and for E7.
 
-=====  =======  ============  ==============  ======
+=====  =======  ============  ===============  ======
 Run    Level    At the tree   At global route  Total
-=====  =======  ============  ==============  ======
-E7     Engine          2,723             918   3,641
-R8     Lane              993             268   1,261
-T12    Tracker         1,240             685   1,925
-E10    Engine              0             628     628
-E11    Engine              0           1,153   1,153
-=====  =======  ============  ==============  ======
+=====  =======  ============  ===============  ======
+E7     Engine          2,723              918   3,641
+R8     Lane              993              268   1,261
+T12    Tracker         1,240              685   1,925
+E10    Engine              0              628     628
+E11    Engine              0            1,153   1,153
+=====  =======  ============  ===============  ======
 
 The engine repairs hold on global-route parasitics only. E11 needed more
 than E10 because its top grid takes more of M6 and M7, so that its long
