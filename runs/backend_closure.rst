@@ -110,3 +110,37 @@ The engine repairs hold on global-route parasitics only. E11 needed more
 than E10 because its top grid takes more of M6 and M7, so that its long
 wires detour on lower layers, and its scan chains now leave the lanes for
 pins 130 um away instead of 365 um, which shortens their paths.
+
+Run E11 then reached global route without overflow and repaired it to
++11.7 ps of setup and +31.0 and +15.1 ps of hold at the slow and fast
+corners, with the registers' mean arrival at 715 ps against the
+partitions' 718 ps. Its detailed routing fell from 5,731 markers to 100 in
+six passes and then worked for an hour on the last few tens, single
+threaded, in the row channel between the east lanes' pins and the
+sequencer, where the lanes' pins of both rows, the sequencer's registers,
+the east lanes' clock tap and the sample buses of the east lanes meet.
+
+Run E12 gives the trunk nets double spacing at minimum width and keeps
+almost a third of M2 and M3 free at global route. Its detailed routing
+came down to 31 markers in eleven passes against E11's 44, but its global
+route ended at -76.2 ps on ``sched_req_valid``, whose reference register
+was clocked at 827 ps against the tracker's pin at 350 ps, because its
+register groups came out about 90 ps later at global route than the
+placement estimate of the tree stage.
+
+=========================  ==============  ==============
+Figure                     E11             E12
+=========================  ==============  ==============
+Overflow at global route   0               0
+Setup after repair (SS)    +11.7 ps        -76.2 ps
+Hold after repair (FF)     +15.1 ps        +15.0 ps
+Hold buffers               1,153           --
+Markers after 11 passes    44              31
+=========================  ==============  ==============
+
+Not run
+=======
+
+Neither E11 nor E12 had finished detailed routing when this record was
+written, so no engine of this pass has a final database, sign-off run,
+flat timing or targets check, and E12's hold buffer count was not read.

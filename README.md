@@ -69,12 +69,17 @@ Open:
 
 - The engine's closure. Run E11 (every change above) routed globally
   with no overflow, at +11.7 ps of setup and +31.0 and +15.1 ps of hold
-  after repair, but its detailed routing stalled at about 100 markers in
-  the row channel beside the east lanes' pins, where E10 had stalled too.
-  Run E12 routes it again with trunk nets at double spacing only and more
-  of M2 and M3 kept free. Until an engine passes, its slack, slew, clock
-  slew, IR drop, LVS and level checks stay open as rows of the pending
-  list, with the figures of E7.
+  after repair, but its detailed routing works for many passes on a few
+  tens of markers in the row channel beside the east lanes' pins, where
+  E10 stalled too (44 markers after eleven passes). Run E12, with trunk
+  nets at double spacing only and more of M2 and M3 kept free, routes
+  that channel faster (31 markers after eleven passes) but ends global
+  route at -76.2 ps on the scheduler inputs, because its register groups
+  came out 90 ps later than the placement estimate had them. No engine of
+  this pass has completed sign-off, so its slack, slew, clock slew, IR
+  drop, LVS and level checks stay open as rows of the pending list, with
+  the figures of E7, and the hand-off set is not yet that of one commit's
+  clean run.
 - Flat timing and the targets check on a routed engine of this pass; on
   E7 flat timing fails (setup -44.0 ps, port registers up to 116 ps apart).
 - The stale-entry restart ECO on the final tracker, its electrical misses,
