@@ -123,10 +123,10 @@ the east lanes' clock tap and the sample buses of the east lanes meet.
 Run E12 gives the trunk nets double spacing at minimum width and keeps
 almost a third of M2 and M3 free at global route. Its detailed routing
 came down to 31 markers in eleven passes against E11's 44, but its global
-route ended at -76.2 ps on ``sched_req_valid``, whose reference register
-was clocked at 827 ps against the tracker's pin at 350 ps, because its
-register groups came out about 90 ps later at global route than the
-placement estimate of the tree stage.
+route ended at -76.2 ps on ``sched_req_valid``, whose budget counts from a
+reference register clocked at 827 ps, while the top's registers average
+760 ps at global route and the tracker's pin is reached at 350 ps. Why the
+reference register lies so far from the mean was not yet traced.
 
 =========================  ==============  ==============
 Figure                     E11             E12

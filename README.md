@@ -74,8 +74,10 @@ Open:
   E10 stalled too (44 markers after eleven passes). Run E12, with trunk
   nets at double spacing only and more of M2 and M3 kept free, routes
   that channel faster (31 markers after eleven passes) but ends global
-  route at -76.2 ps on the scheduler inputs, because its register groups
-  came out 90 ps later than the placement estimate had them. No engine of
+  route at -76.2 ps on the scheduler inputs, whose budget counts from a
+  reference register clocked at 827 ps while the top's registers average
+  760 ps and the tracker's pin is reached at 350 ps; the cause of that
+  reference's place was not yet traced. No engine of
   this pass has completed sign-off, so its slack, slew, clock slew, IR
   drop, LVS and level checks stay open as rows of the pending list, with
   the figures of E7, and the hand-off set is not yet that of one commit's
