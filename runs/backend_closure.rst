@@ -138,6 +138,25 @@ Hold buffers               1,153           --
 Markers after 11 passes    44              31
 =========================  ==============  ==============
 
+The markers that remained in E12 after twenty passes all lie on the
+lower lanes' pin edge (y = 123.12 um), where the top's wires reach the
+lanes' M3 and M5 pins:
+
+::
+
+  Short          inst:u_lane1 net:lane_report_data[116]  (262.98, 123.119) on M4
+  Metal Spacing  net:lane_report_data[116] net:VDD        (262.99, 123.155) on M5
+  Metal Spacing  net:desc_user[27] net:VDD                (79.39, 123.155) on M5
+
+Each pair is a via landing that reaches 2 to 5 nm into the lane's
+abstract beside a pin, and the wire on M5 that leaves it beside one of the
+lane's M5 supply straps, which run to the lane's edge as its supply pins.
+R8 moved those straps to the bank column's alignment, while the lane's
+signal pins are still placed on tracks without regard to them, so some
+pins now stand within a spacing of a strap end. The next step is to keep
+the lane's pins off the strap tracks, as the engine's pins already are,
+which moves the lane's pins and needs the lane built and signed off again.
+
 Not run
 =======
 
