@@ -65,16 +65,21 @@ proc ports_matching {patterns} {
 }
 
 # A level may keep pins off the tracks under its supply straps, which run
-# to the die's edge. pin_keepouts gives, for each layer, the straps' offset
-# from the core, their pitch and the width of a pair.
+# to the die's edge. pin_keepouts gives, for each layer, a list of strap
+# patterns: their offset from the core, their pitch and the width of a pair.
 proc strap_blocked {layer along} {
     if {![info exists ::pin_keepouts] || ![dict exists $::pin_keepouts $layer]} {
         return 0
     }
-    lassign [dict get $::pin_keepouts $layer] offset pitch band
     set clearance 0.1
-    set phase [expr {fmod($along - $::core_margin - $offset + 1000 * $pitch, $pitch)}]
-    return [expr {$phase > $pitch - $clearance || $phase < $band + $clearance}]
+    foreach pattern [dict get $::pin_keepouts $layer] {
+        lassign $pattern offset pitch band
+        set phase [expr {fmod($along - $::core_margin - $offset + 1000 * $pitch, $pitch)}]
+        if {$phase > $pitch - $clearance || $phase < $band + $clearance} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc free_tracks {layer start end} {

@@ -65,9 +65,9 @@ place_instance $queue_ram  $memory_x $queue_y  R0
 # The top's straps run to the die's edge, so pins keep off the tracks under
 # them (run E10 ended with 26 routing markers between edge pins and straps).
 set pin_keepouts [dict create \
-    M5 [list 1.5 $strap_pitch_m5 0.312] \
-    M6 [list 1.5 $strap_pitch_m6 1.184] \
-    M7 [list 2.0 $strap_pitch_m7 1.216]]
+    M5 [list [list 1.5 $strap_pitch_m5 0.312]] \
+    M6 [list [list 1.5 $strap_pitch_m6 1.184]] \
+    M7 [list [list 2.0 $strap_pitch_m7 1.216]]]
 # Every lane's sample pins face the row channel at the west end of its pin
 # edge, so the sample groups stand on the west edge around the channel, the
 # west lanes' groups outermost. Spread over the whole edge, a bus first ran

@@ -51,7 +51,14 @@ foreach bank $banks {
 # Pins
 # ----------------------------------------------------------------------------
 # Signal pins stand above the logic between the buffers, where M1 to M4 are
-# free to take their wires down.
+# free to take their wires down. The M5 supply straps run to the pin edge as
+# the lane's supply pins, aligned to the bank column as the grid places them,
+# so M5 pins keep off their tracks (in run E12 the engine's last routing
+# markers stood between lane pins and strap ends).
+set strap_offset [expr {fmod($bank_x + $bank_strap_inset - $core_margin, $strap_pitch_m5)}]
+set pin_keepouts [dict create M5 [list \
+    [list $strap_offset $strap_pitch_m5 0.312] \
+    [list [expr {$bank_x + $bank_middle_inset - $core_margin}] 1000.0 0.312]]]
 set pin_start [expr {$core_margin + $buffer_width + $macro_halo}]
 set pin_end   [expr {$east_x - $macro_halo}]
 place_pin_groups north $pin_start $pin_end 1.0
