@@ -580,7 +580,7 @@ leaves the centre buffer for a tap at the tracker's clock pin, at the
 middle of its north edge. Every line starts with a buffer of its own, so
 that lines leaving one point never share a wire, and every stage of the
 trunk is a ``BUFx16f_ASAP7_75t_R`` that drives at most 170 um of wire.
-Every trunk net is routed at twice the minimum spacing.
+Every trunk net is routed at twice the minimum width and spacing.
 
 The top's registers stand in four groups: the row channel on either side
 of the lanes' split (the sequencer, beside the east lanes' pins, and a few

@@ -13,9 +13,8 @@
 # all the top's registers, an L-shaped region around the tracker's corner,
 # put its buffers beside the partitions and left leaves 190 ps apart (run
 # E7). A line gets a repeater only where a stage would drive more than
-# trunk_repeater_um of wire, and every trunk net gets double spacing.
-# Double width as well crowded the row channel beside the east lanes' taps,
-# where detailed routing stalled (runs E10 and E11).
+# trunk_repeater_um of wire, and every trunk net gets double width and
+# spacing.
 source flow/partition_clock.tcl
 
 set block [ord::get_db_block]
@@ -71,7 +70,7 @@ proc output_net {buffer} {
     return [[$buffer findITerm Y] getNet]
 }
 
-create_ndr -name clock_trunk -spacing {*2}
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
 
 # ----------------------------------------------------------------------------
 # Floorplan points

@@ -45,12 +45,15 @@ set route_slew_margin_pct     25
 # Routing
 # ----------------------------------------------------------------------------
 # The top's cells stand in the channels, so M2 to M4 are crowded only there.
-# Long nets between the partitions run on M6 and M7 above them. Detailed
-# routing stalled in the row channel beside the east lanes' pins with M2 and
-# M3 kept at a fifth (runs E10, E11), so they keep almost a third.
+# Long nets between the partitions run on M6 and M7 above them. With M2 and
+# M3 kept at almost a third, and the trunk at minimum width, the top's
+# register groups came out later at global route and a scheduler input
+# missed by 76 ps (run E12), while the markers that detailed routing could
+# not clear came from the lanes' pins (Back-end closure runs, section
+# Engine).
 set routing_adjustments {
-    M2 0.30
-    M3 0.30
+    M2 0.20
+    M3 0.20
     M4 0.10
     M5 0.10
     M6 0.10
