@@ -157,6 +157,12 @@ pins now stand within a spacing of a strap end. The next step is to keep
 the lane's pins off the strap tracks, as the engine's pins already are,
 which moves the lane's pins and needs the lane built and signed off again.
 
+Run R9 rebuilt the lane with its M5 pins kept off the tracks of its
+supply straps (M5 pins within 0.1 um of a strap: 15 in R8, 1 in R9). It
+routed with no marker at +21.9 ps of setup and +8.3 ps of fast hold in the
+flow's own timing, and run E13 rebuilds the engine on it with E11's trunk
+rule and routing adjustments.
+
 Not run
 =======
 
