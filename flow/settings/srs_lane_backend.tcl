@@ -12,7 +12,12 @@ set clock_buffer_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_
 set setup_margin_ps           10
 set hold_margin_ps            10
 set route_hold_margin_ps      15
-set route_slew_margin_pct     25
+# A BUFx2 on 25 loads crossing the bank column read under 240 ps at
+# global route and 320.5 ps once routed (run R9), because the three strap
+# pairs over the column leave its nets few M5 tracks across it, so the
+# global router's crossing became a detour. Repair at global route
+# therefore works to a 40% margin.
+set route_slew_margin_pct     40
 set repair_max_utilization    75
 set hold_max_buffer_pct      20
 set cts_hold_repair           1
