@@ -163,9 +163,31 @@ routed with no marker at +21.9 ps of setup and +8.3 ps of fast hold in the
 flow's own timing, and run E13 rebuilds the engine on it with E11's trunk
 rule and routing adjustments.
 
+Run E13 closed global route without overflow at +4.6 ps of setup and
++27.4 and +13.8 ps of hold at the slow and fast corners, with 66 hold
+buffers, and the registers' mean arrival at 696 ps against the
+partitions' 686 to 714 ps. Its detailed routing, however, still held 94
+markers after twelve passes. They lie in the same places as E11's: the
+row channel at x = 200 to 240 um on M2 to M5, where the east lanes' pins,
+the sequencer's registers, the east lanes' clock tap and the sample buses
+meet, and the lower lanes' pin edge on M5. Keeping the lane's pins off its
+strap tracks therefore did not clear them, and the row channel itself is
+the open cause. The ways left to try are a wider row channel (the outline
+allows 12 um against 8.64 um), the sequencer's registers moved out of the
+channel's east end, or the east lanes' sample buses brought in over the
+upper lane on M6 and M7 instead of along the channel.
+
+The lane of R9 failed sign-off's slew check by 0.5 ps on four pins of one
+net, a BUFx2 that repair had put on 25 loads across the bank column and
+that global route saw under 240 ps. Run R10 routes the lane of R9 again
+with repair at global route to a 40% margin. It ended at +2.2 ps of setup
+and +0.9 ps of fast hold in the flow's own timing, with no slew violation
+left after one threshold swap.
+
 Not run
 =======
 
-Neither E11 nor E12 had finished detailed routing when this record was
-written, so no engine of this pass has a final database, sign-off run,
-flat timing or targets check, and E12's hold buffer count was not read.
+No engine of this pass finished detailed routing (E11, E12 and E13 were
+stopped or still routing when this record was written), so none has a
+final database, sign-off run, flat timing or targets check, and E12's hold
+buffer count was not read.

@@ -23,7 +23,7 @@ documents are listed in [doc/index.rst](doc/index.rst).
 The design is **not signed off** as a whole. The lane and the tracker are
 signed off (`SIGNOFF PASS`, runs R8 and T12, from the flow of commit
 072a3be). The engine is being rebuilt on them with a redesigned clock
-distribution, top grid and pin plan (runs E9 to E12 in
+distribution, top grid and pin plan (runs E9 to E13 in
 [runs/backend_closure.rst](runs/backend_closure.rst)); its last complete
 sign-off is still that of the first pass (run E7, `SIGNOFF FAIL`). The RTL
 changed twice since the freeze, each change called for by a report and
@@ -67,21 +67,15 @@ Closed:
 
 Open:
 
-- The engine's closure. Run E11 (every change above) routed globally
-  with no overflow, at +11.7 ps of setup and +31.0 and +15.1 ps of hold
-  after repair, but its detailed routing works for many passes on a few
-  tens of markers in the row channel beside the east lanes' pins, where
-  E10 stalled too (44 markers after eleven passes). Run E12, with trunk
-  nets at double spacing only and more of M2 and M3 kept free, routes
-  that channel faster (31 markers after eleven passes) but ends global
-  route at -76.2 ps on the scheduler inputs, whose budget counts from a
-  reference register clocked at 827 ps while the top's registers average
-  760 ps and the tracker's pin is reached at 350 ps; the cause of that
-  reference's place was not yet traced. No engine of
-  this pass has completed sign-off, so its slack, slew, clock slew, IR
-  drop, LVS and level checks stay open as rows of the pending list, with
-  the figures of E7, and the hand-off set is not yet that of one commit's
-  clean run.
+- The engine's closure. Runs E11 and E13 (every change above) closed
+  global route without overflow, E13 at +4.6 ps of setup and +13.8 ps of
+  fast hold after repair with only 66 hold buffers, but their detailed
+  routing could not clear about 90 markers in the row channel beside the
+  east lanes' pins and at the lower lanes' pin edge (Back-end closure
+  runs). No engine of this pass has completed sign-off, so its slack,
+  slew, clock slew, IR drop, LVS and level checks stay open as rows of the
+  pending list, with the figures of E7, and the hand-off set is not yet
+  that of one commit's clean run.
 - Flat timing and the targets check on a routed engine of this pass; on
   E7 flat timing fails (setup -44.0 ps, port registers up to 116 ps apart).
 - The stale-entry restart ECO on the final tracker, its electrical misses,
