@@ -182,7 +182,9 @@ net, a BUFx2 that repair had put on 25 loads across the bank column and
 that global route saw under 240 ps. Run R10 routes the lane of R9 again
 with repair at global route to a 40% margin. It ended at +2.2 ps of setup
 and +0.9 ps of fast hold in the flow's own timing, with no slew violation
-left after one threshold swap.
+left after one threshold swap, and its sign-off passes (``SIGNOFF PASS``,
+setup +2.2 ps, hold +0.9 ps). The wider margin cost R9's 21.9 ps of setup
+slack, which leaves the lane with little reserve.
 
 Not run
 =======

@@ -201,9 +201,11 @@ The engine's area counts its lanes and tracker as macros. Sign-off's own
 cell area leaves the macros out and is not used here. Blank cells and
 dashes mean what they mean in the placement table. The records give the
 figures of every stage. Hold buffers are those that hold repair inserted at
-the tree and at global route together. E10's figures are those of global
-route, where its last repair round ended, and its marker count that of the
-detailed routing pass in which it was stopped.
+the tree and at global route together. The figures of E10, E11 and E13 are
+those of global route, where their last repair round ended, and their
+marker counts those of the detailed routing pass in which they were
+stopped. R9's setup and hold are the flow's own; its sign-off failed on
+slew alone.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -234,6 +236,10 @@ T11   Tracker  T10 rebuilt                     sign-off, FAIL (record)          
 T12   Tracker  M6 pins 0.544 um at 2.16        sign-off, PASS                        +7.3      0.0       +7.9       FF      1,925      0         0    5,613       Back-end closure runs
 E9    Engine   clock trunk, pins at channel    global route, stopped                 --        --        --         --      --         --        --   --          Back-end closure runs
 E10   Engine   E9, legalizer reach             detailed route, stopped               -94.0     -0.269    +15.1      FF      628        0         86   --          Back-end closure runs
+R9    Lane     pins off the strap tracks       sign-off, FAIL (electrical)           +21.9     0.0       +8.3       FF      --         0         0    --          Back-end closure runs
+R10   Lane     R9, 40% slew margin at route    sign-off, PASS                        +2.2      0.0       +0.9       FF      --         0         0    8,772       Back-end closure runs
+E11   Engine   new grid, pins off straps       detailed route, stopped               +11.7     0.0       +15.1      FF      1,153      0         44   --          Back-end closure runs
+E13   Engine   E11 on the lane of R9           detailed route, unfinished            +4.6      0.0       +13.8      FF      66         0         94   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

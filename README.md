@@ -21,8 +21,8 @@ documents are listed in [doc/index.rst](doc/index.rst).
 ## Status
 
 The design is **not signed off** as a whole. The lane and the tracker are
-signed off (`SIGNOFF PASS`, runs R8 and T12, from the flow of commit
-072a3be). The engine is being rebuilt on them with a redesigned clock
+signed off (`SIGNOFF PASS`, runs R10 and T12, from the flow of commit
+17e1604). The engine is being rebuilt on them with a redesigned clock
 distribution, top grid and pin plan (runs E9 to E13 in
 [runs/backend_closure.rst](runs/backend_closure.rst)); its last complete
 sign-off is still that of the first pass (run E7, `SIGNOFF FAIL`). The RTL
@@ -46,9 +46,10 @@ Closed:
 - The physical flow of every level from synthesis to GDS, and one timing
   view a corner for each partition, written with the clock and input edges
   that the top delivers.
-- The lane (run R8): `SIGNOFF PASS`, setup +29.9 ps, hold +3.7 ps, static
-  IR drop within 1% with its M5 straps aligned to the bank memories, and
-  no pin over the slew limit.
+- The lane (run R10): `SIGNOFF PASS`, setup +2.2 ps, hold +0.9 ps, static
+  IR drop within 1% with its M5 straps aligned to the bank memories, its
+  pins off their tracks, and no pin over the slew limit (R8 passed with
+  +29.9 ps before the pins moved).
 - The tracker (run T12): `SIGNOFF PASS`, setup +7.3 ps, hold +7.9 ps, with
   a tie cell for each tied port and M6 supply pins sized for the engine's
   grid.
@@ -105,20 +106,20 @@ below. Sign-off figures are from `signoff run`; the others are named by run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +29.9 ps, tracker +7.3 ps, engine -26.8 ps | R8, T12, E7 |
-| Hold, all corners | >= 0 | lane +3.7 ps, tracker +7.9 ps, engine -28.6 ps | R8, T12, E7 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, engine -26.8 ps | R10, T12, E7 |
+| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, engine -28.6 ps | R10, T12, E7 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 384.91 x 257.04 um (98,938 um2), widest channel 11.664 um | E7 |
 | Starting utilization | lane 54%, tracker 52% | 53.8%, 51.7% | R4, T9 |
-| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R8, T12, E7 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane within 1%, tracker within 1%, top 5.85% | R8, T12, E7 |
-| Power (sign-off, TT) | | lane 43.9 mW, tracker 52.1 mW, engine 234.6 mW | R8, T12, E7 |
+| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R10, T12, E7 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane within 1%, tracker within 1%, top 5.85% | R10, T12, E7 |
+| Power (sign-off, TT) | | lane 44.0 mW, tracker 52.1 mW, engine 234.6 mW | R10, T12, E7 |
 | Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,895 | R8, T12, E7 |
 | SRAM macros | 35 | 35 | |
 | Coverage | 90% of lines and branches | lane 99.7/99.5%, tracker 99.6/99.4%, engine 99.0/98.8% | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, engine FAIL | R8, T12, E7 |
+| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, engine FAIL | R10, T12, E7 |
 
 ## Tools
 
