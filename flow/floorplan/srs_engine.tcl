@@ -64,10 +64,15 @@ place_instance $queue_ram  $memory_x $queue_y  R0
 # ----------------------------------------------------------------------------
 # The top's straps run to the die's edge, so pins keep off the tracks under
 # them (run E10 ended with 26 routing markers between edge pins and straps).
+# pdngen's offset places the centre line of a pair's first strap, so each
+# keepout starts half a strap width before it: taken from the offset alone,
+# the M7 keepout sat 0.272 um east of the straps, and in run E13 nine north
+# pins stood against a strap that pdngen then cut short (router markers at
+# the die's north edge).
 set pin_keepouts [dict create \
-    M5 [list [list 1.5 $strap_pitch_m5 0.312]] \
-    M6 [list [list 1.5 $strap_pitch_m6 1.184]] \
-    M7 [list [list 2.0 $strap_pitch_m7 1.216]]]
+    M5 [list [list [expr {1.5 - 0.12 / 2}] $strap_pitch_m5 0.312]] \
+    M6 [list [list [expr {1.5 - 0.544 / 2}] $strap_pitch_m6 1.184]] \
+    M7 [list [list [expr {2.0 - 0.544 / 2}] $strap_pitch_m7 1.216]]]
 # Every lane's sample pins face the row channel at the west end of its pin
 # edge, so the sample groups stand on the west edge around the channel, the
 # west lanes' groups outermost. Spread over the whole edge, a bus first ran
