@@ -165,26 +165,147 @@ ci-place: $(BUILD)/$(lane)/global_place.odb
 # ----------------------------------------------------------------------------
 # Hand-off and sign-off
 # ----------------------------------------------------------------------------
-# The hand-off set of a level: GDS, netlist, SPEF and constraints, and for
-# the partitions their abstract and timing views.
-HANDOFF_srs_lane    = final.gds final.v final.spef srs_lane.lef srs_lane_slow.lib \
-                      srs_lane_typical.lib srs_lane_fast.lib
-HANDOFF_srs_tracker = final.gds final.v final.spef srs_tracker.lef srs_tracker_slow.lib \
-                      srs_tracker_typical.lib srs_tracker_fast.lib
-HANDOFF_srs_engine  = final.gds final.v final.spef
+# Each revision holds a folder for every level it delivers:
+# handoff/REVISION/LEVEL/LEVEL.gds, .v, .lef, _CORNER.lib, _CORNER.spef and
+# _MODE.sdc. The ECO revision changes the tracker alone, and its engine is
+# the base top around the revised tracker.
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+MODES   := func shift
 
-$(BUILD)/handoff/%: $$(addprefix $(BUILD)/$$*/,$$(HANDOFF_$$*))
-	mkdir -p $@
-	cp $^ constraints/$*_func.sdc constraints/$*_shift.sdc $@/
+ENGINE       := $(BUILD)/$(engine)
+TRACKER_base := $(BUILD)/$(tracker)
+TRACKER_eco  := $(BUILD)/eco/$(tracker)
 
-handoff: $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/handoff/$(level))
+handoff_files = $(foreach name,.gds .v .lef $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef) \
+    $(MODES:%=_%.sdc),$(HANDOFF)/$(1)/$(2)/$(2)$(name))
+
+# A final database stands for every file that its session writes. The ECO
+# tracker's netlist and GDS would otherwise match the base pattern rules,
+# which take a level through the threshold swaps again.
+define level_handoff
+$(HANDOFF)/$(1)/$(2)/$(2).v: $(3)/final.odb
+	mkdir -p $$(@D)
+	cp $(3)/final.v $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: constraints/$(2)_%.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# One extraction a corner
+define corner_spef
+$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(3)/final.odb flow/corner_spef.tcl $(COMMON) \
+        flow/settings/$(2).tcl
+	mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
+	LEVEL=$(2) BUILD_DIR=$(3) CORNER=$$* SPEF_FILE=$$@ WORK_DIR=$(HANDOFF)/logs/$(1)/$(2)_$$* \
+	    $(OPENROAD) flow/corner_spef.tcl $$(call logged,$(HANDOFF)/logs/$(1)/$(2)_$$*_spef.log)
+endef
+
+# Copies of a partition's layout and views, which keep the checksums that
+# its sign-off report names
+define partition_views
+$(HANDOFF)/$(1)/$(2)/$(2).gds: $(3)/final.odb
+	mkdir -p $$(@D)
+	cp $(3)/final.gds $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(3)/$(2).lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(3)/$(2)_%.lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# The engine's views are written from its final database, one corner a
+# session, with the lane's views and those of the revision's tracker.
+define engine_views
+$(HANDOFF)/$(1)/$(engine)/$(engine).lef: $(ENGINE)/final.odb flow/engine_views.tcl $(COMMON) \
+        flow/settings/$(engine).tcl $(BUILD)/$(lane)/$(lane).lef $(2)/$(tracker).lef
+	mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
+	LEVEL=$(engine) BUILD_DIR=$(ENGINE) TRACKER_VIEWS=$(2) VIEW=abstract OUTPUT_DIR=$$(@D) \
+	    WORK_DIR=$(HANDOFF)/logs/$(1) \
+	    $(OPENROAD) flow/engine_views.tcl $$(call logged,$(HANDOFF)/logs/$(1)/$(engine)_abstract.log)
+
+$(HANDOFF)/$(1)/$(engine)/$(engine)_%.lib: $(ENGINE)/final.odb flow/engine_views.tcl $(COMMON) \
+        flow/settings/$(engine).tcl $(SDC_srs_engine) $(BUILD)/$(lane)/$(lane)_%.lib \
+        $(2)/$(tracker)_%.lib
+	mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
+	LEVEL=$(engine) BUILD_DIR=$(ENGINE) SDC_FILE=$(SDC_srs_engine) TRACKER_VIEWS=$(2) \
+	    VIEW=timing CORNER=$$* OUTPUT_DIR=$$(@D) WORK_DIR=$(HANDOFF)/logs/$(1) \
+	    $(OPENROAD) flow/engine_views.tcl $$(call logged,$(HANDOFF)/logs/$(1)/$(engine)_$$*_views.log)
+endef
+
+# ----------------------------------------------------------------------------
+# Base revision
+# ----------------------------------------------------------------------------
+$(eval $(call level_handoff,base,$(lane),$(BUILD)/$(lane)))
+$(eval $(call corner_spef,base,$(lane),$(BUILD)/$(lane)))
+$(eval $(call partition_views,base,$(lane),$(BUILD)/$(lane)))
+
+$(eval $(call level_handoff,base,$(tracker),$(TRACKER_base)))
+$(eval $(call corner_spef,base,$(tracker),$(TRACKER_base)))
+$(eval $(call partition_views,base,$(tracker),$(TRACKER_base)))
+
+$(eval $(call level_handoff,base,$(engine),$(ENGINE)))
+$(eval $(call corner_spef,base,$(engine),$(ENGINE)))
+$(eval $(call engine_views,base,$(TRACKER_base)))
+
+$(HANDOFF)/base/$(engine)/$(engine).gds: $(ENGINE)/final.odb
+	mkdir -p $(@D)
+	cp $(ENGINE)/final.gds $@
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+$(eval $(call level_handoff,eco,$(tracker),$(TRACKER_eco)))
+$(eval $(call corner_spef,eco,$(tracker),$(TRACKER_eco)))
+$(eval $(call partition_views,eco,$(tracker),$(TRACKER_eco)))
+
+$(eval $(call level_handoff,eco,$(engine),$(ENGINE)))
+$(eval $(call engine_views,eco,$(TRACKER_eco)))
+
+# The top's wires are those of the base revision, and so are its parasitics.
+$(HANDOFF)/eco/$(engine)/$(engine)_%.spef: $(HANDOFF)/base/$(engine)/$(engine)_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# The layout is streamed again from the base top's DEF with the revised
+# tracker's GDS, as flow/finish.tcl streams the base.
+ECO_ENGINE_GDS := $(strip $(foreach flavor,R L SL,\
+    $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+    $(BUILD)/$(lane)/final.gds $(TRACKER_eco)/final.gds)
+
+$(HANDOFF)/eco/$(engine)/$(engine).gds: $(ENGINE)/final.odb $(TRACKER_eco)/final.odb
+	mkdir -p $(@D) $(HANDOFF)/logs/eco
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(engine) \
+	    -rd in_def=$(ENGINE)/final.def -rd in_files="$(ECO_ENGINE_GDS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(ENGINE)/final.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py $(call logged,$(HANDOFF)/logs/eco/$(engine)_gds.log)
+
+# ----------------------------------------------------------------------------
+# Sets and sign-off
+# ----------------------------------------------------------------------------
+HANDOFF_base := $(foreach level,$(lane) $(tracker) $(engine),$(call handoff_files,base,$(level)))
+HANDOFF_eco  := $(foreach level,$(tracker) $(engine),$(call handoff_files,eco,$(level)))
+
+$(HANDOFF)/%/SHA256SUMS: $$(HANDOFF_$$*)
+	cd $(@D) && sha256sum $(patsubst $(@D)/%,%,$^) > $(@F)
+
+handoff-base: $(HANDOFF)/base/SHA256SUMS
+handoff-eco:  $(HANDOFF)/eco/SHA256SUMS
+handoff:      handoff-base handoff-eco
 
 SIGNOFF ?= signoff
 
-signoff: handoff
-	$(SIGNOFF) run signoff/srs_lane.toml
-	$(SIGNOFF) run signoff/srs_tracker.toml
-	$(SIGNOFF) run signoff/srs_engine.toml
+# The ECO revision is signed off by the targets of eco/eco.mk.
+signoff: handoff-base
+	$(SIGNOFF) run signoff/srs_lane.toml -j $(THREADS) --out $(BUILD)/signoff/srs_lane
+	$(SIGNOFF) run signoff/srs_tracker.toml -j $(THREADS) --out $(BUILD)/signoff/srs_tracker
+	$(SIGNOFF) run signoff/srs_engine.toml -j $(THREADS) --out $(BUILD)/signoff/srs_engine
+
+.PHONY: handoff-base handoff-eco
 
 # ----------------------------------------------------------------------------
 # Own checks on the final databases

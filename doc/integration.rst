@@ -4,36 +4,290 @@ Genova-SRS integration notes
 
 .. sectnum::
 
-Genova-SRS is handed to the chip as one hard block, ``srs_engine``, which
-contains four ``srs_lane`` partitions and one ``srs_tracker`` partition. The
-baseband places four engines, one for each 200 MHz carrier. Every engine
-has its own clocks, resets, APB slave, scheduler port and scan ports, and no
-signal passes between engines. The engine's ports, registers and formats
-are given in the Genova-SRS interface, its arithmetic, floorplan and grid
-in the Genova-SRS specification, and its port budgets in the Genova-SRS
-timing constraints.
+Genova-SRS is delivered to the chip as one hard block, ``srs_engine``, on
+ASAP7 at 850 MHz. The engine contains four ``srs_lane`` partitions and one
+``srs_tracker`` partition, and its own top-level logic with two memories.
+The chip instantiates ``srs_engine`` alone. The partitions are delivered as
+well, so that the engine can be timed flat and its layout checked through
+its partitions. Two revisions are delivered, the base revision and the
+stale-entry restart, which changes the tracker only.
 
-Hand-off views
-==============
+The lane and the tracker are signed off (``SIGNOFF PASS``, runs R10 and
+T12). No engine of the current floorplan, clock distribution and grid has
+completed sign-off, so the engine's sign-off figures are open. Where an
+earlier run measured one, it is named with its run and with what differs in
+the delivered design. Ports, registers and
+formats are given in the Genova-SRS interface, and the port budgets are
+derived in the Genova-SRS timing constraints.
 
-Every level is handed over with the views in the following table. The
-Makefile builds them into the level's folder under ``build`` (``srs_lane``,
-``srs_tracker`` and ``srs_engine``). The chip instantiates ``srs_engine``
-alone. The partition views are part of the hand-off so that the engine can
-be timed flat and rebuilt.
+Outline and placement
+=====================
 
-=========  ==============================================  ==========================
-View       Contents                                        Corners or modes
-=========  ==============================================  ==========================
-GDS        routed layout of the level                      one
-LEF        abstract with pins, supply pins and blockages   one
-Liberty    timing model of the routed level                slow, typical, fast
-Netlist    Verilog of the routed level, scan included      one
-SPEF       parasitics extracted from the routed level      one
-SDC        constraints of the level                        ``func``, ``shift``
-=========  ==============================================  ==========================
+The outlines of the three levels are listed in the following table. The
+engine's outline follows from those of its partitions and the channel
+widths of the Genova-SRS specification, section Die.
 
-The corners of the Liberty views are listed in the following table.
+===========  ===================  ============  ==============  ======
+Level        Die (um)             Core margin   Routing layers  Run
+===========  ===================  ============  ==============  ======
+Engine       382.32 x 254.88      2.16 um       M1 to M7        E13
+Lane         137.376 x 120.96     2.16 um       M1 to M5        R10
+Tracker      76.464 x 142.56      2.16 um       M1 to M6        T12
+===========  ===================  ============  ==============  ======
+
+The engine leaves M8 and M9 to the chip. The chip must place no wire, via
+or cell of its own over the engine on M7 or below. The engine's abstract
+blocks every layer that it occupies over the whole outline.
+
+The partitions and memories are placed in the engine as listed in the
+following table (floorplan of run E13). Coordinates are those of the lower
+left corner of each instance in the engine, in um.
+
+===================================  ===================  =======  ===================
+Instance                             Master               Orient   Origin (um)
+===================================  ===================  =======  ===================
+``u_lane0``                          ``srs_lane``         R0       2.16, 2.16
+``u_lane1``                          ``srs_lane``         R0       151.2, 2.16
+``u_lane2``                          ``srs_lane``         MX       2.16, 131.76
+``u_lane3``                          ``srs_lane``         MX       151.2, 131.76
+``u_tracker``                        ``srs_tracker``      R0       300.24, 2.304
+``u_report_queue.u_ram.u_macro``     ``fakeram_256x64``   R0       363.42, 186.96
+``u_config_ram.u_macro``             ``fakeram7_128x64``  R0       363.42, 231.12
+===================================  ===================  =======  ===================
+
+The channel between the lane rows is 8.64 um wide, the channels between the
+lane columns and between the lanes and the tracker 11.664 um, and the
+scheduler strip east of the tracker 5.616 um.
+
+Pins
+====
+
+Every signal pin is a rectangle 0.216 um long, perpendicular to its edge,
+centred on a routing track of its layer. The pin widths are 0.018 um on M3,
+0.024 um on M4 and M5, and 0.032 um on M6 and M7. The engine's pins, and
+the lane's M5 pins, stand at least 0.1 um clear of the tracks under the
+level's supply straps, which run out to the die's edge. Within a group,
+pins alternate between the group's layers in bit order.
+
+Engine
+------
+
+The pin groups of the engine are listed in the following table, from the
+engine's floorplan settings. Positions run from the south-west corner of
+the die, along the edge named, and are those that the floorplan gives for
+the lane and tracker outlines of runs R10 and T12. The four sample groups
+stand from south to north in the order of the table, with 2 um between
+groups.
+
+=========================================  =====  ========  ======  ======================
+Group                                      Edge   Layers    Pins    Position (um)
+=========================================  =====  ========  ======  ======================
+``sample0_*``, ``sample1_*``,              west   M6        324     y 95.44 to 159.44
+``sample3_*``, ``sample2_*``
+``report_*``                               north  M5, M7    67      x 288.58 to 380.16,
+                                                                    shared in this order
+``clk``, ``rst_n``, ``scan_en``, scan      north  M5, M7    21
+bits 16 to 24
+``pclk``, ``presetn``, ``apb_*``           north  M5, M7    83
+Scan bits 0 to 3 and 8 to 11 (lanes 0, 2)  north  M7        16      x 52.2 to 68.2
+Scan bits 4 to 7 and 12 to 15 (lanes 1,    north  M7        16      x 201.2 to 217.2
+3)
+``sched_rsp_*``, then ``sched_req_*``      east   M4, M6    148     y 2.30 to 144.86
+=========================================  =====  ========  ======  ======================
+
+The sample pins face the row channel, through which the buses reach the
+lanes' pins. The scan pins of each lane column stand on the north edge
+above that column, 16 um wide around the lower lane's ``scan_out[0]``. The
+scheduler pins lie in the strip east of the tracker, where every scheduler
+input and output has its register inside the tracker next to its pin.
+
+Lane
+----
+
+Every signal pin of the lane lies on its north edge, on M3 and M5, as listed
+in the following table (run R10). Positions are x in the lane's own
+coordinates. In the engine the upper lanes are mirrored about the x axis,
+so their pin edge faces the row channel as the lower lanes' does.
+
+===============================================  ======  ==================
+Group                                            Pins    x (um)
+===============================================  ======  ==================
+``sample_*``                                     81      20.3 to 48.9
+``sof_*``                                        11      50.5 to 53.8
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``,    11      55.5 to 58.8
+``scan_out``
+``head_*``, ``command_*``, ``desc_*``            87      60.5 to 91.2
+``search_done``, ``frame_error``, ``report_*``   69      92.9 to 117.1
+===============================================  ======  ==================
+
+Tracker
+-------
+
+The tracker's pins lie on its north and east edges, as listed in the
+following table (run T12). Positions are in the tracker's own coordinates,
+x on the north edge and y on the east edge.
+
+===========================================  =====  ========  ======  ==================
+Group                                        Edge   Layers    Pins    Position (um)
+===========================================  =====  ========  ======  ==================
+``report_*``, ``symbol_pulse``               north  M3, M5    68      x 11.7 to 30.4
+``clk``, ``rst_n``, ``scan_en``,             north  M3, M5    13      x 31.7 to 35.1
+``scan_in``, ``scan_out``
+Settings (``filter_shift`` to                north  M3, M5    57      x 36.3 to 52.0
+``age_limit``)
+``table_*``, ``init_done``                   north  M3, M5    76      x 53.3 to 74.2
+``sched_rsp_*``                              east   M4, M6    66      y 45.6 to 86.9
+``sched_req_*``                              east   M4, M6    82      y 88.6 to 140.1
+===========================================  =====  ========  ======  ==================
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The engine has two clocks, listed in the following table. They are
+asynchronous to each other and need no phase or frequency relation.
+
+==========  ==========  ==========  =======================================
+Clock       ``func``    ``shift``   Domain
+==========  ==========  ==========  =======================================
+``clk``     1.176 ns    10 ns       lanes, tracker, top datapath, registers
+``pclk``    10 ns       10 ns       APB slave front end
+==========  ==========  ==========  =======================================
+
+Every constraint file applies 35 ps of setup and 8 ps of hold uncertainty
+to both clocks. The chip must hold ``scan_en`` at 0 in functional
+operation.
+
+The port budgets of the engine in the functional mode are listed in the
+following table. Outside is the part of the clock period that the chip may
+use for its side of each path, counted from the mean clock arrival at the
+engine's registers. In the shift mode every port has half the 10 ns
+period outside.
+
+=====================  ==========================================  ========  ========
+Interface              Ports                                       Clock     Outside
+=====================  ==========================================  ========  ========
+Sample streams         ``sample0_*`` to ``sample3_*``              ``clk``   530 ps
+Report stream          ``report_*``                                ``clk``   470 ps
+Scheduler              ``sched_*``                                 ``clk``   765 ps
+Scan, core domain      ``scan_en``, scan bits 23 to 0              ``clk``   588 ps
+APB                    ``apb_*``                                   ``pclk``  5,000 ps
+Scan, APB domain       scan bit 24                                 ``pclk``  5,000 ps
+=====================  ==========================================  ========  ========
+
+Because the budgets count from the engine's mean register arrival, the
+chip must balance its own registers at the far end of each port path to
+that arrival. The engine's insertion delays will be taken from its
+sign-off run, which is open. At global route in run E13, the latest
+estimate, the top's registers had a mean arrival of 696 ps at the slow
+corner and the partitions 686 to 714 ps.
+
+The mean clock arrival at each partition's registers, measured from its
+``clk`` pin by its sign-off run, is listed in the following table.
+
+=========  ========  ========  ========  ======
+Level      SS (ps)   TT (ps)   FF (ps)   Run
+=========  ========  ========  ========  ======
+Lane       352.7     243.5     181.4     R10
+Tracker    380.9     262.3     194.5     T12
+=========  ========  ========  ========  ======
+
+Resets
+------
+
+The resets are listed in the following table. Each is asserted low and
+asynchronously, and clears a two-stage reset synchronizer in its own
+domain. The synchronizer releases on the clock, and two further registers
+carry the reset to the logic.
+
+=============  ========  ======================================================
+Reset          Clock     Requirement on the chip
+=============  ========  ======================================================
+``rst_n``      ``clk``   a low pulse at least as wide as the minimum pulse of
+                         the synchronizer's clear, with ``clk`` running
+``presetn``    ``pclk``  the same, with ``pclk`` running
+=============  ========  ======================================================
+
+Either reset may be asserted and released at any time with respect to its
+clock, and a pulse of any such width resets the whole domain, because the
+cleared synchronizer holds the reset for two further edges. After ``rst_n``
+falls, every ready output of the core domain is low from the third rising
+edge of ``clk`` and every valid output from the fourth. The path from each
+reset pin to its synchronizer is bounded to one ``clk`` period (1,176 ps)
+and has no removal check. A reset of one domain alone leaves the other
+running, with the outcome at each port given in the Genova-SRS interface,
+section Resets at the ports.
+
+Supply and IR drop
+==================
+
+Supply pins
+-----------
+
+The supply pins of each level are straps of ``VDD`` and ``VSS`` that run
+across the whole level, as listed in the following table. A strap pair is
+one ``VDD`` and one ``VSS`` strap side by side.
+
+=========  =====  ===========  ======================  ==================================
+Level      Layer  Direction    Width and pair spacing  Pitch of the pairs
+=========  =====  ===========  ======================  ==================================
+Engine     M7     vertical     0.544 um, 0.128 um      3.6 um, first pair 2.0 um into
+                                                       the core
+Lane       M5     vertical     0.12 um, 0.072 um       5.4 um aligned to the bank column,
+                                                       one more pair over its middle
+Tracker    M6     horizontal   0.544 um, 0.096 um      2.16 um
+=========  =====  ===========  ======================  ==================================
+
+The engine's M7 straps are its only supply pins. Inside the engine, the
+top's M6 straps join the lanes' M5 pins and its M7 straps join the
+tracker's M6 pins.
+
+Feed
+----
+
+The engine's IR analysis stands in for the chip's grid with sources on the
+M7 straps at the 40 um feed pitch of the Genova-SRS specification, section
+Power grid. A grid of 10 by 7 positions at that pitch is centred on the
+die, in columns from x = 11.4 to 372.0 um and rows from y = 7.44 to
+247.44 um, and at every position each net gets one source on the nearest
+M7 strap of that net, 70 sources a net. The chip's grid must feed each net
+from M8 at least as densely. Its drop down to the M7 straps is the chip's to
+budget and is not part of the engine's figures.
+
+IR results
+----------
+
+The specification holds the static drop from the engine's M7 straps to any
+cell to 3% of the supply, 21 mV at the typical 0.70 V, shared out as 1%
+inside each partition and 2% in the top's grid. The results are listed in
+the following table.
+
+==================  ================  =============================  =====
+Level               Budget            Static drop                    Run
+==================  ================  =============================  =====
+Lane                1% (7 mV)         0.65% (4.54 mV)                R10
+Tracker             1% (7 mV)         0.55% (3.84 mV)                T12
+Top grid            2% (14 mV)        open
+Engine, pin to      3% (21 mV)        open
+cell
+==================  ================  =============================  =====
+
+The partitions' figures are taken with each partition fed over its own
+supply pins. The top grid's last measured drop, 5.85% on ``VDD``, belongs
+to run E7, whose M7 straps stood every 10.8 um and whose tracker pins were
+0.288 um wide. The current grid was sized for the budget in the Genova-SRS
+specification, section Top grid sizing, and no engine built on it has
+completed sign-off.
+
+Timing views
+============
+
+Corners
+-------
+
+Every level has a Liberty view for each corner in the following table.
 
 =========  =======  =======  ============
 Corner     Process  Supply   Temperature
@@ -43,146 +297,185 @@ typical    TT       0.70 V   25 C
 fast       FF       0.77 V   0 C
 =========  =======  =======  ============
 
-The SRAM macros have a typical Liberty view only and are derated by 10% in
-every timing run. Every Liberty figure of a path through a macro is
-therefore an estimate. The RTL declares the scan ports of every level but
-holds no chains, and ties ``scan_out`` to 0. The chains are stitched after
-the floorplan, and a chip simulation of scan needs the handed-over netlist.
+The SRAM macros have a typical Liberty view only. Every timing run derates
+them by 10% and the standard cells and wires by 5%, and any figure of a
+path through a memory is an estimate.
 
-Placement and supply
-====================
+Liberty views
+-------------
 
-The engine is a 3:2 rectangle of 382.32 by 254.88 um (placed run E3). The
-Genova-SRS specification, section Floorplan, derives its shape from the
-partitions' sizes. The engine routes
-on M1 to M7 and leaves M8 and M9 to the chip. The chip must not place its
-own wires or vias on M7 or below over the engine.
+Each Liberty view is written by ``write_timing_model`` from the level's
+final database, its own SPEF and its functional SDC, in a session that
+reads the cell libraries of one corner alone. A session with several
+corners gives every model the slow clock-to-output delays. The SDC is read
+without its ``set_driving_cell``, which the model would otherwise count
+into every arc, and the clock and input ports get the edges listed in the
+following table in its place.
 
-The supply pins of the engine are its vertical M7 straps of ``VDD`` and
-``VSS``. The chip's grid must connect to every strap from M8, with vias no
-further apart along a strap than 40 um, because the engine's IR analysis
-feeds the straps at that pitch. The engine's own static drop, from its M7
-straps to its cells, is held to 3% of the supply (21 mV at the typical
-0.70 V). The drop of the chip's grid down to the M7 straps comes on top of
-it and is the chip's to budget. The engine's memories alone draw 33.6 mW in
-the IR analysis.
+=========  ===================  ===================
+Corner     Clock edge (ps)      Input edge (ps)
+=========  ===================  ===================
+slow       40                   80
+typical    30                   60
+fast       25                   40
+=========  ===================  ===================
 
-Pins
-====
+For a partition, the clock edge is that of the engine's trunk at the
+partition's pin, and the input edge that of a repeated top wire. The
+engine's views take the same edges on ``clk``, ``pclk`` and its inputs,
+because the chip's edges are not known yet. The engine's views are written
+by ``flow/engine_views.tcl`` with the lane's views and the tracker views of
+their revision, and the partitions' by ``flow/finish.tcl``.
 
-The pins of the engine lie on the edges and layers in the following table.
-The outside column is the part of the ``clk`` period, or of the ``pclk``
-period for APB, that the chip may use for its side of each path.
+The views have the following properties, which the chip's timing must allow
+for.
 
-=================  =====  ===================================  ===========  ==================
-Interface          Edge   Layers                               Outside      Neighbour
-=================  =====  ===================================  ===========  ==================
-Sample streams     west   M6                                   530 ps       receive front end
-Report stream      north  M5 and M7 above the top's own         470 ps       report consumer
-                          region, M7 elsewhere
-APB                north  as the report stream                 5 ns         APB interconnect
-Scan               north  as the report stream                 half period  test access
-Clocks and resets  north  as the report stream
-Scheduler port     east   M4 and M6                            765 ps       MAC scheduler
-=================  =====  ===================================  ===========  ==================
+- ``write_timing_model`` ignores timing derates, so every arc holds nominal
+  delays. The chip must apply its own derates to the engine's arcs.
+- A view has one clock-to-output arc for early and late paths, so a hold
+  check at a boundary read 17.6 ps better through the view than flat
+  (design review K3).
+- Setup and hold arcs are scalars, taken at the input edge of the table
+  above. A slower edge at a pin is seen only by flat timing with the
+  netlists and SPEF.
+- The views are written in the functional mode, where ``scan_en`` is held
+  at 0, so ``scan_en`` has no arc. The shift mode is timed with the
+  netlists, SPEF and shift SDC.
 
-The sample pins face the front end, which sits next to the west edge. The
-scheduler pins lie in a 5 um strip of the top east of the tracker, and
-every scheduler input and output has its register inside the tracker next
-to its pin. The MAC scheduler sits across the die and spends most of its
-cycle on its own arbitration, which is why the engine keeps only 411 ps of
-it.
+Parasitics and constraints
+--------------------------
 
-Clock insertion delays
-======================
+ASAP7 gives one set of extraction rules. Each SPEF file of the hand-off
+therefore comes from an extraction of its own with those rules, under the
+name of its corner. The three files of a level agree in every value, and
+differ from the flow's own SPEF in their date line only (compared on runs
+R10 and T12). Wire resistance and capacitance do not change with the
+corner, and the chip's margins must cover that.
 
-The port budgets of the engine count from the mean clock arrival at its
-registers. The chip must balance the engine's insertion delay against the
-clock of its own registers at the other end of each port path, so that its
-registers see the clock at the engine's mean arrival. The insertion delays
-are listed in the following table. The figures come from the routed runs,
-and none of them has been measured yet.
+The SDC files of every level and mode are those of the Genova-SRS timing
+constraints. They read the procedure ``at_mean_arrival`` from the sign-off
+command's SDC library, which measures the mean clock arrival at the level's
+registers once clocks are propagated. A tool that reads them must provide
+that procedure.
 
-=========  ==========  ============  ============  ============  ==========
-Clock      Corner      Minimum (ps)  Mean (ps)     Maximum (ps)  Sinks
-=========  ==========  ============  ============  ============  ==========
-``clk``    slow        not yet       not yet       not yet       not yet
-``clk``    fast        not yet       not yet       not yet       not yet
-``pclk``   slow        not yet       not yet       not yet       not yet
-``pclk``   fast        not yet       not yet       not yet       not yet
-=========  ==========  ============  ============  ============  ==========
+Hand-off set
+============
 
-The tree of ``clk`` at the top balances its own sinks to the insertion
-delays that the partitions' Liberty views give. The table therefore holds
-one set of figures for the whole engine. The tree of ``pclk`` drives the APB slave
-front end alone.
+``make handoff`` builds the set of both revisions in ``build/handoff``
+from the committed sources, and ``make handoff-base`` or ``make
+handoff-eco`` one revision. The base revision holds a folder for each
+level, and the ECO revision a folder for each level that it changes. Each
+revision's folder holds ``SHA256SUMS``, the checksums of its files. The
+files of a level folder (``build/handoff/REVISION/LEVEL/``) are listed in
+the following table.
 
-Asynchronous inputs
-===================
+============================  ===================================================
+File                          Contents
+============================  ===================================================
+``LEVEL.gds``                 routed layout, the engine's with its partitions
+``LEVEL.v``                   netlist of the routed level with its scan chains,
+                              without fillers, decaps and taps
+``LEVEL.lef``                 abstract with signal and supply pins, every
+                              occupied layer blocked
+``LEVEL_slow.lib``,           timing model for each corner
+``_typical.lib``,
+``_fast.lib``
+``LEVEL_slow.spef``,          parasitics of the level's own wires for each
+``_typical.spef``,            corner
+``_fast.spef``
+``LEVEL_func.sdc``,           constraints of each mode
+``_shift.sdc``
+============================  ===================================================
 
-Every input is synchronous to ``clk`` or ``pclk`` as the interface document
-states, apart from the inputs in the following table.
+The GDS of every level but the ECO revision's engine is a copy of the file
+that the level's sign-off run judges, so its checksum can be compared with
+the sign-off report. The engine's netlist names the partitions and memories
+as cells, and its SPEF holds the top's wires alone. Flat timing of the
+engine reads the partitions' netlists and SPEF files with the engine's.
 
-=============  ==============================================  ==============================================
-Input          Synchronizer                                    Requirement on the chip
-=============  ==============================================  ==============================================
-``rst_n``      two-stage reset synchronizer on ``clk``,        a low pulse at least as wide as the minimum
-               cleared asynchronously, followed by two plain   pulse of the synchronizer's clear, with ``clk``
-               registers                                       running
-``presetn``    the same on ``pclk``                            the same with ``pclk``
-``scan_en``    none                                            0 in functional operation, driven by the
-                                                               tester in test
-=============  ==============================================  ==============================================
-
-Either reset may be asserted and released at any time with respect to its
-clock, and a pulse of any such width resets the whole domain, because the
-cleared synchronizer holds the reset for two further edges. A reset of one domain alone leaves the other running, with the
-outcomes given in the interface document. The APB port is synchronous to
-``pclk``, and its crossing into the core domain is made inside the engine.
-The two clocks need no relation to each other.
-
-Scan chains
-===========
-
-The engine has 24 scan chains behind ``scan_in`` and ``scan_out``, all
-shifted with one ``scan_en``. In the shift mode both clocks run at 10 ns and
-every scan port is timed with half the period outside the engine. The
-chains are listed in the following table, with their lengths as the scan
-insertion of the placed runs L6, T6 and E3 counted them. Every chain holds
-at most about 1,000 flops.
-
-==============  ===========================  ========  ================
-Bits            Chains                       Clock     Flops each
-==============  ===========================  ========  ================
-3:0             lane 0, chains 0 to 3        ``clk``   960
-7:4             lane 1                       ``clk``   960
-11:8            lane 2                       ``clk``   960
-15:12           lane 3                       ``clk``   960
-20:16           tracker, chains 0 to 4       ``clk``   890, 891 in 4
-23:21           top level, core domain       ``clk``   523, 524 in 23
-24              top level, APB domain        ``pclk``  87
-==============  ===========================  ========  ================
-
-The two stages of each reset synchronizer are the only flops outside the
-chains.
+The SRAM macros are the kit's abstract memories and have no layout, so
+their cells in every GDS are empty.
 
 Revisions
 =========
 
-Two revisions of the engine are handed over, listed in the following table.
-The choice between them waits for field trials.
+The two revisions are listed in the following table.
 
-=====================  ================================================  ==========================
-Revision               Function                                          Changed views
-=====================  ================================================  ==========================
-Base                   filtered update of every entry                    none
-Stale-entry restart    an entry whose age has reached ``AGE_LIMIT``      tracker and top
-                       takes the new measurement unfiltered
-=====================  ================================================  ==========================
+=====================  =============================================  ===============================
+Revision               Function                                       Folders
+=====================  =============================================  ===============================
+Base                   filtered update of every entry                 ``base/srs_lane``,
+                                                                      ``base/srs_tracker``,
+                                                                      ``base/srs_engine``
+Stale-entry restart    an entry whose age has reached ``AGE_LIMIT``   ``eco/srs_tracker``,
+                       takes the new measurement unfiltered           ``eco/srs_engine``
+=====================  =============================================  ===============================
 
-The two revisions have the same outline, pins, supply straps, clock tree
-and lanes. The chip can therefore take either without a change of its own
-floorplan or grid. Every port budget is the same, and the port timing is
-expected to differ little, because the change lies inside the tracker away
-from its ports. The stale-entry restart
-is handed over with its equivalence proof and its displacement report.
+The ECO revision keeps the base revision's outline, pins, supply straps,
+clock tree and lanes, so the chip can take either without a change to its
+floorplan or grid, once the ECO has been run on the tracker of T12 (section
+Limitations). The ECO revision's engine is the base top database with the revised tracker.
+Its netlist and SPEF are those of the base top. Its layout is streamed again
+from the base top with the revised tracker's GDS, and its views are written
+with the revised tracker's views. The lanes of both revisions are those of
+``base/srs_lane``.
+
+Scan chains
+===========
+
+The engine has 25 scan chains behind ``scan_in`` and ``scan_out``, shifted
+with one ``scan_en``. They are listed in the following table with their
+lengths as the flow's scan insertion reported them.
+
+========  ===========================  ========  ================  ======
+Bits      Chains                       Clock     Flops each        Run
+========  ===========================  ========  ================  ======
+3:0       lane 0, chains 0 to 3        ``clk``   955               R10
+7:4       lane 1                       ``clk``   955               R10
+11:8      lane 2                       ``clk``   955               R10
+15:12     lane 3                       ``clk``   955               R10
+20:16     tracker, chains 0 to 4       ``clk``   890, 891 in 20    T12
+23:21     top, core domain             ``clk``   531, 532 in 22    E13
+                                                 and 23
+24        top, APB domain              ``pclk``  87                E13
+========  ===========================  ========  ================  ======
+
+The two stages of each reset synchronizer are the only flops outside the
+chains. In the ECO revision, the tracker's 32 new registers lengthen its
+chain 0 (run EE2b).
+
+Limitations
+===========
+
+The following items are open or known weaknesses at this hand-off.
+
+- No engine of this pass has completed sign-off. Runs E11 and E13 closed
+  global route, but detailed routing left about 90 markers in the row
+  channel. The engine's slack, slew, clock slew, IR drop, LVS and level
+  checks, its flat timing and its targets check are open. The last engine
+  figures (run E7, setup -26.8 ps in sign-off and -44.0 ps flat, IR drop
+  5.85%) belong to an earlier clock distribution, grid and pin plan, and the
+  engine's folder of the hand-off is not yet that of one commit's clean run.
+- The ECO revision's tracker is run EE2b, which was built on the tracker of
+  run T9, not on the signed-off T12. Its supply pins are the 0.288 um M6
+  straps every 5.4 um of T9, so its abstract differs from the base
+  tracker's. It fails sign-off with 61 pins over the slew limit, two
+  ``age_limit`` bits without an input buffer and no recorded figures. The
+  ECO must be run again on T12, and the ECO revision's engine has not been
+  signed off.
+- The views hold nominal delays, one clock-to-output arc and scalar checks,
+  and the engine's views take assumed edges at its pins. Flat timing is the
+  judge of every boundary.
+- The views are written in the functional mode only.
+- The engine's clock is balanced at the slow corner only (design review
+  K4).
+- The SPEF files of the three corners come from the same extraction rules
+  and agree in every value.
+- The SDC files need the sign-off command's ``at_mean_arrival``.
+- The SRAM macros have a typical timing view only and no layout.
+- Current density in the cuts next to a feed point is not judged, because
+  the kit gives no rule for it (design review P3).
+- The sequencer resolves heads two sequence numbers apart toward the lower
+  lane (design review D1).
+- Three lane mutants and three tracker mutants survive sign-off's mutation
+  run (Genova-SRS verification, section Results).
