@@ -72,27 +72,27 @@ pins alternate between the group's layers in bit order.
 Engine
 ------
 
-The pin groups of the engine are listed in the following table, from the
-engine's floorplan settings. Positions run from the south-west corner of
-the die, along the edge named, and are those that the floorplan gives for
-the lane and tracker outlines of runs R10 and T12. The four sample groups
-stand from south to north in the order of the table, with 2 um between
-groups.
+The pin groups of the engine are listed in the following table, as the
+floorplan of run E13 placed them. Positions run from the south-west corner
+of the die along the edge named. The delivered engine keeps these groups,
+edges and layers, and the exact place of each pin is given by its LEF.
 
 =========================================  =====  ========  ======  ======================
 Group                                      Edge   Layers    Pins    Position (um)
 =========================================  =====  ========  ======  ======================
-``sample0_*``, ``sample1_*``,              west   M6        324     y 95.44 to 159.44
-``sample3_*``, ``sample2_*``
-``report_*``                               north  M5, M7    67      x 288.58 to 380.16,
-                                                                    shared in this order
-``clk``, ``rst_n``, ``scan_en``, scan      north  M5, M7    21
-bits 16 to 24
-``pclk``, ``presetn``, ``apb_*``           north  M5, M7    83
-Scan bits 0 to 3 and 8 to 11 (lanes 0, 2)  north  M7        16      x 52.2 to 68.2
-Scan bits 4 to 7 and 12 to 15 (lanes 1,    north  M7        16      x 201.2 to 217.2
+``sample0_*``                              west   M6        81      y 95.4 to 109.9
+``sample1_*``                              west   M6        81      y 113.0 to 125.9
+``sample3_*``                              west   M6        81      y 128.5 to 142.9
+``sample2_*``                              west   M6        81      y 145.4 to 158.4
+Scan bits 0 to 3 and 8 to 11 (lanes 0, 2)  north  M7        16      x 52.6 to 67.9
+Scan bits 4 to 7 and 12 to 15 (lanes 1,    north  M7        16      x 201.6 to 216.1
 3)
-``sched_rsp_*``, then ``sched_req_*``      east   M4, M6    148     y 2.30 to 144.86
+``report_*``                               north  M5, M7    67      x 288.9 to 316.9
+``clk``, ``rst_n``, ``scan_en``, scan      north  M5, M7    21      x 319.8 to 342.0
+bits 16 to 24
+``pclk``, ``presetn``, ``apb_*``           north  M5, M7    83      x 344.7 to 379.7
+``sched_rsp_*``                            east   M4, M6    66      y 2.9 to 64.1
+``sched_req_*``                            east   M4, M6    82      y 67.6 to 143.9
 =========================================  =====  ========  ======  ======================
 
 The sample pins face the row channel, through which the buses reach the
