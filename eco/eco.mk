@@ -93,6 +93,45 @@ eco-route:   $(ECO_TRACKER)/route.odb
 eco-tracker: $(ECO_TRACKER)/final.odb $(ECO_VIEWS) eco-source eco-check-cases
 
 # ----------------------------------------------------------------------------
+# Displacement over the tracker and the top
+# ----------------------------------------------------------------------------
+# The top's revision does not exist until the engine-level ECO is built, and
+# the report then says that the top was not measured.
+ECO_ENGINE        := $(ECO)/srs_engine
+ECO_ENGINE_BASE   ?= $(CURDIR)/$(BUILD)/srs_engine
+ECO_DISPLACEMENT   = python3 scripts/eco_displacement.py --max-added $(ECO_MAX_ADDED) \
+                     --max-moved $(ECO_MAX_MOVED) --max-move-um $(ECO_MAX_MOVE_UM)
+ECO_CASES         := $(ECO)/displacement_cases
+ECO_BAD_CASES     := far_move too_many_added too_many_moved missing_section
+
+eco-displacement:
+	$(ECO_DISPLACEMENT) --tracker-base $(ECO_BASE)/final.def --tracker $(ECO_TRACKER)/final.def \
+	    --engine-base $(ECO_ENGINE_BASE)/final.def --engine $(ECO_ENGINE)/final.def
+
+# The report must pass on the good pair, fail on each bad one, and fail on
+# two levels that keep to the limits alone but not together.
+eco-displacement-test:
+	for fault in none half_added $(ECO_BAD_CASES); do \
+	    python3 tests/cases/checks/make_eco_displacement.py --output $(ECO_CASES)/$$fault \
+	        --fault $$fault || exit 1; \
+	done
+	$(ECO_DISPLACEMENT) --tracker-base $(ECO_CASES)/none/base.def --tracker $(ECO_CASES)/none/revision.def
+	$(ECO_DISPLACEMENT) --tracker-base $(ECO_CASES)/half_added/base.def \
+	    --tracker $(ECO_CASES)/half_added/revision.def
+	for fault in $(ECO_BAD_CASES); do \
+	    if $(ECO_DISPLACEMENT) --tracker-base $(ECO_CASES)/$$fault/base.def \
+	        --tracker $(ECO_CASES)/$$fault/revision.def; then \
+	        echo "eco_displacement passed on $$fault"; exit 1; \
+	    fi; \
+	done
+	if $(ECO_DISPLACEMENT) --tracker-base $(ECO_CASES)/half_added/base.def \
+	    --tracker $(ECO_CASES)/half_added/revision.def --engine-base $(ECO_CASES)/half_added/base.def \
+	    --engine $(ECO_CASES)/half_added/revision.def; then \
+	    echo "eco_displacement passed on half_added in both levels"; exit 1; \
+	fi
+	@echo "7 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
 # Sign-off of the ECO revision
 # ----------------------------------------------------------------------------
 eco-signoff-tracker: eco-tracker
@@ -105,4 +144,4 @@ eco-clean:
 	rm -rf $(ECO)
 
 .PHONY: eco-source eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
-        eco-signoff-tracker eco-signoff-engine eco-clean
+        eco-displacement eco-displacement-test eco-signoff-tracker eco-signoff-engine eco-clean
