@@ -101,6 +101,11 @@ from   = ["apb_response_rdata*", "apb_response_error_reg", "apb_response_abort_r
 reason = "read data, error and abort, held by the bridge core while its acknowledge is up and taken by the APB slave behind the synchronized acknowledge"
 
 [[crossing]]
+scheme = "static"
+from   = ["u_lane*.report_data[63]"]
+reason = "bit 63 of a lane's report is reserved and tied to 0 inside the lane, so the lane's timing view gives it no arc and it reads as asynchronous"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 reason = "asynchronous resets, each into the asynchronous clear of its srs_reset_sync and released through its two stages"
@@ -134,42 +139,49 @@ reason = "scan flops are swapped in and stitched after floorplan, and the RTL ti
 [power]
 mode = "func"
 # The M7 straps are fed at a 40 um pitch, in place of the chip's bumps.
-# Written by scripts/power_sources.py: one feed point every 40 um
-# on the nearest M7 strap of each supply net.
+# Written by scripts/power_sources.py: a 10 by 7 grid at a 40 um pitch,
+# centred on the die, each point on the nearest M7 strap of its net.
 sources.VDD = [
-    ["M7", 15.632, 20.0], ["M7", 15.632, 60.0], ["M7", 15.632, 100.0], ["M7", 15.632, 140.0],
-    ["M7", 15.632, 180.0], ["M7", 15.632, 220.0], ["M7", 58.832, 20.0], ["M7", 58.832, 60.0],
-    ["M7", 58.832, 100.0], ["M7", 58.832, 140.0], ["M7", 58.832, 180.0], ["M7", 58.832, 220.0],
-    ["M7", 102.032, 20.0], ["M7", 102.032, 60.0], ["M7", 102.032, 100.0], ["M7", 102.032, 140.0],
-    ["M7", 102.032, 180.0], ["M7", 102.032, 220.0], ["M7", 145.232, 20.0], ["M7", 145.232, 60.0],
-    ["M7", 145.232, 100.0], ["M7", 145.232, 140.0], ["M7", 145.232, 180.0], ["M7", 145.232, 220.0],
-    ["M7", 177.632, 20.0], ["M7", 177.632, 60.0], ["M7", 177.632, 100.0], ["M7", 177.632, 140.0],
-    ["M7", 177.632, 180.0], ["M7", 177.632, 220.0], ["M7", 220.832, 20.0], ["M7", 220.832, 60.0],
-    ["M7", 220.832, 100.0], ["M7", 220.832, 140.0], ["M7", 220.832, 180.0], ["M7", 220.832, 220.0],
-    ["M7", 264.032, 20.0], ["M7", 264.032, 60.0], ["M7", 264.032, 100.0], ["M7", 264.032, 140.0],
-    ["M7", 264.032, 180.0], ["M7", 264.032, 220.0], ["M7", 296.432, 20.0], ["M7", 296.432, 60.0],
-    ["M7", 296.432, 100.0], ["M7", 296.432, 140.0], ["M7", 296.432, 180.0], ["M7", 296.432, 220.0],
-    ["M7", 339.632, 20.0], ["M7", 339.632, 60.0], ["M7", 339.632, 100.0], ["M7", 339.632, 140.0],
-    ["M7", 339.632, 180.0], ["M7", 339.632, 220.0], ["M7", 378.128, 20.0], ["M7", 378.128, 60.0],
-    ["M7", 378.128, 100.0], ["M7", 378.128, 140.0],
+    ["M7", 12.032, 7.44], ["M7", 51.632, 7.44], ["M7", 91.232, 7.44], ["M7", 130.832, 7.44],
+    ["M7", 170.432, 7.44], ["M7", 210.032, 7.44], ["M7", 249.632, 7.44], ["M7", 292.832, 7.44],
+    ["M7", 332.432, 7.44], ["M7", 372.032, 7.44], ["M7", 12.032, 47.44], ["M7", 51.632, 47.44],
+    ["M7", 91.232, 47.44], ["M7", 130.832, 47.44], ["M7", 170.432, 47.44], ["M7", 210.032, 47.44],
+    ["M7", 249.632, 47.44], ["M7", 292.832, 47.44], ["M7", 332.432, 47.44], ["M7", 372.032, 47.44],
+    ["M7", 12.032, 87.44], ["M7", 51.632, 87.44], ["M7", 91.232, 87.44], ["M7", 130.832, 87.44],
+    ["M7", 170.432, 87.44], ["M7", 210.032, 87.44], ["M7", 249.632, 87.44], ["M7", 292.832, 87.44],
+    ["M7", 332.432, 87.44], ["M7", 372.032, 87.44], ["M7", 12.032, 127.44], ["M7", 51.632, 127.44],
+    ["M7", 91.232, 127.44], ["M7", 130.832, 127.44], ["M7", 170.432, 127.44], ["M7", 210.032, 127.44],
+    ["M7", 249.632, 127.44], ["M7", 292.832, 127.44], ["M7", 332.432, 127.44], ["M7", 372.032, 127.44],
+    ["M7", 12.032, 167.44], ["M7", 51.632, 167.44], ["M7", 91.232, 167.44], ["M7", 130.832, 167.44],
+    ["M7", 170.432, 167.44], ["M7", 210.032, 167.44], ["M7", 249.632, 167.44], ["M7", 292.832, 167.44],
+    ["M7", 332.432, 167.44], ["M7", 372.032, 167.44], ["M7", 12.032, 207.44], ["M7", 51.632, 207.44],
+    ["M7", 91.232, 207.44], ["M7", 130.832, 207.44], ["M7", 170.432, 207.44], ["M7", 210.032, 207.44],
+    ["M7", 249.632, 207.44], ["M7", 292.832, 207.44], ["M7", 332.432, 207.44], ["M7", 372.032, 207.44],
+    ["M7", 12.032, 247.44], ["M7", 51.632, 247.44], ["M7", 91.232, 247.44], ["M7", 130.832, 247.44],
+    ["M7", 170.432, 247.44], ["M7", 210.032, 247.44], ["M7", 249.632, 247.44], ["M7", 292.832, 247.44],
+    ["M7", 332.432, 247.44], ["M7", 372.032, 247.44],
 ]
 sources.VSS = [
-    ["M7", 14.96, 20.0], ["M7", 14.96, 60.0], ["M7", 14.96, 100.0], ["M7", 14.96, 140.0],
-    ["M7", 14.96, 180.0], ["M7", 14.96, 220.0], ["M7", 58.16, 20.0], ["M7", 58.16, 60.0],
-    ["M7", 58.16, 100.0], ["M7", 58.16, 140.0], ["M7", 58.16, 180.0], ["M7", 58.16, 220.0],
-    ["M7", 101.36, 20.0], ["M7", 101.36, 60.0], ["M7", 101.36, 100.0], ["M7", 101.36, 140.0],
-    ["M7", 101.36, 180.0], ["M7", 101.36, 220.0], ["M7", 144.56, 20.0], ["M7", 144.56, 60.0],
-    ["M7", 144.56, 100.0], ["M7", 144.56, 140.0], ["M7", 144.56, 180.0], ["M7", 144.56, 220.0],
-    ["M7", 176.96, 20.0], ["M7", 176.96, 60.0], ["M7", 176.96, 100.0], ["M7", 176.96, 140.0],
-    ["M7", 176.96, 180.0], ["M7", 176.96, 220.0], ["M7", 220.16, 20.0], ["M7", 220.16, 60.0],
-    ["M7", 220.16, 100.0], ["M7", 220.16, 140.0], ["M7", 220.16, 180.0], ["M7", 220.16, 220.0],
-    ["M7", 263.36, 20.0], ["M7", 263.36, 60.0], ["M7", 263.36, 100.0], ["M7", 263.36, 140.0],
-    ["M7", 263.36, 180.0], ["M7", 263.36, 220.0], ["M7", 295.76, 20.0], ["M7", 295.76, 60.0],
-    ["M7", 295.76, 100.0], ["M7", 295.76, 140.0], ["M7", 295.76, 180.0], ["M7", 295.76, 220.0],
-    ["M7", 338.96, 20.0], ["M7", 338.96, 60.0], ["M7", 338.96, 100.0], ["M7", 338.96, 140.0],
-    ["M7", 338.96, 180.0], ["M7", 338.96, 220.0], ["M7", 378.832, 20.0], ["M7", 378.832, 60.0],
-    ["M7", 378.832, 100.0], ["M7", 378.832, 140.0],
+    ["M7", 11.36, 7.44], ["M7", 50.96, 7.44], ["M7", 90.56, 7.44], ["M7", 130.16, 7.44],
+    ["M7", 169.76, 7.44], ["M7", 212.96, 7.44], ["M7", 252.56, 7.44], ["M7", 292.16, 7.44],
+    ["M7", 331.76, 7.44], ["M7", 371.36, 7.44], ["M7", 11.36, 47.44], ["M7", 50.96, 47.44],
+    ["M7", 90.56, 47.44], ["M7", 130.16, 47.44], ["M7", 169.76, 47.44], ["M7", 212.96, 47.44],
+    ["M7", 252.56, 47.44], ["M7", 292.16, 47.44], ["M7", 331.76, 47.44], ["M7", 371.36, 47.44],
+    ["M7", 11.36, 87.44], ["M7", 50.96, 87.44], ["M7", 90.56, 87.44], ["M7", 130.16, 87.44],
+    ["M7", 169.76, 87.44], ["M7", 212.96, 87.44], ["M7", 252.56, 87.44], ["M7", 292.16, 87.44],
+    ["M7", 331.76, 87.44], ["M7", 371.36, 87.44], ["M7", 11.36, 127.44], ["M7", 50.96, 127.44],
+    ["M7", 90.56, 127.44], ["M7", 130.16, 127.44], ["M7", 169.76, 127.44], ["M7", 212.96, 127.44],
+    ["M7", 252.56, 127.44], ["M7", 292.16, 127.44], ["M7", 331.76, 127.44], ["M7", 371.36, 127.44],
+    ["M7", 11.36, 167.44], ["M7", 50.96, 167.44], ["M7", 90.56, 167.44], ["M7", 130.16, 167.44],
+    ["M7", 169.76, 167.44], ["M7", 212.96, 167.44], ["M7", 252.56, 167.44], ["M7", 292.16, 167.44],
+    ["M7", 331.76, 167.44], ["M7", 371.36, 167.44], ["M7", 11.36, 207.44], ["M7", 50.96, 207.44],
+    ["M7", 90.56, 207.44], ["M7", 130.16, 207.44], ["M7", 169.76, 207.44], ["M7", 212.96, 207.44],
+    ["M7", 252.56, 207.44], ["M7", 292.16, 207.44], ["M7", 331.76, 207.44], ["M7", 371.36, 207.44],
+    ["M7", 11.36, 247.44], ["M7", 50.96, 247.44], ["M7", 90.56, 247.44], ["M7", 130.16, 247.44],
+    ["M7", 169.76, 247.44], ["M7", 212.96, 247.44], ["M7", 252.56, 247.44], ["M7", 292.16, 247.44],
+    ["M7", 331.76, 247.44], ["M7", 371.36, 247.44],
 ]
+
 macro_mw.fakeram7_128x64 = 0.8
 macro_mw.fakeram_256x64  = 0.8
 
