@@ -6,11 +6,15 @@
 include = "signoff/srs_tracker.limits.toml"
 design  = "eco/srs_tracker_eco.json"
 
+# A trial build in another folder is signed off with -D revision=FOLDER.
+[vars]
+revision = "build/eco/srs_tracker"
+
 # The resynthesized patched netlist, so that equiv is the ECO's proof
 [files]
-synth = "build/eco/srs_tracker/synth.v"
-odb   = "build/eco/srs_tracker/final.odb"
-gds   = "build/eco/srs_tracker/final.gds"
+synth = "$revision/synth.v"
+odb   = "$revision/final.odb"
+gds   = "$revision/final.gds"
 
 # ============================================================================
 # Frozen base

@@ -186,6 +186,78 @@ while {[llength $pending] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# The base read no age_limit bit, so the place stage gave those ports no
+# buffer. Every input port that a patch cell now reads gets the port buffer
+# of the place stage in front of the patch's loads.
+set patch_names [dict create]
+foreach inst $new_cells {
+    dict set patch_names [$inst getName] 1
+}
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[dict exists $patch_names [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set suffix [string map {[ _ ] {}} [$bterm getName]]
+    set buffered [odb::dbNet_create $block eco_input_net_$suffix]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] eco_input_$suffix]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    dict set touched [$net getName] 1
+    dict set touched [$buffered getName] 1
+    lappend new_cells $buffer
+    lappend port_buffers [$buffer getName]
+}
+puts "port buffers: [llength $port_buffers] ([join $port_buffers {, }])"
+
+# ----------------------------------------------------------------------------
+# Select drivers
+# ----------------------------------------------------------------------------
+# Each restart select drives 26 AO32 cells spread over the w_word columns,
+# so its driver takes the strongest drive of its function. Repair then
+# buffers whatever is still over the slew limit with its margin.
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+            || [llength [[$iterm getNet] getITerms]] <= 9} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+)x[0-9p]+(_ASAP7_75t_\w+)$} $master all function flavor]} {
+            continue
+        }
+        foreach drive {4 3 2} {
+            set stronger [$db findMaster ${function}x$drive$flavor]
+            if {$stronger ne "NULL"} {
+                break
+            }
+        }
+        if {$stronger ne "NULL" && [$stronger getName] ne $master} {
+            $inst swapMaster $stronger
+            puts "select driver [$inst getName]: $master to [$stronger getName],\
+                [expr {[llength [[$iterm getNet] getITerms]] - 1}] loads"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 # Each new cell starts at the mean place of the placed cells on its nets.
@@ -207,6 +279,9 @@ proc mean_place {inst} {
             if {$neighbour ne $inst && [$neighbour isPlaced]} {
                 lappend placed [$neighbour getLocation]
             }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend placed [pin_location $bterm]
         }
         if {[llength [$net getITerms]] > 8} {
             lappend large {*}$placed
@@ -362,7 +437,7 @@ foreach flop $new_flops {
     $next_si disconnect
     $next_si connect $flop_qn
     [$flop findITerm SI] connect $chain_net
-    foreach net [list $clock_net $chain_net $flop_qn] {
+    foreach net [list $clock_net $chain_net $flop_qn [[$flop findITerm SE] getNet]] {
         dict set touched [$net getName] 1
     }
     lappend splices [list [$flop getName] [$neighbour getName] [$clock_net getName]]
@@ -436,56 +511,73 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 write_corner_reports eco_placed
 
-# Repair runs only if the patch left misses, on global-route parasitics as in
-# the base route stage. The base leaves endpoints inside the repair margins,
-# so setup is repaired without a margin, and only the nets that the patch
-# touched may take hold buffers. Setup repair stops on a pin swap at a
-# dont_touch net (ODB-0372), so the nets are held for hold repair alone. The
-# buffers and resized cells are legalized like the patch cells, so that
-# nothing else moves.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Repair runs on global-route parasitics as in the base route stage, with
+# scan_en freed and the route stage's slew and capacitance margin, because
+# the new registers load the scan enable leaves of their chain neighbours
+# and extracted slews came out up to 11% above these estimates. The base
+# leaves endpoints inside the timing margins, so setup is repaired without
+# a margin and only the nets that the patch touched may take hold buffers.
+# Setup repair stops on a pin swap at a dont_touch net (ODB-0372), so the
+# nets are held for hold repair alone, and it removes no buffer, because a
+# removed base cell is a change of the frozen placement. The buffers and
+# resized cells are legalized like the patch cells, so that nothing else
+# moves. A second round repairs what legalization left.
+proc repair_round {round} {
     set known [dict create]
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         dict set known [$inst getName] 1
     }
 
-    repair_design
-    repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
-
-    set held_nets {}
-    foreach net [$block getNets] {
-        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            $net setDoNotTouch 1
-            lappend held_nets $net
-        }
-    }
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin_ps \
-        -max_utilization $repair_max_utilization
+    repair_design -slew_margin $::route_slew_margin_pct -cap_margin $::route_slew_margin_pct
     set_case_analysis 0 [get_ports scan_en]
-    foreach net $held_nets {
-        $net setDoNotTouch 0
+    if {[sta::worst_slack_cmd max] < 0} {
+        repair_timing -setup -setup_margin 0 -skip_buffer_removal \
+            -max_utilization $::repair_max_utilization
+    }
+
+    if {[sta::worst_slack_cmd min] < 0} {
+        set held_nets {}
+        foreach net [$::block getNets] {
+            if {![dict exists $::touched [$net getName]] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                $net setDoNotTouch 1
+                lappend held_nets $net
+            }
+        }
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin $::hold_margin_ps -skip_buffer_removal \
+            -max_utilization $::repair_max_utilization
+        set_case_analysis 0 [get_ports scan_en]
+        foreach net $held_nets {
+            $net setDoNotTouch 0
+        }
     }
 
     # New sinks on a leaf delay its other registers, which can open hold
     # misses on base paths. Those are repaired without a margin.
     if {[sta::worst_slack_cmd min] < 0} {
         unset_case_analysis [get_ports scan_en]
-        repair_timing -hold -hold_margin 0 -max_utilization $repair_max_utilization
+        repair_timing -hold -hold_margin 0 -skip_buffer_removal \
+            -max_utilization $::repair_max_utilization
         set_case_analysis 0 [get_ports scan_en]
     }
 
     # Repair cells take the ECO prefix, so that the frozen check can tell
     # them from the base's repair cells.
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $known $name]} {
             $inst rename eco_$name
-            dict set eco_cell_names eco_$name 1
-            lappend new_cells $inst
-        } elseif {[dict exists $base_places $name]
-                  && [[$inst getMaster] getName] ne [lindex [dict get $base_places $name] 2]} {
-            dict set eco_cell_names $name 1
+            dict set ::eco_cell_names eco_$name 1
+            lappend ::new_cells $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    dict set ::touched [[$iterm getNet] getName] 1
+                }
+            }
+        } elseif {[dict exists $::base_places $name]
+                  && [[$inst getMaster] getName] ne [lindex [dict get $::base_places $name] 2]} {
+            dict set ::eco_cell_names $name 1
         }
     }
     global_route -start_incremental
@@ -493,8 +585,11 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     global_route -end_incremental
     estimate_parasitics -placement
     estimate_parasitics -global_routing
-    write_corner_reports eco_repaired
+    write_corner_reports eco_repaired_$round
 }
+
+repair_round 1
+repair_round 2
 
 # ----------------------------------------------------------------------------
 # Displacement
@@ -696,15 +791,17 @@ proc destroy_wires {names} {
 # or resized cells. The router left 392 markers around them in run EE2a,
 # mostly shorts to the new cells' pins, so every net with a wire on M1 to M3
 # within 0.1 um of such a cell is routed again too.
-set halo [expr {round(0.1 * $dbu)}]
-set cell_bins [dict create]
-foreach name [concat $added $changed_places] {
-    set box [[$block findInst $name] getBBox]
-    set cell [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    for {set bin [expr {[lindex $cell 1] / $dbu}]} {$bin <= [lindex $cell 3] / $dbu} {incr bin} {
-        dict lappend cell_bins $bin $cell
+proc box_bins {boxes halo} {
+    set bins [dict create]
+    foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
+        set grown [list [expr {$x_min - $halo}] [expr {$y_min - $halo}] \
+            [expr {$x_max + $halo}] [expr {$y_max + $halo}]]
+        for {set bin [expr {[lindex $grown 1] / $::dbu}]} {$bin <= [lindex $grown 3] / $::dbu} {incr bin} {
+            dict lappend bins $bin $grown
+        }
     }
+    return $bins
 }
 
 set path_iterator [odb::new_dbWirePathItr]
@@ -722,12 +819,12 @@ proc shape_level {shape} {
     return [[$via getBottomLayer] getRoutingLevel]
 }
 
-proc crosses_cells {wire} {
+proc wire_hits {wire bins top_level} {
     $::path_iterator begin $wire
     while {[$::path_iterator getNextPath $::wire_path]} {
         while {[$::path_iterator getNextShape $::path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $::path_shape]
-            if {[shape_level $shape] > 3} {
+            if {[shape_level $shape] > $top_level} {
                 continue
             }
             set box [$shape getBox]
@@ -736,13 +833,13 @@ proc crosses_cells {wire} {
             set x_max [$box xMax]
             set y_max [$box yMax]
             for {set bin [expr {$y_min / $::dbu}]} {$bin <= $y_max / $::dbu} {incr bin} {
-                if {![dict exists $::cell_bins $bin]} {
+                if {![dict exists $bins $bin]} {
                     continue
                 }
-                foreach cell [dict get $::cell_bins $bin] {
-                    lassign $cell cell_x_min cell_y_min cell_x_max cell_y_max
-                    if {$x_min < $cell_x_max && $cell_x_min < $x_max
-                        && $y_min < $cell_y_max && $cell_y_min < $y_max} {
+                foreach other [dict get $bins $bin] {
+                    lassign $other other_x_min other_y_min other_x_max other_y_max
+                    if {$x_min < $other_x_max && $other_x_min < $x_max
+                        && $y_min < $other_y_max && $other_y_min < $y_max} {
                         return 1
                     }
                 }
@@ -752,12 +849,53 @@ proc crosses_cells {wire} {
     return 0
 }
 
+set cell_boxes {}
+foreach name [concat $added $changed_places] {
+    set box [[$block findInst $name] getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cell_bins [box_bins $cell_boxes [expr {round(0.1 * $dbu)}]]
+
+# The routed base keeps the access points that the base route chose for
+# every pin, when fillers stood where new cells are now. Cells within 1 um
+# of a new, moved or resized cell lose them, so that the router chooses
+# their access again beside the new pins.
+set access_bins [box_bins $cell_boxes $dbu]
+set access_cleared 0
+foreach inst [$block getInsts] {
+    if {[is_filler $inst] || [dict exists $eco_cell_names [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    for {set bin [expr {[$box yMin] / $dbu}]} {$bin <= [$box yMax] / $dbu && !$near} {incr bin} {
+        if {![dict exists $access_bins $bin]} {
+            continue
+        }
+        foreach other [dict get $access_bins $bin] {
+            lassign $other x_min y_min x_max y_max
+            if {[$box xMin] < $x_max && $x_min < [$box xMax] && [$box yMin] < $y_max && $y_min < [$box yMax]} {
+                set near 1
+                break
+            }
+        }
+    }
+    if {$near} {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        $inst setPinAccessIdx -1
+        incr access_cleared
+    }
+}
+puts "access points cleared on $access_cleared cells beside the new cells"
+
 set crossing 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
         continue
     }
-    if {[crosses_cells [$net getWire]]} {
+    if {[wire_hits [$net getWire] $cell_bins 3]} {
         dict set touched [$net getName] 1
         incr crossing
     }
@@ -765,6 +903,9 @@ foreach net [$block getNets] {
 
 destroy_wires [dict keys $touched]
 puts "wires destroyed on [dict size $touched] nets, $crossing of them crossing new or resized cells"
+set channel [open $build_dir/eco_rerouted.rpt w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
 
 # An ECO route can stop on pins without an access point (DRT-1231) on nets
 # that were not touched. The nets of every pin that the stop names are
@@ -800,42 +941,76 @@ proc route_with_retries {} {
     return $stop
 }
 
-# After five such stops every signal wire is destroyed and the block is
-# routed again from its guides.
-set stop [route_with_retries]
-if {[llength $stop] > 0} {
-    puts "detailed_route stopped: $stop"
+# The last resort destroys every signal wire and routes the block again
+# from its guides, with the placement unchanged. It runs after five such
+# stops, or when markers outlast the marker pass below, and the run record
+# must say so, since the result is then no incremental route.
+proc route_whole_block {reason} {
+    puts "last resort ($reason): every signal wire is routed again from its guides"
     set signal_nets {}
-    foreach net [$block getNets] {
+    foreach net [$::block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
             lappend signal_nets [$net getName]
         }
     }
     destroy_wires $signal_nets
-    detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    file delete $::build_dir/route_drc.rpt
+    detailed_route -output_drc $::build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    set ::whole_block_routed 1
 }
 
-# Markers that the route leaves are cleared once more. The nets that they
-# name are destroyed and routed again.
-proc marker_nets {} {
+set whole_block_routed 0
+file delete $build_dir/route_drc.rpt
+set stop [route_with_retries]
+if {[llength $stop] > 0} {
+    route_whole_block "detailed_route stopped: $stop"
+}
+
+# Markers that the route leaves get one more pass. A marker often lies
+# between a rerouted net and a neighbour that kept its wires, and routing
+# the named nets alone gave the same markers again (run EE2b). The pass
+# therefore destroys every net with a wire within 0.3 um of a marker as well
+# as the nets that it names, and routes them again.
+proc read_markers {} {
+    set markers {}
+    if {![file exists $::build_dir/route_drc.rpt]} {
+        return $markers
+    }
+    set channel [open $::build_dir/route_drc.rpt r]
+    set text [read $channel]
+    close $channel
+    set pattern {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+    foreach {all sources x_min y_min x_max y_max} [regexp -all -inline $pattern $text] {
+        set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+        set box [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $::dbu)}}]
+        lappend markers [list $names $box]
+    }
+    return $markers
+}
+
+set markers [read_markers]
+set incremental_markers [llength $markers]
+if {!$whole_block_routed && [llength $markers] > 0} {
     set names [dict create]
-    if {[file exists $::build_dir/route_drc.rpt]} {
-        set channel [open $::build_dir/route_drc.rpt r]
-        foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    foreach marker $markers {
+        foreach name [lindex $marker 0] {
             dict set names $name 1
         }
-        close $channel
     }
-    return [dict keys $names]
-}
-
-set marked [marker_nets]
-if {[llength $marked] > 0} {
-    puts "markers remain on [llength $marked] nets, routing them again"
-    destroy_wires $marked
+    set marker_bins [box_bins [lmap marker $markers {lindex $marker 1}] [expr {round(0.3 * $dbu)}]]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"
+            && [wire_hits [$net getWire] $marker_bins 9]} {
+            dict set names [$net getName] 1
+        }
+    }
+    puts "marker pass: [llength $markers] markers, routing [dict size $names] nets again"
+    destroy_wires [dict keys $names]
+    file delete $build_dir/route_drc.rpt
     set stop [route_with_retries]
-    if {[llength $stop] > 0} {
-        utl::error FLW 46 "detailed_route stopped while clearing markers: $stop"
+    set markers [read_markers]
+    if {[llength $stop] > 0 || [llength $markers] > 0} {
+        route_whole_block "[llength $markers] markers after the marker pass"
     }
 }
 
@@ -853,6 +1028,8 @@ if {[file exists $build_dir/route_drc.rpt]} {
 set channel [open $build_dir/route.rpt w]
 puts $channel "router_drc_markers $drc_markers"
 puts $channel "antenna_violations $antenna_violations"
+puts $channel "incremental_markers $incremental_markers"
+puts $channel "whole_block_routed $whole_block_routed"
 close $channel
 
 write_db $build_dir/route.odb
