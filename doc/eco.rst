@@ -188,31 +188,43 @@ ECO stage
    synthesized master and the register's own name, so that equivalence
    pairs them.
 4. Sweep the cells of the old next-state cones that drive nothing.
-5. Start each new cell at the mean place of the placed cells on its nets,
-   leaving out nets of more than eight pins while a smaller net remains.
-   Lock every other placed cell, run ``detailed_placement`` and set the
-   locked cells ``PLACED`` again, so that only new cells move.
-6. Splice each new register into the chain of the nearest base register
+5. Give every input port that a patch cell now reads the place stage's
+   port buffer (``BUFx4``, named ``eco_input_PORT``) in front of those
+   loads. The base read no ``age_limit`` bit, so these six ports had none.
+6. Give the driver of every patch net with more than eight loads the
+   strongest drive of its function. These are the restart selects, with 26
+   or 27 loads each (``AO21x2`` and ``NAND2x2``).
+7. Start each new cell at the mean place of the placed cells and port pins
+   on its nets, leaving out nets of more than eight pins while a smaller
+   net remains. Lock every other placed cell, run ``detailed_placement``
+   and set the locked cells ``PLACED`` again, so that only new cells move.
+8. Splice each new register into the chain of the nearest base register
    whose output feeds a scan input, right after it, and give it that
    register's scan enable net. Give it the clock leaf net of the nearest
    register whose leaf is free-running and has taken fewer than two new
    registers, because each new sink delays the clock of every register on
    its leaf. Trace the chains again and write ``scan_chains.rpt``.
-7. Close the round and time on global-route parasitics. If a miss remains,
-   repair as the base route stage does, with two differences. Setup is
+9. Close the round and repair on global-route parasitics in two rounds.
+   Each round runs ``repair_design`` with ``scan_en`` freed and the base
+   route stage's slew and capacitance margin (15%), because the new
+   registers load the scan enable leaves of their neighbours. Setup is then
    repaired without a margin, and only nets that the patch touched may take
-   hold buffers, because the base leaves endpoints inside the margins that
-   would draw buffers of their own. A second hold pass without a margin then
-   mends any path that the new clock sinks delayed. Repair cells take the
-   prefix ``eco_``, and they and the resized cells are legalized in a new
-   round with everything else locked.
-8. Write the displacement report and stop if a limit is exceeded.
-9. Put back every kept filler that no new cell covers, fill the gaps beside
-   the new cells, and connect the supplies.
-10. Destroy the wires of every net whose pins changed or moved, and of every
+   hold buffers at the hold margin, because the base leaves endpoints inside
+   the margins that would draw buffers of their own. A hold pass without a
+   margin then mends any path that the new clock sinks delayed. No repair
+   removes a buffer, since a removed base cell is a change of the frozen
+   placement. Repair cells take the prefix ``eco_``, and they and the
+   resized cells are legalized in a new round with everything else locked.
+10. Write the displacement report and stop if a limit is exceeded.
+11. Put back every kept filler that no new cell covers, fill the gaps beside
+    the new cells, and connect the supplies.
+12. Destroy the wires of every net whose pins changed or moved, and of every
     net with a wire on M1 to M3 within 0.1 um of a new, moved or resized
-    cell, route, and write ``route.odb``. ``flow/finish.tcl`` then writes the
-    final database, netlist, SPEF, GDS and views as for the base.
+    cell. Clear the stored access points of every cell within 1 um of such a
+    cell, so that the router chooses them again beside the new pins. Route,
+    give the markers that remain one more pass (below), and write
+    ``route.odb`` with the list of rerouted nets. ``flow/finish.tcl`` then
+    writes the final database, netlist, SPEF, GDS and views as for the base.
 
 The placement follows the minimum-disturbance practice of Placing &
 Legalizing ECO Cells (sections Step Two: Incremental ECO Placement, Step
@@ -227,55 +239,103 @@ Flow (sections The End-to-End Loop and Practical Cautions).
 
 The base wires were drawn over fillers, and the sites of some of those
 fillers now hold new or resized cells. Routed without the crossing nets of
-step 10, run EE2a left 392 markers, most of them shorts between base wires
+step 12, run EE2a left 392 markers, most of them shorts between base wires
 and the new cells' pins (run record of the routed tracker ECO).
 
 A detailed route that stops on pins without an access point (DRT-1231)
-destroys the wires of every net that the stop names and routes again. After
-five such stops it destroys every signal wire, keeps the guides and routes
-the block again. Markers that remain after the route are cleared once
-more, by destroying and routing the nets that they name.
+destroys the wires of every net that the stop names and routes again.
+Markers that remain after the route get one more pass, which destroys the
+nets that they name and every net with a wire within 0.3 um of one, and
+routes them again. The last resort destroys every signal wire, keeps the
+placement and the guides, and routes the block again. It runs after five
+stops or when markers outlast the marker pass, and ``route.rpt`` records it
+(``whole_block_routed``) beside the markers of the incremental route.
+
+Displacement report
+-------------------
+
+``scripts/eco_displacement.py`` compares the final DEF of each level of the
+revision with that of its base and sums the tracker and the top against the
+limits of the change. It counts added, removed, moved and resized cells,
+names the cell with the largest move, and counts the fillers removed, put
+back and added. A cell counts as moved when its origin changed, and its move
+is the Manhattan distance. The top's part is printed as not measured until
+the engine-level revision has been built, and the verdict is then
+``CHECK PARTIAL`` with the tracker's figures alone. The script exits with 1
+when a limit is exceeded or an input cannot be read.
+
+``make eco-displacement`` runs it on ``build/srs_tracker/final.def`` and
+``build/eco/srs_tracker/final.def``, and on the engine's pair once it
+exists. ``make eco-displacement-test`` writes pairs of small DEF files with
+``tests/cases/checks/make_eco_displacement.py`` and requires the report to
+pass on the good pair and to fail on each bad one, which are listed in the
+following table.
+
+======================  =====================================================
+Case                    Input
+======================  =====================================================
+``far_move``            one gate moved eight rows (2.16 um)
+``too_many_added``      151 cells added
+``too_many_moved``      301 cells moved by one site
+``missing_section``     a revision DEF without its components
+``half_added``          77 cells added in each level, 154 together, read as
+                        both the tracker and the top
+======================  =====================================================
 
 Limits and figures
 ==================
 
 The limits of the change and the figures measured are listed in the
-following table. Run EE2b is the ECO on the routed base tracker (run record
-of the routed tracker ECO), and its figures are sign-off's unless the item
-names the ECO stage. The top was not measured, because the engine-level
-sign-off has not run.
+following table. Run EE4 is the ECO on the signed-off base tracker of run
+T12 (run record of the ECO on the signed-off tracker), and its figures are
+sign-off's unless the item names the ECO stage or the displacement report.
+The fillers are counted by the displacement report.
+The top was not measured, because the engine-level revision has not been
+built.
 
 =======================================  =====================  ================  =====
 Item                                     Limit                  Measured          Run
 =======================================  =====================  ================  =====
-Cells added in the tracker               at most 150            114               EE2b
+Cells added in the tracker               at most 150 with the   133               EE4
+                                         top
 Cells added in the top                   0                      not measured
-Existing cells moved                     at most 300            0                 EE2b
-Largest move (ECO stage)                 2 um                   0 um              EE2b
-Cells resized in place                                          59                EE2b
-New flops                                existing clock leaves  32 on 19 leaves,  EE2b
+Existing cells moved                     at most 300 with the   0                 EE4
+                                         top
+Largest move (displacement report)       2 um                   0 um              EE4
+Cells resized in place                                          4                 EE4
+Fillers removed, put back, added                                234, 28,629, 370  EE4
+New flops                                existing clock leaves  32 on 19 leaves,  EE4
                                          and scan chains        all on chain 0
-Tracker pins, outline, placement,        frozen                 unchanged         EE2b
+Tracker pins, outline, placement,        frozen                 unchanged         EE4
 clock tree
 Lanes, macros, grid, top                 frozen                 not measured
-Setup WNS, slow (ps)                     0 or more              +29.7             EE2b
-Hold WNS, fast (ps)                      0 or more              +1.6              EE2b
-Router markers (ECO stage)                                      115               EE2b
-Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF FAIL      EE2b
+Setup WNS, slow (ps)                     0 or more              +16.5             EE4
+Hold WNS, fast (ps)                      0 or more              +7.7              EE4
+Worst slew, slow (ps)                    320                    297.5             EE4
+Router markers (ECO stage)               0                      476               EE4
+Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF PASS      EE4
 =======================================  =====================  ================  =====
 
-The checks that failed in run EE2b are listed in the following table.
+The proofs and simulations that the revision passed in run EE4 are listed in
+the following table. No point of either proof rests on random runs.
 
-=============  =================================  ====================================
-Check          Item                               Figure
-=============  =================================  ====================================
-electrical     slew, func and shift modes, SS     61 pins over 320 ps, worst 357.2 ps
-                                                  (``eco_cell_110/A1``)
-electrical     port buffers                       ``age_limit[2]`` and ``age_limit[4]``
-                                                  reach logic with no buffer
-record         run figures                        no row for ``srs_tracker_eco`` in
-                                                  ``runs/signoff.csv``
-=============  =================================  ====================================
+=====================================  ==================================================
+Check                                  Result
+=====================================  ==================================================
+``equiv``, final netlist against the   101 of 101 outputs, 4,483 of 4,483 registers' next
+resynthesized patched RTL              states, clocks and resets, 1,211 of 1,211 macro
+                                       inputs proved, with ``scan_en`` at 0
+``rtl``, final netlist against the     the same points proved
+patched RTL
+``frozen``                             clock tree, pins, outline and placement unchanged
+                                       but for the 32 listed registers
+Bench, patched RTL                     the twelve ``eco_*`` runs pass
+Gate simulation                        the twelve ``eco_*`` runs pass on the resynthesized
+                                       and the final netlist, from three random starts
+                                       and from all ones
+Scan shift, final netlist              five chains and 4,483 flops shifted through, the
+                                       longest 922
+=====================================  ==================================================
 
 Sign-off
 ========
@@ -295,8 +355,11 @@ configuration. It differs in four points.
   ``except`` name that matches no change fails, so neither is listed.
 - Goals hold ``cells_added`` to 150 and ``cells_moved`` to 300.
 
-The base configuration's waiver of ``age_limit`` as an unread input is
-dropped, since the revision reads it. ``signoff/srs_engine_eco.toml`` signs
+The folders of the revision are given by the variable ``revision``
+(``build/eco/srs_tracker``), so that a trial build elsewhere under
+``build/eco`` is signed off with ``-D revision=FOLDER``. The base
+configuration's waiver of ``age_limit`` as an unread input is dropped, since
+the revision reads it. ``signoff/srs_engine_eco.toml`` signs
 off the base top with the revision's tracker views and RTL, with every kind
 of ``[frozen]`` kept and goals of 0 added and moved cells in the top.
 
@@ -305,25 +368,20 @@ Open items
 
 The following items are open.
 
-- The tracker ECO does not pass sign-off (run EE2b). Fifty-one of its slew
-  violations are on scan enable pins of the leaves that the new registers
-  joined, because the ECO stage repairs the design with ``scan_en`` held at
-  0 and without the base route stage's slew margin. The other ten lie on
-  the 26-load restart selects and nearby nets, among them the outputs of
-  two ``f_power_inverted`` registers. The ECO
-  stage must run ``repair_design`` in every round with ``scan_en`` freed
-  and that margin, and must give each port that the patch newly loads an
-  input buffer, as the flow gives every read port. Neither change has been
-  made or run.
-- The figures of the revision are to be recorded in ``runs/signoff.csv``
-  once it passes, which the record check requires.
-- The ECO route left 115 router markers that no rerouting of their nets
-  cleared. Sign-off's routing and DRC checks passed, but the DRC deck ran
-  on 36 of the die's 120 windows. Destroying every signal wire and routing
-  the block again from its guides has not been tried.
-- Hold at the fast corner fell from +4.4 to +1.6 ps. It must be judged
-  again in the engine's flat timing.
+- The ECO route of run EE4 ends with 476 router markers. The same 476, at
+  the same places, came back after the marker pass rerouted 1,666 nets and
+  after the last resort rerouted every signal net, so they do not depend on
+  the routing. Of them, 345 lie within 0.4 um of base cells and kept fillers
+  alone, and 14 lie between unchanged clock root wires with a non-default
+  rule and the supply rails. The base route ran ``pin_access`` before its
+  fillers went in, while the ECO stage computes pin access with every filler
+  in place, which is the cause now under test. Sign-off's routing and DRC
+  checks passed, but the DRC deck ran on 36 of the die's 120 windows.
+- Because of the last resort, 8,828 nets of EE4 were routed again, so the
+  routing of EE4 is no incremental change of the base.
+- Hold at the fast corner must be judged again in the engine's flat timing,
+  which reads a block's hold 4 to 6 ps worse than alone.
 - The engine-level ECO sign-off (``signoff/srs_engine_eco.toml``) has not
   run, because the routed base engine does not exist yet. The added and
   moved cells of the top and the frozen lanes, macros and grid are judged
-  there.
+  there, and the displacement report then adds the top's cells.

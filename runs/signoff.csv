@@ -39,3 +39,16 @@ srs_tracker,setup_slack_ns,0.007267
 srs_tracker,synth_cells,15368
 srs_tracker,timed_endpoints,20392
 srs_tracker,wire_length_um,145165
+srs_tracker_eco,bench_re_cycles,8
+srs_tracker_eco,cell_area_um2,2974.58
+srs_tracker_eco,core_area_um2,9973.19
+srs_tracker_eco,die_area_um2,10900.7
+srs_tracker_eco,excepted_endpoints,0
+srs_tracker_eco,exceptions,2
+srs_tracker_eco,hold_slack_ns,0.007663
+srs_tracker_eco,period_ns,1.176
+srs_tracker_eco,power_mw,52.1369
+srs_tracker_eco,setup_slack_ns,0.016488
+srs_tracker_eco,synth_cells,15528
+srs_tracker_eco,timed_endpoints,20520
+srs_tracker_eco,wire_length_um,150525
