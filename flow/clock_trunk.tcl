@@ -13,8 +13,7 @@
 # all the top's registers, an L-shaped region around the tracker's corner,
 # put its buffers beside the partitions and left leaves 190 ps apart (run
 # E7). A line gets a repeater only where a stage would drive more than
-# trunk_repeater_um of wire, and every trunk net gets double width and
-# spacing.
+# trunk_repeater_um of wire, and every trunk net gets double spacing.
 source flow/partition_clock.tcl
 
 set block [ord::get_db_block]
@@ -70,7 +69,10 @@ proc output_net {buffer} {
     return [[$buffer findITerm Y] getNet]
 }
 
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# At double width, each change of layer on a trunk net left a jogged
+# enclosure that breaks the M4 and M5 rectangle rule, and detailed routing
+# could not clear those 19 markers in ten more passes (run E14).
+create_ndr -name clock_trunk -spacing {*2}
 
 # ----------------------------------------------------------------------------
 # Floorplan points

@@ -112,11 +112,17 @@ foreach flavor {R L SL} {
 filler_placement $filler_masters
 check_placement -verbose
 global_connect
+write_db $build_dir/route_global.odb
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set route_options {}
+if {[info exists detail_route_end_iteration]} {
+    set route_options [list -droute_end_iter $detail_route_end_iteration]
+}
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    {*}$route_options
 
 # ASAP7's technology LEF has no antenna rules, and the library has no diode,
 # so any violation found here stops the run.

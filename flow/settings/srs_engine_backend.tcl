@@ -46,11 +46,8 @@ set route_slew_margin_pct     25
 # ----------------------------------------------------------------------------
 # The top's cells stand in the channels, so M2 to M4 are crowded only there.
 # Long nets between the partitions run on M6 and M7 above them. With M2 and
-# M3 kept at almost a third, and the trunk at minimum width, the top's
-# register groups came out later at global route and a scheduler input
-# missed by 76 ps (run E12), while the markers that detailed routing could
-# not clear came from the lanes' pins (Back-end closure runs, section
-# Engine).
+# M3 kept at almost a third, the top's register groups came out later at
+# global route and a scheduler input missed by 76 ps (run E12).
 set routing_adjustments {
     M2 0.20
     M3 0.20
@@ -59,3 +56,7 @@ set routing_adjustments {
     M6 0.10
     M7 0.10
 }
+
+# Past twenty passes, detailed routing works single threaded on a few
+# stubborn tiles for about 20 minutes a pass (run E14).
+set detail_route_end_iteration 20
