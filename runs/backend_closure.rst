@@ -186,6 +186,71 @@ left after one threshold swap, and its sign-off passes (``SIGNOFF PASS``,
 setup +2.2 ps, hold +0.9 ps). The wider margin cost R9's 21.9 ps of setup
 slack, which leaves the lane with little reserve.
 
+Run E14 traced E13's markers to their places. Along the lower lanes'
+pin edge, 14 of the 49 M5 strap pairs that the top's grid puts in the row
+channel stood straight above a lane's M5 pin, 0.096 um beyond its end:
+
+::
+
+  pin sample_tdata[23]   box 30.816 122.904 30.840 123.120   (u_lane0, M5)
+  sw  VDD  M5            30.792 123.216 30.912 130.572       (top grid)
+
+A pin under a strap can only be left by a cut to M4 at the lane's edge,
+which is where the spacing and short markers stood. The strap at each of
+those places belongs to the top's grid, not to the lane, so the reading of
+E12's markers above, and R9's move of the lane's pins, missed the cause.
+The lane columns are
+149.04 um apart, which is not a multiple of the 5.4 um strap pitch, so no
+single offset of the pattern keeps off both columns' pins. E14 therefore
+steps every pair of the pattern by whole M5 tracks, the fewest that clear
+every lane M5 pin by 0.1 um (24 pairs moved). On the north edge, nine pins
+stood against an M7 strap that pdngen then cut short: the pins' keepouts
+took pdngen's offset as a strap's edge, while pdngen places the centre
+line of the first strap there, so the M7 keepout lay 0.272 um east of the
+straps. The keepouts now start half a strap width earlier.
+
+A first version of E14 also capped the row channel's density at 35% with
+a partial placement blockage. Global placement emptied the channel instead
+of spreading the sequencer along it (1% of the channel's area at x = 200
+to 260 um, against 46% in E13), and slack at global placement fell from
++46.3 ps to -502.0 ps, so that run was stopped and the blockage dropped.
+
+E14 closed global route without overflow and, after two repair rounds,
+at +21.8 ps of setup and +10.2 and +4.4 ps of hold at the slow and fast
+corners. It needed 1,433 hold buffers against E13's 66, nearly all on the
+scan shift paths from the report arbiter's scan registers into the
+sequencer's slot registers, whose late clock at the fast corner is about
+77 ps after the arbiter's early one (the two groups share the trunk only
+to the centre buffer). Its detailed routing fell to 101 markers after ten
+passes (E13: 94) and to 19 after twenty. All of E13's pin-edge and north
+markers were gone. The cluster at x = 230 to 243 um in the row channel,
+where the east group's two delay chains, its roots and the three slot
+gates' tree roots stood within 10 um, cleared by the twentieth pass. The
+19 that remained were rectangle-rule breaks (Rect Only on M4 and M5) at
+places where the double-width trunk nets change layer, and the last passes
+took about 20 minutes each without clearing them. The run was stopped.
+
+=========================  ==============  ==============
+Figure                     E13             E14
+=========================  ==============  ==============
+Overflow at global route   0               0
+Setup after repair (SS)    +4.6 ps         +21.8 ps
+Hold after repair (FF)     +13.8 ps        +4.4 ps
+Hold buffers               66              1,433
+Markers after 10 passes    94              101
+Markers after 20 passes    --              19 (Rect Only)
+=========================  ==============  ==============
+
+Run E15 spreads each group's delay chain evenly along the line from the
+trunk buffer that feeds it to the group's root, so that the chain's
+buffers no longer gather at the root. Its first repair round at global
+route ended at -227.3 ps on ``sample0_tvalid``, where hold repair had put
+a buffer between the port and its input buffer and left the port to drive
+55 fF. It was stopped during its second round, since E14 had shown that
+the trunk's rule was what kept detailed routing from finishing. Run E16
+carries E15's chains and routes the trunk at minimum width with double
+spacing, and detailed routing stops after twenty passes.
+
 Not run
 =======
 

@@ -201,10 +201,10 @@ The engine's area counts its lanes and tracker as macros. Sign-off's own
 cell area leaves the macros out and is not used here. Blank cells and
 dashes mean what they mean in the placement table. The records give the
 figures of every stage. Hold buffers are those that hold repair inserted at
-the tree and at global route together. The figures of E10, E11 and E13 are
+the tree and at global route together. The figures of E10, E11, E13 and E14 are
 those of global route, where their last repair round ended, and their
 marker counts those of the detailed routing pass in which they were
-stopped. R9's setup and hold are the flow's own; its sign-off failed on
+stopped. E15's are those of its first repair round. R9's setup and hold are the flow's own; its sign-off failed on
 slew alone.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
@@ -240,6 +240,8 @@ R9    Lane     pins off the strap tracks       sign-off, FAIL (electrical)      
 R10   Lane     R9, 40% slew margin at route    sign-off, PASS                        +2.2      0.0       +0.9       FF      --         0         0    8,772       Back-end closure runs
 E11   Engine   new grid, pins off straps       detailed route, stopped               +11.7     0.0       +15.1      FF      1,153      0         44   --          Back-end closure runs
 E13   Engine   E11 on the lane of R9           detailed route, unfinished            +4.6      0.0       +13.8      FF      66         0         94   --          Back-end closure runs
+E14   Engine   channel straps off lane pins    detailed route, stopped               +21.8     0.0       +4.4       FF      1,433      0         19   --          Back-end closure runs
+E15   Engine   E14, delay chains spread        global route, stopped                 -227.3    -4.441    +3.2       FF      1,048      0         --   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where
