@@ -375,8 +375,12 @@ The following items are open.
   alone, and 14 lie between unchanged clock root wires with a non-default
   rule and the supply rails. The base route ran ``pin_access`` before its
   fillers went in, while the ECO stage computes pin access with every filler
-  in place, which is the cause now under test. Sign-off's routing and DRC
-  checks passed, but the DRC deck ran on 36 of the die's 120 windows.
+  in place. A trial that ran ``pin_access`` on EE4 with the fillers taken
+  out and then routed left 42 markers after its first iteration, all of
+  them metal spacing, so the stage must compute pin access before step 11
+  puts the fillers back. That change has not been made or run. Sign-off's
+  routing and DRC checks passed, but the DRC deck ran on 36 of the die's
+  120 windows.
 - Because of the last resort, 8,828 nets of EE4 were routed again, so the
   routing of EE4 is no incremental change of the base.
 - Hold at the fast corner must be judged again in the engine's flat timing,

@@ -134,11 +134,22 @@ few seconds each and no longer changed the count, where the base route of
 T12 went on through guide and stubborn tile iterations to no marker.
 Clearing the access points beside the new cells did not change this. The
 base route computed pin access before its fillers were placed, and the ECO
-stage routes with every filler in place. A trial that took the fillers out
-of EE4's routed database, ran ``pin_access``, put them back and routed
-counted 12 violations at 30% of its first iteration, on one thread. It was
-stopped there for lack of time, so the cause is likely but not confirmed,
-and the ECO stage does not yet compute pin access before the fillers return.
+stage routes with every filler in place. A trial took the fillers out of
+EE4's routed database, ran ``pin_access``, put the fillers back and routed
+again on four threads. Its first iteration ended with 42 violations, all of
+them metal spacing on M1 and M2, where the ECO routes had 476 at 30% of
+theirs. The shorts and end-of-line markers therefore come from pin access
+computed beside the fillers, and the spacing markers, which match the clock
+root wires against the rails, are left.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42.
+   Viol/Layer          M1     M2
+   Metal Spacing       15     27
+
+The trial was not carried to the end of its iterations, and the ECO stage
+does not yet compute pin access before the fillers return.
 
 Checks
 ======
