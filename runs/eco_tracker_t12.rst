@@ -148,8 +148,10 @@ root wires against the rails, are left.
    Viol/Layer          M1     M2
    Metal Spacing       15     27
 
-The trial was not carried to the end of its iterations, and the ECO stage
-does not yet compute pin access before the fillers return.
+The second iteration ended with the same 42, and the third stopped on
+DRT-1231 at ``u_query.candidate_entry[0][39]_reg/SI``, so the trial has no
+final count. The ECO stage does not yet compute pin access before the
+fillers return.
 
 Checks
 ======
