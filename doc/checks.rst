@@ -158,6 +158,24 @@ each was seen to fail.
        straps of the routed engine with every VDD strap east of 340 um cut
        at 144.588 um, which leaves three north-east positions without a
        VDD point
+   * - ECO displacement
+     - ``final.def`` of the base and of the revision of the tracker, and of
+       the engine once its revision is built
+     - Cells of the revision are matched to the base by name, fillers and
+       decaps aside. Added, removed, moved and resized cells are counted,
+       with the largest move as a Manhattan distance, and the fillers
+       removed, put back and added. The sums over both levels are held to
+       at most 150 added cells, 300 moved cells and a largest move of 2 um
+       (``ECO_MAX_ADDED``, ``ECO_MAX_MOVED`` and ``ECO_MAX_MOVE_UM`` in
+       ``eco/eco.mk``). The top is printed as not measured until its
+       revision exists, and the verdict is then ``CHECK PARTIAL``.
+     - ``make eco-displacement``, and ``make eco-displacement-test`` in CI
+     - DEF pairs made by ``tests/cases/checks/make_eco_displacement.py``: a
+       gate moved eight rows (``far_move``), 151 cells added
+       (``too_many_added``), 301 cells moved by one site
+       (``too_many_moved``), a revision without its components
+       (``missing_section``), and 77 cells added in each of two levels
+       (``half_added``), which passes alone and fails read as both
 
 Partition views against flat timing
 ===================================

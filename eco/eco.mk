@@ -17,6 +17,9 @@ ECO_MAX_ADDED   := 150
 ECO_MAX_MOVED   := 300
 ECO_MAX_MOVE_UM := 2.0
 
+# A last resort, never the default: every signal wire is routed again.
+ECO_WHOLE_BLOCK ?= 0
+
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
 # ----------------------------------------------------------------------------
@@ -76,7 +79,7 @@ $(ECO_TRACKER)/route.odb: $(ECO_BASE)/route.odb $(ECO_TRACKER)/patch.tcl flow/ec
 	LEVEL=srs_tracker BUILD_DIR=$(@D) SDC_FILE=$(SDC_srs_tracker) BASE_DIR=$(ECO_BASE) \
 	    PATCH_FILE=$(ECO_TRACKER)/patch.tcl ECO_MAX_ADDED=$(ECO_MAX_ADDED) \
 	    ECO_MAX_MOVED=$(ECO_MAX_MOVED) ECO_MAX_MOVE_UM=$(ECO_MAX_MOVE_UM) \
-	    $(OPENROAD) flow/eco/eco.tcl $(call logged,$(@D)/eco.log)
+	    ECO_WHOLE_BLOCK=$(ECO_WHOLE_BLOCK) $(OPENROAD) flow/eco/eco.tcl $(call logged,$(@D)/eco.log)
 
 $(ECO_TRACKER)/final.odb: $(ECO_TRACKER)/route.odb flow/finish.tcl $(COMMON) \
         flow/settings/srs_tracker.tcl $(SDC_srs_tracker)

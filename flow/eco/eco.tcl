@@ -856,40 +856,6 @@ foreach name [concat $added $changed_places] {
 }
 set cell_bins [box_bins $cell_boxes [expr {round(0.1 * $dbu)}]]
 
-# The routed base keeps the access points that the base route chose for
-# every pin, when fillers stood where new cells are now. Cells within 1 um
-# of a new, moved or resized cell lose them, so that the router chooses
-# their access again beside the new pins.
-set access_bins [box_bins $cell_boxes $dbu]
-set access_cleared 0
-foreach inst [$block getInsts] {
-    if {[is_filler $inst] || [dict exists $eco_cell_names [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set near 0
-    for {set bin [expr {[$box yMin] / $dbu}]} {$bin <= [$box yMax] / $dbu && !$near} {incr bin} {
-        if {![dict exists $access_bins $bin]} {
-            continue
-        }
-        foreach other [dict get $access_bins $bin] {
-            lassign $other x_min y_min x_max y_max
-            if {[$box xMin] < $x_max && $x_min < [$box xMax] && [$box yMin] < $y_max && $y_min < [$box yMax]} {
-                set near 1
-                break
-            }
-        }
-    }
-    if {$near} {
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
-        }
-        $inst setPinAccessIdx -1
-        incr access_cleared
-    }
-}
-puts "access points cleared on $access_cleared cells beside the new cells"
-
 set crossing 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
@@ -907,11 +873,36 @@ set channel [open $build_dir/eco_rerouted.rpt w]
 puts $channel [join [lsort [dict keys $touched]] "\n"]
 close $channel
 
+# Pin access is computed with every filler out, as the base route computed
+# it before its fillers went in. Computed beside the decaps' M1 shapes, it
+# left 476 shorts and end-of-line markers in run EE4, and the route could
+# not clear them.
+proc compute_pin_access {} {
+    set fillers {}
+    foreach inst [$::block getInsts] {
+        if {[is_filler $inst]} {
+            lappend fillers [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+            odb::dbInst_destroy $inst
+        }
+    }
+    pin_access
+    foreach entry $fillers {
+        lassign $entry name master x y orient
+        set inst [odb::dbInst_create $::block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+}
+
 # An ECO route can stop on pins without an access point (DRT-1231) on nets
 # that were not touched. The nets of every pin that the stop names are
 # destroyed too, with the touched nets again in case the stopped run left
 # wires on them, and the route is run again.
 proc route_block {} {
+    compute_pin_access
+    file delete $::build_dir/route_drc.rpt
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::build_dir/route_drc.rpt \
         -drc_report_iter_step 5 -verbose 1} message]
@@ -926,92 +917,38 @@ proc route_block {} {
     return [list [list "" $message]]
 }
 
-proc route_with_retries {} {
-    set stop [route_block]
-    for {set attempt 0} {$attempt < 5 && [llength $stop] > 0 && [lindex $stop 0 0] ne ""} {incr attempt} {
-        foreach entry $stop {
-            lassign $entry inst_name pin
-            set net [[[$::block findInst $inst_name] findITerm $pin] getNet]
-            puts "detailed_route stopped at $inst_name/$pin, routing [$net getName] again"
-            dict set ::touched [$net getName] 1
-        }
-        destroy_wires [dict keys $::touched]
-        set stop [route_block]
-    }
-    return $stop
-}
-
-# The last resort destroys every signal wire and routes the block again
-# from its guides, with the placement unchanged. It runs after five such
-# stops, or when markers outlast the marker pass below, and the run record
-# must say so, since the result is then no incremental route.
-proc route_whole_block {reason} {
-    puts "last resort ($reason): every signal wire is routed again from its guides"
+# Every signal wire can be destroyed first, so that the block is routed
+# again from its guides with the placement unchanged. That is no
+# incremental ECO, so it runs only when asked for (ECO_WHOLE_BLOCK=1), and
+# the run record must say so.
+set whole_block_routed 0
+if {[info exists ::env(ECO_WHOLE_BLOCK)] && $::env(ECO_WHOLE_BLOCK)} {
     set signal_nets {}
-    foreach net [$::block getNets] {
+    foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
             lappend signal_nets [$net getName]
         }
     }
     destroy_wires $signal_nets
-    file delete $::build_dir/route_drc.rpt
-    detailed_route -output_drc $::build_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-    set ::whole_block_routed 1
+    set whole_block_routed 1
+    puts "whole-block route: every signal wire is routed again from its guides"
 }
 
-set whole_block_routed 0
-file delete $build_dir/route_drc.rpt
-set stop [route_with_retries]
+set stops 0
+set stop [route_block]
+while {$stops < 5 && [llength $stop] > 0 && [lindex $stop 0 0] ne ""} {
+    incr stops
+    foreach entry $stop {
+        lassign $entry inst_name pin
+        set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+        puts "detailed_route stopped at $inst_name/$pin, routing [$net getName] again"
+        dict set touched [$net getName] 1
+    }
+    destroy_wires [dict keys $touched]
+    set stop [route_block]
+}
 if {[llength $stop] > 0} {
-    route_whole_block "detailed_route stopped: $stop"
-}
-
-# Markers that the route leaves get one more pass. A marker often lies
-# between a rerouted net and a neighbour that kept its wires, and routing
-# the named nets alone gave the same markers again (run EE2b). The pass
-# therefore destroys every net with a wire within 0.3 um of a marker as well
-# as the nets that it names, and routes them again.
-proc read_markers {} {
-    set markers {}
-    if {![file exists $::build_dir/route_drc.rpt]} {
-        return $markers
-    }
-    set channel [open $::build_dir/route_drc.rpt r]
-    set text [read $channel]
-    close $channel
-    set pattern {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
-    foreach {all sources x_min y_min x_max y_max} [regexp -all -inline $pattern $text] {
-        set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
-        set box [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $::dbu)}}]
-        lappend markers [list $names $box]
-    }
-    return $markers
-}
-
-set markers [read_markers]
-set incremental_markers [llength $markers]
-if {!$whole_block_routed && [llength $markers] > 0} {
-    set names [dict create]
-    foreach marker $markers {
-        foreach name [lindex $marker 0] {
-            dict set names $name 1
-        }
-    }
-    set marker_bins [box_bins [lmap marker $markers {lindex $marker 1}] [expr {round(0.3 * $dbu)}]]
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"
-            && [wire_hits [$net getWire] $marker_bins 9]} {
-            dict set names [$net getName] 1
-        }
-    }
-    puts "marker pass: [llength $markers] markers, routing [dict size $names] nets again"
-    destroy_wires [dict keys $names]
-    file delete $build_dir/route_drc.rpt
-    set stop [route_with_retries]
-    set markers [read_markers]
-    if {[llength $stop] > 0 || [llength $markers] > 0} {
-        route_whole_block "[llength $markers] markers after the marker pass"
-    }
+    utl::error FLW 46 "detailed_route stopped after $stops retries: $stop"
 }
 
 set antenna_violations [check_antennas -report_file $build_dir/route_antennas.rpt]
@@ -1028,7 +965,7 @@ if {[file exists $build_dir/route_drc.rpt]} {
 set channel [open $build_dir/route.rpt w]
 puts $channel "router_drc_markers $drc_markers"
 puts $channel "antenna_violations $antenna_violations"
-puts $channel "incremental_markers $incremental_markers"
+puts $channel "route_retries $stops"
 puts $channel "whole_block_routed $whole_block_routed"
 close $channel
 
