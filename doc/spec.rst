@@ -580,7 +580,7 @@ leaves the centre buffer for a tap at the tracker's clock pin, at the
 middle of its north edge. Every line starts with a buffer of its own, so
 that lines leaving one point never share a wire, and every stage of the
 trunk is a ``BUFx16f_ASAP7_75t_R`` that drives at most 170 um of wire.
-Every trunk net is routed at minimum width and twice the minimum spacing.
+Every trunk net is routed at twice the minimum spacing, and at twice the minimum width on M6 and M7.
 
 The top's registers stand in four groups: the row channel on either side
 of the lanes' split (the sequencer, beside the east lanes' pins, and a few
@@ -610,10 +610,8 @@ about 680 to 700 ps. Each register group and each
 gate branch is then delayed as a whole at its root until its mean arrival
 lies within 20 ps of the partitions' mean, the early leaves of the tree
 get a delay buffer of their own, and partitions clocked early get one at
-their pins. The register branches carry a chain of delay buffers ahead of
-their roots, since the top's own tree is only about 250 ps deep. The
-chain's buffers are spread evenly along the line from the trunk buffer to
-the root, so that no group root gathers its chains' cells beside it.
+their pins. The register branches carry a chain of delay buffers at their
+roots, since the top's own tree is only about 250 ps deep.
 
 Skew across a boundary
 ----------------------

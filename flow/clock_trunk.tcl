@@ -13,7 +13,8 @@
 # all the top's registers, an L-shaped region around the tracker's corner,
 # put its buffers beside the partitions and left leaves 190 ps apart (run
 # E7). A line gets a repeater only where a stage would drive more than
-# trunk_repeater_um of wire, and every trunk net gets double spacing.
+# trunk_repeater_um of wire, and every trunk net gets double spacing, and
+# double width on M6 and M7.
 source flow/partition_clock.tcl
 
 set block [ord::get_db_block]
@@ -69,10 +70,12 @@ proc output_net {buffer} {
     return [[$buffer findITerm Y] getNet]
 }
 
-# At double width, each change of layer on a trunk net left a jogged
-# enclosure that breaks the M4 and M5 rectangle rule, and detailed routing
-# could not clear those 19 markers in ten more passes (run E14).
-create_ndr -name clock_trunk -spacing {*2}
+# At double width on every layer, the trunk's drops to its pins left
+# jogged enclosures that break the M4 and M5 rectangle rule, which ten more
+# passes of detailed routing did not clear (run E14). At minimum width on
+# every layer, the trunk's extra resistance spread the groups' arrivals
+# until hold repair overflowed global route (run E16).
+create_ndr -name clock_trunk -spacing {*2} -width {M6 0.064 M7 0.064}
 
 # ----------------------------------------------------------------------------
 # Floorplan points

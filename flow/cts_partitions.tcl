@@ -72,50 +72,12 @@ foreach pin $register_pins {
 
 # Each branch is delayed as a whole at its root until its mean arrival is
 # within the tolerance of the partitions' mean.
-# The chain's buffers stand evenly on the line from the trunk buffer that
-# feeds it to the root. Stacked at the root, the east channel group's two
-# chains, its roots and the gates' tree roots put about 20 clock cells and
-# their wide-rule nets within 10 um of the row channel, where detailed
-# routing kept most of its last markers (run E14).
-proc spread_chain {root} {
-    set chain {}
-    set net [[$root findITerm A] getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match clkbuf_*_delay_* [$driver getName]]} {
-            break
-        }
-        set chain [linsert $chain 0 $driver]
-        set net [[$driver findITerm A] getNet]
-    }
-    if {$driver eq "" || [llength $chain] == 0} {
-        return
-    }
-    lassign [[$driver findITerm Y] getAvgXY] found source_x source_y
-    set box [$root getBBox]
-    set count [expr {[llength $chain] + 1}]
-    set index 1
-    foreach buffer $chain {
-        set fraction [expr {double($index) / $count}]
-        $buffer setLocation \
-            [expr {int($source_x + $fraction * ([$box xMin] - $source_x))}] \
-            [expr {int($source_y + $fraction * ([$box yMin] - $source_y))}]
-        incr index
-    }
-}
-
 proc delay_group {group name} {
     set root [dict get $::register_roots $group]
     set input [$root findITerm A]
     set box [$root getBBox]
     buffer_loads [$input getNet] [list $input] $::partition_delay_buffer $name \
         [$box xMin] [$box yMin]
-    spread_chain $root
 }
 
 for {set round 0} {$round < 24} {incr round} {

@@ -57,6 +57,7 @@ set routing_adjustments {
     M7 0.10
 }
 
-# Past twenty passes, detailed routing works single threaded on a few
-# stubborn tiles for about 20 minutes a pass (run E14).
-set detail_route_end_iteration 20
+# From the twelfth pass on, detailed routing worked single threaded on a
+# few stubborn tiles for about 20 minutes a pass, and passes 15 to 20 took
+# the markers only from 23 to 19 (run E14).
+set detail_route_end_iteration 14
