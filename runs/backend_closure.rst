@@ -247,9 +247,27 @@ buffers no longer gather at the root. Its first repair round at global
 route ended at -227.3 ps on ``sample0_tvalid``, where hold repair had put
 a buffer between the port and its input buffer and left the port to drive
 55 fF. It was stopped during its second round, since E14 had shown that
-the trunk's rule was what kept detailed routing from finishing. Run E16
-carries E15's chains and routes the trunk at minimum width with double
-spacing, and detailed routing stops after twenty passes.
+the trunk's rule was what kept detailed routing from finishing.
+
+Run E16 carried E15's chains and routed the trunk at minimum width with
+double spacing. At global route the trunk's higher resistance had spread
+the groups' arrivals, and hold at the fast corner read -63.5 ps (TNS
+-12.8 ns) against E14's -41.9 ps (-5.4 ns). The first repair round found
+938 endpoints with hold misses, and its incremental global route then
+stopped:
+
+::
+
+  [INFO RSZ-0046] Found 938 endpoints with hold violations.
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Run E17 routes E14's tree database again with the flow's route stage as it
+now stands, which saves the database that detailed routing starts from and
+stops detailed routing after 14 passes, where E14 had 23 markers left. Run
+E18 builds the tree again on E14's placement with the trunk at double width
+on M6 and M7 only and double spacing on every layer, since E14's
+rectangle-rule markers lay on M4 and M5 alone, where the trunk drops to its
+pins, and the chains back at their roots.
 
 Not run
 =======

@@ -204,7 +204,8 @@ figures of every stage. Hold buffers are those that hold repair inserted at
 the tree and at global route together. The figures of E10, E11, E13 and E14 are
 those of global route, where their last repair round ended, and their
 marker counts those of the detailed routing pass in which they were
-stopped. E15's are those of its first repair round. R9's setup and hold are the flow's own; its sign-off failed on
+stopped. E15's are those of its first repair round, and E16's those of
+global route before repair. R9's setup and hold are the flow's own; its sign-off failed on
 slew alone.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
@@ -242,6 +243,7 @@ E11   Engine   new grid, pins off straps       detailed route, stopped          
 E13   Engine   E11 on the lane of R9           detailed route, unfinished            +4.6      0.0       +13.8      FF      66         0         94   --          Back-end closure runs
 E14   Engine   channel straps off lane pins    detailed route, stopped               +21.8     0.0       +4.4       FF      1,433      0         19   --          Back-end closure runs
 E15   Engine   E14, delay chains spread        global route, stopped                 -227.3    -4.441    +3.2       FF      1,048      0         --   --          Back-end closure runs
+E16   Engine   E15, trunk at minimum width     global route, GRT-0232                -129.7    -1.430    -63.5      FF      --         --        --   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where
