@@ -20,67 +20,76 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-The design is **not signed off** as a whole. The lane and the tracker are
-signed off (`SIGNOFF PASS`, runs R10 and T12, from the flow of commit
-17e1604). The engine is being rebuilt on them with a redesigned clock
-distribution, top grid and pin plan (runs E9 to E13 in
-[runs/backend_closure.rst](runs/backend_closure.rst)); its last complete
-sign-off is still that of the first pass (run E7, `SIGNOFF FAIL`). The RTL
-changed twice since the freeze, each change called for by a report and
-named in the Genova-SRS specification, section RTL freeze: the lane lost
-154 registers that synthesis had to keep for sign-off's comparison with the
-RTL, and the top's register read select is registered once more. Every
-open item is a row of [signoff/pending](signoff/pending); the sign-off
-printouts are in [runs/signoff/](runs/signoff).
+The design is **not signed off** as a whole. The figures below come from
+the runs named with them, on the flow of commit 0cf835b or earlier as the
+run records give it.
+
+| Level | Revision | Verdict | Run |
+|---|---|---|---|
+| `srs_lane` | base | `SIGNOFF PASS` | R10 |
+| `srs_tracker` | base | `SIGNOFF PASS` | T12 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (its route fell back to routing every signal net again) | EE4 |
+| `srs_engine` | base | open: no engine of this floorplan has finished routing | E14, E17, E18 |
+| `srs_engine` | stale-entry restart | open: needs the base engine | |
+
+A build from a clean checkout of commit 307ce8e reproduced the lane and
+the tracker of R10 and T12 exactly (same netlists, abstracts and final
+timing); its engine stages were stopped to free memory for the engine's
+closure runs, so no `make signoff` of one commit has yet run to its end.
+Every open item is a row of [signoff/pending](signoff/pending); the
+sign-off printouts are in [runs/signoff/](runs/signoff), and the run
+records in [runs/](runs/runs.rst).
 
 Closed:
 
-- Specification, interface, constraints and design review documents,
-  including the reviews of the engine's clock distribution and top grid.
+- Specification, interface, constraints, integration notes and design
+  review documents, including the reviews of the engine's clock
+  distribution and top grid.
 - Bit-exact reference model, generated vectors and a self-checking
   testbench, passing on the RTL and, in sign-off's gate simulation, on the
-  final netlists of the lane and the tracker. Coverage is above 98% of
-  lines and branches at every level, and runs in CI.
-- Full-size RTL of every level. The lane synthesizes with the stock
-  register optimizations and passes sign-off's comparison with its RTL.
-- The physical flow of every level from synthesis to GDS, and one timing
-  view a corner for each partition, written with the clock and input edges
-  that the top delivers.
-- The lane (run R10): `SIGNOFF PASS`, setup +2.2 ps, hold +0.9 ps, static
-  IR drop within 1% with its M5 straps aligned to the bank memories, its
-  pins off their tracks, and no pin over the slew limit (R8 passed with
-  +29.9 ps before the pins moved).
-- The tracker (run T12): `SIGNOFF PASS`, setup +7.3 ps, hold +7.9 ps, with
-  a tie cell for each tied port and M6 supply pins sized for the engine's
-  grid.
-- The engine's clock distribution: a repeated trunk to the partitions'
-  pins, register groups rooted at their centres on the same trunk, and
-  each branch delayed as a whole to the partitions' latency (Genova-SRS
-  specification, section Clock distribution). Hold buffers at global route
-  fell from 3,641 (E7) to 628 (E10).
-- The engine's top grid, sized by computation (Genova-SRS specification,
-  section Power grid), and feed points at every position of the 40 um
-  grid for both nets.
-- The project's own checks: flat timing judged in both modes at both
-  corners with the 60 ps limit on skew across a boundary, the targets
-  check with the same limit, the scan shift and four-state reset
-  simulations.
+  final netlists of the lane, the tracker and the revised tracker.
+  Coverage is above 98% of lines and branches at every level, and runs in
+  CI.
+- Full-size RTL of every level, and the stale-entry restart as a patch of
+  the frozen RTL.
+- The lane (run R10): `SIGNOFF PASS`, setup +2.2 ps, hold +0.9 ps, IR drop
+  within 1%, no pin over the slew limit.
+- The tracker (run T12): `SIGNOFF PASS`, setup +7.3 ps, hold +7.9 ps.
+- The revised tracker (run EE4) on the T12 base: `SIGNOFF PASS`, setup
+  +16.5 ps, hold +7.7 ps, 133 cells added, none moved, every output and
+  register of the revision proved equal to the patched RTL by sign-off's
+  `equiv`, the new registers on existing clock leaves and scan chains.
+- The displacement report of the change (`make eco-displacement`), seen to
+  fail on five bad inputs in CI.
+- `make handoff`: GDS, netlist, LEF, Liberty and SPEF per corner and SDC
+  per mode of every level for both revisions
+  ([doc/integration.rst](doc/integration.rst)).
+- The engine's clock distribution, top grid and pin plan (Genova-SRS
+  specification, sections Clock distribution and Power grid), and the
+  project's own checks (flat timing in both modes at both corners with the
+  60 ps limit on skew across a boundary, targets, scan shift and
+  four-state reset simulations).
 
 Open:
 
-- The engine's closure. Runs E11 and E13 (every change above) closed
-  global route without overflow, E13 at +4.6 ps of setup and +13.8 ps of
-  fast hold after repair with only 66 hold buffers, but their detailed
-  routing could not clear about 90 markers in the row channel beside the
-  east lanes' pins and at the lower lanes' pin edge (Back-end closure
-  runs). No engine of this pass has completed sign-off, so its slack,
-  slew, clock slew, IR drop, LVS and level checks stay open as rows of the
-  pending list, with the figures of E7, and the hand-off set is not yet
-  that of one commit's clean run.
-- Flat timing and the targets check on a routed engine of this pass; on
-  E7 flat timing fails (setup -44.0 ps, port registers up to 116 ps apart).
-- The stale-entry restart ECO on the final tracker, its electrical misses,
-  and the engine-level ECO.
+- The engine's closure. Run E14 found that E13's last markers stood where
+  the top grid's M5 straps in the row channel ran over the lanes' pins and
+  where north pins met misplaced keepouts, and fixed both; it closed
+  global route at +21.8 ps of setup and +4.4 ps of fast hold (1,433 hold
+  buffers) and routed to 19 markers, all rectangle-rule breaks where the
+  double-width clock trunk drops to its pins, which further passes did not
+  clear. Runs E17 (E14 with detailed routing stopped after 14 passes) and
+  E18 (the trunk at double width on M6 and M7 only) were still running at
+  this commit. Until an engine signs off, its rows of the pending list keep
+  E7's figures, and flat timing and the targets check have not run on an
+  engine of this floorplan.
+- The revised tracker's route: 476 router markers survived the incremental
+  route of EE4, so the stage routed every signal net again, which is no
+  ECO of a frozen design. Their cause is pin access computed beside the
+  fillers; the stage now computes it with the fillers out, and that run
+  had not finished at this commit. The revised engine and its flat timing
+  wait for the base engine.
+- Release 1.0 and its `make signoff` run from a clean checkout.
 
 Known weaknesses:
 
@@ -91,6 +100,7 @@ Known weaknesses:
   three make the changes of the earlier survivors 6, 27 and 94, which were
   traced and have no effect at the ports, and were not traced again
   (Genova-SRS verification, section Results).
+- The lane has only +2.2 ps of setup and +0.9 ps of hold left (R10).
 - The partitions' timing views give one clock-to-output arc for early and
   late, so a boundary hold can read up to 18 ps better at the top than in
   the partition (design review K3); flat timing is the judge.
@@ -98,28 +108,33 @@ Known weaknesses:
   review K4).
 - Current density in the cuts next to a feed point is not judged, since
   the kit has no rule (design review P3).
+- The hand-off SDC files call a procedure of the sign-off tool, and the
+  engine's views are written in the functional mode only
+  ([doc/integration.rst](doc/integration.rst)).
 
 ## Targets and results
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by run.
+The revised tracker's figures are those of EE4.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, engine -26.8 ps | R10, T12, E7 |
-| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, engine -28.6 ps | R10, T12, E7 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, revised tracker +16.5 ps, engine open (E7: -26.8 ps; E14 at global route +21.8 ps) | R10, T12, EE4, E7, E14 |
+| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, revised tracker +7.7 ps, engine open (E7: -28.6 ps; E14 at global route +4.4 ps) | R10, T12, EE4, E7, E14 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
-| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 384.91 x 257.04 um (98,938 um2), widest channel 11.664 um | E7 |
+| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E14 |
 | Starting utilization | lane 54%, tracker 52% | 53.8%, 51.7% | R4, T9 |
-| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R10, T12, E7 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane within 1%, tracker within 1%, top 5.85% | R10, T12, E7 |
-| Power (sign-off, TT) | | lane 44.0 mW, tracker 52.1 mW, engine 234.6 mW | R10, T12, E7 |
+| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R10, T12, E14 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane within 1%, tracker within 1%, top open (E7: 5.85% on the old grid) | R10, T12, E7 |
+| Power (sign-off, TT) | | lane 44.0 mW, tracker 52.1 mW, engine open (E7: 234.6 mW) | R10, T12, E7 |
 | Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,895 | R8, T12, E7 |
 | SRAM macros | 35 | 35 | |
+| ECO change | at most 150 cells added, 300 moved, 2 um a move | 133 added, 0 moved, 4 resized (tracker; top not yet built) | EE4 |
 | Coverage | 90% of lines and branches | lane 99.7/99.5%, tracker 99.6/99.4%, engine 99.0/98.8% | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, engine FAIL | R10, T12, E7 |
+| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS, engine open | R10, T12, EE4 |
 
 ## Tools
 
@@ -148,10 +163,11 @@ are remade only when their inputs change.
 | `make finish-LEVEL` | final database, netlist, SPEF and GDS |
 | `make views-lane`, `views-tracker` | abstract and one timing view a corner of a routed partition |
 | `make build/LEVEL/final.png` | picture of the routed layout |
-| `make handoff` | GDS, netlist, SPEF, constraints and views of every level in `build/handoff` |
-| `make signoff` | `signoff run` of every level |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and SDC per mode of every level, both revisions, in `build/handoff/base` and `build/handoff/eco` |
+| `make signoff` | `signoff run` of every level of the base revision |
 | `make flat-timing`, `make targets` | the project's flat timing and target checks |
 | `make eco-tracker`, `eco-signoff-tracker` | the stale-entry restart on the routed tracker |
+| `make eco-displacement` | the change's added, moved and resized cells against its limits |
 | `make ci-place` | the lane through global placement, as CI runs it |
 
 A full build, `make handoff THREADS=8`, takes about two hours on 15
