@@ -10,7 +10,9 @@ design  = "eco/srs_engine_eco.json"
 [files]
 synth = "build/srs_engine/synth.v"
 odb   = "build/srs_engine/final.odb"
-gds   = "build/srs_engine/final.gds"
+# The base top's GDS holds the base tracker, so the revision's layout is
+# the one streamed again with the revised tracker for the hand-off.
+gds   = "build/handoff/eco/srs_engine/srs_engine.gds"
 
 # ============================================================================
 # Frozen base
