@@ -269,6 +269,28 @@ on M6 and M7 only and double spacing on every layer, since E14's
 rectangle-rule markers lay on M4 and M5 alone, where the trunk drops to its
 pins, and the chains back at their roots.
 
+E18's repair at global route ended at -127.5 ps on ``sched_req_valid``, as
+E12's had at -76.2 ps, with the input's reference register clocked at
+878 ps while the top's registers average about 710 ps:
+
+::
+
+  878.1  878.1   clock network delay (propagated)
+  765.0 1643.1 ^ input external delay
+                -127.5   slack (VIOLATED)
+
+The constraints take each interface's reference from ``at_mean_arrival``,
+which picks the register nearest the mean clock arrival when the
+constraints are read. Every stage reads them before it estimates any
+parasitics, so the register is chosen on the clock tree without its
+wires, and a register whose clock wires are long can be chosen and then
+read 170 ps late once global route's parasitics are in. This is a flow
+artefact that sign-off, which reads its constraints with the extracted
+parasitics, does not share, but repair at global route spends area and
+setup margin on it. Reading the constraints again after the parasitics are
+estimated is the fix to make next; it is not in the flow of E17, whose
+reference register was near the mean.
+
 Not run
 =======
 
