@@ -284,10 +284,10 @@ which picks the register nearest the mean clock arrival when the
 constraints are read. Every stage reads them before it estimates any
 parasitics, so the register is chosen on the clock tree without its
 wires, and a register whose clock wires are long can be chosen and then
-read 170 ps late once global route's parasitics are in. This is a flow
-artefact that sign-off, which reads its constraints with the extracted
-parasitics, does not share, but repair at global route spends area and
-setup margin on it. Reading the constraints again after the parasitics are
+read 170 ps late once global route's parasitics are in. Repair at global
+route then spends area and setup margin on it. Whether sign-off's choice
+of register is made before or after its parasitics are read was not
+checked. Reading the constraints again after the parasitics are
 estimated is the fix to make next; it is not in the flow of E17, whose
 reference register was near the mean.
 
