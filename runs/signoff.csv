@@ -45,10 +45,10 @@ srs_tracker_eco,core_area_um2,9973.19
 srs_tracker_eco,die_area_um2,10900.7
 srs_tracker_eco,excepted_endpoints,0
 srs_tracker_eco,exceptions,2
-srs_tracker_eco,hold_slack_ns,0.007663
+srs_tracker_eco,hold_slack_ns,0.006603
 srs_tracker_eco,period_ns,1.176
-srs_tracker_eco,power_mw,52.1369
-srs_tracker_eco,setup_slack_ns,0.016488
+srs_tracker_eco,power_mw,52.1368
+srs_tracker_eco,setup_slack_ns,0.01764
 srs_tracker_eco,synth_cells,15528
 srs_tracker_eco,timed_endpoints,20520
-srs_tracker_eco,wire_length_um,150525
+srs_tracker_eco,wire_length_um,150554
