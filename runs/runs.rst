@@ -231,6 +231,9 @@ EE1c  Tracker  ECO, small nets place cells     ECO repair                       
 EE1d  Tracker  ECO, hold repair confined       ECO repair                            -21.0     --        +0.3       FF      --         --             --          Stale-entry restart ECO on the tree database
 EE2a  Tracker  ECO on T9, patched nets only    routing, stopped                      +0.5      0.0       --         --      --                   392  --          Stale-entry restart ECO on the routed tracker
 EE2b  Tracker  ECO on T9, nets near new cells  sign-off, FAIL (electrical, record)   +29.7     0.0       +1.6       FF      --                   115  5,615       Stale-entry restart ECO on the routed tracker
+EE3   Tracker  ECO on T12, stage of EE2b       detailed route, stopped               +2.3      0.0       +4.0       FF      10                   406  --          Stale-entry restart ECO on the signed-off tracker
+EE4   Tracker  ECO on T12, port buffers        sign-off, PASS                        +16.5     0.0       +7.7       FF      4                    476  5,638       Stale-entry restart ECO on the signed-off tracker
+EE5   Tracker  EE4, pin access before fill     sign-off, PASS                        +17.6     0.0       +6.6       FF      4                    0    5,638       Stale-entry restart ECO on the signed-off tracker
 R7    Lane     RTL without 154 registers       sign-off in part, FAIL (ir, slew)     +14.1     0.0       +6.0       FF      --         0         --   --          Back-end closure runs
 R8    Lane     three strap pairs a bank        sign-off, PASS                        +29.9     0.0       +3.7       FF      1,261      0         0    8,730       Back-end closure runs
 T11   Tracker  T10 rebuilt                     sign-off, FAIL (record)               +8.7      0.0       +8.4       FF      --         0         0    5,611       Back-end closure runs
