@@ -220,9 +220,9 @@ ECO stage
     the new cells, and connect the supplies.
 12. Destroy the wires of every net whose pins changed or moved, and of every
     net with a wire on M1 to M3 within 0.1 um of a new, moved or resized
-    cell. Clear the stored access points of every cell within 1 um of such a
-    cell, so that the router chooses them again beside the new pins. Route,
-    give the markers that remain one more pass (below), and write
+    cell. Take the fillers out once more, compute the access of every pin
+    with ``pin_access``, as the base route did before its fillers went in,
+    and put the fillers back under their names and places. Route, and write
     ``route.odb`` with the list of rerouted nets. ``flow/finish.tcl`` then
     writes the final database, netlist, SPEF, GDS and views as for the base.
 
@@ -242,14 +242,21 @@ fillers now hold new or resized cells. Routed without the crossing nets of
 step 12, run EE2a left 392 markers, most of them shorts between base wires
 and the new cells' pins (run record of the routed tracker ECO).
 
+Pin access computed with the fillers in place left 476 markers in run
+EE4, which no further routing changed. With the access computed before the
+fillers return, run EE5 routed to no marker (run record of the ECO on the
+signed-off tracker, section Pin access before the fillers (EE5)).
+
 A detailed route that stops on pins without an access point (DRT-1231)
-destroys the wires of every net that the stop names and routes again.
-Markers that remain after the route get one more pass, which destroys the
-nets that they name and every net with a wire within 0.3 um of one, and
-routes them again. The last resort destroys every signal wire, keeps the
-placement and the guides, and routes the block again. It runs after five
-stops or when markers outlast the marker pass, and ``route.rpt`` records it
-(``whole_block_routed``) beside the markers of the incremental route.
+destroys the wires of every net that the stop names, computes pin access
+again and routes again. After five such stops the stage fails. Markers
+that remain are counted in ``route.rpt`` (``router_drc_markers``) and are
+not routed again, because a pass over their neighbours and a route of the
+whole block both gave EE4's markers back unchanged. A route of the whole
+block from its guides, with the placement unchanged, is a last resort that
+runs only on request (``make eco-tracker ECO_WHOLE_BLOCK=1``). It is no
+incremental change of the base, so ``route.rpt`` records it
+(``whole_block_routed``) and the run record must name it.
 
 Displacement report
 -------------------
@@ -286,9 +293,10 @@ Limits and figures
 ==================
 
 The limits of the change and the figures measured are listed in the
-following table. Run EE4 is the ECO on the signed-off base tracker of run
-T12 (run record of the ECO on the signed-off tracker), and its figures are
-sign-off's unless the item names the ECO stage or the displacement report.
+following table. Run EE5 is the ECO on the signed-off base tracker of run
+T12, built by ``make eco-tracker`` (run record of the ECO on the signed-off
+tracker), and its figures are sign-off's unless the item names the ECO
+stage or the displacement report.
 The fillers are counted by the displacement report.
 The top was not measured, because the engine-level revision has not been
 built.
@@ -296,27 +304,28 @@ built.
 =======================================  =====================  ================  =====
 Item                                     Limit                  Measured          Run
 =======================================  =====================  ================  =====
-Cells added in the tracker               at most 150 with the   133               EE4
+Cells added in the tracker               at most 150 with the   133               EE5
                                          top
 Cells added in the top                   0                      not measured
-Existing cells moved                     at most 300 with the   0                 EE4
+Existing cells moved                     at most 300 with the   0                 EE5
                                          top
-Largest move (displacement report)       2 um                   0 um              EE4
-Cells resized in place                                          4                 EE4
-Fillers removed, put back, added                                234, 28,629, 370  EE4
-New flops                                existing clock leaves  32 on 19 leaves,  EE4
+Largest move (displacement report)       2 um                   0 um              EE5
+Cells resized in place                                          4                 EE5
+Fillers removed, put back, added                                234, 28,629, 370  EE5
+New flops                                existing clock leaves  32 on 19 leaves,  EE5
                                          and scan chains        all on chain 0
-Tracker pins, outline, placement,        frozen                 unchanged         EE4
+Tracker pins, outline, placement,        frozen                 unchanged         EE5
 clock tree
+Nets rerouted (``frozen``)                                      929               EE5
 Lanes, macros, grid, top                 frozen                 not measured
-Setup WNS, slow (ps)                     0 or more              +16.5             EE4
-Hold WNS, fast (ps)                      0 or more              +7.7              EE4
-Worst slew, slow (ps)                    320                    297.5             EE4
-Router markers (ECO stage)               0                      476               EE4
-Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF PASS      EE4
+Setup WNS, slow (ps)                     0 or more              +17.6             EE5
+Hold WNS, fast (ps)                      0 or more              +6.6              EE5
+Worst slew, slow (ps)                    320                    306.1             EE5
+Router markers (ECO stage)               0                      0                 EE5
+Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF PASS      EE5
 =======================================  =====================  ================  =====
 
-The proofs and simulations that the revision passed in run EE4 are listed in
+The proofs and simulations that the revision passed in run EE5 are listed in
 the following table. No point of either proof rests on random runs.
 
 =====================================  ==================================================
@@ -368,21 +377,11 @@ Open items
 
 The following items are open.
 
-- The ECO route of run EE4 ends with 476 router markers. The same 476, at
-  the same places, came back after the marker pass rerouted 1,666 nets and
-  after the last resort rerouted every signal net, so they do not depend on
-  the routing. Of them, 345 lie within 0.4 um of base cells and kept fillers
-  alone, and 14 lie between unchanged clock root wires with a non-default
-  rule and the supply rails. The base route ran ``pin_access`` before its
-  fillers went in, while the ECO stage computes pin access with every filler
-  in place. A trial that ran ``pin_access`` on EE4 with the fillers taken
-  out and then routed left 42 markers after its first iteration, all of
-  them metal spacing, so the stage must compute pin access before step 11
-  puts the fillers back. That change has not been made or run. Sign-off's
-  routing and DRC checks passed, but the DRC deck ran on 36 of the die's
-  120 windows.
-- Because of the last resort, 8,828 nets of EE4 were routed again, so the
-  routing of EE4 is no incremental change of the base.
+- The ECO route of run EE5 stops once on DRT-1231 at
+  ``u_merge.sum_error[17]_reg/SE``, as EE3 and EE4 did, before it routes
+  to no marker on its retry. The cause of the lost access point has not
+  been traced.
+- Sign-off's DRC deck ran on 36 of the die's 120 windows.
 - Hold at the fast corner must be judged again in the engine's flat timing,
   which reads a block's hold 4 to 6 ps worse than alone.
 - The engine-level ECO sign-off (``signoff/srs_engine_eco.toml``) has not
