@@ -873,10 +873,10 @@ set channel [open $build_dir/eco_rerouted.rpt w]
 puts $channel [join [lsort [dict keys $touched]] "\n"]
 close $channel
 
-# Pin access is computed with every filler out, as the base route computed
-# it before its fillers went in. Computed beside the decaps' M1 shapes, it
-# left 476 shorts and end-of-line markers in run EE4, and the route could
-# not clear them.
+# Pin access is computed for every cell with the fillers out, as the base
+# route computed it before its fillers went in. With the fillers in place
+# and the base's stored access kept, run EE4 stalled at 476 markers, and
+# run EE5 routed to none this way.
 proc compute_pin_access {} {
     set fillers {}
     foreach inst [$::block getInsts] {
