@@ -318,7 +318,9 @@ final stage and views by the commands of ``eco/eco.mk``, and was then moved
 to ``build/eco/srs_tracker``, with the patch files' times set after the
 netlist's so that ``make eco-tracker`` found it up to date. EE5 was built
 by ``make eco-tracker`` in that folder, and EE4's files were kept beside it
-in ``build/eco/srs_tracker_ee4``.
+in ``build/eco/srs_tracker_ee4``. A comment of ``flow/eco/eco.tcl`` was
+reworded after the build, and the file's time was set back so that ``make``
+finds EE5 up to date.
 
 The first sign-off of EE4, in its own folder, failed only on the pending
 rows of electrical and record, under which nothing failed any more. The rows
