@@ -4,12 +4,13 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Five short scripts judge the targets of the engine that the sign-off
+Six short scripts judge the targets of the engine that the sign-off
 command does not measure: the reset state of the control outputs in a
 four-state simulation, the scan chains of each placed level, the flat
 timing of the whole engine from the final netlists and parasitics of every
-level, the floorplan and implementation targets of the specification, and
-the feed points of the engine's IR analysis.
+level, the floorplan and implementation targets of the specification, the
+feed points of the engine's IR analysis, and the displacement of the ECO
+revision against the limits of the change.
 Each script prints one verdict line (``CHECK PASS`` or ``CHECK FAIL``, the
 check and the level or corner) and exits with a non-zero code on failure.
 An input that is missing, a tool that fails or times out, and an output

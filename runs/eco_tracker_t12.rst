@@ -335,6 +335,10 @@ tried on the new stage, since the route left no marker. EE5 does not show
 which of its two changes to the stored access (fillers out, and every cell
 instead of the cells beside the new ones) removed the markers.
 
+Before EE5 a trial cleared the global-route guides of the nets that the
+patch does not touch, so that the router would keep their wires. It left
+2,880 markers after the first pass of detailed routing and was stopped.
+
 The DRC deck of sign-off ran on 36 of the die's 120 windows in EE4 and
 EE5. Hold at the fast corner was not judged in the engine's flat timing,
 and the top's part of the displacement report waits for the engine-level
