@@ -28,7 +28,7 @@ run records give it.
 |---|---|---|---|
 | `srs_lane` | base | `SIGNOFF PASS` | R10 |
 | `srs_tracker` | base | `SIGNOFF PASS` | T12 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (its route fell back to routing every signal net again) | EE4 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` | EE5 |
 | `srs_engine` | base | open: no engine of this floorplan has finished routing | E14, E17, E18 |
 | `srs_engine` | stale-entry restart | open: needs the base engine | |
 
@@ -55,10 +55,11 @@ Closed:
 - The lane (run R10): `SIGNOFF PASS`, setup +2.2 ps, hold +0.9 ps, IR drop
   within 1%, no pin over the slew limit.
 - The tracker (run T12): `SIGNOFF PASS`, setup +7.3 ps, hold +7.9 ps.
-- The revised tracker (run EE4) on the T12 base: `SIGNOFF PASS`, setup
-  +16.5 ps, hold +7.7 ps, 133 cells added, none moved, every output and
-  register of the revision proved equal to the patched RTL by sign-off's
-  `equiv`, the new registers on existing clock leaves and scan chains.
+- The revised tracker (run EE5) on the T12 base: `SIGNOFF PASS`, setup
+  +17.6 ps, hold +6.6 ps, 133 cells added, none moved, an incremental
+  route of 929 nets with no router marker, every output and register of
+  the revision proved equal to the patched RTL by sign-off's `equiv`, and
+  the new registers on existing clock leaves and scan chains.
 - The displacement report of the change (`make eco-displacement`), seen to
   fail on five bad inputs in CI.
 - `make handoff`: GDS, netlist, LEF, Liberty and SPEF per corner and SDC
@@ -83,12 +84,8 @@ Open:
   this commit. Until an engine signs off, its rows of the pending list keep
   E7's figures, and flat timing and the targets check have not run on an
   engine of this floorplan.
-- The revised tracker's route: 476 router markers survived the incremental
-  route of EE4, so the stage routed every signal net again, which is no
-  ECO of a frozen design. Their cause is pin access computed beside the
-  fillers; the stage now computes it with the fillers out, and that run
-  had not finished at this commit. The revised engine and its flat timing
-  wait for the base engine.
+- The revised engine, its flat timing and the top's part of the
+  displacement report wait for the base engine.
 - Release 1.0 and its `make signoff` run from a clean checkout.
 
 Known weaknesses:
@@ -116,12 +113,12 @@ Known weaknesses:
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by run.
-The revised tracker's figures are those of EE4.
+The revised tracker's figures are those of EE5.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, revised tracker +16.5 ps, engine open (E7: -26.8 ps; E14 at global route +21.8 ps) | R10, T12, EE4, E7, E14 |
-| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, revised tracker +7.7 ps, engine open (E7: -28.6 ps; E14 at global route +4.4 ps) | R10, T12, EE4, E7, E14 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, revised tracker +17.6 ps, engine open (E7: -26.8 ps; E14 at global route +21.8 ps) | R10, T12, EE5, E7, E14 |
+| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, revised tracker +6.6 ps, engine open (E7: -28.6 ps; E14 at global route +4.4 ps) | R10, T12, EE5, E7, E14 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E14 |
@@ -131,10 +128,10 @@ The revised tracker's figures are those of EE4.
 | Power (sign-off, TT) | | lane 44.0 mW, tracker 52.1 mW, engine open (E7: 234.6 mW) | R10, T12, E7 |
 | Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,895 | R8, T12, E7 |
 | SRAM macros | 35 | 35 | |
-| ECO change | at most 150 cells added, 300 moved, 2 um a move | 133 added, 0 moved, 4 resized (tracker; top not yet built) | EE4 |
+| ECO change | at most 150 cells added, 300 moved, 2 um a move | 133 added, 0 moved, 4 resized (tracker; top not yet built) | EE5 |
 | Coverage | 90% of lines and branches | lane 99.7/99.5%, tracker 99.6/99.4%, engine 99.0/98.8% | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS, engine open | R10, T12, EE4 |
+| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS, engine open | R10, T12, EE5 |
 
 ## Tools
 
