@@ -138,9 +138,6 @@ if {[file exists $build_dir/route_drc.rpt]} {
     set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-if {$drc_markers > 0 && [info exists marker_repair_rounds]} {
-    source flow/route_markers.tcl
-}
 set channel [open $build_dir/route.rpt w]
 puts $channel "router_drc_markers $drc_markers"
 puts $channel "antenna_violations $antenna_violations"

@@ -61,8 +61,3 @@ set routing_adjustments {
 # few stubborn tiles for about 20 minutes a pass, and passes 15 to 20 took
 # the markers only from 23 to 19 (run E14).
 set detail_route_end_iteration 14
-
-# The few markers left after those passes stood on the east group's clock
-# nets in the row channel, so their nets are routed again from their
-# guides.
-set marker_repair_rounds      2
