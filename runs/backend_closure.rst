@@ -291,10 +291,55 @@ checked. Reading the constraints again after the parasitics are
 estimated is the fix to make next; it is not in the flow of E17, whose
 reference register was near the mean.
 
+Run E17 reproduced E14 exactly up to its fourteenth pass of detailed
+routing (the same slacks at every repair round and the same marker count
+at every pass, ending at 23), but it was lost after its last pass. The
+route stage's script was edited while the run was reading it, and the
+session then stopped on a fragment of the edited file (``Ambiguous command
+name "s"``), so that make deleted its routed database. Flow scripts are not
+to be edited while a run reads them.
+
+Run E18 built the tree again on E14's placement with the trunk at double
+width on M6 and M7 only, and reached the final database. Its detailed
+routing came down faster than E14's (74 markers after eight passes
+against 155) and ended after 14 passes with 9 markers and no
+rectangle-rule break: spacing on the clock nets of the sequencer's slot
+gates and on two signal nets beside the supply rails, all in the row
+channel at x = 224 to 259 um. Its repair at global route chased the
+scheduler input that the reference register made read 127.5 ps short, and
+its final timing in the flow's own session, on the extracted parasitics,
+kept a setup miss of 25.7 ps on ``sched_req_valid``, a fast hold miss of
+3.0 ps and six pins up to 360 ps of slew.
+
+::
+
+  setup_slow   wns_ps   -25.7  tns_ps     -25.7
+  hold_fast    wns_ps    -3.0  tns_ps      -4.7
+  rebuffer2796/A    320.00  360.01  -40.01 (VIOLATED)
+
+A round that routed the nets named by the nine markers again from their
+guides, on E18's routed database, gave 260 markers after its first pass
+and 201 after its second, because a new detailed route of the whole block
+starts again from its own pin access, so it was stopped and not kept in
+the flow.
+
+=========================  ==============  ==============
+Figure                     E14             E18
+=========================  ==============  ==============
+Trunk rule                 2x width, 2x    2x width on M6
+                           spacing         and M7, 2x
+                                           spacing
+Setup after repair (SS)    +21.8 ps        -127.5 ps
+Hold after repair (FF)     +4.4 ps         +14.8 ps
+Hold buffers               1,433           1,147
+Markers after 8 passes     155             74
+Markers after 14 passes    23              9
+Final setup (flow, SS)     --              -25.7 ps
+Final hold (flow, FF)      --              -3.0 ps
+=========================  ==============  ==============
+
 Not run
 =======
 
-No engine of this pass finished detailed routing (E11, E12 and E13 were
-stopped or still routing when this record was written), so none has a
-final database, sign-off run, flat timing or targets check, and E12's hold
-buffer count was not read.
+E11 to E17 did not reach a final database. E18 is the first engine of
+this pass with one. E12's hold buffer count was not read.
