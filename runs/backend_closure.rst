@@ -338,6 +338,37 @@ Final setup (flow, SS)     --              -25.7 ps
 Final hold (flow, FF)      --              -3.0 ps
 =========================  ==============  ==============
 
+E18's sign-off is the first of an engine of this pass (``SIGNOFF FAIL``).
+Setup passes at +16.6 ps, so the scheduler input's miss in the flow's own
+session was the reference register's. The static IR drop passes at 1.83%
+on VSS and 1.75% on VDD against 2%, at the upper east lane, with the top
+grid and feed points of this pass, and so do the clock checks and the
+level check. Five checks fail:
+
+::
+
+  fail hold/func/FF: -0.006388 ns, sample2_tdata[8] to u_lane2/sample_tdata[8]; 29 of 4361 endpoints miss
+  fail slew/func/SS: 6 pins over; worst rebuffer2796/A 0.36 ns (at most 0.32)
+  fail rule/M4.S.1: 4 of 'Min. vertical spacing between M4 : 24nm' at (235.67, 125.26) in srs_engine
+  fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (228.78, 128.39) in srs_engine
+  fail shorts: 4 shorts: lane_report_data[45] to lane_report_data[46] to lane_report_data[63], ...
+
+The drc and routing failures are four of the router's nine markers. The
+shorts lie inside each lane, whose reserved report bits synthesis ties to
+one cell, as the tracker's were until T10, so the lane must be rebuilt
+with a tie cell for each tied port and signed off again. The hold misses
+are on the sample inputs at the lanes' pins, and the slew misses on nets
+that repair left while it chased the scheduler input. Flat timing fails
+by 34.5 ps of setup at the slow corner, 3.0 ps of hold at the fast corner
+and a port register skew of up to 64.0 ps against 60 ps, and the targets
+check fails on that skew alone (IR 2.48% against 3% along the supply
+path).
+
+The next runs are, in order: the lane with a tie cell for each tied port;
+the constraints read again once parasitics are estimated, so that repair
+works on the scheduler input's true slack; and an ECO on the routed
+engine for the sample inputs' hold, the six slew pins and the markers.
+
 Not run
 =======
 

@@ -205,7 +205,8 @@ the tree and at global route together. The figures of E10, E11, E13 and E14 are
 those of global route, where their last repair round ended, and their
 marker counts those of the detailed routing pass in which they were
 stopped. E15's are those of its first repair round, and E16's those of
-global route before repair. R9's setup and hold are the flow's own; its sign-off failed on
+global route before repair. E17's are E14's, which it reproduced pass for
+pass before its database was lost. R9's setup and hold are the flow's own; its sign-off failed on
 slew alone.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
@@ -247,6 +248,8 @@ E13   Engine   E11 on the lane of R9           detailed route, unfinished       
 E14   Engine   channel straps off lane pins    detailed route, stopped               +21.8     0.0       +4.4       FF      1,433      0         19   --          Back-end closure runs
 E15   Engine   E14, delay chains spread        global route, stopped                 -227.3    -4.441    +3.2       FF      1,048      0         --   --          Back-end closure runs
 E16   Engine   E15, trunk at minimum width     global route, GRT-0232                -129.7    -1.430    -63.5      FF      --         --        --   --          Back-end closure runs
+E17   Engine   E14's tree, route stage again   detailed route, lost                  +21.8     0.0       +4.4       FF      1,433      0         23   --          Back-end closure runs
+E18   Engine   trunk wide on M6 and M7 only    sign-off, FAIL (5 checks)             +16.6     0.0       -6.4       FF      1,147      0         9    80,003      Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -1,18 +1,18 @@
 name,figure,value
 srs_engine,bench_re_cycles,8
-srs_engine,cell_area_um2,1567.9
-srs_engine,core_area_um2,96183.2
-srs_engine,die_area_um2,98937.8
+srs_engine,cell_area_um2,1415.43
+srs_engine,core_area_um2,94711.7
+srs_engine,die_area_um2,97445.7
 srs_engine,excepted_endpoints,332
 srs_engine,exceptions,14
-srs_engine,hold_slack_ns,-0.028608
+srs_engine,hold_slack_ns,-0.006388
 srs_engine,max_delays_ns,1.176
 srs_engine,period_ns,1.176
-srs_engine,power_mw,234.571
-srs_engine,setup_slack_ns,-0.026791
-srs_engine,synth_cells,6895
-srs_engine,timed_endpoints,9086
-srs_engine,wire_length_um,209532
+srs_engine,power_mw,237.141
+srs_engine,setup_slack_ns,0.016583
+srs_engine,synth_cells,6896
+srs_engine,timed_endpoints,9186
+srs_engine,wire_length_um,185689
 srs_lane,bench_re_cycles,8
 srs_lane,cell_area_um2,5494.25
 srs_lane,core_area_um2,15519.7

@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E7: four lanes in two rows, the tracker in the south-east corner, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E18: four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -21,15 +21,16 @@ documents are listed in [doc/index.rst](doc/index.rst).
 ## Status
 
 The design is **not signed off** as a whole. The figures below come from
-the runs named with them, on the flow of commit 0cf835b or earlier as the
-run records give it.
+the runs named with them. Run E18 is the engine of the flow at commit
+897e3bb on the lane of R10 and the tracker of T12; the run records give
+the flow of every other run.
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
 | `srs_lane` | base | `SIGNOFF PASS` | R10 |
 | `srs_tracker` | base | `SIGNOFF PASS` | T12 |
 | `srs_tracker` | stale-entry restart | `SIGNOFF PASS` | EE5 |
-| `srs_engine` | base | open: no engine of this floorplan has finished routing | E14, E17, E18 |
+| `srs_engine` | base | `SIGNOFF FAIL`: routing, drc, lvs, slack (hold), electrical | E18 |
 | `srs_engine` | stale-entry restart | open: needs the base engine | |
 
 A build from a clean checkout of commit 307ce8e reproduced the lane and
@@ -73,20 +74,25 @@ Closed:
 
 Open:
 
-- The engine's closure. Run E14 found that E13's last markers stood where
-  the top grid's M5 straps in the row channel ran over the lanes' pins and
-  where north pins met misplaced keepouts, and fixed both; it closed
-  global route at +21.8 ps of setup and +4.4 ps of fast hold (1,433 hold
-  buffers) and routed to 19 markers, all rectangle-rule breaks where the
-  double-width clock trunk drops to its pins, which further passes did not
-  clear. Runs E17 (E14 with detailed routing stopped after 14 passes) and
-  E18 (the trunk at double width on M6 and M7 only) were still running at
-  this commit. Until an engine signs off, its rows of the pending list keep
-  E7's figures, and flat timing and the targets check have not run on an
-  engine of this floorplan.
+- The engine's sign-off (run E18, `SIGNOFF FAIL`). Setup (+16.6 ps), IR
+  drop (1.83%), clocks, power and the level check pass. It fails on four
+  router markers in the row channel (the same places fail the DRC deck),
+  on shorts inside each lane between its tied reserved report bits (the
+  lane needs a tie cell for each tied port, as the tracker got in T10), on
+  hold at the sample inputs of the lanes (-6.4 ps at FF, 29 endpoints) and
+  on six pins at up to 360 ps of slew. Flat timing fails by 34.5 ps of
+  setup and 3.0 ps of hold, with 64.0 ps of port register skew against
+  60 ps, and the targets check fails on that skew. The causes and the next
+  runs are in the Back-end closure runs: E14 traced E13's markers to the
+  top grid's channel straps over the lanes' pins and to misplaced pin
+  keepouts, E18 took the clock trunk's double width off M4 and M5, and
+  E18's repair at global route chased a scheduler input whose reference
+  register is chosen before parasitics are estimated.
 - The revised engine, its flat timing and the top's part of the
-  displacement report wait for the base engine.
-- Release 1.0 and its `make signoff` run from a clean checkout.
+  displacement report were not run: they wait for a base engine that
+  signs off.
+- Release 1.0 and its `make signoff` run from a clean checkout. It waits
+  for the engine's five failing checks above.
 
 Known weaknesses:
 
@@ -117,21 +123,21 @@ The revised tracker's figures are those of EE5.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, revised tracker +17.6 ps, engine open (E7: -26.8 ps; E14 at global route +21.8 ps) | R10, T12, EE5, E7, E14 |
-| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, revised tracker +6.6 ps, engine open (E7: -28.6 ps; E14 at global route +4.4 ps) | R10, T12, EE5, E7, E14 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, revised tracker +17.6 ps, engine +16.6 ps (flat timing -34.5 ps) | R10, T12, EE5, E18 |
+| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, revised tracker +6.6 ps, engine -6.4 ps (flat timing -3.0 ps) | R10, T12, EE5, E18 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
-| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E14 |
+| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E18 |
 | Starting utilization | lane 54%, tracker 52% | 53.8%, 51.7% | R4, T9 |
-| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R10, T12, E14 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane within 1%, tracker within 1%, top open (E7: 5.85% on the old grid) | R10, T12, E7 |
-| Power (sign-off, TT) | | lane 44.0 mW, tracker 52.1 mW, engine open (E7: 234.6 mW) | R10, T12, E7 |
+| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R10, T12, E18 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, tracker 0.55%, top 1.83%, top and lane together 2.48% | R10, T12, E18 |
+| Power (sign-off, TT) | | lane 44.0 mW, tracker 52.1 mW, engine 237.1 mW | R10, T12, E18 |
 | Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,895 | R8, T12, E7 |
 | SRAM macros | 35 | 35 | |
 | ECO change | at most 150 cells added, 300 moved, 2 um a move | 133 added, 0 moved, 4 resized (tracker; top not yet built) | EE5 |
 | Coverage | 90% of lines and branches | lane 99.7/99.5%, tracker 99.6/99.4%, engine 99.0/98.8% | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS, engine open | R10, T12, EE5 |
+| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS, engine FAIL, revised engine not run | R10, T12, EE5, E18 |
 
 ## Tools
 
