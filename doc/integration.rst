@@ -12,11 +12,11 @@ well, so that the engine can be timed flat and its layout checked through
 its partitions. Two revisions are delivered, the base revision and the
 stale-entry restart, which changes the tracker only.
 
-The lane and the tracker are signed off (``SIGNOFF PASS``, runs R10 and
-T12). No engine of the current floorplan, clock distribution and grid has
-completed sign-off, so the engine's sign-off figures are open. Where an
-earlier run measured one, it is named with its run and with what differs in
-the delivered design. Ports, registers and
+The lane, the tracker and the revised tracker are signed off
+(``SIGNOFF PASS``, runs R10, T12 and EE5). The engine of the current
+floorplan, clock distribution and grid (run E18) is not: its sign-off
+fails on router markers, on shorts inside the lanes, on hold at the
+sample inputs and on slew. Its figures are given with its run. Ports, registers and
 formats are given in the Genova-SRS interface, and the port budgets are
 derived in the Genova-SRS timing constraints.
 
@@ -269,17 +269,15 @@ Level               Budget            Static drop                    Run
 ==================  ================  =============================  =====
 Lane                1% (7 mV)         0.65% (4.54 mV)                R10
 Tracker             1% (7 mV)         0.55% (3.84 mV)                T12
-Top grid            2% (14 mV)        open
-Engine, pin to      3% (21 mV)        open
+Top grid            2% (14 mV)        1.83% (12.8 mV, VSS)           E18
+Engine, pin to      3% (21 mV)        2.48% (top and lane)           E18
 cell
 ==================  ================  =============================  =====
 
 The partitions' figures are taken with each partition fed over its own
-supply pins. The top grid's last measured drop, 5.85% on ``VDD``, belongs
-to run E7, whose M7 straps stood every 10.8 um and whose tracker pins were
-0.288 um wide. The current grid was sized for the budget in the Genova-SRS
-specification, section Top grid sizing, and no engine built on it has
-completed sign-off.
+supply pins. The top grid's drop was measured by the engine's sign-off
+with the 70 feed points of each net on the 40 um grid, and is worst at the
+upper east lane (1.75% on ``VDD``, 1.83% on ``VSS``).
 
 Timing views
 ============
@@ -449,20 +447,17 @@ Limitations
 
 The following items are open or known weaknesses at this hand-off.
 
-- No engine of this pass has completed sign-off. Runs E11 and E13 closed
-  global route, but detailed routing left about 90 markers in the row
-  channel. The engine's slack, slew, clock slew, IR drop, LVS and level
-  checks, its flat timing and its targets check are open. The last engine
-  figures (run E7, setup -26.8 ps in sign-off and -44.0 ps flat, IR drop
-  5.85%) belong to an earlier clock distribution, grid and pin plan, and the
-  engine's folder of the hand-off is not yet that of one commit's clean run.
-- The ECO revision's tracker is run EE2b, which was built on the tracker of
-  run T9, not on the signed-off T12. Its supply pins are the 0.288 um M6
-  straps every 5.4 um of T9, so its abstract differs from the base
-  tracker's. It fails sign-off with 61 pins over the slew limit, two
-  ``age_limit`` bits without an input buffer and no recorded figures. The
-  ECO must be run again on T12, and the ECO revision's engine has not been
-  signed off.
+- The engine (run E18) is not signed off. Setup (+16.6 ps), IR drop,
+  clocks, power and the level check pass. It fails on four router markers
+  in the row channel, which break the deck's M4 and V4 spacing, on shorts
+  between the tied reserved report bits inside each lane, on hold at the
+  sample inputs of the lanes (-6.4 ps at the fast corner) and on six pins
+  at up to 360 ps of slew. Flat timing fails by 34.5 ps of setup and
+  3.0 ps of hold, and the port register skew reaches 64.0 ps against
+  60 ps. The engine's folder of the hand-off is not yet that of one
+  commit's clean run.
+- The ECO revision's tracker (run EE5) is built on T12 and signed off. The
+  ECO revision's engine has not been signed off.
 - The views hold nominal delays, one clock-to-output arc and scalar checks,
   and the engine's views take assumed edges at its pins. Flat timing is the
   judge of every boundary.
