@@ -186,6 +186,38 @@ left after one threshold swap, and its sign-off passes (``SIGNOFF PASS``,
 setup +2.2 ps, hold +0.9 ps). The wider margin cost R9's 21.9 ps of setup
 slack, which leaves the lane with little reserve.
 
+The engine's sign-off of E18 found the lane's reserved report bits
+(``report_data[45]``, ``[46]`` and ``[63]``) tied to one cell inside the
+lane, which its abstract joins into one net and the engine's layout check
+reads as a short between the top's nets, as the tracker's were before T10.
+Run R11 builds the lane with a tie cell for each tied port
+(``split_tied_ports``). It routed with no marker and passed the lane's
+sign-off in every check but slew (a run of the lane's configuration
+pointed at the run's own folder, so that its record check failed too and
+nothing was recorded), with +37.0 ps of setup and +2.6 ps of
+fast hold in the flow's own timing, but 13 pins read up to 322.1 ps
+against 320 ps, on two nets that repair at placement had split to 24
+loads each and driven with a ``BUFx2`` and a ``BUFx5`` across the bank
+column:
+
+::
+
+  fail slew/func/SS: 13 pins over; worst _53746_/A1 0.3221 ns (at most 0.32)
+  _53746_ net net3157 loads 25 driver fanout3162 BUFx2_ASAP7_75t_SL
+  _54164_ net net2136 loads 25 driver place2136 BUFx5_ASAP7_75t_SL
+
+Run R12 splits nets of more than 16 loads at placement instead of 24, on
+R11's global placement. It routed with no marker and no slew violation
+left, and the lane's configuration pointed at its folder passed every
+check but record (+15.4 ps of setup, +6.9 ps of fast hold, 44.1 mW,
+LVS passes with a tie cell for each tied port). It has not yet been run
+under the lane's own configuration with ``--record``, and no engine has
+been built on it.
+
+::
+
+  SIGNOFF FAIL srs_lane_r12 (not signed off): 27 passed; failed: record
+
 Run E14 traced E13's markers to their places. Along the lower lanes'
 pin edge, 14 of the 49 M5 strap pairs that the top's grid puts in the row
 channel stood straight above a lane's M5 pin, 0.096 um beyond its end:

@@ -46,6 +46,10 @@ set pin_groups {
 set min_routing_layer         M2
 set max_routing_layer         M5
 
+# The reserved report bits are tied in the RTL, to one cell after
+# synthesis, which shorts the ports together at the engine (run E18).
+set split_tied_ports          1
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -73,9 +77,11 @@ set repair_max_utilization    75
 # Nets of 27 and 39 loads behind a BUFx5 cross the bank column and ended
 # 1.6 and 18 ps over the 320 ps slew limit once routed, although repair at
 # global route works to a 25% margin (runs R6, R7). Repair at placement
-# therefore works to a 20% margin and splits nets of more than 24 loads.
+# therefore works to a 20% margin and splits nets of more than 16 loads.
+# With the split at 24, two BUFx2 and BUFx5 drivers of 24 loads across the
+# bank column still read 322 ps once routed (run R11).
 set place_slew_margin_pct     20
-set place_max_fanout          24
+set place_max_fanout          16
 
 # ----------------------------------------------------------------------------
 # Views

@@ -22,7 +22,9 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 The design is **not signed off** as a whole. The figures below come from
 the runs named with them. Run E18 is the engine of the flow at commit
-897e3bb on the lane of R10 and the tracker of T12; the run records give
+897e3bb on the lane of R10 and the tracker of T12. The lane settings at
+the head (a tie cell for each tied port, nets split above 16 loads) are
+those of run R12, so the head no longer rebuilds R10; the run records give
 the flow of every other run.
 
 | Level | Revision | Verdict | Run |
@@ -78,7 +80,9 @@ Open:
   drop (1.83%), clocks, power and the level check pass. It fails on four
   router markers in the row channel (the same places fail the DRC deck),
   on shorts inside each lane between its tied reserved report bits (the
-  lane needs a tie cell for each tied port, as the tracker got in T10), on
+  lane needs a tie cell for each tied port, as the tracker got in T10:
+  run R12 builds it so and passes every check of the lane's configuration
+  but record, not yet recorded or built into an engine), on
   hold at the sample inputs of the lanes (-6.4 ps at FF, 29 endpoints) and
   on six pins at up to 360 ps of slew. Flat timing fails by 34.5 ps of
   setup and 3.0 ps of hold, with 64.0 ps of port register skew against
