@@ -73,7 +73,9 @@ each was seen to fail.
        its partitions, the SDC of the mode is read with the flow's derates
        (5% on cells and nets, 10% on the memories) and uncertainty (35 ps
        setup, 8 ps hold), clocks are propagated, and the SPEF of each lane
-       copy, of the tracker and of the top is read. In every session, every
+       copy, of the tracker and of the top is read; the SDC is then read
+       again, so that the port budgets' reference register
+       (``at_mean_arrival``) is chosen on the parasitics. In every session, every
        driver with a load is annotated in full, setup and hold slack of
        ``clk`` and ``pclk`` is at least 0, and every partition instance has
        a register-to-register path of one clock across its boundary. The

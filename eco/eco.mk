@@ -140,7 +140,9 @@ eco-displacement-test:
 eco-signoff-tracker: eco-tracker
 	signoff run signoff/srs_tracker_eco.toml -j $(THREADS) --out $(ECO)/signoff_tracker
 
-eco-signoff-engine: eco-tracker
+# The revision's engine layout is the hand-off's, streamed with the revised
+# tracker.
+eco-signoff-engine: eco-tracker $(HANDOFF)/eco/srs_engine/srs_engine.gds
 	signoff run signoff/srs_engine_eco.toml -j $(THREADS) --out $(ECO)/signoff_engine
 
 eco-clean:

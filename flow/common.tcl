@@ -85,6 +85,25 @@ proc apply_setup_reserve {} {
     }
 }
 
+# Port budgets count from the register whose clock arrives nearest the mean
+# (at_mean_arrival), and that register is chosen when the SDC is read. Read
+# before parasitics were estimated, the engine's choice made its final
+# report put the scheduler input 42.3 ps later than sign-off did (-25.7 ps
+# against +16.6 ps); at global route repair chased that input 127.5 ps
+# short, and the sample inputs' hold looked met in the flow and missed by
+# 6.4 ps at sign-off (run E18). Every stage
+# that times on estimated or extracted parasitics reads the SDC again once
+# they are in place; the loads that it sets stay on the ports.
+# The stages that repair timing apply the setup reserve again; the final
+# reports and the slew swaps time without it, as before.
+proc read_constraints_on_parasitics {{reserve 1}} {
+    read_level_constraints $::env(SDC_FILE)
+    if {$reserve} {
+        apply_setup_reserve
+    }
+    set_propagated_clock [all_clocks]
+}
+
 proc check_constraints {} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \

@@ -109,12 +109,14 @@ file delete $design_top.totCap
 # Timing
 # ----------------------------------------------------------------------------
 # The SPEF is read after the SDC, because a load set after it would be timed
-# without it.
+# without it, and the SDC once more after the SPEF, for the port budgets'
+# reference register.
 set ::clock_tree_built 1
 read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
+read_constraints_on_parasitics 0
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

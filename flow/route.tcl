@@ -55,6 +55,7 @@ pin_access
 global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints_on_parasitics
 write_corner_reports global_route
 
 if {[[ord::get_db_block] findInst clkbuf_trunk_root] ne "NULL"} {
@@ -94,6 +95,7 @@ while {$round < 3
     global_route -end_incremental \
         -congestion_report_file $build_dir/route_congestion_repair_$round.rpt
     estimate_parasitics -global_routing
+    read_constraints_on_parasitics
     write_corner_reports global_route_repair_$round
 }
 

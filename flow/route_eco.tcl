@@ -33,6 +33,7 @@ read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_spef $build_dir/route_eco.spef
 read_spef $build_dir/route_eco.spef
+read_constraints_on_parasitics 0
 file delete $design_top.totCap
 
 # Each driver of a net with a slew violation is swapped to the next lower

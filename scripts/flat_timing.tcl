@@ -89,23 +89,26 @@ puts "flat: linked [llength [get_cells -hierarchical *]] instances"
 # ============================================================================
 # The flow's derates and uncertainty from read_level_constraints in
 # flow/common.tcl, applied after the SDC as there.
-set ::clock_tree_built 1
-read_sdc $sdc_file
+proc read_flat_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
 
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
-foreach master $macro_masters {
-    set cells [get_lib_cells -quiet */$master]
-    if {[llength $cells] > 0} {
-        set_timing_derate -early 0.90 -cell_delay $cells
-        set_timing_derate -late  1.10 -cell_delay $cells
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late  1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late  1.05 -net_delay
+    foreach master $::macro_masters {
+        set cells [get_lib_cells -quiet */$master]
+        if {[llength $cells] > 0} {
+            set_timing_derate -early 0.90 -cell_delay $cells
+            set_timing_derate -late  1.10 -cell_delay $cells
+        }
     }
+    set_clock_uncertainty -setup 35 [all_clocks]
+    set_clock_uncertainty -hold  8  [all_clocks]
+    set_propagated_clock [all_clocks]
 }
-set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
-set_propagated_clock [all_clocks]
+read_flat_constraints
 
 # ============================================================================
 # Parasitics
@@ -127,6 +130,14 @@ switch $parasitics {
         read_spef $spef_dir/srs_engine.spef
         read_spef $spef_dir/boundary.spef
     }
+}
+
+# The port budgets count from the register whose clock arrives nearest the
+# mean (at_mean_arrival), chosen when the SDC is read: read before the
+# parasitics, it fell on a register 74 ps late, and scan and sample inputs
+# read up to 34.5 ps short (run E18). The SDC is read again on them.
+if {$parasitics ne "none"} {
+    read_flat_constraints
 }
 
 set channel [open $report_file w]

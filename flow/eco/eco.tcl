@@ -90,6 +90,9 @@ foreach inst [$block getInsts] {
 # start of the incremental rounds.
 global_route -verbose -congestion_report_file $build_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
+# The port budgets' reference register is chosen on these parasitics.
+read_level_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 write_corner_reports eco_base
 global_route -start_incremental
 
