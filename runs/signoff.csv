@@ -14,18 +14,18 @@ srs_engine,synth_cells,6896
 srs_engine,timed_endpoints,9186
 srs_engine,wire_length_um,185689
 srs_lane,bench_re_cycles,8
-srs_lane,cell_area_um2,5494.25
+srs_lane,cell_area_um2,5530.19
 srs_lane,core_area_um2,15519.7
 srs_lane,die_area_um2,16617
 srs_lane,excepted_endpoints,0
 srs_lane,exceptions,2
-srs_lane,hold_slack_ns,0.000947
+srs_lane,hold_slack_ns,0.006931
 srs_lane,period_ns,1.176
-srs_lane,power_mw,44.0432
-srs_lane,setup_slack_ns,0.002223
+srs_lane,power_mw,44.0702
+srs_lane,setup_slack_ns,0.015442
 srs_lane,synth_cells,37500
 srs_lane,timed_endpoints,16484
-srs_lane,wire_length_um,221735
+srs_lane,wire_length_um,226332
 srs_tracker,bench_re_cycles,8
 srs_tracker,cell_area_um2,2949.52
 srs_tracker,core_area_um2,9973.19
