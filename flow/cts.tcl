@@ -88,6 +88,9 @@ if {[llength $partition_clock_pins] > 0} {
     # around names with brackets must not reach it.
     set tree_options [list -clk_nets [join $tree_nets " "]]
 }
+if {[info exists cts_apply_ndr]} {
+    lappend tree_options -apply_ndr $cts_apply_ndr
+}
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable \
     -repair_clock_nets {*}$tree_options
 

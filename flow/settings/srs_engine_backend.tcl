@@ -20,6 +20,12 @@ set arbiter_strip_um          12.0
 
 # A delay buffer adds about 30 ps at the slow corner, so the tolerance must
 # exceed half of that for the balance to settle.
+# The tree builder gives the root net of each subtree below the trunk its
+# own rule of double spacing. Six of E18's nine router markers were on such
+# roots, the sequencer's slot clocks, which run a few microns inside the
+# crowded row channel; the long trunk keeps its rule (clock_trunk.tcl).
+set cts_apply_ndr             none
+
 set partition_delay_buffer    BUFx4_ASAP7_75t_R
 set partition_tolerance_ps    20
 
