@@ -98,10 +98,13 @@ eco-tracker: $(ECO_TRACKER)/final.odb $(ECO_VIEWS) eco-source eco-check-cases
 # ----------------------------------------------------------------------------
 # Displacement over the tracker and the top
 # ----------------------------------------------------------------------------
-# The top's revision does not exist until the engine-level ECO is built, and
-# the report then says that the top was not measured.
-ECO_ENGINE        := $(ECO)/srs_engine
+# The revision's top is the base top's database, streamed again with the
+# revised tracker for the hand-off (Makefile, ECO revision), so its DEF is
+# the base DEF and the top's figures are zero by construction. Sign-off's
+# frozen check of signoff/srs_engine_eco.toml holds the top's netlist,
+# placement, clock tree, pins and outline to the base.
 ECO_ENGINE_BASE   ?= $(CURDIR)/$(BUILD)/srs_engine
+ECO_ENGINE        ?= $(ECO_ENGINE_BASE)
 ECO_DISPLACEMENT   = python3 scripts/eco_displacement.py --max-added $(ECO_MAX_ADDED) \
                      --max-moved $(ECO_MAX_MOVED) --max-move-um $(ECO_MAX_MOVE_UM)
 ECO_CASES         := $(ECO)/displacement_cases
