@@ -379,6 +379,18 @@ dict for {names entry} $pairs {
     }
 }
 
+# Every pair, for the clock tree's balance: launch, capture, their levels,
+# arrivals and skew in ps, in a file beside the report.
+set pairs_file [open [file rootname $report_file]_port_pairs.csv w]
+puts $pairs_file "launch_level,launch,launch_ps,capture_level,capture,capture_ps,skew_ps"
+dict for {names entry} $pairs {
+    lassign $names launch capture
+    puts $pairs_file [format "%s,%s,%.1f,%s,%s,%.1f,%.1f" [owner $launch] $launch \
+        [dict get $arrivals $launch] [owner $capture] $capture [dict get $arrivals $capture] \
+        [expr {[dict get $arrivals $capture] - [dict get $arrivals $launch]}]]
+}
+close $pairs_file
+
 puts $channel "Clock gates left out of the port register pairs: [dict size $gates]"
 puts $channel ""
 puts $channel "Clock arrival at port registers, rising edge, mean of early and late (ps)"
