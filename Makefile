@@ -37,8 +37,7 @@ VIEWS_srs_lane    :=
 VIEWS_srs_tracker :=
 VIEWS_srs_engine  := $(foreach level,$(lane) $(tracker),\
     $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_slow.lib \
-    $(BUILD)/$(level)/$(level)_fast.lib $(BUILD)/$(level)/$(level)_typical.lib \
-    $(BUILD)/$(level)/$(level)_port_clock.txt)
+    $(BUILD)/$(level)/$(level)_fast.lib $(BUILD)/$(level)/$(level)_typical.lib)
 
 COMMON  := flow/common.tcl flow/libraries.tcl
 level    = $(notdir $(@D))
@@ -100,8 +99,7 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.g
 
 # Views are written one corner a session, because a session with several
 # corners gives the fast view the slow clock-to-output delays.
-$(BUILD)/%.lef $(BUILD)/%_slow.lib $(BUILD)/%_port_clock.txt: $(BUILD)/$$(*D)/final.odb \
-        flow/finish.tcl $(COMMON) \
+$(BUILD)/%.lef $(BUILD)/%_slow.lib: $(BUILD)/$$(*D)/final.odb flow/finish.tcl $(COMMON) \
         flow/settings/$$(*F).tcl
 	$(run_env) CORNER=slow $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/views_slow.log)
 

@@ -104,50 +104,6 @@ proc read_constraints_on_parasitics {{reserve 1}} {
     set_propagated_clock [all_clocks]
 }
 
-# The clock insertion delay of a partition's port registers: those that an
-# input reaches or that reach an output, in the mode read, on the rising
-# edge at the slow corner, as the top's tree stage times its own registers.
-# The view's insertion delay is midway between the earliest and the latest
-# register, and the lanes' port registers lay 45 to 60 ps from the top's
-# report queue registers in flat timing (run E18), so the top balances its
-# port registers to this figure instead.
-proc write_port_clock {file_name} {
-    set registers {}
-    set ends [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -trace_arcs enabled]
-    set starts [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]
-    foreach pin [concat $ends $starts] {
-        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
-            continue
-        }
-        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
-            dict set registers [get_full_name $clock_pin] $clock_pin
-        }
-    }
-    if {[dict size $registers] == 0} {
-        utl::error FLW 21 "No port register found for the port clock report."
-    }
-    set total 0.0
-    set earliest ""
-    set latest ""
-    dict for {name pin} $registers {
-        set arrival [get_property $pin arrival_max_rise]
-        set total [expr {$total + $arrival}]
-        if {$earliest eq "" || $arrival < $earliest} {
-            set earliest $arrival
-        }
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-        }
-    }
-    set channel [open $file_name w]
-    puts $channel "# Written by flow/finish.tcl: clock arrival at the port registers, slow corner, ps"
-    puts $channel "port_registers [dict size $registers]"
-    puts $channel [format "port_clock_mean_ps %.1f" [expr {$total / [dict size $registers]}]]
-    puts $channel [format "port_clock_min_ps %.1f" $earliest]
-    puts $channel [format "port_clock_max_ps %.1f" $latest]
-    close $channel
-}
-
 proc check_constraints {} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \

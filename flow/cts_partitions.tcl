@@ -110,11 +110,7 @@ for {set round 0} {$round < 24} {incr round} {
 # ----------------------------------------------------------------------------
 # Leaves of the register tree
 # ----------------------------------------------------------------------------
-# The top's registers next to a partition are left out here and balanced to
-# the partition's port registers at the end.
-set port_targets [port_register_targets]
-puts "Port registers next to the partitions: [dict size $port_targets]"
-balance_clock_leaves clkbuf_leaf_delay -placement $port_targets
+balance_clock_leaves clkbuf_leaf_delay -placement
 
 # ----------------------------------------------------------------------------
 # Register tree against the partitions
@@ -145,16 +141,4 @@ for {set round 0} {$round < 24} {incr round} {
     }
     estimate_parasitics -placement
 }
-# ----------------------------------------------------------------------------
-# Port registers against the partitions' port registers
-# ----------------------------------------------------------------------------
-# Balanced by group means and by leaves, E18's top registers next to the
-# lanes still lay 45 to 60 ps early (the report queue, behind its clock
-# gates in the corner group) and up to 45 ps late (descriptor registers on a
-# delayed leaf) against the lanes' port registers in flat timing, which
-# fails the 60 ps limit of the specification (section Clock distribution).
-# Each partition's port registers are clocked at its pin arrival plus the
-# port clock figure written beside its views.
-set port_targets [port_register_targets]
-balance_port_registers clkbuf_port_delay -placement $port_targets
 write_partition_report $build_dir/cts_partitions.rpt

@@ -58,7 +58,6 @@ if {[info exists ::env(CORNER)]} {
         $build_dir/${design_top}_$corner.lib
     if {$corner eq "slow"} {
         write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef
-        write_port_clock $build_dir/${design_top}_port_clock.txt
     }
     exit
 }

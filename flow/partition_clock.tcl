@@ -144,23 +144,12 @@ proc clock_leaves {} {
 # the tolerance of the latest leaf's at the start. The target stays fixed,
 # because a buffer that drives many registers can overshoot it. Other loads of the leaf net, such as
 # the clock gates and buffers of deeper leaves, keep their arrival.
-proc balance_clock_leaves {prefix estimate {exempt {}}} {
+proc balance_clock_leaves {prefix estimate} {
     set block [ord::get_db_block]
     set added_total 0
     for {set round 0} {$round < 8} {incr round} {
         set means {}
-        set leaves {}
-        dict for {leaf pins} [clock_leaves] {
-            set kept {}
-            foreach pin $pins {
-                if {![dict exists $exempt $pin]} {
-                    lappend kept $pin
-                }
-            }
-            if {[llength $kept] > 0} {
-                dict set leaves $leaf $kept
-            }
-        }
+        set leaves [clock_leaves]
         dict for {leaf pins} $leaves {
             set total 0.0
             foreach pin $pins {
@@ -196,128 +185,6 @@ proc balance_clock_leaves {prefix estimate {exempt {}}} {
     return $added_total
 }
 
-# The port clock figure of a partition (flow/common.tcl, write_port_clock),
-# written beside its views.
-proc partition_port_clock_ps {master} {
-    set file_name $::partition_dir/$master/${master}_port_clock.txt
-    set channel [open $file_name]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^port_clock_mean_ps\s+([-0-9.]+)$} $text -> value]} {
-        error "$file_name has no port_clock_mean_ps line"
-    }
-    return $value
-}
-
-# The top's registers next to each partition, with the clock arrival that
-# the partition's port registers have: the partition's pin arrival plus its
-# port clock figure. A register next to several partitions gets the mean.
-proc port_register_targets {} {
-    set block [ord::get_db_block]
-    set register_set {}
-    foreach pin $::register_pins {
-        dict set register_set $pin 1
-    }
-    set targets {}
-    dict for {clock_pin insertion} $::partition_pins {
-        set inst_name [file dirname $clock_pin]
-        set inst [$block findInst $inst_name]
-        set target [expr {[clock_arrival_ps $clock_pin] \
-            + [partition_port_clock_ps [[$inst getMaster] getName]]}]
-        set inputs {}
-        set outputs {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
-                continue
-            }
-            set pin [get_pins -quiet $inst_name/[[$iterm getMTerm] getName]]
-            if {[llength $pin] != 1} {
-                continue
-            }
-            if {[$iterm isInputSignal]} {
-                lappend inputs $pin
-            } elseif {[$iterm isOutputSignal]} {
-                lappend outputs $pin
-            }
-        }
-        set found {}
-        if {[llength $inputs] > 0} {
-            lappend found {*}[get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled]
-        }
-        if {[llength $outputs] > 0} {
-            lappend found {*}[get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled]
-        }
-        set registers {}
-        foreach pin $found {
-            if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
-                continue
-            }
-            foreach register_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
-                set name [get_full_name $register_pin]
-                if {[dict exists $register_set $name]} {
-                    dict set registers $name 1
-                }
-            }
-        }
-        foreach name [dict keys $registers] {
-            dict lappend targets $name $target
-        }
-    }
-    set means {}
-    dict for {name values} $targets {
-        dict set means $name [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    }
-    return $means
-}
-
-# Early port registers are split off their leaf onto a delay buffer of their
-# own, one a round, until each leaf's port registers are on average within
-# the tolerance of their target. A late leaf is reported and left.
-proc balance_port_registers {prefix estimate targets} {
-    set added_total 0
-    for {set round 0} {$round < 8} {incr round} {
-        set leaves {}
-        dict for {leaf pins} [clock_leaves] {
-            foreach pin $pins {
-                if {[dict exists $targets $pin]} {
-                    dict lappend leaves $leaf $pin
-                }
-            }
-        }
-        set added 0
-        set worst_early 0.0
-        set worst_late 0.0
-        dict for {leaf pins} $leaves {
-            set arrival 0.0
-            set target 0.0
-            foreach pin $pins {
-                set arrival [expr {$arrival + [clock_arrival_ps $pin]}]
-                set target [expr {$target + [dict get $targets $pin]}]
-            }
-            set difference [expr {($target - $arrival) / [llength $pins]}]
-            set worst_early [expr {max($worst_early, $difference)}]
-            set worst_late [expr {min($worst_late, $difference)}]
-            if {$difference < $::port_tolerance_ps} {
-                continue
-            }
-            set loads [lmap pin $pins {sta::sta_to_db_pin [get_pins $pin]}]
-            set net [[lindex $loads 0] getNet]
-            lassign [load_centre $loads] x y
-            buffer_loads $net $loads $::partition_delay_buffer ${prefix}_[incr ::leaf_delay_index] $x $y
-            incr added
-        }
-        puts [format "Port register round %d: %d leaves, up to %.1f ps early and %.1f ps late, %d delayed" \
-            $round [dict size $leaves] $worst_early [expr {-$worst_late}] $added]
-        if {$added == 0} {
-            break
-        }
-        incr added_total $added
-        estimate_parasitics $estimate
-    }
-    return $added_total
-}
-
 proc mean_register_arrival {} {
     set total 0.0
     foreach pin $::register_pins {
@@ -341,7 +208,7 @@ proc write_partition_report {file_name} {
     }
     puts $channel [format "%-32s %10.1f" "mean register arrival" [mean_register_arrival]]
     set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
-    foreach prefix {clkbuf_group_delay clkbuf_register_delay clkbuf_branch_delay clkbuf_partition_delay clkbuf_leaf_delay clkbuf_port_delay} {
+    foreach prefix {clkbuf_group_delay clkbuf_register_delay clkbuf_branch_delay clkbuf_partition_delay clkbuf_leaf_delay} {
         puts $channel [format "%-32s %10d" "$prefix buffers" \
             [llength [lsearch -all -glob $names ${prefix}_*]]]
     }

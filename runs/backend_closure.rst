@@ -401,8 +401,77 @@ the constraints read again once parasitics are estimated, so that repair
 works on the scheduler input's true slack; and an ECO on the routed
 engine for the sample inputs' hold, the six slew pins and the markers.
 
+Constraints on parasitics, the tree's root rule and the port registers
+======================================================================
+
+The port budgets of every level count from the register whose clock
+arrival lies nearest the mean (``at_mean_arrival``), and that register is
+chosen when the SDC is read. Every stage of the flow read the SDC before its
+parasitics were estimated or read, and so chose on unloaded wires. On E18's
+final database, with the engine's SDC read before and again after the SPEF
+in one session, the scheduler input's setup went from -25.7 ps (the flow's
+final report) to +16.6 ps, sign-off's figure, and the chosen register
+changed from ``sof_credit_reg`` to ``access_wdata[9]_reg``; the output
+``scan_out[3]`` kept its 5 fF load across the second reading. The same
+choice had made repair at global route chase that input at -127.5 ps and
+shown the sample inputs' hold as met where sign-off found -6.4 ps. The
+route stage, the threshold-swap stage, the final reports, the ECO stage and
+flat timing now read the SDC again once parasitics are in place (commit
+2af30b8). Flat timing of E18 so read (with the lane of R10) went from
+-34.5 ps to -16.1 ps of setup at SS; its remaining misses are scan and
+sample inputs into the lanes and the scheduler input, whose reference
+register in flat timing (711.0 ps) is the nearest to the mean of all
+46,000 registers, 12.5 ps later than the one that sign-off chooses among
+the top's registers with the partitions' views.
+
+Six of E18's nine router markers lie on ``clknet_0`` nets of the
+sequencer's slot clock gates, which the tree builder gives a rule of its
+own (``CTS_NDR_*``, double spacing; 21 such rules on 42 nets). They run a
+few microns inside the crowded row channel. The engine's tree stage now
+passes ``-apply_ndr none``, and the trunk keeps its own rule (commit
+c934124). The release run builds that flow.
+
+Run R12, signed off under the lane's own configuration with its figures
+recorded, passes every check: setup +15.4 ps, hold +6.9 ps, 44.1 mW, LVS
+with a tie cell for each tied port.
+
+Run E20 tried to balance the top's port registers to the lanes' and the
+tracker's port registers. The flat timing of E18 (lane of R10) shows the
+cause of the port skew: the top's registers next to the lanes come in
+clusters, the report queue behind its clock gates in the corner group at
+614 to 622 ps (slow, mean of early and late) and 340 to 345 ps (fast), and
+the descriptor and sequencer registers of the channel group at 675 to
+708 ps and 402 to 419 ps, against the lanes' port registers at 652 to
+669 ps and 386 to 407 ps. Each partition wrote the mean clock arrival of
+its port registers beside its views (306.5 ps for R12 at SS, 10 ps after
+the view's midpoint of 296.9 ps; 342.4 ps for T12), and the tree stage
+split the early port registers of each leaf onto delay buffers until they
+were within 16 ps of the partition's pin arrival plus that figure (128
+delay buffers, 89 leaves, within 15.9 ps early and 17.5 ps late at the
+tree). It failed, for a reason that lies in the budgets: delaying the top's
+port registers moved the mean register arrival, and with it the reference
+register of every input and output budget, from 698.5 ps to 799.7 ps, so
+that the sample inputs read 356.3 ps short after the first repair round,
+whose hold repair put buffers at the far end of the ports' wires. Hold at
+FF before repair fell from -54.7 ps (E18) to -81.1 ps (TNS -5.7 ns to
+-11.7 ns), and legalizing the second round's buffers stopped on two wire
+repeaters (DPL-0036). The change was taken out again; flat timing keeps
+the file of every port register pair that E20's analysis used.
+
+::
+
+  Port register round 0: 89 leaves, up to 66.8 ps early and -0.0 ps late, 89 delayed
+  Port register round 2: 89 leaves, up to 15.9 ps early and 17.5 ps late, 0 delayed
+  global_route_repair_1  setup_slow wns_ps -356.3  (sample0_tdata[30] to u_lane0)
+  [ERROR DPL-0036] Detailed placement failed.   (wire3217, wire3221)
+
+A balance of the port registers must keep the top's reference register
+where the budgets assume it: either the whole register tree moves to the
+partitions' port registers together, or the port budgets name a reference
+that the port delays do not move.
+
 Not run
 =======
 
-E11 to E17 did not reach a final database. E18 is the first engine of
-this pass with one. E12's hold buffer count was not read.
+E11 to E17 and E20 did not reach a final database. E18 is the first
+engine of this pass with one. E12's hold buffer count was not read.

@@ -252,6 +252,7 @@ E17   Engine   E14's tree, route stage again   detailed route, lost             
 E18   Engine   trunk wide on M6 and M7 only    sign-off, FAIL (5 checks)             +16.6     0.0       -6.4       FF      1,147      0         9    80,003      Back-end closure runs
 R11   Lane     a tie cell per tied port        sign-off copy, FAIL (electrical)      +37.0     0.0       +2.6       FF      --         0         0    --          Back-end closure runs
 R12   Lane     R11, nets split above 16 loads  SIGNOFF PASS (recorded)               +15.4     0.0       +6.9       FF      1,491      0         0    8,808       Back-end closure runs
+E20   Engine   port registers balanced         global route, DPL-0036                -356.3    -9.858    +4.4       FF      164        0         --   79,998      Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

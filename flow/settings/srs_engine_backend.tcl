@@ -28,7 +28,6 @@ set cts_apply_ndr             none
 
 set partition_delay_buffer    BUFx4_ASAP7_75t_R
 set partition_tolerance_ps    20
-set port_tolerance_ps         16
 
 set setup_margin_ps           10
 set hold_margin_ps            10
