@@ -92,10 +92,22 @@ $(BUILD)/%/route_eco.odb: $(BUILD)/%/route.odb flow/route_eco.tcl $(COMMON) \
 	$(run_env) $(OPENROAD) flow/route_eco.tcl $(call logged,$(@D)/route_eco.log)
 	$(run_env) ECO_APPLY=1 $(OPENROAD) flow/route_eco.tcl $(call logged,$(@D)/route_eco_apply.log)
 
+# The engine's last hold and slew misses are mended on the routed database,
+# found on extracted parasitics in one session and applied in a second.
+$(BUILD)/$(engine)/route_fix.odb: $(BUILD)/$(engine)/route_eco.odb flow/route_fix.tcl $(COMMON) \
+        flow/settings/$(engine).tcl flow/settings/$(engine)_backend.tcl $(SDC_srs_engine)
+	$(run_env) $(OPENROAD) flow/route_fix.tcl $(call logged,$(@D)/route_fix.log)
+	$(run_env) ROUTE_FIX_APPLY=1 $(OPENROAD) flow/route_fix.tcl $(call logged,$(@D)/route_fix_apply.log)
+
+# The database that each level finishes
+FINISH_INPUT_srs_lane    := route_eco.odb
+FINISH_INPUT_srs_tracker := route_eco.odb
+FINISH_INPUT_srs_engine  := route_fix.odb
+
 $(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.gds: \
-        $(BUILD)/%/route_eco.odb flow/finish.tcl $(COMMON) flow/settings/%.tcl \
+        $(BUILD)/%/$$(FINISH_INPUT_$$*) flow/finish.tcl $(COMMON) flow/settings/%.tcl \
         $$(SDC_%)
-	$(run_env) FINISH_INPUT=route_eco.odb $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/finish.log)
+	$(run_env) FINISH_INPUT=$(FINISH_INPUT_$*) $(OPENROAD) flow/finish.tcl $(call logged,$(@D)/finish.log)
 
 # Views are written one corner a session, because a session with several
 # corners gives the fast view the slow clock-to-output delays.
@@ -299,13 +311,19 @@ handoff:      handoff-base handoff-eco
 
 SIGNOFF ?= signoff
 
-# The ECO revision is signed off by the targets of eco/eco.mk.
-signoff: handoff-base
+# Each level is signed off once its own hand-off files exist, so that with
+# make -j the partitions' sign-off runs while the engine is built (make -k
+# runs every level even when another fails). The ECO revision is signed off
+# by the targets of eco/eco.mk.
+signoff-lane: $(call handoff_files,base,$(lane))
 	$(SIGNOFF) run signoff/srs_lane.toml -j $(THREADS) --out $(BUILD)/signoff/srs_lane
+signoff-tracker: $(call handoff_files,base,$(tracker))
 	$(SIGNOFF) run signoff/srs_tracker.toml -j $(THREADS) --out $(BUILD)/signoff/srs_tracker
+signoff-engine: handoff-base
 	$(SIGNOFF) run signoff/srs_engine.toml -j $(THREADS) --out $(BUILD)/signoff/srs_engine
+signoff: signoff-lane signoff-tracker signoff-engine
 
-.PHONY: handoff-base handoff-eco
+.PHONY: handoff-base handoff-eco signoff-lane signoff-tracker signoff-engine
 
 # ----------------------------------------------------------------------------
 # Own checks on the final databases

@@ -583,6 +583,31 @@ proc repair_round {round} {
             dict set ::eco_cell_names $name 1
         }
     }
+
+    # A base cell that repair sized up to a wider footprint no longer fits
+    # its place, and legalization would move it, which the frozen placement
+    # forbids: on the base of commit c934124, input3513 went from BUFx4f to
+    # BUFx12f and moved 1.944 um. Such a resize is taken back; a resize in
+    # the same footprint, such as a threshold swap, stays.
+    foreach name [dict keys $::eco_cell_names] {
+        if {![dict exists $::base_places $name]} {
+            continue
+        }
+        set inst [$::block findInst $name]
+        set base_master [[ord::get_db] findMaster [lindex [dict get $::base_places $name] 2]]
+        if {[[$inst getMaster] getWidth] > [$base_master getWidth]} {
+            puts "resize of $name to [[$inst getMaster] getName] taken back, wider than its place"
+            $inst swapMaster $base_master
+            # A swap keeps the instance's origin, which for a flipped
+            # orientation is not its lower left corner, so the base place
+            # and orientation are set again (input3513, FS, overlapped its
+            # neighbour without this).
+            lassign [dict get $::base_places $name] x y master orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            dict unset ::eco_cell_names $name
+        }
+    }
     global_route -start_incremental
     legalize_new_cells
     global_route -end_incremental

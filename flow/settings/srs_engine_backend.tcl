@@ -41,6 +41,18 @@ set slvt_limit_pct            25
 set cts_hold_repair           0
 set hold_max_buffer_pct       40
 
+# The last hold misses after routing get delay buffers on the routed
+# database (flow/route_fix.tcl) up to this margin at FF, for the few
+# picoseconds by which sign-off's figures differed from the flow's (run
+# E18). A BUFx2 adds about 13 ps at FF and 30 ps at SS.
+set route_fix_hold_margin_ps  5
+set route_fix_hold_buffer     BUFx2_ASAP7_75t_R
+set route_fix_buffer_fast_ps  13
+set route_fix_buffer_slow_ps  30
+# A net over the slew limit whose driver has no larger size, such as a
+# partition's output, gets this buffer beside its driver.
+set route_fix_drive_buffer    BUFx6f_ASAP7_75t_R
+
 # Long top-level wires detour in detailed routing, and 26 pins were over the
 # slew limit after routing with a margin of 15% (run E7).
 set route_slew_margin_pct     25

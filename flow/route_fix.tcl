@@ -1,0 +1,402 @@
+# ============================================================================
+# route_fix.tcl
+# Last hold and slew misses mended on the routed database
+# ============================================================================
+
+# Hold repair at global route keeps a margin, but extraction after detailed
+# routing still left misses of a few picoseconds at FF on paths between the
+# top's register groups (run E19: -2.6 ps on a scan path into
+# command_drop[2]_reg, one pin 1.9 ps over the slew limit). They are mended
+# here in two sessions, as the threshold swaps are, because extraction drops
+# the router's patches from the database in memory:
+#   1. on the parasitics that the threshold-swap stage extracted, each endpoint whose hold slack at FF is
+#      under the margin gets one or more delay buffers ahead of its pin,
+#      if its setup slack at SS leaves room for them, and each driver of a
+#      net over the slew limit at SS is sized up within its cell family.
+#      The edits are written to route_fix_edits.tcl.
+#   2. on the routed database, the edits are applied, the new and resized
+#      cells are legalized with every other cell locked, the wires of the
+#      nets that they touch are routed again, and the fillers go back.
+# With no miss, the routed database passes through unchanged.
+source flow/common.tcl
+source flow/settings/${level}_backend.tcl
+
+read_physical_views
+set edit_file $build_dir/route_fix_edits.tcl
+
+proc is_filler {inst} {
+    return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+# ============================================================================
+# Session 1: the edits
+# ============================================================================
+if {![info exists ::env(ROUTE_FIX_APPLY)]} {
+    define_corners slow fast
+    foreach lib [concat $slow_libs $partition_slow_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $fast_libs $partition_fast_libs] {
+        read_liberty -corner fast $lib
+    }
+    read_db $build_dir/route_eco.odb
+    # The threshold-swap stage extracted the routed database, and its swaps
+    # keep every footprint and wire, so its parasitics serve here.
+    set ::clock_tree_built 1
+    read_level_constraints $::env(SDC_FILE)
+    read_spef -corner slow $build_dir/route_eco.spef
+    read_spef -corner fast $build_dir/route_eco.spef
+    read_constraints_on_parasitics 0
+
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set edits {}
+    set report {}
+
+    # Hold at either corner, with scan_en free so that shift paths are judged
+    # too. The delay
+    # of one buffer at FF and at SS is read from a path through it once it
+    # exists; until then these estimates of BUFx2 serve.
+    unset_case_analysis [get_ports scan_en]
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $route_fix_hold_margin_ps]
+    # Path ends are read at once, because the next search deletes them.
+    set found {}
+    foreach end $ends {
+        lappend found [list [get_full_name [get_property $end endpoint]] \
+            [expr {[$end slack] * 1e12}]]
+    }
+    set index 0
+    foreach entry $found {
+        lassign $entry pin_name slack
+        set pin [get_pins $pin_name]
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
+            lappend report "hold $pin_name [format %.1f $slack] ps: a port, left"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set needed [expr {int(ceil(($route_fix_hold_margin_ps - $slack) / $route_fix_buffer_fast_ps))}]
+        if {$setup eq "" || $setup < $needed * $route_fix_buffer_slow_ps + $setup_margin_ps} {
+            lappend report "hold $pin_name [format %.1f $slack] ps: setup [format %.1f $setup] ps leaves no room, left"
+            continue
+        }
+        lappend edits [list hold $pin_name $needed]
+        lappend report "hold $pin_name [format %.1f $slack] ps, setup [format %.1f $setup] ps: $needed buffers"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+
+    # Slew at SS: the driver is sized up within its family and threshold.
+    proc larger_master {name} {
+        if {![regexp {^(.*)x(p?[0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family size suffix flavor]} {
+            return ""
+        }
+        set current [string map {p .} $size]
+        set best ""
+        set best_size 0
+        foreach master [get_lib_cells */${family}x*_ASAP7_75t_$flavor] {
+            set other [get_name $master]
+            if {![regexp {^.*x(p?[0-9]+)f?_ASAP7_75t_} $other -> other_size]} {
+                continue
+            }
+            set value [string map {p .} $other_size]
+            if {$value > $current && ($best eq "" || $value < $best_size)} {
+                set best $other
+                set best_size $value
+            }
+        }
+        return $best
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set text [sta::redirect_string_end]
+    set channel [open $build_dir/route_fix_slew.rpt w]
+    puts $channel $text
+    close $channel
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] \
+                            -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            set larger [larger_master $master]
+            if {$larger eq ""} {
+                # A partition's output or a cell at its largest size gets a
+                # buffer beside it that drives the whole net.
+                lappend edits [list drive [get_full_name $driver]]
+                lappend report "slew $pin: driver [get_full_name $driver] ($master) gets a buffer beside it"
+                continue
+            }
+            lappend edits [list size [get_full_name $cell] $larger]
+            lappend report "slew $pin: driver [get_full_name $cell] $master to $larger"
+        }
+    }
+
+    set channel [open $edit_file w]
+    puts $channel "# Written by flow/route_fix.tcl from the extracted routed database"
+    foreach edit [lsort -unique $edits] {
+        puts $channel [list route_fix_edit {*}$edit]
+    }
+    close $channel
+    set channel [open $build_dir/route_fix.rpt w]
+    puts $channel "edits [llength [lsort -unique $edits]]"
+    puts $channel [join $report "\n"]
+    close $channel
+    puts "route_fix: [llength [lsort -unique $edits]] edits"
+    exit
+}
+
+# ============================================================================
+# Session 2: the edits on the routed database
+# ============================================================================
+foreach lib [concat $slow_libs $partition_slow_libs] {
+    read_liberty $lib
+}
+read_db $build_dir/route_eco.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set channel [open $edit_file]
+set edit_text [read $channel]
+close $channel
+if {![regexp -line {^route_fix_edit } $edit_text]} {
+    puts "route_fix: no edit, the routed database passes through"
+    write_db $build_dir/route_fix.odb
+    exit
+}
+
+set_parasitic_estimates
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Fillers out, so that the new cells find room and pin access is computed
+# as the route stage computed it. Each goes back under its own name and
+# place unless a new or resized cell covers it, because the decaps hold
+# metal that the routed wires were drawn around: filled again from
+# scratch, the first pass of detailed routing met 210 violations.
+set removed_fillers {}
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        set box [$inst getBBox]
+        lappend removed_fillers [list [$inst getName] [[$inst getMaster] getName] \
+            {*}[$inst getLocation] [$inst getOrient] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbInst_destroy $inst
+    }
+}
+
+# The stored guides are read back, and the edits are one incremental round.
+global_route
+global_route -start_incremental
+
+set changed {}
+set touched {}
+proc touch_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set ::touched [$net getName] 1
+        }
+    }
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+set edit_index 0
+proc route_fix_edit {kind args} {
+    switch $kind {
+        hold {
+            # Each buffer goes between the pin and what drove it before.
+            lassign $args load count
+            for {set n 0} {$n < $count} {incr n} {
+                set pin [get_pins $load]
+                set iterm [sta::sta_to_db_pin $pin]
+                set name route_fix_hold_[incr ::edit_index]
+                insert_buffer -buffer_cell $::route_fix_hold_buffer -load_pins $pin \
+                    -buffer_name $name -net_name ${name}_net -location [pin_location $iterm]
+                set inst [net_driver [$iterm getNet]]
+                dict set ::changed [$inst getName] $inst
+            }
+        }
+        drive {
+            lassign $args driver
+            set iterm [sta::sta_to_db_pin [get_pins $driver]]
+            set net [$iterm getNet]
+            set name route_fix_drive_[incr ::edit_index]
+            insert_buffer -buffer_cell $::route_fix_drive_buffer -net [get_nets [$net getName]] \
+                -buffer_name $name -net_name ${name}_net -location [pin_location $iterm]
+            set inst ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} {
+                    set inst [$other getInst]
+                }
+            }
+            dict set ::changed [$inst getName] $inst
+            touch_inst $inst
+        }
+        size {
+            lassign $args name master
+            set inst [$::block findInst $name]
+            $inst swapMaster [$::db findMaster $master]
+            dict set ::changed [$inst getName] $inst
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+source $edit_file
+dict for {name inst} $changed {
+    touch_inst $inst
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+pin_access
+
+# Rows by height, for the orientation of a new filler
+set row_orients [dict create]
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set covered [dict create]
+dict for {name inst} $changed {
+    set box [$inst getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set freed {}
+set dropped 0
+foreach entry $removed_fillers {
+    lassign $entry name master x y orient x_min y_min x_max y_max
+    set hit 0
+    if {[dict exists $covered $y_min]} {
+        foreach span [dict get $covered $y_min] {
+            if {[lindex $span 0] < $x_max && $x_min < [lindex $span 1]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} {
+        incr dropped
+        regexp {_(R|L|SL)$} $master all flavor
+        lappend freed [list $x_min $x_max $y_min $flavor]
+        continue
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The sites of a dropped filler that no new cell took get fillers without
+# metal, widest first, in the dropped filler's threshold.
+proc uncovered_spans {x_min x_max spans} {
+    set pieces [list [list $x_min $x_max]]
+    foreach span $spans {
+        lassign $span cut_min cut_max
+        set next {}
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$cut_max <= $low || $cut_min >= $high} {
+                lappend next $piece
+                continue
+            }
+            if {$cut_min > $low} {
+                lappend next [list $low $cut_min]
+            }
+            if {$cut_max < $high} {
+                lappend next [list $cut_max $high]
+            }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
+set fill_masters [dict create]
+foreach flavor {R L SL} {
+    set masters {}
+    foreach cell {FILLER FILLERxp5} {
+        set master [$db findMaster ${cell}_ASAP7_75t_$flavor]
+        lappend masters [list [$master getWidth] $master]
+    }
+    dict set fill_masters $flavor [lsort -integer -decreasing -index 0 $masters]
+}
+set fillers_added 0
+foreach span $freed {
+    lassign $span x_min x_max y flavor
+    set spans [expr {[dict exists $covered $y] ? [dict get $covered $y] : {}}]
+    foreach piece [uncovered_spans $x_min $x_max $spans] {
+        lassign $piece x x_end
+        while {$x < $x_end} {
+            set chosen ""
+            foreach entry [dict get $fill_masters $flavor] {
+                if {[lindex $entry 0] <= $x_end - $x} {
+                    set chosen [lindex $entry 1]
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                utl::error FLW 31 "A gap of [expr {$x_end - $x}] units at ($x, $y) takes no filler."
+            }
+            set inst [odb::dbInst_create $block $chosen ROUTE_FIX_FILLER_[incr fillers_added]]
+            $inst setOrient [dict get $row_orients $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [$chosen getWidth]}]
+        }
+    }
+}
+puts "route_fix: [expr {[llength $removed_fillers] - $dropped}] fillers kept, $dropped dropped, $fillers_added added"
+set channel [open $build_dir/route_fix.rpt a]
+puts $channel "fillers_dropped $dropped"
+puts $channel "fillers_added $fillers_added"
+close $channel
+check_placement -verbose
+global_connect
+
+file delete $build_dir/route_fix_drc.rpt
+detailed_route -output_drc $build_dir/route_fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+set antenna_violations [check_antennas -report_file $build_dir/route_fix_antennas.rpt]
+if {$antenna_violations > 0} {
+    utl::error FLW 30 "$antenna_violations nets break the antenna rules."
+}
+set drc_markers 0
+if {[file exists $build_dir/route_fix_drc.rpt]} {
+    set channel [open $build_dir/route_fix_drc.rpt r]
+    set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set channel [open $build_dir/route_fix.rpt a]
+puts $channel "changed_cells [dict size $changed]"
+puts $channel "rerouted_nets [dict size $touched]"
+puts $channel "router_drc_markers $drc_markers"
+close $channel
+write_db $build_dir/route_fix.odb
