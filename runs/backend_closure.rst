@@ -470,6 +470,71 @@ where the budgets assume it: either the whole register tree moves to the
 partitions' port registers together, or the port budgets name a reference
 that the port delays do not move.
 
+Release run 1
+=============
+
+A clean checkout of commit c934124 (the constraints read on parasitics,
+and no tree-builder rule on the engine's subtree roots) was built and
+signed off with the commands of the README, four threads a stage:
+``make -j3 handoff-base``, ``make signoff``, ``make eco-tracker`` and
+``make eco-signoff-tracker`` once the base tracker was built, then
+``make handoff-eco``, ``make eco-signoff-engine``, ``make flat-timing``,
+``make targets``, the scan shift simulation of every level and the
+four-state reset simulation. The checkout lay outside the project's
+parent folder, so sign-off's lock check had nothing to compare there
+(``N/A lock``); CI compares it on every commit. The lane rebuilt to R13,
+the tracker to T13 and the engine to E19; their folders are listed in
+the run table.
+
+::
+
+  SIGNOFF PASS srs_lane: 27 passed                      (R13: setup +10.2 ps, hold +7.3 ps)
+  SIGNOFF PASS srs_tracker: 27 passed                   (T13: setup +6.7 ps, hold +7.4 ps)
+  SIGNOFF FAIL srs_engine: 23 passed; failed: routing, drc, lvs, record; open: slack, electrical
+  SIGNOFF FAIL srs_tracker_eco: 28 passed; failed: frozen                    (EE6)
+
+E19 is the first engine of this pass that the router left without a
+marker (14 passes), and its routing, DRC deck and LVS pass: they fail only
+because their pending rows name nothing that fails any more, and record
+fails because its wire length (181,560 um) differs from E18's recorded
+figure by more than the tolerance. Setup passes at +8.9 ps, and IR drop,
+clocks, levels and the die-area goal pass. Two checks fail for real:
+
+::
+
+  fail hold/func/FF: -0.002607 ns, u_config_scan.scan_data_reg/QN to command_drop[2]_reg/SI; 3 of 4361 endpoints miss
+  fail hold/func/SS: -0.000202 ns, u_config_scan.data_address[5]_reg/QN to u_config_scan.word_address[5]_reg/D
+  fail slew/func/SS: 1 pins over; worst _06900_/B 0.3219 ns (at most 0.32)
+
+The hold misses lie between the top's own register groups (the capture
+clocks 64 ps after the launch ones at FF), after repair at global route
+with its 15 ps margin; the slew miss is on a net that ``u_lane2``'s
+report output drives across the channel, where no threshold swap or size
+applies. The revised tracker built on T13 by the ECO stage of that commit
+(EE6) moved one base cell: repair sized ``input3513`` up from BUFx4f to
+BUFx12f, which no longer fitted its place, and legalization moved it
+1.944 um, which the frozen placement forbids (``fail placement: 1 changes:
+input3513``). The ECO stage now takes back a resize wider than its place
+and sets the base place and orientation again; EE7, that stage on the
+same T13 base, signs off (``SIGNOFF PASS srs_tracker_eco``, setup
++22.5 ps, hold +7.1 ps, 135 cells added, none moved, no router marker).
+
+Routed-database fixes (E21)
+---------------------------
+
+The engine's last misses are mended by a scripted stage on the routed
+database, flow/route_fix.tcl, between the threshold swaps and the final
+database. On the swap stage's extracted parasitics it lists every
+endpoint whose hold slack at either corner lies under 5 ps and gives it
+as many delay buffers as that takes, if its setup slack leaves room, and
+gives each net over the slew limit a larger driver or, where its driver
+is a partition's pin, a buffer beside that pin. A second session applies
+the edits on the routed database, legalizes only the new cells, puts every
+filler back under its own name unless a new cell covers it, routes the
+touched nets again and runs detailed routing. On E19 it listed nine hold
+endpoints (slack -2.6 to +3.7 ps at FF, setup above 900 ps each) and one
+drive buffer, and kept 50,796 fillers of 50,810.
+
 Not run
 =======
 

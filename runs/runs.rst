@@ -253,6 +253,11 @@ E18   Engine   trunk wide on M6 and M7 only    sign-off, FAIL (5 checks)        
 R11   Lane     a tie cell per tied port        sign-off copy, FAIL (electrical)      +37.0     0.0       +2.6       FF      --         0         0    --          Back-end closure runs
 R12   Lane     R11, nets split above 16 loads  SIGNOFF PASS (recorded)               +15.4     0.0       +6.9       FF      1,491      0         0    8,808       Back-end closure runs
 E20   Engine   port registers balanced         global route, DPL-0036                -356.3    -9.858    +4.4       FF      164        0         --   79,998      Back-end closure runs
+R13   Lane     R12 flow, release run 1         SIGNOFF PASS                          +10.2     0.0       +7.3       FF      1,595      0         0    8,815       Back-end closure runs
+T13   Tracker  T12 flow, release run 1         SIGNOFF PASS                          +6.7      0.0       +7.4       FF      1,879      0         0    5,609       Back-end closure runs
+E19   Engine   SDC read on wires, no root      sign-off, FAIL (slack, slew)          +8.9      0.0       -2.6       FF      735        0         0    79,978      Back-end closure runs
+EE6   Tracker  ECO on T13, release run 1       sign-off, FAIL (frozen)               +23.9     0.0       +7.2       FF      --         0         0    --          Back-end closure runs
+EE7   Tracker  ECO on T13, no wider resize     SIGNOFF PASS (trial)                  +22.5     0.0       +7.1       FF      --         0         0    --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where
