@@ -98,13 +98,21 @@ eco-tracker: $(ECO_TRACKER)/final.odb $(ECO_VIEWS) eco-source eco-check-cases
 # ----------------------------------------------------------------------------
 # Displacement over the tracker and the top
 # ----------------------------------------------------------------------------
-# The revision's top is the base top's database, streamed again with the
-# revised tracker for the hand-off (Makefile, ECO revision), so its DEF is
-# the base DEF and the top's figures are zero by construction. Sign-off's
-# frozen check of signoff/srs_engine_eco.toml holds the top's netlist,
-# placement, clock tree, pins and outline to the base.
+# The revision's top is the base top's database read again with the
+# revised tracker's abstract (flow/eco/engine.tcl), and its layout is the
+# base top streamed with the revised tracker for the hand-off (Makefile,
+# ECO revision). Sign-off's frozen check of signoff/srs_engine_eco.toml
+# holds its netlist, placement, clock tree, pins and outline to the base.
 ECO_ENGINE_BASE   ?= $(CURDIR)/$(BUILD)/srs_engine
-ECO_ENGINE        ?= $(ECO_ENGINE_BASE)
+ECO_ENGINE        ?= $(ECO)/srs_engine
+
+$(ECO)/srs_engine/final.odb $(ECO)/srs_engine/final.def: $(BUILD)/srs_engine/final.odb \
+        $(ECO_TRACKER)/srs_tracker.lef flow/eco/engine.tcl $(COMMON) flow/settings/srs_engine.tcl
+	mkdir -p $(@D)
+	LEVEL=srs_engine BUILD_DIR=$(@D) LANE_VIEWS=$(BUILD)/srs_lane TRACKER_VIEWS=$(ECO_TRACKER) \
+	    BASE_DIR=$(BUILD)/srs_engine $(OPENROAD) flow/eco/engine.tcl $(call logged,$(@D)/engine.log)
+
+eco-engine: $(ECO)/srs_engine/final.odb
 ECO_DISPLACEMENT   = python3 scripts/eco_displacement.py --max-added $(ECO_MAX_ADDED) \
                      --max-moved $(ECO_MAX_MOVED) --max-move-um $(ECO_MAX_MOVE_UM)
 ECO_CASES         := $(ECO)/displacement_cases
@@ -145,11 +153,11 @@ eco-signoff-tracker: eco-tracker
 
 # The revision's engine layout is the hand-off's, streamed with the revised
 # tracker.
-eco-signoff-engine: eco-tracker $(HANDOFF)/eco/srs_engine/srs_engine.gds
+eco-signoff-engine: eco-tracker $(ECO)/srs_engine/final.odb $(HANDOFF)/eco/srs_engine/srs_engine.gds
 	signoff run signoff/srs_engine_eco.toml -j $(THREADS) --out $(ECO)/signoff_engine
 
 eco-clean:
 	rm -rf $(ECO)
 
 .PHONY: eco-source eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
-        eco-displacement eco-displacement-test eco-signoff-tracker eco-signoff-engine eco-clean
+        eco-displacement eco-displacement-test eco-engine eco-signoff-tracker eco-signoff-engine eco-clean

@@ -6,10 +6,11 @@
 include = "signoff/srs_engine.limits.toml"
 design  = "eco/srs_engine_eco.json"
 
-# The top's own logic is not changed, so the base top's files stand.
+# The top's own logic is not changed, so the base top's netlist stands. Its
+# database is the base top read again with the revised tracker's abstract.
 [files]
 synth = "build/srs_engine/synth.v"
-odb   = "build/srs_engine/final.odb"
+odb   = "build/eco/srs_engine/final.odb"
 # The base top's GDS holds the base tracker, so the revision's layout is
 # the one streamed again with the revised tracker for the hand-off.
 gds   = "build/handoff/eco/srs_engine/srs_engine.gds"
