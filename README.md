@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E18: four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E19 (release run 1): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -20,28 +20,26 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-The design is **not signed off** as a whole. The figures below come from
-the runs named with them. Run E18 is the engine of the flow at commit
-897e3bb on the lane of R10 and the tracker of T12. The lane of the head is
-that of run R12 (a tie cell for each tied port, nets split above 16
-loads), signed off under its own configuration; the run records give the
-flow of every other run.
+The design is **not signed off** as a whole. The figures below name the
+runs that made them; the run records in [runs/](runs/runs.rst) give the
+flow of each. Release run 1 built and signed off a clean checkout of commit
+c934124 with the commands of this README: the lane (R13) and the tracker
+(T13) pass, and the engine (E19) fails on hold by 2.6 ps and on one pin
+1.9 ps over the slew limit. The head adds a scripted stage on the routed
+engine for those misses (run E21 on E19's database) and the fixes of the
+revision's tracker and engine databases; release run 2 of the head was
+started and is not recorded here.
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS` | R12 |
-| `srs_tracker` | base | `SIGNOFF PASS` | T12 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` | EE5 |
-| `srs_engine` | base | `SIGNOFF FAIL`: routing, drc, lvs, slack (hold), electrical | E18 |
-| `srs_engine` | stale-entry restart | open: needs the base engine | |
+| `srs_lane` | base | `SIGNOFF PASS` | R13 (release run 1), R12 (recorded) |
+| `srs_tracker` | base | `SIGNOFF PASS` | T13 (release run 1), T12 (recorded) |
+| `srs_tracker` | stale-entry restart | `SIGNOFF FAIL` (frozen) in release run 1; `SIGNOFF PASS` with the head's ECO stage on the same base | EE6, EE7 |
+| `srs_engine` | base | `SIGNOFF FAIL`: slack (hold -2.6 ps), electrical (one pin, 321.9 ps); routing, DRC and LVS pass | E19 |
+| `srs_engine` | stale-entry restart | `SIGNOFF FAIL`: the base engine's hold and slew, the revised tracker's verdict, and a frozen start that was the final layout itself | release run 1 |
 
-A build from a clean checkout of commit 307ce8e reproduced the lane and
-the tracker of R10 and T12 exactly (same netlists, abstracts and final
-timing); its engine stages were stopped to free memory for the engine's
-closure runs, so no `make signoff` of one commit has yet run to its end.
 Every open item is a row of [signoff/pending](signoff/pending); the
-sign-off printouts are in [runs/signoff/](runs/signoff), and the run
-records in [runs/](runs/runs.rst).
+sign-off printouts are in [runs/signoff/](runs/signoff).
 
 Closed:
 
@@ -50,53 +48,49 @@ Closed:
   distribution and top grid.
 - Bit-exact reference model, generated vectors and a self-checking
   testbench, passing on the RTL and, in sign-off's gate simulation, on the
-  final netlists of the lane, the tracker and the revised tracker.
-  Coverage is above 98% of lines and branches at every level, and runs in
-  CI.
+  final netlists of every level. Coverage is above 98% of lines and
+  branches at every level, and runs in CI.
 - Full-size RTL of every level, and the stale-entry restart as a patch of
   the frozen RTL.
-- The lane (run R12): `SIGNOFF PASS`, setup +15.4 ps, hold +6.9 ps, IR
-  drop within 1%, no pin over the slew limit, 44.1 mW.
-- The tracker (run T12): `SIGNOFF PASS`, setup +7.3 ps, hold +7.9 ps.
-- The revised tracker (run EE5) on the T12 base: `SIGNOFF PASS`, setup
-  +17.6 ps, hold +6.6 ps, 133 cells added, none moved, an incremental
-  route of 929 nets with no router marker, every output and register of
-  the revision proved equal to the patched RTL by sign-off's `equiv`, and
-  the new registers on existing clock leaves and scan chains.
-- The displacement report of the change (`make eco-displacement`), seen to
-  fail on five bad inputs in CI.
+- The lane: `SIGNOFF PASS` from a clean checkout (R13: setup +10.2 ps,
+  hold +7.3 ps, 44.1 mW), and recorded as R12 (+15.4 ps, +6.9 ps).
+- The tracker: `SIGNOFF PASS` from a clean checkout (T13: setup +6.7 ps,
+  hold +7.4 ps, 52.1 mW).
+- The engine's routing (no router marker after 14 passes), DRC deck, LVS,
+  setup (+8.9 ps), clocks, IR drop (1.83% at the top, 2.48% with the
+  lane), level check and die-area goal (E19). Its port register skew is
+  within the 60 ps limit in flat timing at both corners and in both modes
+  (worst 58.6 ps), and the targets check passes at every level.
+- The revised tracker on the release base (EE7): `SIGNOFF PASS`, setup
+  +22.5 ps, hold +7.1 ps, 135 cells added, none moved, no router marker;
+  the displacement report over the tracker and the top, seen to fail on
+  five bad inputs in CI.
 - `make handoff`: GDS, netlist, LEF, Liberty and SPEF per corner and SDC
   per mode of every level for both revisions
   ([doc/integration.rst](doc/integration.rst)).
-- The engine's clock distribution, top grid and pin plan (Genova-SRS
-  specification, sections Clock distribution and Power grid), and the
-  project's own checks (flat timing in both modes at both corners with the
-  60 ps limit on skew across a boundary, targets, scan shift and
-  four-state reset simulations).
+- The project's own checks: flat timing in both modes at both corners with
+  the 60 ps limit on skew across a boundary, targets, scan shift and
+  four-state reset simulations.
 
 Open:
 
-- The engine's sign-off (run E18, `SIGNOFF FAIL`). Setup (+16.6 ps), IR
-  drop (1.83%), clocks, power and the level check pass. It fails on four
-  router markers in the row channel (the same places fail the DRC deck),
-  on shorts inside each lane between its tied reserved report bits (the
-  lane needs a tie cell for each tied port, as the tracker got in T10:
-  run R12 builds it so and signs off, and is not yet built into an
-  engine), on
-  hold at the sample inputs of the lanes (-6.4 ps at FF, 29 endpoints) and
-  on six pins at up to 360 ps of slew. Flat timing fails by 34.5 ps of
-  setup and 3.0 ps of hold, with 64.0 ps of port register skew against
-  60 ps, and the targets check fails on that skew. The causes and the next
-  runs are in the Back-end closure runs: E14 traced E13's markers to the
-  top grid's channel straps over the lanes' pins and to misplaced pin
-  keepouts, E18 took the clock trunk's double width off M4 and M5, and
-  E18's repair at global route chased a scheduler input whose reference
-  register is chosen before parasitics are estimated.
-- The revised engine, its flat timing and the top's part of the
-  displacement report were not run: they wait for a base engine that
-  signs off.
-- Release 1.0 and its `make signoff` run from a clean checkout. It waits
-  for the engine's five failing checks above.
+- The engine's hold (-2.6 ps at FF, -0.2 ps at SS, three endpoints between
+  the top's register groups) and one pin 1.9 ps over the slew limit (E19).
+  The head's routed-database stage (flow/route_fix.tcl) buffers them; on
+  E19's database (run E21) it added ten cells and routed them with no
+  marker, for +5.2 ps of hold and no slew miss in the flow's own final
+  timing. It has not yet run in a release run.
+- Flat timing fails by 70.9 ps of setup at SS on sample and scan inputs
+  into the lanes (E19). The cause is in the views: a lane's view gives its
+  input checks at the 80 ps input transition that it was written with,
+  while the top's wire delivers up to 320 ps to the lane's first buffer,
+  which then takes 343 ps. The top must hold the partitions' input pins to
+  the views' transition.
+- The revised engine: its configuration now reads a database of its own
+  (the base top read again with the revised tracker's abstract), and it
+  has no recorded figures yet.
+- Release 1.0: release run 1 is recorded, and its engine fails the two
+  checks above.
 
 Known weaknesses:
 
@@ -107,8 +101,12 @@ Known weaknesses:
   three make the changes of the earlier survivors 6, 27 and 94, which were
   traced and have no effect at the ports, and were not traced again
   (Genova-SRS verification, section Results).
-- The lane keeps +15.4 ps of setup and +6.9 ps of hold (R12), within the
-  4 to 6 ps by which a block's hold can read worse in flat timing.
+- The lane keeps +10.2 ps of setup and +7.3 ps of hold (R13), the
+  tracker +6.7 ps and +7.4 ps (T13), within the 4 to 6 ps by which a
+  block's hold can read worse in flat timing.
+- The partitions' timing views give scalar input checks at one input
+  transition (80 ps at SS), so a slower edge at a partition pin is not
+  seen by the engine's sign-off (flat timing, E19).
 - The partitions' timing views give one clock-to-output arc for early and
   late, so a boundary hold can read up to 18 ps better at the top than in
   the partition (design review K3); flat timing is the judge.
@@ -123,26 +121,28 @@ Known weaknesses:
 ## Targets and results
 
 The targets of the specification against the measured results are listed
-below. Sign-off figures are from `signoff run`; the others are named by run.
-The revised tracker's figures are those of EE5.
+below. Sign-off figures are from `signoff run`; the others are named by
+run. R13, T13 and E19 are the levels of release run 1 (commit c934124);
+EE7 is the revision's tracker on T13.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +2.2 ps, tracker +7.3 ps, revised tracker +17.6 ps, engine +16.6 ps (flat timing -34.5 ps) | R10, T12, EE5, E18 |
-| Hold, all corners | >= 0 | lane +0.9 ps, tracker +7.9 ps, revised tracker +6.6 ps, engine -6.4 ps (flat timing -3.0 ps) | R10, T12, EE5, E18 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +22.5 ps, engine +8.9 ps (flat timing -70.9 ps) | R13, T13, EE7, E19 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.1 ps, engine -2.6 ps (flat timing -2.6 ps) | R13, T13, EE7, E19 |
+| Port register skew across a boundary | at most 60 ps | 58.6 ps (flat timing, FF) | E19 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
-| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E18 |
-| Starting utilization | lane 54%, tracker 52% | 53.8%, 51.7% | R4, T9 |
-| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R10, T12, E18 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, tracker 0.55%, top 1.83%, top and lane together 2.48% | R10, T12, E18 |
-| Power (sign-off, TT) | | lane 44.0 mW, tracker 52.1 mW, engine 237.1 mW | R10, T12, E18 |
-| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,895 | R8, T12, E7 |
+| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
+| Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
+| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E19 (targets) |
+| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.3 mW | R13, T13, E19 |
+| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,896 | R13, T13, E19 |
 | SRAM macros | 35 | 35 | |
-| ECO change | at most 150 cells added, 300 moved, 2 um a move | 133 added, 0 moved, 4 resized (tracker; top not yet built) | EE5 |
-| Coverage | 90% of lines and branches | lane 99.7/99.5%, tracker 99.6/99.4%, engine 99.0/98.8% | sign-off |
+| ECO change | at most 150 cells added, 300 moved, 2 um a move | 135 added, 0 moved, 4 resized (tracker); top unchanged | EE7 |
+| Coverage | 90% of lines and branches | above 98% at every level | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS, engine FAIL, revised engine not run | R10, T12, EE5, E18 |
+| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS (EE7), engine FAIL, revised engine FAIL | R13, T13, EE7, E19 |
 
 ## Tools
 
@@ -172,7 +172,7 @@ are remade only when their inputs change.
 | `make views-lane`, `views-tracker` | abstract and one timing view a corner of a routed partition |
 | `make build/LEVEL/final.png` | picture of the routed layout |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and SDC per mode of every level, both revisions, in `build/handoff/base` and `build/handoff/eco` |
-| `make signoff` | `signoff run` of every level of the base revision |
+| `make -k -j3 signoff` | `signoff run` of every level of the base revision, each level once its own hand-off files exist |
 | `make flat-timing`, `make targets` | the project's flat timing and target checks |
 | `make eco-tracker`, `eco-signoff-tracker` | the stale-entry restart on the routed tracker |
 | `make eco-displacement` | the change's added, moved and resized cells against its limits |
