@@ -12,11 +12,13 @@ well, so that the engine can be timed flat and its layout checked through
 its partitions. Two revisions are delivered, the base revision and the
 stale-entry restart, which changes the tracker only.
 
-The lane, the tracker and the revised tracker are signed off
-(``SIGNOFF PASS``, runs R10, T12 and EE5). The engine of the current
-floorplan, clock distribution and grid (run E18) is not: its sign-off
-fails on router markers, on shorts inside the lanes, on hold at the
-sample inputs and on slew. Its figures are given with its run. Ports, registers and
+The lane and the tracker are signed off from a clean checkout (release
+run 1, runs R13 and T13, ``SIGNOFF PASS``), and so is the revised tracker
+on that base with the ECO stage of the head (run EE7). The engine of that
+run (E19) is not: its sign-off fails on hold by 2.6 ps and on one pin
+1.9 ps over the slew limit, which the routed-database stage of the head
+mends (run E21). The partitions' abstracts of R13 and T13 are those of R10
+and T12 byte for byte, so the pin tables below still hold. Ports, registers and
 formats are given in the Genova-SRS interface, and the port budgets are
 derived in the Genova-SRS timing constraints.
 
@@ -447,17 +449,17 @@ Limitations
 
 The following items are open or known weaknesses at this hand-off.
 
-- The engine (run E18) is not signed off. Setup (+16.6 ps), IR drop,
-  clocks, power and the level check pass. It fails on four router markers
-  in the row channel, which break the deck's M4 and V4 spacing, on shorts
-  between the tied reserved report bits inside each lane, on hold at the
-  sample inputs of the lanes (-6.4 ps at the fast corner) and on six pins
-  at up to 360 ps of slew. Flat timing fails by 34.5 ps of setup and
-  3.0 ps of hold, and the port register skew reaches 64.0 ps against
-  60 ps. The engine's folder of the hand-off is not yet that of one
-  commit's clean run.
-- The ECO revision's tracker (run EE5) is built on T12 and signed off. The
-  ECO revision's engine has not been signed off.
+- The engine of release run 1 (run E19) is not signed off. Setup
+  (+8.9 ps), routing, the DRC deck, LVS, IR drop, clocks, power and the
+  level check pass. It fails on hold by 2.6 ps at the fast corner (three
+  endpoints between the top's register groups) and on one pin 1.9 ps over
+  the slew limit. Flat timing fails by 70.9 ps of setup on sample and scan
+  inputs into the lanes, whose slew at the lane pins (up to 320 ps) the
+  lanes' views, written at an input transition of 80 ps, do not see; the
+  port register skew passes (58.6 ps against 60 ps).
+- The ECO revision's tracker signs off on the release base with the head's
+  ECO stage (run EE7); in release run 1 it moved one resized cell (EE6).
+  The ECO revision's engine has not been signed off.
 - The views hold nominal delays, one clock-to-output arc and scalar checks,
   and the engine's views take assumed edges at its pins. Flat timing is the
   judge of every boundary.
