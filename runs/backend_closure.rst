@@ -535,6 +535,26 @@ touched nets again and runs detailed routing. On E19 it listed nine hold
 endpoints (slack -2.6 to +3.7 ps at FF, setup above 900 ps each) and one
 drive buffer, and kept 50,796 fillers of 50,810.
 
+Its first two trials stopped on their own faults: the path ends of the
+hold search were read after a later timing query had deleted them (a
+crash), and the fillers were placed again from scratch, which met
+overlaps with the kept decaps. Run E21 then rerouted 20 nets around the
+ten new cells; detailed routing went from 210 violations after its first
+pass, through 58, 42 and 5, to none, and the flow's final timing read
++7.2 ps of setup, +5.2 ps of hold at FF and no slew miss. A copy of the
+engine's sign-off configuration pointed at E21 passed every check of the
+design, the DRC deck included; it failed only on checks that the copy
+cannot serve (its name has no recorded row, and the partitions' own
+sign-off reports lie outside its reach, so their power and their share of
+the IR drop were not counted either):
+
+::
+
+  PASS  slack        42 of 42 items passed          (setup +9.3 ps, hold +5.2 ps)
+  PASS  electrical   13 of 13 items passed
+  PASS  routing, lvs, drc, clocks, sdc, bench, gatesim, rtl, equiv, coverage, mutants
+  SIGNOFF FAIL srs_engine_e21 (not signed off): 28 passed; failed: levels, record
+
 Not run
 =======
 

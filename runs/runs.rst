@@ -258,6 +258,7 @@ T13   Tracker  T12 flow, release run 1         SIGNOFF PASS                     
 E19   Engine   SDC read on wires, no root      sign-off, FAIL (slack, slew)          +8.9      0.0       -2.6       FF      735        0         0    79,978      Back-end closure runs
 EE6   Tracker  ECO on T13, release run 1       sign-off, FAIL (frozen)               +23.9     0.0       +7.2       FF      --         0         0    --          Back-end closure runs
 EE7   Tracker  ECO on T13, no wider resize     SIGNOFF PASS (trial)                  +22.5     0.0       +7.1       FF      --         0         0    --          Back-end closure runs
+E21   Engine   E19, routed-database stage      sign-off copy, design checks pass     +9.3      0.0       +5.2       FF      9          0         0    79,979      Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

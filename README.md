@@ -78,8 +78,10 @@ Open:
   the top's register groups) and one pin 1.9 ps over the slew limit (E19).
   The head's routed-database stage (flow/route_fix.tcl) buffers them; on
   E19's database (run E21) it added ten cells and routed them with no
-  marker, for +5.2 ps of hold and no slew miss in the flow's own final
-  timing. It has not yet run in a release run.
+  marker, and a copy of the engine's sign-off configuration pointed at E21
+  passed every design check (setup +9.3 ps, hold +5.2 ps, no slew miss,
+  routing, LVS and the DRC deck); the copy cannot judge levels or record,
+  nor count the partitions' power. It has not yet run in a release run.
 - Flat timing fails by 70.9 ps of setup at SS on sample and scan inputs
   into the lanes (E19). The cause is in the views: a lane's view gives its
   input checks at the 80 ps input transition that it was written with,
