@@ -555,6 +555,22 @@ the IR drop were not counted either):
   PASS  routing, lvs, drc, clocks, sdc, bench, gatesim, rtl, equiv, coverage, mutants
   SIGNOFF FAIL srs_engine_e21 (not signed off): 28 passed; failed: levels, record
 
+Flat timing and the partitions' input transition
+------------------------------------------------
+
+Flat timing of E19 fails by 70.9 ps of setup at SS on sample and scan
+inputs into the lanes, where the engine's sign-off with the partitions'
+views passes. The lane's view gives scalar setup and hold checks at its
+inputs (``sample_tdata[48]``: -100.4 ps setup, 140.8 ps hold), written at
+the 80 ps input transition of the view session, while the top's repeated
+wire delivered a slow edge to the lane's first buffer (``hold5892``),
+which took 342.9 ps. A first attempt to hold the partitions' input pins
+to 80 ps by ``set_max_transition`` in the engine's stages stopped at once
+(``STA-0100 unsupported object type Pin``), so it was taken out. The
+limit must come with the views instead: a ``max_transition`` on each
+input pin of the written Liberty, which the engine's repair and sign-off's
+slew check then both see.
+
 Not run
 =======
 
