@@ -571,6 +571,41 @@ limit must come with the views instead: a ``max_transition`` on each
 input pin of the written Liberty, which the engine's repair and sign-off's
 slew check then both see.
 
+Release run 2
+=============
+
+A clean checkout of commit 3c3dea8 beside the project (so that sign-off's
+lock check compared the lock) was built and signed off with
+``make -k -j3 signoff``, ``make eco-tracker``, ``make eco-signoff-tracker``,
+``make handoff-eco``, the revised engine's sign-off (started by hand beside
+the base engine's, once the base hand-off existed), ``make flat-timing``,
+``make targets`` and the scan shift simulations, four threads a stage. The
+lane and the tracker reproduced R13 and T13 figure for figure, the ECO
+stage on T13 made the same edits as EE7, and the engine's routed-database
+stage made the same ten edits as in E21, so that the engine of this run is
+E21 again.
+
+::
+
+  SIGNOFF PASS srs_lane: 28 passed
+  SIGNOFF PASS srs_tracker: 28 passed
+  SIGNOFF PASS srs_tracker_eco: 30 passed                 (135 added, none moved)
+  SIGNOFF FAIL srs_engine: 27 passed; failed: slack, electrical, record
+    fail pending/*: nothing fails under the pending row srs_engine:slack: remove the row
+    fail pending/*: nothing fails under the pending row srs_engine:electrical: remove the row
+    fail wire_length_um: 1.8158e+05, recorded as 1.8569e+05 (within 3.71e+03)
+  SIGNOFF FAIL srs_engine_eco: 30 passed; failed: record (no recorded row)
+  CHECK FAIL flat_timing func slow (setup clk WNS -70.6 ps, TNS -284.1 ps, 14 endpoints)
+  CHECK PASS flat_timing func fast (hold clk +5.2 ps, port skew 59.7 ps at u_lane3)
+
+Every design check of the engine passes (setup +9.3 ps, hold +5.2 ps, the
+slew limit, routing, the DRC deck, LVS, IR drop, clocks, levels); its
+verdict fails on the configuration's own records: two pending rows that
+the run's commit still held for E19's misses, and a wire length that
+differs from E18's recorded figure. The head removes the rows; recording
+the engine's and the revised engine's figures needs a sign-off run of
+about an hour each, which did not fit after this run.
+
 Not run
 =======
 
