@@ -598,6 +598,13 @@ E21 again.
   CHECK FAIL flat_timing func slow (setup clk WNS -70.6 ps, TNS -284.1 ps, 14 endpoints)
   CHECK PASS flat_timing func fast (hold clk +5.2 ps, port skew 59.7 ps at u_lane3)
 
+The project's own checks of the same run: ``make targets`` passes at every
+level (IR drop 2.48% along the supply path), the scan shift simulation
+passes through every chain of the lane, the tracker, the engine and the
+revised tracker, the four-state reset simulation passes, and the
+displacement report passes (135 added, none moved, over the tracker and
+the top).
+
 Every design check of the engine passes (setup +9.3 ps, hold +5.2 ps, the
 slew limit, routing, the DRC deck, LVS, IR drop, clocks, levels); its
 verdict fails on the configuration's own records: two pending rows that

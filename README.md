@@ -29,7 +29,10 @@ commit 3c3dea8 with the commands of this README (`make -k -j3 signoff`,
 revised engine's sign-off, `make flat-timing`, `make targets`, the scan
 shift simulations): the lane and the tracker reproduced R13 and T13 figure
 for figure, the engine reproduced E21 (E19 with the routed-database stage,
-same ten edits), and the revised tracker EE7. The flow files of the head
+same ten edits), and the revised tracker EE7. In the same run the targets
+check, the scan shift simulations of every chain (both revisions), the
+four-state reset simulation and the displacement report pass, and flat
+timing passes three of its four runs. The flow files of the head
 are those of 3c3dea8; later commits change documents and pending rows
 only.
 
