@@ -130,3 +130,44 @@ proc write_timing_reports {stage} {
     report_worst_slack -max -digits 1
     report_tns -digits 1
 }
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# write_timing_model gives each input one set of checks and delays, taken at
+# the one transition that the session sets. A slower edge at the parent
+# makes the block's first stage slower than its view says (run E21: 343 ps
+# behind a top wire at 320 ps, against the 80 ps that the lane's view was
+# written with; flat timing -70.6 ps). Each data input of the written model
+# therefore gets that transition as its max_transition, in the library's
+# time unit, so that the parent's repair and sign-off hold every edge into
+# the block to what its view was made for. The clocks keep the kit's limit.
+proc limit_view_input_transitions {lib_file transition_ps clock_ports} {
+    set channel [open $lib_file r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {time_unit\s*:\s*"1ps"\s*;} $text]} {
+        utl::error FLW 40 "$lib_file: time unit other than 1ps."
+    }
+    set output {}
+    set pin {}
+    set limited 0
+    foreach line [split [string trimright $text \n] \n] {
+        if {[regexp {^\s*(pin|bus)\("([^"]+)"\)\s*\{} $line -> kind name]} {
+            set pin [expr {$kind eq "pin" ? $name : {}}]
+        }
+        lappend output $line
+        if {$pin ne {} && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]
+            && [lsearch -exact $clock_ports $pin] < 0} {
+            lappend output "${indent}max_transition : [format %.1f $transition_ps];"
+            incr limited
+        }
+    }
+    if {$limited == 0} {
+        utl::error FLW 41 "$lib_file: no data input to limit."
+    }
+    set channel [open $lib_file w]
+    puts $channel [join $output \n]
+    close $channel
+    utl::info FLW 42 "$lib_file: max_transition $transition_ps ps on $limited inputs."
+}

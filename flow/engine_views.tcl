@@ -71,3 +71,5 @@ set_input_transition $input_transition [all_inputs -no_clocks]
 
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
     $output_dir/${design_top}_$corner.lib
+limit_view_input_transitions $output_dir/${design_top}_$corner.lib \
+    $input_transition {clk pclk}

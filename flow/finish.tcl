@@ -56,6 +56,8 @@ if {[info exists ::env(CORNER)]} {
 
     write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
         $build_dir/${design_top}_$corner.lib
+    limit_view_input_transitions $build_dir/${design_top}_$corner.lib \
+        $input_transition {clk}
     if {$corner eq "slow"} {
         write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef
     }

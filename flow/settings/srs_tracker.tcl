@@ -98,8 +98,10 @@ set repair_max_utilization    75
 # ----------------------------------------------------------------------------
 # Clock and input transitions (ps) by corner for the timing models. The
 # clock's is what the engine's trunk delivers at the partition pins, and the
-# inputs' that of a repeated top wire. A slower edge at the top is seen only
-# by flat timing, which judges every boundary path with its real slew.
+# inputs' that of a repeated top wire. Each data input of a model carries
+# its transition as max_transition (limit_view_input_transitions), so that
+# the engine's repair and sign-off keep every edge into the partition within
+# what the model was written for; flat timing judges the real edges.
 set view_transitions {
     slow    {40 80}
     typical {30 60}
