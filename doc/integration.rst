@@ -336,8 +336,14 @@ for.
   check at a boundary read 17.6 ps better through the view than flat
   (design review K3).
 - Setup and hold arcs are scalars, taken at the input edge of the table
-  above. A slower edge at a pin is seen only by flat timing with the
-  netlists and SPEF.
+  above. Every data input of a view therefore carries that edge as its
+  ``max_transition`` (``limit_view_input_transitions`` in
+  ``flow/common.tcl``): a parent's repair and timing keep each edge into
+  the block within what its view was written for, and the chip must hold
+  the engine's inputs to 80 ps at the slow corner and 40 ps at the fast
+  corner. The clocks keep the kit's limit. A faster edge than the table's
+  reads the block's first stage a little faster than the view, which flat
+  timing with the netlists and SPEF judges.
 - The views are written in the functional mode, where ``scan_en`` is held
   at 0, so ``scan_en`` has no arc. The shift mode is timed with the
   netlists, SPEF and shift SDC.
