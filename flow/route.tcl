@@ -87,6 +87,14 @@ while {$round < 3
     repair_timing -setup -setup_margin $setup_margin_ps \
         -max_utilization $repair_max_utilization
     unset_case_analysis [get_ports scan_en]
+    # Hold repair legalizes the whole block first, at the legalizer's default
+    # reach, and stopped there on three of the repeaters that repair_design
+    # had put over a lane (DPL-0036 in the engine of release run 3, once the
+    # partitions' views limited their input transitions). A level with a
+    # wider reach therefore legalizes with it before hold repair.
+    if {$legalize_options ne {}} {
+        detailed_placement {*}$legalize_options
+    }
     repair_timing -hold -hold_margin $route_hold_margin_ps \
         -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_pct
     set_case_analysis 0 [get_ports scan_en]
