@@ -613,6 +613,66 @@ differs from E18's recorded figure. The head removes the rows; recording
 the engine's and the revised engine's figures needs a sign-off run of
 about an hour each, which did not fit after this run.
 
+Release run 3: the views' input limit (E22)
+============================================
+
+The partitions' views now carry their input transition as the
+``max_transition`` of every data input (80 ps in the slow view, 60 ps in
+the typical one and 40 ps in the fast one; ``limit_view_input_transitions``
+in flow/common.tcl), so that the engine's repair and sign-off hold every
+edge into a partition to what its view was written for, rather than the
+kit's 320 ps. Release run 3 started from a clean checkout of commit 2095519
+beside the project, with the commands of release run 2. The view sessions
+reported the limit on 166 inputs of the lane and 257 of the tracker, at
+each corner.
+
+::
+
+  SIGNOFF PASS srs_lane: 28 passed                      (setup +10.2 ps, hold +7.3 ps: R13 again)
+  SIGNOFF PASS srs_tracker: 28 passed                   (setup +6.7 ps, hold +7.4 ps: T13 again)
+  SIGNOFF PASS srs_tracker_eco: 30 passed               (setup +22.5 ps, hold +7.1 ps: EE7 again)
+
+The engine (E22) saw the limit from placement on. Repair at placement
+found 509 slew violations and inserted 996 repeaters in 492 nets; after
+the tree, setup read -21.5 ps at SS and hold -78.1 ps at SS and -62.0 ps
+at FF, before the route stage's hold repair. At global route the first
+repair round found 223 slew violations more and put 353 repeaters on 223
+nets, and setup repair took the worst path from -221.1 to -36.8 ps (with
+the stage's setup reserve). The round then stopped:
+
+::
+
+  [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+  [INFO DPL-0035]  wire4137
+  [INFO DPL-0035]  wire4136
+  [INFO DPL-0035]  wire4134
+  [ERROR DPL-0036] Detailed placement failed.
+
+Hold repair legalizes the block after each of its passes, at the legalizer's
+default reach (500 sites, about 27 um, and 100 rows), not at the 150 um
+that the engine's stages give ``detailed_placement`` for repeaters over a
+partition (runs E9 and E11). Three of the new repeaters lay over a lane,
+further than that from a free site. Commit 572b65f legalizes at the
+level's own reach between setup and hold repair, in a branch that only a
+level with ``legalize_displacement_um`` takes (the engine alone): the lane
+and the tracker run no new step. With it, the same round legalized 9,966
+cells, the furthest by 35.4 um, and went on to hold repair (1,097
+endpoints at -102.8 ps at FF, the worst on the sequencer's slot
+registers and the descriptor registers beside them, scan inputs among
+them). That repair legalizes the block after each of its passes and had
+taken the block from 10,038 to 11,308 cells after 95 minutes, where the
+whole route stage of E21 had taken about 40; it was still running when
+these notes were written, and its cause (whether the new limits on the
+partitions' pins leave the hold repair fewer moves) was not yet read.
+
+Because the lane's and the tracker's stages take no new step, their
+databases, views and the revised tracker of the run's first part were
+kept: the release checkout was moved to 572b65f and those files and the
+engine's stages up to the tree were marked up to date (``make -t``), and
+the engine was built again from its route stage. The engine's sign-off in
+this run is run with ``--record``, which writes its figures to
+runs/signoff.csv of the release checkout, for the revised engine too.
+
 Not run
 =======
 

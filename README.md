@@ -20,34 +20,32 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-The design is **not signed off** as a whole, though every design check of
-every level now passes in one clean-checkout run. The figures below name
-the runs that made them; the run records in [runs/](runs/runs.rst) give
-the flow of each. Release run 2 built and signed off a clean checkout of
-commit 3c3dea8 with the commands of this README (`make -k -j3 signoff`,
-`make eco-tracker`, `make eco-signoff-tracker`, `make handoff-eco`, the
-revised engine's sign-off, `make flat-timing`, `make targets`, the scan
-shift simulations): the lane and the tracker reproduced R13 and T13 figure
-for figure, the engine reproduced E21 (E19 with the routed-database stage,
-same ten edits), and the revised tracker EE7. In the same run the targets
-check, the scan shift simulations of every chain (both revisions), the
-four-state reset simulation and the displacement report pass, and flat
-timing passes three of its four runs. The flow files of the head
-are those of 3c3dea8; later commits change documents and pending rows
-only.
+The design is **not signed off** as a whole. Release run 2 (a clean
+checkout of commit 3c3dea8) passed every design check of every level: the
+lane, the tracker and the revised tracker gave `SIGNOFF PASS`, the engine
+failed only on its configuration's records, and flat timing failed one of
+its four runs (-70.6 ps of setup at SS on inputs into the lanes, whose
+views were written at an 80 ps input edge while the top delivered up to
+320 ps).
 
-| Level | Revision | Verdict in release run 2 | Run |
+Since then the partitions' timing views carry their input transition as
+the `max_transition` of every data input (commit 2095519), so that the
+engine's repair and sign-off hold each edge into a partition to what its
+view was written for, and the engine's route stage legalizes at its own
+reach before hold repair (commit 572b65f), which the new repeaters over
+the lanes needed. Release run 3 (clean checkout of 2095519, its engine
+from the route stage on at 572b65f) reproduced the lane, the tracker and
+the revised tracker figure for figure; its engine (E22) was still in the
+hold repair of its route stage when this README was written, so the
+engine's figures below are still those of E21 (release run 2).
+
+| Level | Revision | Verdict | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS` (lock compared) | R13 |
-| `srs_tracker` | base | `SIGNOFF PASS` | T13 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (135 added, none moved) | EE7 |
-| `srs_engine` | base | `SIGNOFF FAIL` on its configuration's records alone: every design check passes (setup +9.3 ps, hold +5.2 ps, slew, routing, DRC deck, LVS, IR, clocks, levels); slack and electrical fail only because their pending rows named nothing that still fails, and record because the wire length (181,580 um) differs from E18's recorded figure | E21 |
-| `srs_engine` | stale-entry restart | `SIGNOFF FAIL` on record alone (no recorded row yet); frozen, levels and the change's goals pass | E21 with EE7 |
-
-The head removes the two stale pending rows. The engine's figures must be
-recorded (`signoff run signoff/srs_engine.toml --record`, and the same for
-the revision) and the release run repeated for `SIGNOFF PASS`; that run
-did not fit in this session.
+| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 and 3, lock compared) | R13 |
+| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 and 3) | T13 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2 and 3; 135 added, none moved) | EE7 |
+| `srs_engine` | base | release run 2: `SIGNOFF FAIL` on its configuration's records alone (every design check passes: setup +9.3 ps, hold +5.2 ps, slew, routing, DRC deck, LVS, IR, clocks, levels); release run 3: not reached | E21, E22 |
+| `srs_engine` | stale-entry restart | release run 2: `SIGNOFF FAIL` on record alone (no recorded row); release run 3: not reached | E21 with EE7 |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
 sign-off printouts are in [runs/signoff/](runs/signoff).
@@ -85,20 +83,17 @@ Closed:
 
 Open:
 
-- The engine's and the revised engine's figures are not recorded, so
-  their record checks fail; with them recorded and the stale pending rows
-  gone (the head), the engine's configuration has no failing check left
-  in release run 2.
-- Flat timing fails by 70.6 ps of setup at SS on sample and scan inputs
-  into the lanes (release run 2; the other three runs pass, with hold at
-  +5.2 ps and port register skew at most 59.7 ps). The lanes' views give
-  scalar input checks at the 80 ps transition they were written with,
-  while the top's wires deliver up to 320 ps to a lane's first buffer,
-  which then takes 343 ps. The views must carry that transition as a
-  limit on their input pins, so that the top's repair and sign-off hold
-  it (Back-end closure runs).
-- Release 1.0: release runs 1 and 2 are recorded; the release waits for
-  the engine's recorded figures and flat timing.
+- The engine with the views' input limits (E22): its route stage, the
+  routed-database stage, its sign-off with `--record` and the revised
+  engine's, then flat timing on it. Until then the engine's and the
+  revised engine's record checks fail (no recorded figures of a current
+  engine) and flat timing stands at -70.6 ps (release run 2).
+- E22's hold repair at global route ran far longer than E21's (1,097
+  endpoints at -102.8 ps at FF, 95 minutes and 1,270 cells in, still
+  running); whether the limits on the partitions' pins leave it fewer
+  moves was not yet read (Back-end closure runs).
+- Release 1.0: release runs 1 to 3 are recorded; the release waits for a
+  signed-off engine and flat timing.
 
 Known weaknesses:
 
@@ -113,8 +108,9 @@ Known weaknesses:
   tracker +6.7 ps and +7.4 ps (T13), within the 4 to 6 ps by which a
   block's hold can read worse in flat timing.
 - The partitions' timing views give scalar input checks at one input
-  transition (80 ps at SS), so a slower edge at a partition pin is not
-  seen by the engine's sign-off (flat timing, E19).
+  transition (80 ps at SS, 40 ps at FF), now held as a limit on each data
+  input; a faster edge reads the partition's first stage a little faster
+  than its view, which only flat timing judges.
 - The partitions' timing views give one clock-to-output arc for early and
   late, so a boundary hold can read up to 18 ps better at the top than in
   the partition (design review K3); flat timing is the judge.
