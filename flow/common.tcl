@@ -147,7 +147,7 @@ proc limit_view_input_transitions {lib_file transition_ps clock_ports} {
     set text [read $channel]
     close $channel
     if {![regexp {time_unit\s*:\s*"1ps"\s*;} $text]} {
-        utl::error FLW 40 "$lib_file: time unit other than 1ps."
+        utl::error FLW 50 "$lib_file: time unit other than 1ps."
     }
     set output {}
     set pin {}
@@ -164,10 +164,10 @@ proc limit_view_input_transitions {lib_file transition_ps clock_ports} {
         }
     }
     if {$limited == 0} {
-        utl::error FLW 41 "$lib_file: no data input to limit."
+        utl::error FLW 51 "$lib_file: no data input to limit."
     }
     set channel [open $lib_file w]
     puts $channel [join $output \n]
     close $channel
-    utl::info FLW 42 "$lib_file: max_transition $transition_ps ps on $limited inputs."
+    utl::info FLW 52 "$lib_file: max_transition $transition_ps ps on $limited inputs."
 }

@@ -100,8 +100,13 @@ while {$round < 3
     set_case_analysis 0 [get_ports scan_en]
 
     detailed_placement {*}$legalize_options
-    global_route -end_incremental \
-        -congestion_report_file $build_dir/route_congestion_repair_$round.rpt
+    # An overflow here stops the stage (GRT-0116) and wrote no report in
+    # E22, so the repaired placement is kept for reading the congestion map.
+    if {[catch {global_route -end_incremental \
+            -congestion_report_file $build_dir/route_congestion_repair_$round.rpt} message]} {
+        write_db $build_dir/route_repair_${round}_failed.odb
+        utl::error FLW 53 "Global route after repair round $round: $message"
+    }
     estimate_parasitics -global_routing
     read_constraints_on_parasitics
     write_corner_reports global_route_repair_$round

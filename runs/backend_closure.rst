@@ -656,22 +656,57 @@ further than that from a free site. Commit 572b65f legalizes at the
 level's own reach between setup and hold repair, in a branch that only a
 level with ``legalize_displacement_um`` takes (the engine alone): the lane
 and the tracker run no new step. With it, the same round legalized 9,966
-cells, the furthest by 35.4 um, and went on to hold repair (1,097
+cells, the furthest by 35.4 um, and went on to hold repair: 1,097
 endpoints at -102.8 ps at FF, the worst on the sequencer's slot
-registers and the descriptor registers beside them, scan inputs among
-them). That repair legalizes the block after each of its passes and had
-taken the block from 10,038 to 11,308 cells after 95 minutes, where the
-whole route stage of E21 had taken about 40; it was still running when
-these notes were written, and its cause (whether the new limits on the
-partitions' pins leave the hold repair fewer moves) was not yet read.
+registers and the descriptor registers beside them, most of them scan
+inputs. The worst, ``scan_user[2]_reg`` to
+``u_sequencer.g_slot[1].user[36]_reg/SI``, has its launch clock at
+416.9 ps and its capture clock at 556.4 ps at FF. Hold repair legalizes
+the block after each of its passes; it inserted 697 hold buffers and
+ended at +15.0 ps by its own count, after about two hours and a quarter,
+where the whole route stage of E21 had taken about 40 minutes. The
+round's global route then stopped:
+
+::
+
+  [INFO RSZ-0032] Inserted 697 hold buffers.
+  [INFO DPL-0005] Max displacement: +/- 2777 sites horizontally, +/- 555 rows vertically.
+  max displacement           13.6 u
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage wrote neither its congestion report nor a database there, so
+the overflow could not be located, and at 12,036 cells (10,486 nets
+routed at 10.5% of the resources before the round) it is local. The
+route stage now keeps the repaired placement when that global route fails
+(``route_repair_N_failed.odb``, message FLW-53), for reading the
+congestion map.
+
+One cause was read on the tree database (``cts.odb``) with both corners
+loaded, as the route stage loads them: the placement stage reads the slow
+views alone, so its repair held the partitions' inputs to the slow view's
+80 ps, and the fast view's 40 ps was first seen at global route. With
+placement parasitics, 17 pins break a limit at the tree: the lanes'
+``sof_credit`` (up to 302.6 ps at FF against 40), ``scan_in`` of
+``u_lane1`` and ``u_lane3`` (115 to 154 ps against 40) and the enables
+of the sequencer's three slot clock gates (up to 462.2 ps against 320).
+On global-route parasitics the first round found 223 violations and put
+353 repeaters on them; how many of those lay at partition pins was not
+counted.
+
+What remains open for the next engine: repair at placement with both
+corners' views, so that the partitions' fast limit is met where the cells
+can still move; the 140 ps between the top's register groups at FF that
+the scan chain crosses, which is most of the hold repair (why the tree
+gives those groups such different delays was not traced);
+and the congestion map of the failed round.
 
 Because the lane's and the tracker's stages take no new step, their
 databases, views and the revised tracker of the run's first part were
 kept: the release checkout was moved to 572b65f and those files and the
 engine's stages up to the tree were marked up to date (``make -t``), and
-the engine was built again from its route stage. The engine's sign-off in
-this run is run with ``--record``, which writes its figures to
-runs/signoff.csv of the release checkout, for the revised engine too.
+the engine was built again from its route stage. E22 stopped in that
+stage, so the run has no engine, revised engine, flat timing or targets
+result.
 
 Not run
 =======

@@ -209,7 +209,8 @@ global route before repair. E17's are E14's, which it reproduced pass for
 pass before its database was lost. R9's setup and hold are the flow's own; its sign-off failed on
 slew alone. E22's setup is that of the first repair round at global route after
 setup repair, with the stage's setup reserve, and its hold that of the
-same round before hold repair (release run 3).
+same round before hold repair, which then inserted 697 buffers before
+the round's global route stopped on congestion (release run 3).
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -261,7 +262,7 @@ E19   Engine   SDC read on wires, no root      sign-off, FAIL (slack, slew)     
 EE6   Tracker  ECO on T13, release run 1       sign-off, FAIL (frozen)               +23.9     0.0       +7.2       FF      --         0         0    --          Back-end closure runs
 EE7   Tracker  ECO on T13, no wider resize     SIGNOFF PASS (trial)                  +22.5     0.0       +7.1       FF      --         0         0    --          Back-end closure runs
 E21   Engine   E19, routed-database stage      sign-off copy, design checks pass     +9.3      0.0       +5.2       FF      9          0         0    79,979      Back-end closure runs
-E22   Engine   views' input limit, E21 flow    global route, hold repair running     -36.8     --        -102.8     FF      --         0         --   --          Back-end closure runs
+E22   Engine   views' input limit, E21 flow    global route, GRT-0116                -36.8     --        -102.8     FF      697        yes       --   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

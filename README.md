@@ -35,16 +35,17 @@ view was written for, and the engine's route stage legalizes at its own
 reach before hold repair (commit 572b65f), which the new repeaters over
 the lanes needed. Release run 3 (clean checkout of 2095519, its engine
 from the route stage on at 572b65f) reproduced the lane, the tracker and
-the revised tracker figure for figure; its engine (E22) was still in the
-hold repair of its route stage when this README was written, so the
-engine's figures below are still those of E21 (release run 2).
+the revised tracker figure for figure. Its engine (E22) stopped in the
+route stage: after 697 hold buffers the first repair round's global
+route ended in congestion (GRT-0116), so the engine's figures below are
+still those of E21 (release run 2).
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
 | `srs_lane` | base | `SIGNOFF PASS` (release runs 2 and 3, lock compared) | R13 |
 | `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 and 3) | T13 |
 | `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2 and 3; 135 added, none moved) | EE7 |
-| `srs_engine` | base | release run 2: `SIGNOFF FAIL` on its configuration's records alone (every design check passes: setup +9.3 ps, hold +5.2 ps, slew, routing, DRC deck, LVS, IR, clocks, levels); release run 3: not reached | E21, E22 |
+| `srs_engine` | base | release run 2: `SIGNOFF FAIL` on its configuration's records alone (every design check passes: setup +9.3 ps, hold +5.2 ps, slew, routing, DRC deck, LVS, IR, clocks, levels); release run 3: stopped at global route (GRT-0116) | E21, E22 |
 | `srs_engine` | stale-entry restart | release run 2: `SIGNOFF FAIL` on record alone (no recorded row); release run 3: not reached | E21 with EE7 |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
@@ -83,15 +84,18 @@ Closed:
 
 Open:
 
-- The engine with the views' input limits (E22): its route stage, the
-  routed-database stage, its sign-off with `--record` and the revised
-  engine's, then flat timing on it. Until then the engine's and the
-  revised engine's record checks fail (no recorded figures of a current
-  engine) and flat timing stands at -70.6 ps (release run 2).
-- E22's hold repair at global route ran far longer than E21's (1,097
-  endpoints at -102.8 ps at FF, 95 minutes and 1,270 cells in, still
-  running); whether the limits on the partitions' pins leave it fewer
-  moves was not yet read (Back-end closure runs).
+- The engine with the views' input limits. E22 stopped at global route
+  after repair (GRT-0116, no database kept; the stage now keeps one). Its
+  hold repair took 697 buffers and two hours and a quarter for 1,097
+  endpoints at up to -102.8 ps at FF, mostly scan inputs between the
+  top's register groups, whose clocks lie up to 140 ps apart at FF. The
+  placement stage repairs with the slow views alone, so the partitions'
+  40 ps fast limit is first met at global route; placement should repair
+  with both corners' views (Back-end closure runs).
+- Until an engine with those views is built and signed off with
+  `--record`, the engine's and the revised engine's record checks fail
+  (no recorded figures of a current engine), and flat timing stands at
+  -70.6 ps (release run 2).
 - Release 1.0: release runs 1 to 3 are recorded; the release waits for a
   signed-off engine and flat timing.
 
