@@ -681,24 +681,42 @@ route stage now keeps the repaired placement when that global route fails
 (``route_repair_N_failed.odb``, message FLW-53), for reading the
 congestion map.
 
-One cause was read on the tree database (``cts.odb``) with both corners
-loaded, as the route stage loads them: the placement stage reads the slow
-views alone, so its repair held the partitions' inputs to the slow view's
-80 ps, and the fast view's 40 ps was first seen at global route. With
-placement parasitics, 17 pins break a limit at the tree: the lanes'
-``sof_credit`` (up to 302.6 ps at FF against 40), ``scan_in`` of
-``u_lane1`` and ``u_lane3`` (115 to 154 ps against 40) and the enables
-of the sequencer's three slot clock gates (up to 462.2 ps against 320).
-On global-route parasitics the first round found 223 violations and put
-353 repeaters on them; how many of those lay at partition pins was not
-counted.
+The tree database (``cts.odb``) was read with both corners loaded, as the
+route stage loads them. With placement parasitics, 17 pins break a limit
+there: the lanes' ``sof_credit`` (up to 302.6 ps at FF against 40),
+``scan_in`` of ``u_lane1`` and ``u_lane3`` (107 to 154 ps against 40) and
+the enables of the sequencer's three slot clock gates (up to 462.2 ps
+against 320). On global-route parasitics the first round found 223
+violations and put 353 repeaters on them; how many of those lay at
+partition pins was not counted.
 
-What remains open for the next engine: repair at placement with both
-corners' views, so that the partitions' fast limit is met where the cells
-can still move; the 140 ps between the top's register groups at FF that
-the scan chain crosses, which is most of the hold repair (why the tree
-gives those groups such different delays was not traced);
-and the congestion map of the failed round.
+Two trials from a copy of the project on the same databases followed,
+each judged at the tree:
+
+- Placement repair with both corners' views (the placement stage reads
+  the slow views alone): 500 slew violations and 1,043 repeaters against
+  E22's 509 and 996, the tree's timing the same to 0.1 ps, and the same
+  17 pins over a limit. The fast limit is not first met at global route
+  for want of the fast views at placement, so the change was taken out.
+- The lanes' ``sof_credit`` is a constant: synthesis gives the engine one
+  tie cell for every constant, and its net ran to three lanes and six
+  other loads, which repair does not buffer. With a tie cell of its own
+  for each partition pin on a tied net (``split_tied_partition_pins``,
+  three cells), run E23 from the floorplan reached the tree with setup at
+  +1.4 ps at SS and hold at -64.1 ps at SS and -43.3 ps at FF (E22:
+  -21.5, -78.1 and -62.0 ps), 55 slew violations at placement, and two
+  pins over a limit at the tree (``u_lane3/scan_in[2]`` and ``[3]``,
+  84.9 ps against 40). Its global placement, however, diverged
+  (GPL-0998) and took its snapshot at iteration 315 with an overflow of
+  0.185, where E22's ended at iteration 343; the better figures may owe
+  as much to that as to the tie cells, and a placement that diverged is no
+  base for routing.
+
+What remains open for the next engine: global placement that converges
+with the split tie cells; the 140 ps between the top's register groups at
+FF that the scan chain crosses, which was most of E22's hold repair (why
+the tree gives those groups such different delays was not traced); the
+lanes' ``scan_in`` edges; and the congestion map of a failed round.
 
 Because the lane's and the tracker's stages take no new step, their
 databases, views and the revised tracker of the run's first part were

@@ -97,6 +97,10 @@ set place_slew_margin_pct     25
 # legalized (runs E9 and E11 stopped on them).
 set legalize_displacement_um  150
 
+# Each partition pin on a tied net gets a tie cell of its own, since the
+# partitions' views limit every data input's transition (run E22).
+set split_tied_partition_pins 1
+
 # Long top-level nets cross the lanes and the tracker on M6 and M7 only, so
 # their wires are estimated with M6 rather than the platform's average of
 # the lower layers, which has 2.7 times the resistance.

@@ -88,10 +88,14 @@ Open:
   after repair (GRT-0116, no database kept; the stage now keeps one). Its
   hold repair took 697 buffers and two hours and a quarter for 1,097
   endpoints at up to -102.8 ps at FF, mostly scan inputs between the
-  top's register groups, whose clocks lie up to 140 ps apart at FF. The
-  placement stage repairs with the slow views alone, so the partitions'
-  40 ps fast limit is first met at global route; placement should repair
-  with both corners' views (Back-end closure runs).
+  top's register groups, whose clocks lie up to 140 ps apart at FF.
+  The lanes' `sof_credit`, a constant, shared one tie cell with six other
+  loads and reached the lanes at 302.6 ps against the views' 40 ps; the
+  engine now gives each tied partition pin a tie cell of its own. A trial
+  with it (E23, from a copy of the project) reached the tree with setup
+  +1.4 ps and hold -43.3 ps at FF (E22: -21.5 and -62.0 ps), but its
+  global placement diverged (GPL-0998), so it is no base for routing
+  (Back-end closure runs).
 - Until an engine with those views is built and signed off with
   `--record`, the engine's and the revised engine's record checks fail
   (no recorded figures of a current engine), and flat timing stands at
