@@ -290,52 +290,6 @@ if {[info exists split_tied_ports] && $split_tied_ports} {
 puts "Tie cells added for shared output ports: $tie_index"
 
 # ----------------------------------------------------------------------------
-# Tied partition inputs
-# ----------------------------------------------------------------------------
-# Synthesis gives the engine one tie cell for every constant. Its net then
-# runs to pins of several partitions, and the partitions' views limit each
-# data input's transition (40 ps at the fast corner): the tie net into the
-# lanes' sof_credit read 302.6 ps there, which no repair mends (run E22). In
-# the levels that set split_tied_partition_pins, each partition pin on a
-# tied net gets a tie cell and net of its own, which global placement puts
-# beside it.
-set partition_tie_index 0
-if {[info exists split_tied_partition_pins] && $split_tied_partition_pins} {
-    foreach net [$block getNets] {
-        set driver ""
-        set partition_loads {}
-        set other_loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[[[$iterm getInst] getMaster] getName] in {srs_lane srs_tracker}} {
-                lappend partition_loads $iterm
-            } else {
-                incr other_loads
-            }
-        }
-        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set partition_loads [lsort -command {apply {{a b} {
-            string compare "[[$a getInst] getName]/[[$a getMTerm] getName]" \
-                "[[$b getInst] getName]/[[$b getMTerm] getName]"}}} $partition_loads]
-        if {$other_loads == 0 && [$net getBTerms] eq {}} {
-            set partition_loads [lrange $partition_loads 1 end]
-        }
-        foreach load $partition_loads {
-            set name tie_partition_[incr partition_tie_index]
-            set tie [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
-            set tie_net [odb::dbNet_create $block ${name}_net]
-            $load disconnect
-            $load connect $tie_net
-            [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
-        }
-    }
-}
-puts "Tie cells added for tied partition pins: $partition_tie_index"
-
-# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 # Flops are replaced before the outline is sized, so that the starting

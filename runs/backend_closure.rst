@@ -711,9 +711,22 @@ each judged at the tree:
   0.185, where E22's ended at iteration 343; the better figures may owe
   as much to that as to the tie cells, and a placement that diverged is no
   base for routing.
+- The same tie cells made in the placement stage instead, after global
+  placement, each set at its pin for the legalizer (run E24): global
+  placement is E22's, and so are the repair at placement (509 violations,
+  996 repeaters) and the tree's timing (setup -21.5 ps, hold -62.0 ps at
+  FF), while the three ``sof_credit`` pins are off the list of pins over a
+  limit (14 remain). The split now lives there.
 
-What remains open for the next engine: global placement that converges
-with the split tie cells; the 140 ps between the top's register groups at
+Of the 14, the three slot clock gates' enables and three gates on the same
+nets read up to 462.2 ps against 320, and the lanes' ``scan_in`` up to
+154.4 ps against 40: ``u_lane1/scan_in[2]`` is driven by ``wire333``, a
+BUFx12f that stands 150 um east and 87 um north of the pin, after a
+legalization that moved cells by up to 90.8 um. Why repair at placement
+leaves these nets was not read.
+
+What remains open for the next engine: the 14 pins above (repeaters that
+legalization moves far from the wire they were put on); the 140 ps between the top's register groups at
 FF that the scan chain crosses, which was most of E22's hold repair (why
 the tree gives those groups such different delays was not traced); the
 lanes' ``scan_in`` edges; and the congestion map of a failed round.

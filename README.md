@@ -91,11 +91,13 @@ Open:
   top's register groups, whose clocks lie up to 140 ps apart at FF.
   The lanes' `sof_credit`, a constant, shared one tie cell with six other
   loads and reached the lanes at 302.6 ps against the views' 40 ps; the
-  engine now gives each tied partition pin a tie cell of its own. A trial
-  with it (E23, from a copy of the project) reached the tree with setup
-  +1.4 ps and hold -43.3 ps at FF (E22: -21.5 and -62.0 ps), but its
-  global placement diverged (GPL-0998), so it is no base for routing
-  (Back-end closure runs).
+  engine's placement stage now gives each tied partition pin a tie cell of
+  its own (trial E24; made in the floorplan instead, trial E23, the cells
+  turned global placement divergent). At E24's tree 14 pins still break a
+  limit: the sequencer's slot clock-gate enables (up to 462.2 ps against
+  320) and the lanes' `scan_in` (up to 154.4 ps against 40), behind
+  repeaters that legalization moved far from their wires (Back-end
+  closure runs).
 - Until an engine with those views is built and signed off with
   `--record`, the engine's and the revised engine's record checks fail
   (no recorded figures of a current engine), and flat timing stands at
