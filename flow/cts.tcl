@@ -209,6 +209,17 @@ if {[sta::worst_slack_cmd max] < 0} {
         -max_utilization $repair_max_utilization
 }
 
+# The tree moves clock gates to their registers, and setup repair removes
+# repeaters: at the engine's tree, a slot clock gate's enable had moved
+# 110 um from its driver (462 ps against 320) and a lane's scan input had
+# lost the repeater beside its pin (154 ps against the view's 40 ps), run
+# E24. A level that sets cts_repair_design repairs slew and load again here.
+if {[info exists cts_repair_design] && $cts_repair_design} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $place_slew_margin_pct -cap_margin $place_slew_margin_pct
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # Scan shift paths need hold repair too, so scan_en is freed for it.
 if {$cts_hold_repair} {
     unset_case_analysis [get_ports scan_en]

@@ -721,12 +721,19 @@ each judged at the tree:
 Of the 14, the three slot clock gates' enables and three gates on the same
 nets read up to 462.2 ps against 320, and the lanes' ``scan_in`` up to
 154.4 ps against 40: ``u_lane1/scan_in[2]`` is driven by ``wire333``, a
-BUFx12f that stands 150 um east and 87 um north of the pin, after a
-legalization that moved cells by up to 90.8 um. Why repair at placement
-leaves these nets was not read.
+BUFx12f that stands 150 um east and 87 um north of the pin. Both were
+made by the tree stage, not left by placement: in the placed database the
+slot clock gate stood 25 um from its enable's driver, and the lane pin had
+a repeater (``wire2854``) 4 um away; the tree moved the gate to its
+registers, 110 um off, and the stage's setup repair removed the repeater.
+The tree stage ran no slew repair after that. With ``repair_design`` after
+the tree's setup repair (``cts_repair_design``, the engine alone; run
+E25), the stage found 30 slew violations and put 48 repeaters on them, and
+no pin breaks a limit at the tree; setup stays at -21.5 ps (total
+-62.4 ps against -21.5 ps) and hold at -78.1 ps at SS and -62.0 ps at FF.
 
-What remains open for the next engine: the 14 pins above (repeaters that
-legalization moves far from the wire they were put on); the 140 ps between the top's register groups at
+What remains open for the next engine: the route stage on E25's tree;
+the 140 ps between the top's register groups at
 FF that the scan chain crosses, which was most of E22's hold repair (why
 the tree gives those groups such different delays was not traced); the
 lanes' ``scan_in`` edges; and the congestion map of a failed round.

@@ -210,8 +210,8 @@ pass before its database was lost. R9's setup and hold are the flow's own; its s
 slew alone. E22's setup is that of the first repair round at global route after
 setup repair, with the stage's setup reserve, and its hold that of the
 same round before hold repair, which then inserted 697 buffers before
-the round's global route stopped on congestion (release run 3). E23's and
-E24's figures are those of the tree stage, before any hold repair, from a
+the round's global route stopped on congestion (release run 3). E23's to
+E25's figures are those of the tree stage, before any hold repair, from a
 copy of the project.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
@@ -267,6 +267,7 @@ E21   Engine   E19, routed-database stage      sign-off copy, design checks pass
 E22   Engine   views' input limit, E21 flow    global route, GRT-0116                -36.8     --        -102.8     FF      697        yes       --   --          Back-end closure runs
 E23   Engine   E22, a tie cell per lane pin    tree (trial), placement diverged      +1.4      0.0       -64.1      SS      --         --        --   --          Back-end closure runs
 E24   Engine   E22, tie cells after placement  tree (trial)                          -21.5     0.0       -78.1      SS      --         --        --   --          Back-end closure runs
+E25   Engine   E24, slew repair after tree     tree (trial)                          -21.5     -0.062    -78.1      SS      --         --        --   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -39,6 +39,9 @@ set slvt_limit_pct            25
 # estimates put the top's clock skew elsewhere than routing does, and the
 # hold buffers added for it left ten-buffer chains on setup paths (run E7).
 set cts_hold_repair           0
+# Slew and load repaired again after the tree (run E24: 14 pins over a limit
+# at the tree, behind moved clock gates and removed repeaters).
+set cts_repair_design         1
 set hold_max_buffer_pct       40
 
 # The last hold misses after routing get delay buffers on the routed

@@ -93,11 +93,11 @@ Open:
   loads and reached the lanes at 302.6 ps against the views' 40 ps; the
   engine's placement stage now gives each tied partition pin a tie cell of
   its own (trial E24; made in the floorplan instead, trial E23, the cells
-  turned global placement divergent). At E24's tree 14 pins still break a
-  limit: the sequencer's slot clock-gate enables (up to 462.2 ps against
-  320) and the lanes' `scan_in` (up to 154.4 ps against 40), behind
-  repeaters that legalization moved far from their wires (Back-end
-  closure runs).
+  turned global placement divergent). At E24's tree 14 pins still broke
+  a limit, behind clock gates that the tree moved and repeaters that its
+  setup repair removed; the tree stage now repairs slew again (trial E25:
+  no pin over a limit at the tree, setup and hold unchanged). No route
+  stage has run on E25 (Back-end closure runs).
 - Until an engine with those views is built and signed off with
   `--record`, the engine's and the revised engine's record checks fail
   (no recorded figures of a current engine), and flat timing stands at
