@@ -732,6 +732,13 @@ E25), the stage found 30 slew violations and put 48 repeaters on them, and
 no pin breaks a limit at the tree; setup stays at -21.5 ps (total
 -62.4 ps against -21.5 ps) and hold at -78.1 ps at SS and -62.0 ps at FF.
 
+On E25's tree, with placement parasitics, both corners and ``scan_en``
+free, 569 endpoints miss hold: 345 scan inputs, 126 data inputs, 24 scan
+enables and the rest the memories' write-data pins. The scan chains are
+stitched by location at global placement, before the tree gives the top's
+register groups their different delays, so a chain that runs from one
+group into a later-clocked one needs hold buffers on every such step.
+
 What remains open for the next engine: the route stage on E25's tree;
 the 140 ps between the top's register groups at
 FF that the scan chain crosses, which was most of E22's hold repair (why
