@@ -739,6 +739,12 @@ stitched by location at global placement, before the tree gives the top's
 register groups their different delays, so a chain that runs from one
 group into a later-clocked one needs hold buffers on every such step.
 
+E25's route stage was started from the same copy; at global route,
+before its repair rounds, it read setup -188.6 ps at SS (E22: -223.6 ps)
+and hold -93.6 ps at FF with -14.8 ns in all (E22: -102.8 ps and
+-16.5 ns), with no overflow. It was still in its first repair round when
+these notes were written.
+
 What remains open for the next engine: the route stage on E25's tree;
 the 140 ps between the top's register groups at
 FF that the scan chain crosses, which was most of E22's hold repair (why
