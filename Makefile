@@ -79,7 +79,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $(COMMON) $(BACKEND) $$(SD
 	$(run_env) $(OPENROAD) flow/cts.tcl $(call logged,$(@D)/cts.log)
 
 # Only the engine has partitions to balance.
-$(BUILD)/$(engine)/cts.odb: flow/cts_partitions.tcl flow/partition_clock.tcl flow/clock_trunk.tcl
+$(BUILD)/$(engine)/cts.odb: flow/cts_partitions.tcl flow/partition_clock.tcl flow/clock_trunk.tcl \
+        flow/scan.tcl
 $(BUILD)/$(engine)/route.odb: flow/route_partitions.tcl flow/partition_clock.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl $(COMMON) $(BACKEND) $$(SDC_%)

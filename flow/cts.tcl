@@ -194,6 +194,18 @@ apply_setup_reserve
 estimate_parasitics -placement
 write_corner_reports cts_tree
 
+# Chains reordered by clock branch, in the levels that set
+# scan_reorder_by_clock: at run E27's global route, 267 of the 374 hold
+# misses at FF were scan inputs, most of them steps from the corner's
+# free-running branch into a gated one. Reordered (run E28), the misses
+# there fell to 75 in all, for 10.8 mm of flop-to-flop chain against 5.1.
+if {[info exists scan_reorder_by_clock] && $scan_reorder_by_clock} {
+    source flow/scan.tcl
+    write_scan_report $build_dir/scan_chains.rpt [reorder_scan_chains_by_clock]
+    estimate_parasitics -placement
+    write_corner_reports cts_reordered
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -125,11 +125,20 @@ proc register_clock_pins {} {
 
 set leaf_delay_index 0
 
-# Register clock pins by the instance that drives their clock net.
+# Register clock pins by the instance that drives their clock net. The
+# memories' clock pins are left out: a leaf delay buffer set at a memory's
+# pin is legalized outside the macro's halo, and at the engine one such
+# buffer drove 44 ps of wire at the fast corner, clocking the report
+# queue's memory 124 ps after the registers that write it, against its
+# 50 ps hold time (run E26).
 proc clock_leaves {} {
     set leaves {}
     foreach pin $::register_pins {
-        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set net [$iterm getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 dict lappend leaves [[$iterm getInst] getName] $pin

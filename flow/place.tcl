@@ -59,6 +59,49 @@ if {[info exists split_tied_partition_pins] && $split_tied_partition_pins} {
     }
 }
 utl::info FLW 54 "Tie cells added for tied partition pins: $partition_tie_index"
+
+# ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+# The tree builder moves each clock gate to the centre of the registers it
+# clocks. At the engine, global placement had put the sequencer's slot
+# gates beside their enable logic in the row channel, 100 um from their
+# registers: the trunk grouped them by that place, and after the tree their
+# branch ran 76 ps of wire at the fast corner to reach them, the worst hold
+# path of run E25. In the levels that set place_clock_gates_at_registers,
+# each gate is set at its registers' centre here, before repair and
+# legalization, so that repair sees its enable path and the trunk groups it
+# where the tree keeps it.
+set moved_clock_gates 0
+if {[info exists place_clock_gates_at_registers] && $place_clock_gates_at_registers} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            incr count
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$count == 0} {
+            continue
+        }
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        incr moved_clock_gates
+    }
+}
+utl::info FLW 55 "Clock gates set at their registers' centre: $moved_clock_gates"
 read_level_constraints $::env(SDC_FILE)
 
 set_parasitic_estimates

@@ -93,7 +93,7 @@ proc split_into_strips {flops chain_count} {
 # and back through the east half, in rows of alternating direction, so that
 # both its ends lie near the pins.
 proc order_strip {strip bterm} {
-    lassign [pin_location $bterm] port_x port_y
+    lassign [port_location $bterm] port_x port_y
     set band [expr {round(5.4 * [[ord::get_db_block] getDefUnits])}]
     set half [expr {[llength $strip] / 2}]
     set ordered {}
@@ -123,7 +123,7 @@ proc order_strip {strip bterm} {
     return $ordered
 }
 
-proc pin_location {bterm} {
+proc port_location {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -252,4 +252,200 @@ proc write_scan_report {file_name report} {
         puts $channel [format "%-6s %-6s %6d  %s %s" $bit $clock $count $first $last]
     }
     close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Reordering by clock after the tree
+# ----------------------------------------------------------------------------
+# Chains are stitched by location before the tree exists. Once it is built,
+# the flops below one clock gate or group root share a branch, and a chain
+# that steps from an early branch into a later one needs hold delay on that
+# step. Each chain keeps its flops and its ends, and is reordered so that
+# it visits its branches from the latest to the earliest, each branch in
+# the same out-and-back order as before.
+
+# The branch of a flop: the clock gate or the group root above it.
+proc clock_branch {inst} {
+    set clock_pin [$inst findITerm CLK]
+    for {set depth 0} {$depth < 60} {incr depth} {
+        set net [$clock_pin getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set name [$driver getName]
+        if {[string match ICG* [[$driver getMaster] getName]]
+                || [string match clkbuf_register_* $name]
+                || [string match clkbuf_gate_* $name]} {
+            return $name
+        }
+        set clock_pin [$driver findITerm A]
+        if {$clock_pin eq "NULL"} {
+            return $name
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {[string match BUF* [$master getName]] && [$inst findITerm A] ne "NULL"}]
+}
+
+# Follows a net through buffers to the scan input or the scan-out port that
+# it feeds. Returns {kind object first_load}: kind is "flop" or "port",
+# first_load the load on the given net that leads there.
+proc scan_successor {net scan_out} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $inst $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $scan_out} {
+            return [list port $bterm $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_buffer $inst]} {
+            continue
+        }
+        set next [scan_successor [[$inst findITerm Y] getNet] $scan_out]
+        if {$next ne ""} {
+            return [list {*}[lrange $next 0 1] $iterm]
+        }
+    }
+    return ""
+}
+
+proc chain_length_um {flops} {
+    set scale [[ord::get_db_block] getDefUnits]
+    set total 0.0
+    foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        lassign [$previous getLocation] x0 y0
+        lassign [$flop getLocation] x1 y1
+        set total [expr {$total + (abs($x1 - $x0) + abs($y1 - $y0)) / double($scale)}]
+    }
+    return $total
+}
+
+proc reorder_scan_chains_by_clock {} {
+    set block [ord::get_db_block]
+    set report {}
+    set total_before 0.0
+    set total_after 0.0
+    foreach {clock first_bit chain_count} $::scan_chain_plan {
+        for {set bit $first_bit} {$bit < $first_bit + $chain_count} {incr bit} {
+            set scan_in [$block findBTerm "scan_in\[$bit\]"]
+            set scan_out "scan_out\[$bit\]"
+
+            # The chain as it stands, and the net that enters it
+            set flops {}
+            set net [$scan_in getNet]
+            set step [scan_successor $net $scan_out]
+            if {[lindex $step 0] ne "flop"} {
+                utl::error FLW 56 "Scan chain $bit has no flop after its input."
+            }
+            set entry_net [[[lindex $step 1] findITerm SI] getNet]
+            while {[lindex $step 0] eq "flop"} {
+                set flop [lindex $step 1]
+                lappend flops $flop
+                if {[llength $flops] > 100000} {
+                    utl::error FLW 57 "Scan chain $bit does not end."
+                }
+                set step [scan_successor [[$flop findITerm QN] getNet] $scan_out]
+            }
+            if {[lindex $step 0] ne "port"} {
+                utl::error FLW 58 "Scan chain $bit does not reach $scan_out."
+            }
+            set exit_load [lindex $step 2]
+
+            # Branches from the latest mean clock arrival to the earliest
+            set branches {}
+            foreach flop $flops {
+                dict lappend branches [clock_branch $flop] $flop
+            }
+            set means {}
+            dict for {branch members} $branches {
+                set total 0.0
+                foreach flop $members {
+                    set total [expr {$total + [clock_arrival_ps "[$flop getName]/CLK"]}]
+                }
+                lappend means [list $branch [expr {$total / [llength $members]}]]
+            }
+            set ordered {}
+            foreach entry [lsort -real -decreasing -index 1 $means] {
+                set located [lsort -integer -index 1 [lmap flop [dict get $branches [lindex $entry 0]] \
+                    {list $flop {*}[$flop getLocation]}]]
+                lappend ordered {*}[order_strip $located $scan_in]
+            }
+            set ordered [move_sync_from_chain_end $ordered]
+            set total_before [expr {$total_before + [chain_length_um $flops]}]
+            set total_after [expr {$total_after + [chain_length_um $ordered]}]
+
+            # Stitch again: the first flop takes the entry net, each other
+            # flop the output of the one before it, and the exit load moves
+            # to the last flop's output. Repeaters left without a load go.
+            set old_drivers {}
+            foreach flop $flops {
+                set si [$flop findITerm SI]
+                lappend old_drivers [$si getNet]
+                $si disconnect
+            }
+            $exit_load disconnect
+            set previous $entry_net
+            foreach flop $ordered {
+                [$flop findITerm SI] connect $previous
+                set previous [[$flop findITerm QN] getNet]
+            }
+            $exit_load connect $previous
+            foreach net $old_drivers {
+                remove_unloaded_repeaters $net
+            }
+            lappend report [list $bit $clock [llength $ordered] \
+                [[lindex $ordered 0] getName] [[lindex $ordered end] getName] [dict size $branches]]
+        }
+    }
+    utl::info FLW 59 [format "Scan chains reordered by clock branch: %.0f um between flops before, %.0f um after" \
+        $total_before $total_after]
+    return $report
+}
+
+# A repeater whose output drives nothing is removed, and so in turn is the
+# one before it.
+proc remove_unloaded_repeaters {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "" || ![is_buffer $driver]} {
+            return
+        }
+        set input_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
 }

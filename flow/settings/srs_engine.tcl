@@ -105,3 +105,7 @@ set split_tied_partition_pins 1
 # their wires are estimated with M6 rather than the platform's average of
 # the lower layers, which has 2.7 times the resistance.
 set signal_wire_layer         M6
+
+# The tree builder moves clock gates to their registers; they are set there
+# before repair at placement (run E26).
+set place_clock_gates_at_registers 1

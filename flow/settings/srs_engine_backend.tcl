@@ -82,3 +82,6 @@ set routing_adjustments {
 # few stubborn tiles for about 20 minutes a pass, and passes 15 to 20 took
 # the markers only from 23 to 19 (run E14).
 set detail_route_end_iteration 14
+
+# Scan chains reordered by clock branch after the tree (run E28).
+set scan_reorder_by_clock 1
