@@ -348,6 +348,13 @@ Here l is the lane, 0 to 3. Clock gates are ``ICGx1_ASAP7_75t_R`` with
 ``SE`` driven by ``scan_en``, so that every gated flop is clocked during
 shift.
 
+Chains are stitched by place at global placement. At the top, each chain
+is then reordered once the clock tree exists: it keeps its flops and its
+ends, and visits the branches of the tree below it (a clock gate or a
+group root) from the latest mean clock arrival to the earliest, so that a
+shift step from one branch into another never goes from an earlier clock
+into a later one and needs no hold delay for the skew between branches.
+
 The threshold voltages are used as listed in the following table.
 
 =========  ===================================================
@@ -592,9 +599,14 @@ buffer (the other two), so that the
 partitions and the registers share the trunk down to the row channel. The
 clock gates of a group are fed from the same point by a branch of their
 own, because the trees below the gates are shallower than the group's
-tree. The clock tree builder builds only below the group roots and the
-gates, and the memories' clock pins get a buffer beside them on the
-group's tree.
+tree. A clock gate stands at the centre of the registers it clocks, where
+the tree builder would move it, and belongs to the group in which those
+registers stand; it is set there in the placement stage, so that the
+gate's enable path is repaired where it ends up. The clock tree builder
+builds only below the group roots and the gates, and the memories' clock
+pins get a buffer beside them on the group's tree, without a leaf delay
+buffer of their own: such a buffer lands outside the macro's halo, away
+from the pin.
 
 Insertion delay and balance
 ---------------------------

@@ -759,6 +759,83 @@ the engine was built again from its route stage. E22 stopped in that
 stage, so the run has no engine, revised engine, flat timing or targets
 result.
 
+The top's hold misses by cause (E26 to E28)
+============================================
+
+E25's route stage was started once more from its copy and stopped by hand
+in its first hold repair (1,055 endpoints, -93.6 ps at FF), once the
+misses had been read by cause. On E25's tree database, global-routed in a
+session of its own with the fast views alone and timed with ``scan_en``
+free, 1,011 endpoints lay under the route stage's 15 ps hold margin at FF,
+620 of them missing (-15.6 ns in all). None of the weight was at the
+partitions' inputs (six sample pins, 0.0 ns); it was at the top's own
+registers and memories:
+
+::
+
+  endpoint kind                         under 15 ps  missing  total (ns)
+  scan inputs (SI)                              590      326     -6.74
+  data inputs (D)                               236      164     -6.57
+  report queue memory, write data                62       55     -1.30
+  scan enables (SE)                              60       36     -0.54
+  configuration memory, write data               41       29     -0.40
+
+Each cause was read on the worst paths' clocks and fixed in the flow;
+every trial below ran from a copy of the project on E25's global placement,
+four threads, and was judged on the same global-route session.
+
+- Clock gates. 163 of the 164 data-input misses ran from registers below
+  ``u_config_scan.u_desc_gate`` to the sequencer's slot registers, and the
+  worst scan step, ``scan_user[2]_reg`` to
+  ``u_sequencer.g_slot[1].user[36]_reg``, had its launch clock at 415.2 ps
+  and its capture clock at 546.1 ps. Global placement had put the three
+  slot clock gates beside their enable logic in the row channel, at
+  (226, 127) um, 100 um from their registers at (302, 157) um; the trunk
+  grouped them by that place (``channel_east``), and the tree builder then
+  moved each gate to its registers' centre, so the branch ran 76 ps of wire
+  at FF from the row channel to the gates. ``u_config_scan.u_desc_gate``
+  went the other way, from (369, 150) to (298, 188) um. Each gate is now set
+  at its registers' centre in the placement stage, before repair and
+  legalization (``place_clock_gates_at_registers``, the engine alone,
+  message FLW-55; 14 gates), so that repair sees its enable path and the
+  trunk groups it where the tree keeps it. Run E26: the slot gates joined
+  the corner's gated branch, leaf delay buffers fell from 422 to 163,
+  the partitions' latency from 810 to 777 ps, and at global route the
+  misses fell to 442 (-6.05 ns), two of them on data inputs.
+- Memory clocks. The report queue memory's 64 write-data pins now carried
+  -3.0 ns: its clock came through a leaf delay buffer that the balance had
+  set at the memory's pin and the legalizer had moved out of the macro's
+  halo, 44 ps of wire at FF from the pin, so the memory was clocked 124 ps
+  after the registers that write it, against its 50 ps hold time. The
+  memories' clock pins are now left out of the leaf balance. Run E27: the
+  memory's write data -0.11 ns, all misses 374 (-2.76 ns), 267 of them
+  scan inputs (-2.32 ns).
+- Scan order. Most of those steps ran from the corner's free-running
+  branch into a gated one (``u_registers.u_cfg_rdata_gate``,
+  ``u_report_queue.u_wdata_gate`` and others), since the chains are
+  stitched by place before the tree exists. The tree stage now reorders each
+  chain by clock branch (``scan_reorder_by_clock``, flow/scan.tcl, message
+  FLW-59): a chain keeps its flops, its scan-in net and its scan-out load,
+  and visits its branches from the latest mean arrival to the earliest,
+  each in the out-and-back order of the stitching. Run E28: chains of 531,
+  532, 532 and 87 flops as before, 10.8 mm between consecutive flops
+  against 5.1 mm, and at global route 75 misses (-0.35 ns), the worst the
+  first flop of each chain after its scan-in port (-46.0 ps), where the
+  port's budget meets the latest branch.
+
+::
+
+  run  global route before repair, FF     under 15 ps  missing  total (ns)  worst (ps)
+  E25  tie cells, slew repair after the tree     1,011      620     -15.64      -97.6
+  E26  clock gates at their registers               952      442      -6.05      -85.6
+  E27  E26, memories out of the leaf delays         908      374      -2.76      -45.4
+  E28  E27, chains reordered by clock branch        308       75      -0.35      -46.0
+
+The route stage's own figures at global route before repair, with both
+corners and its balance report, were for E28: setup -229.8 ps at SS
+(-16.3 ns in all, E22: -223.6 ps) and hold -72.4 ps at SS and -46.5 ps at
+FF (-0.60 ns; E25: -93.6 ps and -14.8 ns).
+
 Not run
 =======
 
