@@ -95,17 +95,38 @@ while {$round < 3
     if {$legalize_options ne {}} {
         detailed_placement {*}$legalize_options
     }
+    # Each hold buffer inserted on global-route parasitics routes its nets
+    # again at once, which took the engine's hold repair about 55 minutes
+    # for 153 endpoints (run E29; E28's, for 308, was stopped after 80). A
+    # level that sets route_hold_on_placement_estimates repairs hold on
+    # placement estimates instead, which put the engine's hold within 3 ps
+    # of global route at FF (run E28: -49.1 against -46.5 ps), and the
+    # round's global route then routes the new nets together; the next round
+    # and the routed-database stage judge the result on global-route and
+    # extracted parasitics.
+    if {[info exists route_hold_on_placement_estimates] && $route_hold_on_placement_estimates} {
+        estimate_parasitics -placement
+    }
     repair_timing -hold -hold_margin $route_hold_margin_ps \
         -max_utilization $repair_max_utilization -max_buffer_percent $hold_max_buffer_pct
     set_case_analysis 0 [get_ports scan_en]
 
     detailed_placement {*}$legalize_options
-    # An overflow here stops the stage (GRT-0116) and wrote no report in
-    # E22, so the repaired placement is kept for reading the congestion map.
+    # The incremental global route keeps every route that repair left alone
+    # and fits only the changed nets around them. At the engine it ended in
+    # congestion after repair rounds that added about 320 cells (GRT-0116,
+    # runs E22 and E30), while the same placement, routed whole, had no
+    # overflow on any layer (E30's kept database). An incremental route that
+    # fails is therefore followed by a whole one; only if that fails too does
+    # the stage stop, keeping the repaired placement for the congestion map.
     if {[catch {global_route -end_incremental \
             -congestion_report_file $build_dir/route_congestion_repair_$round.rpt} message]} {
-        write_db $build_dir/route_repair_${round}_failed.odb
-        utl::error FLW 53 "Global route after repair round $round: $message"
+        utl::warn FLW 60 "Incremental global route after repair round $round: $message; routing whole."
+        if {[catch {global_route -verbose \
+                -congestion_report_file $build_dir/route_congestion_repair_$round.rpt} message]} {
+            write_db $build_dir/route_repair_${round}_failed.odb
+            utl::error FLW 53 "Global route after repair round $round: $message"
+        }
     }
     estimate_parasitics -global_routing
     read_constraints_on_parasitics

@@ -35,10 +35,16 @@ set route_hold_margin_ps      15
 set repair_max_utilization    95
 set slvt_limit_pct            25
 
-# Hold is repaired on global-route parasitics only. After the tree the
-# estimates put the top's clock skew elsewhere than routing does, and the
-# hold buffers added for it left ten-buffer chains on setup paths (run E7).
-set cts_hold_repair           0
+# Hold is repaired after the tree. Run E7 had left it to global route,
+# since the estimates then put the top's clock skew elsewhere than routing
+# did and the tree's hold buffers made ten-buffer chains on setup paths.
+# With the clock gates at their registers and the chains reordered, the
+# tree's estimates put hold within 3 ps of global route at FF (run E28:
+# -49.1 against -46.5 ps), and repair there took seconds for 237 endpoints
+# (57 buffers, run E29), where on global-route parasitics, which route
+# each new buffer's nets again, it took 55 minutes for 153 (E29's route
+# stage) and was stopped after 80 for 308 (E28's).
+set cts_hold_repair           1
 # Slew and load repaired again after the tree (run E24: 14 pins over a limit
 # at the tree, behind moved clock gates and removed repeaters).
 set cts_repair_design         1
@@ -85,3 +91,7 @@ set detail_route_end_iteration 14
 
 # Scan chains reordered by clock branch after the tree (run E28).
 set scan_reorder_by_clock 1
+
+# Hold repair in the route stage's rounds on placement estimates (runs E30
+# and E31).
+set route_hold_on_placement_estimates 1
