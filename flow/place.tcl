@@ -102,6 +102,103 @@ if {[info exists place_clock_gates_at_registers] && $place_clock_gates_at_regist
     }
 }
 utl::info FLW 55 "Clock gates set at their registers' centre: $moved_clock_gates"
+
+# ----------------------------------------------------------------------------
+# Buffers at partition inputs
+# ----------------------------------------------------------------------------
+# A partition's view limits each data input's transition (80 ps at the
+# slow corner), and the top's wire to an input may cross a whole partition,
+# where no repeater stands. The tree stage's setup repair replaced the last
+# repeater of the engine's scan inputs into u_lane1, 16 um from the pins,
+# by one 45 um along the row channel, and the pin then read 191.6 ps and
+# missed setup by 69.3 ps (run E31). In the levels that set
+# partition_input_buffer, each partition data input whose signal starts
+# (at a port, a partition's output or a logic cell, through any buffers)
+# further than partition_input_buffer_um away gets a buffer of its own, set
+# at the pin for the legalizer and kept from repair, so that the channel
+# beside the pin holds the last stage and repair works on the wire before
+# it.
+proc signal_origin {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+            return [list [$box xCenter] [$box yCenter]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL"
+                || [$input getNet] eq "NULL"} {
+            lassign [$driver getAvgXY] found x y
+            return [list $x $y]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set partition_input_buffers 0
+if {[info exists partition_input_buffer]} {
+    set block [ord::get_db_block]
+    set scale [$block getDefUnits]
+    set buffer_master [[ord::get_db] findMaster $partition_input_buffer]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni {srs_lane srs_tracker}} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]
+                    || [$net getSigType] ni {SIGNAL}
+                    || [[$iterm getMTerm] getName] in {clk pclk}} {
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set origin [signal_origin $net]
+            if {$origin eq ""} {
+                continue
+            }
+            lassign $origin origin_x origin_y
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set distance [expr {(abs($pin_x - $origin_x) + abs($pin_y - $origin_y)) / double($scale)}]
+            if {$distance < $partition_input_buffer_um} {
+                continue
+            }
+            set name partition_input_[incr partition_input_buffers]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $output
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+            $buffer setPlacementStatus PLACED
+            # Repair removes and moves buffers (E32 without this kept none of
+            # the 40 that it had set), so the short net from the buffer to the
+            # pin is not to be touched. The buffer itself may be resized; held
+            # too, it stopped repair from buffering the wire before it
+            # (RSZ-3006).
+            $output setDoNotTouch 1
+        }
+    }
+}
+utl::info FLW 61 "Buffers at partition inputs: $partition_input_buffers"
 read_level_constraints $::env(SDC_FILE)
 
 set_parasitic_estimates
@@ -133,6 +230,8 @@ repair_design {*}$repair_margins
 set_case_analysis 0 [get_ports scan_en]
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+
 if {[info exists place_max_fanout]} {
     set_max_fanout $place_max_fanout [current_design]
 }

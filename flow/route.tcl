@@ -115,11 +115,17 @@ while {$round < 3
     # The incremental global route keeps every route that repair left alone
     # and fits only the changed nets around them. At the engine it ended in
     # congestion after repair rounds that added about 320 cells (GRT-0116,
-    # runs E22 and E30), while the same placement, routed whole, had no
+    # runs E22, E29 and E30), while the same placement, routed whole, had no
     # overflow on any layer (E30's kept database). An incremental route that
-    # fails is therefore followed by a whole one; only if that fails too does
-    # the stage stop, keeping the repaired placement for the congestion map.
-    if {[catch {global_route -end_incremental \
+    # fails is therefore followed by a whole one (run E31); only if that
+    # fails too does the stage stop, keeping the repaired placement for the
+    # congestion map. A level that sets route_whole_after_repair instead
+    # accepts the incremental route's overflow in the rounds and routes
+    # whole once after the last (run E33, which stopped earlier, on GRT-0228).
+    if {[info exists route_whole_after_repair] && $route_whole_after_repair} {
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $build_dir/route_congestion_repair_$round.rpt
+    } elseif {[catch {global_route -end_incremental \
             -congestion_report_file $build_dir/route_congestion_repair_$round.rpt} message]} {
         utl::warn FLW 60 "Incremental global route after repair round $round: $message; routing whole."
         if {[catch {global_route -verbose \
@@ -131,6 +137,17 @@ while {$round < 3
     estimate_parasitics -global_routing
     read_constraints_on_parasitics
     write_corner_reports global_route_repair_$round
+}
+
+if {$round > 0 && [info exists route_whole_after_repair] && $route_whole_after_repair} {
+    if {[catch {global_route -verbose -congestion_report_file $build_dir/route_congestion_final.rpt} \
+            message]} {
+        write_db $build_dir/route_repair_failed.odb
+        utl::error FLW 53 "Global route after the repair rounds: $message"
+    }
+    estimate_parasitics -global_routing
+    read_constraints_on_parasitics
+    write_corner_reports global_route_final
 }
 
 # ----------------------------------------------------------------------------

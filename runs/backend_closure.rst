@@ -836,6 +836,55 @@ corners and its balance report, were for E28: setup -229.8 ps at SS
 (-16.3 ns in all, E22: -223.6 ps) and hold -72.4 ps at SS and -46.5 ps at
 FF (-0.60 ns; E25: -93.6 ps and -14.8 ns).
 
+Hold repair time and the repair rounds' global route (E29 to E31)
+==================================================================
+
+E28's route stage found 308 endpoints under its hold margin in its first
+repair round and was still in hold repair 80 minutes later, when it was
+stopped. A stack sample of the running stage showed why: every hold
+buffer that repair inserts on global-route parasitics calls the global
+router's incremental update (``RepairHold::makeHoldDelay`` into
+``EstimateParasitics::updateParasitics`` into ``GlobalRouter::updateDirtyRoutes``
+and maze routing), so each buffer routes its nets again, one at a time,
+single threaded. With the clock gates at their registers and the chains
+reordered, the tree's placement estimates put hold where global route
+does (E28: -49.1 ps at FF at the tree, -46.5 ps at global route), which
+undoes the reason that run E7 gave for leaving hold to global route.
+
+- E29 (E28 with hold repair after the tree, ``cts_hold_repair``): the tree
+  stage found 237 endpoints and inserted 57 hold buffers in seconds; at
+  global route before repair, hold read +21.4 ps at SS and +2.2 ps at FF,
+  with no miss. The round's hold repair, still on global-route parasitics
+  and within its 15 ps margin, took about 55 minutes for 153 endpoints
+  (155 buffers), and then the round's incremental global route ended in
+  congestion (GRT-0116), as in E22.
+- E30 (E29 with the rounds' hold repair on placement estimates,
+  ``route_hold_on_placement_estimates``): the round took 15 minutes, its
+  hold repair two buffers (137 endpoints within the margin, the rest left
+  by repair, RSZ-0064), and the incremental global route again ended in
+  GRT-0116, so hold buffers were not its cause. The stage kept the
+  repaired placement (``route_repair_1_failed.odb``). Routed whole, in a
+  session of its own with the stage's layer adjustments, that placement
+  had no overflow on any layer (10.67% of the resources used): the
+  incremental route, which keeps every route that repair left alone and
+  fits the changed nets around them, fails where a whole route does not.
+- E31 (E30, and a failed incremental route followed by a whole one,
+  message FLW-60): the first and third rounds met GRT-0116 incrementally
+  and routed whole without overflow; the second routed incrementally. After them setup read -70.4 ps at SS (-0.19 ns
+  in all) and hold +20.6 ps at SS and +3.1 ps at FF. The setup misses are
+  the scan inputs into ``u_lane1`` (``scan_in[5]`` -69.3 ps and
+  ``scan_in[7]`` -60.2 ps after the second round) and
+  ``sched_req_valid`` into the tracker (-3.8 ps).
+
+The scan input's path shows the cause: the port on the north edge drives
+130 um of wire across ``u_lane3`` to a repeater in the row channel, and
+the last repeater, ``wire335``, drove 44.3 fF to ``u_lane1/scan_in[1]``,
+which read 191.6 ps against the view's 80 ps and 63.7 ps of wire delay.
+In the placed database the pin's last repeater stood 16 um from it; the
+tree stage's setup repair replaced it by one 45 um east along the row
+channel, where the channel holds only 16% of cells, so room was not the
+cause.
+
 Not run
 =======
 

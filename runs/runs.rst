@@ -212,7 +212,12 @@ setup repair, with the stage's setup reserve, and its hold that of the
 same round before hold repair, which then inserted 697 buffers before
 the round's global route stopped on congestion (release run 3). E23's to
 E25's figures are those of the tree stage, before any hold repair, from a
-copy of the project.
+copy of the project, and so are E26's to E28's (E28's route stage was
+stopped in its first hold repair). E29's and E30's setup is that of the
+first repair round at global route after setup repair, and their hold
+that of global route before repair; E29's hold buffers are the tree's 57
+and the round's 155, E30's the tree's 57 and the round's two. E31's
+figures are those of global route after the third repair round.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -268,6 +273,12 @@ E22   Engine   views' input limit, E21 flow    global route, GRT-0116           
 E23   Engine   E22, a tie cell per lane pin    tree (trial), placement diverged      +1.4      0.0       -64.1      SS      --         --        --   --          Back-end closure runs
 E24   Engine   E22, tie cells after placement  tree (trial)                          -21.5     0.0       -78.1      SS      --         --        --   --          Back-end closure runs
 E25   Engine   E24, slew repair after tree     tree (trial)                          -21.5     -0.062    -78.1      SS      --         --        --   --          Back-end closure runs
+E26   Engine   E25, gates at their registers   tree (trial)                          -28.7     -0.062    -65.1      FF      --         --        --   --          Back-end closure runs
+E27   Engine   E26, no leaf delay at memories  tree (trial)                          -28.7     -0.062    -53.8      SS      --         --        --   --          Back-end closure runs
+E28   Engine   E27, chains ordered by branch   global route, stopped (trial)         -28.7     -0.062    -72.1      SS      --         --        --   --          Back-end closure runs
+E29   Engine   E28, hold repair at the tree    global route, GRT-0116 (trial)        -92.1     --        +2.2       FF      212        yes       --   --          Back-end closure runs
+E30   Engine   E29, round hold on estimates    global route, GRT-0116 (trial)        -92.1     --        +2.2       FF      59         yes       --   --          Back-end closure runs
+E31   Engine   E30, whole route after failure  global route (trial)                  -70.4     -0.188    +3.1       FF      60         0         --   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

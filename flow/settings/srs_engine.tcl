@@ -109,3 +109,8 @@ set signal_wire_layer         M6
 # The tree builder moves clock gates to their registers; they are set there
 # before repair at placement (run E26).
 set place_clock_gates_at_registers 1
+
+# Buffers at partition inputs (partition_input_buffer, with
+# partition_input_buffer_um) are not set: run E32 set BUFx6f_ASAP7_75t_R
+# at 40 um (639 buffers), which met setup at the tree, but the lane scan
+# inputs' repeaters still wandered and its route stage stopped on GRT-0228.

@@ -95,3 +95,6 @@ set scan_reorder_by_clock 1
 # Hold repair in the route stage's rounds on placement estimates (runs E30
 # and E31).
 set route_hold_on_placement_estimates 1
+
+# route_whole_after_repair is not set: run E33, which set it, stopped on
+# GRT-0228 in its first round's incremental route.
