@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E19 (release run 1): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E31 (a copy of commit dcf6aa5): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -26,19 +26,27 @@ lane, the tracker and the revised tracker gave `SIGNOFF PASS`, the engine
 failed only on its configuration's records, and flat timing failed one of
 its four runs (-70.6 ps of setup at SS on inputs into the lanes, whose
 views were written at an 80 ps input edge while the top delivered up to
-320 ps).
+320 ps). Since commit 2095519 the partitions' views hold every data input
+to their input transition (`max_transition`), and release run 3 (a clean
+checkout of 2095519, its engine from the route stage on at 572b65f)
+reproduced the lane, the tracker and the revised tracker figure for
+figure; its engine (E22) stopped at global route (GRT-0116) after two
+hours and a quarter of hold repair.
 
-Since then the partitions' timing views carry their input transition as
-the `max_transition` of every data input (commit 2095519), so that the
-engine's repair and sign-off hold each edge into a partition to what its
-view was written for, and the engine's route stage legalizes at its own
-reach before hold repair (commit 572b65f), which the new repeaters over
-the lanes needed. Release run 3 (clean checkout of 2095519, its engine
-from the route stage on at 572b65f) reproduced the lane, the tracker and
-the revised tracker figure for figure. Its engine (E22) stopped in the
-route stage: after 697 hold buffers the first repair round's global
-route ended in congestion (GRT-0116), so the engine's figures below are
-still those of E21 (release run 2).
+The engine's flow has since been rebuilt at the causes that E22 showed
+(runs E26 to E35, from copies of the project; Back-end closure runs):
+clock gates set at their registers before repair, memories' clock pins
+out of the leaf delays, scan chains reordered by clock branch after the
+tree, hold repaired at the tree, and an incremental global route that
+fails followed by a whole one. At global route before repair the top's
+hold misses at FF fell from 620 endpoints (-15.6 ns, E25) to none (E29),
+and hold repair from two hours to seconds. E31, the flow of commit
+dcf6aa5, reached a routed database without a router marker and a final
+database with hold met (+6.1 ps at SS, +7.0 ps at FF in the flow's own
+timing) but setup at -77.7 ps on the scan inputs into `u_lane1`, whose
+wire crosses `u_lane3` from the north edge, and 21 pins over the slew
+limit. E35 moves the lanes' scan pins above the channels beside each lane
+column (not yet committed as the engine's floorplan; see Open).
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
@@ -84,24 +92,25 @@ Closed:
 
 Open:
 
-- The engine with the views' input limits. E22 stopped at global route
-  after repair (GRT-0116, no database kept; the stage now keeps one). Its
-  hold repair took 697 buffers and two hours and a quarter for 1,097
-  endpoints at up to -102.8 ps at FF, mostly scan inputs between the
-  top's register groups, whose clocks lie up to 140 ps apart at FF.
-  The lanes' `sof_credit`, a constant, shared one tie cell with six other
-  loads and reached the lanes at 302.6 ps against the views' 40 ps; the
-  engine's placement stage now gives each tied partition pin a tie cell of
-  its own (trial E24; made in the floorplan instead, trial E23, the cells
-  turned global placement divergent). At E24's tree 14 pins still broke
-  a limit, behind clock gates that the tree moved and repeaters that its
-  setup repair removed; the tree stage now repairs slew again (trial E25:
-  no pin over a limit at the tree, setup and hold unchanged). No route
-  stage has run on E25 (Back-end closure runs).
+- The engine with the views' input limits is not signed off. E31 (the
+  flow of commit dcf6aa5) misses setup by 77.7 ps at SS on the scan
+  inputs into `u_lane1` and leaves 21 pins over a slew limit in the flow's
+  own timing: the lane scan inputs' wires cross an upper lane from the
+  north edge, and the tree stage's setup repair moved their last repeater
+  45 um from the pins; a net behind `place1768` with 14 loads reads
+  424 ps against 320. Run E35, from a copy, puts the lanes' scan pins on
+  the north edge above the channel east of each lane column and passed
+  global route with one setup miss (`sched_req_valid` into the tracker,
+  -26.0 ps, where the tracker's clock latency lies about 40 ps under the
+  lanes') and hold misses of up to -16.4 ps at FF on the sample inputs
+  into `u_lane0` and `u_lane2`, which the rounds' hold repair on
+  placement estimates does not see.
+- Buffers at partition inputs (run E32) and a whole global route after the
+  repair rounds (run E33) stopped on GRT-0228 (an edge usage count of
+  65535) in the incremental global route; both stay in the flow, unset.
 - Until an engine with those views is built and signed off with
-  `--record`, the engine's and the revised engine's record checks fail
-  (no recorded figures of a current engine), and flat timing stands at
-  -70.6 ps (release run 2).
+  `--record`, the engine's and the revised engine's record checks fail,
+  and flat timing stands at -70.6 ps (release run 2).
 - Release 1.0: release runs 1 to 3 are recorded; the release waits for a
   signed-off engine and flat timing.
 
