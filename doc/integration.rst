@@ -75,7 +75,7 @@ Engine
 ------
 
 The pin groups of the engine are listed in the following table, as the
-floorplan of run E13 placed them. Positions run from the south-west corner
+floorplan of run E35 placed them. Positions run from the south-west corner
 of the die along the edge named. The delivered engine keeps these groups,
 edges and layers, and the exact place of each pin is given by its LEF.
 
@@ -86,20 +86,23 @@ Group                                      Edge   Layers    Pins    Position (um
 ``sample1_*``                              west   M6        81      y 113.0 to 125.9
 ``sample3_*``                              west   M6        81      y 128.5 to 142.9
 ``sample2_*``                              west   M6        81      y 145.4 to 158.4
-Scan bits 0 to 3 and 8 to 11 (lanes 0, 2)  north  M7        16      x 52.6 to 67.9
-Scan bits 4 to 7 and 12 to 15 (lanes 1,    north  M7        16      x 201.6 to 216.1
+Scan bits 0 to 3 and 8 to 11 (lanes 0, 2)  north  M7        16      x 142.1 to 150.0
+Scan bits 4 to 7 and 12 to 15 (lanes 1,    north  M7        16      x 289.8 to 298.8
 3)
-``report_*``                               north  M5, M7    67      x 288.9 to 316.9
-``clk``, ``rst_n``, ``scan_en``, scan      north  M5, M7    21      x 319.8 to 342.0
+``report_*``                               north  M5, M7    67      x 301.5 to 326.0
+``clk``, ``rst_n``, ``scan_en``, scan      north  M5, M7    21      x 328.3 to 347.3
 bits 16 to 24
-``pclk``, ``presetn``, ``apb_*``           north  M5, M7    83      x 344.7 to 379.7
+``pclk``, ``presetn``, ``apb_*``           north  M5, M7    83      x 349.9 to 379.9
 ``sched_rsp_*``                            east   M4, M6    66      y 2.9 to 64.1
 ``sched_req_*``                            east   M4, M6    82      y 67.6 to 143.9
 =========================================  =====  ========  ======  ======================
 
 The sample pins face the row channel, through which the buses reach the
 lanes' pins. The scan pins of each lane column stand on the north edge
-above that column, 16 um wide around the lower lane's ``scan_out[0]``. The
+above the channel east of that column (between the lane columns, and
+between the east lanes and the tracker), so that their wires run down a
+channel with rows for repeaters to the row channel, where the lanes' scan
+pins face; above the lanes they crossed an upper lane (run E35). The
 scheduler pins lie in the strip east of the tracker, where every scheduler
 input and output has its register inside the tracker next to its pin.
 

@@ -80,12 +80,20 @@ set pin_keepouts [dict create \
 set row_centre [expr {($core_margin + $lane_height + $upper_y) / 2}]
 place_pin_groups west [expr {$row_centre - $sample_pin_span / 2}] \
     [expr {$row_centre + $sample_pin_span / 2}] 2.0
-place_pin_groups north [expr {$column_x - $column_channel}] [expr {$die_width - $core_margin}] 2.0
+place_pin_groups north [expr {$column_x + 1.0}] [expr {$die_width - $core_margin}] 2.0
 
-# The scan pins of each column of lanes stand on the north edge above it,
-# on M7, which crosses the upper lane. From the pin group above the east
-# column a lane's chain ran up to 365 um and missed its budget by 94 ps
-# (run E10).
+# The scan pins of each column of lanes stand on the north edge above the
+# channel east of that column, so that their wires run down a channel with
+# rows for repeaters to the row channel, where the lanes' scan pins face.
+# Above the lanes, on M7 across the upper lane, the last repeater of a scan
+# input into u_lane1 stood 45 um from its pin and the input missed setup by
+# 69.3 ps (run E31). From one pin group above the east column a lane's chain
+# ran up to 365 um and missed its budget by 94 ps (run E10).
+set partition_boxes {}
+foreach inst [concat $lanes [list $tracker]] {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [microns [$box xMin]] [microns [$box xMax]]]
+}
 foreach {lower upper} {0 2 1 3} {
     set names {}
     foreach lane [list $lower $upper] {
@@ -93,9 +101,15 @@ foreach {lower upper} {0 2 1 3} {
             lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
         }
     }
-    lassign [[[lindex $lanes $lower] findITerm "scan_out\[0\]"] getAvgXY] found pin_x pin_y
-    set pin_x [expr {$pin_x / double($units)}]
-    place_edge_pins north $names [expr {$pin_x - $lane_scan_span / 2}] \
-        [expr {$pin_x + $lane_scan_span / 2}] {M7}
+    set east [microns [[[lindex $lanes $lower] getBBox] xMax]]
+    set next_west inf
+    foreach box $partition_boxes {
+        if {[lindex $box 0] > $east} {
+            set next_west [expr {min($next_west, [lindex $box 0])}]
+        }
+    }
+    set pin_x [expr {($east + $next_west) / 2}]
+    set span [expr {min($lane_scan_span, $next_west - $east - 2.0)}]
+    place_edge_pins north $names [expr {$pin_x - $span / 2}] [expr {$pin_x + $span / 2}] {M7}
 }
 place_pin_groups east $tracker_y [expr {$tracker_y + $tracker_height}] 2.0
