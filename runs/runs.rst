@@ -217,7 +217,11 @@ stopped in its first hold repair). E29's and E30's setup is that of the
 first repair round at global route after setup repair, and their hold
 that of global route before repair; E29's hold buffers are the tree's 57
 and the round's 155, E30's the tree's 57 and the round's two. E31's
-figures are those of global route after the third repair round.
+figures are those of its sign-off, run in the copy (runs/signoff); its hold
+buffers are the tree's 57, the rounds' three and the routed-database
+stage's three. E32's figures are those of its first repair round; E33 and
+E34 stopped in their first round, and their hold is that of global route
+before repair.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -278,7 +282,10 @@ E27   Engine   E26, no leaf delay at memories  tree (trial)                     
 E28   Engine   E27, chains ordered by branch   global route, stopped (trial)         -28.7     -0.062    -72.1      SS      --         --        --   --          Back-end closure runs
 E29   Engine   E28, hold repair at the tree    global route, GRT-0116 (trial)        -92.1     --        +2.2       FF      212        yes       --   --          Back-end closure runs
 E30   Engine   E29, round hold on estimates    global route, GRT-0116 (trial)        -92.1     --        +2.2       FF      59         yes       --   --          Back-end closure runs
-E31   Engine   E30, whole route after failure  global route (trial)                  -70.4     -0.188    +3.1       FF      60         0         --   --          Back-end closure runs
+E31   Engine   E30, whole route after failure  sign-off (copy), FAIL (3 checks)      -78.6     -0.168    +6.1       SS      63         0         0    --          Back-end closure runs
+E32   Engine   E31, buffers at partition pins  global route, GRT-0228 (trial)        -110.7    -0.547    +5.9       FF      139        --        --   --          Back-end closure runs
+E33   Engine   E32, whole route after rounds   global route, GRT-0228 (trial)        --        --        +1.6       FF      139        --        --   --          Back-end closure runs
+E34   Engine   E33, input buffers held         global route, GRT-0228 (trial)        --        --        +1.6       FF      139        --        --   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

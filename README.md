@@ -45,15 +45,20 @@ dcf6aa5, reached a routed database without a router marker and a final
 database with hold met (+6.1 ps at SS, +7.0 ps at FF in the flow's own
 timing) but setup at -77.7 ps on the scan inputs into `u_lane1`, whose
 wire crosses `u_lane3` from the north edge, and 21 pins over the slew
-limit. E35 moves the lanes' scan pins above the channels beside each lane
-column (not yet committed as the engine's floorplan; see Open).
+limit. Its sign-off, run in that copy, fails on setup (-78.6 ps, the same
+inputs), slew and clock slew (87.0 ps at the typical corner against 60 ps
+at 83 registers below the slot clock gates), with routing, DRC, LVS, IR,
+hold and the rest passing (runs/signoff/srs_engine_e31.txt). Commit
+d8d2cfa moves the lanes' scan pins above the channels beside each lane
+column (run E35), so that no scan input is among the misses at global
+route; E35 has not yet reached sign-off.
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
 | `srs_lane` | base | `SIGNOFF PASS` (release runs 2 and 3, lock compared) | R13 |
 | `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 and 3) | T13 |
 | `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2 and 3; 135 added, none moved) | EE7 |
-| `srs_engine` | base | release run 2: `SIGNOFF FAIL` on its configuration's records alone (every design check passes: setup +9.3 ps, hold +5.2 ps, slew, routing, DRC deck, LVS, IR, clocks, levels); release run 3: stopped at global route (GRT-0116) | E21, E22 |
+| `srs_engine` | base | release run 2: `SIGNOFF FAIL` on its configuration's records alone (every design check passes: setup +9.3 ps, hold +5.2 ps, slew, routing, DRC deck, LVS, IR, clocks, levels); release run 3: stopped at global route (GRT-0116); flow of dcf6aa5 in a copy: `SIGNOFF FAIL` on slack, electrical and clocks | E21, E22, E31 |
 | `srs_engine` | stale-entry restart | release run 2: `SIGNOFF FAIL` on record alone (no recorded row); release run 3: not reached | E21 with EE7 |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
@@ -93,14 +98,17 @@ Closed:
 Open:
 
 - The engine with the views' input limits is not signed off. E31 (the
-  flow of commit dcf6aa5) misses setup by 77.7 ps at SS on the scan
-  inputs into `u_lane1` and leaves 21 pins over a slew limit in the flow's
-  own timing: the lane scan inputs' wires cross an upper lane from the
-  north edge, and the tree stage's setup repair moved their last repeater
-  45 um from the pins; a net behind `place1768` with 14 loads reads
-  424 ps against 320. Run E35, from a copy, puts the lanes' scan pins on
-  the north edge above the channel east of each lane column and passed
-  global route with one setup miss (`sched_req_valid` into the tracker,
+  flow of commit dcf6aa5) misses setup by 78.6 ps at SS on the scan
+  inputs into `u_lane1` and leaves 30 pins over a slew limit at FF: the
+  lane scan inputs' wires cross an upper lane from the north edge, and the
+  tree stage's setup repair moved their last repeater 45 um from the pins;
+  a net behind `place1768` with 14 loads reads 416 ps against 320. The
+  clock edge below the sequencer's slot clock gates reads up to 87.0 ps at
+  the typical corner against 60 ps, and the engine's wire length came to
+  286,490 um against E21's 181,580 um; neither was traced. Run E35
+  (the floorplan of d8d2cfa) puts the lanes' scan pins on the north edge
+  above the channel east of each lane column and passed global route with
+  one setup miss (`sched_req_valid` into the tracker,
   -26.0 ps, where the tracker's clock latency lies about 40 ps under the
   lanes') and hold misses of up to -16.4 ps at FF on the sample inputs
   into `u_lane0` and `u_lane2`, which the rounds' hold repair on
