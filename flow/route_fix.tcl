@@ -258,15 +258,6 @@ dict for {name inst} $changed {
     touch_inst $inst
 }
 
-# A new buffer legalized against a register left that register's scan
-# enable pin without an access point, and detailed routing stopped
-# (DRT-1231 on desc_user_valid[6]_reg/SE, run E35). The new buffers keep a
-# site free on each side.
-set new_buffers [lsearch -all -inline -glob [dict keys $changed] route_fix_*]
-if {[llength $new_buffers] > 0} {
-    set_placement_padding -instances [get_cells $new_buffers] -left 1 -right 1
-}
-
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {

@@ -51,7 +51,8 @@ at 83 registers below the slot clock gates), with routing, DRC, LVS, IR,
 hold and the rest passing (runs/signoff/srs_engine_e31.txt). Commit
 d8d2cfa moves the lanes' scan pins above the channels beside each lane
 column (run E35), so that no scan input is among the misses at global
-route; E35 has not yet reached sign-off.
+route; E35's routed-database stage stopped on a pin without an access
+point (DRT-1231), so it has no final database.
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
