@@ -93,12 +93,20 @@ $(BUILD)/%/route_eco.odb: $(BUILD)/%/route.odb flow/route_eco.tcl $(COMMON) \
 	$(run_env) $(OPENROAD) flow/route_eco.tcl $(call logged,$(@D)/route_eco.log)
 	$(run_env) ECO_APPLY=1 $(OPENROAD) flow/route_eco.tcl $(call logged,$(@D)/route_eco_apply.log)
 
-# The engine's last hold and slew misses are mended on the routed database,
-# found on extracted parasitics in one session and applied in a second.
+# The engine's last hold, setup and slew misses are mended on the routed
+# database, found on extracted parasitics in one session and applied in a
+# second; a detailed route that stops on a pin without an access point
+# (FLW-63) runs again from the saved database without that pin's wires.
 $(BUILD)/$(engine)/route_fix.odb: $(BUILD)/$(engine)/route_eco.odb flow/route_fix.tcl $(COMMON) \
         flow/settings/$(engine).tcl flow/settings/$(engine)_backend.tcl $(SDC_srs_engine)
 	$(run_env) $(OPENROAD) flow/route_fix.tcl $(call logged,$(@D)/route_fix.log)
-	$(run_env) ROUTE_FIX_APPLY=1 $(OPENROAD) flow/route_fix.tcl $(call logged,$(@D)/route_fix_apply.log)
+	$(run_env) ROUTE_FIX_APPLY=1 $(OPENROAD) flow/route_fix.tcl > $(@D)/route_fix_apply.log 2>&1 || { \
+	    log=$(@D)/route_fix_apply.log; attempt=0; \
+	    while grep -q 'FLW-0063' $$log && [ $$attempt -lt 3 ]; do \
+	        attempt=$$((attempt + 1)); log=$(@D)/route_fix_retry_$$attempt.log; \
+	        if $(run_env) ROUTE_FIX_RETRY=1 $(OPENROAD) flow/route_fix.tcl > $$log 2>&1; then \
+	            exit 0; fi; \
+	    done; tail -n 40 $$log; exit 1; }
 
 # The database that each level finishes
 FINISH_INPUT_srs_lane    := route_eco.odb

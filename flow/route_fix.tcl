@@ -1,6 +1,6 @@
 # ============================================================================
 # route_fix.tcl
-# Last hold and slew misses mended on the routed database
+# Last hold, setup and slew misses mended on the routed database
 # ============================================================================
 
 # Hold repair at global route keeps a margin, but extraction after detailed
@@ -11,8 +11,10 @@
 # the router's patches from the database in memory:
 #   1. on the parasitics that the threshold-swap stage extracted, each endpoint whose hold slack at FF is
 #      under the margin gets one or more delay buffers ahead of its pin,
-#      if its setup slack at SS leaves room for them, and each driver of a
-#      net over the slew limit at SS is sized up within its cell family.
+#      if its setup slack at SS leaves room for them, each driver of a
+#      net over the slew limit at SS is sized up within its cell family, and
+#      on each path that misses setup at SS the longest stage whose cell has
+#      a larger size is sized up.
 #      The edits are written to route_fix_edits.tcl.
 #   2. on the routed database, the edits are applied, the new and resized
 #      cells are legalized with every other cell locked, the wires of the
@@ -31,7 +33,7 @@ proc is_filler {inst} {
 # ============================================================================
 # Session 1: the edits
 # ============================================================================
-if {![info exists ::env(ROUTE_FIX_APPLY)]} {
+if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY)]} {
     define_corners slow fast
     foreach lib [concat $slow_libs $partition_slow_libs] {
         read_liberty -corner slow $lib
@@ -86,22 +88,34 @@ if {![info exists ::env(ROUTE_FIX_APPLY)]} {
     set_case_analysis 0 [get_ports scan_en]
 
     # Slew at SS: the driver is sized up within its family and threshold.
-    proc larger_master {name} {
+    # The next size of a cell's family and threshold, or with a factor, the
+    # largest size up to that factor times the present one.
+    proc larger_master {name {factor 0}} {
         if {![regexp {^(.*)x(p?[0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family size suffix flavor]} {
             return ""
         }
         set current [string map {p .} $size]
-        set best ""
-        set best_size 0
+        set sizes {}
         foreach master [get_lib_cells */${family}x*_ASAP7_75t_$flavor] {
             set other [get_name $master]
             if {![regexp {^.*x(p?[0-9]+)f?_ASAP7_75t_} $other -> other_size]} {
                 continue
             }
             set value [string map {p .} $other_size]
-            if {$value > $current && ($best eq "" || $value < $best_size)} {
-                set best $other
-                set best_size $value
+            if {$value > $current} {
+                lappend sizes [list $value $other]
+            }
+        }
+        if {[llength $sizes] == 0} {
+            return ""
+        }
+        set sizes [lsort -real -index 0 $sizes]
+        set best [lindex $sizes 0 1]
+        if {$factor > 0} {
+            foreach entry $sizes {
+                if {[lindex $entry 0] <= $factor * $current} {
+                    set best [lindex $entry 1]
+                }
             }
         }
         return $best
@@ -130,6 +144,60 @@ if {![info exists ::env(ROUTE_FIX_APPLY)]} {
         }
     }
 
+    # Setup at SS: on each path under the margin, the cell output with the
+    # longest stage (its cell and wire delay to the next cell's pin) whose
+    # family has a larger size is sized up, if hold through that output at
+    # FF leaves room for the faster stage. Run E35's routed database missed
+    # by 13.3 ps on command_drop[2]_reg, behind a BUFx2 that drove 31 fF of
+    # wire (176 ps of edge).
+    set ends [find_timing_paths -path_delay max -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $route_fix_setup_margin_ps -scenes slow]
+    set found {}
+    foreach end $ends {
+        set points {}
+        foreach point [get_property $end points] {
+            lappend points [list [get_full_name [get_property $point pin]] \
+                [get_property $point arrival]]
+        }
+        lappend found [list [get_full_name [get_property $end endpoint]] \
+            [expr {[$end slack] * 1e12}] $points]
+    }
+    foreach entry $found {
+        lassign $entry end_name slack points
+        set best ""
+        set best_delay 0
+        for {set n 1} {$n < [llength $points] - 1} {incr n} {
+            lassign [lindex $points $n] pin_name arrival
+            set pin [get_pins $pin_name]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            set larger [larger_master $master 2.0]
+            if {$larger eq ""} {
+                continue
+            }
+            set delay [expr {[lindex $points $n+1 1] - [lindex $points $n-1 1]}]
+            if {$delay > $best_delay} {
+                set best [list [get_full_name $cell] $master $larger $pin]
+                set best_delay $delay
+            }
+        }
+        if {$best eq ""} {
+            lappend report "setup $end_name [format %.1f $slack] ps: no cell on the path has a larger size, left"
+            continue
+        }
+        lassign $best cell_name master larger pin
+        set hold [get_property $pin slack_min]
+        if {$hold ne "" && $hold < $route_fix_setup_hold_room_ps} {
+            lappend report "setup $end_name [format %.1f $slack] ps: $cell_name ($master) has [format %.1f $hold] ps of hold, left"
+            continue
+        }
+        lappend edits [list size $cell_name $larger]
+        lappend report "setup $end_name [format %.1f $slack] ps: $cell_name $master to $larger (stage [format %.1f $best_delay] ps)"
+    }
+
     set channel [open $edit_file w]
     puts $channel "# Written by flow/route_fix.tcl from the extracted routed database"
     foreach edit [lsort -unique $edits] {
@@ -145,6 +213,109 @@ if {![info exists ::env(ROUTE_FIX_APPLY)]} {
 }
 
 # ============================================================================
+# Detailed routing of the edited database
+# ============================================================================
+# An incremental detailed route on a routed block can stop with DRT-1231 (a
+# pin without an access point) on a net that no edit touched (run E35:
+# desc_user_valid[6]_reg/SE). The nets of such pins lose their wires too,
+# and the route runs again from the database saved ahead of it, in a session
+# of its own (ROUTE_FIX_RETRY), up to three times: the Makefile runs that
+# session again while the last log ends on FLW-63.
+set access_file $build_dir/route_fix_access_nets.txt
+
+proc route_fix_access_nets {} {
+    if {![file exists $::access_file]} {
+        return {}
+    }
+    set channel [open $::access_file]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    return [lsearch -all -inline -not -exact $names ""]
+}
+
+proc route_fix_detailed_route {} {
+    global build_dir block
+    file delete $build_dir/route_fix_drc.rpt
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $build_dir/route_fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+        error $message
+    }
+    set known [route_fix_access_nets]
+    set added {}
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {"\\" ""} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 64 "DRT-1231 names $pin, which has no net in the database."
+        }
+        set name [[$iterm getNet] getName]
+        if {$name ni $known && $name ni $added} {
+            lappend added $name
+        }
+    }
+    if {[llength $added] == 0} {
+        utl::error FLW 65 "DRT-1231 again on nets whose wires were already taken out: [join $known { }]."
+    }
+    set channel [open $::access_file a]
+    puts $channel [join $added "\n"]
+    close $channel
+    set channel [open $build_dir/route_fix.rpt a]
+    puts $channel "access_retry [join $added { }]"
+    close $channel
+    utl::error FLW 63 "Pins without an access point ([join [dict values [dict create {*}$pins]] { }]); their nets' wires go on the next attempt."
+}
+
+proc route_fix_finish {} {
+    global build_dir
+    set antenna_violations [check_antennas -report_file $build_dir/route_fix_antennas.rpt]
+    if {$antenna_violations > 0} {
+        utl::error FLW 30 "$antenna_violations nets break the antenna rules."
+    }
+    set drc_markers 0
+    if {[file exists $build_dir/route_fix_drc.rpt]} {
+        set channel [open $build_dir/route_fix_drc.rpt r]
+        set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    set channel [open $build_dir/route_fix.rpt a]
+    puts $channel "router_drc_markers $drc_markers"
+    close $channel
+    write_db $build_dir/route_fix.odb
+}
+
+proc destroy_net_wires {names} {
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+if {[info exists ::env(ROUTE_FIX_RETRY)]} {
+    foreach lib [concat $slow_libs $partition_slow_libs] {
+        read_liberty $lib
+    }
+    read_db $build_dir/route_fix_before_dr.odb
+    set block [ord::get_db_block]
+    destroy_net_wires [route_fix_access_nets]
+    puts "route_fix: detailed route again without the wires of [join [route_fix_access_nets] { }]"
+    route_fix_detailed_route
+    route_fix_finish
+    exit
+}
+
+# ============================================================================
 # Session 2: the edits on the routed database
 # ============================================================================
 foreach lib [concat $slow_libs $partition_slow_libs] {
@@ -153,6 +324,7 @@ foreach lib [concat $slow_libs $partition_slow_libs] {
 read_db $build_dir/route_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+file delete $access_file
 
 set channel [open $edit_file]
 set edit_text [read $channel]
@@ -381,22 +553,10 @@ close $channel
 check_placement -verbose
 global_connect
 
-file delete $build_dir/route_fix_drc.rpt
-detailed_route -output_drc $build_dir/route_fix_drc.rpt -drc_report_iter_step 5 -verbose 1
-
-set antenna_violations [check_antennas -report_file $build_dir/route_fix_antennas.rpt]
-if {$antenna_violations > 0} {
-    utl::error FLW 30 "$antenna_violations nets break the antenna rules."
-}
-set drc_markers 0
-if {[file exists $build_dir/route_fix_drc.rpt]} {
-    set channel [open $build_dir/route_fix_drc.rpt r]
-    set drc_markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
 set channel [open $build_dir/route_fix.rpt a]
 puts $channel "changed_cells [dict size $changed]"
 puts $channel "rerouted_nets [dict size $touched]"
-puts $channel "router_drc_markers $drc_markers"
 close $channel
-write_db $build_dir/route_fix.odb
+write_db $build_dir/route_fix_before_dr.odb
+route_fix_detailed_route
+route_fix_finish

@@ -58,6 +58,10 @@ set route_fix_hold_margin_ps  5
 set route_fix_hold_buffer     BUFx2_ASAP7_75t_R
 set route_fix_buffer_fast_ps  13
 set route_fix_buffer_slow_ps  30
+# A setup miss on the routed database gets its longest sizable stage sized
+# up, where hold through it has this much room at FF.
+set route_fix_setup_margin_ps 2
+set route_fix_setup_hold_room_ps 20
 # A net over the slew limit whose driver has no larger size, such as a
 # partition's output, gets this buffer beside its driver.
 set route_fix_drive_buffer    BUFx6f_ASAP7_75t_R
