@@ -74,8 +74,11 @@ proc output_net {buffer} {
 # jogged enclosures that break the M4 and M5 rectangle rule, which ten more
 # passes of detailed routing did not clear (run E14). At minimum width on
 # every layer, the trunk's extra resistance spread the groups' arrivals
-# until hold repair overflowed global route (run E16).
-create_ndr -name clock_trunk -spacing {*2} -width {M6 0.064 M7 0.064}
+# until hold repair overflowed global route (run E16). The width is three
+# times the minimum: at twice it (0.064 um), the trunk's short M6 pieces
+# between vias broke M6.W.3, which forbids an even multiple of the minimum
+# width below 641 nm of length (four markers at sign-off, release run 4).
+create_ndr -name clock_trunk -spacing {*2} -width {M6 0.096 M7 0.096}
 
 # ----------------------------------------------------------------------------
 # Floorplan points

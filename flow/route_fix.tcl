@@ -87,7 +87,9 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
     }
     set_case_analysis 0 [get_ports scan_en]
 
-    # Slew at SS: the driver is sized up within its family and threshold.
+    # Slew at SS and FF: the driver is sized up within its family and
+    # threshold. At FF the partitions' data inputs hold the views' 40 ps
+    # limit, which seven lane inputs broke by up to 8.9 ps in release run 4.
     # The next size of a cell's family and threshold, or with a factor, the
     # largest size up to that factor times the present one.
     proc larger_master {name {factor 0}} {
@@ -120,9 +122,12 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
         }
         return $best
     }
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -scenes slow
-    set text [sta::redirect_string_end]
+    set text ""
+    foreach scene {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -scenes $scene
+        append text [sta::redirect_string_end] "\n"
+    }
     set channel [open $build_dir/route_fix_slew.rpt w]
     puts $channel $text
     close $channel
@@ -131,7 +136,7 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
                             -filter "direction == output"] {
             set cell [get_cells -of_objects $driver]
             set master [get_property $cell ref_name]
-            set larger [larger_master $master]
+            set larger [larger_master $master 2.0]
             if {$larger eq ""} {
                 # A partition's output or a cell at its largest size gets a
                 # buffer beside it that drives the whole net.

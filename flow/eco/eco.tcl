@@ -284,7 +284,7 @@ proc mean_place {inst} {
             }
         }
         foreach bterm [$net getBTerms] {
-            lappend placed [pin_location $bterm]
+            lappend placed [port_location $bterm]
         }
         if {[llength [$net getITerms]] > 8} {
             lappend large {*}$placed
