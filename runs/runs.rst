@@ -221,7 +221,9 @@ figures are those of its sign-off, run in the copy (runs/signoff); its hold
 buffers are the tree's 57, the rounds' three and the routed-database
 stage's three. E32's figures are those of its first repair round; E33 and
 E34 stopped in their first round, and their hold is that of global route
-before repair.
+before repair. E35's figures are those of its sign-off, run in the copy,
+and E37's those of release run 4; the hold buffers of each are the tree's
+251, the rounds' 176 and the routed-database stage's 21.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -286,6 +288,8 @@ E31   Engine   E30, whole route after failure  sign-off (copy), FAIL (3 checks) 
 E32   Engine   E31, buffers at partition pins  global route, GRT-0228 (trial)        -110.7    -0.547    +5.9       FF      139        --        --   --          Back-end closure runs
 E33   Engine   E32, whole route after rounds   global route, GRT-0228 (trial)        --        --        +1.6       FF      139        --        --   --          Back-end closure runs
 E34   Engine   E33, input buffers held         global route, GRT-0228 (trial)        --        --        +1.6       FF      139        --        --   --          Back-end closure runs
+E35   Engine   E31, scan pins above channels   sign-off (copy), FAIL (3 checks)      -13.0     -0.014    +5.5       FF      448        0         0    --          Back-end closure runs
+E37   Engine   E35 flow, release run 4         sign-off, FAIL (drc, electrical)      +11.6     0.0       +5.4       FF      448        0         0    --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E31 (a copy of commit dcf6aa5): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E37 (release run 4, commit 75db97a): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -34,33 +34,34 @@ figure; its engine (E22) stopped at global route (GRT-0116) after two
 hours and a quarter of hold repair.
 
 The engine's flow has since been rebuilt at the causes that E22 showed
-(runs E26 to E35, from copies of the project; Back-end closure runs):
-clock gates set at their registers before repair, memories' clock pins
-out of the leaf delays, scan chains reordered by clock branch after the
-tree, hold repaired at the tree, and an incremental global route that
-fails followed by a whole one. At global route before repair the top's
-hold misses at FF fell from 620 endpoints (-15.6 ns, E25) to none (E29),
-and hold repair from two hours to seconds. E31, the flow of commit
-dcf6aa5, reached a routed database without a router marker and a final
-database with hold met (+6.1 ps at SS, +7.0 ps at FF in the flow's own
-timing) but setup at -77.7 ps on the scan inputs into `u_lane1`, whose
-wire crosses `u_lane3` from the north edge, and 21 pins over the slew
-limit. Its sign-off, run in that copy, fails on setup (-78.6 ps, the same
-inputs), slew and clock slew (87.0 ps at the typical corner against 60 ps
-at 83 registers below the slot clock gates), with routing, DRC, LVS, IR,
-hold and the rest passing (runs/signoff/srs_engine_e31.txt). Commit
-d8d2cfa moves the lanes' scan pins above the channels beside each lane
-column (run E35), so that no scan input is among the misses at global
-route; E35's routed-database stage stopped on a pin without an access
-point (DRT-1231), so it has no final database.
+(runs E26 to E37; Back-end closure runs): clock gates set at their
+registers before repair, memories' clock pins out of the leaf delays, scan
+chains reordered by clock branch after the tree, hold repaired at the
+tree, an incremental global route that fails followed by a whole one, the
+lanes' scan pins above the channels beside each lane column, and a
+routed-database stage that also mends setup and runs its detailed route
+again without the wires of a pin that has no access point (DRT-1231).
+Release run 4, a clean checkout of commit 75db97a built with
+`make -k -j3 signoff`, gave `SIGNOFF PASS` for the lane and the tracker
+with R13's and T13's figures, and an engine (E37) that passes setup
+(+11.6 ps at SS), hold (+5.4 ps at FF), clocks, IR, LVS, routing and its
+record, and fails two checks: drc (four M6.W.3 markers on short pieces of
+the clock trunk, whose rule gave M6 twice the minimum width) and
+electrical (seven lane inputs at up to 48.95 ps against the views' 40 ps
+limit at FF). Commit 7c11cff sets the trunk's rule at three times the
+minimum width and has the routed-database stage mend slew at FF too; an
+engine at that commit has not yet been signed off. Its revised tracker
+stopped on a procedure that 29597a6 had renamed (restored in 7c11cff),
+and flat timing fails on port register skew across the lanes' boundaries
+(up to 74.0 ps against 60 ps) and on one tracker input (-20.5 ps).
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
 | `srs_lane` | base | `SIGNOFF PASS` (release runs 2 and 3, lock compared) | R13 |
 | `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 and 3) | T13 |
 | `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2 and 3; 135 added, none moved) | EE7 |
-| `srs_engine` | base | release run 2: `SIGNOFF FAIL` on its configuration's records alone (every design check passes: setup +9.3 ps, hold +5.2 ps, slew, routing, DRC deck, LVS, IR, clocks, levels); release run 3: stopped at global route (GRT-0116); flow of dcf6aa5 in a copy: `SIGNOFF FAIL` on slack, electrical and clocks | E21, E22, E31 |
-| `srs_engine` | stale-entry restart | release run 2: `SIGNOFF FAIL` on record alone (no recorded row); release run 3: not reached | E21 with EE7 |
+| `srs_engine` | base | release run 4: `SIGNOFF FAIL` on drc (M6.W.3, trunk rule) and electrical (7 inputs at FF); setup +11.6 ps, hold +5.4 ps, record passes | E37 |
+| `srs_engine` | stale-entry restart | release run 4: not built (ECO stage stopped on a renamed procedure) | -- |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
 sign-off printouts are in [runs/signoff/](runs/signoff).
@@ -98,29 +99,29 @@ Closed:
 
 Open:
 
-- The engine with the views' input limits is not signed off. E31 (the
-  flow of commit dcf6aa5) misses setup by 78.6 ps at SS on the scan
-  inputs into `u_lane1` and leaves 30 pins over a slew limit at FF: the
-  lane scan inputs' wires cross an upper lane from the north edge, and the
-  tree stage's setup repair moved their last repeater 45 um from the pins;
-  a net behind `place1768` with 14 loads reads 416 ps against 320. The
-  clock edge below the sequencer's slot clock gates reads up to 87.0 ps at
-  the typical corner against 60 ps, and the engine's wire length came to
-  286,490 um against E21's 181,580 um; neither was traced. Run E35
-  (the floorplan of d8d2cfa) puts the lanes' scan pins on the north edge
-  above the channel east of each lane column and passed global route with
-  one setup miss (`sched_req_valid` into the tracker,
-  -26.0 ps, where the tracker's clock latency lies about 40 ps under the
-  lanes') and hold misses of up to -16.4 ps at FF on the sample inputs
-  into `u_lane0` and `u_lane2`, which the rounds' hold repair on
-  placement estimates does not see.
+- The engine is not signed off. Release run 4's engine (E37, commit
+  75db97a) fails drc on four M6.W.3 markers (pieces of the clock trunk
+  shorter than 641 nm at twice the minimum width) and electrical on seven
+  lane inputs (`desc_user` of `u_lane1` and `u_lane3`) at up to 48.95 ps
+  against the views' 40 ps at FF. Commit 7c11cff changes the trunk's rule
+  to three times the minimum width and mends FF slew in the
+  routed-database stage; the engine needs building again from the tree
+  stage at that commit. The second part of release run 4 reran only the
+  routed-database stage and the ECO stage at 7c11cff's scripts.
+- Flat timing fails in all four runs on E37: port register skew across
+  the lanes' boundaries reaches 74.0 ps against 60 ps (the top's reset
+  synchronizer and report and error registers are clocked up to 64 ps
+  ahead of the lanes' port registers, which the tree's 20 ps balance
+  around the top's register mean allows), and `sched_req_valid` misses
+  setup by 20.5 ps at SS into the tracker's request clock gate, which the
+  tracker's view times at its port only. The targets check fails on the
+  same skew.
+- The revised engine was not built in release run 4 and has no recorded
+  row (signoff/pending).
 - Buffers at partition inputs (run E32) and a whole global route after the
   repair rounds (run E33) stopped on GRT-0228 (an edge usage count of
   65535) in the incremental global route; both stay in the flow, unset.
-- Until an engine with those views is built and signed off with
-  `--record`, the engine's and the revised engine's record checks fail,
-  and flat timing stands at -70.6 ps (release run 2).
-- Release 1.0: release runs 1 to 3 are recorded; the release waits for a
+- Release 1.0: release runs 1 to 4 are recorded; the release waits for a
   signed-off engine and flat timing.
 
 Known weaknesses:
