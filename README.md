@@ -51,17 +51,18 @@ electrical (seven lane inputs at up to 48.95 ps against the views' 40 ps
 limit at FF). Commit 7c11cff sets the trunk's rule at three times the
 minimum width and has the routed-database stage mend slew at FF too; an
 engine at that commit has not yet been signed off. Its revised tracker
-stopped on a procedure that 29597a6 had renamed (restored in 7c11cff),
-and flat timing fails on port register skew across the lanes' boundaries
-(up to 74.0 ps against 60 ps) and on one tracker input (-20.5 ps).
+stopped on a procedure that 29597a6 had renamed; run again at 7c11cff's
+ECO stage, it gave `SIGNOFF PASS` with EE7's figures. Flat timing fails
+on port register skew across the lanes' boundaries (up to 74.0 ps
+against 60 ps) and on one tracker input (-20.5 ps).
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 and 3, lock compared) | R13 |
-| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 and 3) | T13 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2 and 3; 135 added, none moved) | EE7 |
+| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 to 4, lock compared) | R13 |
+| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 to 4) | T13 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2 and 3, and run 4 at 7c11cff's ECO stage; 135 added, none moved) | EE7 |
 | `srs_engine` | base | release run 4: `SIGNOFF FAIL` on drc (M6.W.3, trunk rule) and electrical (7 inputs at FF); setup +11.6 ps, hold +5.4 ps, record passes | E37 |
-| `srs_engine` | stale-entry restart | release run 4: not built (ECO stage stopped on a renamed procedure) | -- |
+| `srs_engine` | stale-entry restart | release run 4: not built (the ECO stage of 75db97a stopped on a renamed procedure; the base engine at 7c11cff is not yet built) | -- |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
 sign-off printouts are in [runs/signoff/](runs/signoff).
@@ -117,7 +118,7 @@ Open:
   tracker's view times at its port only. The targets check fails on the
   same skew.
 - The revised engine was not built in release run 4 and has no recorded
-  row (signoff/pending).
+  row (signoff/pending); the revised tracker passes at 7c11cff's ECO stage.
 - Buffers at partition inputs (run E32) and a whole global route after the
   repair rounds (run E33) stopped on GRT-0228 (an edge usage count of
   65535) in the incremental global route; both stay in the flow, unset.
