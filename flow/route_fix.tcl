@@ -131,7 +131,27 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
     set channel [open $build_dir/route_fix_slew.rpt w]
     puts $channel $text
     close $channel
+    # A partition's input over its limit gets a buffer beside it instead,
+    # for its edge is set by the wire: release run 4's seven lane inputs
+    # at FF were still four at 44.0 ps behind drivers sized to BUFx10.
+    set repeated {}
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+        set load [get_pins $pin]
+        if {[get_property $load direction] eq "input"
+            && [[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} {
+            if {$pin in $repeated} {
+                continue
+            }
+            lappend repeated $pin
+            set setup [get_property $load slack_max]
+            if {$setup eq "" || $setup < $route_fix_buffer_slow_ps + $setup_margin_ps} {
+                lappend report "slew $pin: setup [format %.1f $setup] ps leaves no room for a buffer, left"
+                continue
+            }
+            lappend edits [list repeat $pin]
+            lappend report "slew $pin: a buffer beside the pin, setup [format %.1f $setup] ps"
+            continue
+        }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] \
                             -filter "direction == output"] {
             set cell [get_cells -of_objects $driver]
@@ -404,6 +424,16 @@ proc route_fix_edit {kind args} {
                 set inst [net_driver [$iterm getNet]]
                 dict set ::changed [$inst getName] $inst
             }
+        }
+        repeat {
+            lassign $args load
+            set pin [get_pins $load]
+            set iterm [sta::sta_to_db_pin $pin]
+            set name route_fix_repeat_[incr ::edit_index]
+            insert_buffer -buffer_cell $::route_fix_drive_buffer -load_pins $pin \
+                -buffer_name $name -net_name ${name}_net -location [pin_location $iterm]
+            set inst [net_driver [$iterm getNet]]
+            dict set ::changed [$inst getName] $inst
         }
         drive {
             lassign $args driver

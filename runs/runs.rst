@@ -222,8 +222,12 @@ buffers are the tree's 57, the rounds' three and the routed-database
 stage's three. E32's figures are those of its first repair round; E33 and
 E34 stopped in their first round, and their hold is that of global route
 before repair. E35's figures are those of its sign-off, run in the copy,
-and E37's those of release run 4; the hold buffers of each are the tree's
-251, the rounds' 176 and the routed-database stage's 21.
+and E37's and E38's those of release run 4; the hold buffers of each are
+the tree's 251, the rounds' 176 and the routed-database stage's 21. E39
+(a copy at 7c11cff from E37's placement) had reached its routed database
+when this table was written, and E40's figures are the flow's own timing
+of its final database (a trial of the routed-database stage on E37's
+threshold-swap database).
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -290,6 +294,9 @@ E33   Engine   E32, whole route after rounds   global route, GRT-0228 (trial)   
 E34   Engine   E33, input buffers held         global route, GRT-0228 (trial)        --        --        +1.6       FF      139        --        --   --          Back-end closure runs
 E35   Engine   E31, scan pins above channels   sign-off (copy), FAIL (3 checks)      -13.0     -0.014    +5.5       FF      448        0         0    --          Back-end closure runs
 E37   Engine   E35 flow, release run 4         sign-off, FAIL (drc, electrical)      +11.6     0.0       +5.4       FF      448        0         0    --          Back-end closure runs
+E38   Engine   E37, stage of 7c11cff           sign-off, FAIL (drc, electrical)      +10.0     0.0       +6.0       FF      448        0         0    --          Back-end closure runs
+E39   Engine   E38, trunk at 3x width          routed (trial)                        --        --        --         --      --         0         0    --          Back-end closure runs
+E40   Engine   E38, lane inputs buffered       final (trial)                         +12.0     0.0       +4.7       FF      448        0         0    --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -105,10 +105,13 @@ Open:
   shorter than 641 nm at twice the minimum width) and electrical on seven
   lane inputs (`desc_user` of `u_lane1` and `u_lane3`) at up to 48.95 ps
   against the views' 40 ps at FF. Commit 7c11cff changes the trunk's rule
-  to three times the minimum width and mends FF slew in the
-  routed-database stage; the engine needs building again from the tree
-  stage at that commit. The second part of release run 4 reran only the
-  routed-database stage and the ECO stage at 7c11cff's scripts.
+  to three times the minimum width (E39, a copy: routed with no marker,
+  not yet signed off); at its routed-database stage release run 4's
+  engine (E38) still had four of those inputs over, at up to 44.01 ps, and
+  the stage now buffers such partition inputs at the pin (E40, a trial:
+  none over in the flow's own timing, not signed off). The engine needs
+  building again from the tree stage at head and signing off with
+  `--record`.
 - Flat timing fails in all four runs on E37: port register skew across
   the lanes' boundaries reaches 74.0 ps against 60 ps (the top's reset
   synchronizer and report and error registers are clocked up to 64 ps
