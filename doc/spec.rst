@@ -587,7 +587,10 @@ leaves the centre buffer for a tap at the tracker's clock pin, at the
 middle of its north edge. Every line starts with a buffer of its own, so
 that lines leaving one point never share a wire, and every stage of the
 trunk is a ``BUFx16f_ASAP7_75t_R`` that drives at most 170 um of wire.
-Every trunk net is routed at twice the minimum spacing, and at twice the minimum width on M6 and M7.
+Every trunk net is routed at twice the minimum spacing, and at three times
+the minimum width on M6 and M7. The router takes most of the trunk on M4
+(the horizontal runs) and M5 (the vertical ones), and the lanes' line
+through M2, M6 and M7 around the lanes' pins in the row channel (run E37).
 
 The top's registers stand in four groups: the row channel on either side
 of the lanes' split (the sequencer, beside the east lanes' pins, and a few
@@ -615,15 +618,35 @@ A partition's latency is the arrival at its clock pin plus the mean
 insertion delay that its timing view gives, taken midway between the
 view's earliest and latest clock tree paths on the rising edge, because
 port budgets count from the mean. At the slow corner, with the clock edge
-that the trunk delivers, the views give 288 ps for the lane (260 to
-315 ps) and 322 ps for the tracker. The trunk delivers the clock to the
-partitions' pins in about 360 to 415 ps, so the partitions' latency is
-about 680 to 700 ps. Each register group and each
-gate branch is then delayed as a whole at its root until its mean arrival
-lies within 20 ps of the partitions' mean, the early leaves of the tree
-get a delay buffer of their own, and partitions clocked early get one at
-their pins. The register branches carry a chain of delay buffers at their
-roots, since the top's own tree is only about 250 ps deep.
+that the trunk delivers, the views of release run 4 give 297.8 ps for the
+lane (259.8 to 335.8 ps) and 325.6 ps for the tracker (284.7 to
+366.5 ps). The partitions are first balanced against each other: the
+latest sets a fixed target, and any partition more than 12 ps behind it
+gets a delay buffer at its pin, which adds 30 to 34 ps, until none is.
+Each register group and each gate branch is then delayed as a whole at its
+root until its mean arrival lies within 20 ps of the partitions' mean, the
+early leaves of the tree get a delay buffer of their own, the registers
+and the partitions are delayed against each other until their means lie
+within 20 ps, and the partitions are balanced against each other once
+more. The register branches carry a chain of delay buffers at their roots,
+since the top's own tree is only about 250 ps deep.
+
+The balance is computed on placement estimates, which give every clock
+wire the resistance and capacitance of M5. The trunk's nets, at double
+spacing with few neighbours, extracted at 0.146 fF/um along their
+horizontal runs and 0.070 fF/um along their vertical ones, against
+0.172 fF/um estimated (run E37, 19 nets), and their resistance within 6%
+of the estimate. Estimated so, the north-east corner's groups, behind the
+longest vertical runs, came out 56 to 70 ps earlier in the routed engine
+than the tree stage had them, the lanes 24 to 29 ps and the row channel's
+groups 12 to 19 ps, so the corner's registers ran 40 to 60 ps ahead of the
+lanes' port registers. The tree stage therefore writes its estimate,
+gives each trunk net the capacitance of its horizontal and vertical extent
+at the extracted figures, and reads it back. On E37's routed database this
+estimate puts the corner's groups 2 to 16 ps late and the tracker within
+1 ps; the lanes' line, whose route through M2 adds 28% to its resistance,
+stays 18 to 23 ps early, and the row channel's groups behind it 22 to
+35 ps.
 
 Skew across a boundary
 ----------------------

@@ -11,32 +11,49 @@
 set partition_pins [partition_pins]
 set register_pins [register_clock_pins]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # ----------------------------------------------------------------------------
 # Partitions against each other
 # ----------------------------------------------------------------------------
+# The target is the latest partition at the start and stays fixed, so that
+# a buffer that overshoots it does not pull the others after it. A delay
+# buffer at a partition pin adds 30 to 34 ps at the slow corner (run E37),
+# so a partition ends between the tolerance below the target and about
+# 20 ps above it. The partitions are balanced again once the whole tree is,
+# since the last delay buffers, one at every partition pin, left the
+# tracker 18 ps behind the lanes (run E41). With the lanes' line along the
+# row channel, which the router takes through M2 and M6 around the lanes'
+# pins, 20 ps slower than estimated, the tracker's registers then run
+# about 40 ps ahead of the lanes' and of the mean arrival from which the
+# scheduler inputs' budgets count: -20.5 ps into the request clock gate in
+# flat timing (release run 4).
 set delay_index 0
-for {set round 0} {$round < 12} {incr round} {
-    set latencies [partition_latencies]
-    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-    set added 0
-    dict for {pin latency} $latencies {
-        if {$latest - $latency < $partition_tolerance_ps} {
-            continue
+proc balance_partitions {} {
+    set target [tcl::mathfunc::max {*}[dict values [partition_latencies]]]
+    for {set round 0} {$round < 12} {incr round} {
+        set latencies [partition_latencies]
+        set added 0
+        dict for {pin latency} $latencies {
+            puts [format "Partition round %d: %s %.1f ps, target %.1f ps" \
+                $round $pin $latency $target]
+            if {$target - $latency <= $::partition_pin_tolerance_ps} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            lassign [$iterm getAvgXY] found x y
+            buffer_loads [$iterm getNet] [list $iterm] $::partition_delay_buffer \
+                clkbuf_partition_delay_$::delay_index [expr {int($x)}] [expr {int($y)}]
+            incr ::delay_index
+            incr added
         }
-        set iterm [sta::sta_to_db_pin [get_pins $pin]]
-        lassign [$iterm getAvgXY] found x y
-        buffer_loads [$iterm getNet] [list $iterm] $partition_delay_buffer \
-            clkbuf_partition_delay_$delay_index [expr {int($x)}] [expr {int($y)}]
-        incr delay_index
-        incr added
+        if {$added == 0} {
+            break
+        }
+        estimate_clock_parasitics
     }
-    if {$added == 0} {
-        break
-    }
-    estimate_parasitics -placement
 }
+balance_partitions
 
 # ----------------------------------------------------------------------------
 # Register groups
@@ -104,13 +121,13 @@ for {set round 0} {$round < 24} {incr round} {
     if {$added == 0} {
         break
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
 }
 
 # ----------------------------------------------------------------------------
 # Leaves of the register tree
 # ----------------------------------------------------------------------------
-balance_clock_leaves clkbuf_leaf_delay -placement
+balance_clock_leaves clkbuf_leaf_delay clock
 
 # ----------------------------------------------------------------------------
 # Register tree against the partitions
@@ -139,6 +156,10 @@ for {set round 0} {$round < 24} {incr round} {
             incr delay_index
         }
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
 }
+
+# The same buffer adds more delay at a lane's pin (12.4 fF) than at the
+# tracker's, so the partitions are balanced against each other again.
+balance_partitions
 write_partition_report $build_dir/cts_partitions.rpt

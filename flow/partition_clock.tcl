@@ -189,9 +189,125 @@ proc balance_clock_leaves {prefix estimate} {
             break
         }
         incr added_total $added
-        estimate_parasitics $estimate
+        if {$estimate eq "clock"} {
+            estimate_clock_parasitics
+        } else {
+            estimate_parasitics $estimate
+        }
     }
     return $added_total
+}
+
+# Placement estimates give every clock wire the capacitance of M5 at
+# standard spacing, but the trunk's nets, at double spacing on M4 and M5,
+# extracted lighter: 108.9 fF against 149.0 fF estimated over its 19 nets,
+# about 0.146 fF/um along horizontal runs and 0.070 fF/um along vertical
+# ones, where the column channels hold few neighbours (run E37). The
+# corner's groups, behind the longest vertical runs, were thus clocked
+# 56 to 70 ps earlier in the routed engine than the tree stage estimated,
+# the lanes' pins 24 to 29 ps, and the tracker 38 ps, so the balance put
+# the corner and arbiter groups 40 to 60 ps ahead of the lanes' port
+# registers. The trunk nets therefore get the capacitance of their
+# horizontal and vertical extent at those figures (trunk_wire_capacitance),
+# written into the estimate's parasitics and read back.
+proc trunk_wire_capacitances {} {
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    set h_cap [dict get $::trunk_wire_capacitance horizontal]
+    set v_cap [dict get $::trunk_wire_capacitance vertical]
+    set caps {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set h [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $scale}]
+        set v [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $scale}]
+        dict set caps [$net getName] [expr {$h * $h_cap + $v * $v_cap}]
+    }
+    if {[dict size $caps] == 0} {
+        utl::error FLW 70 "No net carries the clock_trunk rule."
+    }
+    return $caps
+}
+
+# With several corners the estimate is written one file per corner
+# (cts_estimate_<corner>.spef), each read back for its corner.
+proc estimate_clock_parasitics {} {
+    set root $::build_dir/cts_estimate
+    foreach old [glob -nocomplain ${root}*.spef] {
+        file delete $old
+    }
+    estimate_parasitics -placement -spef_file $root.spef
+    set caps [trunk_wire_capacitances]
+    set files {}
+    if {[file exists $root.spef]} {
+        lappend files $root.spef ""
+    } else {
+        foreach estimate [lsort [glob -nocomplain ${root}_*.spef]] {
+            lappend files $estimate [string range [file rootname $estimate] \
+                [string length ${root}_] end]
+        }
+        if {[llength $files] == 0} {
+            utl::error FLW 72 "The estimate wrote no parasitics under $root."
+        }
+    }
+    foreach {estimate corner} $files {
+        set trunk [file rootname $estimate]_trunk.spef
+        scale_trunk_capacitance $estimate $trunk $caps
+        if {$corner eq ""} {
+            read_spef $trunk
+        } else {
+            read_spef -corner $corner $trunk
+        }
+    }
+}
+
+proc scale_trunk_capacitance {estimate trunk caps} {
+    set in [open $estimate]
+    set out [open $trunk w]
+    set factor ""
+    set section ""
+    set written 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*D_NET (\S+) (\S+)} $line -> name total]} {
+            set factor ""
+            set section ""
+            if {[dict exists $caps $name] && $total > 0} {
+                set factor [expr {[dict get $caps $name] / $total}]
+                set line "*D_NET $name [dict get $caps $name]"
+                incr written
+            }
+        } elseif {$factor ne ""} {
+            if {[regexp {^\*(CONN|CAP|RES)} $line -> section]} {
+            } elseif {[string match "\*END*" $line]} {
+                set factor ""
+            } elseif {$section eq "CAP" && [regexp {^(\S+) (\S+) (\S+)$} $line -> index node value]} {
+                set line "$index $node [expr {$value * $factor}]"
+            }
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$written != [dict size $caps]} {
+        utl::error FLW 71 "$estimate holds $written of [dict size $caps] trunk nets."
+    }
 }
 
 proc mean_register_arrival {} {

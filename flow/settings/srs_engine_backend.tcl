@@ -26,8 +26,13 @@ set arbiter_strip_um          12.0
 # crowded row channel; the long trunk keeps its rule (clock_trunk.tcl).
 set cts_apply_ndr             none
 
+# Extracted trunk capacitance (fF/um) by direction, for the tree stage's
+# estimates (partition_clock.tcl, run E37).
+set trunk_wire_capacitance    {horizontal 0.146 vertical 0.070}
+
 set partition_delay_buffer    BUFx4_ASAP7_75t_R
 set partition_tolerance_ps    20
+set partition_pin_tolerance_ps 12
 
 set setup_margin_ps           10
 set hold_margin_ps            10
