@@ -297,6 +297,7 @@ E37   Engine   E35 flow, release run 4         sign-off, FAIL (drc, electrical) 
 E38   Engine   E37, stage of 7c11cff           sign-off, FAIL (drc, electrical)      +10.0     0.0       +6.0       FF      448        0         0    --          Back-end closure runs
 E39   Engine   E38, trunk at 3x width          routed (trial)                        --        --        --         --      --         0         0    --          Back-end closure runs
 E40   Engine   E38, lane inputs buffered       final (trial)                         +12.0     0.0       +4.7       FF      448        0         0    --          Back-end closure runs
+E41   Engine   E37, trunk estimated as routed  detailed route, stopped (trial)       -44.1     -0.044    -46.1      FF      --         0         --   --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where
