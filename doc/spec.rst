@@ -588,9 +588,11 @@ middle of its north edge. Every line starts with a buffer of its own, so
 that lines leaving one point never share a wire, and every stage of the
 trunk is a ``BUFx16f_ASAP7_75t_R`` that drives at most 170 um of wire.
 Every trunk net is routed at twice the minimum spacing, and at three times
-the minimum width on M6 and M7. The router takes most of the trunk on M4
-(the horizontal runs) and M5 (the vertical ones), and the lanes' line
-through M2, M6 and M7 around the lanes' pins in the row channel (run E37).
+the minimum width on M6 and M7, where its spacing is 0.072 um, the
+technology's spacing beside a wire wider than 0.033 um. The router takes
+most of the trunk on M4 (the horizontal runs) and M5 (the vertical ones),
+and the lanes' line through M2, M6 and M7 around the lanes' pins in the
+row channel (run E37).
 
 The top's registers stand in four groups: the row channel on either side
 of the lanes' split (the sequencer, beside the east lanes' pins, and a few

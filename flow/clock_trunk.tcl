@@ -78,7 +78,14 @@ proc output_net {buffer} {
 # times the minimum: at twice it (0.064 um), the trunk's short M6 pieces
 # between vias broke M6.W.3, which forbids an even multiple of the minimum
 # width below 641 nm of length (four markers at sign-off, release run 4).
-create_ndr -name clock_trunk -spacing {*2} -width {M6 0.096 M7 0.096}
+# The spacing is twice the minimum, but on M6 and M7 the technology's
+# spacing table asks 0.072 um beside a wire wider than 0.033 um: at twice
+# the minimum (0.064 um) the router left a signal 0.064 um from the trunk
+# on M6, which sign-off's routing check flagged (run E42,
+# clkbuf_trunk_3_net at 94.5 128.8 um).
+create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {
+    M1 *2 M2 *2 M3 *2 M4 *2 M5 *2 M6 0.072 M7 0.072 M8 *2 M9 *2
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan points
