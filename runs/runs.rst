@@ -227,7 +227,12 @@ the tree's 251, the rounds' 176 and the routed-database stage's 21. E39
 (a copy at 7c11cff from E37's placement) had reached its routed database
 when this table was written, and E40's figures are the flow's own timing
 of its final database (a trial of the routed-database stage on E37's
-threshold-swap database).
+threshold-swap database). E41's figures are those of global route after
+its rounds (a copy at 56a18f1's tree stage without the second partition
+balance, from E37's placement), and E42's those of its sign-off, run in a
+copy at 56a18f1 from E37's placement; its DRC count is that of sign-off's
+routing check (the router ended with none), and its hold buffers are the
+tree's 305 and the rounds' 117.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -298,6 +303,7 @@ E38   Engine   E37, stage of 7c11cff           sign-off, FAIL (drc, electrical) 
 E39   Engine   E38, trunk at 3x width          routed (trial)                        --        --        --         --      --         0         0    --          Back-end closure runs
 E40   Engine   E38, lane inputs buffered       final (trial)                         +12.0     0.0       +4.7       FF      448        0         0    --          Back-end closure runs
 E41   Engine   E37, trunk estimated as routed  detailed route, stopped (trial)       -44.1     -0.044    -46.1      FF      --         0         --   --          Back-end closure runs
+E42   Engine   E41, partitions balanced again  sign-off (copy), FAIL (routing)       +8.2      0.0       +10.0      FF      422        0         3    --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where
