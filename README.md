@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E37 (release run 4, commit 75db97a): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E42 (a copy at commit 56a18f1 built from E37's placement): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -52,17 +52,34 @@ limit at FF). Commit 7c11cff sets the trunk's rule at three times the
 minimum width and has the routed-database stage mend slew at FF too; an
 engine at that commit has not yet been signed off. Its revised tracker
 stopped on a procedure that 29597a6 had renamed; run again at 7c11cff's
-ECO stage, it gave `SIGNOFF PASS` with EE7's figures. Flat timing fails
-on port register skew across the lanes' boundaries (up to 74.0 ps
-against 60 ps) and on one tracker input (-20.5 ps).
+ECO stage, it gave `SIGNOFF PASS` with EE7's figures. Flat timing of E37 failed on port register skew across the lanes'
+boundaries (up to 74.0 ps against 60 ps) and on one tracker input
+(-20.5 ps).
+
+The skew came from the tree stage's estimate, which gave the trunk's
+nets M5's capacitance where they extract at 0.146 fF/um (horizontal)
+and 0.070 fF/um (vertical): the corner's register groups were clocked
+56 to 70 ps earlier in the routed engine than estimated, the lanes 24 to
+29 ps. Commit 56a18f1 estimates the trunk at its extracted figures and
+balances the partitions again after the last delay buffers, which had
+left the tracker 18 ps behind the lanes. E42, a copy at 56a18f1 from
+E37's placement, passes flat timing in all four runs (worst port skew
+53.4 ps, setup +4.3 ps at SS, hold +7.3 ps at FF) and every design check
+of sign-off but routing (setup +8.2 ps, hold +10.0 ps): the trunk, three
+times the minimum width on M6, stood 0.064 um from a signal where the
+technology asks 0.072 um beside a wide wire. Commit b8d7c97 gives the
+trunk's rule that spacing on M6 and M7. Release run 6 (a clean checkout
+of 56a18f1) gave `SIGNOFF PASS` for the lane, the tracker and the revised
+tracker and was stopped before its engine; release run 7, a clean
+checkout of b8d7c97, was running when this was written.
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 to 4, lock compared) | R13 |
-| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 to 4) | T13 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2 and 3, and run 4 at 7c11cff's ECO stage; 135 added, none moved) | EE7 |
-| `srs_engine` | base | release run 4: `SIGNOFF FAIL` on drc (M6.W.3, trunk rule) and electrical (7 inputs at FF); setup +11.6 ps, hold +5.4 ps, record passes | E37 |
-| `srs_engine` | stale-entry restart | release run 4: not built (the ECO stage of 75db97a stopped on a renamed procedure; the base engine at 7c11cff is not yet built) | -- |
+| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 to 4 and 6, lock compared) | R13 |
+| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 to 4 and 6) | T13 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2, 3 and 6, and run 4 at 7c11cff's ECO stage; 135 added, none moved) | EE7 |
+| `srs_engine` | base | E42 (copy at 56a18f1): every design check passes but routing (three M6 spacing markers on the trunk, rule fixed in b8d7c97); setup +8.2 ps, hold +10.0 ps; flat timing passes. Release run 4 (E37): `SIGNOFF FAIL` on drc and electrical | E42, E37 |
+| `srs_engine` | stale-entry restart | not yet built on a base that passes (release run 7 builds it) | -- |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
 sign-off printouts are in [runs/signoff/](runs/signoff).
@@ -100,33 +117,24 @@ Closed:
 
 Open:
 
-- The engine is not signed off. Release run 4's engine (E37, commit
-  75db97a) fails drc on four M6.W.3 markers (pieces of the clock trunk
-  shorter than 641 nm at twice the minimum width) and electrical on seven
-  lane inputs (`desc_user` of `u_lane1` and `u_lane3`) at up to 48.95 ps
-  against the views' 40 ps at FF. Commit 7c11cff changes the trunk's rule
-  to three times the minimum width (E39, a copy: routed with no marker,
-  not yet signed off); at its routed-database stage release run 4's
-  engine (E38) still had four of those inputs over, at up to 44.01 ps, and
-  the stage now buffers such partition inputs at the pin (E40, a trial:
-  none over in the flow's own timing, not signed off). The engine needs
-  building again from the tree stage at head and signing off with
-  `--record`.
-- Flat timing fails in all four runs on E37: port register skew across
-  the lanes' boundaries reaches 74.0 ps against 60 ps (the top's reset
-  synchronizer and report and error registers are clocked up to 64 ps
-  ahead of the lanes' port registers, which the tree's 20 ps balance
-  around the top's register mean allows), and `sched_req_valid` misses
-  setup by 20.5 ps at SS into the tracker's request clock gate, which the
-  tracker's view times at its port only. The targets check fails on the
-  same skew.
-- The revised engine was not built in release run 4 and has no recorded
-  row (signoff/pending); the revised tracker passes at 7c11cff's ECO stage.
+- The engine is not signed off. E42 (a copy at 56a18f1) fails only
+  sign-off's routing check, on three M6 spacing markers between the
+  trunk (0.096 um wide) and a signal 0.064 um away; commit b8d7c97 sets
+  the trunk's M6 and M7 spacing to the 0.072 um that the technology asks
+  beside a wide wire. The engine at b8d7c97 (release run 7) has to be
+  signed off with `--record`.
+- Flat timing passes on E42 (all four runs, worst port skew 53.4 ps);
+  it has not yet passed on a clean checkout's engine, so its pending row
+  stays. The lanes' line along the row channel is still slower than
+  the tree stage estimates (18 to 23 ps, its route through M2 around the
+  lanes' pins where M4 is full), which the estimate does not model.
+- The revised engine has not been built on a base that passes and has
+  no recorded row (signoff/pending).
 - Buffers at partition inputs (run E32) and a whole global route after the
   repair rounds (run E33) stopped on GRT-0228 (an edge usage count of
   65535) in the incremental global route; both stay in the flow, unset.
-- Release 1.0: release runs 1 to 4 are recorded; the release waits for a
-  signed-off engine and flat timing.
+- Release 1.0: release runs 1 to 4 and 6 are recorded; the release waits
+  for a signed-off engine and flat timing from one clean checkout.
 
 Known weaknesses:
 
@@ -160,13 +168,14 @@ Known weaknesses:
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
 run. R13, T13, EE7 and E21 are the levels of release run 2 (commit
-3c3dea8); E19 is the engine of release run 1.
+3c3dea8); E19 is the engine of release run 1; E42 is a copy at commit
+56a18f1 built from E37's placement, signed off in the copy.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +22.5 ps, engine +9.3 ps, revised engine +13.3 ps (flat timing -70.6 ps) | R13, T13, EE7, E21 |
-| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.1 ps, engine +5.2 ps (flat timing +5.2 ps) | R13, T13, EE7, E21 |
-| Port register skew across a boundary | at most 60 ps | 59.7 ps (flat timing, FF) | E21 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +22.5 ps, engine +8.2 ps (flat timing +4.3 ps); revised engine +13.3 ps on E21 | R13, T13, EE7, E42, E21 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.1 ps, engine +10.0 ps (flat timing +7.3 ps) | R13, T13, EE7, E42 |
+| Port register skew across a boundary | at most 60 ps | 53.4 ps (flat timing, FF; E37: 74.0 ps) | E42 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
