@@ -458,14 +458,13 @@ Limitations
 
 The following items are open or known weaknesses at this hand-off.
 
-- The engine of release run 1 (run E19) is not signed off. Setup
-  (+8.9 ps), routing, the DRC deck, LVS, IR drop, clocks, power and the
-  level check pass. It fails on hold by 2.6 ps at the fast corner (three
-  endpoints between the top's register groups) and on one pin 1.9 ps over
-  the slew limit. Flat timing fails by 70.9 ps of setup on sample and scan
-  inputs into the lanes, whose slew at the lane pins (up to 320 ps) the
-  lanes' views, written at an input transition of 80 ps, do not see; the
-  port register skew passes (58.6 ps against 60 ps).
+- The engine is not signed off. The latest built (run E42, a copy at
+  commit 56a18f1) passes every design check of sign-off but routing
+  (setup +8.2 ps, hold +10.0 ps) and flat timing in all four runs (worst
+  port register skew 53.4 ps against 60 ps); routing found the clock
+  trunk, 0.096 um wide on M6, 0.064 um from a signal where the technology
+  asks 0.072 um, which commit b8d7c97 corrects in the trunk's rule. A
+  hand-off set of an engine that passes does not exist yet.
 - The ECO revision's tracker signs off on the release base with the head's
   ECO stage (run EE7); in release run 1 it moved one resized cell (EE6).
   The ECO revision's engine has not been signed off.
