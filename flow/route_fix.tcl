@@ -92,6 +92,11 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
     # limit, which seven lane inputs broke by up to 8.9 ps in release run 4.
     # The next size of a cell's family and threshold, or with a factor, the
     # largest size up to that factor times the present one.
+    proc pin_location_um {iterm} {
+        set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        lassign [$iterm getAvgXY] found x y
+        return [list [expr {$x / $scale}] [expr {$y / $scale}]]
+    }
     proc larger_master {name {factor 0}} {
         if {![regexp {^(.*)x(p?[0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family size suffix flavor]} {
             return ""
@@ -151,6 +156,26 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
             lappend edits [list repeat $pin]
             lappend report "slew $pin: a buffer beside the pin, setup [format %.1f $setup] ps"
             continue
+        }
+        # A single load far from its driver gets a buffer midway: in release
+        # run 7, place2625/A stood 190 um along the row channel from its
+        # driver, and sizing that driver from BUFx12f to BUFx24 took its
+        # edge only from 359 to 328 ps against 320.
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        set ends [lmap iterm [$net getITerms] {pin_location_um $iterm}]
+        if {[llength $ends] == 2 && [llength [$net getBTerms]] == 0} {
+            lassign $ends first second
+            set distance [expr {abs([lindex $first 0] - [lindex $second 0]) \
+                + abs([lindex $first 1] - [lindex $second 1])}]
+            if {$distance > $route_fix_split_um} {
+                if {$pin in $repeated} {
+                    continue
+                }
+                lappend repeated $pin
+                lappend edits [list split $pin]
+                lappend report [format "slew %s: a buffer midway, %.0f um from its driver" $pin $distance]
+                continue
+            }
         }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] \
                             -filter "direction == output"] {
@@ -432,6 +457,22 @@ proc route_fix_edit {kind args} {
             set name route_fix_repeat_[incr ::edit_index]
             insert_buffer -buffer_cell $::route_fix_drive_buffer -load_pins $pin \
                 -buffer_name $name -net_name ${name}_net -location [pin_location $iterm]
+            set inst [net_driver [$iterm getNet]]
+            dict set ::changed [$inst getName] $inst
+        }
+        split {
+            lassign $args load
+            set pin [get_pins $load]
+            set iterm [sta::sta_to_db_pin $pin]
+            set driver [net_driver [$iterm getNet]]
+            lassign [pin_location $iterm] load_x load_y
+            set box [$driver getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+            set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+            set name route_fix_split_[incr ::edit_index]
+            insert_buffer -buffer_cell $::route_fix_drive_buffer -load_pins $pin \
+                -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
             set inst [net_driver [$iterm getNet]]
             dict set ::changed [$inst getName] $inst
         }

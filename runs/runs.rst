@@ -232,7 +232,10 @@ its rounds (a copy at 56a18f1's tree stage without the second partition
 balance, from E37's placement), and E42's those of its sign-off, run in a
 copy at 56a18f1 from E37's placement; its DRC count is that of sign-off's
 routing check (the router ended with none), and its hold buffers are the
-tree's 305 and the rounds' 117.
+tree's 305 and the rounds' 117. E43 is the engine of release run 7 (a
+clean checkout of b8d7c97), and E44's figures are the flow's own timing of
+its final database (a trial of the routed-database stage of the next
+commit on E43's threshold-swap database).
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -304,6 +307,8 @@ E39   Engine   E38, trunk at 3x width          routed (trial)                   
 E40   Engine   E38, lane inputs buffered       final (trial)                         +12.0     0.0       +4.7       FF      448        0         0    --          Back-end closure runs
 E41   Engine   E37, trunk estimated as routed  detailed route, stopped (trial)       -44.1     -0.044    -46.1      FF      --         0         --   --          Back-end closure runs
 E42   Engine   E41, partitions balanced again  sign-off (copy), FAIL (routing)       +8.2      0.0       +10.0      FF      422        0         3    --          Back-end closure runs
+E43   Engine   E42, trunk M6 spacing 0.072 um  sign-off, FAIL (electrical)           +16.7     0.0       +11.0      FF      --         0         0    --          Back-end closure runs
+E44   Engine   E43, buffer midway on far nets  final (trial)                         +16.5     0.0       +7.1       FF      --         0         0    --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

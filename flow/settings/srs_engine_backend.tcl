@@ -70,6 +70,9 @@ set route_fix_setup_hold_room_ps 20
 # A net over the slew limit whose driver has no larger size, such as a
 # partition's output, gets this buffer beside its driver.
 set route_fix_drive_buffer    BUFx6f_ASAP7_75t_R
+# A slew miss on a net with one load this far from its driver gets a buffer
+# midway instead of a larger driver.
+set route_fix_split_um        100.0
 
 # Long top-level wires detour in detailed routing, and 26 pins were over the
 # slew limit after routing with a margin of 15% (run E7).

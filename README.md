@@ -70,16 +70,30 @@ times the minimum width on M6, stood 0.064 um from a signal where the
 technology asks 0.072 um beside a wide wire. Commit b8d7c97 gives the
 trunk's rule that spacing on M6 and M7. Release run 6 (a clean checkout
 of 56a18f1) gave `SIGNOFF PASS` for the lane, the tracker and the revised
-tracker and was stopped before its engine; release run 7, a clean
-checkout of b8d7c97, was running when this was written.
+tracker and was stopped before its engine.
+
+Release run 7, a clean checkout of commit b8d7c97 built with
+`make -k -j3 signoff`, is the source of the figures below. The lane, the
+tracker and the revised tracker give `SIGNOFF PASS`. The engine (E43)
+passes 29 of sign-off's checks, routing, drc, LVS, IR, levels, goals and
+record among them, with setup +16.7 ps at SS and hold +11.0 ps at FF, and
+fails electrical on one pin: `place2625/A` at 328.5 ps against 320 ps,
+189 um along the row channel from a driver that the routed-database
+stage had sized to BUFx24. Flat timing passes all four runs (worst port
+register skew 53.0 ps), and the targets check, the scan shift
+simulations of every chain, the four-state reset simulation and the
+displacement report pass on the same databases. The routed-database
+stage now puts a buffer midway on such a net; a trial of it on E43's
+database (E44) reads no pin over a limit in the flow's own timing, but
+has not been signed off.
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 to 4 and 6, lock compared) | R13 |
-| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 to 4 and 6) | T13 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2, 3 and 6, and run 4 at 7c11cff's ECO stage; 135 added, none moved) | EE7 |
-| `srs_engine` | base | E42 (copy at 56a18f1): every design check passes but routing (three M6 spacing markers on the trunk, rule fixed in b8d7c97); setup +8.2 ps, hold +10.0 ps; flat timing passes. Release run 4 (E37): `SIGNOFF FAIL` on drc and electrical | E42, E37 |
-| `srs_engine` | stale-entry restart | not yet built on a base that passes (release run 7 builds it) | -- |
+| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 to 4, 6 and 7, lock compared) | R13 |
+| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 to 4, 6 and 7) | T13 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2, 3, 6 and 7, and run 4 at 7c11cff's ECO stage; 135 added, none moved) | EE7 |
+| `srs_engine` | base | release run 7: `SIGNOFF FAIL` on electrical alone (`place2625/A` 328.5 ps against 320 ps); setup +16.7 ps, hold +11.0 ps, record passes; flat timing passes | E43 |
+| `srs_engine` | stale-entry restart | release run 7: `SIGNOFF FAIL` on electrical (the same pin, and `u_tracker/age_limit[4]` at 40.84 ps against 40 ps at FF) | E43 |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
 sign-off printouts are in [runs/signoff/](runs/signoff).
@@ -117,24 +131,26 @@ Closed:
 
 Open:
 
-- The engine is not signed off. E42 (a copy at 56a18f1) fails only
-  sign-off's routing check, on three M6 spacing markers between the
-  trunk (0.096 um wide) and a signal 0.064 um away; commit b8d7c97 sets
-  the trunk's M6 and M7 spacing to the 0.072 um that the technology asks
-  beside a wide wire. The engine at b8d7c97 (release run 7) has to be
-  signed off with `--record`.
-- Flat timing passes on E42 (all four runs, worst port skew 53.4 ps);
-  it has not yet passed on a clean checkout's engine, so its pending row
-  stays. The lanes' line along the row channel is still slower than
-  the tree stage estimates (18 to 23 ps, its route through M2 around the
-  lanes' pins where M4 is full), which the estimate does not model.
-- The revised engine has not been built on a base that passes and has
-  no recorded row (signoff/pending).
+- The engine is not signed off. Release run 7's engine (E43, commit
+  b8d7c97) fails electrical on one pin, `place2625/A`, at 328.5 ps
+  against 320 ps. The routed-database stage now buffers such nets midway
+  (E44, a trial on E43's database: no pin over a limit in the flow's own
+  timing); the engine has to be built and signed off with `--record` at
+  that commit.
+- The revised engine fails electrical on the same pin and on
+  `u_tracker/age_limit[4]` (40.84 ps against the revised tracker view's
+  40 ps at FF), an input that the patch newly loads; it has no recorded
+  row (signoff/pending).
+- The lanes' line along the row channel is still 18 to 23 ps slower than
+  the tree stage estimates (its route through M2 around the lanes' pins,
+  where M4 is full), which the estimate does not model; flat timing's
+  worst port skew is 53.0 ps against 60 ps.
 - Buffers at partition inputs (run E32) and a whole global route after the
   repair rounds (run E33) stopped on GRT-0228 (an edge usage count of
   65535) in the incremental global route; both stay in the flow, unset.
-- Release 1.0: release runs 1 to 4 and 6 are recorded; the release waits
-  for a signed-off engine and flat timing from one clean checkout.
+- Release 1.0: release runs 1 to 4, 6 and 7 are recorded; the release
+  waits for a signed-off engine and revised engine from one clean
+  checkout.
 
 Known weaknesses:
 
@@ -167,28 +183,28 @@ Known weaknesses:
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
-run. R13, T13, EE7 and E21 are the levels of release run 2 (commit
-3c3dea8); E19 is the engine of release run 1; E42 is a copy at commit
-56a18f1 built from E37's placement, signed off in the copy.
+run. R13, T13, EE7 and E43 are the levels of release run 7 (commit
+b8d7c97; R13, T13 and EE7 reproduce their earlier figures); E19 is the
+engine of release run 1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +22.5 ps, engine +8.2 ps (flat timing +4.3 ps); revised engine +13.3 ps on E21 | R13, T13, EE7, E42, E21 |
-| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.1 ps, engine +10.0 ps (flat timing +7.3 ps) | R13, T13, EE7, E42 |
-| Port register skew across a boundary | at most 60 ps | 53.4 ps (flat timing, FF; E37: 74.0 ps) | E42 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +22.5 ps, engine +16.7 ps (flat timing +0.6 ps) | R13, T13, EE7, E43 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.1 ps, engine +11.0 ps (flat timing +7.3 ps) | R13, T13, EE7, E43 |
+| Port register skew across a boundary | at most 60 ps | 53.0 ps (flat timing, FF; E37: 74.0 ps) | E43 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
 | Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
 | Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E19 (targets) |
-| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.3 mW | R13, T13, E19 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E43 (targets) |
+| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E43 |
 | Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,896 | R13, T13, E19 |
 | SRAM macros | 35 | 35 | |
 | ECO change | at most 150 cells added, 300 moved, 2 um a move | 135 added, 0 moved, 4 resized (tracker); top unchanged | EE7 |
 | Coverage | 90% of lines and branches | above 98% at every level | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS; engine and revised engine fail only on records and stale pending rows | release run 2 |
+| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS; engine FAIL on electrical (one pin, 8.5 ps over), revised engine FAIL on electrical (two pins) | release run 7 |
 
 ## Tools
 
