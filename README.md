@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E42 (a copy at commit 56a18f1 built from E37's placement): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E43 (release run 7, commit b8d7c97): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -127,7 +127,10 @@ Closed:
   ([doc/integration.rst](doc/integration.rst)).
 - The project's own checks: flat timing in both modes at both corners with
   the 60 ps limit on skew across a boundary, targets, scan shift and
-  four-state reset simulations.
+  four-state reset simulations. All pass on release run 7's databases
+  (E43: flat timing's worst port skew 53.0 ps, setup +0.6 ps at SS, hold
+  +7.3 ps at FF; the scan shift through every chain of the lane, the
+  tracker, the revised tracker and the engine).
 
 Open:
 
