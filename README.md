@@ -84,8 +84,9 @@ register skew 53.0 ps), and the targets check, the scan shift
 simulations of every chain, the four-state reset simulation and the
 displacement report pass on the same databases. The routed-database
 stage now puts a buffer midway on such a net; a trial of it on E43's
-database (E44) reads no pin over a limit in the flow's own timing, but
-has not been signed off.
+database (E44) passes sign-off's electrical, slack and routing checks
+run alone (setup +16.2 ps, hold +8.9 ps), but has not been signed off in
+full.
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
@@ -137,9 +138,9 @@ Open:
 - The engine is not signed off. Release run 7's engine (E43, commit
   b8d7c97) fails electrical on one pin, `place2625/A`, at 328.5 ps
   against 320 ps. The routed-database stage now buffers such nets midway
-  (E44, a trial on E43's database: no pin over a limit in the flow's own
-  timing); the engine has to be built and signed off with `--record` at
-  that commit.
+  (E44, a trial on E43's database: electrical, slack and routing pass
+  when run alone); the engine has to be built and signed off with
+  `--record` at that commit.
 - The revised engine fails electrical on the same pin and on
   `u_tracker/age_limit[4]` (40.84 ps against the revised tracker view's
   40 ps at FF), an input that the patch newly loads; it has no recorded
