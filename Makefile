@@ -319,17 +319,20 @@ handoff-eco:  $(HANDOFF)/eco/SHA256SUMS
 handoff:      handoff-base handoff-eco
 
 SIGNOFF ?= signoff
+# Extra sign-off options, such as --record to write the run's figures into
+# runs/signoff.csv (make eco-signoff-engine SIGNOFF_FLAGS=--record).
+SIGNOFF_FLAGS ?=
 
 # Each level is signed off once its own hand-off files exist, so that with
 # make -j the partitions' sign-off runs while the engine is built (make -k
 # runs every level even when another fails). The ECO revision is signed off
 # by the targets of eco/eco.mk.
 signoff-lane: $(call handoff_files,base,$(lane))
-	$(SIGNOFF) run signoff/srs_lane.toml -j $(THREADS) --out $(BUILD)/signoff/srs_lane
+	$(SIGNOFF) run signoff/srs_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/srs_lane
 signoff-tracker: $(call handoff_files,base,$(tracker))
-	$(SIGNOFF) run signoff/srs_tracker.toml -j $(THREADS) --out $(BUILD)/signoff/srs_tracker
+	$(SIGNOFF) run signoff/srs_tracker.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/srs_tracker
 signoff-engine: handoff-base
-	$(SIGNOFF) run signoff/srs_engine.toml -j $(THREADS) --out $(BUILD)/signoff/srs_engine
+	$(SIGNOFF) run signoff/srs_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/srs_engine
 signoff: signoff-lane signoff-tracker signoff-engine
 
 .PHONY: handoff-base handoff-eco signoff-lane signoff-tracker signoff-engine

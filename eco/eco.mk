@@ -149,12 +149,12 @@ eco-displacement-test:
 # Sign-off of the ECO revision
 # ----------------------------------------------------------------------------
 eco-signoff-tracker: eco-tracker
-	signoff run signoff/srs_tracker_eco.toml -j $(THREADS) --out $(ECO)/signoff_tracker
+	$(SIGNOFF) run signoff/srs_tracker_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO)/signoff_tracker
 
 # The revision's engine layout is the hand-off's, streamed with the revised
 # tracker.
 eco-signoff-engine: eco-tracker $(ECO)/srs_engine/final.odb $(HANDOFF)/eco/srs_engine/srs_engine.gds
-	signoff run signoff/srs_engine_eco.toml -j $(THREADS) --out $(ECO)/signoff_engine
+	$(SIGNOFF) run signoff/srs_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO)/signoff_engine
 
 eco-clean:
 	rm -rf $(ECO)

@@ -307,7 +307,27 @@ proc mean_place {inst} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-set unplaced $new_cells
+# A port buffer starts at its port, inside the core, as the place stage's
+# buffers do. Placed at the mean of the port and its loads, its input wire
+# ran inside the tracker and gave the view's age_limit[4] pin 6.5 fF, which
+# took the top's wire buffer on that input over the view's 40 ps input
+# transition at FF (release run 7).
+set core [$block getCoreArea]
+set unplaced {}
+foreach inst $new_cells {
+    if {[lsearch -exact $port_buffers [$inst getName]] < 0} {
+        lappend unplaced $inst
+        continue
+    }
+    set bterm [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
+    lassign [port_location $bterm] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
 for {set pass 0} {$pass < 4 && [llength $unplaced] > 0} {incr pass} {
     set left {}
     foreach inst $unplaced {
