@@ -113,6 +113,20 @@ $(ECO)/srs_engine/final.odb $(ECO)/srs_engine/final.def: $(BUILD)/srs_engine/fin
 	    BASE_DIR=$(BUILD)/srs_engine $(OPENROAD) flow/eco/engine.tcl $(call logged,$(@D)/engine.log)
 
 eco-engine: $(ECO)/srs_engine/final.odb
+
+# Flat timing of the revision: the base lanes and top around the revised
+# tracker, in both modes at both corners with the port skew limit, so that
+# the revision's hold is judged with the engine as well as in its view.
+ECO_FLAT_INPUTS := $(ECO)/flat_inputs
+
+eco-flat-timing: $(ECO_TRACKER)/final.odb
+	rm -rf $(ECO_FLAT_INPUTS)
+	mkdir -p $(ECO_FLAT_INPUTS)
+	ln -s $(CURDIR)/$(BUILD)/srs_lane $(ECO_FLAT_INPUTS)/srs_lane
+	ln -s $(abspath $(ECO_TRACKER)) $(ECO_FLAT_INPUTS)/srs_tracker
+	ln -s $(ECO_ENGINE_BASE) $(ECO_FLAT_INPUTS)/srs_engine
+	python3 scripts/flat_timing.py --inputs $(ECO_FLAT_INPUTS) --output $(BUILD)/checks/flat_timing_eco \
+	    --threads $(THREADS) --port-skew-limit-ps $(PORT_SKEW_LIMIT_PS)
 ECO_DISPLACEMENT   = python3 scripts/eco_displacement.py --max-added $(ECO_MAX_ADDED) \
                      --max-moved $(ECO_MAX_MOVED) --max-move-um $(ECO_MAX_MOVE_UM)
 ECO_CASES         := $(ECO)/displacement_cases
@@ -159,5 +173,5 @@ eco-signoff-engine: eco-tracker $(ECO)/srs_engine/final.odb $(HANDOFF)/eco/srs_e
 eco-clean:
 	rm -rf $(ECO)
 
-.PHONY: eco-source eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
+.PHONY: eco-flat-timing eco-source eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
         eco-displacement eco-displacement-test eco-engine eco-signoff-tracker eco-signoff-engine eco-clean

@@ -94,6 +94,26 @@ estimate_parasitics -global_routing
 read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_corner_reports eco_base
+
+# Endpoints that miss setup on this estimate before any patch cell exists
+# are the base's, signed off on extracted parasitics. Repair leaves them
+# alone unless the patch makes them worse: in release run 7 it swapped the
+# request gate's enable path (-12.7 ps here, base sign-off +6.7 ps) to
+# faster cells, which took 9 ps of hold from the sched_req_valid input path
+# that shares two of its cells, and flat timing of the revised engine then
+# read -1.4 ps of hold there at SS.
+proc setup_misses {} {
+    set misses [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        dict set misses [get_full_name [get_property $path_end endpoint]] \
+            [get_property $path_end slack]
+    }
+    return $misses
+}
+set base_setup_misses [setup_misses]
+puts "base setup misses on the estimate: [dict size $base_setup_misses]\
+    ([join [dict keys $base_setup_misses] {, }])"
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -554,9 +574,23 @@ proc repair_round {round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::route_slew_margin_pct -cap_margin $::route_slew_margin_pct
     set_case_analysis 0 [get_ports scan_en]
+    set left_out {}
+    dict for {name slack} [setup_misses] {
+        if {[dict exists $::base_setup_misses $name]
+            && $slack >= [dict get $::base_setup_misses $name] - 1.0} {
+            lappend left_out $name
+        }
+    }
+    if {[llength $left_out] > 0} {
+        puts "round $round: base setup misses left to the base: [join $left_out {, }]"
+        set_false_path -setup -to [get_pins $left_out]
+    }
     if {[sta::worst_slack_cmd max] < 0} {
         repair_timing -setup -setup_margin 0 -skip_buffer_removal \
             -max_utilization $::repair_max_utilization
+    }
+    if {[llength $left_out] > 0} {
+        unset_path_exceptions -setup -to [get_pins $left_out]
     }
 
     if {[sta::worst_slack_cmd min] < 0} {
