@@ -86,7 +86,10 @@ each was seen to fail.
        paths and the five worst register pairs of each partition, in
        ``build/checks/flat_timing/MODE_CORNER.rpt``.
      - ``make flat-timing``, which runs ``python3 scripts/flat_timing.py
-       --port-skew-limit-ps 60``
+       --port-skew-limit-ps 60``; for the ECO revision, ``make
+       eco-flat-timing`` runs it with ``--inputs build/eco/flat_inputs``, a
+       folder of links to the base lane and top and the revised tracker,
+       into ``build/checks/flat_timing_eco``
      - copies of the inputs made by
        ``tests/cases/checks/make_flat_fault.py``: the tracker SPEF left out,
        the tracker module renamed so that the engine does not link, a tenth

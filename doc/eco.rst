@@ -191,10 +191,15 @@ ECO stage
 5. Give every input port that a patch cell now reads the place stage's
    port buffer (``BUFx4``, named ``eco_input_PORT``) in front of those
    loads. The base read no ``age_limit`` bit, so these six ports had none.
+   The buffer starts at its port, inside the core, as the place stage's
+   port buffers stand, so that the wire from the pin to the buffer stays
+   short and the revised view's pin loads the top little (run record of
+   the back-end closure, section The revised tracker's input buffers at
+   their ports (EE8)).
 6. Give the driver of every patch net with more than eight loads the
    strongest drive of its function. These are the restart selects, with 26
    or 27 loads each (``AO21x2`` and ``NAND2x2``).
-7. Start each new cell at the mean place of the placed cells and port pins
+7. Start each other new cell at the mean place of the placed cells and port pins
    on its nets, leaving out nets of more than eight pins while a smaller
    net remains. Lock every other placed cell, run ``detailed_placement``
    and set the locked cells ``PLACED`` again, so that only new cells move.
@@ -208,7 +213,13 @@ ECO stage
    Each round runs ``repair_design`` with ``scan_en`` freed and the base
    route stage's slew and capacitance margin (15%), because the new
    registers load the scan enable leaves of their neighbours. Setup is then
-   repaired without a margin, and only nets that the patch touched may take
+   repaired without a margin. An endpoint that missed setup on this
+   estimate before any patch cell existed, and that the patch has not made
+   worse by more than 1 ps, is the base's (signed off on extracted
+   parasitics): it is set false for setup during the repair and restored
+   after it, so that repair does not swap base cells that other paths
+   share (run record of the back-end closure, section Flat timing of the
+   revision (EE9)). Only nets that the patch touched may take
    hold buffers at the hold margin, because the base leaves endpoints inside
    the margins that would draw buffers of their own. A hold pass without a
    margin then mends any path that the new clock sinks delayed. No repair
