@@ -58,7 +58,11 @@ each was seen to fail.
        at 1 and every clock at 10 ns, alternating bits and then a walking
        one leave each chain after exactly its length in cycles, inverted
        once for each flop and inverter on it.
-     - ``python3 scripts/scan_shift_sim.py --level srs_lane``
+     - ``python3 scripts/scan_shift_sim.py --level srs_lane``; for the ECO
+       revision, ``make eco-scan`` runs it on the revised tracker's
+       database with its chain report, and on the engine's netlists with
+       the revised tracker's (``--netlist``), where the base engine's chain
+       report is not compared, since its tracker chains are shorter
      - copies of the placed lane netlist made by
        ``tests/cases/checks/scan_netlist_fault.py``: a moved ``SI``
        connection, a flop bypassed on its chain, and a flop with ``SE``

@@ -119,6 +119,16 @@ eco-engine: $(ECO)/srs_engine/final.odb
 # the revision's hold is judged with the engine as well as in its view.
 ECO_FLAT_INPUTS := $(ECO)/flat_inputs
 
+# Scan shift through every chain of the revised tracker, and of the engine
+# built from the base top and lanes around it. The engine's chain report is
+# the base's, whose tracker chains are shorter, so it is not compared.
+eco-scan: $(ECO_TRACKER)/final.odb
+	python3 scripts/scan_shift_sim.py --level srs_tracker --database $(ECO_TRACKER)/final.odb \
+	    --chain-report $(ECO_TRACKER)/scan_chains.rpt --build $(BUILD)/checks/scan/srs_tracker_eco
+	python3 scripts/scan_shift_sim.py --level srs_engine --netlist $(BUILD)/srs_engine/final.v \
+	    --netlist $(BUILD)/srs_lane/final.v --netlist $(ECO_TRACKER)/final.v \
+	    --build $(BUILD)/checks/scan/srs_engine_eco
+
 eco-flat-timing: $(ECO_TRACKER)/final.odb
 	rm -rf $(ECO_FLAT_INPUTS)
 	mkdir -p $(ECO_FLAT_INPUTS)
@@ -173,5 +183,5 @@ eco-signoff-engine: eco-tracker $(ECO)/srs_engine/final.odb $(HANDOFF)/eco/srs_e
 eco-clean:
 	rm -rf $(ECO)
 
-.PHONY: eco-flat-timing eco-source eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
+.PHONY: eco-scan eco-flat-timing eco-source eco-cases eco-check-cases eco-synth eco-patch eco-route eco-tracker \
         eco-displacement eco-displacement-test eco-engine eco-signoff-tracker eco-signoff-engine eco-clean

@@ -200,20 +200,78 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
     # FF leaves room for the faster stage. Run E35's routed database missed
     # by 13.3 ps on command_drop[2]_reg, behind a BUFx2 that drove 31 fF of
     # wire (176 ps of edge).
-    set ends [find_timing_paths -path_delay max -group_path_count 200 \
-        -endpoint_path_count 1 -slack_max $route_fix_setup_margin_ps -scenes slow]
-    set found {}
-    foreach end $ends {
-        set points {}
-        foreach point [get_property $end points] {
-            lappend points [list [get_full_name [get_property $point pin]] \
-                [get_property $point arrival]]
+    # Path ends are read at once, because the next search deletes them.
+    proc setup_entries {ends} {
+        set entries {}
+        foreach end $ends {
+            set points {}
+            foreach point [get_property $end points] {
+                lappend points [list [get_full_name [get_property $point pin]] \
+                    [get_property $point arrival]]
+            }
+            lappend entries [list [get_full_name [get_property $end endpoint]] \
+                [expr {[$end slack] * 1e12}] $points]
         }
-        lappend found [list [get_full_name [get_property $end endpoint]] \
-            [expr {[$end slack] * 1e12}] $points]
+        return $entries
+    }
+    set found [setup_entries [find_timing_paths -path_delay max -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $route_fix_setup_margin_ps -scenes slow]]
+    # Paths from the inputs keep the reserve by which flat timing reads
+    # them later than the views do.
+    if {[info exists route_fix_input_reserve_ps] && $route_fix_input_reserve_ps > 0} {
+        lappend found {*}[setup_entries [find_timing_paths -from [all_inputs -no_clocks] \
+            -path_delay max -group_path_count 200 -endpoint_path_count 1 -scenes slow \
+            -slack_max [expr {$route_fix_setup_margin_ps + $route_fix_input_reserve_ps}]]]
+    }
+    # A stage whose net runs to a single load far from its driver is wire
+    # more than cell, and gets a buffer midway as the slew misses do: on
+    # E44's database the reserve sized wire441 from BUFx12f to BUFx24, and
+    # the stage that followed, 90 ps of one wire to place2619, only grew
+    # (flat setup -15.8 ps against -1.3 ps).
+    proc far_single_load {load_name} {
+        set load [get_pins -quiet $load_name]
+        if {$load eq ""} {
+            return -1
+        }
+        set net [[sta::sta_to_db_pin $load] getNet]
+        if {$net eq "NULL"} {
+            return -1
+        }
+        set ends [lmap iterm [$net getITerms] {pin_location_um $iterm}]
+        if {[llength $ends] != 2 || [llength [$net getBTerms]] != 0} {
+            return -1
+        }
+        lassign $ends first second
+        return [expr {abs([lindex $first 0] - [lindex $second 0]) \
+            + abs([lindex $first 1] - [lindex $second 1])}]
     }
     foreach entry $found {
         lassign $entry end_name slack points
+        set longest ""
+        set longest_delay 0
+        for {set n 1} {$n < [llength $points] - 1} {incr n} {
+            set pin [get_pins [lindex $points $n 0]]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set delay [expr {[lindex $points $n+1 1] - [lindex $points $n-1 1]}]
+            if {$delay > $longest_delay} {
+                set longest [lindex $points $n+1 0]
+                set longest_delay $delay
+            }
+        }
+        if {$longest ne ""} {
+            set distance [far_single_load $longest]
+            if {$distance > $route_fix_split_um} {
+                if {$longest ni $repeated} {
+                    lappend repeated $longest
+                    lappend edits [list split $longest]
+                }
+                lappend report [format "setup %s %.1f ps: a buffer midway before %s, %.0f um from its driver (stage %.1f ps)" \
+                    $end_name $slack $longest $distance $longest_delay]
+                continue
+            }
+        }
         set best ""
         set best_delay 0
         for {set n 1} {$n < [llength $points] - 1} {incr n} {

@@ -238,7 +238,9 @@ its final database (a trial of the routed-database stage of the next
 commit on E43's threshold-swap database). EE8 is the ECO stage of a4898c0
 run in a copy on release run 7's tracker (T13), signed off in that copy;
 its hold buffers are the ECO stage's own. EE9 is the ECO stage of 150b3e6
-in the same copy, with the same inputs.
+in the same copy, with the same inputs. E45's figures are the flow's own
+timing of its final database (a trial of the routed-database stage of the
+next commit on E43's threshold-swap database, as E44).
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -314,6 +316,7 @@ E43   Engine   E42, trunk M6 spacing 0.072 um  sign-off, FAIL (electrical)      
 E44   Engine   E43, buffer midway on far nets  final (trial)                         +16.5     0.0       +7.1       FF      --         0         0    --          Back-end closure runs
 EE8   Tracker  ECO on T13, buffers at ports    SIGNOFF PASS (trial)                  +22.0     0.0       +7.3       FF      14         0         0    --          Back-end closure runs
 EE9   Tracker  EE8, base misses left alone     SIGNOFF PASS (trial)                  +5.3      0.0       +7.3       FF      14         0         0    --          Back-end closure runs
+E45   Engine   E44, input reserve at route     final (trial)                         +16.5     0.0       +7.4       FF      --         0         0    --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -67,6 +67,14 @@ set route_fix_buffer_slow_ps  30
 # up, where hold through it has this much room at FF.
 set route_fix_setup_margin_ps 2
 set route_fix_setup_hold_room_ps 20
+# Paths from the top's inputs are judged there with this much more margin.
+# Flat timing counts the inputs' budgets from the register nearest the mean
+# clock arrival of all the engine's registers, which at SS stands 25.2 ps
+# later than the top register that the views leave to choose from (run E44:
+# 772.18 against 747.02 ps), and it read the lane's check on sample_tlast
+# 6.8 ps later than the lane's view does; E44 missed flat setup by 1.3 ps on
+# sample3_tlast with +30.7 ps in the flow's own timing.
+set route_fix_input_reserve_ps 35
 # A net over the slew limit whose driver has no larger size, such as a
 # partition's output, gets this buffer beside its driver.
 set route_fix_drive_buffer    BUFx6f_ASAP7_75t_R
