@@ -257,9 +257,14 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
             set delay [expr {[lindex $points $n+1 1] - [lindex $points $n-1 1]}]
             if {$delay > $longest_delay} {
                 set longest [lindex $points $n+1 0]
+                set longest_driver [get_full_name [get_cells -of_objects $pin]]
                 set longest_delay $delay
             }
         }
+        # After a buffer midway, the longest other stage is sized up as
+        # well, for the buffer gains little where the wire is long on both
+        # sides (E45: 1.9 ps on 187 um).
+        set split_driver ""
         if {$longest ne ""} {
             set distance [far_single_load $longest]
             if {$distance > $route_fix_split_um} {
@@ -269,7 +274,7 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
                 }
                 lappend report [format "setup %s %.1f ps: a buffer midway before %s, %.0f um from its driver (stage %.1f ps)" \
                     $end_name $slack $longest $distance $longest_delay]
-                continue
+                set split_driver $longest_driver
             }
         }
         set best ""
@@ -281,6 +286,9 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
                 continue
             }
             set cell [get_cells -of_objects $pin]
+            if {[get_full_name $cell] eq $split_driver} {
+                continue
+            }
             set master [get_property $cell ref_name]
             set larger [larger_master $master 2.0]
             if {$larger eq ""} {
