@@ -304,40 +304,42 @@ Limits and figures
 ==================
 
 The limits of the change and the figures measured are listed in the
-following table. Run EE5 is the ECO on the signed-off base tracker of run
-T12, built by ``make eco-tracker`` (run record of the ECO on the signed-off
-tracker), and its figures are sign-off's unless the item names the ECO
-stage or the displacement report.
-The fillers are counted by the displacement report.
-The top was not measured, because the engine-level revision has not been
-built.
+following table. They come from release run 10, a clean checkout of
+58e105d: its revised tracker reproduced run EE9 (the ECO stage of 150b3e6
+on the base tracker T13, run record of the back-end closure) figure for
+figure, and its revised engine is the base engine E44 around it. The
+figures are sign-off's unless the item names the ECO stage, the
+displacement report or flat timing.
 
 =======================================  =====================  ================  =====
 Item                                     Limit                  Measured          Run
 =======================================  =====================  ================  =====
-Cells added in the tracker               at most 150 with the   133               EE5
+Cells added in the tracker               at most 150 with the   143               EE9
                                          top
-Cells added in the top                   0                      not measured
-Existing cells moved                     at most 300 with the   0                 EE5
+Cells added in the top                   0                      0                 E44
+Existing cells moved                     at most 300 with the   0                 EE9
                                          top
-Largest move (displacement report)       2 um                   0 um              EE5
-Cells resized in place                                          4                 EE5
-Fillers removed, put back, added                                234, 28,629, 370  EE5
-New flops                                existing clock leaves  32 on 19 leaves,  EE5
-                                         and scan chains        all on chain 0
-Tracker pins, outline, placement,        frozen                 unchanged         EE5
+Largest move (displacement report)       2 um                   0 um              EE9
+Cells resized in place                                          2                 EE9
+Fillers removed, put back, added                                249, 28,630, 381  EE9
+New flops                                existing clock leaves  32, on existing   EE9
+                                         and scan chains        leaves, all on
+                                                                one chain (922)
+Tracker pins, outline, placement,        frozen                 unchanged         EE9
 clock tree
-Nets rerouted (``frozen``)                                      929               EE5
-Lanes, macros, grid, top                 frozen                 not measured
-Setup WNS, slow (ps)                     0 or more              +17.6             EE5
-Hold WNS, fast (ps)                      0 or more              +6.6              EE5
-Worst slew, slow (ps)                    320                    306.1             EE5
-Router markers (ECO stage)               0                      0                 EE5
-Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF PASS      EE5
+Nets rerouted (ECO stage)                                       896               EE9
+Setup WNS, slow (ps)                     0 or more              +5.3              EE9
+Hold WNS, fast (ps)                      0 or more              +7.3              EE9
+Router markers (ECO stage)               0                      0                 EE9
+Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF PASS      EE9
+Flat timing of the revised engine        0 or more, both modes  setup -0.7 ps in  E44
+                                         and corners            ``func`` at SS;
+                                                                hold +7.3 ps
 =======================================  =====================  ================  =====
 
-The proofs and simulations that the revision passed in run EE5 are listed in
-the following table. No point of either proof rests on random runs.
+The proofs and simulations that the revision passed in release run 10
+(EE9) are listed in the following table. No point of either proof rests on
+random runs.
 
 =====================================  ==================================================
 Check                                  Result
@@ -354,7 +356,9 @@ Gate simulation                        the twelve ``eco_*`` runs pass on the res
                                        and the final netlist, from three random starts
                                        and from all ones
 Scan shift, final netlist              five chains and 4,483 flops shifted through, the
-                                       longest 922
+                                       longest 922; in the engine (``make eco-scan``, run
+                                       on EE9 in a copy with release run 7's base), 25
+                                       chains and 21,445 flops
 =====================================  ==================================================
 
 Sign-off
@@ -388,14 +392,12 @@ Open items
 
 The following items are open.
 
-- The ECO route of run EE5 stops once on DRT-1231 at
-  ``u_merge.sum_error[17]_reg/SE``, as EE3 and EE4 did, before it routes
-  to no marker on its retry. The cause of the lost access point has not
-  been traced.
+- Flat timing of the revised engine in release run 10 misses setup by
+  0.7 ps in ``func`` at SS on ``sample3_tlast`` into lane 3, a path of the
+  base top that the base engine misses by 1.3 ps. The routed-database
+  stage of 297a8a3 mends it (run E46: +3.2 ps in a copy); no release run
+  holds that stage yet.
+- The ECO route of the tracker stops once on DRT-1231 on some bases
+  before it routes to no marker on its retry. The cause of the lost access
+  point has not been traced.
 - Sign-off's DRC deck ran on 36 of the die's 120 windows.
-- Hold at the fast corner must be judged again in the engine's flat timing,
-  which reads a block's hold 4 to 6 ps worse than alone.
-- The engine-level ECO sign-off (``signoff/srs_engine_eco.toml``) has not
-  run, because the routed base engine does not exist yet. The added and
-  moved cells of the top and the frozen lanes, macros and grid are judged
-  there, and the displacement report then adds the top's cells.

@@ -233,9 +233,12 @@ balance, from E37's placement), and E42's those of its sign-off, run in a
 copy at 56a18f1 from E37's placement; its DRC count is that of sign-off's
 routing check (the router ended with none), and its hold buffers are the
 tree's 305 and the rounds' 117. E43 is the engine of release run 7 (a
-clean checkout of b8d7c97), and E44's figures are the flow's own timing of
-its final database (a trial of the routed-database stage of the next
-commit on E43's threshold-swap database). EE8 is the ECO stage of a4898c0
+clean checkout of b8d7c97). E44 was first a trial of the routed-database
+stage of the next commit on E43's threshold-swap database (flow's own
+final timing: setup +16.5 ps, hold +7.1 ps); release run 10, a clean
+checkout of 58e105d, built the same engine figure for figure, and its
+figures are that run's sign-off. Release run 10's lane, tracker and
+revised tracker reproduced R13, T13 and EE9. EE8 is the ECO stage of a4898c0
 run in a copy on release run 7's tracker (T13), signed off in that copy;
 its hold buffers are the ECO stage's own. EE9 is the ECO stage of 150b3e6
 in the same copy, with the same inputs. E45's figures are the flow's own
@@ -314,7 +317,7 @@ E40   Engine   E38, lane inputs buffered       final (trial)                    
 E41   Engine   E37, trunk estimated as routed  detailed route, stopped (trial)       -44.1     -0.044    -46.1      FF      --         0         --   --          Back-end closure runs
 E42   Engine   E41, partitions balanced again  sign-off (copy), FAIL (routing)       +8.2      0.0       +10.0      FF      422        0         3    --          Back-end closure runs
 E43   Engine   E42, trunk M6 spacing 0.072 um  sign-off, FAIL (electrical)           +16.7     0.0       +11.0      FF      --         0         0    --          Back-end closure runs
-E44   Engine   E43, buffer midway on far nets  final (trial)                         +16.5     0.0       +7.1       FF      --         0         0    --          Back-end closure runs
+E44   Engine   E43, buffer midway on far nets  SIGNOFF PASS (release run 10)         +16.2     0.0       +8.9       FF      --         0         0    --          Back-end closure runs
 EE8   Tracker  ECO on T13, buffers at ports    SIGNOFF PASS (trial)                  +22.0     0.0       +7.3       FF      14         0         0    --          Back-end closure runs
 EE9   Tracker  EE8, base misses left alone     SIGNOFF PASS (trial)                  +5.3      0.0       +7.3       FF      14         0         0    --          Back-end closure runs
 E45   Engine   E44, input reserve at route     final (trial)                         +16.5     0.0       +7.4       FF      --         0         0    --          Back-end closure runs
