@@ -324,7 +324,7 @@ Cells resized in place                                          2               
 Fillers removed, put back, added                                249, 28,630, 381  EE9
 New flops                                existing clock leaves  32, on existing   EE9
                                          and scan chains        leaves, all on
-                                                                one chain (922)
+                                                                chain 0 (922)  
 Tracker pins, outline, placement,        frozen                 unchanged         EE9
 clock tree
 Nets rerouted (ECO stage)                                       896               EE9

@@ -451,23 +451,24 @@ Bits      Chains                       Clock     Flops each        Run
 
 The two stages of each reset synchronizer are the only flops outside the
 chains. In the ECO revision, the tracker's 32 new registers lengthen its
-chain 0 (run EE2b).
+chain 0 to 922 flops (run EE9).
 
 Limitations
 ===========
 
 The following items are open or known weaknesses at this hand-off.
 
-- The engine is not signed off. The latest built (run E42, a copy at
-  commit 56a18f1) passes every design check of sign-off but routing
-  (setup +8.2 ps, hold +10.0 ps) and flat timing in all four runs (worst
-  port register skew 53.4 ps against 60 ps); routing found the clock
-  trunk, 0.096 um wide on M6, 0.064 um from a signal where the technology
-  asks 0.072 um, which commit b8d7c97 corrects in the trunk's rule. A
-  hand-off set of an engine that passes does not exist yet.
-- The ECO revision's tracker signs off on the release base with the head's
-  ECO stage (run EE7); in release run 1 it moved one resized cell (EE6).
-  The ECO revision's engine has not been signed off.
+- Every level of both revisions gives ``SIGNOFF PASS`` in release run 10
+  (a clean checkout of 58e105d; engine E44, revised tracker EE9), and this
+  hand-off set is that run's. The project's flat timing of the engine
+  misses setup by 1.3 ps (base) and 0.7 ps (revision) in ``func`` at SS
+  on ``sample3_tlast`` into lane 3: flat timing counts the input budgets
+  from a register 25.2 ps later than the one that the views leave, so the
+  engine's inputs keep a few picoseconds less than sign-off reads. The
+  routed-database stage of 297a8a3 mends that input (run E46, +3.2 ps in a
+  copy); a hand-off set built with it does not exist yet.
+- The ECO revision's top is the base top cell for cell; the revised
+  tracker adds 143 cells and moves none (EE9).
 - The views hold nominal delays, one clock-to-output arc and scalar checks,
   and the engine's views take assumed edges at its pins. Flat timing is the
   judge of every boundary.

@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E43 (release run 7, commit b8d7c97): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E44 (release run 10, commit 58e105d): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -20,84 +20,36 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-The design is **not signed off** as a whole. Release run 2 (a clean
-checkout of commit 3c3dea8) passed every design check of every level: the
-lane, the tracker and the revised tracker gave `SIGNOFF PASS`, the engine
-failed only on its configuration's records, and flat timing failed one of
-its four runs (-70.6 ps of setup at SS on inputs into the lanes, whose
-views were written at an 80 ps input edge while the top delivered up to
-320 ps). Since commit 2095519 the partitions' views hold every data input
-to their input transition (`max_transition`), and release run 3 (a clean
-checkout of 2095519, its engine from the route stage on at 572b65f)
-reproduced the lane, the tracker and the revised tracker figure for
-figure; its engine (E22) stopped at global route (GRT-0116) after two
-hours and a quarter of hold repair.
+Release run 10, a clean checkout of commit 58e105d built with
+`make -k -j3 signoff` and the ECO revision's targets beside it, is the
+source of the figures below. `signoff` gives **`SIGNOFF PASS` at every
+level of both revisions**: the lane, the tracker, the engine, the revised
+tracker and the revised engine, whose figures that run recorded. The
+design is **not yet released**: one of the project's own checks, flat
+timing, misses setup by 1.3 ps (base) and 0.7 ps (revision) in `func` at
+SS on one input, `sample3_tlast` into lane 3. Flat timing counts the
+input budgets from a register whose clock arrives 25.2 ps later than the
+one that the views leave to sign-off, and reads the lane's input check
+6.8 ps later than its view. The routed-database stage of commit 297a8a3
+judges the top's inputs with a 35 ps reserve for this and buffers that
+187 um wire midway; in copies on the same database it passes flat timing
+(E45 +0.6 ps, E46 +3.2 ps) and sign-off's electrical, slack and routing
+checks (and drc and LVS on E45), but no clean checkout has built it yet.
+The closure history is in
+[runs/backend_closure.rst](runs/backend_closure.rst), and the run table
+in [runs/runs.rst](runs/runs.rst).
 
-The engine's flow has since been rebuilt at the causes that E22 showed
-(runs E26 to E37; Back-end closure runs): clock gates set at their
-registers before repair, memories' clock pins out of the leaf delays, scan
-chains reordered by clock branch after the tree, hold repaired at the
-tree, an incremental global route that fails followed by a whole one, the
-lanes' scan pins above the channels beside each lane column, and a
-routed-database stage that also mends setup and runs its detailed route
-again without the wires of a pin that has no access point (DRT-1231).
-Release run 4, a clean checkout of commit 75db97a built with
-`make -k -j3 signoff`, gave `SIGNOFF PASS` for the lane and the tracker
-with R13's and T13's figures, and an engine (E37) that passes setup
-(+11.6 ps at SS), hold (+5.4 ps at FF), clocks, IR, LVS, routing and its
-record, and fails two checks: drc (four M6.W.3 markers on short pieces of
-the clock trunk, whose rule gave M6 twice the minimum width) and
-electrical (seven lane inputs at up to 48.95 ps against the views' 40 ps
-limit at FF). Commit 7c11cff sets the trunk's rule at three times the
-minimum width and has the routed-database stage mend slew at FF too; an
-engine at that commit has not yet been signed off. Its revised tracker
-stopped on a procedure that 29597a6 had renamed; run again at 7c11cff's
-ECO stage, it gave `SIGNOFF PASS` with EE7's figures. Flat timing of E37 failed on port register skew across the lanes'
-boundaries (up to 74.0 ps against 60 ps) and on one tracker input
-(-20.5 ps).
-
-The skew came from the tree stage's estimate, which gave the trunk's
-nets M5's capacitance where they extract at 0.146 fF/um (horizontal)
-and 0.070 fF/um (vertical): the corner's register groups were clocked
-56 to 70 ps earlier in the routed engine than estimated, the lanes 24 to
-29 ps. Commit 56a18f1 estimates the trunk at its extracted figures and
-balances the partitions again after the last delay buffers, which had
-left the tracker 18 ps behind the lanes. E42, a copy at 56a18f1 from
-E37's placement, passes flat timing in all four runs (worst port skew
-53.4 ps, setup +4.3 ps at SS, hold +7.3 ps at FF) and every design check
-of sign-off but routing (setup +8.2 ps, hold +10.0 ps): the trunk, three
-times the minimum width on M6, stood 0.064 um from a signal where the
-technology asks 0.072 um beside a wide wire. Commit b8d7c97 gives the
-trunk's rule that spacing on M6 and M7. Release run 6 (a clean checkout
-of 56a18f1) gave `SIGNOFF PASS` for the lane, the tracker and the revised
-tracker and was stopped before its engine.
-
-Release run 7, a clean checkout of commit b8d7c97 built with
-`make -k -j3 signoff`, is the source of the figures below. The lane, the
-tracker and the revised tracker give `SIGNOFF PASS`. The engine (E43)
-passes 29 of sign-off's checks, routing, drc, LVS, IR, levels, goals and
-record among them, with setup +16.7 ps at SS and hold +11.0 ps at FF, and
-fails electrical on one pin: `place2625/A` at 328.5 ps against 320 ps,
-189 um along the row channel from a driver that the routed-database
-stage had sized to BUFx24. Flat timing passes all four runs (worst port
-register skew 53.0 ps), and the targets check, the scan shift
-simulations of every chain, the four-state reset simulation and the
-displacement report pass on the same databases. The routed-database
-stage now puts a buffer midway on such a net; a trial of it on E43's
-database (E44) passes sign-off's electrical, slack and routing checks
-run alone (setup +16.2 ps, hold +8.9 ps), but has not been signed off in
-full.
-
-| Level | Revision | Verdict | Run |
+| Level | Revision | Verdict (release run 10) | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS` (release runs 2 to 4, 6 and 7, lock compared) | R13 |
-| `srs_tracker` | base | `SIGNOFF PASS` (release runs 2 to 4, 6 and 7) | T13 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` (release runs 2, 3, 6 and 7, and run 4 at 7c11cff's ECO stage; 135 added, none moved) | EE7 |
-| `srs_engine` | base | release run 7: `SIGNOFF FAIL` on electrical alone (`place2625/A` 328.5 ps against 320 ps); setup +16.7 ps, hold +11.0 ps, record passes; flat timing passes | E43 |
-| `srs_engine` | stale-entry restart | release run 7: `SIGNOFF FAIL` on electrical (the same pin, and `u_tracker/age_limit[4]` at 40.84 ps against 40 ps at FF) | E43 |
+| `srs_lane` | base | `SIGNOFF PASS`, setup +10.2 ps, hold +7.3 ps (also in release runs 2 to 4, 6 and 7) | R13 |
+| `srs_tracker` | base | `SIGNOFF PASS`, setup +6.7 ps, hold +7.4 ps (also in release runs 2 to 4, 6 and 7) | T13 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS`, setup +5.3 ps, hold +7.3 ps; 143 cells added, none moved | EE9 |
+| `srs_engine` | base | `SIGNOFF PASS`, setup +16.2 ps, hold +8.9 ps; flat timing -1.3 ps (pending) | E44 |
+| `srs_engine` | stale-entry restart | `SIGNOFF PASS`, setup +15.6 ps, hold +8.9 ps, top unchanged, figures recorded; flat timing -0.7 ps (pending) | E44 with EE9 |
 
 Every open item is a row of [signoff/pending](signoff/pending); the
-sign-off printouts are in [runs/signoff/](runs/signoff).
+sign-off printouts of release run 10 are in
+[runs/signoff/](runs/signoff) (`*_release10.txt`).
 
 Closed:
 
@@ -110,51 +62,46 @@ Closed:
   branches at every level, and runs in CI.
 - Full-size RTL of every level, and the stale-entry restart as a patch of
   the frozen RTL.
-- The lane: `SIGNOFF PASS` from a clean checkout (R13: setup +10.2 ps,
-  hold +7.3 ps, 44.1 mW), and recorded as R12 (+15.4 ps, +6.9 ps).
-- The tracker: `SIGNOFF PASS` from a clean checkout (T13: setup +6.7 ps,
-  hold +7.4 ps, 52.1 mW).
-- The engine's routing (no router marker after 14 passes), DRC deck, LVS,
-  setup (+8.9 ps), clocks, IR drop (1.83% at the top, 2.48% with the
-  lane), level check and die-area goal (E19). Its port register skew is
-  within the 60 ps limit in flat timing at both corners and in both modes
-  (worst 58.6 ps), and the targets check passes at every level.
-- The revised tracker on the release base (EE7): `SIGNOFF PASS`, setup
-  +22.5 ps, hold +7.1 ps, 135 cells added, none moved, no router marker;
-  the displacement report over the tracker and the top, seen to fail on
-  five bad inputs in CI.
+- `SIGNOFF PASS` from one clean checkout for the lane, the tracker and the
+  engine, and for the revised tracker and revised engine (release run 10).
+- The engine's clock distribution, top grid, floorplan and die-area goal:
+  port register skew at most 53.9 ps against 60 ps in flat timing at both
+  corners and in both modes, IR drop 1.83% at the top and 2.48% with the
+  lane, outline 97,446 um2.
+- The stale-entry restart on the signed-off base: 143 cells added and none
+  moved in the tracker and the top together, equivalence of every output,
+  register and macro input with the patched RTL proved, the new flops on
+  existing clock leaves and one existing chain, and the displacement
+  report, seen to fail on five bad inputs in CI ([doc/eco.rst](doc/eco.rst)).
 - `make handoff`: GDS, netlist, LEF, Liberty and SPEF per corner and SDC
   per mode of every level for both revisions
   ([doc/integration.rst](doc/integration.rst)).
-- The project's own checks: flat timing in both modes at both corners with
-  the 60 ps limit on skew across a boundary, targets, scan shift and
-  four-state reset simulations. All pass on release run 7's databases
-  (E43: flat timing's worst port skew 53.0 ps, setup +0.6 ps at SS, hold
-  +7.3 ps at FF; the scan shift through every chain of the lane, the
-  tracker, the revised tracker and the engine).
+- The project's own checks on release run 10's databases: targets, scan
+  shift through every chain of every level of both revisions (the revised
+  engine's chains in a copy with E43's top), four-state reset simulation and the
+  displacement report pass; flat timing passes three of its four runs (see
+  Open).
 
 Open:
 
-- The engine is not signed off. Release run 7's engine (E43, commit
-  b8d7c97) fails electrical on one pin, `place2625/A`, at 328.5 ps
-  against 320 ps. The routed-database stage now buffers such nets midway
-  (E44, a trial on E43's database: electrical, slack and routing pass
-  when run alone); the engine has to be built and signed off with
-  `--record` at that commit.
-- The revised engine fails electrical on the same pin and on
-  `u_tracker/age_limit[4]` (40.84 ps against the revised tracker view's
-  40 ps at FF), an input that the patch newly loads; it has no recorded
-  row (signoff/pending).
+- Flat timing: setup -1.3 ps (base) and -0.7 ps (revision) in `func` at SS
+  on `sample3_tlast` into `u_lane3/u_writer.beat_index[8]_reg`
+  (signoff/pending). The mend is at 297a8a3 (E46: +3.2 ps in a copy); a
+  release run from a clean checkout of it is next, and release 1.0 waits
+  for it.
+- The inputs keep only a few picoseconds in flat timing after that mend
+  (E46: +3.2 ps on `sched_req_valid` into the tracker's request gate), since
+  the 25.2 ps between the two reference registers is a matter of the port
+  budgets' reference, which the specification does not yet fix.
 - The lanes' line along the row channel is still 18 to 23 ps slower than
   the tree stage estimates (its route through M2 around the lanes' pins,
-  where M4 is full), which the estimate does not model; flat timing's
-  worst port skew is 53.0 ps against 60 ps.
+  where M4 is full), which the estimate does not model.
 - Buffers at partition inputs (run E32) and a whole global route after the
   repair rounds (run E33) stopped on GRT-0228 (an edge usage count of
   65535) in the incremental global route; both stay in the flow, unset.
-- Release 1.0: release runs 1 to 4, 6 and 7 are recorded; the release
-  waits for a signed-off engine and revised engine from one clean
-  checkout.
+- Release 1.0: release runs 1 to 4, 6, 7 and 10 are recorded (runs 5, 8
+  and 9 were stopped); the release waits for a clean checkout whose own
+  checks pass as well.
 
 Known weaknesses:
 
@@ -166,8 +113,14 @@ Known weaknesses:
   traced and have no effect at the ports, and were not traced again
   (Genova-SRS verification, section Results).
 - The lane keeps +10.2 ps of setup and +7.3 ps of hold (R13), the
-  tracker +6.7 ps and +7.4 ps (T13), within the 4 to 6 ps by which a
-  block's hold can read worse in flat timing.
+  tracker +6.7 ps and +7.4 ps (T13), the revised tracker +5.3 ps and
+  +7.3 ps (EE9), within the 4 to 6 ps by which a block's hold can read
+  worse in flat timing.
+- A block's own analysis counts the SDC's driving cell (about 20 ps) into
+  its input paths, which flat timing replaces by the top's buffer, so a
+  block's input hold reads about 20 ps better alone than in the engine;
+  the ECO stage therefore leaves the base's own setup misses on its
+  estimate alone (EE9).
 - The partitions' timing views give scalar input checks at one input
   transition (80 ps at SS, 40 ps at FF), now held as a limit on each data
   input; a faster edge reads the partition's first stage a little faster
@@ -187,28 +140,28 @@ Known weaknesses:
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
-run. R13, T13, EE7 and E43 are the levels of release run 7 (commit
-b8d7c97; R13, T13 and EE7 reproduce their earlier figures); E19 is the
+run. R13, T13, EE9 and E44 are the levels of release run 10 (commit
+58e105d; each reproduces the figures of its earlier run); E19 is the
 engine of release run 1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +22.5 ps, engine +16.7 ps (flat timing +0.6 ps) | R13, T13, EE7, E43 |
-| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.1 ps, engine +11.0 ps (flat timing +7.3 ps) | R13, T13, EE7, E43 |
-| Port register skew across a boundary | at most 60 ps | 53.0 ps (flat timing, FF; E37: 74.0 ps) | E43 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +16.2 ps, revised engine +15.6 ps; flat timing -1.3 ps (base) and -0.7 ps (revision), E46 +3.2 ps in a copy | R13, T13, EE9, E44, E46 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +8.9 ps, revised engine +8.9 ps (flat timing +7.3 ps on both) | R13, T13, EE9, E44 |
+| Port register skew across a boundary | at most 60 ps | 53.9 ps (flat timing, FF; E37: 74.0 ps) | E44 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
 | Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
 | Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E43 (targets) |
-| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E43 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E44 (targets) |
+| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E44 |
 | Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,896 | R13, T13, E19 |
 | SRAM macros | 35 | 35 | |
-| ECO change | at most 150 cells added, 300 moved, 2 um a move | 135 added, 0 moved, 4 resized (tracker); top unchanged | EE7 |
+| ECO change | at most 150 cells added, 300 moved, 2 um a move | 143 added, 0 moved, 2 resized (tracker); top unchanged | EE9 |
 | Coverage | 90% of lines and branches | above 98% at every level | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane PASS, tracker PASS, revised tracker PASS; engine FAIL on electrical (one pin, 8.5 ps over), revised engine FAIL on electrical (two pins) | release run 7 |
+| Sign-off | `SIGNOFF PASS` at every level | lane, tracker, engine, revised tracker and revised engine: `SIGNOFF PASS` | release run 10 |
 
 ## Tools
 
@@ -242,6 +195,8 @@ are remade only when their inputs change.
 | `make flat-timing`, `make targets` | the project's flat timing and target checks |
 | `make eco-tracker`, `eco-signoff-tracker` | the stale-entry restart on the routed tracker |
 | `make eco-displacement` | the change's added, moved and resized cells against its limits |
+| `make eco-flat-timing`, `make eco-scan` | flat timing and scan shift of the revision, the revised tracker in the base engine |
+| `make eco-signoff-engine SIGNOFF_FLAGS=--record` | sign-off of the revised engine, its figures written into `runs/signoff.csv` |
 | `make ci-place` | the lane through global placement, as CI runs it |
 
 A full build, `make handoff THREADS=8`, takes about two hours on 15
