@@ -86,9 +86,10 @@ Open:
 
 - Flat timing: setup -1.3 ps (base) and -0.7 ps (revision) in `func` at SS
   on `sample3_tlast` into `u_lane3/u_writer.beat_index[8]_reg`
-  (signoff/pending). The mend is at 297a8a3 (E46: +3.2 ps in a copy); a
-  release run from a clean checkout of it is next, and release 1.0 waits
-  for it.
+  (signoff/pending). The mend is at 297a8a3 (E46: +3.2 ps in a copy).
+  Release run 11, a clean checkout of 1dd71b7 that holds it, was started
+  once these figures were written and is not recorded here; release 1.0
+  waits for a run of that kind whose own checks pass.
 - The inputs keep only a few picoseconds in flat timing after that mend
   (E46: +3.2 ps on `sched_req_valid` into the tracker's request gate), since
   the 25.2 ps between the two reference registers is a matter of the port
