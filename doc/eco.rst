@@ -304,10 +304,11 @@ Limits and figures
 ==================
 
 The limits of the change and the figures measured are listed in the
-following table. They come from release run 10, a clean checkout of
-58e105d: its revised tracker reproduced run EE9 (the ECO stage of 150b3e6
+following table. They come from release run 12, a clean checkout of
+c1e8a53: its revised tracker reproduced run EE9 (the ECO stage of 150b3e6
 on the base tracker T13, run record of the back-end closure) figure for
-figure, and its revised engine is the base engine E44 around it. The
+figure, as release run 10's did, and its revised engine is the base engine
+E46 around it. The
 figures are sign-off's unless the item names the ECO stage, the
 displacement report or flat timing.
 
@@ -316,7 +317,7 @@ Item                                     Limit                  Measured        
 =======================================  =====================  ================  =====
 Cells added in the tracker               at most 150 with the   143               EE9
                                          top
-Cells added in the top                   0                      0                 E44
+Cells added in the top                   0                      0                 E46
 Existing cells moved                     at most 300 with the   0                 EE9
                                          top
 Largest move (displacement report)       2 um                   0 um              EE9
@@ -332,13 +333,15 @@ Setup WNS, slow (ps)                     0 or more              +5.3            
 Hold WNS, fast (ps)                      0 or more              +7.3              EE9
 Router markers (ECO stage)               0                      0                 EE9
 Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF PASS      EE9
-Flat timing of the revised engine        0 or more, both modes  setup -0.7 ps in  E44
+Sign-off verdict, engine                 SIGNOFF PASS           SIGNOFF PASS,     E46
+                                                                +15.7 ps, +9.1 ps
+Flat timing of the revised engine        0 or more, both modes  setup +4.3 ps in  E46
                                          and corners            ``func`` at SS;
                                                                 hold +7.3 ps
 =======================================  =====================  ================  =====
 
-The proofs and simulations that the revision passed in release run 10
-(EE9) are listed in the following table. No point of either proof rests on
+The proofs and simulations that the revision passed in release runs 10
+and 12 (EE9) are listed in the following table. No point of either proof rests on
 random runs.
 
 =====================================  ==================================================
@@ -356,9 +359,8 @@ Gate simulation                        the twelve ``eco_*`` runs pass on the res
                                        and the final netlist, from three random starts
                                        and from all ones
 Scan shift, final netlist              five chains and 4,483 flops shifted through, the
-                                       longest 922; in the engine (``make eco-scan``, run
-                                       on EE9 in a copy with release run 7's base), 25
-                                       chains and 21,445 flops
+                                       longest 922; in the engine (``make eco-scan`` in
+                                       release run 12), 25 chains and 21,445 flops
 =====================================  ==================================================
 
 Sign-off
@@ -392,11 +394,10 @@ Open items
 
 The following items are open.
 
-- Flat timing of the revised engine in release run 10 misses setup by
-  0.7 ps in ``func`` at SS on ``sample3_tlast`` into lane 3, a path of the
-  base top that the base engine misses by 1.3 ps. The routed-database
-  stage of 297a8a3 mends it (run E46: +3.2 ps in a copy); no release run
-  holds that stage yet.
+- Flat timing of the revised engine passes with +4.3 ps of setup in
+  ``func`` at SS (release run 12). The margin is thin for the reason given
+  in the README's known weaknesses: the port budgets' reference register
+  is not fixed by the specification.
 - The ECO route of the tracker stops once on DRT-1231 on some bases
   before it routes to no marker on its retry. The cause of the lost access
   point has not been traced.

@@ -458,17 +458,19 @@ Limitations
 
 The following items are open or known weaknesses at this hand-off.
 
-- Every level of both revisions gives ``SIGNOFF PASS`` in release run 10
-  (a clean checkout of 58e105d; engine E44, revised tracker EE9), and this
-  hand-off set is that run's. The project's flat timing of the engine
-  misses setup by 1.3 ps (base) and 0.7 ps (revision) in ``func`` at SS
-  on ``sample3_tlast`` into lane 3: flat timing counts the input budgets
-  from a register 25.2 ps later than the one that the views leave, so the
-  engine's inputs keep a few picoseconds less than sign-off reads. The
-  routed-database stage of 297a8a3 mends that input (run E46, +3.2 ps in a
-  copy); a hand-off set built with it does not exist yet.
+- Every level of both revisions gives ``SIGNOFF PASS`` in release run 12
+  (a clean checkout of c1e8a53; engine E46, revised tracker EE9), and this
+  hand-off set is that run's. The project's flat timing of both revisions
+  passes at both corners in both modes, with +3.2 ps (base) and +4.3 ps
+  (revision) of setup in ``func`` at SS on the engine's inputs
+  (``sched_req_valid`` into the tracker, ``sample3_tlast`` into lane 3).
+  That margin is small because flat timing counts the input budgets from
+  a register 25.2 ps later than the one that the views leave, a choice of
+  reference that the specification does not yet fix; sign-off with the
+  views, which takes the earlier register, reads at least +16.3 ps on every
+  path of the engine with the same budgets.
 - The ECO revision's top is the base top cell for cell; the revised
-  tracker adds 143 cells and moves none (EE9).
+  tracker adds 143 cells and moves none (EE9; release run 12).
 - The views hold nominal delays, one clock-to-output arc and scalar checks,
   and the engine's views take assumed edges at its pins. Flat timing is the
   judge of every boundary.

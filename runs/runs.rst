@@ -243,8 +243,13 @@ run in a copy on release run 7's tracker (T13), signed off in that copy;
 its hold buffers are the ECO stage's own. EE9 is the ECO stage of 150b3e6
 in the same copy, with the same inputs. E45's figures are the flow's own
 timing of its final database (a trial of the routed-database stage of the
-next commit on E43's threshold-swap database, as E44), and so are
-E46's.
+next commit on E43's threshold-swap database, as E44). E46 was first a
+trial of the routed-database stage of 297a8a3 on the same database (flow's
+own final timing: setup +16.5 ps, hold +7.3 ps); release run 12, a clean
+checkout of c1e8a53, built the same engine from the start, and its figures
+are that run's sign-off (the trial's sign-off checks gave the same +16.3 ps
+and +9.1 ps). Release run 12's lane, tracker and revised tracker
+reproduced R13, T13 and EE9 again.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -321,7 +326,7 @@ E44   Engine   E43, buffer midway on far nets  SIGNOFF PASS (release run 10)    
 EE8   Tracker  ECO on T13, buffers at ports    SIGNOFF PASS (trial)                  +22.0     0.0       +7.3       FF      14         0         0    --          Back-end closure runs
 EE9   Tracker  EE8, base misses left alone     SIGNOFF PASS (trial)                  +5.3      0.0       +7.3       FF      14         0         0    --          Back-end closure runs
 E45   Engine   E44, input reserve at route     final (trial)                         +16.5     0.0       +7.4       FF      --         0         0    --          Back-end closure runs
-E46   Engine   E45, next stage sized as well   final (trial)                         +16.5     0.0       +7.3       FF      --         0         0    --          Back-end closure runs
+E46   Engine   E45, next stage sized as well   SIGNOFF PASS (release run 12)         +16.3     0.0       +9.1       FF      --         0         0    --          Back-end closure runs
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

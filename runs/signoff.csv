@@ -14,16 +14,16 @@ srs_engine,synth_cells,6896
 srs_engine,timed_endpoints,9186
 srs_engine,wire_length_um,185689
 srs_engine_eco,bench_re_cycles,8
-srs_engine_eco,cell_area_um2,1433.64
+srs_engine_eco,cell_area_um2,1433.86
 srs_engine_eco,core_area_um2,94711.7
 srs_engine_eco,die_area_um2,97445.7
 srs_engine_eco,excepted_endpoints,332
 srs_engine_eco,exceptions,14
-srs_engine_eco,hold_slack_ns,0.008861
+srs_engine_eco,hold_slack_ns,0.00911
 srs_engine_eco,max_delays_ns,1.176
 srs_engine_eco,period_ns,1.176
 srs_engine_eco,power_mw,237.429
-srs_engine_eco,setup_slack_ns,0.015557
+srs_engine_eco,setup_slack_ns,0.01571
 srs_engine_eco,synth_cells,6896
 srs_engine_eco,timed_endpoints,9198
 srs_engine_eco,wire_length_um,186747

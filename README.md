@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E44 (release run 10, commit 58e105d): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E46 (release run 12, commit c1e8a53): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -20,36 +20,32 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-Release run 10, a clean checkout of commit 58e105d built with
-`make -k -j3 signoff` and the ECO revision's targets beside it, is the
-source of the figures below. `signoff` gives **`SIGNOFF PASS` at every
-level of both revisions**: the lane, the tracker, the engine, the revised
-tracker and the revised engine, whose figures that run recorded. The
-design is **not yet released**: one of the project's own checks, flat
-timing, misses setup by 1.3 ps (base) and 0.7 ps (revision) in `func` at
-SS on one input, `sample3_tlast` into lane 3. Flat timing counts the
-input budgets from a register whose clock arrives 25.2 ps later than the
-one that the views leave to sign-off, and reads the lane's input check
-6.8 ps later than its view. The routed-database stage of commit 297a8a3
-judges the top's inputs with a 35 ps reserve for this and buffers that
-187 um wire midway; in copies on the same database it passes flat timing
-(E45 +0.6 ps, E46 +3.2 ps) and sign-off's electrical, slack and routing
-checks (and drc and LVS on E45), but no clean checkout has built it yet.
-The closure history is in
+**Release 1.0.** Release run 12, a clean checkout of commit c1e8a53 built
+from an empty build folder with `make -k -j3 signoff` and the ECO
+revision's targets beside it, is the source of the figures below.
+`signoff` gives **`SIGNOFF PASS` at every level of both revisions**: the
+lane, the tracker, the engine, the revised tracker and the revised engine,
+whose figures that run recorded. The project's own checks pass on the same
+databases: flat timing of both revisions at both corners in both modes
+with the port register skew limit, the targets check at every level, the
+scan shift simulation through every chain of every level of both
+revisions, the four-state reset simulation and the ECO displacement
+report. The closure history is in
 [runs/backend_closure.rst](runs/backend_closure.rst), and the run table
 in [runs/runs.rst](runs/runs.rst).
 
-| Level | Revision | Verdict (release run 10) | Run |
+| Level | Revision | Verdict (release run 12) | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS`, setup +10.2 ps, hold +7.3 ps (also in release runs 2 to 4, 6 and 7) | R13 |
-| `srs_tracker` | base | `SIGNOFF PASS`, setup +6.7 ps, hold +7.4 ps (also in release runs 2 to 4, 6 and 7) | T13 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS`, setup +5.3 ps, hold +7.3 ps; 143 cells added, none moved | EE9 |
-| `srs_engine` | base | `SIGNOFF PASS`, setup +16.2 ps, hold +8.9 ps; flat timing -1.3 ps (pending) | E44 |
-| `srs_engine` | stale-entry restart | `SIGNOFF PASS`, setup +15.6 ps, hold +8.9 ps, top unchanged, figures recorded; flat timing -0.7 ps (pending) | E44 with EE9 |
+| `srs_lane` | base | `SIGNOFF PASS`, setup +10.2 ps, hold +7.3 ps (also in release runs 2 to 4, 6, 7 and 10) | R13 |
+| `srs_tracker` | base | `SIGNOFF PASS`, setup +6.7 ps, hold +7.4 ps (also in release runs 2 to 4, 6, 7 and 10) | T13 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS`, setup +5.3 ps, hold +7.3 ps; 143 cells added, none moved (also in release run 10) | EE9 |
+| `srs_engine` | base | `SIGNOFF PASS`, setup +16.3 ps, hold +9.1 ps; flat timing +3.2 ps setup, +7.3 ps hold | E46 |
+| `srs_engine` | stale-entry restart | `SIGNOFF PASS`, setup +15.7 ps, hold +9.1 ps, top unchanged, figures recorded; flat timing +4.3 ps setup, +7.3 ps hold | E46 with EE9 |
 
-Every open item is a row of [signoff/pending](signoff/pending); the
-sign-off printouts of release run 10 are in
-[runs/signoff/](runs/signoff) (`*_release10.txt`).
+[signoff/pending](signoff/pending) is empty: no check is pending. The
+sign-off printouts of release run 12 are in
+[runs/signoff/](runs/signoff) (`*_release12.txt`), and an excerpt of its
+flat timing in [runs/flat_timing_release12.txt](runs/flat_timing_release12.txt).
 
 Closed:
 
@@ -63,11 +59,13 @@ Closed:
 - Full-size RTL of every level, and the stale-entry restart as a patch of
   the frozen RTL.
 - `SIGNOFF PASS` from one clean checkout for the lane, the tracker and the
-  engine, and for the revised tracker and revised engine (release run 10).
+  engine, and for the revised tracker and revised engine (release run 12).
 - The engine's clock distribution, top grid, floorplan and die-area goal:
-  port register skew at most 53.9 ps against 60 ps in flat timing at both
+  port register skew at most 54.6 ps against 60 ps in flat timing at both
   corners and in both modes, IR drop 1.83% at the top and 2.48% with the
   lane, outline 97,446 um2.
+- Flat timing of both revisions at both corners in both modes (release run
+  12): setup +3.2 ps (base) and +4.3 ps (revision), hold +7.3 ps.
 - The stale-entry restart on the signed-off base: 143 cells added and none
   moved in the tracker and the top together, equivalence of every output,
   register and macro input with the patched RTL proved, the new flops on
@@ -76,33 +74,24 @@ Closed:
 - `make handoff`: GDS, netlist, LEF, Liberty and SPEF per corner and SDC
   per mode of every level for both revisions
   ([doc/integration.rst](doc/integration.rst)).
-- The project's own checks on release run 10's databases: targets, scan
-  shift through every chain of every level of both revisions (the revised
-  engine's chains in a copy with E43's top), four-state reset simulation and the
-  displacement report pass; flat timing passes three of its four runs (see
-  Open).
+- The project's own checks on release run 12's databases: flat timing,
+  targets, scan shift through every chain of every level of both
+  revisions, four-state reset simulation and the displacement report.
 
 Open:
 
-- Flat timing: setup -1.3 ps (base) and -0.7 ps (revision) in `func` at SS
-  on `sample3_tlast` into `u_lane3/u_writer.beat_index[8]_reg`
-  (signoff/pending). The mend is at 297a8a3 (E46: +3.2 ps in a copy).
-  Release run 11, a clean checkout of 1dd71b7 that holds it, was started
-  once these figures were written and is not recorded here; release 1.0
-  waits for a run of that kind whose own checks pass.
-- The inputs keep only a few picoseconds in flat timing after that mend
-  (E46: +3.2 ps on `sched_req_valid` into the tracker's request gate), since
-  the 25.2 ps between the two reference registers is a matter of the port
-  budgets' reference, which the specification does not yet fix.
+- The engine's inputs keep only a few picoseconds in flat timing (release
+  run 12: +3.2 ps on `sched_req_valid` into the tracker's request gate,
+  +3.7 ps on `sample3_tlast` into lane 3), since flat timing counts the
+  input budgets from a register whose clock arrives 25.2 ps later than the
+  one that the views leave to sign-off, and the specification does not yet
+  fix the port budgets' reference.
 - The lanes' line along the row channel is still 18 to 23 ps slower than
   the tree stage estimates (its route through M2 around the lanes' pins,
   where M4 is full), which the estimate does not model.
 - Buffers at partition inputs (run E32) and a whole global route after the
   repair rounds (run E33) stopped on GRT-0228 (an edge usage count of
   65535) in the incremental global route; both stay in the flow, unset.
-- Release 1.0: release runs 1 to 4, 6, 7 and 10 are recorded (runs 5, 8
-  and 9 were stopped); the release waits for a clean checkout whose own
-  checks pass as well.
 
 Known weaknesses:
 
@@ -137,32 +126,66 @@ Known weaknesses:
   engine's views are written in the functional mode only
   ([doc/integration.rst](doc/integration.rst)).
 
+## Release 1.0
+
+Release 1.0 rests on release run 12: a clean checkout of commit c1e8a53,
+built on four threads from an empty build folder with `make -k -j3 signoff`,
+with `make eco-signoff-tracker` started once the base tracker's sign-off
+had begun, then `make handoff-eco`, `make eco-signoff-engine
+SIGNOFF_FLAGS=--record`, `make flat-timing`, `make eco-flat-timing`, `make
+targets`, the scan shift simulation of each level, `make eco-scan`, the
+four-state reset simulation, `make eco-displacement` and `make
+eco-displacement-test` (04:40 to 07:52, every step with status 0). The
+release commit adds to c1e8a53 only that run's records, the documents and
+the emptied pending list.
+
+| Level | Revision | Verdict | Setup (SS) | Hold (SS, FF) | Power (TT) |
+|---|---|---|---|---|---|
+| `srs_lane` | base | `SIGNOFF PASS` | +10.2 ps | +7.3 ps | 44.07 mW |
+| `srs_tracker` | base | `SIGNOFF PASS` | +6.7 ps | +7.4 ps | 52.08 mW |
+| `srs_engine` | base | `SIGNOFF PASS` | +16.3 ps | +9.1 ps | 237.37 mW |
+| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` | +5.3 ps | +7.3 ps | 52.14 mW |
+| `srs_engine` | stale-entry restart | `SIGNOFF PASS` | +15.7 ps | +9.1 ps | 237.43 mW |
+
+Own checks on the same databases: flat timing passes all four runs of each
+revision (setup +3.2 ps and +4.3 ps, hold +7.3 ps, port register skew at
+most 54.6 ps against 60 ps), the targets check passes at every level, the
+scan shift simulation passes every chain (engine 25 chains, 21,413 flops;
+revised engine 21,445), the reset simulation passes, and the displacement
+report gives 143 added, 0 moved, 2 resized.
+
+Open items at release, with their figures, are the Open list above: the
+inputs' few picoseconds in flat timing (+3.2 ps) while the port budgets'
+reference is not fixed, the lanes' row-channel line 18 to 23 ps slower than
+its estimate, and the two flow options left unset after GRT-0228. The
+known weaknesses above stand as listed.
+
 ## Targets and results
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
-run. R13, T13, EE9 and E44 are the levels of release run 10 (commit
-58e105d; each reproduces the figures of its earlier run); E19 is the
+run. R13, T13, EE9 and E46 are the levels of release run 12 (commit
+c1e8a53; each reproduces the figures of its earlier run); E19 is the
 engine of release run 1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +16.2 ps, revised engine +15.6 ps; flat timing -1.3 ps (base) and -0.7 ps (revision), E46 +3.2 ps in a copy | R13, T13, EE9, E44, E46 |
-| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +8.9 ps, revised engine +8.9 ps (flat timing +7.3 ps on both) | R13, T13, EE9, E44 |
-| Port register skew across a boundary | at most 60 ps | 53.9 ps (flat timing, FF; E37: 74.0 ps) | E44 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +16.3 ps, revised engine +15.7 ps; flat timing +3.2 ps (base) and +4.3 ps (revision) | R13, T13, EE9, E46 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +9.1 ps, revised engine +9.1 ps (flat timing +7.3 ps on both) | R13, T13, EE9, E46 |
+| Port register skew across a boundary | at most 60 ps | 54.6 ps (flat timing, FF; E37: 74.0 ps) | E46 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
 | Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
 | Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E44 (targets) |
-| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E44 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E46 (targets) |
+| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E46 |
 | Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,896 | R13, T13, E19 |
 | SRAM macros | 35 | 35 | |
 | ECO change | at most 150 cells added, 300 moved, 2 um a move | 143 added, 0 moved, 2 resized (tracker); top unchanged | EE9 |
 | Coverage | 90% of lines and branches | above 98% at every level | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane, tracker, engine, revised tracker and revised engine: `SIGNOFF PASS` | release run 10 |
+| Sign-off | `SIGNOFF PASS` at every level | lane, tracker, engine, revised tracker and revised engine: `SIGNOFF PASS` | release run 12 |
 
 ## Tools
 
@@ -177,7 +200,7 @@ read in place. The reference model needs only Python 3.
 The test command is `.ci/run`. It runs the function checks of every level
 (lock, design, bench, coverage and mutants), the lane's flow through global
 placement and its floorplan and scan check, and the early constraint checks
-of every level. It took 10.5 minutes on this machine.
+of every level. It took 8.8 minutes on this machine (commit c1e8a53).
 
 The main `make` targets are listed below. `BUILD` (default `build`) and
 `THREADS` (default 4) may be set on the command line, and a level's stages
