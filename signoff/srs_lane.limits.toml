@@ -20,3 +20,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Release 1.1, power recovery: standard-cell power at TT over the workload
+# run of release 1.0 (14.19 mW of 44.07 mW)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.0
