@@ -65,14 +65,16 @@ module srs_engine (
 
     logic core_rst_n;
     logic apb_rst_n;
+    logic core_apb_rst_n;
 
     srs_reset_block u_reset (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .pclk       (pclk),
-        .presetn    (presetn),
-        .core_rst_n (core_rst_n),
-        .apb_rst_n  (apb_rst_n)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .pclk           (pclk),
+        .presetn        (presetn),
+        .core_rst_n     (core_rst_n),
+        .apb_rst_n      (apb_rst_n),
+        .core_apb_rst_n (core_apb_rst_n)
     );
 
     // ------------------------------------------------------------------------
@@ -92,6 +94,7 @@ module srs_engine (
     srs_apb_slave u_apb_slave (
         .pclk            (pclk),
         .rst_n           (apb_rst_n),
+        .core_rst_n      (core_apb_rst_n),
         .scan_en         (scan_en),
         .apb_paddr       (apb_paddr),
         .apb_psel        (apb_psel),

@@ -9,7 +9,8 @@ module srs_reset_block (
     input  logic pclk,
     input  logic presetn,
     output logic core_rst_n,
-    output logic apb_rst_n
+    output logic apb_rst_n,
+    output logic core_apb_rst_n
 );
 
     logic core_sync_rst_n;
@@ -48,5 +49,17 @@ module srs_reset_block (
     end
 
     assign apb_rst_n = apb_stage2;
+
+    // Core reset seen in the APB domain
+    // Taken straight from the synchronizer, without plain stages, so that
+    // the APB slave sees a core reset at its first pclk edge however short
+    // the pulse. A slave register that misses the fall at that edge sees it
+    // at the next, because the synchronizer holds it until the second edge
+    // after rst_n rises.
+    srs_reset_sync u_core_apb_sync (
+        .clk         (pclk),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (core_apb_rst_n)
+    );
 
 endmodule
