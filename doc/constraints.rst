@@ -181,9 +181,11 @@ covers their difference. Hold between the clocks is cut, because each
 receiving register is a synchronizer first stage or is enabled by one.
 
 ``rst_n`` and ``presetn`` clear their reset synchronizers asynchronously,
-and the release is synchronized there. Their paths reach only the clear
-pins of those synchronizers. One ``clk`` period bounds the assertion, so
-that both stages of each synchronizer clear within one cycle of the pin.
+and the release is synchronized there. Their paths reach the clear pins
+of those synchronizers, and ``rst_n`` reaches the APB slave's registers
+through the clear of its synchronizer on ``pclk``. One ``clk`` period
+bounds the assertion, so that both stages of each synchronizer clear, and
+the slave's registers see the reset, within one cycle of the pin.
 Removal is cut, because the release is sampled by the synchronizer itself.
 
 The shift mode keeps the functional bounds of 1,176 ps, although both

@@ -205,7 +205,8 @@ Resets
 The resets are listed in the following table. Each is asserted low and
 asynchronously, and clears a two-stage reset synchronizer in its own
 domain. The synchronizer releases on the clock, and two further registers
-carry the reset to the logic.
+carry the reset to the logic. ``rst_n`` also clears a synchronizer on
+``pclk``, which tells the APB slave of a core reset.
 
 =============  ========  ======================================================
 Reset          Clock     Requirement on the chip

@@ -284,8 +284,18 @@ request and acknowledge. The core side also returns a busy level, high from
 the cycle in which it takes a request until its acknowledge has fallen
 again, and the APB side raises a new request only when it sees both the
 acknowledge and busy low. An acknowledge that belongs to an access cut by
-an APB reset is therefore never taken for the next access. The outcomes of
-a reset of one domain are listed in the following table.
+an APB reset is therefore never taken for the next access.
+
+The APB side sees a core reset through a synchronizer of its own on
+``pclk``, which ``rst_n`` clears at once, so that a pulse of any width is
+seen at the next rising edge of ``pclk`` and until the second rising edge
+after ``rst_n`` rises. An access in progress at that edge whose acknowledge
+has not crossed, and every access begun before the synchronizer releases,
+is cut. Its request is dropped and it ends with ``apb_pslverr`` in its
+access phase. The core side answers with abort a request that is still
+high when it leaves reset, so a cut access is never served with the
+cleared ``CFG_WDATA_LO/HI`` or ``LEAK_WDATA``. The outcomes of a reset of
+one domain are listed in the following table.
 
 ======================================  ==========================================================
 Case                                    Outcome

@@ -313,6 +313,12 @@ every flop that holds control state has a synchronous reset, because the
 ASAP7 scan flops have no asynchronous one. Datapath registers have no reset,
 since no output depends on them before valid data reaches them.
 
+``rst_n`` also clears a third synchronizer, on ``pclk``, whose output the
+APB slave samples without further stages. The slave thereby sees a core
+reset of any width at its next ``pclk`` edge and cuts the access in
+progress, as the interface describes under Crossing and resets at the APB
+port.
+
 Each partition registers the core reset once more at its boundary and
 resets its own logic from that register. Every ready output of a partition
 is the AND of its ready register and this boundary reset register. A port
@@ -745,8 +751,7 @@ of the first buffer would otherwise count against it.
 RTL freeze
 ==========
 
-The RTL of every level is frozen as it stands in commit 57e9bdb, the last
-commit that changed ``rtl/``. The first full pass of every level through
+The RTL of every level was frozen at commit 57e9bdb. The first full pass of every level through
 routing and sign-off called for no RTL change. It called for one change of
 synthesis, which kept the lane's constant and duplicate flops and the names
 of its register arrays, so that the comparison of the lane's netlist with
@@ -757,16 +762,23 @@ as a patch on a copy of the frozen RTL.
 The comparison of the synthesized lane with its RTL called for one such
 change, because it left the lane's constant and duplicate registers
 unpaired once synthesis was allowed to merge and remove them. Commit
-c57b481, now the last commit that changed the lane's RTL, takes these
-registers out with every port unchanged, and synthesis has kept no register
-since.
+c57b481 takes these registers out with every port unchanged, and synthesis
+has kept no register since. Commit af4a0ee, the last commit that changed
+the lane's RTL, writes its variable indices into packed arrays in a form
+that Icarus compiles, for the four-state reset check, with the same
+function.
 
 The routed engine called for one change of the top's RTL. The register read
 select missed setup by 26.8 ps at the slow corner in run E7, because its
 address decode and read mux ran in one cycle behind hold buffers and clock
-skew. Commit 929dcc3, now the last commit that changed the top's RTL,
-registers the decoded select ahead of the mux and completes every register
-access one core cycle later.
+skew. Commit 929dcc3 registers the decoded select ahead of the mux and
+completes every register access one core cycle later.
+
+Commit 3e9e4b0, now the last commit that changed the top's RTL, brings the
+core reset into the APB domain through a synchronizer of its own, because
+an APB access cut by a short core reset could be served after it, so that a
+cut ``CFG_CMD`` or ``LEAK_CMD`` wrote the cleared holding registers into the
+memory.
 
 Late change
 ===========

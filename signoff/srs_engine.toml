@@ -97,7 +97,7 @@ reason = "bit 63 of a lane's report is reserved and tied to 0 inside the lane, s
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-reason = "asynchronous resets, each into the asynchronous clear of its srs_reset_sync and released through its two stages"
+reason = "asynchronous resets into the asynchronous clear of srs_reset_sync chains, released through their two stages: rst_n into the core domain's and the APB slave's on pclk, presetn into the APB domain's"
 
 [[allow]]
 what   = "unread_input"
