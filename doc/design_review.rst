@@ -200,7 +200,10 @@ following table. Where a finding has no test yet, the table says so.
        same counts under either rule, so the rule itself is not tested.
    * - D13. ``AGE_TICK`` written during a count.
      - moderate
-     - A change restarts the count, and a pass in progress finishes.
+     - A change keeps the count of starts, and the next pass begins at
+       the first start that brings it to the new value or beyond.
+       ``AGE_TICK`` at 0 clears the count, and a pass in progress
+       finishes, as does a pass already due.
      - Not tested.
    * - D14. Reset latencies at the ports not derived from the chain.
      - moderate
@@ -217,11 +220,12 @@ following table. Where a finding has no test yet, the table says so.
      - Placed runs of every level.
    * - D17. First access after a core reset undefined in ``pclk`` cycles.
      - moderate
-     - An access whose setup phase begins at the third rising edge of
-       ``pclk`` after ``rst_n`` rises, or later, is served.
+     - An access is served when its setup phase begins at the third
+       rising edge of ``pclk`` and after the seventh rising edge of ``clk``
+       after ``rst_n`` rises, whichever is later, or later.
      - Bench run ``reset_core`` presents an access in the first cycle after
-       the reset and accepts either outcome there. The third-edge rule is
-       not tested at its boundary.
+       the reset and accepts either outcome there. The rule is not tested
+       at its boundary.
 
 Review of the clock distribution
 ================================

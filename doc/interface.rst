@@ -212,6 +212,8 @@ Offset  Register              Access  Reset        Fields
 0x0AC   ``SYMBOL_COUNT``      RO/WC   0            15:0 symbols processed
 ======  ====================  ======  ===========  =================================================
 
+Bits outside the fields read as 0 and ignore writes.
+
 The bits of ``STATUS`` are listed in the following table. Writing 1 to a
 sticky bit clears it. When an event and the clearing write fall in one
 core cycle, the bit stays set.
@@ -227,14 +229,30 @@ Bit    Name                Set by
 8      ``INIT_DONE``       read-only, 1 once the tracker's post-reset clear has ended
 =====  ==================  ===========================================================
 
+An event is in ``STATUS`` and its counter at the rising edge of ``clk``
+given in the following table.
+
+==============================  =====================================================
+Event                           In ``STATUS`` and its counter at
+==============================  =====================================================
+framing error                   the first edge after the one that accepts the beat
+                                that shows it
+start, drop, occasion mismatch  the edge at which the lanes take the command
+configuration error             the third edge after the scan's read of word 127,
+                                whichever word conflicts
+queue drop                      the first edge after the one at which the arbiter
+                                takes the refused report
+==============================  =====================================================
+
 Counters are 16 bits wide and stop at 0xFFFF. A write of any value sets a
 counter to 0. When an event and the clearing write fall in one core cycle,
 the counter reads 1 afterwards. ``OCC_ERR_COUNT`` counts once for each
 start at which any lane mismatches, and ``CFG_ERR_COUNT`` once for each
 scan that finds any conflict.
 
-``AGE_LIMIT`` is held and read back but used by nothing in this revision.
-The tracker receives it on ``age_limit``.
+In the base revision ``AGE_LIMIT`` is held and read back but used by
+nothing. The stale-entry restart uses it (Genova-SRS stale-entry restart
+ECO). The tracker receives it on ``age_limit``.
 
 Configuration memory
 --------------------
@@ -297,8 +315,9 @@ access begins while ``rst_n`` is low    the access ends with ``apb_pslverr`` and
                                         write has no lasting effect, and a memory command may have
                                         been applied
 access begins after ``rst_n`` rises     served when its setup phase begins at the third rising edge
-                                        of ``pclk`` after ``rst_n`` rises or later; an earlier one is
-                                        served or ends with ``apb_pslverr`` and no effect
+                                        of ``pclk`` and after the seventh rising edge of ``clk`` after
+                                        ``rst_n`` rises, whichever is later, or later; an earlier one
+                                        is served or ends with ``apb_pslverr`` and no effect
 ``presetn`` low during an access        the access may or may not be applied, and no response is
                                         given; the next access waits until the core is idle
 ======================================  ==========================================================
@@ -337,10 +356,11 @@ Port                       Dir    Width  Function
 ``command_start``          in     1      one-cycle pulse: process the head symbol
 ``command_drop``           in     1      one-cycle pulse: release the head symbol unprocessed
 ``command_buffer``         in     1      buffer that the command is meant for
-``desc_root``              in     10     Zadoff-Chu root, held with ``command_start``
+``desc_root``              in     10     Zadoff-Chu root
 ``desc_occasion``          in     7      occasion of the descriptor
 ``desc_user_valid``        in     8      bit c: shift c has a user
-``desc_user``              in     48     user of shift c in bits 6c + 5 to 6c
+``desc_user``              in     48     user of shift c in bits 6c + 5 to 6c, a user at two shifts
+                                         at most
 ``search_done``            out    1      one-cycle pulse: the last peak search of a symbol ended
 ``frame_error``            out    1      one-cycle pulse: a framing error was found
 ``report_valid``           out    1      report to the arbiter
@@ -352,10 +372,30 @@ Port                       Dir    Width  Function
 A command whose ``command_buffer`` differs from ``head_buffer``, or that
 arrives while ``head_valid`` is low, is ignored. After a command the top
 issues no further command until it has seen ``head_valid`` low or
-``head_buffer`` changed. After accepting a first beat the lane accepts no
-other first beat for eight cycles, so ``sof_credit`` has time to follow the
-slot it used. ``search_done`` follows the last report of the symbol, or
-the end of the last peak search when the symbol has no users.
+``head_buffer`` changed. ``desc_root``, ``desc_occasion``,
+``desc_user_valid`` and ``desc_user`` are taken in the cycle of
+``command_start`` and are free otherwise.
+
+``sof_valid`` is high in the first cycle after the edge that accepts a
+first beat, and ``frame_error`` in the first cycle after the edge that
+accepts the beat that shows the error. ``head_valid`` rises in the third
+cycle after the edge that accepts a symbol's last beat, whether the
+processor is idle or still reads the other buffer. When the writer has
+followed the reader through one buffer, the new symbol is shown only once
+the reader has read the last word of the older symbol in that buffer, and
+``head_valid`` rises within three cycles of that read. After accepting a
+first beat the lane accepts no other first beat for eight cycles, so
+``sof_credit`` has time to follow the slot it used. ``search_done``
+follows the last report of the symbol, or the end of the last peak search
+when the symbol has no users.
+
+``report_valid``, ``report_data`` and ``report_last`` follow the rule of
+the engine's streams. The peak search keeps one subband waiting and
+nothing holds the correlator, so the reports of a subband must all be
+taken before the correlation of the next subband ends, at least
+32 x floor(198 / ``MACS``) cycles after that of their own (1,568 at four
+MACs). A lane held for longer can lose the reports of whole subbands. The
+top takes each report within a few tens of cycles.
 
 Tracker
 -------
@@ -383,7 +423,7 @@ Port                       Dir    Width  Function
 ``age_tick``               in     8      symbols per age pass, 0 stops ageing
 ``power_floor``            in     26     least best-beam power of a candidate
 ``leak_threshold``         in     8      most leakage between chosen users
-``age_limit``              in     6      stale-entry limit, unread in this revision
+``age_limit``              in     6      stale-entry limit, unread in the base revision
 ``table_request``          in     1      one-cycle pulse: a leakage table command
 ``table_write``            in     1      the command writes
 ``table_address``          in     8      leakage word

@@ -154,9 +154,9 @@ which fits in 32 bits. A cyclic shift c multiplies the sequence by
 exp(+j 2 pi c k / 8), which the correlation places at bin -4c, so the window
 of shift c is bins 4((8 - c) mod 8) to 4((8 - c) mod 8) + 3. For each shift c
 whose descriptor entry is valid the search finds the bin of the largest
-power in its window, with ties to the lower bin. A user named by two shifts
-c1 < c2 gets one report, under shift c1, for the larger of the two window
-peaks, with ties to the lower bin. The reports of a subband leave in
+power(s, d) in its window, with ties to the lower bin. A user named by two
+shifts c1 < c2 gets one report, under shift c1, for the larger of the two
+window peaks, with ties to the lower bin. The reports of a subband leave in
 ascending order of their shift.
 
 The error flag of a report is set when the symbol had a framing error or
@@ -244,8 +244,10 @@ An age operation on a word adds one to the age of both its entries, and an
 age of 63 stays 63. Every ``AGE_TICK`` symbols, counted by
 ``symbol_pulse``, an age pass issues one age operation for every word,
 bank 0 to 7 within address 0 to 127. A tick that comes during a pass starts
-one more pass after it. A change of ``AGE_TICK`` restarts the symbol count,
-and a pass in progress finishes.
+one more pass after it. A change of ``AGE_TICK`` keeps the count of starts
+since the last pass, and the next pass begins at the first start that brings
+the count to the new value or beyond. ``AGE_TICK`` at 0 clears the count, and
+a pass in progress finishes, as does a pass already due after it.
 
 Update pipeline
 ---------------
