@@ -48,5 +48,6 @@ Buffers inserted by fanout repair          351            150
 Not checked
 ===========
 
-The enable tree reaches its last pin 723 ps after the port, which is timed
-against the 10 ns shift clock only by the sign-off shift mode.
+The enable tree reaches its last pin 723 ps after the port. No mode times
+it against the 10 ns shift period, because the functional and the shift
+mode both hold ``scan_en`` by case analysis.
