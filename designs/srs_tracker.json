@@ -76,7 +76,6 @@
       "+test=shifts",
       "+test=framing",
       "+test=sequencer",
-      "+test=two_apart",
       "+test=config",
       "+test=overflow",
       "+test=tracker",

@@ -126,9 +126,9 @@ following table. Where a finding has no test yet, the table says so.
      - The newest number is that of the lowest lane whose head no other
        head follows by one, and only heads that differ from it are
        dropped. A difference of two is resolved toward the lower lane.
-     - Bench run ``two_apart``, with heads 0, 0, 0 and 2, two pairs of
-       lanes two apart and lane 0 two ahead of the others. Bench run
-       ``sequencer`` covers differences of one.
+     - Bench run ``sequencer``, with heads 0, 0, 0 and 2, two pairs of
+       lanes two apart and lane 0 two ahead of the others after its core
+       reset, and differences of one before it.
    * - D2. Stale acknowledge after an APB reset. A ``presetn`` pulse while
        the core waited on a memory command let the next access take the
        old command's acknowledge, ending without effect and without error.

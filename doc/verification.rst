@@ -232,13 +232,12 @@ Run               Checks                                                        
 ``framing``       early ``tlast``, long symbol, spurious ``tlast`` on port 2       R7
                   with one symbol dropped, two-beat symbols on ports 1 and 3,
                   counters, W1C and counter clearing
-``sequencer``     a two-beat symbol and four drops in a row on lane 0, one port    R2, R7
+``sequencer``     a two-beat symbol and four drops in a row on lane 0, one port    R2, R7, D1
                   stalled for a symbol, back-to-back symbols of three occasions
-                  and roots
-``two_apart``     heads 0, 0, 0 and 2, two pairs of lanes two apart and lane 0     D1
-                  two ahead of the others, each resolved toward the lower
-                  lane, processed symbols told apart by their beams,
-                  ``DROP_COUNT`` of every port
+                  and roots, then after a core reset heads 0, 0, 0 and 2, two
+                  pairs of lanes two apart and lane 0 two ahead of the others,
+                  each resolved toward the lower lane, processed symbols told
+                  apart by their beams, ``DROP_COUNT`` of every port
 ``config``        shift and root conflicts (lower word kept), disabled words and
                   words of other occasions, occasion mismatch on one lane, an
                   occasion without users

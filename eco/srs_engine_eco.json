@@ -87,7 +87,6 @@
       "+test=eco_shifts",
       "+test=eco_framing",
       "+test=eco_sequencer",
-      "+test=eco_two_apart",
       "+test=eco_config",
       "+test=eco_overflow",
       "+test=eco_tracker",

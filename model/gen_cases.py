@@ -692,7 +692,7 @@ def run_framing():
 
 
 def run_sequencer():
-    case = Case("sequencer", watchdog=49000)
+    case = Case("sequencer", watchdog=102000)
     occasions = {
         10: (31, [(1, 0, 2, 2600, None), (14, 4, 1, 2300, None), (29, 7, 3, 2400, None)]),
         11: (402, [(3, 1, 0, 2500, None), (16, 2, 2, 2200, None), (42, 5, 1, 2700, None)]),
@@ -733,8 +733,12 @@ def run_sequencer():
     return case
 
 
-def run_two_apart():
-    case = Case("two_apart", watchdog=52000)
+def two_apart(case):
+    """Heads two sequence numbers apart, after a core reset gives a fresh sequencer."""
+    case.core_reset(10)
+    case.poll(m.STATUS, m.STATUS_INIT_DONE, m.STATUS_INIT_DONE)
+    for port in range(4):
+        case.pause(port)
     occasion, root = 52, 613
     users = [(9, 1, 2, 2500, None), (24, 4, 0, 2300, None), (46, 6, 3, 2600, None)]
     case.configure(words_for(occasion, root, [(user, shift) for user, shift, *_ in users]))
@@ -775,7 +779,6 @@ def run_two_apart():
     case.read(m.OCC_ERR_COUNT)
     case.read_status()
     case.query(sum(1 << user for user, *_ in users), 0xC1, 3)
-    return case
 
 
 def run_config():
@@ -1172,14 +1175,17 @@ def run_registers():
 
 
 RUNS = [run_workload, run_reset_core, run_reset_apb, run_backpressure, run_shifts, run_framing,
-        run_sequencer, run_config, run_overflow, run_tracker, run_registers, run_two_apart]
+        run_sequencer, run_config, run_overflow, run_tracker, run_registers]
 
 
 def main():
     os.makedirs(CASES, exist_ok=True)
     names = sys.argv[1:]
-    for run in RUNS:
-        case = run()
+    cases = [run() for run in RUNS]
+    # The second part of the sequencer run is built after every other run, so
+    # that its waveforms keep their places in the shared file.
+    two_apart(next(case for case in cases if case.name == "sequencer"))
+    for case in cases:
         if names and case.name not in names:
             continue
         case.write_files()

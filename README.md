@@ -97,7 +97,7 @@ Known weaknesses:
 
 - The sequencer resolves heads two sequence numbers apart toward the lower
   lane, because a 2-bit number cannot tell that difference from its
-  reverse (design review D1, bench run `two_apart`).
+  reverse (design review D1, bench run `sequencer`).
 - Lane mutants 5, 7 and 95 and three tracker mutants survive. The lane's
   three make the changes of the earlier survivors 6, 27 and 94, which were
   traced and have no effect at the ports, and were not traced again
