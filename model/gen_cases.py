@@ -24,17 +24,21 @@ OP_WATCHDOG = 0x01
 OP_APB = 0x02
 OP_APB_WAIT = 0x03
 OP_POLL = 0x04
+OP_STEP = 0x05
 OP_GO = 0x10
 OP_WAIT_REPORTS = 0x11
 OP_WAIT_CYCLES = 0x12
 OP_WAIT_PS = 0x13
 OP_WAIT_BEATS = 0x14
+OP_PCLK = 0x15
 OP_REPORT_READY = 0x20
 OP_RSP_READY = 0x21
 OP_QUERY = 0x30
 OP_WAIT_QUERY = 0x31
 OP_CORE_RESET = 0x40
 OP_APB_RESET = 0x41
+OP_CUT = 0x42
+OP_CUT_END = 0x43
 OP_FIGURE = 0x50
 OP_QUEUE_DROPS = 0x51
 
@@ -45,9 +49,12 @@ APB_CHECK = 0x08
 APB_COND = 0x10
 APB_ONEOF = 0x20
 APB_BACKGROUND = 0x40
+APB_SAME = 0x80
 
 RESET_ASSERT_ONLY = 0x01
 RESET_RELEASE_ONLY = 0x02
+
+CUT_AT_READY = 0x01
 
 QUERY_NOWAIT = 0x01
 QUERY_HOLD = 0x02
@@ -260,6 +267,14 @@ class Case:
     def figure(self, first, last):
         self.program.append(program_word(OP_FIGURE, b=first, c=last))
 
+    def step(self, name):
+        text = int.from_bytes(name.encode("ascii").rjust(18, b"\0"), "big")
+        self.program.append(program_word(OP_STEP, arg=text >> 128, b=text >> 64 & ((1 << 64) - 1),
+                                         c=text & ((1 << 64) - 1)))
+
+    def pclk(self, period_ps):
+        self.program.append(program_word(OP_PCLK, c=period_ps))
+
     # APB
 
     def apb(self, flags, address, data=0, mask=0xFFFFFFFF, alternative=0):
@@ -286,6 +301,9 @@ class Case:
 
     def poll(self, address, expected, mask=0xFFFFFFFF, attempts=200):
         self.program.append(program_word(OP_POLL, 0, address, attempts, mask << 32 | expected))
+
+    def apb_wait(self):
+        self.program.append(program_word(OP_APB_WAIT))
 
     def configure(self, words, filler=None):
         """Writes all 128 configuration words, disabled words first."""
@@ -328,8 +346,20 @@ class Case:
 
     def core_reset(self, cycles, flags=0):
         self.program.append(program_word(OP_CORE_RESET, flags, c=cycles))
-        if flags & RESET_RELEASE_ONLY:
-            return
+        if not flags & RESET_RELEASE_ONLY:
+            self.reset_model()
+
+    def cut(self, offset_ps, width_ps, at_ready=False):
+        """Core reset pulse against the setup phase of the next access, or after apb_pready
+        rises in the access under way."""
+        flags = CUT_AT_READY if at_ready else 0
+        self.program.append(program_word(OP_CUT, flags, b=offset_ps & ((1 << 64) - 1), c=width_ps))
+        self.reset_model()
+
+    def cut_end(self):
+        self.program.append(program_word(OP_CUT_END))
+
+    def reset_model(self):
         self.engine.core_reset()
         self.exported = [0] * 4
         self.segment += 1

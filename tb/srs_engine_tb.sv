@@ -32,10 +32,13 @@ module srs_engine_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
-    // Started at an odd offset so that its edges drift against clk
+    // Started at an odd offset so that its edges drift against clk. The
+    // program can change the period between accesses.
+    real pclk_period_ns = 10.0;
+
     initial begin
         #3.3;
-        forever #5.0 pclk = ~pclk;
+        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
     end
 
     // ========================================================================
@@ -179,7 +182,14 @@ module srs_engine_tb;
     longint watchdog_limit = 4000;
     logic   bench_started = 1'b0;
 
+    // Name of the program step under way, up to 18 characters
+    string step_name = "";
+
     function automatic void fail(input string reason);
+        if (step_name != "")
+            reason = {reason, " in step ", step_name};
+        if (pclk_period_ns != 10.0)
+            reason = $sformatf("%s, pclk %0.1f ns", reason, pclk_period_ns);
         $display("BENCH FAIL %s (at %0t ps, cycle %0d)", reason, $time, cycle);
         $error("%s", reason);
         $finish;
@@ -206,15 +216,23 @@ module srs_engine_tb;
     logic    sched_ready_seen = 1'b0;
     realtime sched_ready_time = 0.0;
 
+    // Rising edges since the last fall are counted as they pass, because a
+    // cut places rst_n anywhere in the clock period.
+    int rising_since_fall = 0;
+
+    always @(negedge rst_n)
+        rising_since_fall = 0;
+
+    always @(posedge clk)
+        if (rising_since_fall < 1000000)
+            rising_since_fall = rising_since_fall + 1;
+
     // A pulse shorter than a clock period falls and rises between two
     // falling edges, so it is flagged by the reset task instead.
     always @(negedge clk) begin
         rst_low = !rst_n || rst_pulse;
         rst_pulse = 1'b0;
-        if ((rst_previous && !rst_n) || (rst_low && rst_n))
-            since_fall = 1;
-        else if (since_fall < 1000000)
-            since_fall = since_fall + 1;
+        since_fall = rising_since_fall;
         if (rst_low)
             since_rise = 0;
         else if (!rst_previous)
@@ -629,26 +647,46 @@ module srs_engine_tb;
         APB_ACCESS
     } apb_state_t;
 
+    // Accesses are numbered as they are posted and their results kept by
+    // number. One posted while another is under way follows it without an
+    // idle cycle.
+    localparam int APB_SLOTS = 4;
+
     apb_state_t  apb_state = APB_IDLE;
-    logic        apb_posted = 1'b0;
-    logic        apb_posted_write = 1'b0;
-    logic [11:0] apb_posted_address = '0;
-    logic [31:0] apb_posted_wdata = '0;
-    logic        apb_done = 1'b0;
+    int          apb_posted = 0;
+    int          apb_started = 0;
+    int          apb_ended = 0;
     logic        apb_ending = 1'b0;
-    logic        apb_aborted = 1'b0;
-    logic [31:0] apb_rdata = '0;
-    logic        apb_error = 1'b0;
-    logic        apb_setup_seen = 1'b0;
-    realtime     apb_setup_time = 0.0;
     int          apb_wait = 0;
     int          apb_accesses = 0;
+
+    logic        slot_write   [APB_SLOTS];
+    logic [11:0] slot_address [APB_SLOTS];
+    logic [31:0] slot_wdata   [APB_SLOTS];
+    logic [31:0] slot_rdata   [APB_SLOTS];
+    logic        slot_error   [APB_SLOTS];
+    logic        slot_aborted [APB_SLOTS];
+    realtime     slot_setup   [APB_SLOTS];
+
+    function automatic void apb_begin();
+        int slot;
+        slot = apb_started % APB_SLOTS;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = slot_write[slot];
+        apb_paddr = slot_address[slot];
+        apb_pwdata = slot_wdata[slot];
+        slot_aborted[slot] = 1'b0;
+        slot_setup[slot] = $realtime;
+        apb_started++;
+        apb_state = APB_SETUP;
+    endfunction
 
     always @(negedge pclk) begin
         if (!presetn) begin
             if (apb_state != APB_IDLE) begin
-                apb_aborted = 1'b1;
-                apb_done = 1'b1;
+                slot_aborted[(apb_started - 1) % APB_SLOTS] = 1'b1;
+                apb_ended++;
             end
             apb_state = APB_IDLE;
             apb_ending = 1'b0;
@@ -657,18 +695,8 @@ module srs_engine_tb;
         end else begin
             case (apb_state)
                 APB_IDLE:
-                    if (apb_posted) begin
-                        apb_psel = 1'b1;
-                        apb_penable = 1'b0;
-                        apb_pwrite = apb_posted_write;
-                        apb_paddr = apb_posted_address;
-                        apb_pwdata = apb_posted_wdata;
-                        apb_posted = 1'b0;
-                        apb_aborted = 1'b0;
-                        apb_setup_time = $realtime;
-                        apb_setup_seen = 1'b1;
-                        apb_state = APB_SETUP;
-                    end
+                    if (apb_posted > apb_started)
+                        apb_begin();
                 APB_SETUP: begin
                     apb_penable = 1'b1;
                     apb_wait = 0;
@@ -676,43 +704,54 @@ module srs_engine_tb;
                 end
                 default:
                     if (apb_ending) begin
-                        apb_psel = 1'b0;
-                        apb_penable = 1'b0;
                         apb_ending = 1'b0;
-                        apb_done = 1'b1;
+                        apb_ended++;
                         apb_accesses++;
-                        apb_state = APB_IDLE;
+                        if (apb_posted > apb_started)
+                            apb_begin();
+                        else begin
+                            apb_psel = 1'b0;
+                            apb_penable = 1'b0;
+                            apb_state = APB_IDLE;
+                        end
                     end else if (++apb_wait > APB_TIMEOUT)
                         fail($sformatf("APB access to 0x%03h never ended", apb_paddr));
             endcase
             if (apb_state == APB_ACCESS && !apb_ending && apb_pready) begin
-                apb_rdata = apb_prdata;
-                apb_error = apb_pslverr;
+                slot_rdata[(apb_started - 1) % APB_SLOTS] = apb_prdata;
+                slot_error[(apb_started - 1) % APB_SLOTS] = apb_pslverr;
                 apb_ending = 1'b1;
             end
         end
     end
 
-    task automatic apb_start(input logic write, input logic [11:0] address, input logic [31:0] wdata);
-        wait (apb_state == APB_IDLE && !apb_posted);
-        apb_done = 1'b0;
-        apb_setup_seen = 1'b0;
-        apb_posted_write = write;
-        apb_posted_address = address;
-        apb_posted_wdata = wdata;
-        apb_posted = 1'b1;
-        wait (apb_setup_seen);
+    // Posts an access and waits for its setup phase, or with follow set
+    // posts it behind the access under way
+    task automatic apb_start(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                             input logic follow, output int number);
+        if (!follow)
+            wait (apb_state == APB_IDLE && apb_posted == apb_started);
+        number = apb_posted;
+        slot_write[number % APB_SLOTS] = write;
+        slot_address[number % APB_SLOTS] = address;
+        slot_wdata[number % APB_SLOTS] = wdata;
+        apb_posted++;
+        if (!follow)
+            wait (apb_started > number);
     endtask
 
     task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                                output logic [31:0] rdata, output logic error);
-        apb_start(write, address, wdata);
-        wait (apb_done);
-        rdata = apb_rdata;
-        error = apb_error;
+                                output logic [31:0] rdata, output logic error, output realtime setup_time);
+        int number;
+        apb_start(write, address, wdata, 1'b0, number);
+        wait (apb_ended > number);
+        rdata = slot_rdata[number % APB_SLOTS];
+        error = slot_error[number % APB_SLOTS];
+        setup_time = slot_setup[number % APB_SLOTS];
     endtask
 
     logic last_ok = 1'b1;
+    int   last_choice = 0;
     int   cut_served = 0;
     int   cut_refused = 0;
 
@@ -732,29 +771,38 @@ module srs_engine_tb;
                 cut_served++;
         end else if (error)
             fail($sformatf("access to 0x%03h ended with pslverr", address));
-        // ONEOF takes either value, and with COND only after a refused access
+        // ONEOF takes either value, and with COND only after a refused access.
+        // SAME takes the one that the last ONEOF read matched, so that the
+        // halves of a memory word come from one write.
         if (flags[APB_CHECK] && !error) begin
             logic either_value;
             either_value = flags[APB_ONEOF] && !(flags[APB_COND] && last_ok);
             expected = (flags[APB_COND] && !last_ok && !flags[APB_ONEOF]) ? alternative : value;
+            if (flags[APB_SAME] && last_choice != 0) begin
+                either_value = 1'b0;
+                expected = last_choice == 2 ? alternative : value;
+            end
             if (either_value ? ((rdata & mask) != (value & mask) && (rdata & mask) != (alternative & mask))
                              : (rdata & mask) != (expected & mask))
-                fail($sformatf("read of 0x%03h: expected %08h, seen %08h (mask %08h)",
-                               address, expected, rdata, mask));
+                fail($sformatf("read of 0x%03h: expected %08h%s, seen %08h (mask %08h)", address, expected,
+                               either_value ? $sformatf(" or %08h", alternative) : "", rdata, mask));
+            if (flags[APB_ONEOF] && !flags[APB_SAME])
+                last_choice = ((value ^ alternative) & mask) == '0 ? 0
+                            : ((rdata ^ value) & mask) == '0 ? 1 : 2;
         end
         if (!flags[APB_WRITE] && !error && (address & 12'hFFC) == STATUS && sched_ready_seen
             && sched_ready_time < setup_time && !rdata[STATUS_INIT_DONE])
             fail("STATUS.INIT_DONE low after sched_req_ready was high");
     endfunction
 
-    // Access left pending while a reset cuts it
-    logic        background_active = 1'b0;
-    logic [7:0]  background_flags = '0;
-    logic [11:0] background_address = '0;
-    logic [31:0] background_value = '0;
-    logic [31:0] background_mask = '0;
-    logic [31:0] background_alternative = '0;
-    realtime     background_setup = 0.0;
+    // Accesses left pending while a reset cuts them, oldest first
+    int          background_count = 0;
+    int          background_number [2];
+    logic [7:0]  background_flags [2];
+    logic [11:0] background_address [2];
+    logic [31:0] background_value [2];
+    logic [31:0] background_mask [2];
+    logic [31:0] background_alternative [2];
 
     // ========================================================================
     // Program
@@ -790,12 +838,68 @@ module srs_engine_tb;
         #0.1;
         presetn = 1'b0;
         repeat (cycles) @(negedge pclk);
-        if (background_active) begin
-            wait (apb_done);
-            background_active = 1'b0;
+        if (background_count > 0) begin
+            wait (apb_ended > background_number[background_count - 1]);
+            background_count = 0;
         end
         #0.1;
         presetn = 1'b1;
+    endtask
+
+    // A cut is a core reset pulse placed against the setup phase of the
+    // next access, which begins two pclk edges after the cut is armed, or
+    // against the rising edge of apb_pready in the access under way.
+    logic    cut_active = 1'b0;
+    realtime cut_fall = 0.0;
+    realtime cut_rise = 0.0;
+
+    // A reset edge within 20 ps of a clk edge is moved 50 ps later, so that
+    // no outcome rests on the simulator's order of events.
+    function automatic realtime off_clk_edge(input realtime at);
+        real half;
+        real phase;
+        half = period_ns / 2.0;
+        phase = at - $floor(at / half) * half;
+        return (phase < 0.02 || phase > half - 0.02) ? at + 0.05 : at;
+    endfunction
+
+    task automatic cut_pulse();
+        #(cut_fall - $realtime);
+        rst_n = 1'b0;
+        #(cut_rise - $realtime);
+        rst_n = 1'b1;
+        rst_pulse = 1'b1;
+        restart_request = 1'b1;
+        cut_active = 1'b0;
+    endtask
+
+    task automatic cut(input logic at_ready, input longint offset_ps, input longint width_ps);
+        if (cut_active)
+            fail("two reset pulses pending");
+        cut_active = 1'b1;
+        if (at_ready) begin
+            if (offset_ps < 0)
+                fail("a cut after apb_pready cannot fall before it");
+            fork
+                begin
+                    @(posedge apb_pready);
+                    cut_fall = off_clk_edge($realtime + real'(offset_ps) / 1000.0);
+                    cut_rise = off_clk_edge(cut_fall + real'(width_ps) / 1000.0);
+                    cut_pulse();
+                end
+            join_none
+        end else begin
+            wait (apb_state == APB_IDLE && apb_posted == apb_started);
+            @(posedge pclk);
+            if (real'(offset_ps) / 1000.0 < -2.0 * pclk_period_ns)
+                fail("a cut can fall at most two pclk periods before the setup phase");
+            cut_fall = off_clk_edge($realtime + 2.0 * pclk_period_ns + real'(offset_ps) / 1000.0);
+            cut_rise = off_clk_edge(cut_fall + real'(width_ps) / 1000.0);
+            fork
+                cut_pulse();
+            join_none
+            repeat (2) @(posedge pclk);
+        end
     endtask
 
     task automatic run_program();
@@ -810,6 +914,7 @@ module srs_engine_tb;
             logic [63:0]  c;
             logic [31:0]  rdata;
             logic         error;
+            realtime      setup_time;
             longint       start;
             word = program_mem[pc];
             op = word[159:152];
@@ -824,36 +929,55 @@ module srs_engine_tb;
 
                 OP_APB:
                     if (flags[APB_BACKGROUND]) begin
-                        if (background_active)
-                            fail("two APB accesses pending");
-                        background_active = 1'b1;
-                        background_flags = flags;
-                        background_address = arg[11:0];
-                        background_value = c[31:0];
-                        background_mask = c[63:32];
-                        background_alternative = b[31:0];
-                        apb_start(flags[APB_WRITE], arg[11:0], c[31:0]);
-                        background_setup = apb_setup_time;
+                        int number;
+                        if (background_count == 2)
+                            fail("three APB accesses pending");
+                        apb_start(flags[APB_WRITE], arg[11:0], c[31:0], background_count > 0, number);
+                        background_number[background_count] = number;
+                        background_flags[background_count] = flags;
+                        background_address[background_count] = arg[11:0];
+                        background_value[background_count] = c[31:0];
+                        background_mask[background_count] = c[63:32];
+                        background_alternative[background_count] = b[31:0];
+                        background_count++;
                     end else begin
-                        apb_transfer(flags[APB_WRITE], arg[11:0], c[31:0], rdata, error);
-                        apb_check(flags, arg[11:0], c[31:0], c[63:32], b[31:0], rdata, error, apb_setup_time);
+                        apb_transfer(flags[APB_WRITE], arg[11:0], c[31:0], rdata, error, setup_time);
+                        apb_check(flags, arg[11:0], c[31:0], c[63:32], b[31:0], rdata, error, setup_time);
                     end
 
                 OP_APB_WAIT: begin
-                    if (!background_active)
+                    int slot;
+                    if (background_count == 0)
                         fail("no APB access pending");
-                    wait (apb_done);
-                    if (!apb_aborted)
-                        apb_check(background_flags, background_address, background_value, background_mask,
-                                  background_alternative, apb_rdata, apb_error, background_setup);
-                    background_active = 1'b0;
+                    wait (apb_ended > background_number[0]);
+                    slot = background_number[0] % APB_SLOTS;
+                    if (!slot_aborted[slot])
+                        apb_check(background_flags[0], background_address[0], background_value[0],
+                                  background_mask[0], background_alternative[0], slot_rdata[slot],
+                                  slot_error[slot], slot_setup[slot]);
+                    background_number[0] = background_number[1];
+                    background_flags[0] = background_flags[1];
+                    background_address[0] = background_address[1];
+                    background_value[0] = background_value[1];
+                    background_mask[0] = background_mask[1];
+                    background_alternative[0] = background_alternative[1];
+                    background_count--;
+                end
+
+                OP_STEP: begin
+                    logic [143:0] text;
+                    text = {arg, b, c};
+                    step_name = "";
+                    for (int index = 17; index >= 0; index--)
+                        if (text[8 * index +: 8] != 8'd0)
+                            step_name = {step_name, $sformatf("%c", text[8 * index +: 8])};
                 end
 
                 OP_POLL: begin
                     int attempts;
                     attempts = 0;
                     forever begin
-                        apb_transfer(1'b0, arg[11:0], 32'd0, rdata, error);
+                        apb_transfer(1'b0, arg[11:0], 32'd0, rdata, error, setup_time);
                         if (!error && (rdata & c[63:32]) == c[31:0])
                             break;
                         attempts++;
@@ -919,6 +1043,18 @@ module srs_engine_tb;
                 OP_APB_RESET:
                     apb_reset(int'(c));
 
+                OP_CUT:
+                    cut(flags[CUT_AT_READY], longint'(b), longint'(c));
+
+                OP_CUT_END:
+                    wait (!cut_active);
+
+                OP_PCLK: begin
+                    @(posedge pclk);
+                    pclk_period_ns = real'(c) / 1000.0;
+                    repeat (2) @(posedge pclk);
+                end
+
                 OP_FIGURE: begin
                     if (first_beats <= int'(c))
                         fail("too few symbols for the figure");
@@ -928,7 +1064,7 @@ module srs_engine_tb;
                 end
 
                 OP_QUEUE_DROPS: begin
-                    apb_transfer(1'b0, QUEUE_DROP_COUNT, 32'd0, rdata, error);
+                    apb_transfer(1'b0, QUEUE_DROP_COUNT, 32'd0, rdata, error, setup_time);
                     if (error || int'(rdata) != reports_skipped)
                         fail($sformatf("QUEUE_DROP_COUNT %0d, reports missing from the stream %0d",
                                        rdata, reports_skipped));
@@ -938,7 +1074,7 @@ module srs_engine_tb;
                 end
 
                 OP_END: begin
-                    if (background_active)
+                    if (background_count > 0)
                         fail("APB access still pending at the end");
                     wait (!query_posted && !sched_req_valid && !query_outstanding);
                     repeat (200) @(negedge clk);

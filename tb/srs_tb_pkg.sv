@@ -28,17 +28,21 @@ package srs_tb_pkg;
     localparam logic [7:0] OP_APB          = 8'h02;
     localparam logic [7:0] OP_APB_WAIT     = 8'h03;
     localparam logic [7:0] OP_POLL         = 8'h04;
+    localparam logic [7:0] OP_STEP         = 8'h05;
     localparam logic [7:0] OP_GO           = 8'h10;
     localparam logic [7:0] OP_WAIT_REPORTS = 8'h11;
     localparam logic [7:0] OP_WAIT_CYCLES  = 8'h12;
     localparam logic [7:0] OP_WAIT_PS      = 8'h13;
     localparam logic [7:0] OP_WAIT_BEATS   = 8'h14;
+    localparam logic [7:0] OP_PCLK         = 8'h15;
     localparam logic [7:0] OP_REPORT_READY = 8'h20;
     localparam logic [7:0] OP_RSP_READY    = 8'h21;
     localparam logic [7:0] OP_QUERY        = 8'h30;
     localparam logic [7:0] OP_WAIT_QUERY   = 8'h31;
     localparam logic [7:0] OP_CORE_RESET   = 8'h40;
     localparam logic [7:0] OP_APB_RESET    = 8'h41;
+    localparam logic [7:0] OP_CUT          = 8'h42;
+    localparam logic [7:0] OP_CUT_END      = 8'h43;
     localparam logic [7:0] OP_FIGURE       = 8'h50;
     localparam logic [7:0] OP_QUEUE_DROPS  = 8'h51;
 
@@ -50,10 +54,14 @@ package srs_tb_pkg;
     localparam int APB_COND       = 4;
     localparam int APB_ONEOF      = 5;
     localparam int APB_BACKGROUND = 6;
+    localparam int APB_SAME       = 7;
 
     // Core reset flags
     localparam int RESET_ASSERT_ONLY  = 0;
     localparam int RESET_RELEASE_ONLY = 1;
+
+    // Cut flags
+    localparam int CUT_AT_READY = 0;
 
     // Query flags
     localparam int QUERY_NOWAIT     = 0;
