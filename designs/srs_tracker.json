@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_cut",
       "+test=backpressure",
       "+test=shifts",
       "+test=framing",

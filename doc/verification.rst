@@ -224,6 +224,13 @@ Run               Checks                                                        
                   with no drop and no start counted after them
 ``reset_apb``     APB reset during traffic with a write pending, an access, a      R6
                   request and a symbol in the first cycle after, registers kept
+``reset_cut``     core reset pulses of 0.2 to 115 ns against APB writes at         R6
+                  ``pclk`` of 10 and 23 ns, in the setup or access phase of
+                  memory commands and ``POWER_FLOOR`` writes, across the start
+                  of a command, and after the ``apb_pready`` of a write
+                  followed back to back by a second, ``apb_pslverr`` where the
+                  request cannot have reached the core first, registers at
+                  reset and the old or new memory word afterwards
 ``backpressure``  random ``tvalid`` gaps, random ``report_tready`` and             R5
                   ``sched_rsp_ready``, queries
 ``shifts``        users on all eight shifts at distinct delays, a user with two    R1

@@ -83,6 +83,7 @@
       "+test=eco_workload",
       "+test=eco_reset_core",
       "+test=eco_reset_apb",
+      "+test=eco_reset_cut",
       "+test=eco_backpressure",
       "+test=eco_shifts",
       "+test=eco_framing",

@@ -608,6 +608,178 @@ def run_reset_apb():
     return case
 
 
+# ----------------------------------------------------------------------------
+# APB accesses cut by a core reset
+# ----------------------------------------------------------------------------
+
+CUT_WORD = 98
+CUT_OLD = 0x620A33D4_1477CA3A
+CUT_NEW = 0x263988A0_C692C3DB
+CUT_LEAK_WORD = 0xB6
+CUT_LEAK_OLD = 0x5A3C96E1
+CUT_LEAK_NEW = 0x3D8E41A7
+
+# The request of an access is raised at the first pclk edge of its access
+# phase at the earliest and takes two clk edges to reach the core, which is
+# in reset from the third clk edge after rst_n falls. A fall this long
+# before that pclk edge reaches the core first, so the access must end with
+# pslverr. A later fall may meet the acknowledge on its way back, and either
+# end is taken.
+SETUP_MARGIN_PS = 2500
+
+
+def low32(value):
+    return value & 0xFFFFFFFF
+
+
+def cut_name(tag, offset_ps, width_ps):
+    return "%s %+g/%g" % (tag, offset_ps / 1000, width_ps / 1000)
+
+
+def cut_outcome(period_ps, offset_ps):
+    return APB_ERROR if offset_ps < period_ps - SETUP_MARGIN_PS else APB_EITHER
+
+
+def cut_settle(case):
+    case.cut_end()
+    case.poll(m.STATUS, m.STATUS_INIT_DONE, m.STATUS_INIT_DONE)
+
+
+def restore_word(case):
+    case.write(m.CFG_WDATA_LO, low32(CUT_OLD))
+    case.write(m.CFG_WDATA_HI, CUT_OLD >> 32)
+    case.write(m.CFG_CMD, 1 << 31 | CUT_WORD)
+    case.write(m.CFG_WDATA_LO, low32(CUT_NEW))
+    case.write(m.CFG_WDATA_HI, CUT_NEW >> 32)
+
+
+def restore_leak(case, holding=CUT_LEAK_NEW):
+    case.write(m.LEAK_WDATA, CUT_LEAK_OLD)
+    case.write(m.LEAK_CMD, 1 << 31 | CUT_LEAK_WORD)
+    if holding is not None:
+        case.write(m.LEAK_WDATA, holding)
+
+
+def check_word(case, outcome):
+    """Word 98 after a cut command. Without an outcome the command must have had
+    no effect, otherwise the word is the old or the new one, and the new one
+    after a normal end."""
+    case.read(m.CFG_WDATA_LO)
+    case.read(m.CFG_WDATA_HI)
+    case.write(m.CFG_CMD, CUT_WORD)
+    if outcome is None:
+        case.read(m.CFG_RDATA_LO, low32(CUT_OLD))
+        case.read(m.CFG_RDATA_HI, CUT_OLD >> 32)
+        return
+    flags = APB_CHECK | APB_ONEOF | (APB_COND if outcome == APB_EITHER else 0)
+    case.apb(flags, m.CFG_RDATA_LO, low32(CUT_NEW), alternative=low32(CUT_OLD))
+    case.apb(flags | APB_SAME, m.CFG_RDATA_HI, CUT_NEW >> 32, alternative=CUT_OLD >> 32)
+
+
+def check_leak(case, outcome):
+    case.read(m.LEAK_WDATA)
+    case.write(m.LEAK_CMD, CUT_LEAK_WORD)
+    if outcome is None:
+        case.read(m.LEAK_RDATA, CUT_LEAK_OLD)
+        return
+    flags = APB_CHECK | APB_ONEOF | (APB_COND if outcome == APB_EITHER else 0)
+    case.apb(flags, m.LEAK_RDATA, CUT_LEAK_NEW, alternative=CUT_LEAK_OLD)
+
+
+def run_reset_cut():
+    case = Case("reset_cut", watchdog=36000)
+    case.poll(m.STATUS, m.STATUS_INIT_DONE, m.STATUS_INIT_DONE)
+    restore_leak(case, holding=None)
+
+    # Memory commands cut early in their setup phase
+    for offset in (300, 900, 1500, 2200, 2900):
+        case.step(cut_name("cfg", offset, 2030))
+        restore_word(case)
+        case.cut(offset, 2030)
+        case.apb(APB_WRITE | APB_ERROR | APB_BACKGROUND, m.CFG_CMD, 1 << 31 | CUT_WORD)
+        case.apb_wait()
+        cut_settle(case)
+        check_word(case, APB_ERROR)
+
+        case.step(cut_name("leak", offset, 2030))
+        restore_leak(case)
+        case.cut(offset, 2030)
+        case.apb(APB_WRITE | APB_ERROR | APB_BACKGROUND, m.LEAK_CMD, 1 << 31 | CUT_LEAK_WORD)
+        case.apb_wait()
+        cut_settle(case)
+        check_leak(case, APB_ERROR)
+
+    # Register writes cut in their setup or access phase
+    sweeps = [
+        (10000, [(500, 200), (3700, 2350), (6900, 700), (8600, 1300), (11200, 200), (15800, 2350),
+                 (21300, 700), (27700, 1300), (33900, 2350), (40100, 200), (46300, 700)]),
+        (23000, [(1200, 15000), (9800, 200), (18100, 6000), (21900, 2350), (29400, 10500), (38700, 200),
+                 (47600, 15000), (58300, 6000), (69900, 2350), (81200, 10500), (94500, 700)]),
+    ]
+    for period, points in sweeps:
+        case.pclk(period)
+        for number, (offset, width) in enumerate(points):
+            case.step(cut_name("floor", offset, width))
+            case.write(m.POWER_FLOOR, 0x1A5C3 + number)
+            case.cut(offset, width)
+            case.apb(APB_WRITE | cut_outcome(period, offset) | APB_BACKGROUND, m.POWER_FLOOR,
+                     0x2F0A00 + number)
+            case.apb_wait()
+            cut_settle(case)
+            case.read(m.POWER_FLOOR)
+    case.pclk(10000)
+
+    # Memory commands begun while rst_n is low, which rises in the setup phase
+    for before, after in ((100, 9400), (2600, 600), (5100, 4300), (7700, 7900), (9900, 1800)):
+        case.step(cut_name("begun", -before, before + after))
+        restore_word(case)
+        case.cut(-before, before + after)
+        case.apb(APB_WRITE | APB_ERROR | APB_BACKGROUND, m.CFG_CMD, 1 << 31 | CUT_WORD)
+        case.apb_wait()
+        cut_settle(case)
+        check_word(case, None)
+
+    # A write that ends normally with rst_n low, and a second one begun in
+    # that reset right after it
+    chains = [
+        (10000, [(400, 20000), (4600, 35000), (9300, 50000)]),
+        (23000, [(500, 46000), (6300, 80500), (11200, 115000)]),
+    ]
+    for period, points in chains:
+        case.pclk(period)
+        for offset, width in points:
+            case.step(cut_name("chain", offset, width))
+            case.cut(offset, width, at_ready=True)
+            case.apb(APB_WRITE | APB_BACKGROUND, m.LEAK_WDATA, 0x6B1E0000 | offset)
+            case.apb(APB_WRITE | APB_ERROR | APB_BACKGROUND, m.POWER_FLOOR, 0x3C0000 | offset)
+            case.apb_wait()
+            case.apb_wait()
+            cut_settle(case)
+            case.read(m.LEAK_WDATA)
+            case.read(m.POWER_FLOOR)
+
+            case.step(cut_name("chainlk", offset, width))
+            restore_leak(case, holding=None)
+            case.cut(offset, width, at_ready=True)
+            case.apb(APB_WRITE | APB_BACKGROUND, m.LEAK_WDATA, CUT_LEAK_NEW)
+            case.apb(APB_WRITE | APB_ERROR | APB_BACKGROUND, m.LEAK_CMD, 1 << 31 | CUT_LEAK_WORD)
+            case.apb_wait()
+            case.apb_wait()
+            cut_settle(case)
+            check_leak(case, None)
+    case.pclk(10000)
+
+    # Both words as the last cuts left them
+    case.step("end")
+    case.write(m.CFG_CMD, CUT_WORD)
+    case.read(m.CFG_RDATA_LO)
+    case.read(m.CFG_RDATA_HI)
+    case.write(m.LEAK_CMD, CUT_LEAK_WORD)
+    case.read(m.LEAK_RDATA)
+    case.read_status()
+    return case
+
+
 def run_backpressure():
     case = Case("backpressure", watchdog=42000)
     occasion, root = 61, 490
@@ -1204,8 +1376,8 @@ def run_registers():
     return case
 
 
-RUNS = [run_workload, run_reset_core, run_reset_apb, run_backpressure, run_shifts, run_framing,
-        run_sequencer, run_config, run_overflow, run_tracker, run_registers]
+RUNS = [run_workload, run_reset_core, run_reset_apb, run_reset_cut, run_backpressure, run_shifts,
+        run_framing, run_sequencer, run_config, run_overflow, run_tracker, run_registers]
 
 
 def main():
