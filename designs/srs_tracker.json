@@ -72,11 +72,11 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_cut",
       "+test=backpressure",
       "+test=shifts",
       "+test=framing",
       "+test=sequencer",
-      "+test=two_apart",
       "+test=config",
       "+test=overflow",
       "+test=tracker",

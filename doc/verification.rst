@@ -224,6 +224,13 @@ Run               Checks                                                        
                   with no drop and no start counted after them
 ``reset_apb``     APB reset during traffic with a write pending, an access, a      R6
                   request and a symbol in the first cycle after, registers kept
+``reset_cut``     core reset pulses of 0.2 to 115 ns against APB writes at         R6
+                  ``pclk`` of 10 and 23 ns, in the setup or access phase of
+                  memory commands and ``POWER_FLOOR`` writes, across the start
+                  of a command, and after the ``apb_pready`` of a write
+                  followed back to back by a second, ``apb_pslverr`` where the
+                  request cannot have reached the core first, registers at
+                  reset and the old or new memory word afterwards
 ``backpressure``  random ``tvalid`` gaps, random ``report_tready`` and             R5
                   ``sched_rsp_ready``, queries
 ``shifts``        users on all eight shifts at distinct delays, a user with two    R1
@@ -232,13 +239,12 @@ Run               Checks                                                        
 ``framing``       early ``tlast``, long symbol, spurious ``tlast`` on port 2       R7
                   with one symbol dropped, two-beat symbols on ports 1 and 3,
                   counters, W1C and counter clearing
-``sequencer``     a two-beat symbol and four drops in a row on lane 0, one port    R2, R7
+``sequencer``     a two-beat symbol and four drops in a row on lane 0, one port    R2, R7, D1
                   stalled for a symbol, back-to-back symbols of three occasions
-                  and roots
-``two_apart``     heads 0, 0, 0 and 2, two pairs of lanes two apart and lane 0     D1
-                  two ahead of the others, each resolved toward the lower
-                  lane, processed symbols told apart by their beams,
-                  ``DROP_COUNT`` of every port
+                  and roots, then after a core reset heads 0, 0, 0 and 2, two
+                  pairs of lanes two apart and lane 0 two ahead of the others,
+                  each resolved toward the lower lane, processed symbols told
+                  apart by their beams, ``DROP_COUNT`` of every port
 ``config``        shift and root conflicts (lower word kept), disabled words and
                   words of other occasions, occasion mismatch on one lane, an
                   occasion without users

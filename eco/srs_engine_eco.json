@@ -83,11 +83,11 @@
       "+test=eco_workload",
       "+test=eco_reset_core",
       "+test=eco_reset_apb",
+      "+test=eco_reset_cut",
       "+test=eco_backpressure",
       "+test=eco_shifts",
       "+test=eco_framing",
       "+test=eco_sequencer",
-      "+test=eco_two_apart",
       "+test=eco_config",
       "+test=eco_overflow",
       "+test=eco_tracker",
