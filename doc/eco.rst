@@ -340,28 +340,43 @@ Flat timing of the revised engine        0 or more, both modes  setup +4.3 ps in
                                                                 hold +7.3 ps
 =======================================  =====================  ================  =====
 
-The proofs and simulations that the revision passed in release runs 10
-and 12 (EE9) are listed in the following table. No point of either proof rests on
-random runs.
+The proofs and simulations that the revision passed are listed in the
+following table with the runs that gave them. No point of either proof rests
+on random runs.
 
-=====================================  ==================================================
-Check                                  Result
-=====================================  ==================================================
-``equiv``, final netlist against the   101 of 101 outputs, 4,483 of 4,483 registers' next
-resynthesized patched RTL              states, clocks and resets, 1,211 of 1,211 macro
-                                       inputs proved, with ``scan_en`` at 0
-``rtl``, final netlist against the     the same points proved
-patched RTL
-``frozen``                             clock tree, pins, outline and placement unchanged
-                                       but for the 32 listed registers
-Bench, patched RTL                     the twelve ``eco_*`` runs pass
-Gate simulation                        the twelve ``eco_*`` runs pass on the resynthesized
-                                       and the final netlist, from three random starts
-                                       and from all ones
-Scan shift, final netlist              five chains and 4,483 flops shifted through, the
-                                       longest 922; in the engine (``make eco-scan`` in
-                                       release run 12), 25 chains and 21,445 flops
-=====================================  ==================================================
+=====================================  ==============================================  ==============
+Check                                  Result                                          Run
+=====================================  ==============================================  ==============
+``equiv``, final netlist against the   101 of 101 outputs, 4,483 of 4,483 registers'   release runs
+resynthesized patched RTL              next states, clocks and resets, 1,211 of 1,211  10 and 12
+                                       macro inputs proved, with ``scan_en`` at 0      (EE9)
+``rtl``, final netlist against the     the same points proved                          release runs
+patched RTL                                                                            10 and 12
+``frozen``                             clock tree, pins, outline and placement         release runs
+                                       unchanged but for the 32 listed registers       10 and 12
+Bench, patched RTL                     the twelve ``eco_*`` runs pass                  commit 0ac7f94
+Gate simulation                        the twelve ``eco_*`` runs of the run's commit   release runs
+                                       pass on the resynthesized and the final         10 and 12
+                                       netlist, from three random starts and from
+                                       all ones
+Scan shift, final netlist              five chains and 4,483 flops shifted through,    release runs
+                                       the longest 922, and in the engine (``make      10 and 12
+                                       eco-scan`` in release run 12) 25 chains and
+                                       21,445 flops
+=====================================  ==============================================  ==============
+
+The bench of the patched RTL was run at commit 0ac7f94 by ``signoff run
+signoff/srs_engine_eco.toml --only bench -j 3`` into
+``build/verif/bench_engine_eco``, after ``make eco-source eco-cases`` had
+written vectors equal to the committed ones. Its twelve runs also pass from
+an all-ones start and from random starts with seeds 1 and 7 of the same
+build (``build/verif/starts_engine_eco``).
+
+The gate simulations of release runs 10 and 12 (commits 58e105d and
+c1e8a53) ran the twelve ``eco_*`` runs of those commits, which include no
+``eco_reset_cut``, with a top that lacks the APB slave's synchronizer of the
+core reset (commit 3e9e4b0). No run record holds a gate simulation with
+the present bench.
 
 Sign-off
 ========

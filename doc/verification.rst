@@ -264,51 +264,60 @@ Run               Checks                                                        
 Results
 =======
 
-The bench was run by ``signoff run signoff/srs_engine.toml --only
-bench,coverage -j 3`` into ``build/verif/bench_engine``, with Verilator
-5.046 (``--timing``) on the RTL with the simulation models of the macros and
-a behavioural clock gate. It ran three runs at a time on a shared machine
-whose load average stood near 18. The results are listed in the following
-table.
+The bench was run at commit 0ac7f94 by ``signoff run signoff/srs_engine.toml
+--only bench,coverage -j 3`` into ``build/verif/bench_engine``, with
+Verilator 5.046 (``--timing``) on the RTL with the simulation models of the
+macros and a behavioural clock gate. It ran three runs at a time on a shared
+machine of 15 CPUs, whose one-minute load average rose from 10 to 15 during
+the run. The results are listed in the following table.
 
 ================  ======  ==============  ===========
 Run               Result  Simulated time  Wall time
 ================  ======  ==============  ===========
-``workload``      pass    49 us           2.6 s
-``reset_core``    pass    36 us           1.9 s
-``reset_apb``     pass    32 us           1.9 s
+``workload``      pass    49 us           1.6 s
+``reset_core``    pass    35 us           1.2 s
+``reset_apb``     pass    32 us           1.1 s
+``reset_cut``     pass    34 us           1.2 s
 ``backpressure``  pass    35 us           1.2 s
 ``shifts``        pass    33 us           1.0 s
-``framing``       pass    41 us           2.2 s
-``sequencer``     pass    43 us           1.2 s
-``two_apart``     pass    48 us           1.8 s
-``config``        pass    41 us           2.1 s
-``overflow``      pass    43 us           2.0 s
-``tracker``       pass    159 us          7.0 s
-``registers``     pass    26 us           1.4 s
-Total             pass    586 us          26.3 s
+``framing``       pass    41 us           1.4 s
+``sequencer``     pass    91 us           2.7 s
+``config``        pass    41 us           1.4 s
+``overflow``      pass    43 us           1.4 s
+``tracker``       pass    159 us          2.8 s
+``registers``     pass    26 us           0.5 s
+Total             pass    619 us          17.5 s
 ================  ======  ==============  ===========
 
-The bench and vectors of the previous revision, built the same way and run
-into ``build/verif/old``, simulate 533 us in eleven runs, which took 21.7 s
-on a quieter machine. The ``two_apart`` run adds 48 us and the short pulses
-of ``reset_core`` add 5 us, 10% of the simulated time in all, and the
-twelve runs stay well inside the 40 s that sign-off allows. The same
-sign-off run covered 98.96% of the RTL's lines (2,001 of 2,022) and 98.75%
-of its branches (1,030 of 1,043).
+Together the twelve runs took 17.5 s, well inside the 40 s that sign-off
+allows for all runs. The same run covered 98.98% of the RTL's lines (2,028 of
+2,049) and 98.66% of its branches (1,034 of 1,048).
 
 In that run the workload measured 8.000 cycles per RE per lane between the
 first beats of symbols 3 and 4 at port 0, against a goal of at most 8.0.
 The first three symbols fill both buffers and the first slot, so their
 beats arrive early. While the stream was held low, the queue kept 256
-reports and dropped 128. Of the eleven accesses whose outcome depends on
-the phase of a core reset, two were served and nine refused. Every run also
-passes from an all-ones start and from random starts (seeds 1 and 7) of the
-same Verilator build.
+reports and dropped 128. The timed queries of the ``tracker`` run met the
+rules of section Query latency, which the bench checks without printing
+the latencies.
 
-The timed queries took 1,099 cycles on an idle tracker and 1,099 cycles
-after both starts without a pass. The query behind the age pass responded
-2,127 cycles after the last beat of its symbol, against a bound of 2,048.
+The bench counts the accesses whose outcome depends on the phase of a core
+reset. Of the 27 in this run, 4 were served and 23 refused, as listed in
+the following table.
+
+================  ======  =======
+Run               Served  Refused
+================  ======  =======
+``reset_core``    1       10
+``reset_cut``     3       13
+Total             4       23
+================  ======  =======
+
+Every run also passes from an all-ones start (``+verilator+rand+reset+1``)
+and from random starts (``+verilator+rand+reset+2`` with seeds 1 and 7) of
+the same Verilator build, run three at a time into
+``build/verif/starts_engine``, with the counts given above. No run record
+holds a gate simulation of this RTL.
 
 Lane
 ----
@@ -362,10 +371,10 @@ mutants   pass    30 of 30 in the general draw, 20 of 20 in control logic
 ========  ======  ============================================================
 
 The first run gave the same verdicts, with 2,008 of 2,029 lines covered.
-Every run simulated the time given in the table above, and the counts of
-the bench (256 reports kept and 128 dropped, two cut accesses served and
-nine refused) are unchanged. Every line and branch of the new select and
-completion logic is covered, and no drawn mutant survived.
+Both runs simulated 586 us in their twelve bench runs, the queue kept 256
+reports and dropped 128, and of the eleven cut accesses two were served and
+nine refused. Every line and branch of the new select and completion logic
+is covered, and no drawn mutant survived.
 
 The four-state reset check passed on commit 929dcc3. On commit c57b481 it
 fails, because Icarus refuses the loop-indexed assignment of the lane's
@@ -403,12 +412,12 @@ the pulse at beat 395.
 
 The survivors and the reasons that no port of the engine shows them are
 listed in the following table. Each was checked with a copy of the mutated
-module and a monitor of the change. Every copy passed all twelve runs from
-the all-ones start of the mutant check (``+verilator+rand+reset+1``) and
-from a start of zeros, which gave the counts in the table. The three lane
-survivors make the same changes as lane mutants 6, 27 and 94 of the draw
-before commit c57b481, in logic that the commit left as it was, so their
-traces were not repeated.
+module and a monitor of the change. Every copy passed all twelve runs of
+the bench at commit f6eb548 from the all-ones start of the mutant check
+(``+verilator+rand+reset+1``) and from a start of zeros, which gave the
+counts in the table. The three lane survivors make the same changes as
+lane mutants 6, 27 and 94 of the draw before commit c57b481, in logic that
+the commit left as it was, so their traces were not repeated.
 
 Lane mutant 103 of that draw, ``data_last_re`` never loaded in
 ``srs_lane_reader.sv``, is gone with its register. At four MACs every word
