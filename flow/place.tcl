@@ -56,6 +56,28 @@ if {[info exists split_tied_partition_pins] && $split_tied_partition_pins} {
             $tie setLocation [$box xMin] [$box yMin]
             $tie setPlacementStatus PLACED
         }
+
+        # Global placement set the first tie cell for the whole net, so once
+        # the partition pins have left it, it is set at the centre of the
+        # cells it keeps. Left where it was, it drove the SETN and D pins of
+        # the three reset synchronizers from 400 um away, 0.43 ns over a
+        # 0.32 ns limit (run E47).
+        if {$partition_loads eq {} || $other_loads == 0} {
+            continue
+        }
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            incr count
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$driver getInst] setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
 }
 utl::info FLW 54 "Tie cells added for tied partition pins: $partition_tie_index"
