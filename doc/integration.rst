@@ -445,9 +445,9 @@ Bits      Chains                       Clock     Flops each        Run
 11:8      lane 2                       ``clk``   955               R10
 15:12     lane 3                       ``clk``   955               R10
 20:16     tracker, chains 0 to 4       ``clk``   890, 891 in 20    T12
-23:21     top, core domain             ``clk``   531, 532 in 22    E13
+23:21     top, core domain             ``clk``   531, 532 in 22    E47
                                                  and 23
-24        top, APB domain              ``pclk``  87                E13
+24        top, APB domain              ``pclk``  88                E47
 ========  ===========================  ========  ================  ======
 
 The two stages of each reset synchronizer are the only flops outside the
