@@ -304,41 +304,41 @@ Limits and figures
 ==================
 
 The limits of the change and the figures measured are listed in the
-following table. They come from release run 12, a clean checkout of
-c1e8a53: its revised tracker reproduced run EE9 (the ECO stage of 150b3e6
-on the base tracker T13, run record of the back-end closure) figure for
-figure, as release run 10's did, and its revised engine is the base engine
-E46 around it. The
+following table. They come from release run 13, whose revised tracker
+reproduced run EE9 (the ECO stage of 150b3e6 on the base tracker T13, run
+record of the back-end closure) figure for figure, as release runs 10 and
+12 did, and whose revised engine is the base engine E48 around it. The
 figures are sign-off's unless the item names the ECO stage, the
 displacement report or flat timing.
 
-=======================================  =====================  ================  =====
-Item                                     Limit                  Measured          Run
-=======================================  =====================  ================  =====
-Cells added in the tracker               at most 150 with the   143               EE9
+=======================================  ======================  ===========================  =====
+Item                                     Limit                   Measured                     Run
+=======================================  ======================  ===========================  =====
+Cells added in the tracker               at most 150 with the    143                          EE9
                                          top
-Cells added in the top                   0                      0                 E46
-Existing cells moved                     at most 300 with the   0                 EE9
+Cells added in the top                   0                       0                            E48
+Existing cells moved                     at most 300 with the    0                            EE9
                                          top
-Largest move (displacement report)       2 um                   0 um              EE9
-Cells resized in place                                          2                 EE9
-Fillers removed, put back, added                                249, 28,630, 381  EE9
-New flops                                existing clock leaves  32, on existing   EE9
-                                         and scan chains        leaves, all on
-                                                                chain 0 (922)  
-Tracker pins, outline, placement,        frozen                 unchanged         EE9
+Largest move (displacement report)       2 um                    0 um                         EE9
+Cells resized in place                                           2                            EE9
+Fillers removed, put back, added                                 249, 28,630, 381             EE9
+New flops                                existing clock leaves   32, on existing leaves, all  EE9
+                                         and scan chains         on chain 0 (922)
+Tracker pins, outline, placement,        frozen                  unchanged                    EE9
 clock tree
-Nets rerouted (ECO stage)                                       896               EE9
-Setup WNS, slow (ps)                     0 or more              +5.3              EE9
-Hold WNS, fast (ps)                      0 or more              +7.3              EE9
-Router markers (ECO stage)               0                      0                 EE9
-Sign-off verdict, tracker                SIGNOFF PASS           SIGNOFF PASS      EE9
-Sign-off verdict, engine                 SIGNOFF PASS           SIGNOFF PASS,     E46
-                                                                +15.7 ps, +9.1 ps
-Flat timing of the revised engine        0 or more, both modes  setup +4.3 ps in  E46
-                                         and corners            ``func`` at SS;
-                                                                hold +7.3 ps
-=======================================  =====================  ================  =====
+Nets rerouted (ECO stage)                                        896                          EE9
+Setup WNS, slow (ps)                     0 or more               +5.3                         EE9
+Hold WNS, fast (ps)                      0 or more               +7.3                         EE9
+Router markers (ECO stage)               0                       0                            EE9
+Sign-off verdict, tracker                SIGNOFF PASS            SIGNOFF OPEN, the release    EE9
+                                                                 1.1 power goal alone
+Sign-off verdict, engine                 SIGNOFF PASS            SIGNOFF OPEN, the same       E48
+                                                                 misses as the engine,
+                                                                 setup +0.5 ps
+Flat timing of the revised engine        0 or more, both modes   setup -16.1 ps in ``func``   E48
+                                         and corners             at SS, hold -3.2 ps, port
+                                                                 register skew 79.1 ps
+=======================================  ======================  ===========================  =====
 
 The proofs and simulations that the revision passed are listed in the
 following table with the runs that gave them. No point of either proof rests
@@ -348,21 +348,21 @@ on random runs.
 Check                                  Result                                          Run
 =====================================  ==============================================  ==============
 ``equiv``, final netlist against the   101 of 101 outputs, 4,483 of 4,483 registers'   release runs
-resynthesized patched RTL              next states, clocks and resets, 1,211 of 1,211  10 and 12
+resynthesized patched RTL              next states, clocks and resets, 1,211 of 1,211  10, 12 and 13
                                        macro inputs proved, with ``scan_en`` at 0      (EE9)
 ``rtl``, final netlist against the     the same points proved                          release runs
-patched RTL                                                                            10 and 12
+patched RTL                                                                            10, 12 and 13
 ``frozen``                             clock tree, pins, outline and placement         release runs
-                                       unchanged but for the 32 listed registers       10 and 12
-Bench, patched RTL                     the twelve ``eco_*`` runs pass                  commit 0ac7f94
+                                       unchanged but for the 32 listed registers       10, 12 and 13
+Bench, patched RTL                     the twelve ``eco_*`` runs pass                  commit 0ac7f94,
+                                                                                       release run 13
 Gate simulation                        the twelve ``eco_*`` runs of the run's commit   release runs
-                                       pass on the resynthesized and the final         10 and 12
+                                       pass on the resynthesized and the final         10, 12 and 13
                                        netlist, from three random starts and from
                                        all ones
-Scan shift, final netlist              five chains and 4,483 flops shifted through,    release runs
-                                       the longest 922, and in the engine (``make      10 and 12
-                                       eco-scan`` in release run 12) 25 chains and
-                                       21,445 flops
+Scan shift, final netlist              five chains and 4,483 flops shifted through,    release run 13
+                                       the longest 922, and in the engine (``make
+                                       eco-scan``) 25 chains and 21,446 flops
 =====================================  ==============================================  ==============
 
 The bench of the patched RTL was run at commit 0ac7f94 by ``signoff run
@@ -373,10 +373,12 @@ an all-ones start and from random starts with seeds 1 and 7 of the same
 build (``build/verif/starts_engine_eco``).
 
 The gate simulations of release runs 10 and 12 (commits 58e105d and
-c1e8a53) ran the twelve ``eco_*`` runs of those commits, which include no
+c1e8a53) ran the ``eco_*`` runs of those commits, which include no
 ``eco_reset_cut``, with a top that lacks the APB slave's synchronizer of the
-core reset (commit 3e9e4b0). No run record holds a gate simulation with
-the present bench.
+core reset (commit 3e9e4b0). Release run 13 ran the twelve runs of commit
+0ac7f94, ``eco_reset_cut`` among them, on the revised tracker's netlists in
+its sign-off and on the revised engine's (E48's top) in its own, and every
+run passed.
 
 Sign-off
 ========
@@ -409,10 +411,11 @@ Open items
 
 The following items are open.
 
-- Flat timing of the revised engine passes with +4.3 ps of setup in
-  ``func`` at SS (release run 12). The margin is thin for the reason given
-  in the README's known weaknesses: the port budgets' reference register
-  is not fixed by the specification.
+- The revised engine is the base top of E48, and keeps its misses: hold
+  -3.2 ps at FF into ``scan_root[0]_reg``, 13 pins up to 2.2 ps over the
+  slew limit, and flat timing with setup -16.1 ps and port register skew
+  79.1 ps (release run 13). The run record of the APB crossing repair
+  gives the cause.
 - The ECO route of the tracker stops once on DRT-1231 on some bases
   before it routes to no marker on its retry. The cause of the lost access
   point has not been traced.

@@ -12,13 +12,12 @@ well, so that the engine can be timed flat and its layout checked through
 its partitions. Two revisions are delivered, the base revision and the
 stale-entry restart, which changes the tracker only.
 
-The lane and the tracker are signed off from a clean checkout (release
-run 1, runs R13 and T13, ``SIGNOFF PASS``), and so is the revised tracker
-on that base with the ECO stage of the head (run EE7). The engine of that
-run (E19) is not: its sign-off fails on hold by 2.6 ps and on one pin
-1.9 ps over the slew limit, which the routed-database stage of the head
-mends (run E21). The partitions' abstracts of R13 and T13 are those of R10
-and T12 byte for byte, so the pin tables below still hold. Ports, registers and
+The lane and the tracker pass every check of sign-off but the deferred
+release 1.1 standard-cell power goal (release run 13, runs R13 and T13),
+and so does the revised tracker (EE9). The engine of the present RTL (E48)
+is not signed off (section Limitations). The partitions' abstracts of R13
+and T13 are those of R10 and T12 byte for byte, so the pin tables below
+still hold. Ports, registers and
 formats are given in the Genova-SRS interface, and the port budgets are
 derived in the Genova-SRS timing constraints.
 
@@ -445,9 +444,9 @@ Bits      Chains                       Clock     Flops each        Run
 11:8      lane 2                       ``clk``   955               R10
 15:12     lane 3                       ``clk``   955               R10
 20:16     tracker, chains 0 to 4       ``clk``   890, 891 in 20    T12
-23:21     top, core domain             ``clk``   531, 532 in 22    E47
+23:21     top, core domain             ``clk``   531, 532 in 22    E48
                                                  and 23
-24        top, APB domain              ``pclk``  88                E47
+24        top, APB domain              ``pclk``  88                E48
 ========  ===========================  ========  ================  ======
 
 The two stages of each reset synchronizer are the only flops outside the
@@ -459,19 +458,18 @@ Limitations
 
 The following items are open or known weaknesses at this hand-off.
 
-- Every level of both revisions gives ``SIGNOFF PASS`` in release run 12
-  (a clean checkout of c1e8a53; engine E46, revised tracker EE9), and this
-  hand-off set is that run's. The project's flat timing of both revisions
-  passes at both corners in both modes, with +3.2 ps (base) and +4.3 ps
-  (revision) of setup in ``func`` at SS on the engine's inputs
-  (``sched_req_valid`` into the tracker, ``sample3_tlast`` into lane 3).
-  That margin is small because flat timing counts the input budgets from
-  a register 25.2 ps later than the one that the views leave, a choice of
-  reference that the specification does not yet fix; sign-off with the
-  views, which takes the earlier register, reads at least +16.3 ps on every
-  path of the engine with the same budgets.
+- The hand-off set is that of release run 13. The lane, the tracker and
+  the revised tracker pass every check of sign-off but the deferred
+  release 1.1 standard-cell power goal (R13, T13 and EE9). The engine of
+  the present RTL (E48) is not signed off: it misses hold by 3.2 ps at FF
+  into ``scan_root[0]_reg``, 13 pins are up to 2.2 ps over the slew limit,
+  and flat timing fails with setup -17.3 ps and a port register skew of
+  79.1 ps against 60 ps. The cause is a clock trunk net that the
+  routed-database stage rerouted (run record of the APB crossing repair).
+  The engine of release 1.0 (E46, release run 12) passed every check, but
+  its RTL lacks the APB crossing repair.
 - The ECO revision's top is the base top cell for cell; the revised
-  tracker adds 143 cells and moves none (EE9; release run 12).
+  tracker adds 143 cells and moves none (EE9; release run 13).
 - The views hold nominal delays, one clock-to-output arc and scalar checks,
   and the engine's views take assumed edges at its pins. Flat timing is the
   judge of every boundary.

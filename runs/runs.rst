@@ -249,7 +249,13 @@ own final timing: setup +16.5 ps, hold +7.3 ps); release run 12, a clean
 checkout of c1e8a53, built the same engine from the start, and its figures
 are that run's sign-off (the trial's sign-off checks gave the same +16.3 ps
 and +9.1 ps). Release run 12's lane, tracker and revised tracker
-reproduced R13, T13 and EE9 again.
+reproduced R13, T13 and EE9 again. E47 and E48 are the engines of release
+run 13, on the RTL of 3e9e4b0. E47's figures are the flow's own timing of
+its final database, and its sign-off was stopped once it had failed the
+slew limit on the tie-high net (electrical) with every timing check
+passed. E48's figures are its sign-off's, with its misses on the pending
+list. Release run 13's lane, tracker and revised tracker reproduced R13,
+T13 and EE9 again.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -327,6 +333,8 @@ EE8   Tracker  ECO on T13, buffers at ports    SIGNOFF PASS (trial)             
 EE9   Tracker  EE8, base misses left alone     SIGNOFF PASS (trial)                  +5.3      0.0       +7.3       FF      14         0         0    --          Back-end closure runs
 E45   Engine   E44, input reserve at route     final (trial)                         +16.5     0.0       +7.4       FF      --         0         0    --          Back-end closure runs
 E46   Engine   E45, next stage sized as well   SIGNOFF PASS (release run 12)         +16.3     0.0       +9.1       FF      --         0         0    --          Back-end closure runs
+E47   Engine   3e9e4b0, top from synthesis     final; sign-off in part, FAIL         +3.4      0.0       +4.9       FF      --         0         0    --          APB crossing repair
+E48   Engine   E47, tie cell at its loads      sign-off, OPEN (hold, slew)           +0.5      0.0       -3.2       FF      --         0         0    --          APB crossing repair
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -1,0 +1,205 @@
+===================
+APB crossing repair
+===================
+
+.. sectnum::
+
+Result
+======
+
+The bench run ``reset_cut`` (Genova-SRS verification, section Runs) drives
+APB writes around core reset pulses of 0.2 to 115 ns. On the top's RTL
+before commit 3e9e4b0 it failed in each of its four groups: cut memory
+commands ended normally and wrote zeros, cut ``POWER_FLOOR`` writes ended
+normally and kept their value, and writes begun while ``rst_n`` was low
+were served. The first failure stops the run.
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 39 s
+           fail run/test=reset_cut: BENCH FAIL access to 0x028 ended without
+           pslverr in step cfg +0.3/2.03 (at 783000 ps, cycle 666)
+
+The failing points of a copy of the bench that counts failures instead of
+stopping are listed in the following table. A step is named by the fall of
+``rst_n`` from the first ``pclk`` edge of the access and the pulse width, in
+ns.
+
+=========================  ====================================  ==============================================
+Group                      Failing steps                         Seen
+=========================  ====================================  ==============================================
+Cut memory command         cfg +0.3, +0.9, +1.5, +2.2, leak      no ``apb_pslverr``, the word reads 0
+                           +0.3 to +2.9
+Cut register write         +0.5/0.2 at 10 ns, +1.2/15 and        no ``apb_pslverr``, ``POWER_FLOOR`` keeps the
+                           +9.8/0.2 at 23 ns                     written value
+Begun in reset             -2.6/3.2, -5.1/9.4, -9.9/11.7         no ``apb_pslverr``, the word reads 0
+Back to back               +0.4/20 at 10 ns, +0.5/46 at 23 ns    second write ends normally and takes effect
+=========================  ====================================  ==============================================
+
+With commit 3e9e4b0 every run of the bench passes at every level, and
+``reset_cut`` serves 3 of its accesses and refuses 13.
+
+Cause and fix
+=============
+
+The APB slave learned of a core reset only through the bridge core's abort
+answer, and the core gives that answer only to a request that is already
+high when it leaves reset, about seven ``clk`` edges after ``rst_n`` rises.
+The slave raises a request only at a ``pclk`` edge where it sees neither
+acknowledge nor busy. A pulse that ended before that edge, or a reset met
+while the slave waited out the acknowledge of the access before, let the
+request reach an armed core, which served it as a new access. The reset
+had cleared ``CFG_WDATA_LO/HI``, ``LEAK_WDATA`` and the registers by then.
+
+``rst_n`` now also clears a reset synchronizer on ``pclk``, whose output
+the slave samples without plain stages. The slave sees a pulse of any width
+at its next ``pclk`` edge, drops a request whose acknowledge has not
+crossed, and ends that access, and every access begun before the
+synchronizer releases, with ``apb_pslverr``. A request dropped while the
+core is in reset is never served, because the core answers with abort a
+request that is still high when it leaves reset. The change adds three
+flops and 25 cells to the top (6,921 cells after synthesis against 6,896
+in sign-off's count).
+
+Engine runs
+===========
+
+The top was laid out again from synthesis in release run 13 (section
+Release run 13 below). Run E47 closed timing but failed the slew limit on
+one net.
+
+.. code-block:: text
+
+   fail slew/func/SS: 9 pins over; worst u_reset.apb_sync_rst_n_reg/SETN
+        0.4275 ns (at most 0.32), u_reset.u_apb_sync.stage1_reg/SETN
+        0.4272 ns (at most 0.32)
+
+The net is the one tie-high net of the top, which drives the SETN pins and
+the first-stage D pins of the three reset synchronizers. The place stage
+gives every partition pin on a tie net a tie cell of its own, but it left
+the first tie cell where global placement had set it for the whole net,
+at (60, 128) um, about 400 um of wire from the synchronizers, which stand
+together near (340, 243) um at the ``rst_n`` and ``presetn`` pins. The routed-database stage gave it a buffer, which
+could not drive the wire under the limit. In E46 the net held the SETN and
+D pins of two synchronizers and stayed within the limit. Commit
+a2783de sets that tie cell at the centre of the cells it keeps, once the
+partition pins have left its net. In E48 it stands at (342.7, 243.5) um,
+among the synchronizers.
+
+Run E48 kept the tie net within the limit, but its routed-database stage
+(ten edits: three buffers at partition inputs, one beside a partition
+output, four midway on long single-load nets and two sizings) moved a clock
+wire. The stage's incremental route ends with search and repair over 444
+markers at its first pass. The trunk net from ``clkbuf_trunk_2`` to
+``clkbuf_trunk_lanes``, which no edit touched, came out of it with 1.9 fF
+more wire and 16.6 ps more delay at FF. The
+path into ``scan_root[0]_reg`` before and after the stage, timed at FF on
+each database's own extraction, is listed in the following table.
+
+===========================================  ==============  ==============
+Point                                        Before (ps)     After (ps)
+===========================================  ==============  ==============
+``clkbuf_trunk_2/Y`` load (fF)               26.88           28.78
+``clkbuf_trunk_lanes/Y`` arrival             184.6           201.1
+``scan_root[0]_reg/CLK`` arrival             424.3           440.8
+Launch, ``u_config_scan.entry_root[0]_reg``  342.9           342.9
+Hold slack                                   +13.3           -3.2
+===========================================  ==============  ==============
+
+The same wire makes the lanes' clock later against the top's port
+registers. The flat timing of E48 fails all four runs.
+
+.. code-block:: text
+
+   CHECK FAIL flat_timing func slow (setup clk WNS -17.3 ps, TNS -26.2 ps,
+     4 endpoints; port register skew of u_lane2 -68.6 to 37.3 ps (at most
+     60 ps); port register skew of u_lane3 -79.1 to 47.7 ps (at most 60 ps))
+   CHECK FAIL flat_timing func fast (hold clk WNS -3.2 ps, TNS -3.2 ps,
+     1 endpoints; port register skew of u_lane1 -65.5 to 65.2 ps ...)
+
+The stage also sized the driver of a 126-load net (``place2440``) from
+BUFx10 to BUFx16f, which moved the far loads' edge at FF only from 339.6
+to 322.2 ps, because the wire sets it. Thirteen loads stay up to 2.2 ps
+over the 0.32 ns limit.
+
+The runs are compared in the following table. Sign-off figures are from
+``signoff run``, the others from the flow's own timing of the final
+database.
+
+=====================  ===================  ======================  ======================
+Item                   E46 (release run     E47                     E48
+                       12)
+=====================  ===================  ======================  ======================
+Top cells, synthesis   6,896                6,921                   6,921
+Sign-off               PASS                 FAIL (electrical)       OPEN (slack, electrical,
+                                                                    levels)
+Setup, SS              +16.3 ps             +3.4 ps (flow)          +0.5 ps
+Hold, FF               +9.1 ps              +4.9 ps (flow)          -3.2 ps
+Slew misses            0                    9 pins, tie net,        13 pins, up to 2.2 ps
+                                            up to 107 ps
+Flat timing            pass, +3.2 ps,       not run                 fail, -17.3 ps,
+                       skew 54.6 ps                                 skew 79.1 ps
+=====================  ===================  ======================  ======================
+
+The engine is not signed off at this commit. A second pass of the stage on
+its own output would mend the hold miss and perhaps the slew, but not the
+clock wire that the first pass moved. The stage needs to keep the clock
+nets' wires out of its search and repair, or to route its edits without
+that repair, before the engine is built again.
+
+Release run 13
+==============
+
+Release run 13 is a clone of commit 1798edb built from an empty build
+folder on four threads. It ran ``make -k -j3 signoff-lane signoff-tracker
+eco-signoff-tracker`` there, while the engine was synthesized once the
+clone had been brought forward to 3e9e4b0. The lane, the tracker and the
+revised tracker reproduced R13, T13 and EE9 figure for figure, and their
+sign-off runs were repeated with ``--record`` at 0ac7f94, because the
+release 1.1 power goal adds a figure to the record. Each gives ``SIGNOFF
+OPEN`` on that goal alone.
+
+The clone then built the engine from synthesis (E47). Commit a2783de
+changed ``flow/place.tcl``, which every level reads, in a branch that only
+the engine takes (``split_tied_partition_pins``). The partitions' stages
+after placement were marked up to date with ``make -t`` instead of being
+built again, and the engine was built from its floorplan (E48). The
+engine's and the revised engine's sign-off ran at 6c35f80 with
+``--record``, and ``make eco-flat-timing``, ``make targets``, the scan
+shift simulation of every level, ``make eco-scan``, the four-state reset
+simulation, ``make eco-displacement`` and ``make eco-displacement-test``
+ran on the same databases. ``make flat-timing`` ran at ac9aa5b on the same
+E48. The results are listed in the following table.
+
+=========================  =========================================================
+Check                      Result
+=========================  =========================================================
+Sign-off, lane             ``SIGNOFF OPEN``, goals (cell power 14.19 mW, at most 11)
+Sign-off, tracker          ``SIGNOFF OPEN``, goals (cell power 4.83 mW, at most 3.5)
+Sign-off, revised tracker  ``SIGNOFF OPEN``, goals (cell power 4.89 mW, at most 3.5)
+Sign-off, engine           ``SIGNOFF OPEN``, slack (hold -3.2 ps at FF), electrical
+                           (13 slew pins) and levels; setup +0.5 ps, 237.41 mW
+Sign-off, revised engine   ``SIGNOFF OPEN``, the same misses as the engine; setup +0.5 ps,
+                           237.47 mW
+Flat timing                fail in all four runs of each revision
+Targets                    pass for the lane and the tracker; the engine fails the port
+                           register skew (79.1 ps), IR drop 1.83% at the top, 2.48% with
+                           the lane
+Scan shift                 pass, every chain of every level, engine 21,414 flops,
+                           revised engine 21,446
+Four-state reset           pass, 47 control outputs known over 200 core cycles
+Displacement report        pass, 143 added, 0 moved, 2 resized in the tracker, top
+                           unchanged
+Displacement test          pass, 7 passed, 0 failed
+=========================  =========================================================
+
+Not checked
+===========
+
+The ``reset_cut`` run requires ``apb_pslverr`` only where ``rst_n`` falls at
+least 2.5 ns before the first edge of the access phase, or the access
+begins in reset, since the bench cannot see when the acknowledge crosses.
+Later falls accept either end and require the new memory word after a
+normal end. No gate-level run places the pulse against the synchronizer's
+recovery and removal window. That window is judged by the timing sign-off
+of the ``rst_n`` paths only.

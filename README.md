@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E46 (release run 12, commit c1e8a53): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E48 (release run 13, commit a2783de): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -20,32 +20,30 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-**Release 1.0.** Release run 12, a clean checkout of commit c1e8a53 built
-from an empty build folder with `make -k -j3 signoff` and the ECO
-revision's targets beside it, is the source of the figures below.
-`signoff` gives **`SIGNOFF PASS` at every level of both revisions**: the
-lane, the tracker, the engine, the revised tracker and the revised engine,
-whose figures that run recorded. The project's own checks pass on the same
-databases: flat timing of both revisions at both corners in both modes
-with the port register skew limit, the targets check at every level, the
-scan shift simulation through every chain of every level of both
-revisions, the four-state reset simulation and the ECO displacement
-report. The closure history is in
-[runs/backend_closure.rst](runs/backend_closure.rst), and the run table
-in [runs/runs.rst](runs/runs.rst).
+**Release 1.0 and the APB crossing repair, engine not signed off.**
+Release 1.0 is commit 5422b63, on which `signoff` gave `SIGNOFF PASS` at
+every level of both revisions (release run 12). The top's RTL has changed
+once since, in commit 3e9e4b0, so that an APB access cut by a core reset
+ends with `apb_pslverr` and is never served after the reset with the
+cleared holding registers (bench run `reset_cut`). Release run 13 built
+the lane, the tracker and the revised tracker again, and the engine from
+synthesis, and is the source of the figures below (run record
+[runs/apb_crossing_repair.rst](runs/apb_crossing_repair.rst)).
 
-| Level | Revision | Verdict (release run 12) | Run |
+| Level | Revision | Verdict (release run 13) | Run |
 |---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS`, setup +10.2 ps, hold +7.3 ps (also in release runs 2 to 4, 6, 7 and 10) | R13 |
-| `srs_tracker` | base | `SIGNOFF PASS`, setup +6.7 ps, hold +7.4 ps (also in release runs 2 to 4, 6, 7 and 10) | T13 |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS`, setup +5.3 ps, hold +7.3 ps; 143 cells added, none moved (also in release run 10) | EE9 |
-| `srs_engine` | base | `SIGNOFF PASS`, setup +16.3 ps, hold +9.1 ps; flat timing +3.2 ps setup, +7.3 ps hold | E46 |
-| `srs_engine` | stale-entry restart | `SIGNOFF PASS`, setup +15.7 ps, hold +9.1 ps, top unchanged, figures recorded; flat timing +4.3 ps setup, +7.3 ps hold | E46 with EE9 |
+| `srs_lane` | base | `SIGNOFF OPEN`: only the release 1.1 standard-cell power goal (14.19 mW against 11.0 mW); setup +10.2 ps, hold +7.3 ps | R13 |
+| `srs_tracker` | base | `SIGNOFF OPEN`: only the power goal (4.83 mW against 3.5 mW); setup +6.7 ps, hold +7.4 ps | T13 |
+| `srs_tracker` | stale-entry restart | `SIGNOFF OPEN`: only the power goal (4.89 mW against 3.5 mW); setup +5.3 ps, hold +7.3 ps; 143 cells added, none moved | EE9 |
+| `srs_engine` | base | `SIGNOFF OPEN`: hold -3.2 ps at FF on one endpoint, 13 pins up to 2.2 ps over the slew limit, and `levels` open behind the partitions' power goal; setup +0.5 ps, 237.41 mW; flat timing fails | E48 |
+| `srs_engine` | stale-entry restart | `SIGNOFF OPEN`: the same top and misses; setup +0.5 ps, 237.47 mW | E48 with EE9 |
 
-[signoff/pending](signoff/pending) is empty: no check is pending. The
-sign-off printouts of release run 12 are in
-[runs/signoff/](runs/signoff) (`*_release12.txt`), and an excerpt of its
-flat timing in [runs/flat_timing_release12.txt](runs/flat_timing_release12.txt).
+Every other sign-off check of every level passes in that run. The power
+goals are the locked limits of release 1.1, whose power work is deferred,
+so they stay in [signoff/pending](signoff/pending) with their figures, as
+do the engine's misses with their causes. The sign-off printouts are in
+[runs/signoff/](runs/signoff) (`*_release13.txt`), and an excerpt of the
+flat timing in [runs/flat_timing_release13.txt](runs/flat_timing_release13.txt).
 
 Closed:
 
@@ -53,39 +51,42 @@ Closed:
   review documents, including the reviews of the engine's clock
   distribution and top grid.
 - Bit-exact reference model, generated vectors and a self-checking
-  testbench, passing on the RTL and, in sign-off's gate simulation, on the
-  final netlists of every level. Coverage is above 98% of lines and
-  branches at every level, and runs in CI.
-- Full-size RTL of every level, and the stale-entry restart as a patch of
-  the frozen RTL.
-- `SIGNOFF PASS` from one clean checkout for the lane, the tracker and the
-  engine, and for the revised tracker and revised engine (release run 12).
-- The engine's clock distribution, top grid, floorplan and die-area goal:
-  port register skew at most 54.6 ps against 60 ps in flat timing at both
-  corners and in both modes, IR drop 1.83% at the top and 2.48% with the
-  lane, outline 97,446 um2.
-- Flat timing of both revisions at both corners in both modes (release run
-  12): setup +3.2 ps (base) and +4.3 ps (revision), hold +7.3 ps.
-- The stale-entry restart on the signed-off base: 143 cells added and none
-  moved in the tracker and the top together, equivalence of every output,
-  register and macro input with the patched RTL proved, the new flops on
-  existing clock leaves and one existing chain, and the displacement
-  report, seen to fail on five bad inputs in CI ([doc/eco.rst](doc/eco.rst)).
+  testbench of twelve runs, passing on the RTL and, in sign-off's gate
+  simulation, on the final netlists of every level (release run 13).
+  Coverage is above 98% of lines and branches at every level, and runs in
+  CI.
+- Full-size RTL of every level, the stale-entry restart as a patch of the
+  frozen RTL, and the APB crossing repair (3e9e4b0): the run `reset_cut`
+  fails on the crossing before it and passes after it in both revisions.
+- The lane, the tracker and the revised tracker: every check passes but
+  the deferred power goal (release run 13, figures equal to release run
+  12's, when all three gave `SIGNOFF PASS`).
+- The stale-entry restart on the signed-off base tracker: 143 cells added
+  and none moved, equivalence of every output, register and macro input
+  with the patched RTL proved, the new flops on existing clock leaves and
+  one existing chain, and the displacement report, seen to fail on five
+  bad inputs in CI ([doc/eco.rst](doc/eco.rst)).
 - `make handoff`: GDS, netlist, LEF, Liberty and SPEF per corner and SDC
   per mode of every level for both revisions
   ([doc/integration.rst](doc/integration.rst)).
-- The project's own checks on release run 12's databases: flat timing,
-  targets, scan shift through every chain of every level of both
-  revisions, four-state reset simulation and the displacement report.
+- Scan shift through every chain of every level of both revisions and the
+  four-state reset simulation (release run 13).
 
 Open:
 
-- The engine's inputs keep only a few picoseconds in flat timing (release
-  run 12: +3.2 ps on `sched_req_valid` into the tracker's request gate,
-  +3.7 ps on `sample3_tlast` into lane 3), since flat timing counts the
-  input budgets from a register whose clock arrives 25.2 ps later than the
-  one that the views leave to sign-off, and the specification does not yet
-  fix the port budgets' reference.
+- The engine of the present RTL is not signed off. E47 failed the slew
+  limit on the top's tie-high net, whose cell global placement had left
+  400 um from the reset synchronizers (mended in a2783de). E48's
+  routed-database stage rerouted a clock trunk net that no edit touched,
+  which leaves one hold miss of 3.2 ps at FF, and the flat timing fails
+  (setup -17.3 ps, port register skew 79.1 ps against 60 ps). The stage
+  must keep the clock wires before the engine is built again.
+- The release 1.1 standard-cell power goals of the lane and the tracker
+  (deferred).
+- The engine's inputs kept only +3.2 ps in the flat timing of E46, since
+  flat timing counts the input budgets from a register whose clock arrives
+  25.2 ps later than the one that the views leave to sign-off, and the
+  specification does not yet fix the port budgets' reference.
 - The lanes' line along the row channel is still 18 to 23 ps slower than
   the tree stage estimates (its route through M2 around the lanes' pins,
   where M4 is full), which the estimate does not model.
@@ -126,66 +127,68 @@ Known weaknesses:
   engine's views are written in the functional mode only
   ([doc/integration.rst](doc/integration.rst)).
 
-## Release 1.0
+## Release run 13
 
-Release 1.0 rests on release run 12: a clean checkout of commit c1e8a53,
-built on four threads from an empty build folder with `make -k -j3 signoff`,
-with `make eco-signoff-tracker` started once the base tracker's sign-off
-had begun, then `make handoff-eco`, `make eco-signoff-engine
-SIGNOFF_FLAGS=--record`, `make flat-timing`, `make eco-flat-timing`, `make
-targets`, the scan shift simulation of each level, `make eco-scan`, the
-four-state reset simulation, `make eco-displacement` and `make
-eco-displacement-test` (04:40 to 07:52, every step with status 0). The
-release commit adds to c1e8a53 only that run's records, the documents and
-the emptied pending list.
+Release run 13 is a clone of commit 1798edb in an empty build folder on
+four threads. The lane, the tracker and the revised tracker were built and
+signed off there, and the clone was brought forward as the RTL repair
+(3e9e4b0), the bench (0ac7f94) and the engine's placement change (a2783de)
+landed. The change of a2783de acts only in the engine, so the partitions'
+stages were marked up to date (`make -t`) rather than built again. The
+engine was built from synthesis (E47, then E48 at a2783de), and signed off
+with the pending list of 6c35f80. The partitions' sign-off runs wrote
+their figures into `runs/signoff.csv` with `--record`, since the power
+goal adds a figure, and so did the engine's. Every ECO step of the flow,
+the threshold swaps and the routed-database stage, is a scripted stage
+that ran in E48's build, so no ECO script or metal patch of an earlier
+layout stands outside the build. Release 1.0's own record is
+the section Release run 12 of
+[runs/backend_closure.rst](runs/backend_closure.rst).
 
 | Level | Revision | Verdict | Setup (SS) | Hold (SS, FF) | Power (TT) |
 |---|---|---|---|---|---|
-| `srs_lane` | base | `SIGNOFF PASS` | +10.2 ps | +7.3 ps | 44.07 mW |
-| `srs_tracker` | base | `SIGNOFF PASS` | +6.7 ps | +7.4 ps | 52.08 mW |
-| `srs_engine` | base | `SIGNOFF PASS` | +16.3 ps | +9.1 ps | 237.37 mW |
-| `srs_tracker` | stale-entry restart | `SIGNOFF PASS` | +5.3 ps | +7.3 ps | 52.14 mW |
-| `srs_engine` | stale-entry restart | `SIGNOFF PASS` | +15.7 ps | +9.1 ps | 237.43 mW |
+| `srs_lane` | base | `SIGNOFF OPEN` | +10.2 ps | +7.3 ps | 44.07 mW |
+| `srs_tracker` | base | `SIGNOFF OPEN` | +6.7 ps | +7.4 ps | 52.08 mW |
+| `srs_engine` | base | `SIGNOFF OPEN` | +0.5 ps | -3.2 ps | 237.41 mW |
+| `srs_tracker` | stale-entry restart | `SIGNOFF OPEN` | +5.3 ps | +7.3 ps | 52.14 mW |
+| `srs_engine` | stale-entry restart | `SIGNOFF OPEN` | +0.5 ps | -3.2 ps | 237.47 mW |
 
-Own checks on the same databases: flat timing passes all four runs of each
-revision (setup +3.2 ps and +4.3 ps, hold +7.3 ps, port register skew at
-most 54.6 ps against 60 ps), the targets check passes at every level, the
-scan shift simulation passes every chain (engine 25 chains, 21,413 flops;
-revised engine 21,445), the reset simulation passes, and the displacement
-report gives 143 added, 0 moved, 2 resized.
-
-Open items at release, with their figures, are the Open list above: the
-inputs' few picoseconds in flat timing (+3.2 ps) while the port budgets'
-reference is not fixed, the lanes' row-channel line 18 to 23 ps slower than
-its estimate, and the two flow options left unset after GRT-0228. The
-known weaknesses above stand as listed.
+Own checks on the same databases: the scan shift simulation passes every
+chain (engine 25 chains, 21,414 flops; revised engine 21,446), the
+reset simulation passes, and the displacement report gives 143 added, 0 moved, 2 resized in the
+tracker and no change in the top.
+Flat timing fails all four runs of each revision (base: setup -17.3 ps,
+hold -3.2 ps, port register skew up to 79.1 ps; revision: setup -16.1 ps),
+and the targets check fails the engine's port register skew on the same
+reports.
 
 ## Targets and results
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
-run. R13, T13, EE9 and E46 are the levels of release run 12 (commit
-c1e8a53; each reproduces the figures of its earlier run); E19 is the
-engine of release run 1.
+run. R13, T13 and EE9 are the partitions of release run 13, each with the
+figures of its earlier runs, and E48 is its engine; E19 is the engine of
+release run 1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +16.3 ps, revised engine +15.7 ps; flat timing +3.2 ps (base) and +4.3 ps (revision) | R13, T13, EE9, E46 |
-| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +9.1 ps, revised engine +9.1 ps (flat timing +7.3 ps on both) | R13, T13, EE9, E46 |
-| Port register skew across a boundary | at most 60 ps | 54.6 ps (flat timing, FF; E37: 74.0 ps) | E46 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +0.5 ps, revised engine +0.5 ps; flat timing -17.3 ps (base) and -16.1 ps (revision), missed | R13, T13, EE9, E48 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine and revised engine -3.2 ps at FF on one endpoint (flat timing the same), missed | R13, T13, EE9, E48 |
+| Port register skew across a boundary | at most 60 ps | 79.1 ps (flat timing, SS), missed; 54.6 ps in E46 | E48 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
 | Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
 | Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E46 (targets) |
-| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E46 |
-| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,896 | R13, T13, E19 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E48 (targets) |
+| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E48 |
+| Standard-cell power, TT (release 1.1 goal) | lane at most 11.0 mW, tracker at most 3.5 mW | lane 14.19 mW, tracker 4.83 mW, revised tracker 4.89 mW; deferred | R13, T13, EE9 |
+| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,921 | R13, T13, E48 |
 | SRAM macros | 35 | 35 | |
 | ECO change | at most 150 cells added, 300 moved, 2 um a move | 143 added, 0 moved, 2 resized (tracker); top unchanged | EE9 |
 | Coverage | 90% of lines and branches | above 98% at every level | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane, tracker, engine, revised tracker and revised engine: `SIGNOFF PASS` | release run 12 |
+| Sign-off | `SIGNOFF PASS` at every level | lane, tracker and revised tracker: `SIGNOFF OPEN` on the deferred power goal alone; engine and revised engine: `SIGNOFF OPEN` (E48) and `SIGNOFF OPEN`, with the hold and slew misses and `levels` open | release run 13 |
 
 ## Tools
 
