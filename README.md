@@ -203,7 +203,7 @@ read in place. The reference model needs only Python 3.
 The test command is `.ci/run`. It runs the function checks of every level
 (lock, design, bench, coverage and mutants), the lane's flow through global
 placement and its floorplan and scan check, and the early constraint checks
-of every level. It took 8.8 minutes on this machine (commit c1e8a53).
+of every level. It took 12.5 minutes on this machine at commit 6c35f80, beside a sign-off run.
 
 The main `make` targets are listed below. `BUILD` (default `build`) and
 `THREADS` (default 4) may be set on the command line, and a level's stages
