@@ -177,6 +177,32 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
                 continue
             }
         }
+        # A net of many loads whose edge is set by its wire gets a buffer
+        # per group of nearby loads: in E48, BUFx10 place2440 drove 125
+        # mux inputs of report_tdata over a 24 fF wire, and sized to
+        # BUFx16f it still left 13 of them 2.2 ps over the limit at FF,
+        # 107 ps of the path lying in the wire.
+        set load_count [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] \
+                                     -filter "direction == input"]]
+        if {$load_count > $route_fix_fanout_loads} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] \
+                            -filter "direction == output"]
+            if {[llength $driver] == 1} {
+                set driver_name [get_full_name $driver]
+                if {$driver_name in $repeated} {
+                    continue
+                }
+                lappend repeated $driver_name
+                set setup [get_property [get_pins $pin] slack_max]
+                if {$setup eq "" || $setup < $route_fix_buffer_slow_ps + $setup_margin_ps} {
+                    lappend report "slew $pin: $load_count loads on $driver_name, setup [format %.1f $setup] ps leaves no room for a buffer, left"
+                    continue
+                }
+                lappend edits [list fanout $driver_name]
+                lappend report "slew $pin: $load_count loads on $driver_name get a buffer per group of at most $route_fix_fanout_group"
+                continue
+            }
+        }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] \
                             -filter "direction == output"] {
             set cell [get_cells -of_objects $driver]
@@ -349,15 +375,60 @@ proc route_fix_access_nets {} {
     return [lsearch -all -inline -not -exact $names ""]
 }
 
+# The router takes up every net with a non-default rule again, wherever it
+# runs: the clock trunk's nets (clock_trunk.tcl) came back from E48's stage
+# on other tracks, clkbuf_trunk_2_net with 400 um more wire, and in a trial
+# on E48's database even clkbuf_trunk_root_net, 170 um from any edit, was
+# routed anew. Those nets are therefore special for the route, so that the
+# router takes their wires as fixed shapes and routes around them, and
+# their wires are copied into a block of their own beforehand and written
+# back unchanged afterwards, since the router clears a special net's wire.
+# Pin access is computed once the fillers are back, and the router reads it
+# from the database, since its own pin access stops on the special nets'
+# pins (a crash in its access point update, seen in the same trial).
+proc keep_fixed_wires {} {
+    set ::keep_block [odb::dbBlock_create $::block route_fix_keep]
+    set ::kept_nets {}
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set holder [odb::dbNet_create $::keep_block [$net getName]]
+        [odb::dbWire_create $holder] append [$net getWire]
+        $net setSpecial
+        $net clearGuides
+        lappend ::kept_nets $net
+    }
+}
+
+proc restore_fixed_wires {} {
+    foreach net $::kept_nets {
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set holder [$::keep_block findNet [$net getName]]
+        [odb::dbWire_create $net] append [$holder getWire]
+    }
+    odb::dbBlock_destroy $::keep_block
+    set channel [open $::build_dir/route_fix.rpt a]
+    puts $channel "fixed_nets [llength $::kept_nets]"
+    close $channel
+}
+
 proc route_fix_detailed_route {} {
     global build_dir block
     file delete $build_dir/route_fix_drc.rpt
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $build_dir/route_fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+        pin_access
+        keep_fixed_wires
+        detailed_route -no_pin_access -output_drc $build_dir/route_fix_drc.rpt \
+            -drc_report_iter_step 5 -verbose 1
     } message]
     set text [utl::teeStringEnd]
     if {!$failed} {
+        restore_fixed_wires
         return
     }
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
@@ -391,8 +462,36 @@ proc route_fix_detailed_route {} {
     utl::error FLW 63 "Pins without an access point ([join [dict values [dict create {*}$pins]] { }]); their nets' wires go on the next attempt."
 }
 
+# The clock nets' wires are kept apart from the edits: the incremental
+# route of E48's stage moved clkbuf_trunk_2_net and 17 other trunk and
+# register group nets that no edit touched (+16.6 ps at FF into the lanes).
+# Their lengths and shape counts are read before and after the route, and
+# each clock net whose wire changed is listed in route_fix.rpt.
+proc clock_wire_signatures {} {
+    set signatures [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set wire [$net getWire]
+        dict set signatures [$net getName] \
+            [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
+    }
+    return $signatures
+}
+
 proc route_fix_finish {} {
     global build_dir
+    set changed_clocks {}
+    dict for {name signature} [clock_wire_signatures] {
+        if {[dict exists $::clock_wires_before $name]
+            && [dict get $::clock_wires_before $name] ni [list none $signature]} {
+            lappend changed_clocks $name
+        }
+    }
+    set channel [open $build_dir/route_fix.rpt a]
+    puts $channel "clock_nets_rerouted [llength $changed_clocks] [join $changed_clocks { }]"
+    close $channel
     set antenna_violations [check_antennas -report_file $build_dir/route_fix_antennas.rpt]
     if {$antenna_violations > 0} {
         utl::error FLW 30 "$antenna_violations nets break the antenna rules."
@@ -426,6 +525,7 @@ if {[info exists ::env(ROUTE_FIX_RETRY)]} {
     set block [ord::get_db_block]
     destroy_net_wires [route_fix_access_nets]
     puts "route_fix: detailed route again without the wires of [join [route_fix_access_nets] { }]"
+    set clock_wires_before [clock_wire_signatures]
     route_fix_detailed_route
     route_fix_finish
     exit
@@ -500,6 +600,20 @@ proc pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
+proc route_fix_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [route_fix_groups [lrange $sorted 0 $half-1] $limit] \
+        [route_fix_groups [lrange $sorted $half end] $limit]]
+}
 set edit_index 0
 proc route_fix_edit {kind args} {
     switch $kind {
@@ -558,6 +672,35 @@ proc route_fix_edit {kind args} {
             dict set ::changed [$inst getName] $inst
             touch_inst $inst
         }
+        fanout {
+            # The loads are halved across their longer extent until each
+            # group holds at most route_fix_fanout_group, and each group
+            # gets a buffer at its centre, driven from the net.
+            lassign $args driver
+            set net [[sta::sta_to_db_pin [get_pins $driver]] getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [list [$iterm getName] {*}[pin_location $iterm]]
+                }
+            }
+            foreach group [route_fix_groups $loads $::route_fix_fanout_group] {
+                set x 0.0
+                set y 0.0
+                foreach load $group {
+                    set x [expr {$x + [lindex $load 1]}]
+                    set y [expr {$y + [lindex $load 2]}]
+                }
+                set count [llength $group]
+                set name route_fix_fanout_[incr ::edit_index]
+                set pins [get_pins [lmap load $group {lindex $load 0}]]
+                insert_buffer -buffer_cell $::route_fix_drive_buffer -load_pins $pins \
+                    -buffer_name $name -net_name ${name}_net \
+                    -location [list [expr {$x / $count}] [expr {$y / $count}]]
+                set inst [$::block findInst $name]
+                dict set ::changed $name $inst
+            }
+        }
         size {
             lassign $args name master
             set inst [$::block findInst $name]
@@ -592,7 +735,6 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental
-pin_access
 
 # Rows by height, for the orientation of a new filler
 set row_orients [dict create]
@@ -700,5 +842,6 @@ puts $channel "changed_cells [dict size $changed]"
 puts $channel "rerouted_nets [dict size $touched]"
 close $channel
 write_db $build_dir/route_fix_before_dr.odb
+set clock_wires_before [clock_wire_signatures]
 route_fix_detailed_route
 route_fix_finish

@@ -81,6 +81,11 @@ set route_fix_drive_buffer    BUFx6f_ASAP7_75t_R
 # A slew miss on a net with one load this far from its driver gets a buffer
 # midway instead of a larger driver.
 set route_fix_split_um        100.0
+# A net over the slew limit with more loads than this gets a buffer per
+# group of at most route_fix_fanout_group nearby loads instead of a larger
+# driver (E48: 125 loads on one BUFx16f, 107 ps of wire).
+set route_fix_fanout_loads    40
+set route_fix_fanout_group    32
 
 # Long top-level wires detour in detailed routing, and 26 pins were over the
 # slew limit after routing with a margin of 15% (run E7).
