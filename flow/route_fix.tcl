@@ -697,8 +697,9 @@ proc route_fix_edit {kind args} {
                 insert_buffer -buffer_cell $::route_fix_drive_buffer -load_pins $pins \
                     -buffer_name $name -net_name ${name}_net \
                     -location [list [expr {$x / $count}] [expr {$y / $count}]]
-                set inst [$::block findInst $name]
-                dict set ::changed $name $inst
+                set first [sta::sta_to_db_pin [lindex $pins 0]]
+                set inst [net_driver [$first getNet]]
+                dict set ::changed [$inst getName] $inst
             }
         }
         size {
