@@ -379,38 +379,71 @@ proc route_fix_access_nets {} {
 # runs: the clock trunk's nets (clock_trunk.tcl) came back from E48's stage
 # on other tracks, clkbuf_trunk_2_net with 400 um more wire, and in a trial
 # on E48's database even clkbuf_trunk_root_net, 170 um from any edit, was
-# routed anew. Those nets are therefore special for the route, so that the
-# router takes their wires as fixed shapes and routes around them, and
-# their wires are copied into a block of their own beforehand and written
-# back unchanged afterwards, since the router clears a special net's wire.
-# Pin access is computed once the fillers are back, and the router reads it
-# from the database, since its own pin access stops on the special nets'
-# pins (a crash in its access point update, seen in the same trial).
+# routed anew. Read back with their rule, the trunk nets' default-width ends
+# at the buffers' pins break the rule's spacing to the rails (36 markers in
+# a trial that held them fixed), which the router mends by routing the net
+# again. The rule is therefore taken off those nets for the route, which
+# then leaves them where they are, and since the router writes every wire
+# back without a rule it no longer has, each of their wires is copied into
+# a block of its own beforehand and written back afterwards. A trunk net
+# that the router did move stops the stage.
 proc keep_fixed_wires {} {
     set ::keep_block [odb::dbBlock_create $::block route_fix_keep]
     set ::kept_nets {}
     foreach net [$::block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
             continue
         }
+        set wire [$net getWire]
         set holder [odb::dbNet_create $::keep_block [$net getName]]
-        [odb::dbWire_create $holder] append [$net getWire]
-        $net setSpecial
-        $net clearGuides
-        lappend ::kept_nets $net
+        [odb::dbWire_create $holder] append $wire
+        lappend ::kept_nets [list $net $rule [wire_points $wire]]
+        $net setNonDefaultRule NULL
     }
 }
 
-proc restore_fixed_wires {} {
-    foreach net $::kept_nets {
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# The points and vias of a wire, in order: its centre line, which the
+# router's copy without the rule keeps where it left the net.
+proc wire_points {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$op == $::odb::dbWireDecoder_POINT} {
+            lappend points [$decoder getPoint]
+        } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+            lappend points [lrange [$decoder getPoint_ext] 0 1]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            lappend points [[$decoder getVia] getName]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend points [[$decoder getTechVia] getName]
         }
+    }
+    return $points
+}
+
+proc restore_fixed_wires {} {
+    set moved {}
+    foreach entry $::kept_nets {
+        lassign $entry net rule points
+        $net setNonDefaultRule $rule
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [wire_points $wire] ne $points} {
+            lappend moved [$net getName]
+            continue
+        }
+        odb::dbWire_destroy $wire
         set holder [$::keep_block findNet [$net getName]]
         [odb::dbWire_create $net] append [$holder getWire]
     }
     odb::dbBlock_destroy $::keep_block
+    if {[llength $moved] > 0} {
+        utl::error FLW 66 "The route moved nets with a non-default rule: [join $moved { }]."
+    }
     set channel [open $::build_dir/route_fix.rpt a]
     puts $channel "fixed_nets [llength $::kept_nets]"
     close $channel
@@ -419,12 +452,10 @@ proc restore_fixed_wires {} {
 proc route_fix_detailed_route {} {
     global build_dir block
     file delete $build_dir/route_fix_drc.rpt
+    keep_fixed_wires
     utl::teeStringBegin
     set failed [catch {
-        pin_access
-        keep_fixed_wires
-        detailed_route -no_pin_access -output_drc $build_dir/route_fix_drc.rpt \
-            -drc_report_iter_step 5 -verbose 1
+        detailed_route -output_drc $build_dir/route_fix_drc.rpt -drc_report_iter_step 5 -verbose 1
     } message]
     set text [utl::teeStringEnd]
     if {!$failed} {
@@ -736,6 +767,7 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental
+pin_access
 
 # Rows by height, for the orientation of a new filler
 set row_orients [dict create]
