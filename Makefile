@@ -94,19 +94,21 @@ $(BUILD)/%/route_eco.odb: $(BUILD)/%/route.odb flow/route_eco.tcl $(COMMON) \
 	$(run_env) ECO_APPLY=1 $(OPENROAD) flow/route_eco.tcl $(call logged,$(@D)/route_eco_apply.log)
 
 # The engine's last hold, setup and slew misses are mended on the routed
-# database, found on extracted parasitics in one session and applied in a
-# second; a detailed route that stops on a pin without an access point
-# (FLW-63) runs again from the saved database without that pin's wires.
+# database, found on extracted parasitics in one session, applied in a
+# second and routed in a third, which reads the second's database; with no
+# edit, the second writes the routed database through. A route that stops
+# on a pin without an access point (FLW-63) runs again from the saved
+# database without that pin's wires.
 $(BUILD)/$(engine)/route_fix.odb: $(BUILD)/$(engine)/route_eco.odb flow/route_fix.tcl $(COMMON) \
         flow/settings/$(engine).tcl flow/settings/$(engine)_backend.tcl $(SDC_srs_engine)
 	$(run_env) $(OPENROAD) flow/route_fix.tcl $(call logged,$(@D)/route_fix.log)
-	$(run_env) ROUTE_FIX_APPLY=1 $(OPENROAD) flow/route_fix.tcl > $(@D)/route_fix_apply.log 2>&1 || { \
-	    log=$(@D)/route_fix_apply.log; attempt=0; \
-	    while grep -q 'FLW-0063' $$log && [ $$attempt -lt 3 ]; do \
+	$(run_env) ROUTE_FIX_APPLY=1 $(OPENROAD) flow/route_fix.tcl $(call logged,$(@D)/route_fix_apply.log)
+	if [ -f $(@D)/route_fix_before_dr.odb ]; then \
+	    log=$(@D)/route_fix_route.log; attempt=0; \
+	    until $(run_env) ROUTE_FIX_ROUTE=1 $(OPENROAD) flow/route_fix.tcl > $$log 2>&1; do \
+	        if ! grep -q 'FLW-0063' $$log || [ $$attempt -ge 3 ]; then tail -n 40 $$log; exit 1; fi; \
 	        attempt=$$((attempt + 1)); log=$(@D)/route_fix_retry_$$attempt.log; \
-	        if $(run_env) ROUTE_FIX_RETRY=1 $(OPENROAD) flow/route_fix.tcl > $$log 2>&1; then \
-	            exit 0; fi; \
-	    done; tail -n 40 $$log; exit 1; }
+	    done; fi
 
 # The database that each level finishes
 FINISH_INPUT_srs_lane    := route_eco.odb

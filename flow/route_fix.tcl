@@ -7,8 +7,8 @@
 # routing still left misses of a few picoseconds at FF on paths between the
 # top's register groups (run E19: -2.6 ps on a scan path into
 # command_drop[2]_reg, one pin 1.9 ps over the slew limit). They are mended
-# here in two sessions, as the threshold swaps are, because extraction drops
-# the router's patches from the database in memory:
+# here in three sessions, because extraction drops the router's patches
+# from the database in memory:
 #   1. on the parasitics that the threshold-swap stage extracted, each endpoint whose hold slack at FF is
 #      under the margin gets one or more delay buffers ahead of its pin,
 #      if its setup slack at SS leaves room for them, each driver of a
@@ -18,7 +18,8 @@
 #      The edits are written to route_fix_edits.tcl.
 #   2. on the routed database, the edits are applied, the new and resized
 #      cells are legalized with every other cell locked, the wires of the
-#      nets that they touch are routed again, and the fillers go back.
+#      nets that they touch are taken out, and the fillers go back.
+#   3. the edited database is read again and routed.
 # With no miss, the routed database passes through unchanged.
 source flow/common.tcl
 source flow/settings/${level}_backend.tcl
@@ -33,7 +34,7 @@ proc is_filler {inst} {
 # ============================================================================
 # Session 1: the edits
 # ============================================================================
-if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY)]} {
+if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_ROUTE)]} {
     define_corners slow fast
     foreach lib [concat $slow_libs $partition_slow_libs] {
         read_liberty -corner slow $lib
@@ -357,12 +358,16 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_RETRY
 # ============================================================================
 # Detailed routing of the edited database
 # ============================================================================
+# The edited database is routed in a session of its own (ROUTE_FIX_ROUTE),
+# which reads it from disk: routed in the session that made the edits, with
+# the global router's state still in memory, 18 of the 19 trunk nets came
+# back on other points although their rule was off (run E49's first try),
+# while two routes of the same saved database left all 19 in place.
 # An incremental detailed route on a routed block can stop with DRT-1231 (a
 # pin without an access point) on a net that no edit touched (run E35:
 # desc_user_valid[6]_reg/SE). The nets of such pins lose their wires too,
-# and the route runs again from the database saved ahead of it, in a session
-# of its own (ROUTE_FIX_RETRY), up to three times: the Makefile runs that
-# session again while the last log ends on FLW-63.
+# and the route session runs again, up to three times: the Makefile runs it
+# again while the last log ends on FLW-63.
 set access_file $build_dir/route_fix_access_nets.txt
 
 proc route_fix_access_nets {} {
@@ -548,14 +553,16 @@ proc destroy_net_wires {names} {
     }
 }
 
-if {[info exists ::env(ROUTE_FIX_RETRY)]} {
+if {[info exists ::env(ROUTE_FIX_ROUTE)]} {
     foreach lib [concat $slow_libs $partition_slow_libs] {
         read_liberty $lib
     }
     read_db $build_dir/route_fix_before_dr.odb
     set block [ord::get_db_block]
-    destroy_net_wires [route_fix_access_nets]
-    puts "route_fix: detailed route again without the wires of [join [route_fix_access_nets] { }]"
+    if {[llength [route_fix_access_nets]] > 0} {
+        destroy_net_wires [route_fix_access_nets]
+        puts "route_fix: detailed route again without the wires of [join [route_fix_access_nets] { }]"
+    }
     set clock_wires_before [clock_wire_signatures]
     route_fix_detailed_route
     route_fix_finish
@@ -571,7 +578,7 @@ foreach lib [concat $slow_libs $partition_slow_libs] {
 read_db $build_dir/route_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
-file delete $access_file
+file delete $access_file $build_dir/route_fix_before_dr.odb
 
 set channel [open $edit_file]
 set edit_text [read $channel]
@@ -875,6 +882,3 @@ puts $channel "changed_cells [dict size $changed]"
 puts $channel "rerouted_nets [dict size $touched]"
 close $channel
 write_db $build_dir/route_fix_before_dr.odb
-set clock_wires_before [clock_wire_signatures]
-route_fix_detailed_route
-route_fix_finish
