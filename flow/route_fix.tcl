@@ -384,17 +384,22 @@ proc route_fix_access_nets {} {
 # runs: the clock trunk's nets (clock_trunk.tcl) came back from E48's stage
 # on other tracks, clkbuf_trunk_2_net with 400 um more wire, and in a trial
 # on E48's database even clkbuf_trunk_root_net, 170 um from any edit, was
-# routed anew. Read back with their rule, the trunk nets' default-width ends
-# at the buffers' pins break the rule's spacing to the rails (36 markers in
-# a trial that held them fixed), which the router mends by routing the net
-# again. The rule is therefore taken off those nets for the route, which
-# then leaves them where they are, and since the router writes every wire
-# back without a rule it no longer has, each of their wires is copied into
-# a block of its own beforehand and written back afterwards. A trunk net
-# that the router did move stops the stage.
+# routed anew. Read back with their rule, the default-width ends that the
+# router drew at the trunk buffers' pins break the rule's double spacing to
+# the rails (36 markers in a trial that held the nets fixed), which the
+# router mends by routing the net again. For the route, the rule's spacing
+# on the layers where it doubles the layer's own is therefore set to the
+# layer's own; its width stays, so that other nets are routed clear of the
+# trunk's wide M6 and M7 (with the rule taken off instead, E49's route put
+# a new net on top of clkbuf_trunk_9_net's M6). A trial on E49's edited
+# database left all 19 trunk nets on their points. Their wires are also
+# copied into a block of their own beforehand and written back afterwards,
+# and a trunk net whose points or vias the route changed stops the stage.
 proc keep_fixed_wires {} {
     set ::keep_block [odb::dbBlock_create $::block route_fix_keep]
     set ::kept_nets {}
+    set ::kept_spacings {}
+    set rules [dict create]
     foreach net [$::block getNets] {
         set rule [$net getNonDefaultRule]
         if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
@@ -403,8 +408,22 @@ proc keep_fixed_wires {} {
         set wire [$net getWire]
         set holder [odb::dbNet_create $::keep_block [$net getName]]
         [odb::dbWire_create $holder] append $wire
-        lappend ::kept_nets [list $net $rule [wire_points $wire]]
-        $net setNonDefaultRule NULL
+        lappend ::kept_nets [list $net [wire_points $wire]]
+        dict set rules [$rule getName] $rule
+    }
+    dict for {name rule} $rules {
+        foreach layer [[[ord::get_db] getTech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL" || [$layer_rule getWidth] != [$layer getWidth]
+                || [$layer_rule getSpacing] <= [$layer getSpacing]} {
+                continue
+            }
+            lappend ::kept_spacings [list $layer_rule [$layer_rule getSpacing]]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
     }
 }
 
@@ -432,10 +451,13 @@ proc wire_points {wire} {
 }
 
 proc restore_fixed_wires {} {
+    foreach entry $::kept_spacings {
+        lassign $entry layer_rule spacing
+        $layer_rule setSpacing $spacing
+    }
     set moved {}
     foreach entry $::kept_nets {
-        lassign $entry net rule points
-        $net setNonDefaultRule $rule
+        lassign $entry net points
         set wire [$net getWire]
         if {$wire eq "NULL" || [wire_points $wire] ne $points} {
             lappend moved [$net getName]
