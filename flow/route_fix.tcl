@@ -389,10 +389,14 @@ proc route_fix_access_nets {} {
 # the rails (36 markers in a trial that held the nets fixed), which the
 # router mends by routing the net again. For the route, the rule's spacing
 # on the layers where it doubles the layer's own is therefore set to the
-# layer's own; its width stays, so that other nets are routed clear of the
-# trunk's wide M6 and M7 (with the rule taken off instead, E49's route put
-# a new net on top of clkbuf_trunk_9_net's M6). A trial on E49's edited
-# database left all 19 trunk nets on their points. Their wires are also
+# layer's own. The router also reads a wire that it did not draw at the
+# layer's width, though the rule widens the trunk to 0.096 um on M6 and
+# M7: with the rule taken off, E49's route put a new net on top of
+# clkbuf_trunk_9_net's M6, and with the rule's 0.072 um spacing kept there,
+# E50's route left route_fix_split_12_net4225 0.064 um from its edge. On
+# those layers the spacing is therefore widened by half the difference of
+# the widths for the route. A trial on E49's edited database left all 19
+# trunk nets on their points with the spacing relaxed. Their wires are also
 # copied into a block of their own beforehand and written back afterwards,
 # and a trunk net whose points or vias the route changed stops the stage.
 proc keep_fixed_wires {} {
@@ -417,12 +421,19 @@ proc keep_fixed_wires {} {
                 continue
             }
             set layer_rule [$rule getLayerRule $layer]
-            if {$layer_rule eq "NULL" || [$layer_rule getWidth] != [$layer getWidth]
-                || [$layer_rule getSpacing] <= [$layer getSpacing]} {
+            if {$layer_rule eq "NULL"} {
                 continue
             }
-            lappend ::kept_spacings [list $layer_rule [$layer_rule getSpacing]]
-            $layer_rule setSpacing [$layer getSpacing]
+            set spacing [$layer_rule getSpacing]
+            set extra [expr {([$layer_rule getWidth] - [$layer getWidth]) / 2}]
+            if {$extra > 0} {
+                # The router reads the wide wire at the layer's width.
+                lappend ::kept_spacings [list $layer_rule $spacing]
+                $layer_rule setSpacing [expr {$spacing + $extra}]
+            } elseif {$spacing > [$layer getSpacing]} {
+                lappend ::kept_spacings [list $layer_rule $spacing]
+                $layer_rule setSpacing [$layer getSpacing]
+            }
         }
     }
 }
