@@ -86,6 +86,78 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_ROUTE
         lappend edits [list hold $pin_name $needed]
         lappend report "hold $pin_name [format %.1f $slack] ps, setup [format %.1f $setup] ps: $needed buffers"
     }
+
+    # Clock leaves on the routed database. The tree stage balances the top's
+    # register leaves to within partition_tolerance_ps of the latest on its
+    # estimates; on E48's extraction one leaf of the corner group
+    # (clkbuf_leaf_15_clkbuf_register_corner_net: the report queue's
+    # memory address and enable registers, read_valid and a reset
+    # synchronizer stage) stood 36.6 ps before the median leaf at SS, and
+    # flat timing put its registers 69.1 ps before u_lane3's port register
+    # report_valid (E51), against the 60 ps port register skew limit. A leaf
+    # whose registers' mean clock arrival at SS lies more than
+    # route_fix_leaf_tolerance_ps before the median leaf's gets a delay
+    # buffer for its registers, if hold at their inputs and setup from
+    # their outputs leave room for it. Memories' clock pins are not counted.
+    set leaves [dict create]
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                dict lappend leaves [[$other getInst] getName] [get_full_name $pin]
+            }
+        }
+    }
+    set means {}
+    dict for {leaf pins} $leaves {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+        }
+        lappend means [list $leaf [expr {$total / [llength $pins]}]]
+    }
+    set means [lsort -real -index 1 $means]
+    set median [lindex $means [expr {[llength $means] / 2}] 1]
+    foreach entry $means {
+        lassign $entry leaf mean
+        if {$median - $mean <= $route_fix_leaf_tolerance_ps} {
+            break
+        }
+        set hold_room ""
+        set setup_room ""
+        foreach pin [dict get $leaves $leaf] {
+            set cell [get_cells -of_objects [get_pins $pin]]
+            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_full_name $input] eq $pin} {
+                    continue
+                }
+                set slack [get_property $input slack_min]
+                if {$slack ne "" && ($hold_room eq "" || $slack < $hold_room)} {
+                    set hold_room $slack
+                }
+            }
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set slack [get_property $output slack_max]
+                if {$slack ne "" && ($setup_room eq "" || $slack < $setup_room)} {
+                    set setup_room $slack
+                }
+            }
+        }
+        set text [format "leaf %s: %d registers at %.1f ps, %.1f ps before the median, hold room %s ps, setup room %s ps" \
+            $leaf [llength [dict get $leaves $leaf]] $mean [expr {$median - $mean}] \
+            [expr {$hold_room eq "" ? "--" : [format %.1f $hold_room]}] \
+            [expr {$setup_room eq "" ? "--" : [format %.1f $setup_room]}]]
+        if {($hold_room ne "" && $hold_room < $route_fix_buffer_fast_ps + $route_fix_hold_margin_ps)
+            || ($setup_room ne "" && $setup_room < $route_fix_buffer_slow_ps + $setup_margin_ps)} {
+            lappend report "$text: left"
+            continue
+        }
+        lappend edits [list leaf [dict get $leaves $leaf]]
+        lappend report "$text: a delay buffer"
+    }
     set_case_analysis 0 [get_ports scan_en]
 
     # Slew at SS and FF: the driver is sized up within its family and
@@ -772,6 +844,28 @@ proc route_fix_edit {kind args} {
                 set inst [net_driver [$first getNet]]
                 dict set ::changed [$inst getName] $inst
             }
+        }
+        leaf {
+            # A delay buffer between the leaf and its registers, at their
+            # centre; its net is a clock net like the leaf's.
+            lassign $args clock_pins
+            set pins [get_pins $clock_pins]
+            set x 0.0
+            set y 0.0
+            foreach pin $pins {
+                lassign [pin_location [sta::sta_to_db_pin $pin]] pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+            set count [llength $pins]
+            set name route_fix_leaf_[incr ::edit_index]
+            insert_buffer -buffer_cell $::partition_delay_buffer -load_pins $pins \
+                -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {$x / $count}] [expr {$y / $count}]]
+            set first [sta::sta_to_db_pin [lindex $pins 0]]
+            [$first getNet] setSigType CLOCK
+            set inst [net_driver [$first getNet]]
+            dict set ::changed [$inst getName] $inst
         }
         size {
             lassign $args name master

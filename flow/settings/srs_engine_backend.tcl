@@ -86,6 +86,9 @@ set route_fix_split_um        100.0
 # driver (E48: 125 loads on one BUFx16f, 107 ps of wire).
 set route_fix_fanout_loads    40
 set route_fix_fanout_group    32
+# A register leaf whose mean clock arrival at SS lies more than this before
+# the median leaf's on the routed database gets a delay buffer.
+set route_fix_leaf_tolerance_ps 30
 
 # Long top-level wires detour in detailed routing, and 26 pins were over the
 # slew limit after routing with a margin of 15% (run E7).
