@@ -603,11 +603,11 @@ proc route_fix_detailed_route {} {
     utl::error FLW 63 "Pins without an access point ([join [dict values [dict create {*}$pins]] { }]); their nets' wires go on the next attempt."
 }
 
-# The clock nets' wires are kept apart from the edits: the incremental
-# route of E48's stage moved clkbuf_trunk_2_net and 17 other trunk and
-# register group nets that no edit touched (+16.6 ps at FF into the lanes).
-# Their lengths and shape counts are read before and after the route, and
-# each clock net whose wire changed is listed in route_fix.rpt.
+# The route of E48's stage moved clkbuf_trunk_2_net and 17 other clock nets
+# that no edit touched (+16.6 ps at FF into the lanes). Each clock net's
+# wire is summed up by its number of data entries and of shapes before
+# and after the route, and each clock net whose wire changed, other than
+# those whose wires an edit took out, is listed in route_fix.rpt.
 proc clock_wire_signatures {} {
     set signatures [dict create]
     foreach net [$::block getNets] {
