@@ -14,8 +14,9 @@ stale-entry restart, which changes the tracker only.
 
 The lane and the tracker pass every check of sign-off but the deferred
 release 1.1 standard-cell power goal (release run 13, runs R13 and T13),
-and so does the revised tracker (EE9). The engine of the present RTL (E48)
-is not signed off (section Limitations). The partitions' abstracts of R13
+and so does the revised tracker (EE9). The engine of the present RTL (E52)
+and the revised engine pass every check but ``levels``, which is open
+only because the partitions' verdicts are. The partitions' abstracts of R13
 and T13 are those of R10 and T12 byte for byte, so the pin tables below
 still hold. Ports, registers and
 formats are given in the Genova-SRS interface, and the port budgets are
@@ -444,9 +445,9 @@ Bits      Chains                       Clock     Flops each        Run
 11:8      lane 2                       ``clk``   955               R10
 15:12     lane 3                       ``clk``   955               R10
 20:16     tracker, chains 0 to 4       ``clk``   890, 891 in 20    T12
-23:21     top, core domain             ``clk``   531, 532 in 22    E48
+23:21     top, core domain             ``clk``   531, 532 in 22    E52
                                                  and 23
-24        top, APB domain              ``pclk``  88                E48
+24        top, APB domain              ``pclk``  88                E52
 ========  ===========================  ========  ================  ======
 
 The two stages of each reset synchronizer are the only flops outside the
@@ -461,13 +462,14 @@ The following items are open or known weaknesses at this hand-off.
 - The hand-off set is that of release run 13. The lane, the tracker and
   the revised tracker pass every check of sign-off but the deferred
   release 1.1 standard-cell power goal (R13, T13 and EE9). The engine of
-  the present RTL (E48) is not signed off: it misses hold by 3.2 ps at FF
-  into ``scan_root[0]_reg``, 13 pins are up to 2.2 ps over the slew limit,
-  and flat timing fails with setup -17.3 ps and a port register skew of
-  79.1 ps against 60 ps. The cause is a clock trunk net that the
-  routed-database stage rerouted (run record of the APB crossing repair).
-  The engine of release 1.0 (E46, release run 12) passed every check, but
-  its RTL lacks the APB crossing repair.
+  the present RTL (E52) and the revised engine pass every check but
+  ``levels``, which follows the partitions' verdicts. Flat timing fails
+  one path in the functional mode at SS, the input ``sched_req_valid``
+  into the tracker's request clock gate, by 7.8 ps (6.6 ps in the
+  revision), since it counts the input budgets from a later register than
+  the views do (run record of the APB crossing repair). The engine of
+  release 1.0 (E46, release run 12) passed every check, but its RTL lacks
+  the APB crossing repair.
 - The ECO revision's top is the base top cell for cell; the revised
   tracker adds 143 cells and moves none (EE9; release run 13).
 - The views hold nominal delays, one clock-to-output arc and scalar checks,

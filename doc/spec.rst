@@ -656,7 +656,12 @@ at the extracted figures, and reads it back. On E37's routed database this
 estimate puts the corner's groups 2 to 16 ps late and the tracker within
 1 ps; the lanes' line, whose route through M2 adds 28% to its resistance,
 stays 18 to 23 ps early, and the row channel's groups behind it 22 to
-35 ps.
+35 ps. On the extracted routed database, the routed-database stage gives
+one more delay buffer to each register leaf whose mean arrival at the slow
+corner lies more than 30 ps before the median leaf's, where hold at its
+registers' inputs and setup from their outputs leave room (run E52: the
+report queue's memory address and enable registers, 36.6 ps before the
+median on E48's extraction).
 
 Skew across a boundary
 ----------------------

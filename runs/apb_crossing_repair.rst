@@ -141,11 +141,92 @@ Flat timing            pass, +3.2 ps,       not run                 fail, -17.3 
                        skew 54.6 ps                                 skew 79.1 ps
 =====================  ===================  ======================  ======================
 
-The engine is not signed off at this commit. A second pass of the stage on
-its own output would mend the hold miss and perhaps the slew, but not the
-clock wire that the first pass moved. The stage needs to keep the clock
-nets' wires out of its search and repair, or to route its edits without
-that repair, before the engine is built again.
+A second pass of the stage on its own output would mend the hold miss and
+perhaps the slew, but not the clock wire that the first pass moved, so the
+stage itself was changed.
+
+Routed-database stage
+=====================
+
+The detailed route of E48's stage, run again on the database saved ahead
+of it, was tried with the clock nets flagged in four ways. Each try is one
+detailed route on four or six threads, and compares the clock nets'
+wires before and after it.
+
+==================================  ================================================
+Clock nets during the route         Result
+==================================  ================================================
+none (E48's stage)                  18 clock nets moved, 16 of the 19 trunk nets
+                                    among them
+dont-touch flag                     22 clock nets moved, the same 16 trunk nets
+                                    among them
+fixed-bump flag                     the same 22
+special nets                        routed, then a crash in the router's access point
+                                    update; with ``-no_pin_access`` the router
+                                    cleared the special nets' wires
+trunk rule taken off                the 19 trunk nets kept their points, but were
+                                    written back without the rule, that is at
+                                    minimum width on M6 and M7
+==================================  ================================================
+
+The router routes every net with a non-default rule again, even
+``clkbuf_trunk_root_net``, 170 um from the nearest edit. A route of the
+stage's own edits that held the 19 trunk nets as fixed shapes (a trial on
+E48's database at 0d3a889) showed why: it stayed at 36 markers, each a
+spacing between a trunk net and a rail at a trunk buffer's pin on M1 or
+M2. Read back with the rule, the minimum-width ends that the router draws
+at the pins break the rule's double spacing, and the router mends that by
+routing the net again.
+
+Run E49 (557cb6e) took the rule off the trunk nets for the route, copied
+their wires into a block of their own beforehand and wrote them back
+afterwards, and stops the stage if the route moved a point or via of any
+of them (FLW-66). In the session that made the edits, the route moved 18
+of the 19 (FLW-66 stopped it); routed in a session of its own from the
+saved database, it moved none, and ended with no marker. The stage's
+three sessions are therefore edits, apply and route. E49's sign-off found
+slack and electrical passing, and one short on M6 between
+``clkbuf_trunk_9_net`` and ``route_fix_split_12_net4225`` (routing and
+LVS): without the rule, the router had taken the trunk's M6 at minimum
+width and put the new net beside its centre line.
+
+Run E50 (f148f0e) kept the rule on the trunk nets with its width, and for
+the route only set its spacing on M1 to M5, M8 and M9, twice the layer's,
+to the layer's own. Its route moved no trunk net and no other clock net,
+and ended with no marker, but sign-off's routing check found
+``route_fix_split_12_net4225`` 0.064 um from the edge of
+``clkbuf_trunk_9_net``'s 0.096 um M6 over 17.6 um, where the technology
+asks 0.072 um. The router had held the rule's 0.072 um against the trunk's
+wire taken at the layer's 0.032 um width: it reads a wire that it did not
+draw at the layer's width. Sign-off's slack, electrical, LVS and
+the other checks before its stop passed.
+
+Run E51 (807aaf6) widens the rule's M6 and M7 spacing for the route by
+half the difference of the widths, to 0.104 um from that narrower wire.
+Its route moved no trunk net and no other clock net, and ended with no
+marker (327, 13, 7, 3 and 0 markers in its passes). The stage's report
+gives ``fixed_nets 19`` and ``clock_nets_rerouted 0``.
+
+The same stage now splits a net of more than 40 loads that is over the
+slew limit into groups of at most 32 nearby loads, each behind a BUFx6f at
+its centre, instead of sizing its driver: ``place2440``'s 125 loads went
+into four groups.
+
+E51's flat timing put ``u_lane3/report_valid_reg`` 69.1 ps after four
+registers of the top, the report queue's memory address and enable
+registers (at most 60 ps). Of the 1,637 port register pairs, those four
+are the only ones over the limit. The four share one leaf of the corner
+group, ``clkbuf_leaf_15_clkbuf_register_corner_net``, with
+``read_valid`` and a reset synchronizer stage, and that leaf has no delay
+buffer: the tree stage balances the leaves to within 20 ps of the latest
+on its estimates, and on E48's extraction the leaf stands 36.6 ps before
+the median of the top's 176 register leaves at SS. Run E52 (f1d8284) gives a leaf
+more than 30 ps before the median a delay buffer (BUFx4) for its
+registers, where hold at their inputs keeps 18 ps and setup from their
+outputs 40 ps. On E48's database that leaf gets one (hold room 23.4 ps,
+setup room 506.4 ps), and the two next leaves of the corner group, 34.1
+and 33.3 ps before the median, keep theirs for 17.4 and 17.2 ps of hold
+room.
 
 Release run 13
 ==============
@@ -169,7 +250,38 @@ engine's and the revised engine's sign-off ran at 6c35f80 with
 shift simulation of every level, ``make eco-scan``, the four-state reset
 simulation, ``make eco-displacement`` and ``make eco-displacement-test``
 ran on the same databases. ``make flat-timing`` ran at ac9aa5b on the same
-E48. The results are listed in the following table.
+E48. E48's sign-off gave ``SIGNOFF OPEN`` on slack (hold -3.2 ps at FF),
+electrical (13 slew pins) and levels, with setup +0.5 ps and 237.41 mW,
+and the revised engine the same; flat timing failed all four runs of each
+revision, and the targets check failed the port register skew (79.1 ps).
+
+The routed-database stage was then changed and run again on E48's
+threshold-swap database. Its commits add lines to the engine's back-end
+settings that only that stage reads, so the engine's tree, route and
+threshold-swap stages were marked up to date with ``make -t``. E49, E50
+and E51 ran in the clone at 557cb6e, f148f0e and 807aaf6 (section
+Routed-database stage). E51's sign-off, and the revised engine's around
+it, gave ``SIGNOFF OPEN`` on levels alone (setup +8.3 ps, hold +1.5 ps,
+237.42 mW for the engine); its flat timing failed all four runs, on the
+input ``sched_req_valid`` (-8.4 ps) and on the port register skew of the
+report queue's memory registers (69.1 ps). E52 (f1d8284) was built in a second
+clone of f1d8284, whose build folder is a copy of the first clone's
+partitions, revised tracker and engine databases, with every stage up to
+the threshold swaps marked up to date with ``make -t`` after the
+checkout. Its sign-off there passed the other 28 checks but judged power and
+levels wrongly, since both read the partitions' sign-off reports from the
+clone's own build folder, which had none when the run began (9.06 mW, the
+top alone, and ``SIGNOFF FAIL`` on levels), so neither that run nor the
+revised engine's beside it, which was stopped, is counted here. E52's databases and hand-off files
+were then copied into the first clone's build folder, the first clone was
+brought forward to f1d8284 with the engine's stages marked up to date,
+and the engine's and the revised engine's sign-off ran there with
+``--record``, side by side, with ``make flat-timing``, ``make
+eco-flat-timing`` and, once the engine's sign-off report existed, ``make
+targets``. The scan shift simulation, ``make eco-scan``, the four-state
+reset simulation, ``make eco-displacement`` and ``make
+eco-displacement-test`` ran on E52's databases in the second clone. The
+results are listed in the following table.
 
 =========================  =========================================================
 Check                      Result
@@ -177,14 +289,16 @@ Check                      Result
 Sign-off, lane             ``SIGNOFF OPEN``, goals (cell power 14.19 mW, at most 11)
 Sign-off, tracker          ``SIGNOFF OPEN``, goals (cell power 4.83 mW, at most 3.5)
 Sign-off, revised tracker  ``SIGNOFF OPEN``, goals (cell power 4.89 mW, at most 3.5)
-Sign-off, engine           ``SIGNOFF OPEN``, slack (hold -3.2 ps at FF), electrical
-                           (13 slew pins) and levels; setup +0.5 ps, 237.41 mW
-Sign-off, revised engine   ``SIGNOFF OPEN``, the same misses as the engine; setup +0.5 ps,
-                           237.47 mW
-Flat timing                fail in all four runs of each revision
-Targets                    pass for the lane and the tracker; the engine fails the port
-                           register skew (79.1 ps), IR drop 1.83% at the top, 2.48% with
-                           the lane
+Sign-off, engine           ``SIGNOFF OPEN``, levels alone; setup +8.5 ps, hold
+                           +1.5 ps, 237.42 mW (E52)
+Sign-off, revised engine   ``SIGNOFF OPEN``, levels alone; setup +7.4 ps, hold
+                           +1.5 ps, 237.47 mW
+Flat timing                fail in one of four runs of each revision: ``func`` at SS,
+                           ``sched_req_valid`` into the tracker's request clock gate,
+                           -7.8 ps (revision -6.6 ps); hold +1.5 ps, port register skew
+                           at most 56.7 ps
+Targets                    pass at every level; port register skew 56.7 ps, IR drop 1.83%
+                           at the top, 2.48% with the lane
 Scan shift                 pass, every chain of every level, engine 21,414 flops,
                            revised engine 21,446
 Four-state reset           pass, 47 control outputs known over 200 core cycles
@@ -192,6 +306,16 @@ Displacement report        pass, 143 added, 0 moved, 2 resized in the tracker, t
                            unchanged
 Displacement test          pass, 7 passed, 0 failed
 =========================  =========================================================
+
+The path that flat timing fails starts at the input port with its budget
+of 765 ps after the clock, counted from the register that flat timing
+takes as the budgets' reference (763.9 ps at SS), and ends at the enable
+of the tracker's request clock gate, whose clock arrives at 574.1 ps and
+which asks 63.6 ps of setup. The top's part of it is the hold buffer
+``hold4054`` and the input buffer ``input2932`` (36.9 ps); the
+routed-database stage would size ``hold4054``, but its 13.6 ps of hold
+room at FF is under the 20 ps that the stage asks for a resize on a
+setup path.
 
 Not checked
 ===========
@@ -203,3 +327,13 @@ Later falls accept either end and require the new memory word after a
 normal end. No gate-level run places the pulse against the synchronizer's
 recovery and removal window. That window is judged by the timing sign-off
 of the ``rst_n`` paths only.
+
+The routed-database stage compares the trunk nets' points and vias before
+and after its route, not their widths: the widths come back from the copy
+of each wire, which was compared byte for byte with the original in a
+test of the copy on E48's database, and not again in each run. The
+stage's other clock nets are compared by the number of data entries and
+of shapes in their wires.
+The trials of the router's flags ran on E48's database once each, on four
+or six threads, and were not repeated. FLW-66 was seen to stop the stage
+on a wire taken out in a test, and on E49's first try.

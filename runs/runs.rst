@@ -254,8 +254,13 @@ run 13, on the RTL of 3e9e4b0. E47's figures are the flow's own timing of
 its final database, and its sign-off was stopped once it had failed the
 slew limit on the tie-high net (electrical) with every timing check
 passed. E48's figures are its sign-off's, with its misses on the pending
-list. Release run 13's lane, tracker and revised tracker reproduced R13,
-T13 and EE9 again.
+list. E49 to E52 are E48 from its threshold-swap database through the
+routed-database stage of the commit named in the run record, E49 to E51 in
+the same clone and E52 in a second clone on a copy of its build folder;
+E49's and E50's sign-off runs were stopped once their routing checks had
+failed, with their timing checks passed, and E51's and E52's figures are
+their sign-off's. Release run 13's lane, tracker and revised tracker reproduced
+R13, T13 and EE9 again.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -335,6 +340,10 @@ E45   Engine   E44, input reserve at route     final (trial)                    
 E46   Engine   E45, next stage sized as well   SIGNOFF PASS (release run 12)         +16.3     0.0       +9.1       FF      --         0         0    --          Back-end closure runs
 E47   Engine   3e9e4b0, top from synthesis     final; sign-off in part, FAIL         +3.4      0.0       +4.9       FF      --         0         0    --          APB crossing repair
 E48   Engine   E47, tie cell at its loads      sign-off, OPEN (hold, slew)           +0.5      0.0       -3.2       FF      --         0         0    --          APB crossing repair
+E49   Engine   E48, trunk rule off at route    sign-off in part, FAIL (routing)      --        --        --         --      --         0         0    --          APB crossing repair
+E50   Engine   E48, trunk spacing relaxed      sign-off in part, FAIL (routing)      --        --        --         --      --         0         0    --          APB crossing repair
+E51   Engine   E48, trunk spacing widened M6   SIGNOFF OPEN (levels)                 +8.3      0.0       +1.5       FF      --         0         0    --          APB crossing repair
+E52   Engine   E51, early leaf delayed         SIGNOFF OPEN (levels)                 +8.5      0.0       +1.5       FF      --         0         0    --          APB crossing repair
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E48 (release run 13, commit a2783de): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E52 (release run 13, commit f1d8284): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -20,7 +20,8 @@ documents are listed in [doc/index.rst](doc/index.rst).
 
 ## Status
 
-**Release 1.0 and the APB crossing repair, engine not signed off.**
+**Release 1.0 and the APB crossing repair: every level of both revisions
+passes every sign-off check but the deferred release 1.1 power goal.**
 Release 1.0 is commit 5422b63, on which `signoff` gave `SIGNOFF PASS` at
 every level of both revisions (release run 12). The top's RTL has changed
 once since, in commit 3e9e4b0, so that an APB access cut by a core reset
@@ -28,20 +29,22 @@ ends with `apb_pslverr` and is never served after the reset with the
 cleared holding registers (bench run `reset_cut`). Release run 13 built
 the lane, the tracker and the revised tracker again, and the engine from
 synthesis, and is the source of the figures below (run record
-[runs/apb_crossing_repair.rst](runs/apb_crossing_repair.rst)).
+[runs/apb_crossing_repair.rst](runs/apb_crossing_repair.rst)). Its engine
+E52 is the top of E48 through the routed-database stage of f1d8284.
 
 | Level | Revision | Verdict (release run 13) | Run |
 |---|---|---|---|
 | `srs_lane` | base | `SIGNOFF OPEN`: only the release 1.1 standard-cell power goal (14.19 mW against 11.0 mW); setup +10.2 ps, hold +7.3 ps | R13 |
 | `srs_tracker` | base | `SIGNOFF OPEN`: only the power goal (4.83 mW against 3.5 mW); setup +6.7 ps, hold +7.4 ps | T13 |
 | `srs_tracker` | stale-entry restart | `SIGNOFF OPEN`: only the power goal (4.89 mW against 3.5 mW); setup +5.3 ps, hold +7.3 ps; 143 cells added, none moved | EE9 |
-| `srs_engine` | base | `SIGNOFF OPEN`: hold -3.2 ps at FF on one endpoint, 13 pins up to 2.2 ps over the slew limit, and `levels` open behind the partitions' power goal; setup +0.5 ps, 237.41 mW; flat timing fails | E48 |
-| `srs_engine` | stale-entry restart | `SIGNOFF OPEN`: the same top and misses; setup +0.5 ps, 237.47 mW | E48 with EE9 |
+| `srs_engine` | base | `SIGNOFF OPEN`: only `levels`, open behind the partitions' power goal; setup +8.5 ps, hold +1.5 ps, 237.42 mW | E52 |
+| `srs_engine` | stale-entry restart | `SIGNOFF OPEN`: only `levels`, as the engine; setup +7.4 ps, hold +1.5 ps, 237.47 mW | E52 with EE9 |
 
 Every other sign-off check of every level passes in that run. The power
 goals are the locked limits of release 1.1, whose power work is deferred,
-so they stay in [signoff/pending](signoff/pending) with their figures, as
-do the engine's misses with their causes. The sign-off printouts are in
+so they stay in [signoff/pending](signoff/pending) with their figures. The
+project's flat timing fails one input path by 7.8 ps (section Open). The
+sign-off printouts are in
 [runs/signoff/](runs/signoff) (`*_release13.txt`), and an excerpt of the
 flat timing in [runs/flat_timing_release13.txt](runs/flat_timing_release13.txt).
 
@@ -61,6 +64,12 @@ Closed:
 - The lane, the tracker and the revised tracker: every check passes but
   the deferred power goal (release run 13, figures equal to release run
   12's, when all three gave `SIGNOFF PASS`).
+- The engine of the present RTL (E52) and the revised engine: every check
+  passes, and `levels` is open only because the partitions' verdicts are.
+  The routed-database stage now keeps the clock trunk's wires through its
+  route, splits a wide-fanout net over the slew limit into groups and gives
+  an early register leaf a delay buffer; the port register skew is within
+  60 ps again (56.7 ps).
 - The stale-entry restart on the signed-off base tracker: 143 cells added
   and none moved, equivalence of every output, register and macro input
   with the patched RTL proved, the new flops on existing clock leaves and
@@ -74,19 +83,17 @@ Closed:
 
 Open:
 
-- The engine of the present RTL is not signed off. E47 failed the slew
-  limit on the top's tie-high net, whose cell global placement had left
-  400 um from the reset synchronizers (mended in a2783de). E48's
-  routed-database stage rerouted a clock trunk net that no edit touched,
-  which leaves one hold miss of 3.2 ps at FF, and the flat timing fails
-  (setup -17.3 ps, port register skew 79.1 ps against 60 ps). The stage
-  must keep the clock wires before the engine is built again.
 - The release 1.1 standard-cell power goals of the lane and the tracker
   (deferred).
-- The engine's inputs kept only +3.2 ps in the flat timing of E46, since
-  flat timing counts the input budgets from a register whose clock arrives
-  25.2 ps later than the one that the views leave to sign-off, and the
-  specification does not yet fix the port budgets' reference.
+- Flat timing fails one path in the functional mode at SS: the input
+  `sched_req_valid` into the tracker's request clock gate misses by 7.8 ps
+  (E52; 6.6 ps in the revision), where sign-off passes it. Flat timing
+  counts the input budgets from a register whose clock arrives about 25 ps
+  later than the one that the views leave to sign-off, the clock gate
+  stands near the tracker's clock root, and the specification does not
+  yet fix the port budgets' reference. The top's part of the path is a
+  hold buffer and an input buffer (37 ps); E46 kept +3.2 ps on its
+  inputs.
 - The lanes' line along the row channel is still 18 to 23 ps slower than
   the tree stage estimates (its route through M2 around the lanes' pins,
   where M4 is full), which the estimate does not model.
@@ -107,6 +114,16 @@ Known weaknesses:
   tracker +6.7 ps and +7.4 ps (T13), the revised tracker +5.3 ps and
   +7.3 ps (EE9), within the 4 to 6 ps by which a block's hold can read
   worse in flat timing.
+- The engine keeps +1.5 ps of hold at FF (E52), on the scan path from
+  `u_config_scan.entry_root[0]_reg` into `scan_root[0]_reg`, whose clock
+  comes through the corner group and whose launch through the arbiter
+  group.
+- The routed-database stage's route takes the trunk rule's width and
+  spacing from how the router was seen to read wires that it did not draw
+  (runs E49 and E50), not from the router's documentation; sign-off's
+  routing, DRC and LVS checks are what judge its result. Its new wires may
+  stand at the layer's own spacing from the trunk on M1 to M5, where the
+  trunk's rule asks twice that.
 - A block's own analysis counts the SDC's driving cell (about 20 ps) into
   its input paths, which flat timing replaces by the top's buffer, so a
   block's input hold reads about 20 ps better alone than in the engine;
@@ -135,12 +152,20 @@ signed off there, and the clone was brought forward as the RTL repair
 (3e9e4b0), the bench (0ac7f94) and the engine's placement change (a2783de)
 landed. The change of a2783de acts only in the engine, so the partitions'
 stages were marked up to date (`make -t`) rather than built again. The
-engine was built from synthesis (E47, then E48 at a2783de), and signed off
-with the pending list of 6c35f80. The partitions' sign-off runs wrote
+engine was built from synthesis (E47, then E48 at a2783de). E48's
+routed-database stage moved the clock trunk, so the stage was changed and
+run again on E48's threshold-swap database (E49 to E51 in the clone; the
+settings lines that the change adds are read by that stage alone, so the
+stages before it were marked up to date). E52, the stage of f1d8284, was
+built in a second clone of that commit on a copy of the first clone's
+build folder, and its databases were copied back into the first clone,
+brought forward to f1d8284, for sign-off, since sign-off reads the
+partitions' reports from the clone's own build folder. E52 is the engine
+of the figures below. The partitions' sign-off runs wrote
 their figures into `runs/signoff.csv` with `--record`, since the power
 goal adds a figure, and so did the engine's. Every ECO step of the flow,
 the threshold swaps and the routed-database stage, is a scripted stage
-that ran in E48's build, so no ECO script or metal patch of an earlier
+that ran in E52's build, so no ECO script or metal patch of an earlier
 layout stands outside the build. Release 1.0's own record is
 the section Release run 12 of
 [runs/backend_closure.rst](runs/backend_closure.rst).
@@ -149,46 +174,45 @@ the section Release run 12 of
 |---|---|---|---|---|---|
 | `srs_lane` | base | `SIGNOFF OPEN` | +10.2 ps | +7.3 ps | 44.07 mW |
 | `srs_tracker` | base | `SIGNOFF OPEN` | +6.7 ps | +7.4 ps | 52.08 mW |
-| `srs_engine` | base | `SIGNOFF OPEN` | +0.5 ps | -3.2 ps | 237.41 mW |
+| `srs_engine` | base | `SIGNOFF OPEN` | +8.5 ps | +1.5 ps | 237.42 mW |
 | `srs_tracker` | stale-entry restart | `SIGNOFF OPEN` | +5.3 ps | +7.3 ps | 52.14 mW |
-| `srs_engine` | stale-entry restart | `SIGNOFF OPEN` | +0.5 ps | -3.2 ps | 237.47 mW |
+| `srs_engine` | stale-entry restart | `SIGNOFF OPEN` | +7.4 ps | +1.5 ps | 237.47 mW |
 
-Own checks on the same databases: the scan shift simulation passes every
+Own checks on E52's databases: the scan shift simulation passes every
 chain (engine 25 chains, 21,414 flops; revised engine 21,446), the
-reset simulation passes, and the displacement report gives 143 added, 0 moved, 2 resized in the
-tracker and no change in the top.
-Flat timing fails all four runs of each revision (base: setup -17.3 ps,
-hold -3.2 ps, port register skew up to 79.1 ps; revision: setup -16.1 ps),
-and the targets check fails the engine's port register skew on the same
-reports.
+reset simulation passes, and the displacement report gives 143 added, 0
+moved, 2 resized in the tracker and no change in the top. Flat timing
+passes three of four runs in each revision and fails the functional mode
+at SS on one input path (base -7.8 ps, revision -6.6 ps); the worst port
+register skew is 56.7 ps. The targets check passes at every level (IR drop 1.83% at the top, 2.48% with the lane).
 
 ## Targets and results
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
 run. R13, T13 and EE9 are the partitions of release run 13, each with the
-figures of its earlier runs, and E48 is its engine; E19 is the engine of
+figures of its earlier runs, and E52 is its engine; E19 is the engine of
 release run 1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +0.5 ps, revised engine +0.5 ps; flat timing -17.3 ps (base) and -16.1 ps (revision), missed | R13, T13, EE9, E48 |
-| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine and revised engine -3.2 ps at FF on one endpoint (flat timing the same), missed | R13, T13, EE9, E48 |
-| Port register skew across a boundary | at most 60 ps | 79.1 ps (flat timing, SS), missed; 54.6 ps in E46 | E48 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +8.5 ps, revised engine +7.4 ps; flat timing -7.8 ps (base) and -6.6 ps (revision) on the input `sched_req_valid`, missed | R13, T13, EE9, E52 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +1.5 ps, revised engine +1.5 ps (flat timing +1.5 ps) | R13, T13, EE9, E52 |
+| Port register skew across a boundary | at most 60 ps | 56.7 ps (flat timing, FF; 49.5 ps at SS) | E52 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
 | Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
 | Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E48 (targets) |
-| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E48 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E52 (targets) |
+| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E52 |
 | Standard-cell power, TT (release 1.1 goal) | lane at most 11.0 mW, tracker at most 3.5 mW | lane 14.19 mW, tracker 4.83 mW, revised tracker 4.89 mW; deferred | R13, T13, EE9 |
-| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,921 | R13, T13, E48 |
+| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,921 | R13, T13, E52 |
 | SRAM macros | 35 | 35 | |
 | ECO change | at most 150 cells added, 300 moved, 2 um a move | 143 added, 0 moved, 2 resized (tracker); top unchanged | EE9 |
 | Coverage | 90% of lines and branches | above 98% at every level | sign-off |
 | Mutants | 85% and 70% | lane 93% and 95%, tracker 90% and 100%, engine 100% and 100% | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | lane, tracker and revised tracker: `SIGNOFF OPEN` on the deferred power goal alone; engine and revised engine: `SIGNOFF OPEN` (E48) and `SIGNOFF OPEN`, with the hold and slew misses and `levels` open | release run 13 |
+| Sign-off | `SIGNOFF PASS` at every level | lane, tracker and revised tracker: `SIGNOFF OPEN` on the deferred power goal alone; engine and revised engine: `SIGNOFF OPEN` on `levels` alone, behind the partitions' verdicts | release run 13 |
 
 ## Tools
 
@@ -203,7 +227,8 @@ read in place. The reference model needs only Python 3.
 The test command is `.ci/run`. It runs the function checks of every level
 (lock, design, bench, coverage and mutants), the lane's flow through global
 placement and its floorplan and scan check, and the early constraint checks
-of every level. It took 12.5 minutes on this machine at commit 6c35f80, beside a sign-off run.
+of every level. It took 10.3 minutes on this machine at commit f1d8284, in
+a fresh clone with an empty `HOME`, beside two sign-off runs.
 
 The main `make` targets are listed below. `BUILD` (default `build`) and
 `THREADS` (default 4) may be set on the command line, and a level's stages
