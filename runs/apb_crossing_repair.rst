@@ -181,14 +181,15 @@ routing the net again.
 Run E49 (557cb6e) took the rule off the trunk nets for the route, copied
 their wires into a block of their own beforehand and wrote them back
 afterwards, and stops the stage if the route moved a point or via of any
-of them (FLW-66). In the session that made the edits, the route moved 18
-of the 19 (FLW-66 stopped it); routed in a session of its own from the
+of them (FLW-66). In the session that made the edits (its first try, at
+6f616e5), the route moved 18 of the 19 and FLW-66 stopped it; routed in a
+session of its own from the
 saved database, it moved none, and ended with no marker. The stage's
 three sessions are therefore edits, apply and route. E49's sign-off found
 slack and electrical passing, and one short on M6 between
 ``clkbuf_trunk_9_net`` and ``route_fix_split_12_net4225`` (routing and
-LVS): without the rule, the router had taken the trunk's M6 at minimum
-width and put the new net beside its centre line.
+LVS; DRC did not run): without the rule, the router had read the trunk's
+M6 at minimum width.
 
 Run E50 (f148f0e) kept the rule on the trunk nets with its width, and for
 the route only set its spacing on M1 to M5, M8 and M9, twice the layer's,
@@ -198,8 +199,8 @@ and ended with no marker, but sign-off's routing check found
 ``clkbuf_trunk_9_net``'s 0.096 um M6 over 17.6 um, where the technology
 asks 0.072 um. The router had held the rule's 0.072 um against the trunk's
 wire taken at the layer's 0.032 um width: it reads a wire that it did not
-draw at the layer's width. Sign-off's slack, electrical, LVS and
-the other checks before its stop passed.
+draw at the layer's width. Sign-off's slack, electrical and the other
+checks before its stop passed; LVS and DRC did not run.
 
 Run E51 (807aaf6) widens the rule's M6 and M7 spacing for the route by
 half the difference of the widths, to 0.104 um from that narrower wire.
