@@ -14,7 +14,8 @@
 #      if its setup slack at SS leaves room for them, each driver of a
 #      net over the slew limit at SS is sized up within its cell family, and
 #      on each path that misses setup at SS the longest stage whose cell has
-#      a larger size is sized up.
+#      a larger size is sized up, or, without hold room for that, a buffer
+#      in series with another is removed.
 #      The edits are written to route_fix_edits.tcl.
 #   2. on the routed database, the edits are applied, the new and resized
 #      cells are legalized with every other cell locked, the wires of the
@@ -344,6 +345,61 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_ROUTE
         return [expr {abs([lindex $first 0] - [lindex $second 0]) \
             + abs([lindex $first 1] - [lindex $second 1])}]
     }
+    # Where the stage to size has no hold room, a buffer of the top that
+    # follows another buffer on the path, alone on its input net, is removed
+    # instead, if hold through it keeps route_fix_hold_margin_ps at FF once
+    # its own delay there is taken off: on E52's database the input
+    # sched_req_valid passed a hold buffer and an input buffer before the
+    # tracker (13.6 ps of hold, no room to size), and flat timing, which
+    # counts its budget from a later register, missed its setup by 7.8 ps.
+    # Of several, the one with the longest delay at SS goes.
+    proc series_buffer {points} {
+        set chosen ""
+        for {set n 2} {$n < [llength $points] - 1} {incr n} {
+            set pin [get_pins [lindex $points $n 0]]
+            set before [get_pins -quiet [lindex $points $n-2 0]]
+            if {$before eq "" || [get_property $pin direction] ne "output"
+                || [get_property $before direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set before_cell [get_cells -quiet -of_objects $before]
+            if {$before_cell eq ""
+                || ![string match BUF* [get_property $cell ref_name]]
+                || ![string match BUF* [get_property $before_cell ref_name]]
+                || [string first / [get_full_name $cell]] >= 0} {
+                continue
+            }
+            set input_net [[sta::sta_to_db_pin [get_pins [lindex $points $n-1 0]]] getNet]
+            if {[llength [$input_net getITerms]] != 2 || [llength [$input_net getBTerms]] != 0} {
+                continue
+            }
+            set slow_delay [expr {[lindex $points $n 1] - [lindex $points $n-1 1]}]
+            set fast_delay ""
+            foreach path [find_timing_paths -through $pin -path_delay min -scenes fast] {
+                set arrivals {}
+                foreach point [get_property $path points] {
+                    dict set arrivals [get_full_name [get_property $point pin]] \
+                        [get_property $point arrival]
+                }
+                set fast_delay [expr {[dict get $arrivals [lindex $points $n 0]] \
+                    - [dict get $arrivals [lindex $points $n-1 0]]}]
+            }
+            set hold [get_property $pin slack_min]
+            if {$fast_delay eq "" || $hold eq ""} {
+                continue
+            }
+            set after [expr {$hold - $fast_delay}]
+            if {$after < $::route_fix_hold_margin_ps} {
+                continue
+            }
+            if {$chosen eq "" || $slow_delay > [lindex $chosen 1]} {
+                set chosen [list [get_full_name $cell] $slow_delay $fast_delay $after]
+            }
+        }
+        return $chosen
+    }
+    set unbuffered {}
     foreach entry $found {
         lassign $entry end_name slack points
         set longest ""
@@ -406,6 +462,17 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_ROUTE
         lassign $best cell_name master larger pin
         set hold [get_property $pin slack_min]
         if {$hold ne "" && $hold < $route_fix_setup_hold_room_ps} {
+            set removal [series_buffer $points]
+            if {$removal ne ""} {
+                lassign $removal buffer_name buffer_slow buffer_fast hold_after
+                if {$buffer_name ni $unbuffered} {
+                    lappend unbuffered $buffer_name
+                    lappend edits [list unbuffer $buffer_name]
+                }
+                lappend report [format "setup %s %.1f ps: %s (%s) has %.1f ps of hold; %s, %.1f ps at SS and %.1f ps at FF, is removed, hold %.1f ps after" \
+                    $end_name $slack $cell_name $master $hold $buffer_name $buffer_slow $buffer_fast $hold_after]
+                continue
+            }
             lappend report "setup $end_name [format %.1f $slack] ps: $cell_name ($master) has [format %.1f $hold] ps of hold, left"
             continue
         }
@@ -873,9 +940,37 @@ proc route_fix_edit {kind args} {
             $inst swapMaster [$::db findMaster $master]
             dict set ::changed [$inst getName] $inst
         }
+        unbuffer {
+            # The buffer before it drives the buffer's output net, whose
+            # wires are drawn again; the buffer, its input net and their
+            # wires go, and its sites get fillers.
+            lassign $args name
+            set inst [$::block findInst $name]
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm Y] getNet]
+            set driver ""
+            foreach iterm [$input_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "" || [llength [$input_net getITerms]] != 2
+                || [llength [$input_net getBTerms]] != 0} {
+                utl::error FLW 67 "$name is not alone on a net driven by another cell."
+            }
+            set box [$inst getBBox]
+            regexp {_(R|L|SL)$} [[$inst getMaster] getName] all flavor
+            lappend ::removed_cells [list [$box xMin] [$box xMax] [$box yMin] $flavor]
+            $driver disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $input_net
+            $driver connect $output_net
+            dict set ::touched [$output_net getName] 1
+        }
     }
 }
 set dbu [$block getDbUnitsPerMicron]
+set removed_cells {}
 source $edit_file
 dict for {name inst} $changed {
     touch_inst $inst
@@ -913,7 +1008,7 @@ dict for {name inst} $changed {
     set box [$inst getBBox]
     dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set freed {}
+set freed $removed_cells
 set dropped 0
 foreach entry $removed_fillers {
     lassign $entry name master x y orient x_min y_min x_max y_max
