@@ -177,8 +177,8 @@ APB
 ===
 
 The slave implements APB without ``pprot`` and ``pstrb``. Every access takes
-at least four ``pclk`` cycles, because it crosses to the core domain and
-back. The access takes effect in one core cycle between the arrival of its
+at least three ``pclk`` cycles, and one that is not cut by a core reset at
+least four, because it crosses to the core domain and back. The access takes effect in one core cycle between the arrival of its
 request in the core domain and ``apb_pready``, so an event that falls in
 that window may be seen before or after it. Bits 1:0 of ``apb_paddr`` are
 ignored. An access to an unmapped address ends with ``apb_pslverr`` and no
