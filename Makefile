@@ -316,6 +316,11 @@ HANDOFF_eco  := $(foreach level,$(tracker) $(engine),$(call handoff_files,eco,$(
 $(HANDOFF)/%/SHA256SUMS: $$(HANDOFF_$$*)
 	cd $(@D) && sha256sum $(patsubst $(@D)/%,%,$^) > $(@F)
 
+# Named only by the pattern rule above, the hand-off files would count as
+# intermediate, and make would delete the engine's SPEF files once the
+# revision's copies were made.
+.SECONDARY: $(HANDOFF_base) $(HANDOFF_eco)
+
 handoff-base: $(HANDOFF)/base/SHA256SUMS
 handoff-eco:  $(HANDOFF)/eco/SHA256SUMS
 handoff:      handoff-base handoff-eco
