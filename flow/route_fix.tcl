@@ -348,11 +348,12 @@ if {![info exists ::env(ROUTE_FIX_APPLY)] && ![info exists ::env(ROUTE_FIX_ROUTE
     # Where the stage to size has no hold room, a buffer of the top that
     # follows another buffer on the path, alone on its input net, is removed
     # instead, if hold through it keeps route_fix_hold_margin_ps at FF once
-    # its own delay there is taken off: on E52's database the input
-    # sched_req_valid passed a hold buffer and an input buffer before the
-    # tracker (13.6 ps of hold, no room to size), and flat timing, which
-    # counts its budget from a later register, missed its setup by 7.8 ps.
-    # Of several, the one with the longest delay at SS goes.
+    # its own delay there is taken off. The input sched_req_valid reaches
+    # the tracker through a hold buffer and an input buffer, with 13.6 ps
+    # of hold at FF and no room to size either (E52's database), and flat
+    # timing, which counts its budget from a later register, needs the
+    # input buffer's 14.9 ps at SS. Of several, the one with the longest
+    # delay at SS goes.
     proc series_buffer {points} {
         set chosen ""
         for {set n 2} {$n < [llength $points] - 1} {incr n} {
