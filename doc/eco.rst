@@ -307,7 +307,7 @@ The limits of the change and the figures measured are listed in the
 following table. They come from release run 13, whose revised tracker
 reproduced run EE9 (the ECO stage of 150b3e6 on the base tracker T13, run
 record of the back-end closure) figure for figure, as release runs 10 and
-12 did, and whose revised engine is the base engine E52 around it. The
+12 did, and whose revised engine is the base engine E53 around it. The
 figures are sign-off's unless the item names the ECO stage, the
 displacement report or flat timing.
 
@@ -316,7 +316,7 @@ Item                                     Limit                   Measured       
 =======================================  ======================  ===========================  =====
 Cells added in the tracker               at most 150 with the    143                          EE9
                                          top
-Cells added in the top                   0                       0                            E52
+Cells added in the top                   0                       0                            E53
 Existing cells moved                     at most 300 with the    0                            EE9
                                          top
 Largest move (displacement report)       2 um                    0 um                         EE9
@@ -332,13 +332,12 @@ Hold WNS, fast (ps)                      0 or more               +7.3           
 Router markers (ECO stage)               0                       0                            EE9
 Sign-off verdict, tracker                SIGNOFF PASS            SIGNOFF OPEN, the release    EE9
                                                                  1.1 power goal alone
-Sign-off verdict, engine                 SIGNOFF PASS            SIGNOFF OPEN, ``levels``     E52
+Sign-off verdict, engine                 SIGNOFF PASS            SIGNOFF OPEN, ``levels``     E53
                                                                  alone, as the engine;
                                                                  setup +7.4 ps
-Flat timing of the revised engine        0 or more, both modes   setup -6.6 ps in ``func``    E52
-                                         and corners             at SS on one input, hold
-                                                                 +1.5 ps, port register
-                                                                 skew 56.7 ps
+Flat timing of the revised engine        0 or more, both modes   setup +3.3 ps in ``func``    E53
+                                         and corners             at SS, hold +1.5 ps, port
+                                                                 register skew 56.7 ps
 =======================================  ======================  ===========================  =====
 
 The proofs and simulations that the revision passed are listed in the
@@ -378,8 +377,8 @@ c1e8a53) ran the ``eco_*`` runs of those commits, which include no
 ``eco_reset_cut``, with a top that lacks the APB slave's synchronizer of the
 core reset (commit 3e9e4b0). Release run 13 ran the twelve runs of commit
 0ac7f94, ``eco_reset_cut`` among them, on the revised tracker's netlists in
-its sign-off and on the revised engine's (E48's top, then E52's) in its
-own, and every run passed.
+its sign-off and on the revised engine's (E48's top, then E52's and
+E53's) in its own, and every run passed.
 
 Sign-off
 ========
@@ -412,11 +411,6 @@ Open items
 
 The following items are open.
 
-- The revised engine is the base top of E52, and its flat timing fails
-  the input ``sched_req_valid`` into the tracker's request clock gate by
-  6.6 ps in the functional mode at SS (release run 13), as the base
-  engine's does by 7.8 ps; sign-off passes that path. The run record of
-  the APB crossing repair gives the cause.
 - The ECO route of the tracker stops once on DRT-1231 on some bases
   before it routes to no marker on its retry. The cause of the lost access
   point has not been traced.

@@ -14,9 +14,10 @@ stale-entry restart, which changes the tracker only.
 
 The lane and the tracker pass every check of sign-off but the deferred
 release 1.1 standard-cell power goal (release run 13, runs R13 and T13),
-and so does the revised tracker (EE9). The engine of the present RTL (E52)
+and so does the revised tracker (EE9). The engine of the present RTL (E53)
 and the revised engine pass every check but ``levels``, which is open
-only because the partitions' verdicts are. The partitions' abstracts of R13
+only because the partitions' verdicts are, and both pass the project's
+flat timing. The partitions' abstracts of R13
 and T13 are those of R10 and T12 byte for byte, so the pin tables below
 still hold. Ports, registers and
 formats are given in the Genova-SRS interface, and the port budgets are
@@ -445,9 +446,9 @@ Bits      Chains                       Clock     Flops each        Run
 11:8      lane 2                       ``clk``   955               R10
 15:12     lane 3                       ``clk``   955               R10
 20:16     tracker, chains 0 to 4       ``clk``   890, 891 in 20    T12
-23:21     top, core domain             ``clk``   531, 532 in 22    E52
+23:21     top, core domain             ``clk``   531, 532 in 22    E53
                                                  and 23
-24        top, APB domain              ``pclk``  88                E52
+24        top, APB domain              ``pclk``  88                E53
 ========  ===========================  ========  ================  ======
 
 The two stages of each reset synchronizer are the only flops outside the
@@ -462,14 +463,17 @@ The following items are open or known weaknesses at this hand-off.
 - The hand-off set is that of release run 13. The lane, the tracker and
   the revised tracker pass every check of sign-off but the deferred
   release 1.1 standard-cell power goal (R13, T13 and EE9). The engine of
-  the present RTL (E52) and the revised engine pass every check but
-  ``levels``, which follows the partitions' verdicts. Flat timing fails
-  one path in the functional mode at SS, the input ``sched_req_valid``
-  into the tracker's request clock gate, by 7.8 ps (6.6 ps in the
-  revision), since it counts the input budgets from a later register than
-  the views do (run record of the APB crossing repair). The engine of
+  the present RTL (E53) and the revised engine pass every check but
+  ``levels``, which follows the partitions' verdicts. The engine of
   release 1.0 (E46, release run 12) passed every check, but its RTL lacks
   the APB crossing repair.
+- Flat timing passes both modes at both corners in both revisions (E53),
+  with +2.5 ps of setup at SS (revision +3.3 ps) and +1.5 ps of hold at
+  FF. It counts the input budgets from a register whose clock arrives
+  about 28 ps later than the one that the views leave to sign-off, so an
+  input into a partition reads that much later there than in the views;
+  ``sched_req_valid`` into the tracker's request clock gate keeps +5.1 ps
+  (revision +6.4 ps).
 - The ECO revision's top is the base top cell for cell; the revised
   tracker adds 143 cells and moves none (EE9; release run 13).
 - The views hold nominal delays, one clock-to-output arc and scalar checks,

@@ -318,7 +318,7 @@ and from random starts (``+verilator+rand+reset+2`` with seeds 1 and 7) of
 the same Verilator build, run three at a time into
 ``build/verif/starts_engine``, with the counts given above. In release
 run 13, sign-off's gate simulation ran the twelve runs on the engine's
-synthesized and final netlists (E48 and E52), from three random starts and from
+synthesized and final netlists (E48, E52 and E53), from three random starts and from
 all ones, and every run passed.
 
 Lane

@@ -318,6 +318,97 @@ routed-database stage would size ``hold4054``, but its 13.6 ps of hold
 room at FF is under the 20 ps that the stage asks for a resize on a
 setup path.
 
+Flat timing of the repaired engine
+==================================
+
+E52 failed flat timing in one run of each revision, ``func`` at SS, on the
+input ``sched_req_valid`` into the enable of the tracker's request clock
+gate: -7.8 ps, and -6.6 ps in the revision, where release 1.0's E46 had
+passed the same script with +3.2 ps on its inputs. The path as
+``make flat-timing`` reported it on E52:
+
+.. code-block:: text
+
+     Delay    Time   Description
+   ---------------------------------------------------------
+    763.91  763.91   clock network delay (propagated)
+    765.00 1528.91 ^ input external delay
+     21.74 1550.65 ^ sched_req_valid (in)
+     21.90 1572.56 ^ hold4054/Y (BUFx3_ASAP7_75t_SL)
+     14.98 1587.54 ^ input2932/Y (BUFx6f_ASAP7_75t_SL)
+     14.75 1602.29 ^ u_tracker/input3513/Y (BUFx4f_ASAP7_75t_SL)
+     29.33 1631.62 ^ u_tracker/hold5617/Y (BUFx2_ASAP7_75t_R)
+     25.80 1657.43 ^ u_tracker/_16691_/Y (AND2x4_ASAP7_75t_L)
+      1.92 1659.35 ^ u_tracker/u_query.u_request_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+    574.13 1750.13   clock network delay (propagated)
+    -35.00 1715.13   clock uncertainty
+    -63.61 1651.52   library setup time
+             -7.83   slack (VIOLATED)
+
+The tracker's part of the path and the gate's setup are T13's. The top's
+part is two buffers beside the port, the hold buffer ``hold4054`` and the
+input buffer ``input2932``, with wires of under 0.3 ps. The same input read
+in ``sta`` with the hand-off views of E52, as sign-off reads it, counts the
+budget from a register at 735.4 ps, and gives +26.8 ps of setup at SS and
++15.4 ps of hold at FF at the tracker's pin; flat timing gives +30.4 ps of
+hold at FF on the input (into ``u_query.request_ready_reg``). The
+routed-database stage of E52 had found the path within its 35 ps input
+reserve (28.7 ps on its parasitics) and left it, since the stage that it
+sizes, ``hold4054``, had 13.6 ps of hold at FF, under the 20 ps that a
+resize asks.
+
+Two edits were tried in ``sta`` on E52's flat netlist, each taking one
+buffer out and keeping every other parasitic: without ``input2932``,
+setup +7.2 ps at SS and hold +22.0 ps at FF on the input; without
+``hold4054``, +7.0 ps and +22.2 ps, since the port's driving cell then
+drives the larger buffer. Commit 27131d8 gives the routed-database stage
+the first as a rule: where the stage to size on a setup path has no hold
+room, a buffer of the top that follows another buffer on the path, alone
+on its input net, is removed, if hold through it keeps the stage's 5 ps
+margin at FF once the buffer's own delay there is taken off. Run on E48's
+threshold-swap database, the stage chose ``input2932`` (14.9 ps at SS,
+8.0 ps at FF, 5.6 ps of hold left on its parasitics) and made E52's other
+eleven edits unchanged. Its route rerouted 28 nets with no marker, kept
+the 19 trunk nets and rerouted no clock net. E53 is that database through
+finish and hand-off.
+
+E53 ran in the first clone of release run 13, brought forward to 27131d8,
+with every stage before the routed-database stage marked up to date with
+``make -t``, since the commit changes that stage alone. The engine's SPEF
+files of the hand-off were deleted by ``make`` once the revision's copies
+had been made, because only the pattern rule of the checksum lists named
+them; commit f6bf2f8 marks the hand-off files secondary, and the three
+extractions were run again before sign-off. The engine's and the revised
+engine's sign-off ran with ``--record``, side by side, with the scan shift
+simulation, ``make eco-scan`` and the four-state reset simulation, after
+``make flat-timing`` and ``make eco-flat-timing``; ``make targets``,
+``make eco-displacement`` and ``make eco-displacement-test`` ran on the
+same databases. The results are listed in the following table.
+
+=========================  =========================================================
+Check                      Result
+=========================  =========================================================
+Sign-off, engine           ``SIGNOFF OPEN``, levels alone; setup +8.5 ps, hold
+                           +1.5 ps, 237.42 mW (E53)
+Sign-off, revised engine   ``SIGNOFF OPEN``, levels alone; setup +7.4 ps, hold
+                           +1.5 ps, 237.47 mW
+Flat timing                pass, all four runs of each revision; setup +2.5 ps at SS
+                           (revision +3.3 ps), on ``report_tready`` into the report
+                           queue's read pointer as in E52; ``sched_req_valid`` +5.1 ps
+                           (revision +6.4 ps); hold +1.5 ps at FF; port register skew
+                           56.7 ps at FF, 49.5 ps at SS (revision 53.8 ps)
+Input with the views       ``sched_req_valid`` at the tracker's pin +7.8 ps at FF;
+                           setup +41.0 ps at SS
+Targets                    pass at every level; port register skew 56.7 ps, IR drop 1.83%
+                           at the top, 2.48% with the lane
+Scan shift                 pass, every chain, engine 21,414 flops, revised engine
+                           21,446
+Four-state reset           pass, 47 control outputs known over 200 core cycles
+Displacement report        pass, 143 added, 0 moved, 2 resized in the tracker, top
+                           unchanged
+Displacement test          pass, 7 passed, 0 failed
+=========================  =========================================================
+
 Not checked
 ===========
 

@@ -259,7 +259,8 @@ routed-database stage of the commit named in the run record, E49 to E51 in
 the same clone and E52 in a second clone on a copy of its build folder;
 E49's and E50's sign-off runs were stopped once their routing checks had
 failed, with their timing checks passed, and E51's and E52's figures are
-their sign-off's. Release run 13's lane, tracker and revised tracker reproduced
+their sign-off's. E53 is E48 through the routed-database stage of
+27131d8 in the first clone, and its figures are its sign-off's. Release run 13's lane, tracker and revised tracker reproduced
 R13, T13 and EE9 again.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
@@ -344,6 +345,7 @@ E49   Engine   E48, trunk rule off at route    sign-off in part, FAIL (routing) 
 E50   Engine   E48, trunk spacing relaxed      sign-off in part, FAIL (routing)      --        --        --         --      --         0         0    --          APB crossing repair
 E51   Engine   E48, trunk spacing widened M6   SIGNOFF OPEN (levels)                 +8.3      0.0       +1.5       FF      --         0         0    --          APB crossing repair
 E52   Engine   E51, early leaf delayed         SIGNOFF OPEN (levels)                 +8.5      0.0       +1.5       FF      --         0         0    --          APB crossing repair
+E53   Engine   E52, input buffer removed       SIGNOFF OPEN (levels)                 +8.5      0.0       +1.5       FF      --         0         0    --          APB crossing repair
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 
 The setup of E6 is that of the first repair round at global route, where

@@ -1,6 +1,6 @@
 name,figure,value
 srs_engine,bench_re_cycles,8
-srs_engine,cell_area_um2,1455.58
+srs_engine,cell_area_um2,1455.43
 srs_engine,core_area_um2,94711.7
 srs_engine,die_area_um2,97445.7
 srs_engine,excepted_endpoints,340
@@ -12,9 +12,9 @@ srs_engine,power_mw,237.419
 srs_engine,setup_slack_ns,0.008487
 srs_engine,synth_cells,6921
 srs_engine,timed_endpoints,9196
-srs_engine,wire_length_um,184681
+srs_engine,wire_length_um,184680
 srs_engine_eco,bench_re_cycles,8
-srs_engine_eco,cell_area_um2,1455.58
+srs_engine_eco,cell_area_um2,1455.43
 srs_engine_eco,core_area_um2,94711.7
 srs_engine_eco,die_area_um2,97445.7
 srs_engine_eco,excepted_endpoints,340
@@ -26,7 +26,7 @@ srs_engine_eco,power_mw,237.474
 srs_engine_eco,setup_slack_ns,0.007437
 srs_engine_eco,synth_cells,6921
 srs_engine_eco,timed_endpoints,9208
-srs_engine_eco,wire_length_um,184681
+srs_engine_eco,wire_length_um,184680
 srs_lane,bench_re_cycles,8
 srs_lane,cell_area_um2,5537.78
 srs_lane,cell_power_mw,14.1864

@@ -12,7 +12,7 @@ queue. The lane (`srs_lane`, placed four times) and the tracker
 (`srs_tracker`) are hardened partitions under the top (`srs_engine`), with
 35 SRAM macros in all.
 
-![Routed engine of run E52 (release run 13, commit f1d8284): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
+![Routed engine of run E53 (release run 13, commit 27131d8): four lanes in two rows, the tracker in the south-east corner and the top's memories above it, metals M1 to M7](runs/srs_engine_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 formats are in [doc/interface.rst](doc/interface.rst), and the other
@@ -21,7 +21,8 @@ documents are listed in [doc/index.rst](doc/index.rst).
 ## Status
 
 **Release 1.0 and the APB crossing repair: every level of both revisions
-passes every sign-off check but the deferred release 1.1 power goal.**
+passes every sign-off check but the deferred release 1.1 power goal, and
+the project's own checks pass.**
 Release 1.0 is commit 5422b63, on which `signoff` gave `SIGNOFF PASS` at
 every level of both revisions (release run 12). The top's RTL has changed
 once since, in commit 3e9e4b0, so that an APB access cut by a core reset
@@ -30,20 +31,20 @@ cleared holding registers (bench run `reset_cut`). Release run 13 built
 the lane, the tracker and the revised tracker again, and the engine from
 synthesis, and is the source of the figures below (run record
 [runs/apb_crossing_repair.rst](runs/apb_crossing_repair.rst)). Its engine
-E52 is the top of E48 through the routed-database stage of f1d8284.
+E53 is the top of E48 through the routed-database stage of 27131d8.
 
 | Level | Revision | Verdict (release run 13) | Run |
 |---|---|---|---|
 | `srs_lane` | base | `SIGNOFF OPEN`: only the release 1.1 standard-cell power goal (14.19 mW against 11.0 mW); setup +10.2 ps, hold +7.3 ps | R13 |
 | `srs_tracker` | base | `SIGNOFF OPEN`: only the power goal (4.83 mW against 3.5 mW); setup +6.7 ps, hold +7.4 ps | T13 |
 | `srs_tracker` | stale-entry restart | `SIGNOFF OPEN`: only the power goal (4.89 mW against 3.5 mW); setup +5.3 ps, hold +7.3 ps; 143 cells added, none moved | EE9 |
-| `srs_engine` | base | `SIGNOFF OPEN`: only `levels`, open behind the partitions' power goal; setup +8.5 ps, hold +1.5 ps, 237.42 mW | E52 |
-| `srs_engine` | stale-entry restart | `SIGNOFF OPEN`: only `levels`, as the engine; setup +7.4 ps, hold +1.5 ps, 237.47 mW | E52 with EE9 |
+| `srs_engine` | base | `SIGNOFF OPEN`: only `levels`, open behind the partitions' power goal; setup +8.5 ps, hold +1.5 ps, 237.42 mW | E53 |
+| `srs_engine` | stale-entry restart | `SIGNOFF OPEN`: only `levels`, as the engine; setup +7.4 ps, hold +1.5 ps, 237.47 mW | E53 with EE9 |
 
 Every other sign-off check of every level passes in that run. The power
 goals are the locked limits of release 1.1, whose power work is deferred,
 so they stay in [signoff/pending](signoff/pending) with their figures. The
-project's flat timing fails one input path by 7.8 ps (section Open). The
+project's flat timing passes all four runs of both revisions. The
 sign-off printouts are in
 [runs/signoff/](runs/signoff) (`*_release13.txt`), and an excerpt of the
 flat timing in [runs/flat_timing_release13.txt](runs/flat_timing_release13.txt).
@@ -64,12 +65,17 @@ Closed:
 - The lane, the tracker and the revised tracker: every check passes but
   the deferred power goal (release run 13, figures equal to release run
   12's, when all three gave `SIGNOFF PASS`).
-- The engine of the present RTL (E52) and the revised engine: every check
+- The engine of the present RTL (E53) and the revised engine: every check
   passes, and `levels` is open only because the partitions' verdicts are.
-  The routed-database stage now keeps the clock trunk's wires through its
-  route, splits a wide-fanout net over the slew limit into groups and gives
-  an early register leaf a delay buffer; the port register skew is within
-  60 ps again (56.7 ps).
+  The routed-database stage keeps the clock trunk's wires through its
+  route, splits a wide-fanout net over the slew limit into groups, gives
+  an early register leaf a delay buffer, and removes a buffer in series on
+  a setup path where sizing has no hold room; the port register skew is
+  56.7 ps.
+- Flat timing of both revisions in both modes at both corners (E53): setup
+  +2.5 ps at SS (revision +3.3 ps), hold +1.5 ps at FF, the input
+  `sched_req_valid` +5.1 ps (revision +6.4 ps) after the stage removed its
+  input buffer at the top.
 - The stale-entry restart on the signed-off base tracker: 143 cells added
   and none moved, equivalence of every output, register and macro input
   with the patched RTL proved, the new flops on existing clock leaves and
@@ -85,15 +91,6 @@ Open:
 
 - The release 1.1 standard-cell power goals of the lane and the tracker
   (deferred).
-- Flat timing fails one path in the functional mode at SS: the input
-  `sched_req_valid` into the tracker's request clock gate misses by 7.8 ps
-  (E52; 6.6 ps in the revision), where sign-off passes it. Flat timing
-  counts the input budgets from a register whose clock arrives about 25 ps
-  later than the one that the views leave to sign-off, the clock gate
-  stands near the tracker's clock root, and the specification does not
-  yet fix the port budgets' reference. The top's part of the path is a
-  hold buffer and an input buffer (37 ps); E46 kept +3.2 ps on its
-  inputs.
 - The lanes' line along the row channel is still 18 to 23 ps slower than
   the tree stage estimates (its route through M2 around the lanes' pins,
   where M4 is full), which the estimate does not model.
@@ -114,7 +111,14 @@ Known weaknesses:
   tracker +6.7 ps and +7.4 ps (T13), the revised tracker +5.3 ps and
   +7.3 ps (EE9), within the 4 to 6 ps by which a block's hold can read
   worse in flat timing.
-- The engine keeps +1.5 ps of hold at FF (E52), on the scan path from
+- Flat timing keeps +2.5 ps of setup at SS on the input `report_tready`
+  into the report queue's read pointer, +5.1 ps on `sched_req_valid` and
+  +5.4 ps on `sample1_tlast` (E53), since it counts the input budgets from
+  a register whose clock arrives about 28 ps later than the one that the
+  views leave to sign-off, and the specification does not fix the port
+  budgets' reference. With the views, `sched_req_valid` keeps +7.8 ps of
+  hold at FF at the tracker's pin.
+- The engine keeps +1.5 ps of hold at FF (E53), on the scan path from
   `u_config_scan.entry_root[0]_reg` into `scan_root[0]_reg`, whose clock
   comes through the corner group and whose launch through the arbiter
   group.
@@ -152,23 +156,18 @@ signed off there, and the clone was brought forward as the RTL repair
 (3e9e4b0), the bench (0ac7f94) and the engine's placement change (a2783de)
 landed. The change of a2783de acts only in the engine, so the partitions'
 stages were marked up to date (`make -t`) rather than built again. The
-engine was built from synthesis (E47, then E48 at a2783de). E48's
-routed-database stage moved the clock trunk, so the stage was changed and
-run again on E48's threshold-swap database (E49 to E51 in the clone; the
-settings lines that the change adds are read by that stage alone, so the
-stages before it were marked up to date). E52, the stage of f1d8284, was
-built in a second clone of that commit on a copy of the first clone's
-build folder, and its databases were copied back into the first clone,
-brought forward to f1d8284, for sign-off, since sign-off reads the
-partitions' reports from the clone's own build folder. E52 is the engine
-of the figures below. The partitions' sign-off runs wrote
-their figures into `runs/signoff.csv` with `--record`, since the power
-goal adds a figure, and so did the engine's. Every ECO step of the flow,
-the threshold swaps and the routed-database stage, is a scripted stage
-that ran in E52's build, so no ECO script or metal patch of an earlier
-layout stands outside the build. Release 1.0's own record is
-the section Release run 12 of
-[runs/backend_closure.rst](runs/backend_closure.rst).
+engine was built from synthesis (E47, then E48 at a2783de), and its
+routed-database stage was changed and run again on E48's threshold-swap
+database (E49 to E53; the changes act in that stage alone, so the stages
+before it were marked up to date). E53, the stage of 27131d8, ran in the
+clone brought forward to that commit, its hand-off files were completed
+and signed off at f6bf2f8, and it is the engine of the figures below. The partitions' sign-off runs wrote their figures into
+`runs/signoff.csv` with `--record`, since the power goal adds a figure,
+and so did the engine's. Every ECO step of the flow, the threshold swaps
+and the routed-database stage, is a scripted stage that ran in E53's
+build, so no ECO script or metal patch of an earlier layout stands
+outside the build. Release 1.0's own record is the section Release run 12
+of [runs/backend_closure.rst](runs/backend_closure.rst).
 
 | Level | Revision | Verdict | Setup (SS) | Hold (SS, FF) | Power (TT) |
 |---|---|---|---|---|---|
@@ -178,36 +177,35 @@ the section Release run 12 of
 | `srs_tracker` | stale-entry restart | `SIGNOFF OPEN` | +5.3 ps | +7.3 ps | 52.14 mW |
 | `srs_engine` | stale-entry restart | `SIGNOFF OPEN` | +7.4 ps | +1.5 ps | 237.47 mW |
 
-Own checks on E52's databases: the scan shift simulation passes every
-chain (engine 25 chains, 21,414 flops; revised engine 21,446), the
-reset simulation passes, and the displacement report gives 143 added, 0
-moved, 2 resized in the tracker and no change in the top. Flat timing
-passes three of four runs in each revision and fails the functional mode
-at SS on one input path (base -7.8 ps, revision -6.6 ps); the worst port
-register skew is 56.7 ps. The targets check passes at every level (IR drop 1.83% at the top, 2.48% with the lane).
+Own checks on E53's databases: flat timing passes all four runs of each
+revision (setup +2.5 ps at SS, revision +3.3 ps; hold +1.5 ps at FF; port
+register skew at most 56.7 ps), the scan shift simulation passes every
+chain (engine 25 chains, 21,414 flops; revised engine 21,446), the reset
+simulation passes, and the displacement report gives 143 added, 0 moved,
+2 resized in the tracker and no change in the top. The targets check passes at every level (IR drop 1.83% at the top, 2.48% with the lane).
 
 ## Targets and results
 
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
 run. R13, T13 and EE9 are the partitions of release run 13, each with the
-figures of its earlier runs, and E52 is its engine; E19 is the engine of
+figures of its earlier runs, and E53 is its engine; E19 is the engine of
 release run 1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +8.5 ps, revised engine +7.4 ps; flat timing -7.8 ps (base) and -6.6 ps (revision) on the input `sched_req_valid`, missed | R13, T13, EE9, E52 |
-| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +1.5 ps, revised engine +1.5 ps (flat timing +1.5 ps) | R13, T13, EE9, E52 |
-| Port register skew across a boundary | at most 60 ps | 56.7 ps (flat timing, FF; 49.5 ps at SS) | E52 |
+| Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +8.5 ps, revised engine +7.4 ps; flat timing +2.5 ps (base) and +3.3 ps (revision) | R13, T13, EE9, E53 |
+| Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +1.5 ps, revised engine +1.5 ps (flat timing +1.5 ps) | R13, T13, EE9, E53 |
+| Port register skew across a boundary | at most 60 ps | 56.7 ps (flat timing, FF; 49.5 ps at SS) | E53 |
 | Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
 | Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
 | Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
 | Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
-| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E52 (targets) |
-| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E52 |
+| Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E53 (targets) |
+| Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E53 |
 | Standard-cell power, TT (release 1.1 goal) | lane at most 11.0 mW, tracker at most 3.5 mW | lane 14.19 mW, tracker 4.83 mW, revised tracker 4.89 mW; deferred | R13, T13, EE9 |
-| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,921 | R13, T13, E52 |
+| Cells (synthesis) | about 118,000 in all | lane 37,500, tracker 15,368, top 6,921 | R13, T13, E53 |
 | SRAM macros | 35 | 35 | |
 | ECO change | at most 150 cells added, 300 moved, 2 um a move | 143 added, 0 moved, 2 resized (tracker); top unchanged | EE9 |
 | Coverage | 90% of lines and branches | above 98% at every level | sign-off |
