@@ -225,8 +225,8 @@ read in place. The reference model needs only Python 3.
 The test command is `.ci/run`. It runs the function checks of every level
 (lock, design, bench, coverage and mutants), the lane's flow through global
 placement and its floorplan and scan check, and the early constraint checks
-of every level. It took 10.3 minutes on this machine at commit f1d8284, in
-a fresh clone with an empty `HOME`, beside two sign-off runs.
+of every level. It took 10.6 minutes on this machine at commit 91e343f, in
+a fresh clone with an empty `HOME`.
 
 The main `make` targets are listed below. `BUILD` (default `build`) and
 `THREADS` (default 4) may be set on the command line, and a level's stages
