@@ -412,6 +412,14 @@ Displacement test          pass, 7 passed, 0 failed
 Not checked
 ===========
 
+The two one-buffer edits on E52 were tried in ``sta`` sessions that
+connected the remaining buffer to the old net's parasitics, without a new
+extraction; only the edit that the stage made was routed and extracted
+(E53). The input's figures with the views (E52 and E53) come from a
+session of ``sta`` on the hand-off's views, SPEF and SDC with the flow's
+derates and uncertainty, not from sign-off's own reports, which give the
+worst paths only.
+
 The ``reset_cut`` run requires ``apb_pslverr`` only where ``rst_n`` falls at
 least 2.5 ns before the first edge of the access phase, or the access
 begins in reset, since the bench cannot see when the acknowledge crosses.
