@@ -393,11 +393,16 @@ cycle after the edge that accepts a symbol's last beat, whether the
 processor is idle or still reads the other buffer. When the writer has
 followed the reader through one buffer, the new symbol is shown only once
 the reader has read the last word of the older symbol in that buffer, and
-``head_valid`` rises within three cycles of that read. After accepting a
-first beat the lane accepts no other first beat for eight cycles, so
-``sof_credit`` has time to follow the slot it used. ``search_done``
-follows the last report of the symbol, or the end of the last peak search
-when the symbol has no users.
+``head_valid`` rises within three cycles of that read. In both cases
+``head_valid`` stays low while a started symbol waits for the processor,
+and a complete symbol is shown in the first cycle after the edge at which
+the processor takes the started one. The processor takes it in the cycle
+after the edge at which the reader fetches the last word of the symbol
+before, a short symbol padded with zeros to its full length. After
+accepting a first beat the lane accepts no other first beat for eight
+cycles, so ``sof_credit`` has time to follow the slot it used.
+``search_done`` follows the last report of the symbol, or the end of the
+last peak search when the symbol has no users.
 
 ``report_valid``, ``report_data`` and ``report_last`` follow the rule of
 the engine's streams. The peak search keeps one subband waiting and
