@@ -15,9 +15,10 @@ Top-level ports
 ===============
 
 The ports of ``srs_engine`` are listed in the following table. Every port is
-synchronous to the clock named, scan ports, clocks and resets aside, and every output comes
-from a register (the AND with a boundary reset register in the ready
-outputs is the only gate).
+synchronous to the clock named, scan ports, clocks and resets aside. Every
+output comes from a register, apart from the reserved bits, which are tied
+to 0 (the AND with a boundary reset register in the ready outputs is the
+only gate).
 
 =============================  =====  ======  ======  =====================================
 Port                           Dir    Width   Clock   Function
@@ -83,13 +84,13 @@ in the following table. The front end must hold ``tuser`` at its first-beat
 value on every beat of a symbol, because the lane reads it on the first
 beat of whatever it frames as a symbol.
 
-=======  ===============  ==============================================
+=======  ===============  ===========================================================================
 Bits     Field            Meaning
-=======  ===============  ==============================================
+=======  ===============  ===========================================================================
 4:0      ``beam``         analog beam of the port during the symbol
-11:5     ``occasion``     sounding occasion, selects the configuration
-13:12    ``sequence``     symbol sequence number, steps by one per symbol
-=======  ===============  ==============================================
+11:5     ``occasion``     sounding occasion, equal at the four ports (port 0's selects the configuration)
+13:12    ``sequence``     symbol sequence number, equal at the four ports, steps by one per symbol
+=======  ===============  ===========================================================================
 
 A symbol ends at the beat that carries ``tlast`` or at beat 395, whichever
 comes first. A symbol with ``tlast`` before beat 395 is processed with its
@@ -98,9 +99,13 @@ missing REs as zero. Beats after beat 395 up to and including the one with
 symbol's reports carry the error flag, and ``STATUS.FRAME_ERR`` and
 ``FRAME_ERR_COUNT`` of the port are set and incremented once per symbol.
 
-``tready`` is low while the core domain or the lane is in reset, while
-neither symbol buffer has room for the next word, and on the first beat of
-a symbol at port 0 while no descriptor slot is free.
+``tready`` is low while the core domain or the lane is in reset and while
+neither symbol buffer has room for the next word. A lane takes no first
+beat in the eight cycles after the edge that accepts one, and port 0 also
+holds a first beat while no descriptor slot is free. A buffer is freed only
+when its symbol is started or dropped, and a start needs a complete symbol
+of one sequence number at all four ports, so a port that stops sending
+stalls the other three once their buffers are full.
 
 Report stream
 =============
@@ -169,8 +174,8 @@ Bits     Field               Meaning
 Pairs beyond ``count`` are zero. The table holds the updates of a symbol
 no later than 64 cycles after the last report of that symbol has entered
 the tracker. One query is in flight at a time:
-``sched_req_ready`` is low from the accepted request until its response has
-been accepted, and during the post-reset clear. The response is valid no
+``sched_req_ready`` is low from the accepted request until the second edge
+after the one that accepts its response, and during the post-reset clear. The response is valid no
 later than 4,200 cycles after the request was accepted.
 
 APB

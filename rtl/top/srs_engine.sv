@@ -555,7 +555,7 @@ module srs_engine (
     // Top-level scan chains
     // ------------------------------------------------------------------------
 
-    // The flow stitches chains 20 to 23 through the top's own flops
+    // The flow stitches chains 21 to 24 through the top's own flops
     assign scan_out[24:21] = 4'd0;
 
 endmodule
