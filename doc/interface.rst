@@ -411,11 +411,13 @@ last peak search when the symbol has no users.
 
 ``report_valid``, ``report_data`` and ``report_last`` follow the rule of
 the engine's streams. The peak search keeps one subband waiting and
-nothing holds the correlator, so the reports of a subband must all be
-taken before the correlation of the next subband ends, at least
-32 x floor(198 / ``MACS``) cycles after that of their own (1,568 at four
-MACs). A lane held for longer can lose the reports of whole subbands. The
-top takes each report within a few tens of cycles.
+nothing holds the correlator. The search of a subband must therefore have
+put its last report in the output register before the correlation of the
+subband two later ends, at least 32 x floor(396 / ``MACS``) cycles after
+that of its own (3,168 at four MACs), or the subband waiting behind it
+gives no reports. A symbol that loses its last subband gives no
+``report_last`` and no ``search_done``. The top takes each report within a
+few tens of cycles.
 
 Tracker
 -------
@@ -423,7 +425,7 @@ Tracker
 The ports of ``srs_tracker`` are listed in the following table. Every input
 goes to a register within the tracker, through logic at most, and every
 output comes from a register. The scheduler ports run straight to the die
-edge.
+edge, apart from the reserved response bits, which the top ties to 0.
 
 =========================  =====  =====  ===========================================================
 Port                       Dir    Width  Function
@@ -513,17 +515,21 @@ filter table               cleared to power 0 and age 63                unchange
 =========================  ===========================================  ===========================================
 
 The core reset reaches the logic through the reset synchronizer and two
-further ``clk`` registers, and each partition registers it once more at its
-boundary. After ``rst_n`` falls, every ready output of the core domain is
-low from the third rising edge of ``clk`` on, and every valid output from
-the fourth, until ``rst_n`` has risen again. After ``rst_n`` rises, the lanes raise ``sampleP_tready``
-no earlier than the sixth rising edge. After ``presetn`` falls,
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the third
-rising edge of ``pclk`` on. The tracker raises
+further ``clk`` registers, and each partition registers it once more at
+its boundary. After ``rst_n`` falls, every ready output of the core domain
+is low from the third rising edge of ``clk`` on, and every valid output
+from the fourth, until ``rst_n`` has risen again. A beat or request
+accepted at one of the first three edges is lost with the reset, and such
+a request gets no response. After ``rst_n`` rises, the lanes raise
+``sampleP_tready`` no earlier than the sixth rising edge. After
+``presetn`` falls, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
+0 from the third rising edge of ``pclk`` on. The tracker raises
 ``sched_req_ready`` only after its post-reset clear of 128 cycles.
 
-A transfer on a sample, report or scheduler port never completes while the
-logic behind it is in reset, because every ready output of a partition is
-the AND of its ready register and the partition's boundary reset register.
+No beat or request is accepted while the logic behind its port is in
+reset, because every ready output of a partition is the AND of its ready
+register and the partition's boundary reset register. A report or response
+that is already valid can still be taken up to the edge at which its valid
+register is cleared.
 The first access after a reset ends follows the rules of the sections
 above.

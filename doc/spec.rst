@@ -56,7 +56,7 @@ Symbol buffers
 The sample writer packs two beats into one 128-bit word, REs 4w to 4w + 3
 in word w, the earliest RE in bits 31:0. A symbol fills words 0 to 197 of
 one of two buffers. The writer records with each buffer the beam,
-occasion and sequence number of the first beat, the number of beats
+occasion and sequence number of the first beat, the number of words
 written and the framing error. A word that the symbol does not fill is
 written with zeros in its missing REs, and words beyond the end of a short
 symbol are read as zero.
@@ -132,8 +132,8 @@ When a block is complete, its power
 is added, bin by bin, into power bank s mod 2 of its subband s, while the
 next block is summed in the other block bank. The first block of a subband
 writes instead of adding. The subband power P(s, d), the sum of six block
-powers, is below 2^44 and fits the 46-bit word exactly, so no rounding or
-saturation takes place anywhere in the correlation. The four 32x46 banks
+powers, is below 2^44 and fits the 46-bit word exactly, so nothing is
+rounded or saturated after the twiddle products. The four 32x46 banks
 of a lane are the two block banks and the two power banks.
 
 The processor takes 32 cycles for each group, one RE every 8 cycles at four
@@ -175,12 +175,15 @@ entered, is ignored and sets a configuration error, so the lower word is
 kept. A descriptor with no entry is valid and gives no reports.
 
 There are three slots, for the symbol whose last peak search may still
-run, the symbol being processed and the one arriving. Each slot is tagged
-with lane 0's buffer, sequence number and occasion. Lane 0's first beat
-waits while no slot is free. A slot is freed when lane 0 signals
-``search_done`` for its symbol or when lane 0's symbol of that slot is
-dropped, but never while its own scan runs. A queued scan of a slot that
-has been dropped is skipped. Lanes 1 to 3 receive ``sof_credit`` at 1.
+run, the symbol being processed and the one arriving. A slot holds the
+occasion of lane 0's first beat and, once its scan has ended, the
+descriptor. Slots follow lane 0's symbols in order, through a queue of
+symbols not yet started or dropped and a queue of started ones. Lane 0's
+first beat waits while no slot is free. A slot is freed when lane 0
+signals ``search_done`` for its symbol or when lane 0's symbol of that
+slot is dropped, but never while its own scan runs. A queued scan of a
+slot that has been dropped is skipped. Lanes 1 to 3 receive ``sof_credit``
+at 1.
 
 The sequencer starts a symbol when all four lanes hold a complete symbol
 with equal sequence numbers and lane 0's slot has its descriptor. All four
@@ -190,12 +193,12 @@ of the lowest lane whose head no other head follows by one (n + 1 modulo
 4), or lane 0's when all four numbers are present. Every lane whose valid
 head differs from n releases it unprocessed, and ``DROP_COUNT`` of that
 port and ``STATUS.DROP`` count it. The lanes are compared again once every
-command has taken effect. A difference of one or three is thus resolved
-by age, while a difference of two cannot be told apart from its reverse in
-a 2-bit number and is resolved toward the lower lane. A lane whose symbol names another occasion than lane 0's
-sets ``STATUS.OCC_ERR`` and counts in ``OCC_ERR_COUNT``, and its reports
-carry the error flag. Each start sends ``symbol_pulse`` to the tracker and
-counts in ``SYMBOL_COUNT``.
+command has taken effect. A difference of one or three is thus resolved by
+age, while a difference of two cannot be told apart from its reverse in a
+2-bit number and is resolved toward the lower lane. A lane whose symbol
+names another occasion than lane 0's sets ``STATUS.OCC_ERR``, and its
+reports carry the error flag. Each start sends ``symbol_pulse`` to the
+tracker and counts in ``SYMBOL_COUNT``.
 
 Report path
 ===========
@@ -233,7 +236,7 @@ bits 25:0 and a 6-bit age in bits 31:26. Bank ``user[2:0]`` of the eight
 selects bits 31:0 (0) or 63:32 (1) of the word. The write mask writes only
 the entry changed. After a core reset every word is written with power 0
 and age 63 before any update or query is taken, and ``init_done`` rises
-when this has ended.
+in the cycle in which the last word is written.
 
 An update with new measurement X on an entry with power P and age A
 writes
@@ -256,15 +259,16 @@ Updates, age operations and query reads share one pipeline of four stages
 for all banks. R issues the read, M registers the selected bank's read
 data, F computes the new word and W writes it. The read of an operation in
 R is taken before the writes of the three operations ahead of it have
-landed, so F forwards from its own output register (one cycle older) and
-two history registers (two and three cycles older). R and M compare the
-word address against all three and register a one-hot select, so F holds
-only the forward select, the filter and the age logic. Updates enter first,
-age operations in cycles that no update uses, and query reads in cycles
-that neither uses. One operation enters per cycle and read to write-back
-takes at most five cycles. Each bank therefore takes at most one update
-per cycle, and the pipeline as a whole one operation per cycle, which
-covers the 32 updates of a symbol many times over.
+landed. M replaces the read data with the word in W (two operations older)
+or in a history register (three older), and F with its own output register
+(one older). R and M compare the word address with all three and register
+a one-hot select, so F holds only the select of its own output register,
+the filter and the age logic. Updates enter first, age operations in
+cycles that no update uses, and query reads in cycles that neither uses.
+One operation enters per cycle and read to write-back takes at most five
+cycles. Each bank therefore takes at most one update per cycle, and the
+pipeline as a whole one operation per cycle, which covers the 32 updates
+of a symbol many times over.
 
 Query
 -----
@@ -307,13 +311,14 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each pin
 clears a reset synchronizer in its own domain asynchronously, and the
 synchronizer releases on the clock. Two plain registers follow each
-synchronizer, and every synchronous reset of the domain is taken from the
-second of them. The assertion of a reset therefore reaches the logic from a
-clock edge on a timed path, as its release does, and every flop and memory
-write of the domain sees it in the same cycle. Apart from the synchronizers,
-every flop that holds control state has a synchronous reset, because the
-ASAP7 scan flops have no asynchronous one. Datapath registers have no reset,
-since no output depends on them before valid data reaches them.
+synchronizer, and the top's logic takes its synchronous reset from the
+second of them. The assertion of a reset therefore reaches the logic from
+a clock edge on a timed path, as its release does. Each partition
+registers the reset once more, so its flops see assertion and release one
+cycle after those of the top. Apart from the synchronizers, every flop
+that holds control state has a synchronous reset, because the ASAP7 scan
+flops have no asynchronous one. Datapath registers have no reset, since no
+output depends on them before valid data reaches them.
 
 ``rst_n`` also clears a third synchronizer, on ``pclk``, whose output the
 APB slave samples without further stages. The slave thereby sees a core
