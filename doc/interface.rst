@@ -181,11 +181,12 @@ later than 4,200 cycles after the request was accepted.
 APB
 ===
 
-The slave implements APB without ``pprot`` and ``pstrb``. Every access takes
-at least three ``pclk`` cycles, and one that is not cut by a core reset at
-least four, because it crosses to the core domain and back. The access takes effect in one core cycle between the arrival of its
-request in the core domain and ``apb_pready``, so an event that falls in
-that window may be seen before or after it. Bits 1:0 of ``apb_paddr`` are
+The slave implements APB without ``pprot`` and ``pstrb``. Every access
+takes at least three ``pclk`` cycles, and one that is not cut by a core
+reset at least four, because it crosses to the core domain and back. The
+access takes effect in one core cycle between the arrival of its request
+in the core domain and ``apb_pready``, so an event that falls in that
+window may be seen before or after it. Bits 1:0 of ``apb_paddr`` are
 ignored. An access to an unmapped address ends with ``apb_pslverr`` and no
 effect. A write to a read-only register is ignored without error. A read
 of a write-only register returns 0.
@@ -214,7 +215,7 @@ Offset  Register              Access  Reset        Fields
 0x0A0   ``CFG_ERR_COUNT``     RO/WC   0            15:0 configuration errors
 0x0A4   ``OCC_ERR_COUNT``     RO/WC   0            15:0 occasion mismatches
 0x0A8   ``QUEUE_DROP_COUNT``  RO/WC   0            15:0 reports dropped for the stream
-0x0AC   ``SYMBOL_COUNT``      RO/WC   0            15:0 symbols processed
+0x0AC   ``SYMBOL_COUNT``      RO/WC   0            15:0 symbols started, once for all four ports
 ======  ====================  ======  ===========  =================================================
 
 Bits outside the fields read as 0 and ignore writes.
@@ -285,7 +286,8 @@ word. A write with bit 31 clear copies the word into ``CFG_RDATA_LO`` and
 The occasion sequencer and APB share the memory. A scan that has begun
 runs to its end. When an APB command and a queued scan both wait, the APB
 command goes first. A scan therefore sees every write whose access ended
-before the scan began, and none that ends after it.
+before the scan began, and no write whose access began after it. A write
+in progress when the scan begins may or may not be seen.
 
 Leakage table
 -------------
@@ -312,21 +314,22 @@ an APB reset is therefore never taken for the next access.
 The APB side sees a core reset through a synchronizer of its own on
 ``pclk``, which ``rst_n`` clears at once, so that a pulse of any width is
 seen at the next rising edge of ``pclk`` and until the second rising edge
-after ``rst_n`` rises. An access in progress at that edge whose acknowledge
-has not crossed, and every access begun before the synchronizer releases,
-is cut. Its request is dropped and it ends with ``apb_pslverr`` in its
-access phase. The core side answers with abort a request that is still
-high when it leaves reset, so a cut access is never served with the
+after ``rst_n`` rises. An access in progress at that edge that has not yet
+raised ``apb_pready``, and every access begun before the synchronizer
+releases, is cut. Its request is dropped and it ends with ``apb_pslverr``
+in its access phase. The core side answers with abort a request that is
+still high when it leaves reset, so a cut access is never served with the
 cleared ``CFG_WDATA_LO/HI`` or ``LEAK_WDATA``. The outcomes of a reset of
 one domain are listed in the following table.
 
 ======================================  ==========================================================
 Case                                    Outcome
 ======================================  ==========================================================
-``presetn`` low                         ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0
+``presetn`` low                         ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the
+                                        third rising edge of ``pclk`` after ``presetn`` falls
 access begins while ``rst_n`` is low    the access ends with ``apb_pslverr`` and no effect
-``rst_n`` falls during an access        the access ends with ``apb_pslverr``, unless its acknowledge had
-                                        already crossed, in which case it ends normally; a register
+``rst_n`` falls during an access        the access ends with ``apb_pslverr``, unless ``apb_pready`` had
+                                        already risen, in which case it ends normally; a register
                                         write has no lasting effect, and a memory command may have
                                         been applied
 access begins after ``rst_n`` rises     served when its setup phase begins at the third rising edge

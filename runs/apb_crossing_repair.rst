@@ -52,14 +52,14 @@ request reach an armed core, which served it as a new access. The reset
 had cleared ``CFG_WDATA_LO/HI``, ``LEAK_WDATA`` and the registers by then.
 
 ``rst_n`` now also clears a reset synchronizer on ``pclk``, whose output
-the slave samples without plain stages. The slave sees a pulse of any width
-at its next ``pclk`` edge, drops a request whose acknowledge has not
-crossed, and ends that access, and every access begun before the
-synchronizer releases, with ``apb_pslverr``. A request dropped while the
-core is in reset is never served, because the core answers with abort a
-request that is still high when it leaves reset. The change adds three
-flops and 25 cells to the top (6,921 cells after synthesis against 6,896
-in sign-off's count).
+the slave samples without plain stages. The slave sees a pulse of any
+width at its next ``pclk`` edge. It drops the request in flight and ends
+with ``apb_pslverr`` the access in progress, unless that access has
+already raised ``apb_pready``, and every access begun before the
+synchronizer releases. A request dropped while the core is in reset is
+never served, because the core answers with abort a request that is still
+high when it leaves reset. The change adds three flops and 25 cells to the
+top (6,921 cells after synthesis against 6,896 in sign-off's count).
 
 Engine runs
 ===========
