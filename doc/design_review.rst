@@ -24,18 +24,18 @@ in the design and the test or run that covers it.
 | windows at bin 4c swapped the users of       |          |                                          |                                      |
 | shifts 1 and 7, 2 and 6, and 3 and 5.        |          |                                          |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R2. Descriptor overwritten in use. The next  | serious  | Three descriptor slots tagged by buffer, | Bench run ``sequencer``, with one    |
-| symbol's scan ends about 150 cycles after a  |          | sequence number and occasion, with       | port stalled for a symbol and        |
-| symbol starts, while that symbol needs its   |          | queued scans. Lane 0's first beat waits  | back-to-back symbols of three        |
-| root for 6,336 cycles and its users until    |          | while no slot is free.                   | occasions and roots.                 |
-| its last peak search. With one port stalled, |          |                                          |                                      |
+| R2. Descriptor overwritten in use. The next  | serious  | Three descriptor slots, each holding the | Bench run ``sequencer``, with one    |
+| symbol's scan ends about 150 cycles after a  |          | occasion and descriptor and following    | port stalled for a symbol and        |
+| symbol starts, while that symbol needs its   |          | lane 0's symbols in order, with queued   | back-to-back symbols of three        |
+| root for 6,336 cycles and its users until    |          | scans. Lane 0's first beat waits while   | occasions and roots.                 |
+| its last peak search. With one port stalled, |          | no slot is free.                         |                                      |
 | three descriptors are live.                  |          |                                          |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R3. Forwarding over one cycle only. An       | serious  | F forwards from its output register and  | Bench run ``tracker``, with updates  |
-| update entering R in cycle t writes at the   |          | two history registers, with one-hot      | to one entry one to three cycles     |
-| end of t + 3, so an age operation on its     |          | selects registered in R and M.           | apart while age passes run           |
-| entry entering at t + 2 or t + 3 read the    |          |                                          | (``AGE_TICK`` of 1).                 |
-| old entry and undid the update.              |          |                                          |                                      |
+| R3. Forwarding over one cycle only. An       | serious  | M forwards the words two and three       | Bench run ``tracker``, with updates  |
+| update entering R in cycle t writes at the   |          | operations older (W and a history        | to one entry one to three cycles     |
+| end of t + 3, so an age operation on its     |          | register), F its own output register,    | apart while age passes run           |
+| entry entering at t + 2 or t + 3 read the    |          | with one-hot selects registered in R     | (``AGE_TICK`` of 1).                 |
+| old entry and undid the update.              |          | and M.                                   |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R4. Accumulator overflow. A full-scale RE on | moderate | Replaced by the block sums of C1. Every  | Bench run ``overflow``, with         |
 | one axis summed over 198 REs reaches         |          | sum fits its word without rounding or    | full-scale symbols checked against   |
