@@ -4,18 +4,22 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Six short scripts judge the targets of the engine that the sign-off
-command does not measure: the reset state of the control outputs in a
-four-state simulation, the scan chains of each placed level, the flat
-timing of the whole engine from the final netlists and parasitics of every
-level, the floorplan and implementation targets of the specification, the
-feed points of the engine's IR analysis, and the displacement of the ECO
-revision against the limits of the change.
-Each script prints one verdict line (``CHECK PASS`` or ``CHECK FAIL``, the
-check and the level or corner) and exits with a non-zero code on failure.
-An input that is missing, a tool that fails or times out, and an output
-line that cannot be read are failures. Work files are written under
-``build/checks``.
+Seven short scripts judge the targets of the engine that the sign-off
+command does not measure: the floorplan and scan plan of each placed
+level, the reset state of the control outputs in a four-state simulation,
+the scan chains of each placed level, the flat timing of the whole engine
+from the final netlists and parasitics of every level, the floorplan and
+implementation targets of the specification, the feed points of the
+engine's IR analysis, and the displacement of the ECO revision against the
+limits of the change. Each script ends with a verdict line and exits with
+a non-zero code on failure. The verdict is ``CHECK PASS``, ``CHECK
+PARTIAL`` or ``CHECK FAIL`` with the check and the level, except that the
+floorplan check prints ``check_floorplan:`` with its database and the feed
+points print ``PASS power_sources`` or ``FAIL power_sources``. An input
+that is missing, a tool that fails or times out, and an output line that
+cannot be read are failures. Work files are written under
+``build/checks``, and the displacement cases under
+``build/eco/displacement_cases``.
 
 Checks
 ======
@@ -32,6 +36,26 @@ each was seen to fail.
      - Judges
      - Run
      - Seen to fail on
+   * - Floorplan
+     - a placed or globally placed database of the level, its floorplan
+       database and ``flow/settings/LEVEL.tcl``
+     - The flow's routing and supply pin layers and its starting
+       utilization are those of the specification, and the floorplan
+       database's utilization is within one point of it. Every macro has an
+       allowed orientation and no row enters its keep-out. In the tracker,
+       the update pipeline's partial blockage holds its region, and the
+       rows around the stage F flops, below the block's average density.
+       Every channel between two facing partitions is at most 12 um wide.
+       Every pin is placed on its interface's layer and edge, and every
+       supply pin has a shape on the supply layer. Every scan flop takes
+       its enable from ``scan_en`` and lies on one planned chain, which runs
+       from ``scan_in`` to ``scan_out`` of its number in one clock domain,
+       holds at most 1,050 flops and ends on no synchronizer stage.
+     - ``make check-floorplan-lane`` (after ``make place-lane``), and
+       ``make ci-place`` in CI on the globally placed lane
+     - the placed lane of release run 13 with one macro turned by 90
+       degrees, written by ``tests/cases/rotated_macro.tcl`` (the
+       orientation and a row in the macro's keep-out)
    * - Reset state
      - RTL of every level, the macro models and a behavioural model of
        ``ICGx1_ASAP7_75t_R``
@@ -129,12 +153,13 @@ each was seen to fail.
      - Both modes were timed at both corners with parasitics from the final
        files in ``build``, after their last change, and every partition
        instance has at least one register-to-register path across its
-       boundary. Each
-       register that ends such a path is paired with the start of its worst
-       setup and its worst hold path. For each instance the clock arrival
-       at its port registers and at the registers on the other side (mean
-       of early and late) and the skew of every pair are printed, and no
-       pair differs by more than ``--port-skew-limit-ps``.
+       boundary. Each register that ends such a path is paired with the
+       start of its worst setup and its worst hold path. For each instance
+       the pair count, the clock arrival at its port registers and at the
+       registers on the other side (mean of early and late) and the range of
+       the pair skews are printed, and no pair differs by more than
+       ``--port-skew-limit-ps``. Every pair is listed in
+       ``build/checks/flat_timing/MODE_CORNER_port_pairs.csv``.
      - ``make targets``, which passes ``--port-skew-limit-ps 60``
      - reports made by ``tests/cases/checks/make_target_reports.py``: a
        report timed without parasitics (``--fault estimate``), and a lane
@@ -165,7 +190,8 @@ each was seen to fail.
      - ``openroad -no_init -exit -python scripts/power_sources.py
        --database build/srs_engine/final.odb --output FILE``
      - ``tests/cases/checks/short_vdd_straps.txt`` (``--straps``), the M7
-       straps of the routed engine with every VDD strap east of 340 um cut
+       straps of an earlier routed engine (die 384.912 by 257.04 um) with
+       every VDD strap east of 340 um cut
        at 144.588 um, which leaves three north-east positions without a
        VDD point
    * - ECO displacement
@@ -174,7 +200,7 @@ each was seen to fail.
      - Cells of the revision are matched to the base by name, fillers and
        decaps aside. Added, removed, moved and resized cells are counted,
        with the largest move as a Manhattan distance, and the fillers
-       removed, put back and added. The sums over both levels are held to
+       removed, kept and added. The sums over both levels are held to
        at most 150 added cells, 300 moved cells and a largest move of 2 um
        (``ECO_MAX_ADDED``, ``ECO_MAX_MOVED`` and ``ECO_MAX_MOVE_UM`` in
        ``eco/eco.mk``). The top is printed as not measured until its

@@ -68,7 +68,9 @@ Every input of the engine changes on a falling clock edge and every output
 is sampled there, so no bench process races the engine's registers. ``clk``
 runs at ``+period_ns`` and ``pclk`` at 10 ns from an offset of 3.3 ns, so
 that the edges of the two clocks drift against each other. Both resets are
-asserted by an edge just after time 0 and released on falling clock edges.
+asserted just after time 0 and released 0.1 ns after a falling clock edge,
+except the pulses of ``reset_cut``, which rise at any phase at least 20 ps
+from a ``clk`` edge.
 
 Checks in every run
 -------------------
@@ -114,11 +116,13 @@ reordered. Exactly 256 of them must reach the stream, and the number missing
 must equal ``QUEUE_DROP_COUNT``.
 
 Every run writes all 128 configuration words before its first symbol. Only
-the ``tracker`` run writes the leakage table. Before its first query it
-writes every word that a query can read, those between beam 0 and the
-beams that it sends, and before its leakage queries it writes all 256
-words. The other runs query with ``LEAK_THRESHOLD`` at 0xFF, which every
-leakage byte passes.
+the ``tracker`` run writes the leakage table for its queries. Before its
+first query it writes every word that a query can read, those between beam
+0 and the beams that it sends, and before its leakage queries it writes
+all 256 words. The ``registers`` run writes words 0, 0x5A and 0xFF and
+reads them back, and its one query asks for a single user, which no
+leakage affects. The other runs query with ``LEAK_THRESHOLD`` at 0xFF,
+which every leakage byte passes.
 
 Short core reset pulses
 -----------------------
@@ -265,7 +269,7 @@ Results
 =======
 
 The bench was run at commit 0ac7f94 by ``signoff run signoff/srs_engine.toml
---only bench,coverage -j 3`` into ``build/verif/bench_engine``, with
+--only bench,coverage -j 3 --out build/verif/bench_engine``, with
 Verilator 5.046 (``--timing``) on the RTL with the simulation models of the
 macros and a behavioural clock gate. It ran three runs at a time on a shared
 machine of 15 CPUs, whose one-minute load average rose from 10 to 15 during
@@ -324,17 +328,13 @@ all ones, and every run passed.
 Lane
 ----
 
-Commit c57b481 took the constant and duplicate registers out of the lane's
-RTL, after the comparison of the synthesized lane with its RTL had left them
-unpaired. The lane's function checks were then run again on that commit by
-``signoff run signoff/srs_lane.toml --only
-lock,design,bench,coverage,mutants -j 3``, which tests the lane through the
-engine's bench. The results are listed in the following table.
+Sign-off tests the lane through the engine's bench. In release run 13 its
+function checks gave the results in the following table.
 
 ========  ======  ============================================================
 Check     Result  Figures
 ========  ======  ============================================================
-lock      pass    2 of 2 items
+lock      pass    3 of 3 items
 design    pass    14 of 14 items
 bench     pass    12 of 12 runs, 8.0 cycles per RE in the workload
 coverage  pass    99.72% of lines (1,084 of 1,087), 99.54% of branches
@@ -343,68 +343,52 @@ mutants   pass    28 of 30 in the general draw, 19 of 20 in control logic
 ========  ======  ============================================================
 
 The lines not reached are the default arm of the peak search's state machine
-(``srs_peak_search.sv:264``) and the default entry of the Zadoff-Chu table
-(``srs_zc_table.svh:403``). The branch not reached is the wrapped arm of
-the root step at ``srs_lane_descriptor.sv:74``, which only a root of 787 or
-more takes, and no run's descriptor holds one. The comparison of the lane's
-synthesized netlist with this RTL passes all 7 items, and 18 of its 12,315
-points rest on random cycles rather than a proof.
+(``srs_peak_search.sv:264`` and 265) and the default entry of the Zadoff-Chu
+table (``srs_zc_table.svh:403``). The branch not reached is the wrapped arm
+of the root step at ``srs_lane_descriptor.sv:74``, which only a root of 787
+or more takes, and no run's descriptor holds one. The comparison of the
+lane's synthesized netlist with its RTL passes all 7 items, and 19 of its
+12,315 points rest on random cycles rather than a proof.
 
 Engine
 ------
 
-Commit 929dcc3 registers the decoded read select of the top ahead of its
-read mux, and every register access completes one core cycle later. The
-engine's function checks were run again by ``signoff run
-signoff/srs_engine.toml --only lock,design,bench,coverage,mutants -j 3``,
-first on that commit and then on commit c57b481, which holds this change
-and the lane's. The results of the second run are listed in the following
-table.
+The engine's function checks gave the results in the following table in
+release run 13.
 
 ========  ======  ============================================================
 Check     Result  Figures
 ========  ======  ============================================================
-lock      pass    2 of 2 items
+lock      pass    3 of 3 items
 design    pass    14 of 14 items
 bench     pass    12 of 12 runs, 8.0 cycles per RE in the workload
-coverage  pass    98.97% of lines (2,014 of 2,035), 98.75% of branches
-                  (1,030 of 1,043)
+coverage  pass    98.98% of lines (2,028 of 2,049), 98.66% of branches
+                  (1,034 of 1,048)
 mutants   pass    30 of 30 in the general draw, 20 of 20 in control logic
 ========  ======  ============================================================
 
-The first run gave the same verdicts, with 2,008 of 2,029 lines covered.
-Both runs simulated 586 us in their twelve bench runs, the queue kept 256
-reports and dropped 128, and of the eleven cut accesses two were served and
-nine refused. Every line and branch of the new select and completion logic
-is covered, and no drawn mutant survived.
-
-The four-state reset check passed on commit 929dcc3. On commit c57b481 it
-fails, because Icarus refuses the loop-indexed assignment of the lane's
-correlator at ``srs_correlator.sv:230`` and so cannot compile the RTL.
+The four-state reset check passes in the same run, with 47 control outputs
+known over 200 core cycles after reset.
 
 Mutants
 -------
 
-The mutant checks were run by ``signoff run signoff/srs_LEVEL.toml --only
-mutants -j 3``, each level into its own folder under ``build/verif``. The
-lane's row is from the lane run on commit c57b481 (section Lane), and the
-engine's from the engine run on that commit (section Engine). The results
-are listed in the following table.
+The mutant checks are part of each level's sign-off. Their results in
+release run 13 are listed in the following table.
 
-=======  ============  =============  =========  ===================================
-Level    General draw  Control logic  Survivors  Output
-=======  ============  =============  =========  ===================================
-Lane     28 of 30      19 of 20       3          lane run on commit c57b481
-Tracker  27 of 30      20 of 20       3          ``build/verif/mutants_tracker``
-Engine   30 of 30      20 of 20       0          engine run on commit c57b481
-=======  ============  =============  =========  ===================================
+=======  ============  =============  =========
+Level    General draw  Control logic  Survivors
+=======  ============  =============  =========
+Lane     28 of 30      19 of 20       3
+Tracker  27 of 30      20 of 20       3
+Engine   30 of 30      20 of 20       0
+=======  ============  =============  =========
 
-The lane's control draw gave 17 of 20 before the first-symbol ready check.
-That check catches lane mutant 93 (``srs_lane_writer.sv:248``, the word
-register taken as still full in the cycle it is written), which lowered
-``sample_tready`` every other beat and changed no report. The first
-failure of the mutant is in the ``registers`` run, and a copy of it fails
-every run at beat 4 of the first symbol after reset.
+The first-symbol ready check catches a writer that takes its word register
+as still full in the cycle it is written (``srs_lane_writer.sv:248``),
+which lowers ``sample_tready`` every other beat and changes no report. A
+copy of the writer with that fault failed every run at beat 4 of the first
+symbol after reset.
 
 The short pulses of ``reset_core`` were aimed at lane mutant 7 but do not
 catch it, because the drawn mutant removes the reset of ``head_occasion``
@@ -413,19 +397,13 @@ reset, which a copy of the writer showed as ``DROP_COUNT0`` reading 1 after
 the pulse at beat 395.
 
 The survivors and the reasons that no port of the engine shows them are
-listed in the following table. Each was checked with a copy of the mutated
-module and a monitor of the change. Every copy passed all twelve runs of
-the bench at commit f6eb548 from the all-ones start of the mutant check
+listed in the following table. Each was checked at commit f6eb548 with a
+copy of the mutated module and a monitor of the change. Every copy passed
+all twelve runs of the bench from the all-ones start of the mutant check
 (``+verilator+rand+reset+1``) and from a start of zeros, which gave the
-counts in the table. The three lane survivors make the same changes as
-lane mutants 6, 27 and 94 of the draw before commit c57b481, in logic that
-the commit left as it was, so their traces were not repeated.
-
-Lane mutant 103 of that draw, ``data_last_re`` never loaded in
-``srs_lane_reader.sv``, is gone with its register. At four MACs every word
-holds four REs, so the register only ever held 3. From a start of zeros the
-mutant lost every RE after the first of each word, and no run can set the
-start value of an internal register.
+counts in the table. The lane survivors were traced as mutants 6, 27 and
+94 of an earlier draw, whose changes are the same, and the traces were not
+repeated on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +422,7 @@ start value of an internal register.
      - 384 to 5,120 extra reads for each lane and run, and no cycle in
        which the two read one bank
    * - Lane 95
-     - ``srs_block_power.sv:267``, power bank also read for the first block
+     - ``srs_block_power.sv:275``, power bank also read for the first block
        of a subband
      - The block power masks the word read for a first block. The peak
        search's address has the shared read port whenever it reads, and it
@@ -481,6 +459,9 @@ start value of an internal register.
 Regenerating the vectors
 ========================
 
-``python3 model/gen_cases.py`` rewrites every file in ``tests/cases`` and
-``python3 -m unittest test_srs_model``, run in ``model``, tests the model.
-The generated files are committed, so the bench needs no Python.
+``python3 model/gen_cases.py`` rewrites the vectors of the twelve base
+runs and ``waves.hex`` in ``tests/cases``. The ``eco_*`` vectors are
+written from the patched model by ``make eco-cases``, and ``make
+eco-check-cases`` compares them with the committed files. ``python3 -m
+unittest test_srs_model``, run in ``model``, tests the model. The
+generated files are committed, so the bench needs no Python.

@@ -21,10 +21,13 @@ documents are listed in [doc/index.rst](doc/index.rst).
 ## Status
 
 **Release 1.0 and the APB crossing repair: every level of both revisions
-passes every sign-off check but the deferred release 1.1 power goal, and
-the project's own checks pass.**
-Release 1.0 is commit 5422b63, on which `signoff` gave `SIGNOFF PASS` at
-every level of both revisions (release run 12). The top's RTL has changed
+passes every sign-off check but the deferred release 1.1 power goal of the
+partitions, which leaves the engines' `levels` check open, and the
+project's own checks pass.**
+Release 1.0 is commit 5422b63, which records release run 12, a clean
+checkout of c1e8a53 on which `signoff` gave `SIGNOFF PASS` at every level
+of both revisions. The commits between them change documents and records
+only. The top's RTL has changed
 once since, in commit 3e9e4b0, so that an APB access cut by a core reset
 ends with `apb_pslverr` and is never served after the reset with the
 cleared holding registers (bench run `reset_cut`). Release run 13 built
@@ -224,13 +227,15 @@ read in place. The reference model needs only Python 3.
 
 The test command is `.ci/run`. It runs the function checks of every level
 (lock, design, bench, coverage and mutants), the lane's flow through global
-placement and its floorplan and scan check, and the early constraint checks
-of every level. It took 10.6 minutes on this machine at commit 91e343f, in
+placement and its floorplan and scan check, the early constraint checks
+of every level, and the displacement report's cases
+(`make eco-displacement-test`). It took 10.6 minutes on this machine at commit 91e343f, in
 a fresh clone with an empty `HOME`.
 
-The main `make` targets are listed below. `BUILD` (default `build`) and
-`THREADS` (default 4) may be set on the command line, and a level's stages
-are remade only when their inputs change.
+The main `make` targets are listed below. `THREADS` (default 4) may be set
+on the command line, and a level's stages are remade only when their
+inputs change. `BUILD` (default `build`) moves the flow's stages only,
+because sign-off and the project's checks read `build`.
 
 | Target | Result |
 |---|---|
@@ -250,6 +255,8 @@ are remade only when their inputs change.
 | `make ci-place` | the lane through global placement, as CI runs it |
 
 A full build, `make handoff THREADS=8`, takes about two hours on 15
-cores, most of it in the engine's detailed routing. `python3 model/gen_cases.py` rewrites the vectors in
-`tests/cases`. The project's own checks are described in
+cores, most of it in the engine's detailed routing. `python3
+model/gen_cases.py` rewrites the vectors of the base bench runs in
+`tests/cases`, and `make eco-cases` those of the revision. The project's
+own checks are described in
 [doc/checks.rst](doc/checks.rst).
