@@ -78,12 +78,13 @@ what lies outside the partition at the top. Three kinds of port occur:
 * A scheduler port of the tracker runs to an east die pin across the
   5 um strip of the top. Its budget is the top's 765 ps plus 60 ps for the
   top's port buffer and the wire of the strip.
-* Every other port meets a register of the top. The period is split so that
-  40% of it (470 ps) lies outside the partition, for the top's wire and the
+* Every other port but scan meets a register of the top. The period is
+  split so that 40% of it (470 ps) lies outside the partition, for the top's wire and the
   logic next to the top's register, and the rest, less the setup
   uncertainty (671 ps), inside. The port register needs only a small part
   of the inside share, and the top, which is timed with the partition's own
-  Liberty view, has the difference.
+  Liberty view, has the difference. The scan ports get half the period
+  (588 ps) outside, as at the top.
 
 The longest sample route was estimated at 350 um of M6 and M7 for the
 first engine outline, with lanes 184 um wide, from a west pin near a

@@ -302,8 +302,10 @@ Clock       ``func``    ``shift``   Domain
 
 The two clocks are asynchronous. Setup uncertainty is 35 ps and hold
 uncertainty 8 ps on both clocks in both modes. The functional mode holds
-``scan_en`` at 0, and the shift mode holds it at 1. Both modes are timed at
-the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C).
+``scan_en`` at 0, and the shift mode holds it at 1. The flow times and
+repairs both modes at the slow corner (SS, 0.63 V, 100 C) and the fast
+corner (FF, 0.77 V, 0 C), and sign-off also times them at the typical
+corner (TT, 0.70 V).
 
 Resets
 ------
@@ -427,7 +429,8 @@ Core area (um2)                     10,030        15,519         8,840         9
 Die (um)                          110 x 90   137.4 x 121      62 x 143  76.5 x 142.6
 ============================  ============  ============  ============  ============
 
-The dies include a core margin of 2.16 um on each side.
+The measured dies include a core margin of 2.16 um on each side, and the
+plan's are rough shapes without one.
 
 Sounding lane
 -------------
@@ -459,18 +462,20 @@ Die
 
 The die is a 3:2 rectangle of 382.32 by 254.88 um (run E3), against a
 first estimate of 309 by 206 um that assumed the planned lane size. The
-four lanes stand in two rows of two in its west part, 286.6 by 250.6 um
-with their channels. The upper row is mirrored (MX), so that the pin edge of every
-lane faces the horizontal channel between the rows. The tracker stands in
-the south-east corner. The top's own logic and its two memories fill the
-north-east corner, about 74 by 63 um, under the APB and report pins. The
-report arbiter and the occasion sequencer stand in the vertical channel
-between the lanes and the east column. Every channel between two partitions
-is at most 12 um wide: 8.64 um between the lane rows and 11.88 um between
-the lane columns and between the lanes and the tracker. These widths make
-the outline exactly 3:2, since the two lane rows with their channel are
-254.88 um tall and the lanes, channels, tracker and scheduler strip
-382.32 um wide.
+four lanes stand in two rows of two in its west part, 286.4 by 250.6 um
+with their channels. The upper row is mirrored (MX), so that the pin edge
+of every lane faces the horizontal channel between the rows. The tracker
+stands in the south-east corner. The top's own logic and its two memories
+fill the north-east corner above the tracker, about 80 by 108 um, under
+the APB and report pins. The occasion sequencer stands in the row channel
+beside the east lanes' pins, and the report arbiter above the tracker
+beside the column channel. Every channel between two partitions is at most
+12 um wide: 8.64 um between the lane rows and 11.664 um between the lane
+columns and between the lanes and the tracker. These widths make the
+outline exactly 3:2, since the two lane rows with their channel and the
+core margins are 254.88 um tall, and the west margin, the lanes, the
+channels, the tracker and the scheduler strip 382.32 um wide on the 0.432
+um outline pitch.
 
 The top can route over a lane on M6 and M7 and over the tracker on M7
 alone, because a lane routes up to M5 and the tracker up to M6. Every
@@ -508,8 +513,10 @@ Level      Rails                        Straps                                  
 =========  ===========================  ======================================  ===========
 Lane       M1 and M2                    M5, vertical                            M5
 Tracker    M1 and M2                    M5 vertical, M6 horizontal              M6
-Top        M1 and M2 in its own region  M6 joining the lanes, M7 joining the    M7
-                                        tracker and the M6 straps
+Top        M1 and M2 in its own region  M5 pairs in its own region, stepped     M7
+                                        off the lanes' pins, M6 joining the
+                                        lanes, M7 joining the tracker and the
+                                        M6 straps
 =========  ===========================  ======================================  ===========
 
 The top's grid ends at M7, within its routing limit, and its M7 straps are
@@ -528,8 +535,9 @@ and down the cuts onto the partitions' pins. The drop was computed with a
 resistance model of the top grid on one net, which joins each partition to
 its pin straps as the sign-off IR check does (``scripts/grid_drop.py``,
 with the sheet resistances 0.38 ohm on M6 and 0.401 ohm on M7 and 8.2 and
-11.8 ohm a cut on V6 and V5). Against the first routed engine E7 the model
-gave 29.5 mV at the tracker where the sign-off check measured 32.1 mV. The
+11.8 ohm a cut on V6 and V5). The model holds the floorplan of the first
+routed engine E7. On E7 it gave 30.0 mV at the tracker on VSS, where the
+sign-off check, with the feed points of that run, measured 30.7 mV. The
 currents and the grid are listed in the following table.
 
 =============================  ==========================  ==========================
@@ -542,18 +550,19 @@ Top M7 straps, each net        0.544 um every 10.8 um      0.544 um every 3.6 um
 Top M6 straps, each net        0.288 um every 5.4 um       0.544 um every 3.6 um
 Tracker M6 pins, each net      0.288 um every 5.4 um       0.544 um every 2.16 um
 V5 cuts onto a lane pin        2                           16
-Drop to the lanes (model)      20.9 mV                     12.3 mV
+Drop to the lanes (model)      21.8 mV                     12.3 mV
 Drop to the tracker (model)    30.0 mV                     10.6 mV
-Drop, sign-off check           32.1 mV (E7)                see the run records
+Drop, sign-off check           40.9 mV (E7)                12.8 mV (E53)
 =============================  ==========================  ==========================
 
 With the spacing that the technology requires next to a wide wire, the
 straps take 38% of the M6 and M7 tracks over the lanes and 63% of the
-tracker's M6 tracks, where its own routing used under 7% at placement.
-Widening the top's straps alone levelled off near 22 mV at the tracker,
-because its 0.288 um pins carried the current sideways from the fed M7
-straps, so the tracker's pins were widened too. The drop figures are the
-worst of VDD and VSS.
+tracker's M6 tracks, where its own routing used under 7% at placement. In
+the model, widening the top's straps alone left about 24 mV at the
+tracker, because its 0.288 um pins carried the current sideways from the
+fed M7 straps, so the tracker's pins were widened too. The drop figures
+are the worst of VDD and VSS. E7's worst drop lay on VDD at the
+configuration memory in the top's region, and E53's on VSS at a lane.
 
 The specification's static drop of 3% is shared out as 1% within each
 partition and 2% at the top, because the drop inside a partition adds to
@@ -571,8 +580,8 @@ Engine, pin to cell         3%  21 mV
 =======================  =====  ==========
 
 The analysis adds 1.5 mW for each 256x128 memory and 0.8 mW for each other
-macro. The resulting memory power of each level is listed in the following
-table.
+macro to the Liberty power of the memories. The power added at each level
+is listed in the following table.
 
 =========  ======================  ==========
 Level      Macros                  Power (mW)
@@ -595,17 +604,17 @@ that channel to the row channel, where a centre buffer stands. From there
 one line runs west along the row channel to a split midway between the two
 columns of lane clock pins, and from the split one tap stands in the row
 channel at each column. The upper lanes are mirrored, so a tap's two lane
-pins face each other 8.6 um apart and one buffer drives both. A second line
-leaves the centre buffer for a tap at the tracker's clock pin, at the
-middle of its north edge. Every line starts with a buffer of its own, so
-that lines leaving one point never share a wire, and every stage of the
-trunk is a ``BUFx16f_ASAP7_75t_R`` that drives at most 170 um of wire.
-Every trunk net is routed at twice the minimum spacing, and at three times
-the minimum width on M6 and M7, where its spacing is 0.072 um, the
-technology's spacing beside a wire wider than 0.033 um. The router takes
-most of the trunk on M4 (the horizontal runs) and M5 (the vertical ones),
-and the lanes' line through M2, M6 and M7 around the lanes' pins in the
-row channel (run E37).
+pins face each other 8.6 um apart and one buffer drives both. A second
+line leaves the centre buffer for a tap at the tracker's clock pin, on its
+north edge 31.7 um from its west side. Every line starts with a buffer of
+its own, so that lines leaving one point never share a wire, and every
+stage of the trunk is a ``BUFx16f_ASAP7_75t_R`` that drives at most 170 um
+of wire. Every trunk net is routed at twice the minimum spacing, and at
+three times the minimum width on M6 and M7, where its spacing is 0.072 um,
+the technology's spacing beside a wire wider than 0.033 um. The router
+takes most of the trunk on M4 (the horizontal runs) and M5 (the vertical
+ones), and the lanes' line through M2, M6 and M7 around the lanes' pins in
+the row channel (run E37).
 
 The top's registers stand in four groups: the row channel on either side
 of the lanes' split (the sequencer, beside the east lanes' pins, and a few
@@ -649,24 +658,24 @@ since the top's own tree is only about 250 ps deep.
 The balance is computed on placement estimates, which give every clock
 wire the resistance and capacitance of M5. The trunk's nets, at double
 spacing with few neighbours, extracted at 0.146 fF/um along their
-horizontal runs and 0.070 fF/um along their vertical ones, against
-0.172 fF/um estimated (run E37, 19 nets), and their resistance within 6%
-of the estimate. Estimated so, the north-east corner's groups, behind the
-longest vertical runs, came out 56 to 70 ps earlier in the routed engine
-than the tree stage had them, the lanes 24 to 29 ps and the row channel's
-groups 12 to 19 ps, so the corner's registers ran 40 to 60 ps ahead of the
-lanes' port registers. The tree stage therefore writes its estimate,
-gives each trunk net the capacitance of its horizontal and vertical extent
-at the extracted figures, and reads it back. On E37's routed database this
-estimate puts the corner's groups 2 to 16 ps late and the tracker within
-1 ps; the lanes' line, whose route through M2 adds 28% to its resistance,
-stays 18 to 23 ps early, and the row channel's groups behind it 22 to
-35 ps. On the extracted routed database, the routed-database stage gives
-one more delay buffer to each register leaf whose mean arrival at the slow
-corner lies more than 30 ps before the median leaf's, where hold at its
-registers' inputs and setup from their outputs leave room (run E52: the
-report queue's memory address and enable registers, 36.6 ps before the
-median on E48's extraction).
+horizontal runs and 0.070 fF/um along their vertical ones, against 0.172
+fF/um estimated (run E37, 19 nets), and their resistance within 6% of the
+estimate. Estimated so, the north-east corner's groups, behind the longest
+vertical runs, and the arbiter's came out 56 to 70 ps earlier in the
+routed engine than the tree stage had them, the lanes 24 to 29 ps and the
+row channel's groups 14 to 20 ps, so the corner's registers ran 40 to 60
+ps ahead of the lanes' port registers. The tree stage therefore writes its
+estimate, gives each trunk net the capacitance of its horizontal and
+vertical extent at the extracted figures, and reads it back. On E37's
+routed database this estimate puts the corner's groups 2 to 16 ps late and
+the tracker within 1 ps; the lanes' line, whose route through M2 adds 28%
+to its resistance, stays 18 to 23 ps early, and the row channel's groups
+behind it 22 to 35 ps. On the extracted routed database, the
+routed-database stage gives one more delay buffer to each register leaf
+whose mean arrival at the slow corner lies more than 30 ps before the
+median leaf's, where hold at its registers' inputs and setup from their
+outputs leave room (run E52: the report queue's memory address and enable
+registers, 36.6 ps before the median on E48's extraction).
 
 Skew across a boundary
 ----------------------
@@ -675,8 +684,8 @@ Port budgets count from the mean clock arrival of each level, so a path
 between a partition's port register and a top register is timed at both
 levels as if both were clocked at their level's mean. Sign-off holds the
 port registers of every level within 5% of the period of their mean
-(59 ps). The skew between the two port registers of a boundary path is held
-to the same figure, 60 ps at each corner, so that a path across a boundary
+(58.8 ps). The skew between the two port registers of a boundary path is
+held to about the same figure, 60 ps at each corner, so that a path across a boundary
 sees no more skew than a port path inside one level, which its level's
 budget already covers. The limit is judged by flat timing of the engine,
 which times every boundary path with its real clock arrivals, and by the
@@ -708,7 +717,9 @@ Left for pin to register             376 ps
 =================================  ========
 
 Every scheduler input is therefore registered in the tracker next to its
-pin, and every scheduler output comes from a tracker register.
+pin, except ``sched_req_valid``, which enables the clock gate of the
+request registers, and every scheduler output comes from a tracker
+register.
 
 The update stage F is the one-cycle loop that back-to-back updates of one
 entry depend on, and it cannot be split. It must meet setup at the slow
@@ -763,15 +774,12 @@ of the first buffer would otherwise count against it.
 RTL freeze
 ==========
 
-The RTL of every level was frozen at commit 57e9bdb. The first full pass of every level through
-routing and sign-off called for no RTL change. It called for one change of
-synthesis, which kept the lane's constant and duplicate flops and the names
-of its register arrays, so that the comparison of the lane's netlist with
-its RTL paired every register. A later change of the RTL needs a reason from
-a report, a review or a failing test. The stale-entry restart below is made
-as a patch on a copy of the frozen RTL.
+The RTL of every level was frozen at commit 57e9bdb. A later change of the
+RTL needs a reason from a report, a review or a failing test. The
+stale-entry restart below is made as a patch on a copy of the frozen RTL.
+The changes made since, each for the reason given, are described below.
 
-The comparison of the synthesized lane with its RTL called for one such
+The comparison of the synthesized lane with its RTL called for the first
 change, because it left the lane's constant and duplicate registers
 unpaired once synthesis was allowed to merge and remove them. Commit
 c57b481 takes these registers out with every port unchanged, and synthesis
@@ -786,7 +794,7 @@ address decode and read mux ran in one cycle behind hold buffers and clock
 skew. Commit 929dcc3 registers the decoded select ahead of the mux and
 completes every register access one core cycle later.
 
-Commit 3e9e4b0, now the last commit that changed the top's RTL, brings the
+Commit 3e9e4b0, the last commit that changed the top's logic, brings the
 core reset into the APB domain through a synchronizer of its own, because
 an APB access cut by a short core reset could be served after it, so that a
 cut ``CFG_CMD`` or ``LEAK_CMD`` wrote the cleared holding registers into the

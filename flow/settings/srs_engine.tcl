@@ -33,8 +33,9 @@ set core_margin               2.16
 set outline_pitch             0.432
 set macro_halo                1.08
 # With lanes 120.96 um tall, these channels make the outline exactly 3:2:
-# the two rows and their channel are 254.88 um tall, and the lanes, the
-# channels, the tracker and the scheduler strip 382.32 um wide. The column
+# the two rows, their channel and the core margins are 254.88 um tall, and
+# the west margin, lanes, channels, tracker and scheduler strip 382.32 um
+# wide on the outline pitch. The column
 # gaps are multiples of the 0.432 um placement grid, so that snapping
 # leaves them below 12 um.
 set row_channel               8.64
