@@ -15,13 +15,11 @@ stale-entry restart, which changes the tracker only.
 The lane and the tracker pass every check of sign-off but the deferred
 release 1.1 standard-cell power goal (release run 13, runs R13 and T13),
 and so does the revised tracker (EE9). The engine of the present RTL (E53)
-and the revised engine pass every check but ``levels``, which is open
-only because the partitions' verdicts are, and both pass the project's
-flat timing. The partitions' abstracts of R13
-and T13 are those of R10 and T12 byte for byte, so the pin tables below
-still hold. Ports, registers and
-formats are given in the Genova-SRS interface, and the port budgets are
-derived in the Genova-SRS timing constraints.
+and the revised engine pass every check but ``levels``, which is open only
+because the partitions' verdicts are, and both pass the project's flat
+timing. The pin tables below were read from the abstracts of R13 and T13.
+Ports, registers and formats are given in the Genova-SRS interface, and
+the port budgets are derived in the Genova-SRS timing constraints.
 
 Outline and placement
 =====================
@@ -33,9 +31,9 @@ widths of the Genova-SRS specification, section Die.
 ===========  ===================  ============  ==============  ======
 Level        Die (um)             Core margin   Routing layers  Run
 ===========  ===================  ============  ==============  ======
-Engine       382.32 x 254.88      2.16 um       M1 to M7        E13
-Lane         137.376 x 120.96     2.16 um       M1 to M5        R10
-Tracker      76.464 x 142.56      2.16 um       M1 to M6        T12
+Engine       382.32 x 254.88      2.16 um       M1 to M7        E53
+Lane         137.376 x 120.96     2.16 um       M1 to M5        R13
+Tracker      76.464 x 142.56      2.16 um       M1 to M6        T13
 ===========  ===================  ============  ==============  ======
 
 The engine leaves M8 and M9 to the chip. The chip must place no wire, via
@@ -43,7 +41,7 @@ or cell of its own over the engine on M7 or below. The engine's abstract
 blocks every layer that it occupies over the whole outline.
 
 The partitions and memories are placed in the engine as listed in the
-following table (floorplan of run E13). Coordinates are those of the lower
+following table (run E53). Coordinates are those of the lower
 left corner of each instance in the engine, in um.
 
 ===================================  ===================  =======  ===================
@@ -76,7 +74,7 @@ Engine
 ------
 
 The pin groups of the engine are listed in the following table, as the
-floorplan of run E35 placed them. Positions run from the south-west corner
+abstract of E53 gives them. Positions run from the south-west corner
 of the die along the edge named. The delivered engine keeps these groups,
 edges and layers, and the exact place of each pin is given by its LEF.
 
@@ -84,13 +82,13 @@ edges and layers, and the exact place of each pin is given by its LEF.
 Group                                      Edge   Layers    Pins    Position (um)
 =========================================  =====  ========  ======  ======================
 ``sample0_*``                              west   M6        81      y 95.4 to 109.9
-``sample1_*``                              west   M6        81      y 113.0 to 125.9
+``sample1_*``                              west   M6        81      y 112.7 to 125.6
 ``sample3_*``                              west   M6        81      y 128.5 to 142.9
-``sample2_*``                              west   M6        81      y 145.4 to 158.4
+``sample2_*``                              west   M6        81      y 145.1 to 158.0
 Scan bits 0 to 3 and 8 to 11 (lanes 0, 2)  north  M7        16      x 142.1 to 150.0
 Scan bits 4 to 7 and 12 to 15 (lanes 1,    north  M7        16      x 289.8 to 298.8
 3)
-``report_*``                               north  M5, M7    67      x 301.5 to 326.0
+``report_*``                               north  M5, M7    67      x 301.5 to 325.7
 ``clk``, ``rst_n``, ``scan_en``, scan      north  M5, M7    21      x 328.3 to 347.3
 bits 16 to 24
 ``pclk``, ``presetn``, ``apb_*``           north  M5, M7    83      x 349.9 to 379.9
@@ -111,7 +109,7 @@ Lane
 ----
 
 Every signal pin of the lane lies on its north edge, on M3 and M5, as listed
-in the following table (run R10). Positions are x in the lane's own
+in the following table (run R13). Positions are x in the lane's own
 coordinates. In the engine the upper lanes are mirrored about the x axis,
 so their pin edge faces the row channel as the lower lanes' does.
 
@@ -130,7 +128,7 @@ Tracker
 -------
 
 The tracker's pins lie on its north and east edges, as listed in the
-following table (run T12). Positions are in the tracker's own coordinates,
+following table (run T13). Positions are in the tracker's own coordinates,
 x on the north edge and y on the east edge.
 
 ===========================================  =====  ========  ======  ==================
@@ -185,20 +183,28 @@ Scan, APB domain       scan bit 24                                 ``pclk``  5,0
 
 Because the budgets count from the engine's mean register arrival, the
 chip must balance its own registers at the far end of each port path to
-that arrival. The engine's insertion delays will be taken from its
-sign-off run, which is open. At global route in run E13, the latest
-estimate, the top's registers had a mean arrival of 696 ps at the slow
-corner and the partitions 686 to 714 ps.
+that arrival. The mean clock arrival at the top's registers, measured from
+the engine's clock pins by the sign-off of E53, is listed in the following
+table. Flat timing of E53 puts the partitions' port registers at 698.9 to
+717.8 ps at the slow corner.
+
+========  ========  ========  ========  ======
+Clock     SS (ps)   TT (ps)   FF (ps)   Run
+========  ========  ========  ========  ======
+``clk``   688.3     496.3     383.4     E53
+``pclk``  214.5     144.8     105.7     E53
+========  ========  ========  ========  ======
 
 The mean clock arrival at each partition's registers, measured from its
 ``clk`` pin by its sign-off run, is listed in the following table.
 
-=========  ========  ========  ========  ======
-Level      SS (ps)   TT (ps)   FF (ps)   Run
-=========  ========  ========  ========  ======
-Lane       352.7     243.5     181.4     R10
-Tracker    380.9     262.3     194.5     T12
-=========  ========  ========  ========  ======
+===============  ========  ========  ========  ======
+Level            SS (ps)   TT (ps)   FF (ps)   Run
+===============  ========  ========  ========  ======
+Lane             370.2     257.1     192.8     R13
+Tracker          380.6     262.2     194.4     T13
+Revised tracker  381.5     262.7     194.7     EE9
+===============  ========  ========  ========  ======
 
 Resets
 ------
@@ -247,9 +253,11 @@ Lane       M5     vertical     0.12 um, 0.072 um       5.4 um aligned to the ban
 Tracker    M6     horizontal   0.544 um, 0.096 um      2.16 um
 =========  =====  ===========  ======================  ==================================
 
-The engine's M7 straps are its only supply pins. Inside the engine, the
-top's M6 straps join the lanes' M5 pins and its M7 straps join the
-tracker's M6 pins.
+The engine's supply pins are its M7 straps. Its abstract also gives the
+ends of the top's M5 and M6 straps at the die edge as ``VDD`` and ``VSS``
+shapes, as the tracker's does for its M5 straps, and these are not meant
+for the chip's grid. Inside the engine, the top's M6 straps join the
+lanes' M5 pins and its M7 straps join the tracker's M6 pins.
 
 Feed
 ----
@@ -257,7 +265,7 @@ Feed
 The engine's IR analysis stands in for the chip's grid with sources on the
 M7 straps at the 40 um feed pitch of the Genova-SRS specification, section
 Power grid. A grid of 10 by 7 positions at that pitch is centred on the
-die, in columns from x = 11.4 to 372.0 um and rows from y = 7.44 to
+die, in columns from x = 11.16 to 371.16 um and rows from y = 7.44 to
 247.44 um, and at every position each net gets one source on the nearest
 M7 strap of that net, 70 sources a net. The chip's grid must feed each net
 from M8 at least as densely. Its drop down to the M7 straps is the chip's to
@@ -274,10 +282,10 @@ the following table.
 ==================  ================  =============================  =====
 Level               Budget            Static drop                    Run
 ==================  ================  =============================  =====
-Lane                1% (7 mV)         0.65% (4.54 mV)                R10
-Tracker             1% (7 mV)         0.55% (3.84 mV)                T12
-Top grid            2% (14 mV)        1.83% (12.8 mV, VSS)           E18
-Engine, pin to      3% (21 mV)        2.48% (top and lane)           E18
+Lane                1% (7 mV)         0.65% (4.54 mV)                R13
+Tracker             1% (7 mV)         0.55% (3.83 mV)                T13
+Top grid            2% (14 mV)        1.83% (12.8 mV, VSS)           E53
+Engine, pin to      3% (21 mV)        2.48% (top and lane)           E53
 cell
 ==================  ================  =============================  =====
 
@@ -360,7 +368,7 @@ ASAP7 gives one set of extraction rules. Each SPEF file of the hand-off
 therefore comes from an extraction of its own with those rules, under the
 name of its corner. The three files of a level agree in every value, and
 differ from the flow's own SPEF in their date line only (compared on runs
-R10 and T12). Wire resistance and capacitance do not change with the
+R13, T13 and EE9). Wire resistance and capacitance do not change with the
 corner, and the chip's margins must cover that.
 
 The SDC files of every level and mode are those of the Genova-SRS timing
@@ -398,11 +406,15 @@ File                          Contents
 ``_shift.sdc``
 ============================  ===================================================
 
-The GDS of every level but the ECO revision's engine is a copy of the file
-that the level's sign-off run judges, so its checksum can be compared with
-the sign-off report. The engine's netlist names the partitions and memories
-as cells, and its SPEF holds the top's wires alone. Flat timing of the
-engine reads the partitions' netlists and SPEF files with the engine's.
+The GDS of every level is the file that its sign-off run judges, or a copy
+of it, so its checksum can be compared with the sign-off report. The
+engine's netlist names the partitions and memories as cells, and its SPEF
+holds the top's wires alone. Flat timing of the engine reads the
+partitions' netlists and SPEF files with the engine's. Each net that
+crosses a partition pin must then be joined at the pin into one network,
+because the timer reads its two halves apart and leaves them partially
+annotated (``scripts/flat_timing.py`` writes these nets into a boundary
+SPEF of its own).
 
 The SRAM macros are the kit's abstract memories and have no layout, so
 their cells in every GDS are empty.
@@ -424,12 +436,11 @@ Stale-entry restart    an entry whose age has reached ``AGE_LIMIT``   ``eco/srs_
 
 The ECO revision keeps the base revision's outline, pins, supply straps,
 clock tree and lanes, so the chip can take either without a change to its
-floorplan or grid, once the ECO has been run on the tracker of T12 (section
-Limitations). The ECO revision's engine is the base top database with the revised tracker.
-Its netlist and SPEF are those of the base top. Its layout is streamed again
-from the base top with the revised tracker's GDS, and its views are written
-with the revised tracker's views. The lanes of both revisions are those of
-``base/srs_lane``.
+floorplan or grid. The ECO revision's engine is the base top database with
+the revised tracker. Its netlist and SPEF are those of the base top. Its
+layout is streamed again from the base top with the revised tracker's GDS,
+and its views are written with the revised tracker's views. The lanes of
+both revisions are those of ``base/srs_lane``.
 
 Scan chains
 ===========
@@ -441,11 +452,11 @@ lengths as the flow's scan insertion reported them.
 ========  ===========================  ========  ================  ======
 Bits      Chains                       Clock     Flops each        Run
 ========  ===========================  ========  ================  ======
-3:0       lane 0, chains 0 to 3        ``clk``   955               R10
-7:4       lane 1                       ``clk``   955               R10
-11:8      lane 2                       ``clk``   955               R10
-15:12     lane 3                       ``clk``   955               R10
-20:16     tracker, chains 0 to 4       ``clk``   890, 891 in 20    T12
+3:0       lane 0, chains 0 to 3        ``clk``   955               R13
+7:4       lane 1                       ``clk``   955               R13
+11:8      lane 2                       ``clk``   955               R13
+15:12     lane 3                       ``clk``   955               R13
+20:16     tracker, chains 0 to 4       ``clk``   890, 891 in 20    T13
 23:21     top, core domain             ``clk``   531, 532 in 22    E53
                                                  and 23
 24        top, APB domain              ``pclk``  88                E53
