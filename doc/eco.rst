@@ -88,9 +88,9 @@ Patch                                      Changes
 The keep attribute holds the base revision's next words (``next_low``,
 ``next_high``) as nets, so that the resynthesized netlist contains the D
 functions of the frozen ``w_word`` and the patch is a select in front of
-them. Without it, synthesis folds the select into the end of the filter
-adders, and the patch grew to 403 gates and more (run record of the
-register choice).
+them. Without it and the inverted measurement, synthesis folded the select
+into the end of the filter adders, and the patch grew to 403 gates and
+more (run record of the register choice).
 
 Vectors
 -------
@@ -145,17 +145,30 @@ Target                     Result
                            synthesized by ``flow/synth.tcl``
 ``eco-patch``              ``patch.tcl`` and ``patch.rpt``, the patch on the routed base
 ``eco-route``              ``route.odb`` of the revision and its displacement report
-``eco-tracker``            final database, netlist, SPEF, GDS and the four views
+``eco-tracker``            final database, netlist, SPEF, GDS and the four views, after
+                           ``eco-source`` and ``eco-check-cases``
+``eco-engine``             ``build/eco/srs_engine/final.odb`` and ``final.def``, the base
+                           top's database read with the revised tracker's abstract
+``eco-source``             the patched copies of the RTL, bench and model
 ``eco-cases``              the revision's vectors, copied into ``tests/cases``
 ``eco-check-cases``        the committed vectors against the patched generator
+``eco-flat-timing``        flat timing of the base lanes and top around the revised
+                           tracker, into ``build/checks/flat_timing_eco``
+``eco-scan``               scan shift of the revised tracker and engine
+``eco-displacement``       the displacement report of the revision
+``eco-displacement-test``  the displacement report on its good and bad cases
 ``eco-signoff-tracker``    ``signoff run signoff/srs_tracker_eco.toml``
 ``eco-signoff-engine``     ``signoff run signoff/srs_engine_eco.toml``
+``eco-clean``              ``build/eco`` removed
 =========================  ==============================================================
 
 Synthesis runs inside ``build/eco/src``, which reaches the flow through a
 link, so ``flow/synth.tcl`` reads the patched RTL under its usual folder
-names and needs no change. The base databases are named by their absolute
-paths in ``eco/eco.mk``, so that no ECO target can remake the frozen base.
+names and needs no change. The base tracker is named by its absolute path
+in ``eco/eco.mk``, so that no ECO target can remake it. The revised engine
+is built from the base engine's final database by that database's own
+rule, so ``make eco-engine`` and ``make eco-signoff-engine`` remake the
+base engine first when its inputs have changed.
 
 Patch
 -----
@@ -176,8 +189,9 @@ against the new netlist with a second, independent draw.
 ECO stage
 ---------
 
-``flow/eco/eco.tcl`` runs on the routed base database
-(``build/srs_tracker/route.odb``) in these steps.
+``flow/eco/eco.tcl`` runs on the routed base database after its threshold
+swaps (``build/srs_tracker/route_eco.odb``), the database that the base
+tracker is finished from, in these steps.
 
 1. Record every cell's place and master. Take out the fillers and decaps
    and keep them by name, place and orientation.
@@ -229,13 +243,14 @@ ECO stage
 10. Write the displacement report and stop if a limit is exceeded.
 11. Put back every kept filler that no new cell covers, fill the gaps beside
     the new cells, and connect the supplies.
-12. Destroy the wires of every net whose pins changed or moved, and of every
-    net with a wire on M1 to M3 within 0.1 um of a new, moved or resized
-    cell. Take the fillers out once more, compute the access of every pin
-    with ``pin_access``, as the base route did before its fillers went in,
-    and put the fillers back under their names and places. Route, and write
-    ``route.odb`` with the list of rerouted nets. ``flow/finish.tcl`` then
-    writes the final database, netlist, SPEF, GDS and views as for the base.
+12. Destroy the wires of every net whose pins changed or moved, and of
+    every net with a wire on M1 to M3 within 0.1 um of a new, moved or
+    resized cell. Take the fillers out once more, compute the access of
+    every pin with ``pin_access``, as the base route did before its
+    fillers went in, and put the fillers back under their names and
+    places. Write the list of rerouted nets (``eco_rerouted.rpt``), route,
+    and write ``route.odb``. ``flow/finish.tcl`` then writes the final
+    database, netlist, SPEF, GDS and views as for the base.
 
 The placement follows the minimum-disturbance practice of Placing &
 Legalizing ECO Cells (sections Step Two: Incremental ECO Placement, Step
@@ -260,7 +275,8 @@ signed-off tracker, section Pin access before the fillers (EE5)).
 
 A detailed route that stops on pins without an access point (DRT-1231)
 destroys the wires of every net that the stop names, computes pin access
-again and routes again. After five such stops the stage fails. Markers
+again and routes again. After five such retries the stage fails. Nets
+rerouted on a retry are not in ``eco_rerouted.rpt``. Markers
 that remain are counted in ``route.rpt`` (``router_drc_markers``) and are
 not routed again, because a pass over their neighbours and a route of the
 whole block both gave EE4's markers back unchanged. A route of the whole
@@ -286,7 +302,8 @@ when a limit is exceeded or an input cannot be read.
 ``build/eco/srs_tracker/final.def``, and on the engine's pair once it
 exists. ``make eco-displacement-test`` writes pairs of small DEF files with
 ``tests/cases/checks/make_eco_displacement.py`` and requires the report to
-pass on the good pair and to fail on each bad one, which are listed in the
+exit 0 on the good pair, which is read as the tracker alone and gives
+``CHECK PARTIAL``, and to fail on each bad one, which are listed in the
 following table.
 
 ======================  =====================================================
@@ -294,7 +311,7 @@ Case                    Input
 ======================  =====================================================
 ``far_move``            one gate moved eight rows (2.16 um)
 ``too_many_added``      151 cells added
-``too_many_moved``      301 cells moved by one site
+``too_many_moved``      300 cells moved by one site, 301 with the pair's own move
 ``missing_section``     a revision DEF without its components
 ``half_added``          77 cells added in each level, 154 together, read as
                         both the tracker and the top
@@ -321,7 +338,8 @@ Existing cells moved                     at most 300 with the    0              
                                          top
 Largest move (displacement report)       2 um                    0 um                         EE9
 Cells resized in place                                           2                            EE9
-Fillers removed, put back, added                                 249, 28,630, 381             EE9
+Fillers removed, kept, added                                     249, 28,630, 381 in the      EE9
+                                                                 displacement report
 New flops                                existing clock leaves   32, on existing leaves, all  EE9
                                          and scan chains         on chain 0 (922)
 Tracker pins, outline, placement,        frozen                  unchanged                    EE9
@@ -385,7 +403,7 @@ Sign-off
 
 ``signoff/srs_tracker_eco.toml`` includes the locked
 ``signoff/srs_tracker.limits.toml`` and follows the base tracker's
-configuration. It differs in four points.
+configuration. It differs in the following points.
 
 - ``design`` is ``eco/srs_tracker_eco.json``, which names the patched
   copies of the RTL, bench and model and the ``eco_*`` runs.
@@ -397,6 +415,8 @@ configuration. It differs in four points.
   no change to either kind, the check passes over fillers, and an
   ``except`` name that matches no change fails, so neither is listed.
 - Goals hold ``cells_added`` to 150 and ``cells_moved`` to 300.
+- ``[vars]`` sets ``revision``, and the base's waiver of ``age_limit`` is
+  dropped, as given below.
 
 The folders of the revision are given by the variable ``revision``
 (``build/eco/srs_tracker``), so that a trial build elsewhere under
@@ -414,4 +434,5 @@ The following items are open.
 - The ECO route of the tracker stops once on DRT-1231 on some bases
   before it routes to no marker on its retry. The cause of the lost access
   point has not been traced.
-- Sign-off's DRC deck ran on 36 of the die's 120 windows.
+- Sign-off's DRC deck ran on 36 of the revised tracker's 120 windows and
+  on 203 of the engine's 1,014.

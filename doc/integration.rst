@@ -502,4 +502,4 @@ The following items are open or known weaknesses at this hand-off.
 - The sequencer resolves heads two sequence numbers apart toward the lower
   lane (design review D1).
 - Three lane mutants and three tracker mutants survive sign-off's mutation
-  run (Genova-SRS verification, section Results).
+  run (Genova-SRS verification, section Mutants).

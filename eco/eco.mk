@@ -68,12 +68,12 @@ $(ECO_TRACKER)/synth.v: $(ECO_SOURCE)/.rtl flow/synth.tcl flow/libraries.tcl \
 	cd $(ECO_SOURCE) && LEVEL=srs_tracker BUILD_DIR=$(CURDIR)/$(@D) $(YOSYS) -c flow/synth.tcl \
 	    $(call logged,$(CURDIR)/$(@D)/synth.log)
 
-$(ECO_TRACKER)/patch.tcl: $(ECO_BASE)/route.odb $(ECO_TRACKER)/synth.v flow/eco/patch.py
-	$(OPENROAD) -python flow/eco/patch.py --database $(ECO_BASE)/route.odb \
+$(ECO_TRACKER)/patch.tcl: $(ECO_BASE)/route_eco.odb $(ECO_TRACKER)/synth.v flow/eco/patch.py
+	$(OPENROAD) -python flow/eco/patch.py --database $(ECO_BASE)/route_eco.odb \
 	    --netlist $(ECO_TRACKER)/synth.v --patch $@ --report $(@D)/patch.rpt \
 	    $(call logged,$(@D)/patch.log)
 
-$(ECO_TRACKER)/route.odb: $(ECO_BASE)/route.odb $(ECO_TRACKER)/patch.tcl flow/eco/eco.tcl \
+$(ECO_TRACKER)/route.odb: $(ECO_BASE)/route_eco.odb $(ECO_TRACKER)/patch.tcl flow/eco/eco.tcl \
         $(COMMON) flow/settings/srs_tracker.tcl flow/settings/srs_tracker_backend.tcl \
         $(SDC_srs_tracker)
 	LEVEL=srs_tracker BUILD_DIR=$(@D) SDC_FILE=$(SDC_srs_tracker) BASE_DIR=$(ECO_BASE) \

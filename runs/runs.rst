@@ -260,8 +260,10 @@ the same clone and E52 in a second clone on a copy of its build folder;
 E49's and E50's sign-off runs were stopped once their routing checks had
 failed, with their timing checks passed, and E51's and E52's figures are
 their sign-off's. E53 is E48 through the routed-database stage of
-27131d8 in the first clone, and its figures are its sign-off's. Release run 13's lane, tracker and revised tracker reproduced
-R13, T13 and EE9 again.
+27131d8 in the first clone, and its figures are its sign-off's. Release
+run 13's lane, tracker and revised tracker reproduced R13, T13 and EE9
+again. EE10 is the ECO stage reading T13's threshold-swap database, run on
+release run 13's tracker, whose routed database equals EE9's.
 
 ====  =======  ==============================  ====================================  ========  ========  =========  ======  =========  ========  ===  ==========  =============================================
 Run   Level    Netlist and flow                Stage                                 WNS (ps)  TNS (ns)  Hold (ps)  Corner  Hold buf.  Overflow  DRC  Area (um2)  Record
@@ -337,6 +339,7 @@ E43   Engine   E42, trunk M6 spacing 0.072 um  sign-off, FAIL (electrical)      
 E44   Engine   E43, buffer midway on far nets  SIGNOFF PASS (release run 10)         +16.2     0.0       +8.9       FF      --         0         0    --          Back-end closure runs
 EE8   Tracker  ECO on T13, buffers at ports    SIGNOFF PASS (trial)                  +22.0     0.0       +7.3       FF      14         0         0    --          Back-end closure runs
 EE9   Tracker  EE8, base misses left alone     SIGNOFF PASS (trial)                  +5.3      0.0       +7.3       FF      14         0         0    --          Back-end closure runs
+EE10  Tracker  EE9 from T13's swap database    ECO route (trial), equal to EE9       --        --        --         --      14         0         0    --          Back-end closure runs
 E45   Engine   E44, input reserve at route     final (trial)                         +16.5     0.0       +7.4       FF      --         0         0    --          Back-end closure runs
 E46   Engine   E45, next stage sized as well   SIGNOFF PASS (release run 12)         +16.3     0.0       +9.1       FF      --         0         0    --          Back-end closure runs
 E47   Engine   3e9e4b0, top from synthesis     final; sign-off in part, FAIL         +3.4      0.0       +4.9       FF      --         0         0    --          APB crossing repair

@@ -21,7 +21,8 @@ foreach lib [concat $slow_libs $partition_slow_libs] {
 foreach lib [concat $fast_libs $partition_fast_libs] {
     read_liberty -corner fast $lib
 }
-read_db $base_dir/route.odb
+# The base tracker is finished from its database after the threshold swaps
+read_db $base_dir/route_eco.odb
 
 # The base revision's setup reserve on w_word is what the restart spends, so
 # it is not applied here.

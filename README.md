@@ -109,7 +109,7 @@ Known weaknesses:
 - Lane mutants 5, 7 and 95 and three tracker mutants survive. The lane's
   three make the changes of the earlier survivors 6, 27 and 94, which were
   traced and have no effect at the ports, and were not traced again
-  (Genova-SRS verification, section Results).
+  (Genova-SRS verification, section Mutants).
 - The lane keeps +10.2 ps of setup and +7.3 ps of hold (R13), the
   tracker +6.7 ps and +7.4 ps (T13), the revised tracker +5.3 ps and
   +7.3 ps (EE9), within the 4 to 6 ps by which a block's hold can read
