@@ -20,8 +20,8 @@ in the design and the test or run that covers it.
 | Case                                         | Severity | Fix                                      | Covered by                           |
 +==============================================+==========+==========================================+======================================+
 | R1. Shift windows mirrored. A cyclic shift c | serious  | The window of shift c starts at          | Bench run ``shifts``, with users on  |
-| places the user's peak at bin -4c, so        |          | bin 4((8 - c) mod 8).                    | all eight shifts at distinct delays. |
-| windows at bin 4c swapped the users of       |          |                                          |                                      |
+| places the user's peak at bin -4c, so        |          | bin 4((8 - c) mod 8).                    | all eight shifts and each mirrored   |
+| windows at bin 4c swapped the users of       |          |                                          | pair at different delays.            |
 | shifts 1 and 7, 2 and 6, and 3 and 5.        |          |                                          |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R2. Descriptor overwritten in use. The next  | serious  | Three descriptor slots, each holding the | Bench run ``sequencer``, with one    |
@@ -47,12 +47,12 @@ in the design and the test or run that covers it.
 |                                              |          |                                          | different beams and the table read   |
 |                                              |          |                                          | through queries.                     |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R6. APB access cut by a short core reset. A  | serious  | After its reset the core answers every   | Bench runs ``reset_core`` (reset     |
-| 3 ns pulse on ``rst_n`` between two ``pclk`` |          | request with acknowledge and abort until | pulses of one to five cycles during  |
-| edges cleared the core side while the        |          | it has sampled the request low, and      | APB reads and writes) and            |
-| request stayed high, and the core then       |          | abort ends the access with               | ``reset_apb``.                       |
-| executed the access late or never            |          | ``apb_pslverr``.                         |                                      |
-| acknowledged it.                             |          |                                          |                                      |
+| R6. APB access cut by a short core reset. A  | serious  | The APB side sees ``rst_n`` through a    | Bench run ``reset_cut`` (pulses of   |
+| 3 ns pulse on ``rst_n`` between two ``pclk`` |          | ``pclk`` synchronizer of its own, drops  | 0.2 to 115 ns), which failed before  |
+| edges cleared the core side while the        |          | the request and ends the access with     | the synchronizer, and ``reset_core`` |
+| request stayed high, and the core then       |          | ``apb_pslverr``. The core answers a      | and ``reset_apb``.                   |
+| executed the access late or never            |          | request still high after its reset with  |                                      |
+| acknowledged it.                             |          | abort.                                   |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R7. One lane left behind by a spurious       | serious  | A 2-bit sequence number in ``tuser``.    | Bench runs ``framing`` (spurious     |
 | ``tlast``. A port with ``tlast`` on beat 99  |          | The sequencer pairs symbols by it and    | ``tlast`` on port 2) and             |
@@ -96,8 +96,9 @@ in the design and the test or run that covers it.
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | C4. SRAM write escaping a reset. The         | serious  | Two plain registers after the reset      | Setup and hold of the reset tree in  |
 | asynchronous assertion reached               |          | synchronizer of each domain, from which  | the timing sign-off, and bench runs  |
-| synchronous-reset flops in mid-cycle, so a   |          | every synchronous reset is taken.        | ``reset_core`` and ``reset_apb``.    |
-| memory write could still take place.         |          |                                          |                                      |
+| synchronous-reset flops in mid-cycle, so a   |          | every synchronous reset is taken. The    | ``reset_core`` and ``reset_apb``.    |
+| memory write could still take place.         |          | APB side's own view of ``rst_n`` has     |                                      |
+|                                              |          | none, and writes no memory.              |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | C5. User on two shifts. A user with two      | moderate | One report per port and subband for the  | Bench run ``shifts``, with a user on |
 | cyclic shifts in one occasion had no defined |          | stronger peak of the two windows, under  | two shifts of one occasion.          |
@@ -140,21 +141,27 @@ following table. Where a finding has no test yet, the table says so.
        shorter than a ``pclk`` period cleared the core while the request
        stayed high.
      - moderate
-     - No change of design: the core answers that request with abort. The
-       reset table now states the outcome for accesses that begin during,
-       across and after a core reset.
-     - Bench run ``reset_core`` (pulses of one to five cycles).
+     - The APB side sees ``rst_n`` through a ``pclk`` synchronizer of its
+       own and ends the access with ``apb_pslverr``, and the core still
+       answers a request left high with abort. The reset table states the
+       outcome for accesses that begin during, across and after a core
+       reset.
+     - Bench run ``reset_cut`` (pulses of 0.2 to 115 ns), which failed
+       before the synchronizer, and ``reset_core`` (pulses of one to five
+       cycles).
    * - D4. A memory command ended by a core reset. The configuration
        memory keeps a word written just before the reset although the
        access ends with ``apb_pslverr``.
      - moderate
      - The interface states that such a command may have been applied.
-     - Not tested.
+     - Bench runs ``reset_core`` and ``reset_cut``, which accept only the
+       old or the new word after a refused command.
    * - D5. Effect before ``apb_pready``. A four-phase crossing applies an
        access some cycles before the APB side sees the acknowledge.
      - moderate
      - The interface states the window in which the access takes effect.
-     - Bench run ``registers``.
+     - Not tested. No run aims an event at the window, and the
+       ``registers`` run accesses an idle engine.
    * - D6. Buffer record rewritten while read. The writer's first beat of
        symbol n + 2 into a buffer still being read replaced the beam, beat
        count and error of symbol n.
@@ -172,20 +179,23 @@ following table. Where a finding has no test yet, the table says so.
        could be rewritten between its two reads.
      - moderate
      - A word is released after its last read.
-     - Lane unit tests at five and six MACs. The engine is built with four.
+     - Not tested. The lane is simulated at four MACs only, in the
+       engine's bench, and the engine is built with four.
    * - D9. Slot freed during its scan. A dropped slot could be taken by a
        new symbol while its old scan still wrote entries into it.
      - moderate
      - A slot stays busy until its scan ends, and a queued scan of a
        dropped slot is skipped.
-     - Bench run ``sequencer`` drops four symbols in a row. A drop during
-       the dropped slot's own scan is not aimed at by any run.
+     - Bench run ``sequencer`` drops four symbols in a row, two of them
+       during their own scans, but no first beat waits for the slot then.
    * - D10. Query latency bound not derived. A serial ranking of 64
        candidates would exceed 4,200 cycles.
      - moderate
-     - Candidates are ranked by a comparator scan of 65 cycles for each
-       user chosen, which gives a worst case of about 2,500 cycles.
-     - Bench run ``tracker`` asserts the bound.
+     - Candidates are ranked by a comparator scan of 65 cycles and a
+       leakage pass of about 43 cycles for each user chosen, which gives a
+       worst case of about 2,500 cycles.
+     - Every bench run asserts the interface's 4,200 cycles. The worst
+       case is not run.
    * - D11. One update per bank and cycle. One shared pipeline serves all
        eight banks.
      - moderate
@@ -256,7 +266,8 @@ table.
        drove 532 um of wire in a 90 ps stage.
      - moderate
      - Every line starts with a buffer of its own.
-     - Clock tree trial C7 (lane pins at 414 ps, no stage over 170 um).
+     - The trunk of E53, whose longest stage drives 167.4 um of wire, and
+       sign-off's clocks check of the engine.
    * - K3. Views hide the partition's own derate. A lane's model has one
        clock-to-output arc for early and late, so a boundary hold at the
        fast corner read 17.6 ps better at the top than in the lane.
@@ -305,16 +316,16 @@ following table.
      - serious
      - None needed in the design: the tracker's pins were widened with the
        top grid, and the engine is built on that tracker.
-     - Sign-off's IR check of the engine of run E11.
+     - Sign-off's IR check of the engine (E53, 1.83%, 12.8 mV at a lane).
    * - P2. The top's cells east of the tracker have no feed point of their
        own and take the tracker's drop through its pins (24.2 mV in G1b).
      - moderate
      - No change: with the widened pins the tracker's drop is the
        scheduler strip's too.
-     - Sign-off's IR check of the engine of run E11, which reports the
-       worst cell of either net.
+     - Sign-off's IR check of the engine (E53), whose worst cell of either
+       net, at a lane, bounds the strip's drop.
    * - P3. Cut current next to a feed point. The V6 arrays beside a feed
-       carry about 84 uA a cut (3.7 MA/cm2 on a 0.048 um cut), and the kit
+       carry about 84 uA a cut (3.6 MA/cm2 on a 0.048 um cut), and the kit
        gives no current limit.
      - moderate
      - Not judged. The kit's technology file has no current density rule,

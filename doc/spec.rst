@@ -261,14 +261,15 @@ data, F computes the new word and W writes it. The read of an operation in
 R is taken before the writes of the three operations ahead of it have
 landed. M replaces the read data with the word in W (two operations older)
 or in a history register (three older), and F with its own output register
-(one older). R and M compare the word address with all three and register
-a one-hot select, so F holds only the select of its own output register,
-the filter and the age logic. Updates enter first, age operations in
-cycles that no update uses, and query reads in cycles that neither uses.
-One operation enters per cycle and read to write-back takes at most five
-cycles. Each bank therefore takes at most one update per cycle, and the
-pipeline as a whole one operation per cycle, which covers the 32 updates
-of a symbol many times over.
+(one older). R compares the word address with those of the three
+operations ahead and registers the hits, and M forms a one-hot select from
+them, so F holds only the select of its own output register, the filter
+and the age logic. Updates enter first, age operations in cycles that no
+update uses, and query reads in cycles that neither uses. One operation
+enters per cycle and read to write-back takes at most five cycles. Each
+bank therefore takes at most one update per cycle, and the pipeline as a
+whole one operation per cycle, which covers the 32 updates of a symbol
+many times over.
 
 Query
 -----

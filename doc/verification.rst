@@ -237,9 +237,10 @@ Run               Checks                                                        
                   reset and the old or new memory word afterwards
 ``backpressure``  random ``tvalid`` gaps, random ``report_tready`` and             R5
                   ``sched_rsp_ready``, queries
-``shifts``        users on all eight shifts at distinct delays, a user with two    R1
-                  shifts, a path midway between two bins beside a weaker path
-                  on a bin, a silent port for the tie rules
+``shifts``        users on all eight shifts, each mirrored pair at different       R1
+                  delays, a user with two shifts, a path midway between two
+                  bins beside a weaker path on a bin, a silent port for the tie
+                  rules
 ``framing``       early ``tlast``, long symbol, spurious ``tlast`` on port 2       R7
                   with one symbol dropped, two-beat symbols on ports 1 and 3,
                   counters, W1C and counter clearing
