@@ -361,8 +361,28 @@ targets:
 	        --port-skew-limit-ps $(PORT_SKEW_LIMIT_PS) || status=1; \
 	done; exit $$status
 
+# ----------------------------------------------------------------------------
+# Unit check of the update pipeline
+# ----------------------------------------------------------------------------
+# The engine's bench never brings an age operation within three cycles of
+# an update to its word (design review R3), so the pipeline has a check of
+# its own, for both revisions, and it must fail without the two-older
+# forward.
+PIPELINE_CHECK := python3 scripts/update_pipeline_sim.py --runs 3
+PIPELINE_FAULT := tests/cases/checks/update_pipeline_no_middle_forward.patch
+
+update-pipeline:
+	$(PIPELINE_CHECK) --build $(BUILD)/checks/update_pipeline
+	$(PIPELINE_CHECK) --revision eco --build $(BUILD)/checks/update_pipeline_eco
+
+update-pipeline-test:
+	if $(PIPELINE_CHECK) --patch $(PIPELINE_FAULT) --build $(BUILD)/checks/update_pipeline_fault; then \
+	    echo "update_pipeline passed without the two-older forward"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
 
-.PHONY: macs-lane place ci-place handoff signoff flat-timing targets clean
+.PHONY: macs-lane place ci-place handoff signoff flat-timing targets update-pipeline \
+        update-pipeline-test clean
 include eco/eco.mk
