@@ -4,22 +4,22 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Seven short scripts judge the targets of the engine that the sign-off
-command does not measure: the floorplan and scan plan of each placed
-level, the reset state of the control outputs in a four-state simulation,
-the scan chains of each placed level, the flat timing of the whole engine
-from the final netlists and parasitics of every level, the floorplan and
-implementation targets of the specification, the feed points of the
-engine's IR analysis, and the displacement of the ECO revision against the
-limits of the change. Each script ends with a verdict line and exits with
-a non-zero code on failure. The verdict is ``CHECK PASS``, ``CHECK
-PARTIAL`` or ``CHECK FAIL`` with the check and the level, except that the
-floorplan check prints ``check_floorplan:`` with its database and the feed
-points print ``PASS power_sources`` or ``FAIL power_sources``. An input
-that is missing, a tool that fails or times out, and an output line that
-cannot be read are failures. Work files are written under
-``build/checks``, and the displacement cases under
-``build/eco/displacement_cases``.
+Eight short scripts judge what the sign-off command does not measure: the
+floorplan and scan plan of each placed level, the forwarding of the
+tracker's update pipeline in a unit testbench, the reset state of the
+control outputs in a four-state simulation, the scan chains of each placed
+level, the flat timing of the whole engine from the final netlists and
+parasitics of every level, the floorplan and implementation targets of the
+specification, the feed points of the engine's IR analysis, and the
+displacement of the ECO revision against the limits of the change. Each
+script ends with a verdict line and exits with a non-zero code on failure.
+The verdict is ``CHECK PASS``, ``CHECK PARTIAL`` or ``CHECK FAIL`` with
+the check and the level, except that the floorplan check prints
+``check_floorplan:`` with its database and the feed points print ``PASS
+power_sources`` or ``FAIL power_sources``. An input that is missing, a
+tool that fails or times out, and an output line that cannot be read are
+failures. Work files are written under ``build/checks``, and the
+displacement cases under ``build/eco/displacement_cases``.
 
 Checks
 ======
@@ -56,6 +56,20 @@ each was seen to fail.
      - the placed lane of release run 13 with one macro turned by 90
        degrees, written by ``tests/cases/rotated_macro.tcl`` (the
        orientation and a row in the macro's keep-out)
+   * - Update pipeline
+     - RTL of the update pipeline and the table clear, the filter-bank
+       wrappers and their memory model, and for the ECO revision the
+       stale-entry restart patch
+     - A testbench drives update, age and query requests over three words
+       of the table, in directed phases that place each kind of operation
+       one, two and three cycles after each other kind on one word, and in
+       seeded random phases. Every bank write and query read, and the
+       whole table at the end, equal a model of the specification, and
+       each of the fifteen pairs of kind and distance is reached.
+     - ``make update-pipeline`` (both revisions, three seeds each, in CI)
+     - the patch ``tests/cases/checks/update_pipeline_no_middle_forward.patch``,
+       which removes the forward of the word two operations older
+       (``make update-pipeline-test``, in CI)
    * - Reset state
      - RTL of every level, the macro models and a behavioural model of
        ``ICGx1_ASAP7_75t_R``

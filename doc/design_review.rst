@@ -31,11 +31,11 @@ in the design and the test or run that covers it.
 | its last peak search. With one port stalled, |          | no slot is free.                         |                                      |
 | three descriptors are live.                  |          |                                          |                                      |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R3. Forwarding over one cycle only. An       | serious  | M forwards the words two and three       | Bench run ``tracker``, with updates  |
-| update entering R in cycle t writes at the   |          | operations older (W and a history        | to one entry one to three cycles     |
-| end of t + 3, so an age operation on its     |          | register), F its own output register,    | apart while age passes run           |
-| entry entering at t + 2 or t + 3 read the    |          | with one-hot selects registered in R     | (``AGE_TICK`` of 1).                 |
-| old entry and undid the update.              |          | and M.                                   |                                      |
+| R3. Forwarding over one cycle only. An       | serious  | M forwards the words two and three       | Unit check ``make update-pipeline``, |
+| update entering R in cycle t writes at the   |          | operations older (W and a history        | with updates and age operations on   |
+| end of t + 3, so an age operation on its     |          | register), F its own output register,    | one word one to three cycles apart,  |
+| entry entering at t + 2 or t + 3 read the    |          | with hits registered in R and a one-hot  | in both revisions. The bench run     |
+| old entry and undid the update.              |          | select formed in M.                      | ``tracker`` does not reach the case. |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R4. Accumulator overflow. A full-scale RE on | moderate | Replaced by the block sums of C1. Every  | Bench run ``overflow``, with         |
 | one axis summed over 198 REs reaches         |          | sum fits its word without rounding or    | full-scale symbols checked against   |

@@ -255,12 +255,12 @@ Run               Checks                                                        
                   occasion without users
 ``overflow``      report stream held low over three symbols, drops counted,        R4
                   tracker still updated, full-scale symbols, ties in a query
-``tracker``       all ports on one beam (updates one to three cycles apart),       R3
-                  alternating entries of a word, ``AGE_TICK`` of 1, best powers
-                  pinned with ``POWER_FLOOR``, leakage both ways at the
-                  threshold, ``max_users`` 0 to 7, ties to the lower user,
-                  leakage queries on all 32 beams, query latency with and
-                  without an age pass
+``tracker``       all ports on one beam (updates to one word one and three         --
+                  operations apart), alternating entries of a word,
+                  ``AGE_TICK`` of 1, best powers pinned with ``POWER_FLOOR``,
+                  leakage both ways at the threshold, ``max_users`` 0 to 7,
+                  ties to the lower user, leakage queries on all 32 beams,
+                  query latency with and without an age pass
 ``registers``     reset values, every bit of every RW register, RO and WO
                   accesses, unmapped addresses, ignored address bits, memory
                   words with reserved bits, counters and sticky bits
@@ -456,6 +456,34 @@ repeated on the present RTL.
      - The extra reads reach no output, because the query and the command
        path each use the read data only in their own slot.
      - 21,959 to 129,929 extra reads in each run
+
+Update pipeline
+===============
+
+No bench run brings an age operation within three cycles of an update to
+its word, the case of design review R3, as a rerun of the twelve runs with
+a monitor of the pipeline showed. The tracker's update pipeline therefore
+has a unit check of its own (``scripts/update_pipeline_tb.sv``, run by
+``make update-pipeline`` for both revisions and in CI). It drives the
+pipeline with the tracker's table clear and filter-bank wrappers over
+three words of the table, in directed phases and seeded random ones, and
+compares every bank write, every query read and the final table with a
+model of the specification. It fails if any pair of operation kinds on one
+word is never seen one, two or three cycles apart. Its results at commit
+54e172c are listed in the following table.
+
+========================  ===========  =========  ==============  =======
+Run                       Seeds        Updates    Age operations  Queries
+========================  ===========  =========  ==============  =======
+Base revision             1 to 3       22,684     16,687          9,923
+Stale-entry restart       1 to 3       22,684     16,687          9,923
+========================  ===========  =========  ==============  =======
+
+Both pass, and the restart revision's runs include updates whose restart
+was decided by a forwarded age. Without the forward of the word two
+operations older (``make update-pipeline-test``), every seed fails, the
+first error being an age operation two cycles after an update that wrote
+the old word back.
 
 Regenerating the vectors
 ========================
