@@ -166,9 +166,13 @@ following table. Where a finding has no test yet, the table says so.
        symbol n + 2 into a buffer still being read replaced the beam, beat
        count and error of symbol n.
      - serious
-     - The processor copies the record at start, and the peak search keeps
-       its own descriptor copy.
-     - Bench run ``workload`` (beams change from symbol to symbol).
+     - The writer records beam, word count and error with a symbol's last
+       word. The reader copies the word count and the processor the beam
+       and error when it takes the symbol, and the peak search keeps its
+       own copy from subband 0.
+     - Bench run ``framing``, which fails when any of the copies reads the
+       live record. ``sequencer`` catches the beam and the word count,
+       and ``workload`` the peak search's copy.
    * - D7. Descriptor lifetime undefined. The last search of symbol n runs
        after symbol n + 1 has started.
      - moderate
