@@ -380,9 +380,26 @@ update-pipeline-test:
 	    echo "update_pipeline passed without the two-older forward"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Unit check of the lane at four to six MACs
+# ----------------------------------------------------------------------------
+# The engine is built and simulated with four MACs, so the lane is checked
+# against the reference model at five and six as well, with the writer
+# following the reader through a buffer (design review D8).
+LANE_FAULT := tests/cases/checks/lane_early_word_release.patch
+
+lane-macs:
+	python3 scripts/lane_macs_sim.py --build $(BUILD)/checks/lane_macs
+
+lane-macs-test:
+	if python3 scripts/lane_macs_sim.py --macs 5 --patch $(LANE_FAULT) \
+	    --build $(BUILD)/checks/lane_macs_fault; then \
+	    echo "lane_macs passed with a word released one fetch early"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
 
 .PHONY: macs-lane place ci-place handoff signoff flat-timing targets update-pipeline \
-        update-pipeline-test clean
+        update-pipeline-test lane-macs lane-macs-test clean
 include eco/eco.mk
