@@ -4,22 +4,23 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Eight short scripts judge what the sign-off command does not measure: the
+Nine short scripts judge what the sign-off command does not measure: the
 floorplan and scan plan of each placed level, the forwarding of the
-tracker's update pipeline in a unit testbench, the reset state of the
-control outputs in a four-state simulation, the scan chains of each placed
-level, the flat timing of the whole engine from the final netlists and
-parasitics of every level, the floorplan and implementation targets of the
-specification, the feed points of the engine's IR analysis, and the
-displacement of the ECO revision against the limits of the change. Each
-script ends with a verdict line and exits with a non-zero code on failure.
-The verdict is ``CHECK PASS``, ``CHECK PARTIAL`` or ``CHECK FAIL`` with
-the check and the level, except that the floorplan check prints
-``check_floorplan:`` with its database and the feed points print ``PASS
-power_sources`` or ``FAIL power_sources``. An input that is missing, a
-tool that fails or times out, and an output line that cannot be read are
-failures. Work files are written under ``build/checks``, and the
-displacement cases under ``build/eco/displacement_cases``.
+tracker's update pipeline and the lane at five and six MACs in unit
+testbenches, the reset state of the control outputs in a four-state
+simulation, the scan chains of each placed level, the flat timing of the
+whole engine from the final netlists and parasitics of every level, the
+floorplan and implementation targets of the specification, the feed points
+of the engine's IR analysis, and the displacement of the ECO revision
+against the limits of the change. Each script ends with a verdict line and
+exits with a non-zero code on failure. The verdict is ``CHECK PASS``,
+``CHECK PARTIAL`` or ``CHECK FAIL`` with the check and the level, except
+that the floorplan check prints ``check_floorplan:`` with its database and
+the feed points print ``PASS power_sources`` or ``FAIL power_sources``. An
+input that is missing, a tool that fails or times out, and an output line
+that cannot be read are failures. Work files are written under
+``build/checks``, and the displacement cases under
+``build/eco/displacement_cases``.
 
 Checks
 ======
@@ -70,6 +71,19 @@ each was seen to fail.
      - the patch ``tests/cases/checks/update_pipeline_no_middle_forward.patch``,
        which removes the forward of the word two operations older
        (``make update-pipeline-test``, in CI)
+   * - Lane at four to six MACs
+     - RTL of the lane, the memory models and the reference model
+     - Fourteen symbols back to back into ``srs_lane`` alone at 4, 5 and 6
+       MACs, with framing errors, users on two shifts and an occasion
+       mismatch. Every report equals the reference model's, the lane's
+       pulses are counted, and in at least eight symbols the writer
+       follows the reader through a buffer (first beat of symbol n + 2
+       before the last search of symbol n, and at least 1,000 beats from
+       beat 8 on refused).
+     - ``make lane-macs``, in CI
+     - the patch ``tests/cases/checks/lane_early_word_release.patch``,
+       which lets the writer take a word one fetch early
+       (``make lane-macs-test`` at 5 MACs, in CI)
    * - Reset state
      - RTL of every level, the macro models and a behavioural model of
        ``ICGx1_ASAP7_75t_R``

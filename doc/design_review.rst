@@ -182,9 +182,11 @@ following table. Where a finding has no test yet, the table says so.
    * - D8. Word release at five and six MACs. A word shared by two groups
        could be rewritten between its two reads.
      - moderate
-     - A word is released after its last read.
-     - Not tested. The lane is simulated at four MACs only, in the
-       engine's bench, and the engine is built with four.
+     - The reader fetches each word once into a word register and hands
+       out its REs from there, and the writer may rewrite a word only
+       after that fetch.
+     - Unit check ``make lane-macs`` at 4, 5 and 6 MACs, with the writer
+       following the reader. The engine is built with four.
    * - D9. Slot freed during its scan. A dropped slot could be taken by a
        new symbol while its old scan still wrote entries into it.
      - moderate

@@ -485,6 +485,18 @@ operations older (``make update-pipeline-test``), every seed fails, the
 first error being an age operation two cycles after an update that wrote
 the old word back.
 
+Lane at five and six MACs
+=========================
+
+The engine is built and simulated with four MACs. The lane therefore has a
+unit check at 4, 5 and 6 MACs (``scripts/lane_macs_tb.sv``, run by ``make
+lane-macs`` and in CI), which sends fourteen symbols back to back into
+``srs_lane`` alone and compares every report with the reference model. At
+commit 61f8ba8 each MACS gave 212 reports without a mismatch, with the
+writer following the reader through a buffer in 10 of the 14 symbols, in
+90,232, 72,763 and 60,668 cycles at 4, 5 and 6 MACs. With the writer
+allowed to take a word one fetch early, 145 of the 212 reports differ.
+
 Regenerating the vectors
 ========================
 
