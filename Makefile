@@ -397,9 +397,25 @@ lane-macs-test:
 	    echo "lane_macs passed with a word released one fetch early"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Unit checks of the ager and the query latency
+# ----------------------------------------------------------------------------
+# The bench never changes AGE_TICK during a count and never presents the
+# query's worst case (design review D13 and D10).
+AGER_FAULT := tests/cases/checks/ager_count_cleared_on_change.patch
+
+tracker-unit:
+	python3 scripts/tracker_unit_sim.py --build $(BUILD)/checks/tracker_unit
+
+tracker-unit-test:
+	if python3 scripts/tracker_unit_sim.py --patch $(AGER_FAULT) \
+	    --build $(BUILD)/checks/tracker_unit_fault; then \
+	    echo "tracker_unit passed with the count cleared on a change"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
 
 .PHONY: macs-lane place ci-place handoff signoff flat-timing targets update-pipeline \
-        update-pipeline-test lane-macs lane-macs-test clean
+        update-pipeline-test lane-macs lane-macs-test tracker-unit tracker-unit-test clean
 include eco/eco.mk
