@@ -4,23 +4,23 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Nine short scripts judge what the sign-off command does not measure: the
-floorplan and scan plan of each placed level, the forwarding of the
-tracker's update pipeline and the lane at five and six MACs in unit
-testbenches, the reset state of the control outputs in a four-state
-simulation, the scan chains of each placed level, the flat timing of the
-whole engine from the final netlists and parasitics of every level, the
-floorplan and implementation targets of the specification, the feed points
-of the engine's IR analysis, and the displacement of the ECO revision
-against the limits of the change. Each script ends with a verdict line and
-exits with a non-zero code on failure. The verdict is ``CHECK PASS``,
-``CHECK PARTIAL`` or ``CHECK FAIL`` with the check and the level, except
-that the floorplan check prints ``check_floorplan:`` with its database and
-the feed points print ``PASS power_sources`` or ``FAIL power_sources``. An
-input that is missing, a tool that fails or times out, and an output line
-that cannot be read are failures. Work files are written under
-``build/checks``, and the displacement cases under
-``build/eco/displacement_cases``.
+Ten short scripts judge what the sign-off command does not measure: the
+floorplan and scan plan of each placed level, in unit testbenches the
+forwarding of the tracker's update pipeline, the lane at five and six
+MACs, and the ager's rule with the query's worst-case latency, the reset
+state of the control outputs in a four-state simulation, the scan chains
+of each placed level, the flat timing of the whole engine from the final
+netlists and parasitics of every level, the floorplan and implementation
+targets of the specification, the feed points of the engine's IR analysis,
+and the displacement of the ECO revision against the limits of the change.
+Each script ends with a verdict line and exits with a non-zero code on
+failure. The verdict is ``CHECK PASS``, ``CHECK PARTIAL`` or ``CHECK
+FAIL`` with the check and the level, except that the floorplan check
+prints ``check_floorplan:`` with its database and the feed points print
+``PASS power_sources`` or ``FAIL power_sources``. An input that is
+missing, a tool that fails or times out, and an output line that cannot be
+read are failures. Work files are written under ``build/checks``, and the
+displacement cases under ``build/eco/displacement_cases``.
 
 Checks
 ======
@@ -84,6 +84,20 @@ each was seen to fail.
      - the patch ``tests/cases/checks/lane_early_word_release.patch``,
        which lets the writer take a word one fetch early
        (``make lane-macs-test`` at 5 MACs, in CI)
+   * - Ager and query latency
+     - RTL of the tracker, the memory models and the reference model
+     - The ager alone, driven with symbol pulses, ``AGE_TICK`` changes
+       during a count, ``AGE_TICK`` at 0 during a pass and with a pass due,
+       ticks during a pass and a pipeline that holds off its grants,
+       starts a pass exactly when the rule of the specification says, and
+       each pass issues the 1,024 operations in order. The tracker, with
+       64 candidates, four users chosen, and requests accepted around the
+       start of an age pass while a symbol's 32 updates arrive, answers
+       every query as the reference model does and within 4,200 cycles.
+     - ``make tracker-unit``, in CI
+     - the patch ``tests/cases/checks/ager_count_cleared_on_change.patch``,
+       which clears the count when ``AGE_TICK`` changes (``make
+       tracker-unit-test``, in CI)
    * - Reset state
      - RTL of every level, the macro models and a behavioural model of
        ``ICGx1_ASAP7_75t_R``

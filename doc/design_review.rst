@@ -200,8 +200,9 @@ following table. Where a finding has no test yet, the table says so.
      - Candidates are ranked by a comparator scan of 65 cycles and a
        leakage pass of about 43 cycles for each user chosen, which gives a
        worst case of about 2,500 cycles.
-     - Every bench run asserts the interface's 4,200 cycles. The worst
-       case is not run.
+     - Unit check ``make tracker-unit``: 2,479 cycles at worst, with a
+       request accepted 16 cycles before an age pass and a symbol's
+       updates, against 4,200. Every bench run asserts the 4,200 cycles.
    * - D11. One update per bank and cycle. One shared pipeline serves all
        eight banks.
      - moderate
@@ -220,7 +221,8 @@ following table. Where a finding has no test yet, the table says so.
        the first start that brings it to the new value or beyond.
        ``AGE_TICK`` at 0 clears the count, and a pass in progress
        finishes, as does a pass already due.
-     - Not tested.
+     - Unit check ``make tracker-unit``, with raises and lowerings of
+       ``AGE_TICK`` during a count, 0 during a pass and with a pass due.
    * - D14. Reset latencies at the ports not derived from the chain.
      - moderate
      - The interface gives the edges at which readies fall.

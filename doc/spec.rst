@@ -246,11 +246,13 @@ writes
 An age operation on a word adds one to the age of both its entries, and an
 age of 63 stays 63. Every ``AGE_TICK`` symbols, counted by
 ``symbol_pulse``, an age pass issues one age operation for every word,
-bank 0 to 7 within address 0 to 127. A tick that comes during a pass starts
-one more pass after it. A change of ``AGE_TICK`` keeps the count of starts
-since the last pass, and the next pass begins at the first start that brings
-the count to the new value or beyond. ``AGE_TICK`` at 0 clears the count, and
-a pass in progress finishes, as does a pass already due after it.
+bank 0 to 7 within address 0 to 127. Ticks that come during a pass start
+one more pass after it, however many come, and a tick in the cycle in
+which that pass starts is taken into it. A change of ``AGE_TICK`` keeps
+the count of starts since the last pass, and the next pass begins at the
+first start that brings the count to the new value or beyond. ``AGE_TICK``
+at 0 clears the count, and a pass in progress finishes, as does a pass
+already due after it.
 
 Update pipeline
 ---------------

@@ -497,6 +497,34 @@ writer following the reader through a buffer in 10 of the 14 symbols, in
 90,232, 72,763 and 60,668 cycles at 4, 5 and 6 MACs. With the writer
 allowed to take a word one fetch early, 145 of the 212 reports differ.
 
+Ager and query latency
+======================
+
+The bench never changes ``AGE_TICK`` during a count, and no run presents
+the query's worst case. The tracker therefore has a unit check of both
+(``scripts/ager_tb.sv`` and ``scripts/query_latency_tb.sv``, run by ``make
+tracker-unit`` and in CI). At commit 5fe43b5 it gave the results in the
+following table.
+
+================================  ===========================================
+Part                              Result
+================================  ===========================================
+Ager rule                         240 passes over 2,076 symbol pulses, every
+                                  start and operation as the rule gives
+Query answers                     70 queries, each equal to the model's
+Worst query latency               2,479 cycles (request accepted 16 cycles
+                                  before an age pass, 32 updates in the
+                                  window, four users chosen), against 4,200
+================================  ===========================================
+
+The latency was measured over request offsets of -16 to +16 cycles from
+the pass start and update offsets of -1,000 to +64 cycles, and ranges from
+2,429 to 2,479 cycles. With each leakage pass lengthened by 560 cycles in
+a trial copy the check still passed, and by 580 cycles it failed, so it
+judges the limit and not the estimate of about 2,500 cycles in the design
+review. With the count cleared on a change of ``AGE_TICK``, the ager part
+fails.
+
 Regenerating the vectors
 ========================
 

@@ -68,6 +68,8 @@ Closed:
   revisions and fails without the two-older forward, in CI.
 - A unit check of the lane at 4, 5 and 6 MACs against the reference model
   (`make lane-macs`), with the writer following the reader, in CI.
+- A unit check of the ager's rule and the query's worst-case latency
+  (`make tracker-unit`): 2,479 cycles at worst against 4,200, in CI.
 - Full-size RTL of every level, the stale-entry restart as a patch of the
   frozen RTL, and the APB crossing repair (3e9e4b0): the run `reset_cut`
   fails on the crossing before it and passes after it in both revisions.
@@ -235,11 +237,11 @@ The test command is `.ci/run`. It runs the function checks of every level
 (lock, design, bench, coverage and mutants), the lane's flow through
 global placement and its floorplan and scan check, the early constraint
 checks of every level, the displacement report's cases (`make
-eco-displacement-test`), and the unit checks of the update pipeline and of
-the lane at four to six MACs with their bad inputs (`make
-update-pipeline`, `make lane-macs` and their `-test` targets). It took
-10.6 minutes on this machine at commit 91e343f, in a fresh clone with an
-empty `HOME`.
+eco-displacement-test`), and the unit checks of the update pipeline, of
+the lane at four to six MACs and of the ager and query latency with their
+bad inputs (`make update-pipeline`, `make lane-macs`, `make tracker-unit`
+and their `-test` targets). It took 10.6 minutes on this machine at commit
+91e343f, in a fresh clone with an empty `HOME`.
 
 The main `make` targets are listed below. `THREADS` (default 4) may be set
 on the command line, and a level's stages are remade only when their
@@ -264,6 +266,7 @@ because sign-off and the project's checks read `build`.
 | `make ci-place` | the lane through global placement, as CI runs it |
 | `make update-pipeline` | unit check of the tracker's update pipeline, both revisions |
 | `make lane-macs` | unit check of the lane at 4, 5 and 6 MACs |
+| `make tracker-unit` | unit check of the ager's rule and the query's worst-case latency |
 
 A full build, `make handoff THREADS=8`, takes about two hours on 15
 cores, most of it in the engine's detailed routing. `python3
