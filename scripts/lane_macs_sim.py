@@ -10,7 +10,6 @@ import math
 import os
 import random
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -19,9 +18,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import srs_model as model  # noqa: E402
+import unit_sim  # noqa: E402
 
 MACS_CHOICES = (4, 5, 6)
-BUILD_JOBS = 4
 BUILD_TIMEOUT_S = 600
 RUN_TIMEOUT_S = 120
 DISCARDED = 1023
@@ -201,67 +200,20 @@ def write_vectors(folder, traffic):
 
 
 # ----------------------------------------------------------------------------
-# Sources
-# ----------------------------------------------------------------------------
-def prepare_rtl(build, patches):
-    if not patches:
-        return os.path.join(ROOT, "rtl")
-    copy = os.path.join(build, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    for patch in patches:
-        result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)],
-                                capture_output=True, text=True)
-        print(result.stdout.strip())
-        if result.returncode != 0:
-            print(result.stderr.strip())
-            verdict(False, f"patch {patch} does not apply")
-    return os.path.join(copy, "rtl")
-
-
-# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-def check_verilator():
-    try:
-        result = subprocess.run(["verilator", "--version"], capture_output=True, text=True, timeout=60)
-    except (FileNotFoundError, subprocess.TimeoutExpired):
-        verdict(False, "verilator not found")
-    match = re.match(r"Verilator (\d+)\.(\d+)", result.stdout)
-    if result.returncode != 0 or match is None or int(match.group(1)) != 5:
-        verdict(False, f"Verilator 5 needed, found {result.stdout.strip() or 'none'}")
-    print(f"tool: {result.stdout.strip()}")
+def fail(detail):
+    verdict(False, detail)
 
 
 def build_bench(folder, rtl, macs):
-    objects = os.path.join(folder, "obj")
-    shutil.rmtree(objects, ignore_errors=True)
     sources = [os.path.join(ROOT, "scripts", "lane_macs_tb.sv")]
     sources += [os.path.join(rtl, source) for source in SOURCES]
     sources += [os.path.join(ROOT, "macros", macro) for macro in MACROS]
     sources.append(os.path.join(ROOT, "scripts", "icg_cell.v"))
-
-    command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS),
-               "--top-module", "lane_macs_tb", "--Mdir", objects, f"-GMACS={macs}",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-I" + os.path.join(rtl, "lane")] + sources
-    print("run: " + " ".join(word.replace(ROOT + os.sep, "") for word in command))
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=BUILD_TIMEOUT_S)
-    except FileNotFoundError:
-        verdict(False, "verilator not found")
-    except subprocess.TimeoutExpired:
-        verdict(False, f"verilator build at MACS = {macs} timed out")
-    with open(os.path.join(folder, "build.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-
-    binary = os.path.join(objects, "Vlane_macs_tb")
-    if result.returncode != 0 or not os.path.isfile(binary):
-        errors = [line for line in (result.stdout + result.stderr).splitlines()
-                  if line.startswith("%Error")]
-        for line in (errors or (result.stdout + result.stderr).strip().splitlines())[-20:]:
-            print(line)
-        verdict(False, f"build at MACS = {macs} failed, exit code {result.returncode}")
-    return binary
+    options = [f"-GMACS={macs}", "-I" + os.path.join(rtl, "lane")]
+    return unit_sim.build_bench(folder, "lane_macs_tb", sources, options, BUILD_TIMEOUT_S, fail,
+                                f"at MACS = {macs} ")
 
 
 # ----------------------------------------------------------------------------
@@ -347,8 +299,8 @@ def main():
     print(f"model: seed {args.seed}, {traffic['symbols']} symbols, {len(traffic['beats'])} beats, "
           f"{len(traffic['reports'])} reports, {traffic['frame_errors']} framing errors")
 
-    rtl = prepare_rtl(args.build, args.patch)
-    check_verilator()
+    rtl = unit_sim.prepare_rtl(args.build, args.patch, fail)
+    unit_sim.check_verilator(fail)
 
     failed = []
     followed = []

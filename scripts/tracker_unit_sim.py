@@ -8,7 +8,6 @@ import argparse
 import os
 import random
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -17,8 +16,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import srs_model as model  # noqa: E402
+import unit_sim  # noqa: E402
 
-BUILD_JOBS = 4
 BUILD_TIMEOUT_S = 600
 RUN_TIMEOUT_S = 120
 LATENCY_LIMIT = 4200
@@ -203,70 +202,21 @@ def write_vectors(folder, traffic):
 
 
 # ----------------------------------------------------------------------------
-# Sources
-# ----------------------------------------------------------------------------
-def prepare_rtl(build, patches):
-    if not patches:
-        return os.path.join(ROOT, "rtl")
-    copy = os.path.join(build, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    for patch in patches:
-        result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)],
-                                capture_output=True, text=True)
-        print(result.stdout.strip())
-        if result.returncode != 0:
-            print(result.stderr.strip())
-            verdict(False, f"patch {patch} does not apply")
-    return os.path.join(copy, "rtl")
-
-
-# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-def check_verilator():
-    try:
-        result = subprocess.run(["verilator", "--version"], capture_output=True, text=True, timeout=60)
-    except (FileNotFoundError, subprocess.TimeoutExpired):
-        verdict(False, "verilator not found")
-    match = re.match(r"Verilator (\d+)\.(\d+)", result.stdout)
-    if result.returncode != 0 or match is None or int(match.group(1)) != 5:
-        verdict(False, f"Verilator 5 needed, found {result.stdout.strip() or 'none'}")
-    print(f"tool: {result.stdout.strip()}")
+def fail(detail):
+    verdict(False, detail)
 
 
 def build_bench(folder, rtl, name):
     bench = BENCHES[name]
-    objects = os.path.join(folder, "obj")
-    shutil.rmtree(objects, ignore_errors=True)
-    os.makedirs(folder, exist_ok=True)
     sources = [os.path.join(ROOT, "scripts", bench["top"] + ".sv")]
     sources += [os.path.join(rtl, source) for source in bench["sources"]]
     sources += [os.path.join(ROOT, "macros", macro) for macro in bench["macros"]]
     if bench["macros"]:
         sources.append(os.path.join(ROOT, "scripts", "icg_cell.v"))
-
-    command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS),
-               "--top-module", bench["top"], "--Mdir", objects,
-               "-Wno-fatal", "-Wno-lint", "-Wno-style"] + sources
-    print("run: " + " ".join(word.replace(ROOT + os.sep, "") for word in command))
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=BUILD_TIMEOUT_S)
-    except FileNotFoundError:
-        verdict(False, "verilator not found")
-    except subprocess.TimeoutExpired:
-        verdict(False, f"verilator build of {bench['top']} timed out")
-    with open(os.path.join(folder, "build.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-
-    binary = os.path.join(objects, "V" + bench["top"])
-    if result.returncode != 0 or not os.path.isfile(binary):
-        errors = [line for line in (result.stdout + result.stderr).splitlines()
-                  if line.startswith("%Error")]
-        for line in (errors or (result.stdout + result.stderr).strip().splitlines())[-20:]:
-            print(line)
-        verdict(False, f"build of {bench['top']} failed, exit code {result.returncode}")
-    return binary
+    return unit_sim.build_bench(folder, bench["top"], sources, [], BUILD_TIMEOUT_S, fail,
+                                f"of {bench['top']} ")
 
 
 def run_binary(binary, folder, arguments):
@@ -416,8 +366,8 @@ def main():
     args.build = os.path.abspath(args.build)
     os.makedirs(args.build, exist_ok=True)
     traffic = generate(args.seed)
-    rtl = prepare_rtl(args.build, args.patch)
-    check_verilator()
+    rtl = unit_sim.prepare_rtl(args.build, args.patch, fail)
+    unit_sim.check_verilator(fail)
 
     ager_folder = os.path.join(args.build, "ager")
     query_folder = os.path.join(args.build, "query")

@@ -7,14 +7,14 @@
 import argparse
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
 
+import unit_sim
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ECO_PATCH = os.path.join(ROOT, "eco", "stale_entry_restart.patch")
-BUILD_JOBS = 4
 BUILD_TIMEOUT_S = 900
 RUN_TIMEOUT_S = 120
 PAIR_ROWS = 5
@@ -38,70 +38,18 @@ def verdict(passed, detail):
 
 
 # ----------------------------------------------------------------------------
-# Sources
-# ----------------------------------------------------------------------------
-def prepare_rtl(build, patches):
-    if not patches:
-        return os.path.join(ROOT, "rtl")
-    copy = os.path.join(build, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    for patch in patches:
-        result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)],
-                                capture_output=True, text=True)
-        print(result.stdout.strip())
-        if result.returncode != 0:
-            print(result.stderr.strip())
-            verdict(False, f"patch {patch} does not apply")
-    return os.path.join(copy, "rtl")
-
-
-# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-def check_verilator():
-    try:
-        result = subprocess.run(["verilator", "--version"], capture_output=True, text=True, timeout=60)
-    except (FileNotFoundError, subprocess.TimeoutExpired):
-        verdict(False, "verilator not found")
-    match = re.match(r"Verilator (\d+)\.(\d+)", result.stdout)
-    if result.returncode != 0 or match is None or int(match.group(1)) != 5:
-        verdict(False, f"Verilator 5 needed, found {result.stdout.strip() or 'none'}")
-    print(f"tool: {result.stdout.strip()}")
+def fail(detail):
+    verdict(False, detail)
 
 
 def build_bench(build, rtl, eco):
-    objects = os.path.join(build, "obj")
-    shutil.rmtree(objects, ignore_errors=True)
-    bench = os.path.join(ROOT, "scripts", "update_pipeline_tb.sv")
-    sources = [bench] + [os.path.join(rtl, source) for source in SOURCES]
+    sources = [os.path.join(ROOT, "scripts", "update_pipeline_tb.sv")]
+    sources += [os.path.join(rtl, source) for source in SOURCES]
     sources.append(os.path.join(ROOT, "macros", "fakeregfile_128x64.v"))
-
-    command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS),
-               "--top-module", "update_pipeline_tb", "--Mdir", objects,
-               "-Wno-fatal", "-Wno-lint", "-Wno-style"]
-    if eco:
-        command.append("-DECO")
-    command += sources
-    print("run: " + " ".join(os.path.relpath(word, ROOT) if word.startswith(ROOT) else word
-                             for word in command))
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=BUILD_TIMEOUT_S)
-    except FileNotFoundError:
-        verdict(False, "verilator not found")
-    except subprocess.TimeoutExpired:
-        verdict(False, "verilator build timed out")
-    with open(os.path.join(build, "build.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-
-    binary = os.path.join(objects, "Vupdate_pipeline_tb")
-    if result.returncode != 0 or not os.path.isfile(binary):
-        errors = [line for line in (result.stdout + result.stderr).splitlines()
-                  if line.startswith("%Error")]
-        for line in (errors or (result.stdout + result.stderr).strip().splitlines())[-20:]:
-            print(line)
-        verdict(False, f"build failed, exit code {result.returncode}")
-    return binary
+    options = ["-DECO"] if eco else []
+    return unit_sim.build_bench(build, "update_pipeline_tb", sources, options, BUILD_TIMEOUT_S, fail, "")
 
 
 # ----------------------------------------------------------------------------
@@ -160,8 +108,8 @@ def main():
     os.makedirs(args.build, exist_ok=True)
     eco = args.revision == "eco"
     patches = ([ECO_PATCH] if eco else []) + args.patch
-    rtl = prepare_rtl(args.build, patches)
-    check_verilator()
+    rtl = unit_sim.prepare_rtl(args.build, patches, fail)
+    unit_sim.check_verilator(fail)
     binary = build_bench(args.build, rtl, eco)
     built = time.time()
 
