@@ -200,19 +200,19 @@ simulation passes, and the displacement report gives 143 added, 0 moved,
 The targets of the specification against the measured results are listed
 below. Sign-off figures are from `signoff run`; the others are named by
 run. R13, T13 and EE9 are the partitions of release run 13, each with the
-figures of its earlier runs, and E53 is its engine; E19 is the engine of
-release run 1.
+figures of its earlier runs, and E53 is its engine.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner | 850 MHz (1.176 ns), setup slack >= 0 | lane +10.2 ps, tracker +6.7 ps, revised tracker +5.3 ps, engine +8.5 ps, revised engine +7.4 ps; flat timing +2.5 ps (base) and +3.3 ps (revision) | R13, T13, EE9, E53 |
 | Hold, all corners | >= 0 | lane +7.3 ps, tracker +7.4 ps, revised tracker +7.3 ps, engine +1.5 ps, revised engine +1.5 ps (flat timing +1.5 ps) | R13, T13, EE9, E53 |
 | Port register skew across a boundary | at most 60 ps | 56.7 ps (flat timing, FF; 49.5 ps at SS) | E53 |
-| Tracker stage F reserve | >= 60 ps | +107.9 ps (final, own extraction) | T12 |
+| Tracker stage F reserve | >= 60 ps | +105.1 ps (final, own extraction, SS) | T13 |
 | Lane throughput | at most 8.0 cycles per RE | 8.000 | bench `workload` |
-| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E19 |
+| Outline | 3:2, channels at most 12 um, at most 99,000 um2 | 382.32 x 254.88 um (97,446 um2), widest channel 11.664 um | E53 |
 | Starting utilization | lane 54%, tracker 52% | 54.0%, 51.7% | R13, T13 |
-| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E19 |
+| Routing layers | lane M5, tracker M6, top M7 | M5, M6, M7 | R13, T13, E53 |
+| SLVT share | at most 25% of the standard cells | lane 0.27%, tracker 1.58%, top 2.15% | R13, T13, E53 |
 | Static IR drop | 1% a partition, 2% top, 3% in all | lane 0.65%, top 1.83%, top and lane together 2.48% | E53 (targets) |
 | Power (sign-off, TT) | | lane 44.1 mW, tracker 52.1 mW, engine 237.4 mW | R13, T13, E53 |
 | Standard-cell power, TT (release 1.1 goal) | lane at most 11.0 mW, tracker at most 3.5 mW | lane 14.19 mW, tracker 4.83 mW, revised tracker 4.89 mW; deferred | R13, T13, EE9 |
