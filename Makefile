@@ -413,9 +413,29 @@ tracker-unit-test:
 	    echo "tracker_unit passed with the count cleared on a change"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Unit check of the engine's counters and APB access after a core reset
+# ----------------------------------------------------------------------------
+# The bench's cases give the same counts under either counting rule, and no
+# run places an access at the bound after a core reset (design review D12
+# and D17). Each bad input must fail on its own.
+ENGINE_FAULTS := counter_per_lane counter_per_word apb_reset_release_late apb_core_abort_late
+
+engine-unit:
+	python3 scripts/engine_unit_sim.py --build $(BUILD)/checks/engine_unit
+
+engine-unit-test:
+	for fault in $(ENGINE_FAULTS); do \
+	    if python3 scripts/engine_unit_sim.py --patch tests/cases/checks/$$fault.patch \
+	        --build $(BUILD)/checks/engine_unit_$$fault; then \
+	        echo "engine_unit passed with $$fault"; exit 1; \
+	    fi; \
+	done
+
 clean:
 	rm -rf $(foreach level,$(lane) $(tracker) $(engine),$(BUILD)/$(level))
 
 .PHONY: macs-lane place ci-place handoff signoff flat-timing targets update-pipeline \
-        update-pipeline-test lane-macs lane-macs-test tracker-unit tracker-unit-test clean
+        update-pipeline-test lane-macs lane-macs-test tracker-unit tracker-unit-test engine-unit \
+        engine-unit-test clean
 include eco/eco.mk
