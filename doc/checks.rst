@@ -4,10 +4,11 @@ Genova-SRS design checks
 
 .. sectnum::
 
-Ten short scripts judge what the sign-off command does not measure: the
+Eleven short scripts judge what the sign-off command does not measure: the
 floorplan and scan plan of each placed level, in unit testbenches the
 forwarding of the tracker's update pipeline, the lane at five and six
-MACs, and the ager's rule with the query's worst-case latency, the reset
+MACs, the ager's rule with the query's worst-case latency, and the
+engine's error counters with APB access after a core reset, the reset
 state of the control outputs in a four-state simulation, the scan chains
 of each placed level, the flat timing of the whole engine from the final
 netlists and parasitics of every level, the floorplan and implementation
@@ -98,6 +99,23 @@ each was seen to fail.
      - the patch ``tests/cases/checks/ager_count_cleared_on_change.patch``,
        which clears the count when ``AGE_TICK`` changes (``make
        tracker-unit-test``, in CI)
+   * - Error counters and access after a core reset
+     - RTL of the engine and the memory models
+     - Nine starts on all four ports, with two and three lanes naming
+       another occasion than lane 0's and scans with one to three
+       conflicts, raise ``OCC_ERR_COUNT`` and ``CFG_ERR_COUNT`` by one each
+       and ``SYMBOL_COUNT`` by one a start, with the matching ``STATUS``
+       bits. After ``rst_n`` rises at 40 phases against both clocks, a
+       ``POWER_FLOOR`` write starting at each of the first pclk edges is
+       served from the interface's bound on, and before it is served or
+       refused without effect, at 850 MHz and at 233 MHz.
+     - ``make engine-unit``, in CI
+     - four patches in ``tests/cases/checks``: counting per lane
+       (``counter_per_lane``) or per conflicting word
+       (``counter_per_word``), the APB side's view of the core reset two
+       pclk stages later (``apb_reset_release_late``), and the core
+       aborting requests three cycles longer (``apb_core_abort_late``,
+       caught at 233 MHz), each in ``make engine-unit-test``, in CI
    * - Reset state
      - RTL of every level, the macro models and a behavioural model of
        ``ICGx1_ASAP7_75t_R``

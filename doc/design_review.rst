@@ -213,8 +213,9 @@ following table. Where a finding has no test yet, the table says so.
        one start.
      - moderate
      - Counted once per start and once per scan.
-     - Bench run ``config`` checks the counters, but its cases give the
-       same counts under either rule, so the rule itself is not tested.
+     - Unit check ``make engine-unit``, with starts at which two and three
+       lanes mismatch and scans with two and three conflicts, each counted
+       once. Bench run ``config`` checks the counters too.
    * - D13. ``AGE_TICK`` written during a count.
      - moderate
      - A change keeps the count of starts, and the next pass begins at
@@ -241,9 +242,10 @@ following table. Where a finding has no test yet, the table says so.
      - An access is served when its setup phase begins at the third
        rising edge of ``pclk`` and after the seventh rising edge of ``clk``
        after ``rst_n`` rises, whichever is later, or later.
-     - Bench run ``reset_core`` presents an access in the first cycle after
-       the reset and accepts either outcome there. The rule is not tested
-       at its boundary.
+     - Unit check ``make engine-unit``, with accesses at each of the first
+       pclk edges after 40 release phases, at 850 MHz and at 233 MHz so
+       that the ``clk`` term binds. Bench run ``reset_core`` presents an
+       access in the first cycle after the reset.
 
 Review of the clock distribution
 ================================

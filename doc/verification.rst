@@ -525,6 +525,35 @@ judges the limit and not the estimate of about 2,500 cycles in the design
 review. With the count cleared on a change of ``AGE_TICK``, the ager part
 fails.
 
+Error counters and access after a core reset
+============================================
+
+The bench's cases give the same counts whether the occasion and
+configuration errors are counted per start and scan or per lane and
+word, and no run places an APB access at the bound after a core reset.
+The engine therefore has a unit check of both (``scripts/engine_unit_tb.sv``,
+run by ``make engine-unit`` and in CI). At commit 770a7d4 it gave the
+results in the following table.
+
+================================  ===========================================
+Part                              Result
+================================  ===========================================
+Counters                          9 starts, ``SYMBOL_COUNT`` 9,
+                                  ``OCC_ERR_COUNT`` 5, ``CFG_ERR_COUNT`` 4,
+                                  each as the rule gives
+Access after ``rst_n``, 850 MHz   240 accesses, earliest served at pclk edge 3
+                                  (bound 3), 17 ``clk`` edges after release
+Access after ``rst_n``, 233 MHz   280 accesses, earliest served at pclk edge 3
+                                  (bound 4), 5 ``clk`` edges after release
+================================  ===========================================
+
+At 850 MHz the seventh ``clk`` edge always comes before the third pclk
+edge, so the slower core clock is run to make the rule's ``clk`` term
+bind. The access at pclk edge 2 is always refused and the one at edge 3
+always served, so the pclk term has no margin in the design, while the
+``clk`` term has two edges. Each of the four bad inputs of the check
+fails.
+
 Regenerating the vectors
 ========================
 

@@ -70,6 +70,8 @@ Closed:
   (`make lane-macs`), with the writer following the reader, in CI.
 - A unit check of the ager's rule and the query's worst-case latency
   (`make tracker-unit`): 2,479 cycles at worst against 4,200, in CI.
+- A unit check of the engine's error counters and of APB access after a
+  core reset (`make engine-unit`), in CI.
 - Full-size RTL of every level, the stale-entry restart as a patch of the
   frozen RTL, and the APB crossing repair (3e9e4b0): the run `reset_cut`
   fails on the crossing before it and passes after it in both revisions.
@@ -238,10 +240,11 @@ The test command is `.ci/run`. It runs the function checks of every level
 global placement and its floorplan and scan check, the early constraint
 checks of every level, the displacement report's cases (`make
 eco-displacement-test`), and the unit checks of the update pipeline, of
-the lane at four to six MACs and of the ager and query latency with their
-bad inputs (`make update-pipeline`, `make lane-macs`, `make tracker-unit`
-and their `-test` targets). It took 10.6 minutes on this machine at commit
-91e343f, in a fresh clone with an empty `HOME`.
+the lane at four to six MACs, of the ager and query latency and of the
+engine's counters and reset release with their bad inputs (`make
+update-pipeline`, `make lane-macs`, `make tracker-unit`, `make
+engine-unit` and their `-test` targets). It took 10.6 minutes on this
+machine at commit 91e343f, in a fresh clone with an empty `HOME`.
 
 The main `make` targets are listed below. `THREADS` (default 4) may be set
 on the command line, and a level's stages are remade only when their
@@ -267,6 +270,7 @@ because sign-off and the project's checks read `build`.
 | `make update-pipeline` | unit check of the tracker's update pipeline, both revisions |
 | `make lane-macs` | unit check of the lane at 4, 5 and 6 MACs |
 | `make tracker-unit` | unit check of the ager's rule and the query's worst-case latency |
+| `make engine-unit` | unit check of the error counters and APB access after a core reset |
 
 A full build, `make handoff THREADS=8`, takes about two hours on 15
 cores, most of it in the engine's detailed routing. `python3
