@@ -27,14 +27,18 @@ project's own checks pass.**
 Release 1.0 is commit 5422b63, which records release run 12, a clean
 checkout of c1e8a53 on which `signoff` gave `SIGNOFF PASS` at every level
 of both revisions. The commits between them change documents and records
-only. The top's RTL has changed
-once since, in commit 3e9e4b0, so that an APB access cut by a core reset
-ends with `apb_pslverr` and is never served after the reset with the
-cleared holding registers (bench run `reset_cut`). Release run 13 built
-the lane, the tracker and the revised tracker again, and the engine from
-synthesis, and is the source of the figures below (run record
+only. The top's logic has changed once since, in commit 3e9e4b0, so that an
+APB access cut by a core reset ends with `apb_pslverr` and is never served
+after the reset with the cleared holding registers (bench run
+`reset_cut`). Release run 13 built the lane, the tracker and the revised
+tracker again, and the engine from synthesis, and is the source of the
+figures below (run record
 [runs/apb_crossing_repair.rst](runs/apb_crossing_repair.rst)). Its engine
-E53 is the top of E48 through the routed-database stage of 27131d8.
+E53 is the top of E48 through the routed-database stage of 27131d8. The
+commits after f6bf2f8, where release run 13's hand-off and sign-off were
+made, change documents, run records, comments and the project's own
+checks, and make the ECO stage read the base tracker's threshold-swap
+database, whose result equals EE9's (run EE10).
 
 | Level | Revision | Verdict (release run 13) | Run |
 |---|---|---|---|
