@@ -414,12 +414,15 @@ tracker-unit-test:
 	fi
 
 # ----------------------------------------------------------------------------
-# Unit check of the engine's counters and APB access after a core reset
+# Unit check of the engine's counters, pairing and APB access after reset
 # ----------------------------------------------------------------------------
-# The bench's cases give the same counts under either counting rule, and no
+# The bench's cases give the same counts under either counting rule, no
 # run places an access at the bound after a core reset (design review D12
-# and D17). Each bad input must fail on its own.
-ENGINE_FAULTS := counter_per_lane counter_per_word apb_reset_release_late apb_core_abort_late
+# and D17), and the bench passes with lane 3's sequence number taken as the
+# newest when lane 3's head is not (design review R7). Each bad input must
+# fail on its own.
+ENGINE_FAULTS := counter_per_lane counter_per_word apb_reset_release_late apb_core_abort_late \
+                 sequencer_newest_lane3_inverted
 
 engine-unit:
 	python3 scripts/engine_unit_sim.py --build $(BUILD)/checks/engine_unit

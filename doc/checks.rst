@@ -99,23 +99,32 @@ each was seen to fail.
      - the patch ``tests/cases/checks/ager_count_cleared_on_change.patch``,
        which clears the count when ``AGE_TICK`` changes (``make
        tracker-unit-test``, in CI)
-   * - Error counters and access after a core reset
+   * - Error counters, symbol pairing and access after a core reset
      - RTL of the engine and the memory models
      - Nine starts on all four ports, with two and three lanes naming
        another occasion than lane 0's and scans with one to three
        conflicts, raise ``OCC_ERR_COUNT`` and ``CFG_ERR_COUNT`` by one each
        and ``SYMBOL_COUNT`` by one a start, with the matching ``STATUS``
-       bits. After ``rst_n`` rises at 40 phases against both clocks, a
+       bits. Nine pairing events, each lane in turn alone with the newest
+       head, all four sequence numbers at the heads at once, heads two
+       apart, lane 3's head shown alone before the others and lane 0's
+       after them, drop at each port the symbols that the specification's
+       rule drops, read at ``DROP_COUNT0`` to ``DROP_COUNT3``, with
+       ``STATUS.DROP``, one start each, and eight reports of each kept
+       symbol and none of a dropped one, told apart by beam. After
+       ``rst_n`` rises at 40 phases against both clocks, a
        ``POWER_FLOOR`` write starting at each of the first pclk edges is
        served from the interface's bound on, and before it is served or
        refused without effect, at 850 MHz and at 233 MHz.
      - ``make engine-unit``, in CI
-     - four patches in ``tests/cases/checks``: counting per lane
+     - five patches in ``tests/cases/checks``: counting per lane
        (``counter_per_lane``) or per conflicting word
        (``counter_per_word``), the APB side's view of the core reset two
-       pclk stages later (``apb_reset_release_late``), and the core
-       aborting requests three cycles longer (``apb_core_abort_late``,
-       caught at 233 MHz), each in ``make engine-unit-test``, in CI
+       pclk stages later (``apb_reset_release_late``), the core aborting
+       requests three cycles longer (``apb_core_abort_late``, caught at
+       233 MHz), and lane 3's sequence number taken as the newest when
+       lane 3's head is not the newest (``sequencer_newest_lane3_inverted``,
+       caught by pairing), each in ``make engine-unit-test``, in CI
    * - Reset state
      - RTL of every level, the macro models and a behavioural model of
        ``ICGx1_ASAP7_75t_R``

@@ -56,9 +56,14 @@ in the design and the test or run that covers it.
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R7. One lane left behind by a spurious       | serious  | A 2-bit sequence number in ``tuser``.    | Bench runs ``framing`` (spurious     |
 | ``tlast``. A port with ``tlast`` on beat 99  |          | The sequencer pairs symbols by it and    | ``tlast`` on port 2) and             |
-| framed two symbols where the others framed   |          | drops a lagging lane's older symbol,     | ``sequencer``.                       |
-| one, and then correlated every symbol with   |          | counted in ``DROP_COUNT``.               |                                      |
-| the next descriptor without an error.        |          |                                          |                                      |
+| framed two symbols where the others framed   |          | drops a lagging lane's older symbol,     | ``sequencer``. Unit check ``make     |
+| one, and then correlated every symbol with   |          | counted in ``DROP_COUNT``.               | engine-unit``, with each lane in     |
+| the next descriptor without an error.        |          |                                          | turn alone with the newest head, all |
+|                                              |          |                                          | four sequence numbers at once and    |
+|                                              |          |                                          | lane 3's head shown alone first. The |
+|                                              |          |                                          | bench passes with lane 3's number    |
+|                                              |          |                                          | taken as the newest when lane 3's    |
+|                                              |          |                                          | head is not; the unit check fails.   |
 +----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R8. Ready in reset. The boundary reset       | moderate | Every ready output of a partition is the | Bench run ``reset_core``, with the   |
 | register changed one edge before the flops   |          | AND of its ready register and the        | check that every ready output is low |

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # engine_unit_sim.py
-# Engine checks of error counters and reset release
+# Engine checks of error counters, symbol pairing and reset release
 # ============================================================================
 
 import argparse
@@ -20,6 +20,7 @@ RUN_TIMEOUT_S = 180
 PROBLEM_PRINTS = 30
 
 EVENTS = 9
+PAIR_EVENTS = 9
 PCLK_PERIOD_PS = 10000
 PCLK_BINS = 10
 CLK_BINS = 4
@@ -30,12 +31,14 @@ CLK_BOUND = 7
 # sweep runs the core clock at 233 MHz, so that the seventh clk edge comes
 # after the third pclk edge in most releases and sets the bound.
 SWEEPS = {"nominal": (588, 6), "slow": (2150, 7)}
-RUNS = [("counters", ["+mode=counters"])]
+RUNS = [("counters", ["+mode=counters"]), ("pairing", ["+mode=pairing"])]
 RUNS += [(name, ["+mode=reset", f"+sweep={name}", f"+core_half_ps={half}", f"+edges={edges}"])
          for name, (half, edges) in SWEEPS.items()]
 
 EVENT_PATTERN = re.compile(r"^EVENT (\d+) occasion (\d+) lanes (\S+) conflicts (\d+) symbol \+(\d+)/(\d+) "
                            r"occ \+(\d+)/(\d+) cfg \+(\d+)/(\d+) status 0x([0-9a-f]+)/0x([0-9a-f]+)$")
+PAIR_PATTERN = re.compile(r"^PAIR (\d+) (\S+) heads (\S+) drops (\S+)/(\S+) symbol \+(\d+)/1 "
+                          r"reports (\S+)/(\S+) stray (\d+) status 0x([0-9a-f]+)/0x([0-9a-f]+)$")
 TRIAL_PATTERN = re.compile(r"^TRIAL (\S+) (\d+) phase (\d+) (\d+) edge (\d+) clocks (\d+) bound (\d+) "
                            r"write (served|error|hung) read (served|error|hung) value ([0-9a-f]+) "
                            r"readback ([0-9a-f]+)$")
@@ -70,7 +73,7 @@ def build_bench(build, rtl):
 # Simulation
 # ----------------------------------------------------------------------------
 def run_all(binary, build):
-    """Runs the three modes side by side and returns their output by name."""
+    """Runs the four modes side by side and returns their output by name."""
     processes = {}
     for name, arguments in RUNS:
         log = open(os.path.join(build, f"{name}.log"), "w")
@@ -98,15 +101,20 @@ def run_all(binary, build):
 
 def parse(name, output, problems):
     events = {}
+    pairs = {}
     trials = []
     results = []
     for line in output.splitlines():
         line = line.rstrip()
         event = EVENT_PATTERN.match(line)
+        pair = PAIR_PATTERN.match(line)
         trial = TRIAL_PATTERN.match(line)
         result = RESULT_PATTERN.match(line)
         if event:
             events[int(event.group(1))] = event.groups()
+            print(line)
+        elif pair:
+            pairs[int(pair.group(1))] = pair.groups()
             print(line)
         elif trial:
             trials.append(trial.groups())
@@ -125,7 +133,7 @@ def parse(name, output, problems):
         problems.append(f"{name}: {len(results)} result lines instead of one")
     elif results[0][0] != "PASS":
         problems.append(f"{name}: bench reported {results[0][2]} errors")
-    return events, trials
+    return events, pairs, trials
 
 
 # ----------------------------------------------------------------------------
@@ -153,6 +161,35 @@ def check_counters(events, problems):
     if not several_lanes or not several_conflicts:
         problems.append("counters: no start with several lanes or no scan with several conflicts")
     return f"{len(events)} starts, SYMBOL_COUNT {totals[0]}, OCC_ERR_COUNT {totals[1]}, CFG_ERR_COUNT {totals[2]}"
+
+
+# ----------------------------------------------------------------------------
+# Symbol pairing
+# ----------------------------------------------------------------------------
+def check_pairing(pairs, problems):
+    drops = 0
+    for number in range(PAIR_EVENTS):
+        if number not in pairs:
+            problems.append(f"pairing: event {number} never reached")
+            continue
+        fields = pairs[number]
+        name, heads = fields[1], fields[2]
+        got_drops, want_drops = fields[3], fields[4]
+        symbols = int(fields[5])
+        got_reports, want_reports = fields[6], fields[7]
+        stray = int(fields[8])
+        if got_drops != want_drops:
+            problems.append(f"pairing: event {number} ({name}, heads {heads}) dropped {got_drops} "
+                            f"at ports 0 to 3, expected {want_drops}")
+        if symbols != 1:
+            problems.append(f"pairing: event {number} ({name}) gave SYMBOL_COUNT +{symbols}, expected +1")
+        if got_reports != want_reports or stray != 0:
+            problems.append(f"pairing: event {number} ({name}) gave {got_reports} reports of the kept "
+                            f"symbols and {stray} of dropped ones, expected {want_reports} and 0")
+        if fields[9] != fields[10]:
+            problems.append(f"pairing: event {number} ({name}) STATUS 0x{fields[9]}, expected 0x{fields[10]}")
+        drops += sum(int(count) for count in got_drops.split(","))
+    return f"{len(pairs)} pairing events, {drops} drops"
 
 
 # ----------------------------------------------------------------------------
@@ -244,9 +281,11 @@ def main():
     outputs, problems = run_all(binary, args.build)
     details = []
     for name, _ in RUNS:
-        events, trials = parse(name, outputs[name], problems)
+        events, pairs, trials = parse(name, outputs[name], problems)
         if name == "counters":
             details.append(check_counters(events, problems))
+        elif name == "pairing":
+            details.append(check_pairing(pairs, problems))
         else:
             details.append(check_reset(name, trials, problems))
 

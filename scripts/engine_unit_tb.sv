@@ -1,6 +1,6 @@
 // ============================================================================
 // engine_unit_tb.sv
-// Engine error counters and APB access after core reset
+// Engine error counters, symbol pairing and APB access after core reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -319,14 +319,12 @@ module engine_unit_tb;
         return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
     endfunction
 
-    task automatic run_counters();
-        counts_t     previous;
-        counts_t     latest;
+    // Reset, wait for init_done and write the configuration memory
+    task automatic setup_engine();
         logic [31:0] status;
         logic [31:0] value;
         int          waited;
 
-        // Reset and post-reset clear
         #100.3;
         presetn = 1'b1;
         rst_n   = 1'b1;
@@ -357,7 +355,16 @@ module engine_unit_tb;
                 error($sformatf("configuration word %0d reads 0x%08h", CONFIG_TABLE[i][0], value));
             end
         end
+    endtask
 
+    task automatic run_counters();
+        counts_t     previous;
+        counts_t     latest;
+        logic [31:0] status;
+        logic [31:0] value;
+        int          waited;
+
+        setup_engine();
         read_counts(previous);
         if (previous.symbols != 0 || previous.occasion_errors != 0 || previous.config_errors != 0 ||
             previous.others != 0) begin
@@ -425,6 +432,221 @@ module engine_unit_tb;
         $display("RESULT %s mode counters events %0d symbols %0d occasion_errors %0d config_errors %0d errors %0d",
                  error_count == 0 ? "PASS" : "FAIL", EVENTS, latest.symbols, latest.occasion_errors,
                  latest.config_errors, error_count);
+    endtask
+
+    // ========================================================================
+    // Symbol pairing
+    // ========================================================================
+
+    // Each event sends one or two symbols at each port, after a delay in
+    // cycles, all of occasion PAIR_OCCASION. The specification's rule keeps
+    // the last symbol of every port and drops the first where there are two:
+    // the newest sequence number is that of the lowest lane whose valid head
+    // no other valid head follows by one, or lane 0's with all four numbers
+    // present. Every symbol carries a beam of its own, so that the reports
+    // tell which symbol each lane processed.
+    localparam int PAIR_EVENTS        = 9;
+    localparam int PAIR_OCCASION      = 5;
+    localparam int PAIR_DELAY         = 150;
+    localparam int PAIR_REPORTS       = 8;
+    localparam int PAIR_REPORT_CYCLES = 40000;
+
+    localparam string PAIR_NAME [PAIR_EVENTS] = '{
+        "equal", "lane3_ahead", "lane2_ahead", "lane1_ahead", "lane0_ahead", "all_four_numbers",
+        "two_apart", "lane3_first", "lane0_last"
+    };
+
+    // Symbols sent at each port, their sequence numbers and the delay
+    localparam int PAIR_COUNT [PAIR_EVENTS][4] = '{
+        '{1, 1, 1, 1}, '{2, 2, 2, 1}, '{2, 2, 1, 2}, '{2, 1, 2, 2}, '{1, 2, 2, 2},
+        '{1, 2, 2, 2}, '{1, 1, 2, 2}, '{1, 1, 1, 1}, '{1, 1, 1, 1}
+    };
+    localparam int PAIR_SEQUENCE [PAIR_EVENTS][4][2] = '{
+        '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}},
+        '{'{1, 2}, '{1, 2}, '{1, 2}, '{2, 0}},
+        '{'{3, 0}, '{3, 0}, '{0, 0}, '{3, 0}},
+        '{'{1, 2}, '{2, 0}, '{1, 2}, '{1, 2}},
+        '{'{0, 0}, '{3, 0}, '{3, 0}, '{3, 0}},
+        '{'{1, 0}, '{2, 1}, '{3, 1}, '{0, 1}},
+        '{'{0, 0}, '{0, 0}, '{2, 0}, '{2, 0}},
+        '{'{3, 0}, '{3, 0}, '{3, 0}, '{3, 0}},
+        '{'{2, 0}, '{2, 0}, '{2, 0}, '{2, 0}}
+    };
+    localparam int PAIR_WAIT [PAIR_EVENTS][4] = '{
+        '{0, 0, 0, 0}, '{0, 0, 0, PAIR_DELAY}, '{0, 0, PAIR_DELAY, 0}, '{0, PAIR_DELAY, 0, 0},
+        '{PAIR_DELAY, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{PAIR_DELAY, PAIR_DELAY, PAIR_DELAY, 0},
+        '{PAIR_DELAY, 0, 0, 0}
+    };
+
+    bit pair_monitor = 1'b0;
+    int pair_reports [4][32];
+
+    always @(posedge clk) begin
+        if (pair_monitor && report_tvalid) begin
+            pair_reports[report_tdata[46:45]][report_tdata[51:47]]++;
+        end
+    end
+
+    function automatic int pair_beam(input int number, input int index);
+        return 2 * number + index;
+    endfunction
+
+    task automatic send_pair_port(input int number, input int port);
+        repeat (PAIR_WAIT[number][port]) @(negedge clk);
+        for (int index = 0; index < PAIR_COUNT[number][port]; index++) begin
+            send_symbol(port, {2'(PAIR_SEQUENCE[number][port][index]), 7'(PAIR_OCCASION),
+                               5'(pair_beam(number, index))}, 1000 * number + 10 * port + index);
+        end
+    endtask
+
+    task automatic send_pair(input int number);
+        fork
+            send_pair_port(number, 0);
+            send_pair_port(number, 1);
+            send_pair_port(number, 2);
+            send_pair_port(number, 3);
+        join
+    endtask
+
+    function automatic string pair_heads(input int number);
+        string text = "";
+        for (int p = 0; p < 4; p++) begin
+            text = {text, p == 0 ? "" : ",", $sformatf("%0d", PAIR_SEQUENCE[number][p][0])};
+            if (PAIR_COUNT[number][p] == 2) begin
+                text = {text, $sformatf(":%0d", PAIR_SEQUENCE[number][p][1])};
+            end
+        end
+        return text;
+    endfunction
+
+    function automatic bit pair_reports_done(input int number);
+        for (int p = 0; p < 4; p++) begin
+            if (pair_reports[p][pair_beam(number, PAIR_COUNT[number][p] - 1)] < PAIR_REPORTS) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    task automatic run_pairing();
+        logic [31:0] previous_symbols;
+        logic [31:0] previous_drops [4];
+        logic [31:0] symbols;
+        logic [31:0] drops [4];
+        logic [31:0] others;
+        logic [31:0] value;
+        logic [31:0] status;
+        int          waited;
+        int          total_drops = 0;
+        int          stray = 0;
+
+        setup_engine();
+        for (int p = 0; p < 4; p++) begin
+            for (int b = 0; b < 32; b++) begin
+                pair_reports[p][b] = 0;
+            end
+        end
+        pair_monitor = 1'b1;
+        apb_read(ADDRESS_SYMBOL_COUNT, previous_symbols);
+        for (int p = 0; p < 4; p++) begin
+            apb_read(ADDRESS_DROP_COUNT0 + 12'(4 * p), previous_drops[p]);
+        end
+
+        for (int number = 0; number < PAIR_EVENTS; number++) begin
+            string       got_drops = "";
+            string       want_drops = "";
+            string       got_reports = "";
+            string       want_reports = "";
+            logic [31:0] want_status;
+            bit          dropped = 1'b0;
+
+            send_pair(number);
+
+            waited = 0;
+            do begin
+                apb_read(ADDRESS_SYMBOL_COUNT, symbols);
+                waited++;
+            end while (symbols == previous_symbols && waited < START_READS);
+            if (symbols == previous_symbols) begin
+                error($sformatf("pairing event %0d (%s) never started", number, PAIR_NAME[number]));
+                break;
+            end
+
+            // Reports of the started symbols
+            waited = 0;
+            while (!pair_reports_done(number) && waited < PAIR_REPORT_CYCLES) begin
+                @(posedge clk);
+                waited++;
+            end
+            repeat (200) @(posedge clk);
+
+            // Framing, occasion, configuration and queue drop counts stay 0
+            others = 0;
+            for (int p = 0; p < 4; p++) begin
+                apb_read(ADDRESS_DROP_COUNT0 + 12'(4 * p), drops[p]);
+                apb_read(ADDRESS_FRAME_ERR_COUNT0 + 12'(4 * p), value);
+                others += value;
+            end
+            apb_read(ADDRESS_SYMBOL_COUNT, symbols);
+            apb_read(ADDRESS_OCC_ERR_COUNT, value);
+            others += value;
+            apb_read(ADDRESS_CFG_ERR_COUNT, value);
+            others += value;
+            apb_read(ADDRESS_QUEUE_DROP_COUNT, value);
+            others += value;
+            apb_read(ADDRESS_STATUS, status);
+
+            for (int p = 0; p < 4; p++) begin
+                int got = drops[p] - previous_drops[p];
+                int want = PAIR_COUNT[number][p] - 1;
+                int kept = pair_reports[p][pair_beam(number, PAIR_COUNT[number][p] - 1)];
+                got_drops = {got_drops, p == 0 ? "" : ",", $sformatf("%0d", got)};
+                want_drops = {want_drops, p == 0 ? "" : ",", $sformatf("%0d", want)};
+                got_reports = {got_reports, p == 0 ? "" : ",", $sformatf("%0d", kept)};
+                want_reports = {want_reports, p == 0 ? "" : ",", $sformatf("%0d", PAIR_REPORTS)};
+                if (got != want) begin
+                    error($sformatf("pairing event %0d (%s): port %0d dropped %0d symbol(s), expected %0d",
+                                    number, PAIR_NAME[number], p, got, want));
+                end
+                if (kept != PAIR_REPORTS) begin
+                    error($sformatf("pairing event %0d (%s): port %0d gave %0d reports of its last symbol, expected %0d",
+                                    number, PAIR_NAME[number], p, kept, PAIR_REPORTS));
+                end
+                if (PAIR_COUNT[number][p] == 2 && pair_reports[p][pair_beam(number, 0)] != 0) begin
+                    stray += pair_reports[p][pair_beam(number, 0)];
+                    error($sformatf("pairing event %0d (%s): port %0d reported its dropped symbol",
+                                    number, PAIR_NAME[number], p));
+                end
+                dropped |= want != 0;
+                total_drops += got;
+            end
+            want_status = STATUS_INIT_DONE | (dropped ? 32'h080 : 32'h000);
+
+            $display("PAIR %0d %s heads %s drops %s/%s symbol +%0d/1 reports %s/%s stray %0d status 0x%03h/0x%03h",
+                     number, PAIR_NAME[number], pair_heads(number), got_drops, want_drops,
+                     symbols - previous_symbols, got_reports, want_reports, stray, status, want_status);
+
+            if (symbols - previous_symbols != 1) begin
+                error($sformatf("pairing event %0d (%s): SYMBOL_COUNT rose by %0d", number, PAIR_NAME[number],
+                                symbols - previous_symbols));
+            end
+            if (others != 0) begin
+                error($sformatf("pairing event %0d (%s): framing, occasion, configuration or queue drop counted",
+                                number, PAIR_NAME[number]));
+            end
+            if (status != want_status) begin
+                error($sformatf("pairing event %0d (%s): STATUS 0x%03h, expected 0x%03h", number,
+                                PAIR_NAME[number], status, want_status));
+            end
+
+            apb_write(ADDRESS_STATUS, 32'h1FF);
+            previous_symbols = symbols;
+            previous_drops   = drops;
+            stray            = 0;
+        end
+
+        $display("RESULT %s mode pairing events %0d drops %0d errors %0d", error_count == 0 ? "PASS" : "FAIL",
+                 PAIR_EVENTS, total_drops, error_count);
     endtask
 
     // ========================================================================
@@ -622,6 +844,8 @@ module engine_unit_tb;
 
         if (mode == "counters") begin
             run_counters();
+        end else if (mode == "pairing") begin
+            run_pairing();
         end else if (mode == "reset") begin
             run_reset(sweep, last_edge);
         end else begin
