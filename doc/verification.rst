@@ -525,14 +525,18 @@ judges the limit and not the estimate of about 2,500 cycles in the design
 review. With the count cleared on a change of ``AGE_TICK``, the ager part
 fails.
 
-Error counters and access after a core reset
-============================================
+Error counters, symbol pairing and access after a core reset
+============================================================
 
 The bench's cases give the same counts whether the occasion and
 configuration errors are counted per start and scan or per lane and
 word, and no run places an APB access at the bound after a core reset.
-The engine therefore has a unit check of both (``scripts/engine_unit_tb.sv``,
-run by ``make engine-unit`` and in CI). At commit 770a7d4 it gave the
+The bench also passes all twelve runs with a sequencer that takes lane
+3's sequence number as the newest when lane 3's head is not the newest
+(``srs_sequencer.sv``, the lane 3 arm of the newest-number choice
+inverted), as a bench run of that copy at commit 7cbb6ce showed. The
+engine therefore has a unit check of all three (``scripts/engine_unit_tb.sv``,
+run by ``make engine-unit`` and in CI). At commit d9300d2 it gave the
 results in the following table.
 
 ================================  ===========================================
@@ -541,6 +545,9 @@ Part                              Result
 Counters                          9 starts, ``SYMBOL_COUNT`` 9,
                                   ``OCC_ERR_COUNT`` 5, ``CFG_ERR_COUNT`` 4,
                                   each as the rule gives
+Pairing                           9 events, 17 drops, each port's drops,
+                                  ``STATUS.DROP``, one start and the reports
+                                  of every event as the rule gives
 Access after ``rst_n``, 850 MHz   240 accesses, earliest served at pclk edge 3
                                   (bound 3), 17 ``clk`` edges after release
 Access after ``rst_n``, 233 MHz   280 accesses, earliest served at pclk edge 3
@@ -551,8 +558,45 @@ At 850 MHz the seventh ``clk`` edge always comes before the third pclk
 edge, so the slower core clock is run to make the rule's ``clk`` term
 bind. The access at pclk edge 2 is always refused and the one at edge 3
 always served, so the pclk term has no margin in the design, while the
-``clk`` term has two edges. Each of the four bad inputs of the check
-fails.
+``clk`` term has two edges.
+
+The pairing events are listed in the following table. Each port sends one
+or two symbols of occasion 5, the second straight after the first, and a
+delayed port starts 150 cycles after the others, once their first symbols
+are complete. The specification's rule (section Occasion sequencer) keeps the last
+symbol of every port, so a port with two symbols drops its first. Every
+symbol carries a beam of its own, and the check counts the reports of
+each beam at ``report_tdata``: eight for each kept symbol, two users in
+four subbands, and none for a dropped one. ``DROP_COUNT0`` to
+``DROP_COUNT3``, ``SYMBOL_COUNT`` and ``STATUS`` are read over APB after
+the reports, and the framing, occasion, configuration and queue drop
+counters must stay at 0. The events run in order, and each begins once the
+last one's reports are out.
+
+======================  ================  ============  =================================
+Event                   Sequence numbers  Delayed port  Case
+                        at ports 0 to 3
+======================  ================  ============  =================================
+``equal``               0, 0, 0, 0        none          no drop
+``lane3_ahead``         1:2, 1:2, 1:2, 2  3             lane 3 alone newest
+``lane2_ahead``         3:0, 3:0, 0, 3:0  2             lane 2 alone newest
+``lane1_ahead``         1:2, 2, 1:2, 1:2  1             lane 1 alone newest
+``lane0_ahead``         0, 3:0, 3:0, 3:0  0             lane 0 alone newest
+``all_four_numbers``    1, 2:1, 3:1, 0:1  none          each head followed by one, lane
+                                                        0's number kept
+``two_apart``           0, 0, 2:0, 2:0    none          two apart, lane 0's number kept
+``lane3_first``         3, 3, 3, 3        0, 1 and 2    lane 3's head shown alone, no
+                                                        drop
+``lane0_last``          2, 2, 2, 2        0             lanes 1 to 3 shown first, no drop
+======================  ================  ============  =================================
+
+A pair a:b is a port's two symbols, a sent first.
+
+Each of the five bad inputs of the check fails. The lane 3 inversion
+fails at ``lane3_ahead``, after which no start follows; in trial copies
+of the check that ran ``all_four_numbers`` or ``lane3_first`` alone, each
+of them also failed on it, as did ``lane3_ahead`` on the same inversion of
+the lane 1 or the lane 2 arm.
 
 Regenerating the vectors
 ========================

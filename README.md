@@ -38,7 +38,8 @@ E53 is the top of E48 through the routed-database stage of 27131d8. The
 commits after f6bf2f8, where release run 13's hand-off and sign-off were
 made, change documents, run records, comments and the project's own
 checks, and make the ECO stage read the base tracker's threshold-swap
-database, whose result equals EE9's (run EE10).
+database, whose result equals EE9's (run EE10). The RTL's logic has not
+changed since release run 13; one comment of `srs_engine.sv` has.
 
 | Level | Revision | Verdict (release run 13) | Run |
 |---|---|---|---|
@@ -74,8 +75,12 @@ Closed:
   (`make lane-macs`), with the writer following the reader, in CI.
 - A unit check of the ager's rule and the query's worst-case latency
   (`make tracker-unit`): 2,479 cycles at worst against 4,200, in CI.
-- A unit check of the engine's error counters and of APB access after a
-  core reset (`make engine-unit`), in CI.
+- A unit check of the engine's error counters, of symbol pairing at the
+  sequencer's cases that the bench does not settle (each lane alone with
+  the newest head, all four sequence numbers at once, lane 3's head shown
+  first), and of APB access after a core reset (`make engine-unit`), in
+  CI; its five bad inputs include the lane 3 arm of the sequencer's
+  newest-number choice inverted, on which the bench passes.
 - Full-size RTL of every level, the stale-entry restart as a patch of the
   frozen RTL, and the APB crossing repair (3e9e4b0): the run `reset_cut`
   fails on the crossing before it and passes after it in both revisions.
@@ -245,7 +250,7 @@ global placement and its floorplan and scan check, the early constraint
 checks of every level, the displacement report's cases (`make
 eco-displacement-test`), and the unit checks of the update pipeline, of
 the lane at four to six MACs, of the ager and query latency and of the
-engine's counters and reset release with their bad inputs (`make
+engine's counters, pairing and reset release with their bad inputs (`make
 update-pipeline`, `make lane-macs`, `make tracker-unit`, `make
 engine-unit` and their `-test` targets). It took 14.2 minutes on this
 machine at commit 3a80a2b, in a fresh clone with an empty `HOME`.
@@ -274,7 +279,7 @@ because sign-off and the project's checks read `build`.
 | `make update-pipeline` | unit check of the tracker's update pipeline, both revisions |
 | `make lane-macs` | unit check of the lane at 4, 5 and 6 MACs |
 | `make tracker-unit` | unit check of the ager's rule and the query's worst-case latency |
-| `make engine-unit` | unit check of the error counters and APB access after a core reset |
+| `make engine-unit` | unit check of the error counters, symbol pairing and APB access after a core reset |
 
 A full build, `make handoff THREADS=8`, takes about two hours on 15
 cores, most of it in the engine's detailed routing. `python3
