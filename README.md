@@ -252,8 +252,9 @@ eco-displacement-test`), and the unit checks of the update pipeline, of
 the lane at four to six MACs, of the ager and query latency and of the
 engine's counters, pairing and reset release with their bad inputs (`make
 update-pipeline`, `make lane-macs`, `make tracker-unit`, `make
-engine-unit` and their `-test` targets). It took 14.2 minutes on this
-machine at commit 3a80a2b, in a fresh clone with an empty `HOME`.
+engine-unit` and their `-test` targets). It took 18.8 minutes on this
+machine at commit d9300d2, in a fresh clone with an empty `HOME`, beside a
+run of the engine's unit check and its bad inputs in another checkout.
 
 The main `make` targets are listed below. `THREADS` (default 4) may be set
 on the command line, and a level's stages are remade only when their
